@@ -1,0 +1,28 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x128.sv    Behavioural model of the 256x128 SRAM
+// -----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Read data is unknown after a write so that a reader relying on it fails
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
