@@ -1,0 +1,235 @@
+# ------------------------------------------------------------------------------
+# Makefile    Build, layout, checks and CI of orpharion_sga
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+OPENROAD  ?= openroad
+
+# ==============================================================================
+# Folders
+# ==============================================================================
+
+BUILD       = build
+SYNTH_DIR   = $(BUILD)/synth
+FLOW_BUILD  = $(BUILD)/flow
+STAMPS      = $(FLOW_BUILD)/stamps
+DEF_DIR     = $(FLOW_BUILD)/def
+REPORT_DIR  = $(FLOW_BUILD)/reports
+EQUIV_DIR   = $(BUILD)/equivalence
+ORFS_WORK   = $(abspath $(FLOW_BUILD)/orfs)
+RESULTS     = $(ORFS_WORK)/results/asap7/orpharion_sga/base
+ORFS_LOGS   = $(ORFS_WORK)/logs/asap7/orpharion_sga/base
+
+DESIGN_JSON = design.json
+FUNC_SDC    = constraints/orpharion_sga_func.sdc
+SHIFT_SDC   = constraints/orpharion_sga_shift.sdc
+NETLIST     = $(SYNTH_DIR)/orpharion_sga.v
+RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+$(SYNTH_DIR) $(STAMPS) $(DEF_DIR) $(REPORT_DIR) $(EQUIV_DIR)/in:
+	mkdir -p $@
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stage reruns when the content of one of its inputs changed, not its date:
+# each stamp is rewritten only when the hashes of its inputs differ.
+.PHONY: FORCE
+FORCE:
+
+# $(1) stamp name, $(2) input files
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sha | $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(call run_synthesis,$(DESIGN_JSON),$(FUNC_SDC),$(SYNTH_DIR))
+
+# ==============================================================================
+# Layout stages
+# ==============================================================================
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+# $(1) stage, $(2) database that it ends with, $(3) flow steps, $(4) guard
+define stage
+$(RESULTS)/$(2).odb: $(STAMPS)/$(1).sha
+	$(ORFS) $(3)
+	$(4)
+	$(MAKE) --no-print-directory def-$(2)
+
+.PHONY: $(1)
+$(1): $(RESULTS)/$(2).odb
+endef
+
+# The guard stops the flow on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply; the database
+# of a stage that fails it is removed
+GUARD_DIR = $(FLOW_BUILD)/guard
+define guard
+	mkdir -p $(GUARD_DIR)
+	ODB=$(RESULTS)/$(1).odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) GUARD_DIR=$(GUARD_DIR) \
+	  $(PNR_RUN) flow/check_placed.tcl > $(GUARD_DIR)/$(1).log 2>&1 \
+	  || { grep -E 'FAULT|ERROR' $(GUARD_DIR)/$(1).log; rm -f $(RESULTS)/$(1).odb; exit 1; }
+	! grep -E 'STA-0(349|363|366|471)' $(GUARD_DIR)/$(1).log $(ORFS_LOGS)/1_synth.log \
+	  || { echo "constraints that match nothing"; rm -f $(RESULTS)/$(1).odb; exit 1; }
+	grep 'Flow guard' $(GUARD_DIR)/$(1).log
+endef
+
+# Each stage leaves a DEF beside its database, for OpenROAD and sign-off
+def-%: | $(DEF_DIR)
+	ODB=$(RESULTS)/$*.odb DEF=$(DEF_DIR)/$*.def $(PNR_RUN) flow/write_def.tcl > $(DEF_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(DEF_DIR)/$*.log; exit 1; }
+
+$(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk))
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/post_cts.tcl $(FUNC_SDC)))
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/config.mk))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/config.mk))
+
+$(eval $(call stage,import,1_synth,do-yosys do-1_synth))
+$(eval $(call stage,floorplan,2_floorplan,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,global_place,3_3_place_gp,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(call guard,3_3_place_gp)))
+$(eval $(call stage,place,3_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,cts,4_cts,do-4_1_cts do-4_cts))
+$(eval $(call stage,global_route,5_1_grt,do-5_1_grt))
+$(eval $(call stage,route,5_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,finish,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+.PHONY: gds
+gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF = $(DEF_DIR)/3_3_place_gp.def
+
+# ==============================================================================
+# Reports of the placed design
+# ==============================================================================
+
+# Any stage can be reported: make place-report REPORT_STAGE=3_place
+REPORT_STAGE ?= 3_3_place_gp
+
+.PHONY: place-report picture
+place-report: $(RESULTS)/$(REPORT_STAGE).odb | $(REPORT_DIR)
+	ODB=$(RESULTS)/$(REPORT_STAGE).odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl \
+	  CONGESTION_REPORT=$(REPORT_DIR)/$(REPORT_STAGE)_congestion.rpt $(PNR_RUN) flow/report_timing.tcl \
+	  > $(REPORT_DIR)/$(REPORT_STAGE)_timing.txt 2>&1 || { tail -20 $(REPORT_DIR)/$(REPORT_STAGE)_timing.txt; exit 1; }
+	grep -E '^(wns|utilization|congestion)' $(REPORT_DIR)/$(REPORT_STAGE)_timing.txt
+
+picture: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DEF_DIR)/$(REPORT_STAGE).def \
+	  IMAGE=$(REPORT_DIR)/$(REPORT_STAGE).png $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+.PHONY: check-floorplan check-floorplan-bad equivalence early model bench
+
+check-floorplan: $(PLACED_DEF)
+	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --chains 15,1
+
+# The checker must be seen to fail on a damaged copy of the placed design
+check-floorplan-bad: $(PLACED_DEF)
+	$(PYTHON) tests/floorplan/damage_def.py $(PLACED_DEF) $(FLOW_BUILD)/bad.def
+	! $(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --def $(FLOW_BUILD)/bad.def --config flow/config.mk \
+	  --chains 15,1 > $(FLOW_BUILD)/bad.log 2>&1
+	grep -E '^FAIL' $(FLOW_BUILD)/bad.log
+
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# The equivalence checker refuses paths through links, so it runs in the
+# folder that build/ points to
+equivalence: $(PLACED_ODB) | $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/in/* $(EQUIV_DIR)/equivalence.log
+	ODB=$(PLACED_ODB) NETLIST=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call write_reference,$(EQUIV_DIR),$(RTL_FILES))
+	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" -e "s|@THREADS@|$(THREADS)|" \
+	  tools/equivalence.yaml.in > $(EQUIV_DIR)/job.yaml
+	$(call run_equivalence,$(realpath $(EQUIV_DIR)))
+
+early: $(PLACED_DEF)
+	signoff run signoff/orpharion_sga.toml --early $(PLACED_DEF)
+
+model:
+	$(PYTHON) -m pytest -q model
+
+# Every run of the testbench in the simulator, with the plusargs of the design
+# description; a run passes when its last line is BENCH PASS
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_DIR  = $(BUILD)/bench
+
+bench: | $(BENCH_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  $(call run_simulation,tb/files.f,sga_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.176) > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+$(BENCH_DIR):
+	mkdir -p $@
+
+# ==============================================================================
+# Sign-off and CI
+# ==============================================================================
+
+.PHONY: signoff ci clean
+
+signoff: finish
+	$(MAKE) --no-print-directory gds
+	signoff run signoff/orpharion_sga.toml
+
+# Each check runs whatever the others gave; the last line counts them
+CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad
+
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run signoff/orpharion_sga.toml --only lock,design,bench
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(EQUIV_DIR)

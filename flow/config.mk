@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------------------
+# config.mk    Layout flow settings for orpharion_sga on ASAP7
+# ------------------------------------------------------------------------------
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+export DESIGN_NAME     = orpharion_sga
+export DESIGN_NICKNAME = orpharion_sga
+export PLATFORM        = asap7
+
+# Netlist from the project's own synthesis step
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/orpharion_sga.v
+export SDC_FILE             = $(PROJECT_DIR)/constraints/orpharion_sga_func.sdc
+
+# ==============================================================================
+# Libraries and corners
+# ==============================================================================
+
+# LVT first: it gives the tap, tie and hold cells
+export ASAP7_USE_VT = LVT SLVT RVT
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+             $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Plain flops stay DFFHQN so that the scan swap finds a twin. The platform
+# assigns this list itself, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# M8 and M9 carry the straps and have no RC in the platform file
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Die of 1.6:1 whose north-east notch (a third of the width, half the height)
+# is cut away by floorplan.tcl. The L holds 52% of cells, taps and macros.
+DIE_WIDTH   = 304.074
+DIE_HEIGHT  = 190.080
+
+# Core 1.08 um (20 sites, 4 rows) inside the die on every side
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.080 1.080 302.994 189.000
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
+export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
+
+# ==============================================================================
+# Clock tree and repair
+# ==============================================================================
+
+# Port budgets follow the tree, so timing repair waits for the SDC to be read
+# again in post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

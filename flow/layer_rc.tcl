@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------------------
+# layer_rc.tcl    Wire parasitics, with the strap layers added
+# ------------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
