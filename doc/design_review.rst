@@ -1,0 +1,243 @@
+===========================
+Orpharion-SGA Design Review
+===========================
+
+.. sectnum::
+   :suffix: .
+
+
+-----
+Scope
+-----
+
+The architecture was reviewed in two rounds against the requirements of the
+block, the first before any design work. Each review read only the
+requirements and the architecture, worked concrete cases through them step
+by step and reported only faults that a case could show. The first review made four passes, three
+of them each hunting one kind of failure (ordinary operation, limits with
+errors and mode changes, and the budgets) and one without a set focus. The
+second review worked six further cases through the corrected architecture.
+No flow or simulation was run in either review. The fixes are part of the
+Orpharion-SGA Block Specification and the Orpharion-SGA Interface
+Specification, and no requirement was eased.
+
+The first review recomputed, and found sound, the throughput table and the
+66.4 M strip pixels/s figure, the horizontal recurrence and its 2G - 5
+neighbour slack, the state RAM capacity (294,912 bits) and access load, the
+read-before-write order of the three upward directions, the weight RAM halves
+(120 of 128 words), the L outline at 8,000 um2 of cells with the macro rows
+inside the arms, the port budgets, the lane stage at 1.176 ns, the gated-flop
+share and an idle power estimate of about 6%.
+
+
+--------
+Findings
+--------
+
+The findings are listed in the following table, R1 to R12 from the first
+review and S1 to S6 from the second. The runs named in the last column are
+testbench runs unless a sign-off check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 26
+
+   * - no.
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - ``disp_ready`` registered at the pin. Whether a beat was taken at an
+       edge is known only after that edge, so the output register repeats or
+       skips beats, or must drop valid every other cycle. At half rate a line
+       of a pair needs 2,560 cycles against 2,112, which gives 63.8 M strip
+       pixels/s, below 66.4.
+     - high
+     - ``disp_ready`` drives the advance enable of a two-entry output
+       register directly, with 0.611 ns left inside the block.
+     - stalls (random ``disp_ready``, every beat checked once and in order),
+       workload (rate with ``disp_ready`` held at 1)
+   * - R2
+     - No frame marker on the links. After a core reset alone in mid-frame
+       (pair 3, line 400, beat 5 of pixel A37) beat 6 is counted as pair 0,
+       line 0, pixel A0, the weights of line 401 as line 0, and every later
+       frame stays misaligned.
+     - high
+     - First-beat flags on all three links. After a core reset each link
+       discards beats until a first beat, and a first beat off count sets a
+       framing flag and restarts the frame. Frame numbers and in-band D were
+       added by S1 and S5.
+     - core_reset (reset in mid-frame, then a full frame against the model),
+       framing (first beat off count raises the flag, next frame correct)
+   * - R3
+     - First AHB-Lite access after ``hresetn`` lost. The release passes a
+       two-stage synchronizer, so the flops that capture a NONSEQ address
+       phase in the first cycle are still in reset, and the transfer ends
+       OKAY without effect.
+     - high
+     - The address-phase capture flops have no reset. A transfer captured
+       while the synchronized reset is still asserted is held with
+       ``hreadyout`` low and then performed.
+     - fab_reset (write, then read back, in the first cycle after the
+       release)
+   * - R4
+     - Every AHB-Lite port straight to or from a flop cannot implement the
+       protocol. ``hreadyout`` for the data phase would be loaded at the
+       edge that samples the address phase, so a read returns stale data,
+       ERROR cannot start in the first data cycle, and a default low
+       ``hreadyout`` puts a wait state on IDLE.
+     - medium
+     - The address phase is decoded in the same cycle into the registered
+       ``hreadyout`` and ``hresp``, with one wait state on reads, none on
+       writes and IDLE, and the two-cycle ERROR (1.175 ns left).
+     - regs (back-to-back reads and writes, IDLE with ``hsel`` high, wrong
+       ``hsize``, unaligned and unmapped addresses)
+   * - R5
+     - ``cost_ready`` and ``weight_ready`` as plain flops with a synchronous
+       reset. When ``rst_n`` falls 0.3 ns after an edge with valid and ready
+       high, the source counts a beat at the next edge, and the same edge
+       clears the logic that should take it. ``hreadyout`` behaves alike
+       under ``hresetn``.
+     - medium
+     - The asynchronous gating first chosen was replaced by the fix of S2.
+       The link flops are cleared by the synchronized reset one cycle before
+       the logic behind them, so no beat is taken that the logic discards.
+     - core_reset (reset asserted at several phases in mid-traffic, no
+       handshake completes while the logic is in reset), fab_reset
+   * - R6
+     - One D register copied at frame start mishandles the tail of the
+       previous frame. With D going from 64 to 32 and no gap, groups 8 to 10
+       of the last pixel are still in the lanes when the new frame's first
+       pixel issues, so 4 beats are packed instead of 8. From 32 to 64 the
+       merge waits for groups that never come.
+     - medium
+     - Every issued pixel carries its tag (strip, index, line, D, frame,
+       first and last group) to ``u_merge``.
+     - dchange (frames switching D from 64 to 32 and back without a gap,
+       against the model)
+   * - R7
+     - Upward prefetch one pixel ahead is late at D = 32. At G = 5, with RAM
+       data registered at both ends, w4 M is registered at T + 2 against
+       T + 1 needed, so the lanes add a stale maximum. One more stage makes 6
+       lanes late too.
+     - medium
+     - The read lead is counted back from the consumer's first group T, so
+       that M is final when the w4 M term is formed at T and registered by
+       T + 1. The previous-line pixel is read in the window of the
+       predecessor's issue, with the first read at T - 5 at G = 5 and no
+       cycle to spare there (Block Specification, section 10).
+     - nearfield (three upward directions at D = 32 against the model, and
+       an assertion that M is valid when first used)
+   * - R8
+     - Engines reach ``u_merge`` in different cycles. With a broadcast
+       register every 100 um, the left engine has about one stage and the
+       upper-left none, so group k of one engine meets group k - 1 of
+       another.
+     - medium
+     - One latency from issue to ``u_merge`` for every engine, with the
+       broadcast stages counted and padded. The stage counts are in the
+       block specification.
+     - workload (every disparity of every output pixel checked, so one stage
+       off fails it)
+   * - R9
+     - Sixteen strips of 96 stepped by 80 span 1,296 columns. With strip s
+       starting at column 80s, frame columns 0 to 15 are never output and
+       strip 15 runs 16 columns past the frame.
+     - medium
+     - Strip s covers columns 80s - 16 to 80s + 79, and the output covers
+       columns 0 to 1279 exactly.
+     - model test of the column map for 1, 2 and 8 pairs, and columns (two
+       pairs, output columns checked)
+   * - R10
+     - One M and w4 M register per engine is overwritten by the other strip.
+       At G = 11, seven of the eleven groups of A(x + 1) would add the
+       maximum of B(x). The product also needs the w4 of A(x + 1) before that
+       pixel issues.
+     - medium
+     - M is kept for each strip. The w4 M term is formed in the first L0
+       cycle of the next pixel from that pixel's own w4, so no early w4 is
+       needed, and one term register per engine serves both strips. This
+       replaces the early delivery of w4 first proposed.
+     - workload (different weights in the two strips, against the model)
+   * - R11
+     - SRAM input hold at the fast corner. The macros need 50 ps of hold and
+       a flop next to their pins gives about 33 ps, so about 3,000 hold
+       buffers would be needed in channels that already carry up to 790 pin
+       nets.
+     - medium
+     - The SRAMs are clocked from a tap of their own about 40 ps early, and
+       the weight RAM's channel is 16 um wide.
+     - sign-off hold check at the fast corner, and the hold buffer count in the run
+       record
+   * - R12
+     - The throughput limit of 66.4 passes a design that loses one cycle per
+       pixel at 6 lanes (70.8), while a 5-lane build (65.4) fails it.
+     - medium
+     - The limit stays at 66.4, the rate that 60 frames/s needs, and a
+       5-lane build would be listed as a miss. The testbench also checks
+       that each pixel issues G cycles after the last in steady state.
+     - workload and nearfield (issue-interval assertion)
+   * - S1
+     - A core reset in the last line of frame N, after the first line of
+       frame N + 1's weights was taken. The weight link resumes at the first
+       beat of N + 2 and the score link at N + 1, so first-beat flags alone
+       pair the scores of N + 1 with the weights of N + 2.
+     - high
+     - Two-bit frame numbers on the first beat of each input link and on
+       every output beat. The scores of frame F pair only with the weights
+       of frame F. Here delta = 1, so score frame N + 1 is dropped and
+       N + 2 pairs.
+     - core_reset (reset in a frame's last line), framing (pairing by
+       number, FRAME_DROPPED)
+   * - S2
+     - Ready and valid gated asynchronously by the reset. The outputs can
+       change at any point of the cycle, inside the neighbour's setup window,
+       so some of its flops see a beat taken and others not.
+     - high
+     - Both resets are synchronized for assertion as well as release. The
+       port stage clears ``cost_ready``, ``weight_ready`` and ``disp_valid``
+       (and returns ``hreadyout``, ``hresp`` and ``hrdata`` to their idle
+       values) at the third clock edge, one edge before the logic stage
+       resets the logic behind them. No output is gated asynchronously.
+     - core_reset and fab_reset (reset at several phases, no transfer while
+       the logic is in reset)
+   * - S3
+     - The off-frame columns of strip 0. Its warm-up indexes 0 to 15 lie at
+       frame columns -16 to -1 and hold whatever the source sends, and the
+       left and upper-left recurrences carry them into column 0 and beyond.
+     - medium
+     - Boundary rule at frame column 0. For left and upper-left the previous
+       pixel is missing at index 16 of strip 0, so the warm-up columns of
+       strip 0 never reach an output.
+     - columns and cases (strip 0 with random warm-up scores, against the
+       model)
+   * - S4
+     - Configurations left unequal by a reset of one domain. After a core
+       reset alone the core's copy is lost while the registers keep their
+       values, and after a fabric reset alone the registers read their reset
+       values while the core runs the old ones.
+     - medium
+     - The register bank resends the configuration whenever the core reports
+       that it holds none, and once after a fabric reset. The input links
+       stay not ready until the core holds a configuration.
+     - core_reset (links not ready until the resend, then a frame correct),
+       fab_reset (reset configuration reaches the core and applies from the
+       next frame)
+   * - S5
+     - Score source and block using different D for one frame. D written as
+       a register to both blocks can reach them on either side of a frame
+       start.
+     - medium
+     - D is carried in band, ``cost_near`` on the first score beat, and
+       travels with every pixel to ``disp_near``.
+     - dchange
+   * - S6
+     - A read right after a write returns the old value. ``hwdata`` is
+       captured in a flop at the end of the write's data phase and written
+       into the register a cycle later, so a read whose address phase is the
+       write's data phase would load ``hrdata`` before the write lands.
+     - medium
+     - A read back to back after a write gets a second wait state, so it
+       returns the value after the write.
+     - regs (write then read of the same register back to back)

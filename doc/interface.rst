@@ -1,0 +1,691 @@
+=====================================
+Orpharion-SGA Interface Specification
+=====================================
+
+.. sectnum::
+   :suffix: .
+
+.. contents:: Contents
+   :depth: 1
+   :local:
+
+
+-----
+Ports
+-----
+
+Orpharion-SGA has three valid/ready links on the core clock, and an AHB-Lite
+slave with an interrupt on the fabric clock, besides the clock, reset and test
+ports. The ports of ``orpharion_sga`` are given in the following table. The
+budget is the external delay in ns in the functional mode, counted from the
+mean clock arrival at the registers.
+
+============  ===  =====  =====  ======  =====  ======================================
+port          dir  width  clock  budget  edge   notes
+============  ===  =====  =====  ======  =====  ======================================
+clk           in   1                     west   core clock, 850 MHz
+rst_n         in   1      async          west   core reset, active low
+cost_valid    in   1      clk    0.530   west
+cost_ready    out  1      clk    0.470   west   from a flop
+cost_first    in   1      clk    0.530   west   first beat of a frame
+cost_frame    in   2      clk    0.530   west   frame number, read on the first beat
+cost_near     in   1      clk    0.530   west   1 for D = 32, read on the first beat
+cost_data     in   64     clk    0.530   west   eight scores
+weight_valid  in   1      clk    0.640   west
+weight_ready  out  1      clk    0.470   west   from a flop
+weight_first  in   1      clk    0.640   west   first beat of a frame
+weight_frame  in   2      clk    0.640   west   frame number, read on the first beat
+weight_data   in   32     clk    0.640   west   four weights
+disp_valid    out  1      clk    0.470   south  from the output register
+disp_ready    in   1      clk    0.530   south  advances the output register
+disp_first    out  1      clk    0.470   south  first beat of a frame's output
+disp_frame    out  2      clk    0.470   south  frame number, on every beat
+disp_near     out  1      clk    0.470   south  1 for D = 32, on every beat
+disp_data     out  64     clk    0.470   south  eight results
+hclk          in   1                     south  fabric clock, 400 MHz
+hresetn       in   1      async          south  fabric reset, active low
+hsel          in   1      hclk   1.25    south
+haddr         in   12     hclk   1.25    south
+htrans        in   2      hclk   1.25    south
+hwrite        in   1      hclk   1.25    south
+hsize         in   3      hclk   1.25    south
+hready        in   1      hclk   1.25    south
+hwdata        in   32     hclk   1.25    south  to flops
+hreadyout     out  1      hclk   1.25    south  from a flop
+hresp         out  1      hclk   1.25    south  from a flop
+hrdata        out  32     hclk   1.25    south  from flops
+irq           out  1      hclk   1.25    south  level, from a flop
+scan_en       in   1                     south  shift enable
+test_mode     in   1                     south  reset synchronizer bypass
+scan_in       in   16                    south  [14:0] core chains, [15] fabric chain
+scan_out      out  16                    south  [14:0] core chains, [15] fabric chain
+============  ===  =====  =====  ======  =====  ======================================
+
+Every input other than ``disp_ready`` and the AHB-Lite address phase goes
+straight to a flop next to its pin, and every output comes from a flop. Every
+port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. In shift mode
+every port has 3.0 ns each way against the 10 ns shift clock.
+
+The inputs ``htrans[0]``, ``hwdata[31:26]`` and ``hwdata[15:4]`` are not
+used, and ``hrdata[31]``, ``hrdata[29]``, ``hrdata[27]`` and ``hrdata[26]``
+are always 0.
+
+
+-------------
+Link protocol
+-------------
+
+The score, weight and output links follow one rule. A beat transfers at a
+rising ``clk`` edge where valid and ready are both 1. A sender holds valid
+and the beat stable until the beat transfers, and does not make valid wait
+for ready. The block's ``cost_ready`` and ``weight_ready`` can fall without a
+transfer. ``disp_valid`` does not depend on ``disp_ready`` in the same cycle,
+and once asserted it stays asserted, with its beat stable, until the beat
+transfers. Only a core reset withdraws it (section 10).
+
+Frames are marked in band. The first beat of a frame carries the link's first
+flag, and the frame number is read on that beat only. The sources number
+their frames modulo 4. A frame's geometry (PAIRS and LINES) is the
+configuration in force in the core when its first weight beat is accepted
+(section 9). Strip pixels are sent in the processing order of the
+Orpharion-SGA Block Specification, section 3.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+Every link can be held by its receiver for any number of cycles, and no beat
+is lost or repeated because of it. The causes of back-pressure from the block
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ready low
+     - cause
+   * - ``cost_ready``
+     - The two-pixel score buffer is full, because no pixel can issue (the
+       line's weights are incomplete, or the output FIFO has no free entry
+       for the pixel).
+   * - ``weight_ready``
+     - The half of the weight RAM that the next line needs is still being
+       read, so the weight link runs at most one line ahead.
+   * - both
+     - The core holds no configuration (after a core reset), or ENABLE is 0
+       in the core's pending copy and the link's frame has ended. ENABLE is
+       read while a link waits for a first beat, so a waiting link takes no
+       beat while it is 0.
+   * - ``disp_ready`` low (external)
+     - The output register keeps its beat, the output FIFO fills and
+       ``u_seq`` stops issuing, which holds the score link and, a line later,
+       the weight link.
+
+Either input link can also pause (valid low) at any beat. A pause of the
+weight link while the next line's weights are incomplete stops the issue of
+pixels, and a pause of the score link leaves gaps between pixels.
+
+
+----------
+Score link
+----------
+
+D is 64, or 32 when the first beat of the frame carries ``cost_near`` = 1.
+Each strip pixel takes D/8 beats, and beat b carries the disparities 8b to
+8b + 7. The byte lanes of ``cost_data`` are given in the following table.
+
+===========  ==============================
+bits         score
+===========  ==============================
+8k+7 : 8k    disparity 8b + k, k = 0 to 7
+7:0          disparity 8b
+63:56        disparity 8b + 7
+===========  ==============================
+
+A score frame has PAIRS x LINES x 192 x D/8 beats (8,847,360 for the camera
+frame at D = 64). Its first beat carries ``cost_first`` = 1, and
+``cost_frame`` and ``cost_near`` are read on that beat only.
+
+
+-----------
+Weight link
+-----------
+
+Each strip pixel takes five beats, in the same pixel order as the scores,
+holding 20 bytes. Byte 5r + k is weight w_k of direction r (r = 0 left,
+1 upper-left, 2 up, 3 upper-right, and k = 0 to 4). Beat j (0 to 4) carries
+bytes 4j to 4j + 3, with byte 4j in bits 7:0. The resulting byte map is given
+in the following table.
+
+====  ==========  ==========  ==========  ==========
+beat  bits 7:0    15:8        23:16       31:24
+====  ==========  ==========  ==========  ==========
+0     left w0     left w1     left w2     left w3
+1     left w4     UL w0       UL w1       UL w2
+2     UL w3       UL w4       up w0       up w1
+3     up w2       up w3       up w4       UR w0
+4     UR w1       UR w2       UR w3       UR w4
+====  ==========  ==========  ==========  ==========
+
+Each weight is an unsigned Q0.8 fraction (value/256). The source keeps
+w0 + w1 + w2 + w3 + w4 at most 256 for each pixel and direction. The block
+does not check the sum, and its saturation at 255 covers any sum. A weight
+frame has PAIRS x LINES x 192 x 5 beats (5,529,600 for the camera frame), and
+its first beat carries ``weight_first`` = 1.
+
+The weights of a line must be complete before the first score pixel of that
+line issues, so the weight source runs about one line (960 beats) ahead of
+the score source. The block lets it run at most one line ahead.
+
+
+-----------
+Output link
+-----------
+
+For each strip pixel with index 16 to 95, in processing order, the output
+link sends D/8 beats. Beat b carries the results for the disparities 8b to
+8b + 7 with the byte map of the score link. ``disp_first`` is 1 on the first
+beat of a frame's output, and ``disp_frame`` and ``disp_near`` carry the
+frame's number and D flag on every beat. A frame's output has
+PAIRS x LINES x 160 x D/8 beats (7,372,800 for the camera frame at D = 64).
+
+A frame whose score frame is dropped or abandoned (section 6) leaves a prefix
+of its output on the link, and the next frame's output starts with
+``disp_first``.
+
+
+-------------------
+Framing and pairing
+-------------------
+
+Each input link counts the beats of its frame from the frame's geometry and
+D. A link waits for a first beat after a reset, after its frame ends and
+after its frame is dropped or abandoned. The framing rules are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - beat
+     - outcome
+   * - link waiting, no first flag
+     - accepted and discarded, no flag set
+   * - link waiting, first flag
+     - frame starts, number (and D on the score link) read from this beat
+   * - frame in progress, no first flag
+     - beat used, the frame ends after its last beat
+   * - frame in progress, first flag (off count)
+     - framing flag set (SCORE_FRAMING or WEIGHT_FRAMING), the frame in
+       progress abandoned, a new frame started from this beat
+
+The scores of frame F are aggregated with the weights of frame F. When a
+score frame with number F_s starts, ``u_seq`` waits until the next line of
+weights is complete, takes the number F_w of the weight frame that it belongs
+to, and computes delta = (F_w - F_s) mod 4. The outcomes are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - delta
+     - outcome
+   * - 0, and that line is the first of its weight frame
+     - the frames pair
+   * - 0, and the first line of the weight frame was already used
+     - score frame dropped (beats discarded until the next ``cost_first``),
+       FRAME_DROPPED set
+   * - 1 or 2 (weights ahead)
+     - score frame dropped, FRAME_DROPPED set
+   * - 3 (scores ahead)
+     - weight frame abandoned (beats discarded until the next
+       ``weight_first``, its lines invalidated), FRAME_DROPPED set, pairing
+       tried again with the next weight frame
+
+If the weight frame paired with the score frame in progress is abandoned
+(``weight_first`` off count), the score frame is dropped at once. Pixels
+already issued complete and are output, and FRAME_DROPPED is set.
+
+D of a frame is ``cost_near`` of its first score beat and travels with every
+pixel to ``disp_near``, so frames with different D can follow each other
+without a gap, and the score source and the block always use the same D for
+a frame.
+
+For example, a core reset in the last line of frame N, after the first line
+of frame N + 1's weights was taken, makes the weight link resume at frame
+N + 2 and the score link at frame N + 1. Then delta = 1, score frame N + 1
+is dropped and frame N + 2 pairs.
+
+The score frame takes its length from the geometry of the weight frame that
+it pairs with. FRAME_DONE is set, and FRAME_COUNT incremented, when the last
+output beat of a complete frame transfers.
+
+
+------------
+AHB-Lite bus
+------------
+
+The register bank is an AHB-Lite slave with 32-bit data and a 12-bit
+address. A transfer is taken at a rising ``hclk`` edge A where ``hsel``,
+``hready``, ``htrans[1]`` and the block's own ``hreadyout`` are all 1, so
+NONSEQ and SEQ behave alike and IDLE and BUSY are never taken. A transfer is
+legal when ``hsize`` = 3'b010, ``haddr[1:0]`` = 0 and the offset is one of
+the seven of section 8 (0x000 to 0x018). All 12 address bits are decoded, so
+no register has an alias (0x804 gets ERROR). An illegal transfer gets the
+two-cycle ERROR response and has no effect.
+
+The responses are given in the following table, for a transfer taken at
+edge A. Each column gives ``hreadyout`` and ``hresp`` in the cycle that
+starts at the edge named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - transfer taken at A
+     - waits
+     - from A
+     - from A+1
+     - from A+2
+   * - write
+     - 0
+     - 1, OKAY
+     -
+     -
+   * - read
+     - 1
+     - 0, OKAY
+     - 1, OKAY
+     -
+   * - read taken at the end of a write's data phase
+     - 2
+     - 0, OKAY
+     - 0, OKAY
+     - 1, OKAY
+   * - illegal read or write
+     - 1
+     - 0, ERROR
+     - 1, ERROR
+     -
+   * - IDLE, BUSY, ``hsel`` 0 or ``hready`` 0
+     - 0
+     - 1, OKAY
+     -
+     -
+
+A write's ``hwdata`` is sampled at A+1. Read data is valid in the read's
+last data cycle only (A+1 to A+2 with one wait state). A read whose address
+phase is the data phase of a write, to any address, gets the second wait
+state so that it includes that write. A read with one or more cycles between
+it and a write needs one wait state and also sees the write, so every read
+returns the value after all earlier writes. ``hrdata`` is 0 in every other
+cycle, and for an illegal read. During the first ERROR cycle the master may
+replace its next transfer with IDLE, as AHB-Lite allows.
+
+The effects of a legal write taken at A are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - effect
+     - when
+   * - register word written, IRQ_STATUS bits cleared
+     - edge A+2
+   * - ``irq`` after a write to IRQ_STATUS or IRQ_ENABLE
+     - edge A+3
+   * - STATUS.CONFIG_BUSY set by a write to CONTROL or FRAME_SIZE
+     - edge A+2, so a read right behind the write shows it
+   * - configuration request raised
+     - edge A+4, if no send is in flight
+   * - core copy of the configuration loaded
+     - about 11 ``clk`` edges (13 ns) after A
+   * - STATUS.CONFIG_BUSY cleared
+     - about 11 ``hclk`` cycles after A, if no other send is queued
+
+Writes to ID, STATUS and FRAME_COUNT are OKAY without a wait state and have
+no effect.
+
+
+---------
+Registers
+---------
+
+The registers are 32-bit words. Unused bits read 0 and are ignored on
+writes. The register map is given in the following table.
+
+======  ===========  ======  ==========  ==============================
+offset  name         access  reset       contents
+======  ===========  ======  ==========  ==============================
+0x000   ID           RO      0x53474101  identification
+0x004   CONTROL      RW      0x00000001  ENABLE
+0x008   FRAME_SIZE   RW      0x02CF0007  PAIRS - 1, LINES - 1
+0x00C   STATUS       RO      0x00000000  state of the core
+0x010   IRQ_STATUS   RW1C    0x00000000  interrupt events
+0x014   IRQ_ENABLE   RW      0x00000000  interrupt enables
+0x018   FRAME_COUNT  RO      0x00000000  frames completed
+======  ===========  ======  ==========  ==============================
+
+The fields are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 18 8 52
+
+   * - register
+     - bits
+     - field
+     - reset
+     - meaning
+   * - CONTROL
+     - 0
+     - ENABLE
+     - 1
+     - 0 stops each input link at the end of its frame in progress
+   * - FRAME_SIZE
+     - 2:0
+     - PAIRS_M1
+     - 7
+     - strip pairs per frame, minus 1
+   * - FRAME_SIZE
+     - 25:16
+     - LINES_M1
+     - 719
+     - lines per frame, minus 1
+   * - STATUS
+     - 0
+     - BUSY
+     - 0
+     - a score frame is open on the link or in issue, or pixels, credits or
+       output beats are still in the core
+   * - STATUS
+     - 1
+     - NEAR
+     - 0
+     - D is 32 in the frame in progress, or in the last one
+   * - STATUS
+     - 3:2
+     - FRAME
+     - 0
+     - number of that frame
+   * - STATUS
+     - 4
+     - CONFIG_BUSY
+     - 0
+     - a configuration send is queued or in flight, or the core holds no
+       configuration
+   * - STATUS
+     - 5
+     - CONFIGURED
+     - 0
+     - the core holds a configuration
+   * - IRQ_STATUS
+     - 0
+     - FRAME_DONE
+     - 0
+     - the last output beat of a complete frame transferred
+   * - IRQ_STATUS
+     - 1
+     - SCORE_FRAMING
+     - 0
+     - ``cost_first`` off count
+   * - IRQ_STATUS
+     - 2
+     - WEIGHT_FRAMING
+     - 0
+     - ``weight_first`` off count
+   * - IRQ_STATUS
+     - 3
+     - FRAME_DROPPED
+     - 0
+     - a frame discarded to realign (section 6)
+   * - IRQ_ENABLE
+     - 3:0
+     - as IRQ_STATUS
+     - 0
+     - 1 passes the event to ``irq``
+   * - FRAME_COUNT
+     - 15:0
+     - COUNT
+     - 0
+     - frames completed since the core reset, wrapping
+
+``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered. Writing 1 to an
+IRQ_STATUS bit clears it, and writing 0 leaves it. CONFIG_BUSY is the only
+STATUS bit kept in the fabric domain. The other STATUS bits, FRAME_COUNT and
+the IRQ_STATUS events come from the core as snapshots (section 9).
+
+
+------------------------
+Configuration and status
+------------------------
+
+CONTROL and FRAME_SIZE travel together to the core over a four-phase request
+and acknowledge handshake with two-flop synchronizers. The configuration is
+loaded into a send buffer when a send starts and held stable while the
+request is high. Any write to CONTROL or FRAME_SIZE queues a send. The
+register bank also sends once after a fabric reset, and again whenever the
+core reports through a synchronized level that it holds no configuration
+(after a core reset). After each send the request stays low for a guard of
+8 ``hclk`` cycles, so sends are at least 9 ``hclk`` cycles apart. The core
+copies what it receives into its pending copy. A frame uses the pending copy
+in place when its first weight beat is accepted, so its geometry and ENABLE
+are fixed for the whole frame.
+
+Status crosses back over a second four-phase handshake that runs
+continuously. Each round carries a snapshot of BUSY, NEAR, FRAME,
+CONFIGURED and FRAME_COUNT and the events since the previous snapshot. The
+core waits 16 ``clk`` cycles after each round, and snapshots arrive every
+27.5 to 30 ns (11 to 12 ``hclk`` cycles). An event reaches IRQ_STATUS 13.5
+to 45 ns after the core raises it, and STATUS and FRAME_COUNT follow the core
+with the same delay. Events accumulate in the core between snapshots, so none
+is lost in normal operation and none is reported twice. FRAME_COUNT in a
+snapshot counts exactly the FRAME_DONE events of that and earlier snapshots.
+
+The guards rest on the crossing bound of one core period (1.176 ns) and on
+the clock periods. With d = 1.176 ns, T_c = 1.176 ns and T_h = 2.5 ns they
+require 8 T_h > 2d + 4 T_c + 3 T_h (20 > 14.6 ns) and
+16 T_c > 2d + 4 T_h + 3 T_c (18.8 > 15.9 ns). Other clock periods need the
+guards recomputed.
+
+
+-------------------
+Resets at the ports
+-------------------
+
+Each reset is synchronized for assertion and release by two flops, which
+give the port stage, and one more flop, which gives the logic stage. The
+port stage clears the flops that drive the handshakes (``cost_ready``,
+``weight_ready``, ``disp_valid``, ``hreadyout``, ``hresp``, ``hrdata``), and
+the logic stage resets the rest one edge later. The clocks must run while
+the resets are asserted. Counting E1 as the first rising edge of the domain's
+clock after the reset port changes (E2 if E1 is metastable), the steps are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - core (``rst_n``)
+     - fabric (``hresetn``)
+   * - port falls, first stage low
+     - E1
+     - E1
+   * - handshake outputs cleared (ready, valid low, ``hreadyout`` 1,
+       ``hresp`` and ``hrdata`` 0)
+     - E3
+     - E3
+   * - logic takes its reset values
+     - E4
+     - E4
+   * - port rises, port stage high
+     - after E2
+     - after E2
+   * - logic stage high
+     - after E3
+     - after E3
+   * - first AHB-Lite transfer performed
+     -
+     - E4
+
+``hresetn`` must stay low for at least two rising ``hclk`` edges. At
+power-up both resets must be asserted together for at least four ``hclk``
+edges, so that both synchronizers are reset before either releases.
+
+The behaviour of every port under each reset alone is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - port
+     - core reset alone (``rst_n``)
+     - fabric reset alone (``hresetn``)
+   * - ``cost_ready``, ``weight_ready``
+     - 0 from E3, before the logic behind them is reset. After the release
+       they stay 0 until the configuration has arrived again, then each link
+       discards beats until its next first beat.
+     - unchanged. The core's frame in progress continues with its own copy
+       of the configuration.
+   * - score and weight inputs
+     - not taken while ready is 0
+     - unchanged
+   * - ``disp_valid``
+     - 0 from E3, without a transfer of the beat it held. Pixels in flight
+       are lost, and the next output starts with ``disp_first`` on the next
+       frame.
+     - unchanged
+   * - ``disp_first``, ``disp_frame``, ``disp_near``, ``disp_data``
+     - not meaningful while ``disp_valid`` is 0
+     - unchanged
+   * - ``disp_ready``
+     - ignored while ``disp_valid`` is 0
+     - unchanged
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - unchanged. STATUS shows the core as before the reset until the first
+       snapshot after the release (30 to 45 ns), which shows BUSY 0,
+       CONFIGURED 0 and FRAME_COUNT 0. CONFIG_BUSY is 1 until the resend has
+       completed.
+     - ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0 from E3 while the
+       master drives IDLE, as AHB-Lite requires in reset. A NONSEQ or SEQ
+       seen in mid-reset is held for at most two edges and then dropped with
+       OKAY.
+   * - ``irq``
+     - unchanged. Events raised in the core in the last snapshot period
+       before the reset can be lost.
+     - 0 from E4, because IRQ_STATUS and IRQ_ENABLE return to 0
+   * - AHB-Lite inputs
+     - transfers are taken normally. An access in the first cycle after
+       ``rst_n`` rises is a normal access.
+     - an access in the first cycles after the release is held and then
+       performed (table below)
+   * - register contents
+     - unchanged. A send in flight is completed by the core after its
+       release, and the resend follows.
+     - reset values from E4. STATUS and FRAME_COUNT read 0 until the first
+       snapshot (at most about 45 ns). The reset configuration (PAIRS 8,
+       LINES 720, ENABLE 1) is sent 8 ``hclk`` cycles after the logic stage
+       rises and applies to the core's next frame.
+
+The address-phase capture flops have no reset, so a transfer taken in the
+first three cycles after ``hresetn`` rises is captured, held with
+``hreadyout`` 0 and performed at E4. Its wait states are given in the
+following table.
+
+======================  ===========  ==========  ============================
+address phase taken at  write waits  read waits  illegal, ``hreadyout`` 0
+======================  ===========  ==========  ============================
+E1                      3            4           4 cycles, then ERROR
+E2                      2            3           3 cycles, then ERROR
+E3                      1            2           2 cycles, then ERROR
+E4 or later             0            1           1 cycle, then ERROR
+======================  ===========  ==========  ============================
+
+For an illegal transfer ``hresp`` is 1 in the last cycle with ``hreadyout``
+0 and in the following cycle with ``hreadyout`` 1, as in a normal ERROR
+response. A transfer whose data phase is in progress when ``hresetn`` falls
+may or may not be performed, and the reset values replace its effect.
+
+In ``test_mode`` both synchronizers are bypassed and the reset ports act
+directly.
+
+
+------------------
+Requests that meet
+------------------
+
+Where two requests can meet on one address, register or resource, the
+outcome is given in the following table, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - write to CONTROL or FRAME_SIZE during a frame
+     - The frame keeps its own copy. The new values apply from the first
+       frame whose first weight beat is accepted after the core has loaded
+       them.
+   * - write to CONTROL or FRAME_SIZE near a frame's first weight beat
+     - The order is free. The frame uses either the old or the new
+       configuration, never part of each.
+   * - CONTROL and FRAME_SIZE written one after the other
+     - Two sends. A frame that starts between them uses the first, so
+       software that changes both writes them while ENABLE is 0, or between
+       frames.
+   * - write to CONTROL or FRAME_SIZE while a send is in flight
+     - Exactly one more send is queued. It takes the register values when
+       its buffer is loaded, so several writes during one send give one
+       more send, and the core always ends with the last values written.
+   * - first beat off count on the score link
+     - SCORE_FRAMING set, the score frame abandoned (its output stops), and
+       a new score frame started from this beat and paired by number.
+   * - first beat off count on the weight link
+     - WEIGHT_FRAMING set, the weight frame abandoned, a score frame paired
+       with it dropped (FRAME_DROPPED), and a new weight frame started from
+       this beat.
+   * - first beats on both links in one cycle
+     - The order is free, and pairing by number decides.
+   * - back-pressure on any link
+     - No beat is lost or repeated (section 2).
+   * - IRQ_STATUS write of 1 and an event on the same bit at the same edge
+     - The bit stays set.
+   * - IRQ_STATUS write of 1 to one bit and an event on another
+     - The written bit clears and the other is set.
+   * - read of STATUS or FRAME_COUNT while the core changes them
+     - The read returns the last snapshot (13.5 to 45 ns old). Which side of
+       a change in the core it shows is free.
+   * - write to ID, STATUS or FRAME_COUNT
+     - Ignored with OKAY. The next read returns the current value.
+   * - read right after a write to the same register
+     - Two wait states, returns the value after the write.
+   * - read of STATUS right after a write to CONTROL or FRAME_SIZE
+     - Two wait states, CONFIG_BUSY is 1.
+   * - access in the first cycle after ``hresetn`` rises
+     - Held with ``hreadyout`` 0 and performed at E4 (section 10).
+   * - access in the first cycle after ``rst_n`` rises
+     - A normal access. STATUS shows the reset core from the first snapshot
+       after the release.
+   * - link beat in the first cycles after ``rst_n`` rises
+     - Not taken (ready 0) until the configuration has arrived, then
+       discarded unless it carries the first flag.
+   * - core reset during a configuration send
+     - The core completes the send after its release, and the resend
+       follows. The core ends with exactly the register values.
+   * - fabric reset during a configuration send
+     - The core may take the send or not. The reset configuration follows,
+       and the core ends with it.
+
+
+-------------
+Scan and test
+-------------
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) the 16 chains shift at up
+to 100 MHz, ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``clk`` and
+``scan_in[15]`` to ``scan_out[15]`` on ``hclk``. ``scan_en`` holds every
+SRAM enable low and opens every clock gate. In the functional mode both
+``scan_en`` and ``test_mode`` are 0.

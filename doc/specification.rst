@@ -1,0 +1,898 @@
+=================================
+Orpharion-SGA Block Specification
+=================================
+
+.. sectnum::
+   :suffix: .
+
+.. contents:: Contents
+   :depth: 1
+   :local:
+
+
+------
+Design
+------
+
+Orpharion-SGA is the semi-global cost aggregation block of the stereo depth
+SoC. It receives 8-bit matching scores for 64 disparities per pixel from the
+matching-cost block and, for every pixel and direction, five guidance weights
+from the guidance network. It aggregates the scores along four causal
+directions (left, upper-left, up and upper-right) and sends the maximum over
+the directions to the disparity-regression block. The block is sized for one
+1280 x 720 camera pair at 60 frames/s. A near-field setting aggregates 32
+disparities instead of 64.
+
+The block is hardened in ASAP7 as one flat block (``orpharion_sga``) at
+850 MHz, with about 50,000 placed cells and ten SRAM macros, inside an
+L-shaped outline. Its ports, link protocols and registers are given in the
+Orpharion-SGA Interface Specification.
+
+A frame is processed in vertical strips of 96 columns stepped by 80, two
+strips at a time and interleaved by pixel. The first 16 columns of a strip
+let the recurrences settle and the last 80 are output. Each direction engine
+has ``LANES`` lanes (6 by default, 5 to 7 legal), and every lane updates one
+disparity per cycle. A strip pixel therefore takes G cycles, where
+
+.. math::
+
+   G = \left\lceil D / \mathrm{LANES} \right\rceil
+
+and D is 64, or 32 in the near-field setting. Group g of a pixel covers the
+disparities g LANES to g LANES + LANES - 1, and lanes beyond D - 1 are idle.
+
+
+----------
+Throughput
+----------
+
+With the output link ready and both input links keeping up, strip pixels
+issue every G cycles without a gap, within a line, across the lines and pairs
+of a frame and across frames whose weights are ready. The rate at 850 MHz is
+850/G M strip pixels/s. A 1280 x 720 frame holds 1280 x 720 x 96/80 =
+1,105,920 strip pixels, so 60 frames/s needs
+
+.. math::
+
+   1280 \times 720 \times 60 \times 96/80 = 66.4 \times 10^6
+   \text{ strip pixels/s.}
+
+The rate for each legal lane count is given in the following table.
+
+=====  =========  ===========  ==========  =========  ===========  ==========
+LANES  G (D=64)   M pixels/s   frames/s    G (D=32)   M pixels/s   frames/s
+=====  =========  ===========  ==========  =========  ===========  ==========
+5      13         65.4         59.1        7          121.4        109.8
+6      11         77.3         69.9        6          141.7        128.1
+7      10         85.0         76.9        5          170.0        153.7
+=====  =========  ===========  ==========  =========  ===========  ==========
+
+The default build (6 lanes) exceeds the 66.4 M pixels/s limit by 16%. A
+5-lane build is legal but misses the limit by 1.5% and would be recorded as a
+miss. The tightest setting for the pipeline is G = 5 (D = 32 with 7 lanes).
+
+Per strip pixel the score link carries D/8 beats, the weight link 5 beats and
+the output link D/8 beats for 160 of every 192 pixels. At D = 64 and G = 11
+the links are busy 73%, 45% and 61% of the cycles. At G = 5 the weight link
+needs every cycle, so at that setting any pause of the weight source costs
+throughput.
+
+In steady state the first output beats of consecutive output pixels are
+exactly G cycles apart inside each run of 160 output pixels of a line (with
+``disp_ready`` held at 1 and the inputs never starving). Across a line, pair
+or frame boundary they are 33G apart, because the 32 warm-up pixels between
+them issue at the same interval. The testbench checks this interval as well
+as the average rate, and its workload run measures 77.3 strip pixels/us at
+6 lanes in RTL simulation.
+
+
+---------------
+Frame and strip
+---------------
+
+The frame size is configured as PAIRS strip pairs (1 to 8) and LINES lines
+(1 to 1024). The frame is 160 PAIRS columns wide, and the camera setting is
+PAIRS = 8 and LINES = 720, which are the reset values. A frame holds
+2 PAIRS strips, and strip s covers the frame columns 80s - 16 to 80s + 79.
+Index i of strip s (0 to 95) is frame column
+
+.. math::
+
+   x = 80 s - 16 + i
+
+The strip column map for the first, second and last strip of the camera
+frame is given in the following table.
+
+=====  ================  ==================  =====================
+strip  warm-up, i 0-15   output, i 16-95     source of warm-up
+=====  ================  ==================  =====================
+0      -16 to -1         0 to 79             off the frame
+1      64 to 79          80 to 159           strip 0 output
+15     1184 to 1199      1200 to 1279        strip 14 output
+=====  ================  ==================  =====================
+
+The output columns 80s to 80s + 79 of all strips cover frame columns 0 to
+160 PAIRS - 1 exactly once. The warm-up columns of strip 0 lie left of the
+frame and hold whatever scores the source sends there. The boundary rule at
+frame column 0 (section 5) keeps them out of every output.
+
+Strip pixels are processed in the following order, where strips A = 2p and
+B = 2p + 1 form pair p.
+
+.. code-block:: text
+
+   for p in 0 .. PAIRS-1
+     for y in 0 .. LINES-1
+       for i in 0 .. 95
+         pixel (A, y, i)
+         pixel (B, y, i)
+
+Only the previous line of the current pair is held, which fixes the pair
+order. A line of a pair is 192 strip pixels, or 192 G cycles.
+
+
+----------
+Arithmetic
+----------
+
+For direction r, pixel p, disparity d (0 to D - 1) and the previous pixel q
+along r, the aggregated score is
+
+.. math::
+
+   S = T(C(p,d), w_0) + T(A_r(q,d-1), w_1) + T(A_r(q,d), w_2)
+       + T(A_r(q,d+1), w_3) + T(M_r(q), w_4)
+
+.. math::
+
+   A_r(p,d) = \min\left(255, \left\lfloor (S + 8) / 16 \right\rfloor\right)
+
+where C is the score, w0 to w4 are the five weights of pixel p and direction r
+(unsigned Q0.8, value/256), and M_r(q) is the maximum of A_r(q, d) over
+d = 0 to D - 1. The output is
+
+.. math::
+
+   O(p,d) = \max_r A_r(p,d)
+
+T is the 8 x 8 truncated product of a score s and a weight W, in units of
+2^-4. With s_i and W_j the bits of the operands,
+
+.. math::
+
+   T(s, W) = \sum_{i+j \ge 4} s_i W_j \, 2^{\,i+j-4}
+           + \sum_{i+j = 3} s_i W_j
+
+The first sum keeps the partial-product columns of weight 2^-4 and up
+(columns 4 to 15 of the integer product s W). The second adds the four
+partial products of the 2^-5 column into the 2^-4 column. This is the
+variable correction described in "Truncated multipliers in DCT and IDCT
+accelerators", section 2.4. It keeps a product with a zero operand at zero,
+which the boundary rules rely on.
+
+The five products are added exactly. Adding 8 and shifting by four bits
+rounds half up, and the result saturates at 255. T is at most 4,065
+(at s = W = 255, against 4,064.06 for the exact product) and fits 12 bits. S
+fits 15 bits. Against the exact product s W/16, T errs by -0.5625 to +1.0625
+units. With the weights inside their rule (w0 + ... + w4 at most 256) S is at
+most 4,084, which rounds to 255, so the saturation acts only when a source
+breaks that rule. The block does not check the rule.
+
+
+--------------
+Boundary rules
+--------------
+
+A missing operand is 0, so its product is 0. Three rules apply.
+
+1. Missing previous pixel. Every A_r(q, .) term and M_r(q) are 0 when q does
+   not exist. For left and upper-left, q is missing at index 0 of every strip
+   and at index 16 of strip 0 (frame column 0). For upper-right it is missing
+   at index 95. For upper-left, up and upper-right it is missing on line 0 of
+   each pair. The warm-up columns of strip 0 are therefore never used by an
+   output.
+
+2. Missing neighbour disparity. A_r(q, d-1) is 0 at d = 0 and A_r(q, d+1) is
+   0 at d = D - 1.
+
+3. D = 32. The disparities 32 to 63 are neither read, written nor output, and
+   M_r(q) is taken over 0 to 31 only.
+
+The previous pixel q of (y, i) is (y, i - 1) for left, (y - 1, i - 1) for
+upper-left, (y - 1, i) for up and (y - 1, i + 1) for upper-right, always in
+the same strip.
+
+
+-----
+Units
+-----
+
+The block contains the units in the following table. Every unit is one
+module, and the instance names are those that the floorplan scripts query.
+
+================================  ===============  ==========================================
+unit                              instance         contents
+================================  ===============  ==========================================
+strip sequencer                   u_seq            score buffer (two pixels), frame, pair,
+                                                   line and index counters, pairing, issue,
+                                                   output credit
+weight-row writer                 u_wrow           weight buffer, word assembly, weight RAM,
+                                                   per-pixel weights
+left engine                       u_dir_left       lanes, pixel store in flops, M per strip,
+                                                   w4 M term
+upper-left engine                 u_dir_upleft     lanes, lane store, M per strip, w4 M term
+up engine                         u_dir_up         lanes, lane store, M per strip, w4 M term
+upper-right engine                u_dir_upright    lanes, lane store, M per strip, w4 M term
+previous-line state controller    u_state          nine state RAMs, reads ahead, maximum of
+                                                   the previous-line pixel, write buffers
+direction merge and output        u_merge          maximum over directions, beat packing,
+                                                   output FIFO, output register
+registers                         u_regs           AHB-Lite slave, register bank, crossings
+================================  ===============  ==========================================
+
+The RAM wrappers are ``u_wrow/u_ram`` (fakeram7_256x256) and
+``u_state/u_ram_ul0`` to ``u_ram_ul2``, ``u_ram_up0`` to ``u_ram_up2`` and
+``u_ram_ur0`` to ``u_ram_ur2`` (fakeram_256x128). The reset synchronizers are
+``u_rst_core`` and ``u_rst_fab`` at the top level.
+
+Every issued pixel carries a tag (strip, index, line, D, frame number, first
+and last group) through the engines, ``u_state`` and ``u_merge``, so a frame
+with another D can follow the previous one without a gap. A score frame ends
+after the number of beats given by the geometry of the weight frame that it
+pairs with.
+
+
+-------------
+Lane pipeline
+-------------
+
+A pixel issues from ``u_seq`` one group per cycle. Let S be the cycle in
+which the sequencer's group register holds group 0 of a pixel, and
+T = S + 3 the cycle in which that group is in the lane L0 registers. Every
+lane has the four stages in the following table.
+
+=====  =====  ==================================================================
+stage  cycle  function
+=====  =====  ==================================================================
+L0     T      operands: C, the three previous scores, the lane's copy of w0-w3
+L1     T+1    four truncated products, compressed to carry-save form
+L2     T+2    sum with the shared w4 M term, resolved
+L3     T+3    rounded, saturated and registered result
+=====  =====  ==================================================================
+
+Each lane copies w0 to w3 with the first group of a pixel, so the fanout of a
+weight bit stays inside one lane. The shared term T(M(q), w4) + 8, which also
+carries the rounding constant, is formed once per pixel in the L0 cycle of
+the first group, from the strip's M register and the pixel's own w4. It is
+registered at T + 1 in carry-save form (two 15-bit vectors) and added on the
+L1 to L2 step of every group of the pixel. A missing q gives the term 8.
+
+A lane without a disparity in a cycle (lanes beyond D - 1, and idle cycles)
+has its L0 to L3 clock gates closed, so the operands of its multipliers hold
+and no gate is needed in front of them.
+
+Horizontal recurrence
+~~~~~~~~~~~~~~~~~~~~~
+
+The left engine closes a loop from one pixel to the next pixel of the same
+strip. Let c be the cycle in which the last group of pixel x of strip A is in
+L0. The other strip's pixel takes the next G cycles, so the first group of
+pixel x + 1 of strip A is in L0 at c + G + 1 at the earliest and needs M(x)
+there. The loop at G = 5, the tightest setting, is worked in the following
+table.
+
+=========  ======================================================================
+cycle      event
+=========  ======================================================================
+c          last group of A(x) in L0
+c+3        its results in L3
+c+4        group maximum over the active lanes registered
+c+5        M(x) final in the M register of strip A
+c+6        first group of A(x+1) in L0 (c + G + 1), w4 M(x) + 8 formed
+c+7        term registered and added on the L1 to L2 step (c + G + 2)
+=========  ======================================================================
+
+M is final at c + 5 and needed at c + G + 1, which leaves G - 4 cycles of
+slack, one at G = 5 and six or more at D = 64. The limit that the weighted
+maximum reach the next pixel within nine cycles of the last group entering
+the lanes is therefore met at every setting. Note that at G = 5 and
+G = 6 the next pixel takes the term at c + 7 and c + 8, so at those settings
+the loop has to close earlier than nine cycles. M is kept for each strip
+because the other strip's pixel finishes in between. One w4 M register per
+engine is enough, because consecutive pixels use it in disjoint cycles.
+
+The neighbour bytes of pixel x are written into the engine's own store
+(2 strips of 64 bytes, byte g LANES + k from lane k in group g) at T + g + 4
+and read 2G cycles after their group entered L0, so they have 2G - 5 cycles
+of slack (five at G = 5). The upward directions read their previous-line
+pixel ahead (section 10) and have no such loop.
+
+
+--------------
+Engine latency
+--------------
+
+Every engine sees the same chain of registers from the sequencer to the
+merge, so ``u_merge`` compares one pixel and group of all four engines in the
+same cycle. The chain is given in the following table, and it is the same for
+``u_dir_left``, ``u_dir_upleft``, ``u_dir_up`` and ``u_dir_upright``.
+
+=====  ================================================  ==========
+cycle  register                                          unit
+=====  ================================================  ==========
+S      group register (group, entry, pixel tag)          u_seq
+S+1    issue register (LANES scores, masks, tag)         u_seq
+S+2    broadcast register, one per engine                each engine
+S+3    L0                                                lanes
+S+4    L1                                                lanes
+S+5    L2                                                lanes
+S+6    L3                                                lanes
+S+7    maximum over the four directions                  u_merge
+S+8    packed beat and FIFO write enable                 u_merge
+S+9    FIFO entry                                        u_merge
+S+10   output register (``disp_valid``)                  u_merge
+=====  ================================================  ==========
+
+Each engine therefore has seven register stages from the group register to
+the merge: the issue register, its broadcast register and the four lane
+stages. The weights take two registers as well, the weight register in
+``u_wrow`` (S + 1, loaded when the pixel starts) and the engine's weight
+register (S + 2, loaded with the first group).
+
+
+-------------------------
+Output buffer and latency
+-------------------------
+
+``u_merge`` packs LANES bytes per cycle into 8-byte beats (at most seven
+bytes wait for the next group) and writes them into a FIFO of 24 entries of
+69 bits (data, first, last, frame number, D flag). The FIFO feeds the
+two-entry output register whenever its second entry is empty, so
+``disp_ready`` only steers the output and skid registers and their valid
+bits, and ``disp_valid`` has a flop of its own.
+
+``u_seq`` starts with 24 credits, needs 8 before it issues an output pixel
+(index 16 and up) and takes D/8. A credit returns, registered, for each beat
+that leaves the FIFO, about 11 cycles after the group that made the beat was
+issued. At full rate with ``disp_ready`` held at 1 at most about 17 credits
+are out at once (16 at G = 11), so the 24 entries keep the issue running at
+every G. Full rate was measured at G = 10 and G = 5 in RTL simulation.
+
+With the first line of weights complete, the first output beat of a frame
+follows its first score beat by 32G + 22 cycles at D = 64 and 32G + 18 at
+D = 32, because the 32 warm-up pixels of strips A and B come first. The
+figures are given in the following table.
+
+=====  ======  ======
+LANES  D = 64  D = 32
+=====  ======  ======
+5      438     242
+6      374     210
+7      342     178
+=====  ======  ======
+
+At 7 lanes a D = 64 frame directly after a D = 32 frame starts two cycles
+late, because its first 64-byte pixel can be written only as the last 32-byte
+pixels leave the two-pixel score buffer. No other frame, pair or line
+boundary loses a cycle. A first beat off count, a dropped score frame or a
+dropped weight frame holds the score link and the issue for one cycle.
+
+
+--------
+Memories
+--------
+
+All memories are ASAP7 kit macros behind wrappers. They are listed in the
+following table.
+
+========================  ================  =====  ============  =======================
+use                       macro             count  size (um)     organisation
+========================  ================  =====  ============  =======================
+upward previous line      fakeram_256x128   9      16.72 x 84.0  three per direction
+weight rows               fakeram7_256x256  1      33.25 x 84.0  two halves of 128 words
+========================  ================  =====  ============  =======================
+
+The macros have a typical-corner timing model only. Their timing is derated
+by 10%, and every figure that rests on their timing is an estimate. The RAM
+clock pins are on the free-running core clock, and the enables are low
+unless a RAM is accessed.
+
+State RAMs
+~~~~~~~~~~
+
+The upper-left, up and upper-right engines each need the previous line of
+both strips of the pair, at 64 bytes per pixel. The capacity follows as
+
+.. math::
+
+   3 \times 2 \times 96 \times 512 = 294{,}912 \text{ bits}
+   = 9 \times 256 \times 128
+
+so each direction has three RAMs (768 words of 128 bits, 192 pixels of four
+words) and the nine macros are filled exactly. Only one line per strip is
+held, so pixel (y, i) is written to the slot that held (y - 1, i). The left
+engine keeps its state in flops.
+
+The address map is the same for the three directions. The pixel slot is
+96 times the strip within the pair (0 or 1) plus the index. Slot n lies in
+RAM n/64 (0 to 2) at address 4 (n mod 64) + w, where word w holds the
+disparities 16w to 16w + 15. A D = 32 pixel uses words 0 and 1 only. The
+three RAMs of a direction share one address, write data and read data
+register, and each has its own enable flop.
+
+Every pixel start opens an access window of the state controller. Window
+slot k loads the RAM input registers at the edge that ends cycle S + k. In
+the window of pixel j the controller reads q of pixel j + 1 (for each
+direction whose q exists) and writes pixel j - 1 (unless it lies on the last
+line of its pair, which is never read). The slots are given in the following
+table.
+
+======  =============  ==============  =====================================
+D       read slots     write slots     accesses per direction and window
+======  =============  ==============  =====================================
+64      1, 2, 3, 4     5, 6, 7, 8      8 in a window of G >= 10 cycles
+32      2, 3           5, 6            4 in a window of G >= 5 cycles
+======  =============  ==============  =====================================
+
+A direction makes at most one access per cycle, and no cycle holds both a
+read and a write. At D = 32 and G = 5 the writes of one window (S + 6 and
+S + 7) still fall before the reads of the next (S + 8 or later).
+
+Weight RAM
+~~~~~~~~~~
+
+A line of a pair needs 192 pixels x 160 bits = 30,720 bits, or 120 words of
+256 bits. The weight RAM is split into two halves of 128 words, each holding
+one line (120 words used), so the weights of line y + 1 are written while
+those of line y are read. Beats are assembled eight to a word in the RAM
+write register and the word is written in the cycle after its eighth beat.
+A half is claimed by the first beat of its line, marked full when word 119 is
+written and released when word 119 is read. The reader keeps a window of two
+words, from which the five beats of each pixel are selected when the pixel
+starts. Per strip pixel the RAM sees 5/8 of a write and 5/8 of a read,
+1.25 accesses in G cycles. A write has the port, and reads wait for a free
+cycle.
+
+Read lead
+~~~~~~~~~
+
+The previous-line pixel of a consumer pixel is read in the window of its
+predecessor, and its maximum M is formed as the words arrive. A read in slot
+k has its address at the RAM at S + k + 1, its data in the read data
+register at S + k + 3, the first maximum stage at S + k + 4 and M at
+S + k + 5. The consumer has T >= S + G + 3 and needs M in that cycle to form
+its w4 M term. The resulting lead, counted from the first read address to T
+at back-to-back issue, is given in the following table. It is the same for
+the three upward directions.
+
+======  ==========  ===================  ================  ========================
+D       G           first read address   M final           spare cycles at T
+======  ==========  ===================  ================  ========================
+64      10, 11, 13  T - G - 1            S + 9             G - 6 (4, 5 and 7)
+32      5, 6, 7     T - G                S + 8             G - 5 (0, 1 and 2)
+======  ==========  ===================  ================  ========================
+
+At D = 32 with 7 lanes M is final in the cycle it is used (the first read at
+T - 5), so one more register stage between a state RAM and its engine would
+need the reads one slot earlier. Each upward engine loads the word into its
+lane store at the end of S + k + 3, after the previous pixel of the strip has
+made its last L0 load.
+
+Write order
+~~~~~~~~~~~
+
+No write may overtake a read of the same address. Because writes trail by
+one pixel (pixel j - 1 is written in the window of pixel j, after that
+window's reads), each direction is safe as follows.
+
+* Up. Pixel (y, i) reads slot i in the window of its predecessor and writes
+  it in the window of its successor.
+* Upper-right. Slot i of line y - 1 is read by pixel (y, i - 1), long before
+  pixel (y, i) writes it.
+* Upper-left. Slot i is read by pixel (y, i + 1), two pixels after (y, i) in
+  issue order, so its read lies in the window of the successor of (y, i).
+  That is the window in which (y, i) is written, after the read. The new
+  pixel of (y, i) is held in the direction's write buffer (64 bytes) until
+  then, which is why every direction's writes trail by one pixel.
+* Line y + 1 reads slot i at least 190 pixel starts after line y wrote it.
+
+The write of the last pixel before a pause waits for the next pixel start.
+It is needed only by later pixels, which open windows of their own first.
+
+
+----------------
+Clocks and modes
+----------------
+
+The block has two asynchronous clocks, given in the following table. The
+names are used in the constraints and the sign-off limits.
+
+======  ====  ========  ==================  ========  ===============================
+clock   port  SDC name  func                shift     contents
+======  ====  ========  ==================  ========  ===============================
+core    clk   core_clk  1.176 ns (850 MHz)  10 ns     datapath, links, SRAMs
+fabric  hclk  fab_clk   2.5 ns (400 MHz)    10 ns     AHB-Lite slave, register bank
+======  ====  ========  ==================  ========  ===============================
+
+The two modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
+``shift`` (``scan_en`` = 1, ``test_mode`` = 1). The core clock is set by the
+strip pixel rate. Configuration crosses from fabric to core over a four-phase
+request and acknowledge handshake with two-flop synchronizers, and status
+crosses back the same way, so every data bus that crosses is qualified.
+Every crossing and asynchronous input is bounded by one core period
+(1.176 ns) of maximum delay with clock latency ignored, and is excluded from
+hold checks.
+
+The core tree has its skew held to 80 ps over the registers. It feeds the
+SRAMs from a tap of their own about 40 ps ahead of the registers at their
+pins, because their inputs need 50 ps of hold and a flop next to the pins
+gives about 33 ps at the fast corner. Without the early tap about 3,000 hold
+buffers would be needed in the macro channels. The read path absorbs the
+lead, with 0.240 ns clock to output (derated), 0.055 ns setup and 0.040 ns
+lead out of 1.141 ns. These figures are estimates, and the tree has not been
+built yet.
+
+
+------
+Resets
+------
+
+Each domain has an active-low reset port, ``rst_n`` for the core and
+``hresetn`` for the fabric. Both are asynchronous inputs and are synchronized
+for assertion and release, so the clock must run for a reset to take effect.
+Each synchronizer (``sga_reset_sync``) samples its port with two plain flops,
+which give the port stage. One more flop gives the logic stage. The port
+stage clears the flops that drive the link and bus handshakes
+(``cost_ready``, ``weight_ready``, ``disp_valid``, ``hreadyout``, ``hresp``,
+``hrdata``) at the third clock edge after the port falls, and the logic
+stage resets the rest at the fourth, so no port takes a transfer while the
+logic behind it is in reset. No output is gated asynchronously. In
+``test_mode`` both stages follow the port directly. At power-up both resets
+must be asserted together for at least four ``hclk`` edges, so that both
+synchronizers are reset before either releases.
+
+Every flop other than the four synchronizer flops has either no reset or a
+synchronous reset from one of the two stages, so it can be a mux-D scan flop
+(ASAP7 has no scan flop with an asynchronous reset).
+
+A core reset alone clears the pipelines, link buffers, frame state and the
+core's copy of the configuration. The register bank resends the
+configuration when it sees that the core holds none, and the input links
+stay not ready until it has arrived. Pixels in flight are lost.
+
+A fabric reset alone returns every register to its reset value and restarts
+the configuration handshake, after which the register bank sends its reset
+configuration once. The core's frame in progress keeps its own copy, and the
+new configuration applies from the next frame. What each reset does at each
+port is given in the Orpharion-SGA Interface Specification, section 10.
+
+
+----------------------
+Clock gating and power
+----------------------
+
+Flops are gated at two levels. A unit gate at the root of each unit's
+subtree is open while the unit has work in flight, and fine gates under it
+cover the lane stages, the pipeline and tag registers, the score and weight
+buffers, the pixel stores, the FIFO entries and the register words. Every
+gate is an integrated clock gate (ICGx1_ASAP7_75t_L) placed next to its
+registers, with its test enable on ``scan_en``, and every enable comes from a
+flop. The root enables are given in the following table.
+
+================  ==========================================================
+unit              root gate open while
+================  ==========================================================
+u_seq, u_wrow     reset, link ready, configured and enabled, or work held
+engines, u_state  a pixel start or a group in flight, and 14 cycles after
+u_merge           the engines run, or the FIFO, packer or output hold a beat
+u_regs            no root gate, 13 fine gates on words, capture and crossings
+================  ==========================================================
+
+At least 90% of the flops must be behind a gate. A quick synthesis at
+6 lanes puts 15,114 of 15,169 flops (99.6%) behind a gate and 14,016 (92.4%)
+behind two. The ungated flops are the unit enable flops, the link ready
+flops, the reset synchronizers and the handshake state of ``u_regs``.
+
+The unit gates are what close idle power, because the tree above the fine
+gates keeps toggling. The SRAM enables stay low when a unit is idle. The
+power targets, measured from the testbench's activity, are given in the
+following table.
+
+===========================================  ==================  ========
+figure                                       activity            limit
+===========================================  ==================  ========
+full load                                    workload run        basis
+idle standard-cell power, clock running      idle run            <= 15%
+near-field, D = 32 at 60 frames/s            nearfield run       <= 60%
+gated flops                                  netlist             >= 90%
+===========================================  ==================  ========
+
+The idle and near-field figures are ratios of standard-cell power to the full
+load figure.
+
+
+----
+Scan
+----
+
+Scan uses mux-D flops (SDFH) in 16 chains, 15 in the core domain and one in
+the fabric domain, and no chain crosses a domain. ``scan_in[14:0]`` and
+``scan_out[14:0]`` belong to the core chains, and ``scan_in[15]`` and
+``scan_out[15]`` to the fabric chain. The RTL ties ``scan_out`` low. The
+flops are swapped for scan flops of the same drive and Vt after the
+floorplan (15,496 of 15,500), and the chains are stitched by location after
+the first global placement. The flops of each domain are sorted west to
+east and cut into equal chains, each running north along its west half and
+south along its east half. The core chains hold 1,023 or 1,024 flops and the
+fabric chain 141. Each chain connects QN to SI, so every stage inverts.
+
+``scan_en`` drives the test enable of every clock gate, holds every SRAM
+enable low and has its own buffer tree. Only the four reset synchronizer
+flops are not scanned. The first stage of each two-flop synchronizer is
+kept next to its second stage.
+
+
+---------
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L whose bounding box is W x H, with W = 1.6 H. Its
+north-east corner is notched by W/3 x H/2 for the line buffers of the
+rectification block, so the L area is
+
+.. math::
+
+   A_L = W H - \frac{W}{3} \cdot \frac{H}{2} = \frac{5}{6} W H
+
+The starting utilization is 52%, taken as (standard cells + taps + macros)
+over the L area. The area is set from the first synthesis of the complete
+RTL (49,306 cells, 15,413 registers, 8,031.5 um2 of standard cells), with the
+flops counted as the larger scan flops that replace them after the
+floorplan. The terms are given in the following table.
+
+===========================================  =========
+item                                         um2
+===========================================  =========
+9 x fakeram_256x128 (16.72 x 84.0 um)        12,640.3
+1 x fakeram7_256x256 (33.25 x 84.0 um)       2,793.0
+standard cells after the scan swap           9,458.3
+taps and end caps (5,835 cells)              170.1
+sum                                          25,061.7
+===========================================  =========
+
+.. math::
+
+   A_L = \frac{25{,}061.7}{0.52} = 48{,}196 \ \mu m^2,
+   \quad H = \sqrt{\frac{6 A_L}{5 \times 1.6}} = 190.1 \ \mu m,
+   \quad W = 1.6 H = 304.2 \ \mu m
+
+H is rounded to a multiple of 0.54 um, so that H/2 falls on a row edge, and
+W to a multiple of the 0.054 um site, so that 2W/3 falls on a site edge. The
+core is inset by 1.08 um (four rows, 20 sites) on every side. The resulting
+dimensions are given in the following table.
+
+=================================  ==================================
+feature                            size
+=================================  ==================================
+bounding box W x H                 304.074 x 190.080 um (1.5997:1)
+notch, from (202.716, 95.040)      101.358 x 95.040 um
+north arm (west of the notch)      202.716 x 95.040 um
+foot (south half)                  304.074 x 95.040 um
+L area                             48,165.3 um2
+utilization at the floorplan       52.03% (52.6% after placement)
+utilization over the bounding box  43.4%
+=================================  ==================================
+
+Rows are removed in the notch, which is covered by a placement blockage and
+by obstructions on every routing and cut layer. A band of 2.70 um (10 rows
+below the notch and 50 sites west of it) holds no cells either, because the
+routing cells that the notch edge cuts keep only part of their tracks. The
+row just below the notch is cut as well, because its top rail would lie on
+the notch edge.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two groups. The north row fills the north arm along its
+north edge with, from west to east, the weight RAM, UL0 to UL2 and UP0 to
+UP2. The three UR RAMs stand at the east end of the foot, below the notch.
+Macros are placed R0 or MY only, because their pins lie on one vertical M4
+edge (west in R0, east in MY). They stand back to back in pairs, and their
+pin edges face each other across channels that open to the south. The
+placement is given in the following table (origins on 0.048 um steps in y,
+so that the M4 pins lie on M4 tracks).
+
+=================================  ======  =======  =======  =======  =======
+macro                              orient  x0 (um)  y0 (um)  x1 (um)  y1 (um)
+=================================  ======  =======  =======  =======  =======
+u_wrow/u_ram                       MY      1.080    104.976  34.330   188.976
+u_state/u_ram_ul0                  R0      50.330   104.976  67.050   188.976
+u_state/u_ram_ul1                  MY      67.050   104.976  83.770   188.976
+u_state/u_ram_ul2                  R0      95.770   104.976  112.490  188.976
+u_state/u_ram_up0                  MY      112.490  104.976  129.210  188.976
+u_state/u_ram_up1                  R0      141.210  104.976  157.930  188.976
+u_state/u_ram_up2                  MY      157.930  104.976  174.650  188.976
+u_state/u_ram_ur0                  R0      240.834  6.720    257.554  90.720
+u_state/u_ram_ur1                  MY      257.554  6.720    274.274  90.720
+u_state/u_ram_ur2                  R0      286.274  6.720    302.994  90.720
+=================================  ======  =======  =======  =======  =======
+
+The channel between the weight RAM and UL0 is 16 um wide, because it carries
+790 pin nets (523 of the weight RAM and 267 of UL0). The channels between
+UL1 and UL2, between UP0 and UP1, east of UP2 and between UR1 and UR2 are
+12 um wide (534 pin nets between two RAMs). The channels hold rows, where the
+RAM data flops are placed. The sizes are checked against the outline in the
+following table.
+
+======================================  =================================  ==================
+check                                   need (um)                          have (um)
+======================================  =================================  ==================
+north row in the north arm              33.25 + 6 x 16.72 + 16 + 3 x 12    2W/3 - 1.08
+                                        = 185.57                           = 201.64
+RAM height in an arm                    84.0                               93.96
+UR group at the east end of the foot    3 x 16.72 + 12 = 62.16             100.28
+======================================  =================================  ==================
+
+The UR group stands 4.32 um below the notch, because its clock, enable and
+address pins lie in the top 5 um of each RAM and would otherwise crowd the
+routing cells that the notch edge cuts.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logic occupies the foot and the channels, with the data running west to
+east. ``u_seq``, the link side of ``u_wrow`` and ``u_dir_left`` lie next to
+the input pins on the lower west edge. ``u_dir_upleft`` and ``u_dir_up`` lie
+under their RAMs, ``u_dir_upright`` next to the UR RAMs in the foot, and
+``u_merge`` in the middle of the south edge beside the output pins.
+``u_regs`` lies at the west end of the south edge beside the AHB-Lite pins.
+State RAM data is registered at both ends, with the address and data flops
+next to the macro pins and the read data flop next to the pins.
+
+Pins
+~~~~
+
+The input links are on the west edge, and the output link, AHB-Lite, the
+second clock and the test ports on the south edge. No pin is on the north or
+east edge or on the two edges of the notch. The pins are placed as given in
+the following table, in groups separated by 2.304 um.
+
+=====  ====  =====  ==========  ==========================================
+edge   pins  layer  pitch (um)  order
+=====  ====  =====  ==========  ==========================================
+west   109   M4     0.576       from y = 12 um northwards: clk, rst_n,
+                                score link, weight link (to y = 79.5 um,
+                                below the weight RAM)
+south  193   M5     0.48        from x = 12 um eastwards: hclk, hresetn,
+                                AHB-Lite address phase, hwdata, response
+                                and irq, test, then the output link
+                                centred on W/2
+=====  ====  =====  ==========  ==========================================
+
+Routing and supply
+~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. The router's signal wires are on M2 to M7 and the
+clock wires on M4 to M7. Traffic between the
+north row and the engines runs south through the channels and over the
+macros on M5 to M7, because the macros block M1 to M4 only.
+
+The standard-cell rails are on M1 and M2. The M9 straps are 1.6 um wide at a
+pitch of 8.64 um and reach the rails and the RAMs' M4 supply pins through via
+stacks. The M8 straps (1.6 um at 8.64 um) run over the RAMs only, because M8
+runs along the rails and a strap over the standard cells would cut the rails
+under it off from M9. The block's supply pins are on M9.
+
+The static IR drop must stay within 2.5% of the supply on each rail. The
+analysis takes 3 mW for each fakeram_256x128 and 5 mW for the
+fakeram7_256x256, 32 mW for the ten macros. The block is flat, so the whole
+2.5% applies to its own grid. The drop has not been analysed yet.
+
+
+------------
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. Every input goes
+straight to a flop next to its pin and every output comes from one, except
+``disp_ready`` and the AHB-Lite address phase. ``disp_ready`` drives the
+advance enable of a two-entry output register, because a registered ready
+would halve the output rate (2,560 cycles for a line of a pair against 2,112
+at G = 11, or 63.8 M strip pixels/s). The AHB-Lite address phase (``hsel``,
+``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hready``) is decoded in the
+same cycle into the registered ``hreadyout`` and ``hresp`` and the captured
+address. The time left inside the block after the external budget and the
+setup uncertainty is given in the following table.
+
+=================================  ========  ======  ===========  ===========
+path                               period    budget  uncertainty  left inside
+=================================  ========  ======  ===========  ===========
+scores in, disp_ready in           1.176 ns  0.530   0.035        0.611 ns
+weights in                         1.176 ns  0.640   0.035        0.501 ns
+link outputs                       1.176 ns  0.470   0.035        0.671 ns
+AHB-Lite in (address phase), out   2.5 ns    1.25    0.075        1.175 ns
+scan, every port (shift)           10 ns     3.0     0.035/0.075  6.965/6.925 ns
+=================================  ========  ======  ===========  ===========
+
+Every port has a BUFx2_ASAP7_75t_R driver and a 5 fF load. ``disp_ready``
+takes the budget of an input from an adjacent block (0.530 ns). The tightest
+paths are ``disp_ready`` into the enables of the output and skid registers
+(0.611 ns) and the AHB-Lite address decode into ``hreadyout`` and ``hresp``
+(1.175 ns). A trial synthesis of the
+register bank puts 331 ps of logic on the decode, which leaves 828 ps of
+slack.
+
+
+--------------
+Threshold rule
+--------------
+
+Synthesis and repair may use RVT, LVT and SLVT cells, and SLVT must stay at
+or below 28% of the cells, which is the headset leakage budget. The LVT
+library provides the tap, tie and hold cells. By count the first synthesis
+uses 94.5% RVT, 4.6% LVT and 0.7% SLVT cells, and the placed design 76.6%
+RVT, 22.6% LVT and 0.8% SLVT (taps included).
+
+
+----------------
+Sign-off targets
+----------------
+
+The block signs off at the targets in the following table. The last column
+gives the figure reached so far and the step that gave it. Figures that rest
+on the SRAM timing are estimates, because the macros have a typical-corner
+model only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - item
+     - target
+     - so far
+   * - setup, core and fabric clocks
+     - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
+     - core +25.7 ps, fabric +800 ps after placement with ideal clocks
+       (estimate)
+   * - hold
+     - met at SS and FF, 8 ps uncertainty
+     - not analysed yet
+   * - core skew
+     - at most 80 ps
+     - no clock tree yet
+   * - throughput (workload run)
+     - at least 66.4 strip pixels/us
+     - 77.3 in RTL simulation
+   * - steady-state issue interval
+     - exactly G cycles (workload and nearfield runs)
+     - met in RTL simulation
+   * - outline
+     - L, W = 1.6 H, notch W/3 x H/2
+     - 304.074 x 190.080 um, notch 101.358 x 95.040 um
+   * - starting utilization
+     - 52%
+     - 52.03% at the floorplan, 52.6% after placement
+   * - SLVT share
+     - at most 28% of cells
+     - 0.8% after placement
+   * - static IR drop
+     - at most 2.5% per rail
+     - not analysed yet
+   * - idle power
+     - at most 15% of full load
+     - not measured yet
+   * - near-field power at 60 frames/s
+     - at most 60% of full load
+     - not measured yet
+   * - gated flops
+     - at least 90%
+     - 99.6% after a quick synthesis
+   * - cells
+     - about 50,000 placed, at most 100,000
+     - 49,463 after synthesis
+   * - DRC, LVS
+     - no class of error beyond a stock ASAP7 block
+     - not run yet
