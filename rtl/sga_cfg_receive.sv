@@ -12,6 +12,7 @@ module sga_cfg_receive (
   input  logic       sent_enable,
   input  logic [2:0] sent_pairs_m1,
   input  logic [9:0] sent_lines_m1,
+  input  logic       snapshot_taken,
 
   output logic       cfg_valid,
   output logic       cfg_enable,
@@ -25,6 +26,7 @@ module sga_cfg_receive (
 
   logic request_sync;
   logic acknowledge_q;
+  logic accept;
   logic load;
 
   sga_sync u_request_sync (
@@ -34,13 +36,17 @@ module sga_cfg_receive (
     .q     (request_sync)
   );
 
-  assign load = request_sync & ~acknowledge_q;
+  // A request is served only after the first status snapshot since the
+  // reset, so that this snapshot shows the core not configured. A send that
+  // arrives earlier waits with its request high.
+  assign accept = request_sync & snapshot_taken;
+  assign load   = accept & ~acknowledge_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_q <= 1'b0;
     end else begin
-      acknowledge_q <= request_sync;
+      acknowledge_q <= accept;
     end
   end
 

@@ -125,18 +125,48 @@ module sga_dir_left
   // Pixel maximum
   // ---------------------------------------------------------------------------
 
-  logic [7:0] group_max;
+  // The group maximum is split over two cycles: each half of the lanes is
+  // reduced before the register, and the two halves meet the running
+  // maximum after it. M is final in the same cycle as with one tree.
+  localparam int LOW  = (LANES + 1) / 2;
+  localparam int HIGH = LANES - LOW;
+
+  logic [7:0] lane_value [LANES];
+  logic [7:0] low_max;
+  logic [7:0] high_max;
   logic       gm_first;
   logic       gm_last;
   logic [1:0] gm_load;
   logic       gm_clk;
 
   always_comb begin
-    group_max = '0;
     for (int k = 0; k < LANES; k++) begin
-      group_max = max8(group_max, res_active[k] ? res_data[8*k +: 8] : 8'd0);
+      lane_value[k] = res_active[k] ? res_data[8*k +: 8] : 8'd0;
     end
   end
+
+  // Balanced trees with the lanes as leaves of a heap, node i taking nodes
+  // 2i+1 and 2i+2
+  logic [8*(2*LOW-1)-1:0]  low_node;
+  logic [8*(2*HIGH-1)-1:0] high_node;
+
+  always_comb begin
+    for (int k = 0; k < LOW; k++) begin
+      low_node[8*(LOW - 1 + k) +: 8] = lane_value[k];
+    end
+    for (int i = LOW - 2; i >= 0; i--) begin
+      low_node[8*i +: 8] = max8(low_node[8*(2*i + 1) +: 8], low_node[8*(2*i + 2) +: 8]);
+    end
+    for (int k = 0; k < HIGH; k++) begin
+      high_node[8*(HIGH - 1 + k) +: 8] = lane_value[LOW + k];
+    end
+    for (int i = HIGH - 2; i >= 0; i--) begin
+      high_node[8*i +: 8] = max8(high_node[8*(2*i + 1) +: 8], high_node[8*(2*i + 2) +: 8]);
+    end
+  end
+
+  assign low_max  = low_node[7:0];
+  assign high_max = high_node[7:0];
 
   sga_icg u_gate_group_max (
     .clk     (unit_clk),
@@ -145,10 +175,12 @@ module sga_dir_left
     .gclk    (gm_clk)
   );
 
-  logic [7:0] gm_value;
+  logic [7:0] gm_low;
+  logic [7:0] gm_high;
 
   always_ff @(posedge gm_clk) begin
-    gm_value <= group_max;
+    gm_low   <= low_max;
+    gm_high  <= high_max;
     gm_first <= res_first;
     gm_last  <= res_last;
   end
@@ -160,6 +192,10 @@ module sga_dir_left
       gm_load <= res_valid ? (res_strip ? 2'b10 : 2'b01) : 2'b00;
     end
   end
+
+  logic [7:0] gm_value;
+
+  assign gm_value = max8(gm_low, gm_high);
 
   // The running maximum of each strip becomes M of its pixel with the last
   // group and is held until the next pixel of that strip restarts it.
@@ -176,7 +212,7 @@ module sga_dir_left
     logic [7:0] max_q;
 
     always_ff @(posedge max_clk) begin
-      max_q <= gm_first ? gm_value : max8(max_q, gm_value);
+      max_q <= max8(gm_first ? 8'd0 : max_q, gm_value);
     end
 
     assign max_strip[8*s +: 8] = max_q;
@@ -185,6 +221,19 @@ module sga_dir_left
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+
+  // Checks start once the reset has been seen at two edges in a row. The
+  // state is random before that, and the unit gate opens one edge late.
+  // Both flags are two-state, so that every simulator starts them at 0.
+  bit reset_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= ~rst_logic_n;
+    if (reset_low && !rst_logic_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // M of a strip is complete before the next pixel of that strip uses it
   logic [1:0] max_done;
@@ -202,7 +251,7 @@ module sga_dir_left
   end
 
   always_ff @(posedge clk) begin
-    if (rst_logic_n && l0_start && !l0_miss) begin
+    if (reset_seen && rst_logic_n && l0_start && !l0_miss) begin
       assert (max_done[l0_strip]);
     end
   end

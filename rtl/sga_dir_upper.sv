@@ -120,8 +120,21 @@ module sga_dir_upper
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start once the reset has been seen at two edges in a row. The
+  // state is random before that, and the unit gate opens one edge late.
+  // Both flags are two-state, so that every simulator starts them at 0.
+  bit reset_low;
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_logic_n && l0_start && !l0_miss) begin
+    reset_low <= ~rst_logic_n;
+    if (reset_low && !rst_logic_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_logic_n && l0_start && !l0_miss) begin
       assert (prev_max_done[l0_strip]);
     end
   end

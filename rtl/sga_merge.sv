@@ -274,8 +274,10 @@ module sga_merge
   logic [BEAT_WIDTH-1:0] out_beat;
   logic [BEAT_WIDTH-1:0] skid_beat;
   logic                  out_free;
+  logic                  out_load;
 
   assign out_free = ~out_valid | disp_ready;
+  assign out_load = out_free & (skid_valid | pop);
 
   // disp_valid has a flop of its own, so that the pin does not carry the
   // load of the output register's enables
@@ -301,9 +303,14 @@ module sga_merge
     end
   end
 
+  // The register loads only real beats, so that no unwritten FIFO entry
+  // reaches the pins. The first flag is a control output and is reset.
   always_ff @(posedge unit_clk) begin
-    if (out_free) begin
+    if (out_load) begin
       out_beat <= skid_valid ? skid_beat : fifo_head;
+    end
+    if (!rst_port_n) begin
+      out_beat[BEAT_FIRST] <= 1'b0;
     end
     if (!out_free && !skid_valid) begin
       skid_beat <= fifo_head;
@@ -322,8 +329,21 @@ module sga_merge
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start once the reset has been seen at two edges in a row. The
+  // state is random before that, and the unit gate opens one edge late.
+  // Both flags are two-state, so that every simulator starts them at 0.
+  bit reset_low;
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_logic_n) begin
+    reset_low <= ~rst_logic_n;
+    if (reset_low && !rst_logic_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_logic_n) begin
       assert (!(pack_valid && fifo_count == FIFO_COUNT_BITS'(FIFO_DEPTH) && !pop));
       assert (res_valid == 4'b0000 || res_valid == 4'b1111);
       if (mx_valid && mx_last_beat) begin

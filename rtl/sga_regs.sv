@@ -261,6 +261,7 @@ module sga_regs (
   logic        held_configured;
   logic [15:0] held_frame_count;
   logic [3:0]  held_events;
+  logic        snapshot_taken;
 
   logic        status_busy;
   logic        status_near;
@@ -289,7 +290,8 @@ module sga_regs (
     .held_frame        (held_frame),
     .held_configured   (held_configured),
     .held_frame_count  (held_frame_count),
-    .held_events       (held_events)
+    .held_events       (held_events),
+    .snapshot_taken    (snapshot_taken)
   );
 
   sga_status_receive u_status_receive (
@@ -378,18 +380,19 @@ module sga_regs (
   );
 
   sga_cfg_receive u_cfg_receive (
-    .clk           (clk),
-    .rst_n         (rst_logic_n),
-    .scan_en       (scan_en),
-    .request       (config_request),
-    .acknowledge   (config_acknowledge),
-    .sent_enable   (sent_enable),
-    .sent_pairs_m1 (sent_pairs_m1),
-    .sent_lines_m1 (sent_lines_m1),
-    .cfg_valid     (cfg_valid),
-    .cfg_enable    (cfg_enable),
-    .cfg_pairs_m1  (cfg_pairs_m1),
-    .cfg_lines_m1  (cfg_lines_m1)
+    .clk            (clk),
+    .rst_n          (rst_logic_n),
+    .scan_en        (scan_en),
+    .request        (config_request),
+    .acknowledge    (config_acknowledge),
+    .sent_enable    (sent_enable),
+    .sent_pairs_m1  (sent_pairs_m1),
+    .sent_lines_m1  (sent_lines_m1),
+    .snapshot_taken (snapshot_taken),
+    .cfg_valid      (cfg_valid),
+    .cfg_enable     (cfg_enable),
+    .cfg_pairs_m1   (cfg_pairs_m1),
+    .cfg_lines_m1   (cfg_lines_m1)
   );
 
   // ---------------------------------------------------------------------------

@@ -249,15 +249,17 @@ module sga_seq
   // Pairing: frame numbers are compared mod 4 once a weight record is there.
   // The record taken by a pixel starting now still shows the previous frame.
   assign delta        = rec_frame - next_frame;
-  assign pair_eval    = (state == WAIT_FRAME) & next_ready & next_first & rec_valid & ~drop_pending & ~st_start;
+  assign pair_eval    = (state == WAIT_FRAME) & next_ready & next_first & rec_valid & ~drop_pending & ~st_start
+                      & ~restart;
   assign pair_ok      = pair_eval & (delta == 2'd0) & rec_first;
   assign pair_abandon = pair_eval & (delta == 2'd3);
   assign pair_drop    = pair_eval & ~pair_ok & ~pair_abandon;
   assign drop_now     = pair_drop | weight_drop;
 
-  // No pixel starts in a cycle that flushes the buffer, so that the flush
-  // point follows from the issue registers alone, nor while the weight side
-  // drops a frame, which could move the record before it is taken
+  // No pixel starts and no frame pairs in a cycle that flushes the buffer,
+  // so that the flush point follows from the issue registers alone and a
+  // flushed pixel never pairs. No pixel starts while the weight side drops
+  // a frame, which could move the record before it is taken.
   assign restart   = pin_beat & pin_first & in_frame;
   assign go        = (state == RUN) & ~weight_drop & ~restart & ~drop_pending & ~wrow_dropping & next_ready
                    & (~next_first | first_pending) & rec_valid & (credit_ok | ~pixel_out) & pace_ok;
@@ -410,7 +412,21 @@ module sga_seq
                     | ((fill == 2'd2) & issuing
                        & (ahead_first >= 4'(room_beat) + 4'd1) & (ahead_second >= 4'(room_beat) + 4'd2)
                        & ((beats_left >= 4'd3) | ((beats_left == 4'd2) & ending)));
-  assign ready_next = rst_logic_n & room & ~framing & ~drop_pending & (in_frame_n | (cfg_valid & cfg_enable));
+
+  // cost_ready is a flop, so the beat after a frame's last beat would be
+  // taken before ENABLE is looked at. When the beat that may transfer now can
+  // end the frame, the link stays open only if a new frame may start.
+  logic end_now;
+  logic end_next;
+  logic ending_next;
+
+  assign end_now     = in_frame & (write_beat == (in_near ? 3'd3 : 3'd7)) & (in_pixel == 8'd191)
+                     & (in_line == run_lines_m1) & (in_pair == run_pairs_m1);
+  assign end_next    = in_frame & (write_beat == (in_near ? 3'd2 : 3'd6)) & (in_pixel == 8'd191)
+                     & (in_line == run_lines_m1) & (in_pair == run_pairs_m1);
+  assign ending_next = cost_ready & (pin_beat ? (~pin_first & end_next) : end_now);
+  assign ready_next  = rst_logic_n & room & ~framing & ~drop_pending
+                     & ((in_frame_n & ~ending_next) | (cfg_valid & cfg_enable));
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
@@ -446,10 +462,15 @@ module sga_seq
     end
   end
 
+  // Fields are written through loops with constant indices. A variable
+  // part-select write becomes a partly out-of-range select in a flat
+  // netlist, which a two-state simulator reads as zero.
   always_ff @(posedge unit_clk) begin
-    if (accept && (place[7:0] == 8'h01 || place[15:8] == 8'h01)) begin
-      entry_near[place[8]]           <= in_near_n;
-      entry_frame[2*place[8] +: 2]   <= in_frame_number_n;
+    for (int e = 0; e < 2; e++) begin
+      if (accept && (place[7:0] == 8'h01 || place[15:8] == 8'h01) && (place[8] == 1'(e))) begin
+        entry_near[e]         <= in_near_n;
+        entry_frame[2*e +: 2] <= in_frame_number_n;
+      end
     end
   end
 
@@ -790,10 +811,23 @@ module sga_seq
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start once the reset has been seen at two edges in a row. The
+  // state is random before that, and the unit gate opens one edge late.
+  // Both flags are two-state, so that every simulator starts them at 0.
+  bit reset_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= ~rst_logic_n;
+    if (reset_low && !rst_logic_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Pixels of a strip follow each other every G cycles unless a condition
   // outside the sequencer holds them: a lost cycle fails here.
   always_ff @(posedge clk) begin
-    if (rst_logic_n) begin
+    if (reset_seen && rst_logic_n) begin
       if ((state == RUN) && pace_ok && next_ready && rec_valid && !weight_drop && !restart && !drop_pending && !wrow_dropping
           && (!next_first || first_pending) && (credit_ok || !pixel_out)) begin
         assert (go);

@@ -168,9 +168,15 @@ module sga_state
     last_strip                     <= st_cur_strip;
     last_index                     <= st_cur_index;
     last_parity                    <= st_cur_parity;
-    write_strip[window_parity]     <= last_strip;
-    write_index[7*window_parity +: 7] <= last_index;
-    write_parity[window_parity]    <= last_parity;
+    // Constant indices only, as a variable part-select write becomes a
+    // partly out-of-range select in a flat netlist
+    for (int p = 0; p < 2; p++) begin
+      if (window_parity == 1'(p)) begin
+        write_strip[p]        <= last_strip;
+        write_index[7*p +: 7] <= last_index;
+        write_parity[p]       <= last_parity;
+      end
+    end
     read_strip                     <= st_next_strip;
     read_near                      <= st_next_near;
     read_slot[0 +: 8]              <= next_base - 8'd1;
@@ -279,7 +285,7 @@ module sga_state
   // ---------------------------------------------------------------------------
 
   sga_ram_state u_ram_ul0 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[0]),
     .we      (ram_we[0]),
@@ -289,7 +295,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_ul1 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[1]),
     .we      (ram_we[0]),
@@ -299,7 +305,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_ul2 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[2]),
     .we      (ram_we[0]),
@@ -309,7 +315,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_up0 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[3]),
     .we      (ram_we[1]),
@@ -319,7 +325,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_up1 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[4]),
     .we      (ram_we[1]),
@@ -329,7 +335,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_up2 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[5]),
     .we      (ram_we[1]),
@@ -339,7 +345,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_ur0 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[6]),
     .we      (ram_we[2]),
@@ -349,7 +355,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_ur1 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[7]),
     .we      (ram_we[2]),
@@ -359,7 +365,7 @@ module sga_state
   );
 
   sga_ram_state u_ram_ur2 (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce[8]),
     .we      (ram_we[2]),
@@ -473,7 +479,7 @@ module sga_state
   logic            part_first;
   logic            part_last;
   logic            part_strip;
-  logic [3*16-1:0] part_max;
+  logic [3*32-1:0] part_max;
 
   always_ff @(posedge unit_clk) begin
     if (!rst_logic_n) begin
@@ -497,11 +503,9 @@ module sga_state
     part_last  <= (word_index == (word_near ? 2'd1 : 2'd3));
     part_strip <= word_strip;
     for (int d = 0; d < 3; d++) begin
-      for (int q = 0; q < 2; q++) begin
-        part_max[16*d + 8*q +: 8] <= max8(max8(max8(read_data[128*d + 64*q      +: 8], read_data[128*d + 64*q + 8  +: 8]),
-                                               max8(read_data[128*d + 64*q + 16 +: 8], read_data[128*d + 64*q + 24 +: 8])),
-                                          max8(max8(read_data[128*d + 64*q + 32 +: 8], read_data[128*d + 64*q + 40 +: 8]),
-                                               max8(read_data[128*d + 64*q + 48 +: 8], read_data[128*d + 64*q + 56 +: 8])));
+      for (int q = 0; q < 4; q++) begin
+        part_max[32*d + 8*q +: 8] <= max8(max8(read_data[128*d + 32*q      +: 8], read_data[128*d + 32*q + 8  +: 8]),
+                                          max8(read_data[128*d + 32*q + 16 +: 8], read_data[128*d + 32*q + 24 +: 8]));
       end
     end
   end
@@ -513,7 +517,8 @@ module sga_state
       logic [7:0] word_max;
 
       assign max_load = part_valid[d] & (part_strip == 1'(s));
-      assign word_max = max8(part_max[16*d +: 8], part_max[16*d + 8 +: 8]);
+      assign word_max = max8(max8(part_max[32*d      +: 8], part_max[32*d + 8  +: 8]),
+                             max8(part_max[32*d + 16 +: 8], part_max[32*d + 24 +: 8]));
 
       sga_icg u_gate_max (
         .clk     (unit_clk),
@@ -526,7 +531,7 @@ module sga_state
       logic       done_q;
 
       always_ff @(posedge max_clk) begin
-        max_q <= part_first ? word_max : max8(max_q, word_max);
+        max_q <= max8(part_first ? 8'd0 : max_q, word_max);
       end
 
       always_ff @(posedge unit_clk) begin
@@ -546,9 +551,22 @@ module sga_state
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start once the reset has been seen at two edges in a row. The
+  // state is random before that, and the unit gate opens one edge late.
+  // Both flags are two-state, so that every simulator starts them at 0.
+  bit reset_low;
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= ~rst_logic_n;
+    if (reset_low && !rst_logic_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A read and a write never share a slot
   always_ff @(posedge clk) begin
-    if (rst_logic_n) begin
+    if (reset_seen && rst_logic_n) begin
       assert (!(read_token[0] && write_token[0]));
     end
   end
@@ -562,10 +580,14 @@ module sga_state
   logic        window_line;
 
   always_ff @(posedge unit_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (st_start && (st_next_strip == 1'(s))) begin
+        mark_parity[s]       <= st_next_parity;
+        mark_index[7*s +: 7] <= st_next_index;
+      end
+    end
     if (st_start) begin
-      mark_parity[st_next_strip]      <= st_next_parity;
-      mark_index[7*st_next_strip +: 7] <= st_next_index;
-      window_line                     <= st_cur_parity;
+      window_line <= st_cur_parity;
     end
   end
 
@@ -581,7 +603,7 @@ module sga_state
     assign reader  = signed'({2'b00, w_index}) - 9'(STEP);
 
     always_ff @(posedge clk) begin
-      if (rst_logic_n && do_write && reader >= 0 && reader < 9'(STRIP_PIXELS)
+      if (reset_seen && rst_logic_n && do_write && reader >= 0 && reader < 9'(STRIP_PIXELS)
           && mark_parity[w_strip] == write_parity[write_token_parity[0]]
           && window_line == write_parity[write_token_parity[0]]) begin
         assert (signed'({2'b00, mark_index[7*w_strip +: 7]}) >= reader);

@@ -23,7 +23,8 @@ module sga_status_send (
   output logic [1:0]  held_frame,
   output logic        held_configured,
   output logic [15:0] held_frame_count,
-  output logic [3:0]  held_events
+  output logic [3:0]  held_events,
+  output logic        snapshot_taken
 );
 
   // ---------------------------------------------------------------------------
@@ -89,6 +90,19 @@ module sga_status_send (
   end
 
   assign request = request_q;
+
+  // Set by the first snapshot after a reset
+  logic taken_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else if (load) begin
+      taken_q <= 1'b1;
+    end
+  end
+
+  assign snapshot_taken = taken_q;
 
   // ---------------------------------------------------------------------------
   // Frame counter

@@ -246,10 +246,15 @@ module sga_wrow
     end
   end
 
+  // Fields are written through loops with constant indices. A variable
+  // part-select write becomes a partly out-of-range select in a flat
+  // netlist, which a two-state simulator reads as zero.
   always_ff @(posedge unit_clk) begin
-    if (start) begin
-      frame_table[2*w_epoch_n +: 2]     <= pin_frame;
-      geometry_table[13*w_epoch_n +: 13] <= {cfg_pairs_m1, cfg_lines_m1};
+    for (int e = 0; e < 4; e++) begin
+      if (start && (w_epoch_n == 2'(e))) begin
+        frame_table[2*e +: 2]     <= pin_frame;
+        geometry_table[13*e +: 13] <= {cfg_pairs_m1, cfg_lines_m1};
+      end
     end
   end
 
@@ -360,7 +365,7 @@ module sga_wrow
   end
 
   sga_ram_weight u_ram (
-    .clk     (unit_clk),
+    .clk     (clk),
     .scan_en (scan_en),
     .ce      (ram_ce),
     .we      (ram_we),
@@ -461,11 +466,13 @@ module sga_wrow
       rd2_valid <= rd1_valid & ~rd1_drop;
 
       // Writer claims and completes halves
-      if (claim) begin
-        half_state[2*w_half_n +: 2] <= FILLING;
-      end
-      if (store_line) begin
-        half_state[2*store_addr[7] +: 2] <= FULL;
+      for (int h = 0; h < 2; h++) begin
+        if (claim && (w_half_n == 1'(h))) begin
+          half_state[2*h +: 2] <= FILLING;
+        end
+        if (store_line && (store_addr[7] == 1'(h))) begin
+          half_state[2*h +: 2] <= FULL;
+        end
       end
 
       // Reader
@@ -473,9 +480,13 @@ module sga_wrow
         slot_busy[fill_slot] <= 1'b1;
         fill_slot            <= ~fill_slot;
         if (r_word == 7'(LINE_WORDS - 1)) begin
-          r_word                    <= 7'd0;
-          r_half                    <= ~r_half;
-          half_state[2*r_half +: 2] <= EMPTY;
+          r_word <= 7'd0;
+          r_half <= ~r_half;
+          for (int h = 0; h < 2; h++) begin
+            if (r_half == 1'(h)) begin
+              half_state[2*h +: 2] <= EMPTY;
+            end
+          end
         end else begin
           r_word <= r_word + 7'd1;
         end
@@ -528,17 +539,21 @@ module sga_wrow
           end
         end
         // The writer restarts the line it was filling
-        if (start && framing) begin
-          half_state[2*w_half_n +: 2] <= FILLING;
+        for (int h = 0; h < 2; h++) begin
+          if (start && framing && (w_half_n == 1'(h))) begin
+            half_state[2*h +: 2] <= FILLING;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (claim) begin
-      half_epoch[2*w_half_n +: 2] <= w_epoch_n;
-      half_first[w_half_n]        <= claim_first;
+    for (int h = 0; h < 2; h++) begin
+      if (claim && (w_half_n == 1'(h))) begin
+        half_epoch[2*h +: 2] <= w_epoch_n;
+        half_first[h]        <= claim_first;
+      end
     end
     if (do_read) begin
       rd1_slot  <= fill_slot;
@@ -548,9 +563,11 @@ module sga_wrow
     rd2_slot  <= rd1_slot;
     rd2_epoch <= rd1_epoch;
     rd2_first <= rd1_first;
-    if (rd2_valid) begin
-      slot_epoch[2*rd2_slot +: 2] <= rd2_epoch;
-      slot_first[rd2_slot]        <= rd2_first;
+    for (int h = 0; h < 2; h++) begin
+      if (rd2_valid && (rd2_slot == 1'(h))) begin
+        slot_epoch[2*h +: 2] <= rd2_epoch;
+        slot_first[h]        <= rd2_first;
+      end
     end
   end
 
@@ -581,10 +598,12 @@ module sga_wrow
     count_after    = record_count;
     frames_after   = frame_table;
     geometry_after = geometry_table;
-    if (rd2_valid) begin
-      valid_after[rd2_slot]          = 1'b1;
-      epoch_after[2*rd2_slot +: 2]   = rd2_epoch;
-      first_after[rd2_slot]          = rd2_first;
+    for (int h = 0; h < 2; h++) begin
+      if (rd2_valid && (rd2_slot == 1'(h))) begin
+        valid_after[h]         = 1'b1;
+        epoch_after[2*h +: 2]  = rd2_epoch;
+        first_after[h]         = rd2_first;
+      end
     end
     if (seq_start) begin
       head_after  = head_n;
@@ -593,9 +612,11 @@ module sga_wrow
         valid_after[head_slot] = 1'b0;
       end
     end
-    if (start) begin
-      frames_after[2*w_epoch_n +: 2]     = pin_frame;
-      geometry_after[13*w_epoch_n +: 13] = {cfg_pairs_m1, cfg_lines_m1};
+    for (int e = 0; e < 4; e++) begin
+      if (start && (w_epoch_n == 2'(e))) begin
+        frames_after[2*e +: 2]     = pin_frame;
+        geometry_after[13*e +: 13] = {cfg_pairs_m1, cfg_lines_m1};
+      end
     end
     rec_valid_n    = valid_after[head_after[3]] & ((head_after[2:0] <= 3'd3) | valid_after[!head_after[3]]);
     rec_epoch_n    = epoch_after[2*head_after[3] +: 2];
@@ -679,20 +700,38 @@ module sga_wrow
 
   always_comb begin
     room_state = half_state;
-    if (grow && (w_beat == 3'd0) && (w_word == 7'd0)) begin
-      room_state[2*w_half +: 2] = FILLING;
+    for (int h = 0; h < 2; h++) begin
+      if (grow && (w_beat == 3'd0) && (w_word == 7'd0) && (w_half == 1'(h))) begin
+        room_state[2*h +: 2] = FILLING;
+      end
+      if (store_line && (store_addr[7] == 1'(h))) begin
+        room_state[2*h +: 2] = FULL;
+      end
     end
-    if (store_line) begin
-      room_state[2*store_addr[7] +: 2] = FULL;
-    end
-    if ((half_state[2*r_half +: 2] == FULL) && (r_word == 7'(LINE_WORDS - 1)) && !slot_busy[fill_slot] && !store_word) begin
-      room_state[2*r_half +: 2] = EMPTY;
+    for (int h = 0; h < 2; h++) begin
+      if ((half_state[2*h +: 2] == FULL) && (r_half == 1'(h)) && (r_word == 7'(LINE_WORDS - 1)) && !slot_busy[fill_slot] && !store_word) begin
+        room_state[2*h +: 2] = EMPTY;
+      end
     end
   end
 
   assign room       = room_start ? (room_state[2*room_half +: 2] == EMPTY)
                     : ((room_word != 7'(LINE_WORDS - 1)) | (room_beat != 3'd7) | (room_state[2*room_other +: 2] == EMPTY));
-  assign ready_next = rst_logic_n & room & ~framing & ~seq_abandon & (w_frame_n | (cfg_valid & cfg_enable));
+
+  // weight_ready is a flop, so the beat after a frame's last beat would be
+  // taken before ENABLE is looked at. When the beat that may transfer now can
+  // end the frame, the link stays open only if a new frame may start.
+  logic end_now;
+  logic end_next;
+  logic ending_next;
+
+  assign end_now     = w_frame & (w_beat == 3'd7) & (w_word == 7'(LINE_WORDS - 1))
+                     & (w_line == w_lines_m1) & (w_pair == w_pairs_m1);
+  assign end_next    = w_frame & (w_beat == 3'd6) & (w_word == 7'(LINE_WORDS - 1))
+                     & (w_line == w_lines_m1) & (w_pair == w_pairs_m1);
+  assign ending_next = weight_ready & (pin_beat ? (~pin_first & end_next) : end_now);
+  assign ready_next  = rst_logic_n & room & ~framing & ~seq_abandon
+                     & ((w_frame_n & ~ending_next) | (cfg_valid & cfg_enable));
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
@@ -722,8 +761,21 @@ module sga_wrow
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start once the reset has been seen at two edges in a row. The
+  // state is random before that, and the unit gate opens one edge late.
+  // Both flags are two-state, so that every simulator starts them at 0.
+  bit reset_low;
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_logic_n) begin
+    reset_low <= ~rst_logic_n;
+    if (reset_low && !rst_logic_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_logic_n) begin
       if (seq_start) begin
         assert (rec_valid);
       end

@@ -13,15 +13,16 @@ module fakeram7_256x256 (
 
   logic [255:0] memory [256];
 
-  // Read data is unknown after a write so that a reader relying on it fails
+  // Read data is unknown after a write and after a cycle with ce_in low, so
+  // that a reader relying on anything but a fresh read fails
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-        rd_out <= 'x;
-      end else begin
-        rd_out <= memory[addr_in];
-      end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
     end
   end
 
