@@ -32,6 +32,7 @@ package sga_ahb_pkg;
     int          error_waits;
     int          waits;
     logic [31:0] rdata;
+    longint      finish;
 
     function new(bit select, logic [1:0] trans, bit write, logic [2:0] size,
                  logic [11:0] address, logic [31:0] wdata);
@@ -46,6 +47,7 @@ package sga_ahb_pkg;
       error_waits  = 0;
       waits        = 0;
       rdata        = '0;
+      finish       = 0;
     endfunction
 
     function bit active();

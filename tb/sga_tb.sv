@@ -169,11 +169,16 @@ module sga_tb;
   sga_frame    column_frame    = null;
   int          column_limit    = 255;
 
+  // In test_mode the synchronizers are bypassed, so the port acts from E1
+  function automatic int reset_low_edge();
+    return (test_mode === 1'b1) ? 1 : RESET_LOW_EDGE;
+  endfunction
+
   function automatic bit core_in_window();
     if (!core_watch)
       return 0;
     if (rst_n === 1'b0)
-      return (cycle - core_fall_cycle) >= RESET_LOW_EDGE;
+      return (cycle - core_fall_cycle) >= reset_low_edge();
     return (cycle - core_rise_cycle) <= RELEASE_LOW_EDGES;
   endfunction
 
@@ -188,6 +193,7 @@ module sga_tb;
   bit          score_holding       = 0;
   int          score_restarts_done = 0;
   longint      score_total         = 0;
+  longint      score_resume        = 0;
   longint      rate_begin_cycle    = 0;
   longint      rate_end_cycle      = 0;
   real         rate_begin_ns       = 0.0;
@@ -210,6 +216,7 @@ module sga_tb;
       score_current = score_queue.pop_front();
       score_next    = 0;
       score_random  = new(score_current.stall_seed);
+      score_resume  = cycle + score_current.score_wait;
     end
 
     if (score_holding) begin
@@ -217,7 +224,7 @@ module sga_tb;
     end else if (score_current == null) begin
       offer = 0;
     end else begin
-      offer = !score_random.percent(score_current.score_gap);
+      offer = !score_random.percent(score_current.score_gap) && cycle >= score_resume;
       if (score_current.pace > 0.0
           && real'(cycle - score_current.score_origin)
              < score_current.pace * real'(score_next / score_current.beats_per_pixel()))
@@ -448,10 +455,10 @@ module sga_tb;
   end
 
   always @(negedge hclk) begin : fabric_reset_check
-    if (fabric_watch && hresetn === 1'b0 && fabric_cycle - fabric_fall_cycle >= RESET_LOW_EDGE) begin
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
-        fail($sformatf("fabric reset: hreadyout %b hresp %b, %0d edges after hresetn fell",
-                       hreadyout, hresp, fabric_cycle - fabric_fall_cycle));
+    if (fabric_watch && hresetn === 1'b0 && fabric_cycle - fabric_fall_cycle >= reset_low_edge()) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0)
+        fail($sformatf("fabric reset: hreadyout %b hresp %b hrdata %h, %0d edges after hresetn fell",
+                       hreadyout, hresp, hrdata, fabric_cycle - fabric_fall_cycle));
     end
   end
 
@@ -495,11 +502,12 @@ module sga_tb;
     read_returns = 0;
     if (ahb_data != null) begin
       if (hreadyout === 1'b1) begin
-        ahb_data.error = (hresp === 1'b1);
-        ahb_data.rdata = hrdata;
-        ahb_data.done  = 1;
-        read_returns   = !ahb_data.write && ahb_data.active();
-        ahb_data       = null;
+        ahb_data.error  = (hresp === 1'b1);
+        ahb_data.rdata  = hrdata;
+        ahb_data.done   = 1;
+        ahb_data.finish = fabric_cycle;
+        read_returns    = !ahb_data.write && ahb_data.active();
+        ahb_data        = null;
       end else begin
         ahb_data.waits++;
         if (hresp === 1'b1)
@@ -702,10 +710,75 @@ module sga_tb;
     link_checks = 1;
   endtask
 
+  // STATUS keeps the snapshot from before the reset, taken with a frame in
+  // progress, until the first snapshot after the release. That one is the
+  // first with BUSY 0 and must show the core not configured.
+  bit status_watch_done = 1;
+
+  task automatic watch_reset_status();
+    logic [31:0] status;
+    status_watch_done = 0;
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY])
+      fail($sformatf("core reset: STATUS %h shows BUSY 0 with a frame in progress", status));
+    for (int poll = 0; poll < 200; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_BUSY]) begin
+        note($sformatf("first STATUS snapshot after the core reset: %h", status));
+        if (status[STATUS_CONFIGURED])
+          fail($sformatf("core reset: first STATUS snapshot after the release is %h, expected CONFIGURED 0",
+                         status));
+        status_watch_done = 1;
+        return;
+      end
+    end
+    fail("core reset: STATUS still shows BUSY after 200 reads");
+    status_watch_done = 1;
+  endtask
+
+  // The core leaves reset first and takes its snapshots without a
+  // configuration. The fabric sends the reset configuration eight cycles
+  // after its logic stage rises, and STATUS lags the core by at least
+  // 13.5 ns, so no STATUS read returned within 16 edges of the release can
+  // show CONFIGURED. Five reads are taken from the first cycle after it.
+  task automatic start_up_core_first();
+    sga_ahb_transfer reads [$];
+    longint          released;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) @(negedge hclk);
+    rst_n = 1'b1;
+    repeat (80) @(negedge clk);
+    @(negedge hclk);
+    #0.2;
+    for (int i = 0; i < 5; i++) begin
+      reads.push_back(transfer(1, HTRANS_NONSEQ, 0, HSIZE_WORD, REG_STATUS, 32'h0));
+      ahb_queue.push_back(reads[i]);
+    end
+    @(negedge hclk);
+    #0.3;
+    hresetn     = 1'b1;
+    released    = fabric_cycle;
+    ahb_checks  = 1;
+    link_checks = 1;
+    foreach (reads[i]) begin
+      ahb_wait(reads[i]);
+      if (reads[i].finish - released > 16)
+        fail($sformatf("start-up: STATUS read %0d returned %0d edges after hresetn rose", i,
+                       reads[i].finish - released));
+      else if (reads[i].error || reads[i].rdata[STATUS_CONFIGURED] !== 1'b0
+               || reads[i].rdata[STATUS_CONFIG_BUSY] !== 1'b1)
+        fail($sformatf("start-up: STATUS read %0d edges after hresetn rose is %h, expected CONFIGURED 0 and CONFIG_BUSY 1",
+                       reads[i].finish - released, reads[i].rdata));
+    end
+    note($sformatf("start-up: first STATUS read after hresetn took %0d wait states", reads[0].waits));
+  endtask
+
   // Pulls rst_n low at a phase of the core period after a rising edge and
   // releases it a quarter period after one. With a next frame given, both
   // input links offer its first beat in the first cycle after the release.
-  task automatic core_reset_pulse(real phase, int low_cycles, sga_frame next);
+  task automatic core_reset_pulse(real phase, int low_cycles, sga_frame next,
+                                  bit status_check = 0);
     int guard;
     bit score_seen;
     bit weight_seen;
@@ -715,7 +788,11 @@ module sga_tb;
     core_fall_cycle    = cycle;
     core_watch         = 1;
     core_window_failed = 0;
-    note($sformatf("rst_n low at phase %0.2f", phase));
+    note($sformatf("rst_n low at phase %0.2f%s", phase, (test_mode === 1'b1) ? " in test_mode" : ""));
+    if (status_check)
+      fork
+        watch_reset_status();
+      join_none
     repeat (low_cycles) @(posedge clk);
     #(0.25 * core_period);
     sb.core_reset();
@@ -750,6 +827,8 @@ module sga_tb;
       end
     end
     core_watch = 0;
+    while (!status_watch_done)
+      @(negedge hclk);
     wait_register(REG_STATUS, 32'h20, 32'h20, "core reset: CONFIGURED once the links are ready");
   endtask
 
@@ -930,6 +1009,15 @@ module sga_tb;
       wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT counts from the core reset");
     end
 
+    // A reset with a frame open and no first beat after it, so the core stays
+    // idle and the first snapshot after the release is the first with BUSY 0
+    cut = image_frame("reset_cut_idle", 3, 1, 1, 2, 32'h603);
+    cut.mode = MODE_PREFIX;
+    send(cut);
+    wait_output(cut, 400, 10000);
+    core_reset_pulse(0.5, 6, null, 1);
+    reg_expect(REG_FRAME_COUNT, 32'd0, 32'hFFFF, "FRAME_COUNT after a core reset");
+
     // Reset in the last line of N with the first weight line of N+1 taken
     configure(1, 2);
     reg_write(REG_IRQ_STATUS, 32'hF);
@@ -951,6 +1039,46 @@ module sga_tb;
     wait_register(REG_IRQ_STATUS, IRQ_FRAME_DROPPED, IRQ_FRAME_DROPPED,
                   "FRAME_DROPPED after review case 1");
     wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after review case 1");
+
+    // test_mode bypasses the synchronizer, so the links drop at the first edge
+    test_mode = 1'b1;
+    cut  = image_frame("reset_test_mode_cut", 1, 1, 1, 2, 32'h630);
+    next = image_frame("reset_test_mode_next", 2, 1, 1, 2, 32'h631);
+    cut.mode = MODE_PREFIX;
+    send(cut);
+    wait_output(cut, 400, 10000);
+    core_reset_pulse(0.5, 6, next);
+    wait_frame(next, 10000);
+    test_mode = 1'b0;
+    wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after the test_mode reset");
+  endtask
+
+  // hresetn falls 0.4 of a period after an edge E0 and rises five edges
+  // later. A transfer given is driven for E2, so that its data phase is still
+  // open when the port stage acts at E3.
+  task automatic fabric_reset_pulse(sga_ahb_transfer cut);
+    @(posedge hclk);
+    #(0.4 * FABRIC_PERIOD);
+    hresetn           = 1'b0;
+    fabric_fall_cycle = fabric_cycle;
+    fabric_watch      = 1;
+    note($sformatf("hresetn low%s", (test_mode === 1'b1) ? " in test_mode" : ""));
+    if (cut != null) begin
+      @(posedge hclk);
+      #0.1;
+      ahb_queue.push_back(cut);
+    end
+    repeat (6) @(negedge hclk);
+    #0.3;
+    hresetn      = 1'b1;
+    fabric_watch = 0;
+    if (cut != null) begin
+      ahb_wait(cut);
+      if (cut.error || cut.rdata !== 32'd0)
+        fail($sformatf("fabric reset: %s cut at E3 ended with %s and hrdata %h, expected OKAY and 0",
+                       cut.describe(), cut.error ? "ERROR" : "OKAY", cut.rdata));
+    end
+    repeat (6) @(negedge hclk);
   endtask
 
   task automatic run_fab_reset();
@@ -1014,15 +1142,58 @@ module sga_tb;
     wait_register(REG_STATUS, 32'h21 | (32'd1 << 2) | 32'h2, 32'h3F,
                   "STATUS with the reset-size frame in progress");
     reg_expect(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT with the reset-size frame open");
+
+    // An ERROR response and a read still open at E3 end there with OKAY and 0
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    fabric_reset_pulse(transfer(1, HTRANS_NONSEQ, 0, HSIZE_BYTE, REG_ID, 32'h0));
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a reset that cut an ERROR");
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    fabric_reset_pulse(transfer(1, HTRANS_NONSEQ, 0, HSIZE_WORD, REG_ID, 32'h0));
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a reset that cut a read");
+
+    // test_mode bypasses the synchronizer, so hreadyout is 1 from E1
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    test_mode = 1'b1;
+    fabric_reset_pulse(null);
+    test_mode = 1'b0;
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a test_mode reset");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a test_mode reset");
+    wait_register(REG_STATUS, 32'h21 | (32'd1 << 2) | 32'h2, 32'h3F,
+                  "STATUS after the fabric resets, with the core frame still open");
+  endtask
+
+  // IRQ_STATUS written on every edge while an event arrives, so that the
+  // event meets a clear. Returns the number of cycles with irq high.
+  task automatic clear_burst(logic [31:0] bits, int count, output int irq_cycles);
+    sga_ahb_transfer list [$];
+    irq_cycles = 0;
+    for (int i = 0; i < count; i++)
+      list.push_back(transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_IRQ_STATUS, bits));
+    foreach (list[i])
+      ahb_queue.push_back(list[i]);
+    while (!list[count - 1].done) begin
+      @(negedge hclk);
+      if (irq === 1'b1)
+        irq_cycles++;
+    end
+    repeat (4) begin
+      @(negedge hclk);
+      if (irq === 1'b1)
+        irq_cycles++;
+    end
+    foreach (list[i])
+      expect_response(list[i], 0, 0, "IRQ_STATUS writes back to back");
   endtask
 
   task automatic run_regs();
     sga_ahb_transfer list [$];
     sga_ahb_transfer t;
     sga_frame        frame;
+    sga_frame        held;
     logic [31:0]     value;
+    int              pulses;
     watchdog_ns = 30000.0;
-    start_up();
+    start_up_core_first();
 
     // Identification and reset values
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
@@ -1160,6 +1331,30 @@ module sga_tb;
     reg_expect(REG_STATUS, 32'h20 | (32'd3 << 2), 32'hFFFF_FFFF, "STATUS after a D 64 frame");
     reg_write(REG_IRQ_STATUS, 32'hF);
 
+    // FRAME_DONE arrives 13.5 to 45 ns after the last beat, inside a burst of
+    // clears. Meeting a clear of its own bit it stays set for that edge, which
+    // shows as irq. Meeting a clear of another bit it stays set.
+    frame = image_frame("regs_clear_same", 0, 1, 1, 1, 32'h803);
+    send(frame);
+    wait_frame(frame, 10000);
+    if (irq !== 1'b0)
+      fail("irq set before the clear burst");
+    clear_burst(IRQ_FRAME_DONE, 40, pulses);
+    note($sformatf("irq high for %0d cycles in the clear burst", pulses));
+    if (pulses == 0)
+      fail("FRAME_DONE lost when its event met a write-one-to-clear of the same bit");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the clear burst");
+    wait_register(REG_FRAME_COUNT, 32'd3, 32'hFFFF_FFFF, "FRAME_COUNT after the clear burst");
+    frame = image_frame("regs_clear_other", 1, 1, 1, 1, 32'h804);
+    send(frame);
+    wait_frame(frame, 10000);
+    clear_burst(IRQ_SCORE_FRAMING, 40, pulses);
+    reg_expect(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hFFFF_FFFF,
+               "FRAME_DONE after a burst of clears of SCORE_FRAMING");
+    if (irq !== 1'b1)
+      fail("irq not set by FRAME_DONE during clears of another bit");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
     // ENABLE 0 holds a new frame at the links until ENABLE returns
     reg_write(REG_CONTROL, 32'h0);
     wait_configured();
@@ -1173,11 +1368,37 @@ module sga_tb;
     reg_write(REG_CONTROL, 32'h1);
     wait_configured();
     wait_frame(frame, 10000);
+
+    // ENABLE 0 written during a frame lets it finish on both links, and the
+    // next frame waits until ENABLE returns
+    frame = image_frame("regs_enable_open", 1, 1, 1, 1, 32'h805);
+    held  = image_frame("regs_enable_held", 2, 0, 1, 1, 32'h806);
+    send(frame);
+    while (weight_current != frame || weight_next < 100)
+      @(negedge clk);
+    reg_write(REG_CONTROL, 32'h0);
+    wait_configured();
+    if (weight_current != frame || score_current != frame || score_next == 0)
+      fail("ENABLE 0 reached the core after the frame had left a link");
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL with ENABLE 0");
+    send(held);
+    wait_frame(frame, 10000);
+    repeat (300) @(negedge clk);
+    if (score_current != held || score_next != 0 || weight_current != held || weight_next != 0
+        || score_taken || weight_taken)
+      fail($sformatf("beats of the next frame accepted with ENABLE 0: %0d score and %0d weight beats",
+                     score_next, weight_next));
+    reg_expect(REG_STATUS, 32'h20 | (32'd1 << 2) | 32'h2, 32'hFFFF_FFFF,
+               "STATUS with ENABLE 0 after the frame");
+    reg_write(REG_CONTROL, 32'h1);
+    wait_configured();
+    wait_frame(held, 10000);
+    wait_register(REG_FRAME_COUNT, 32'd7, 32'hFFFF_FFFF, "FRAME_COUNT after the ENABLE frames");
   endtask
 
   task automatic run_framing();
     sga_frame frames [4];
-    watchdog_ns = 40000.0;
+    watchdog_ns = 100000.0;
     start_up();
     configure(1, 2);
 
@@ -1216,9 +1437,10 @@ module sga_tb;
     reg_write(REG_IRQ_STATUS, 32'hF);
 
     // A score frame cut in line 0 restarts with its own number, whose weight
-    // frame has its first line used, so the restart is dropped. Two pixels
-    // later the next score frame arrives one number ahead of the weights, which
-    // are still streaming in and are abandoned.
+    // frame has its first line used, so the restart is dropped. It is long
+    // enough to reach output pixels, so a restart paired by mistake would be
+    // seen. Then the next score frame arrives one number ahead of the
+    // weights held, which are abandoned.
     frames[0] = image_frame("framing_repeat_cut", 0, 1, 1, 2, 32'h904);
     frames[1] = image_frame("framing_repeat", 0, 1, 1, 2, 32'h905);
     frames[2] = image_frame("framing_ahead", 1, 1, 1, 2, 32'h906);
@@ -1226,7 +1448,7 @@ module sga_tb;
     frames[0].whole_pixels = 1;
     frames[0].score_limit  = 100 * frames[0].beats_per_pixel() + 1;
     frames[1].mode         = MODE_ABSENT;
-    frames[1].score_limit  = 2 * frames[1].beats_per_pixel();
+    frames[1].score_limit  = 40 * frames[1].beats_per_pixel();
     for (int i = 0; i < 3; i++) begin
       sb.expect_frame(frames[i]);
       score_queue.push_back(frames[i]);
@@ -1237,6 +1459,77 @@ module sga_tb;
     wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE,
                   32'hF, "SCORE_FRAMING and FRAME_DROPPED after a repeated number and scores ahead");
     wait_register(REG_FRAME_COUNT, 32'd3, 32'hFFFF, "FRAME_COUNT after the repeated number");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // A D = 64 score frame cut in its last line by the next number, once the
+    // next weight frame's first line is complete. The rest of the cut frame's
+    // weights are abandoned and the next frame pairs with its own.
+    frames[0] = image_frame("framing_last_line_cut", 2, 0, 1, 2, 32'h907);
+    frames[1] = image_frame("framing_after_line_cut", 3, 0, 1, 2, 32'h908);
+    frames[0].mode         = MODE_PREFIX;
+    frames[0].whole_pixels = 1;
+    frames[0].minimum      = LINE_OUTPUTS * frames[0].beats_per_pixel();
+    frames[0].score_limit  = (LINE_PIXELS + 150) * frames[0].beats_per_pixel() + 3;
+    send(frames[0]);
+    send(frames[1]);
+    wait_frame(frames[1], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DONE,
+                  IRQ_SCORE_FRAMING | IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE,
+                  "SCORE_FRAMING after a cut in the last line");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // The same one pixel short of its end. The next frame's first beat
+    // follows after a pause, so the cut frame's last record and the next
+    // frame's first weight word are both in the reader's window when the
+    // rest of the cut frame's weights is abandoned.
+    frames[2] = image_frame("framing_last_pixel_cut", 0, 0, 1, 2, 32'h909);
+    frames[3] = image_frame("framing_after_pixel_cut", 1, 0, 1, 2, 32'h90A);
+    frames[2].mode         = MODE_PREFIX;
+    frames[2].whole_pixels = 1;
+    frames[2].minimum      = LINE_OUTPUTS * frames[2].beats_per_pixel();
+    frames[2].score_limit  = (frames[2].pixels() - 1) * frames[2].beats_per_pixel();
+    frames[3].score_wait   = 60;
+    send(frames[2]);
+    send(frames[3]);
+    wait_frame(frames[3], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DONE,
+                  IRQ_SCORE_FRAMING | IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE,
+                  "SCORE_FRAMING after a cut before the last pixel");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // The next weight frame cut in its first line while the reader is still in
+    // the frame before it. The score frame of the cut number then meets the
+    // weights one number ahead and is dropped.
+    frames[0] = image_frame("framing_before_early_cut", 2, 0, 1, 2, 32'h90B);
+    frames[1] = image_frame("framing_early_weight_cut", 3, 0, 1, 2, 32'h90C);
+    frames[2] = image_frame("framing_after_early_cut", 0, 0, 1, 2, 32'h90D);
+    frames[1].mode         = MODE_ABSENT;
+    frames[1].weight_limit = 300;
+    for (int i = 0; i < 3; i++)
+      send(frames[i]);
+    wait_frame(frames[0], 20000);
+    wait_frame(frames[2], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE, 32'hF,
+                  "WEIGHT_FRAMING and FRAME_DROPPED after a cut ahead of the reader");
+    wait_register(REG_FRAME_COUNT, 32'd7, 32'hFFFF, "FRAME_COUNT after the framing cases");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // A score frame of one pixel, cut by a D = 32 frame of the next number
+    // while that pixel waits behind the last pixel of the frame before. The
+    // new frame must be paired by its own number and D.
+    frames[0] = image_frame("framing_before_short", 1, 0, 1, 2, 32'h90E);
+    frames[1] = image_frame("framing_short_cut", 2, 0, 1, 2, 32'h90F);
+    frames[2] = image_frame("framing_after_short", 3, 1, 1, 2, 32'h910);
+    frames[1].mode        = MODE_ABSENT;
+    frames[1].score_limit = frames[1].beats_per_pixel();
+    for (int i = 0; i < 3; i++)
+      send(frames[i]);
+    wait_frame(frames[0], 20000);
+    wait_frame(frames[2], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DONE,
+                  IRQ_SCORE_FRAMING | IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE,
+                  "SCORE_FRAMING after a one-pixel frame");
+    wait_register(REG_FRAME_COUNT, 32'd9, 32'hFFFF, "FRAME_COUNT after the one-pixel frame");
   endtask
 
   task automatic run_columns();
