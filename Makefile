@@ -107,12 +107,12 @@ def-%: | $(DEF_DIR)
 $(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl))
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/post_cts.tcl $(FUNC_SDC)))
-$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/config.mk))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
-$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/config.mk))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/place.mk))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC)))
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/route.mk))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/route.mk))
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/route.mk))
 
 $(eval $(call stage,import,1_synth,do-yosys do-1_synth))
 $(eval $(call stage,floorplan,2_floorplan,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
@@ -123,8 +123,12 @@ $(eval $(call stage,global_route,5_1_grt,do-5_1_grt))
 $(eval $(call stage,route,5_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,finish,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
+GDS = $(RESULTS)/6_final.gds
+
 .PHONY: gds
-gds: $(RESULTS)/6_final.odb
+gds: $(GDS)
+
+$(GDS): $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
@@ -148,6 +152,12 @@ picture: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DEF_DIR)/$(REPORT_STAGE).def \
 	  IMAGE=$(REPORT_DIR)/$(REPORT_STAGE).png $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
+
+# Picture of the routed design for the documents, at 0.45 um a pixel
+doc/layout.png: $(DEF_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.45 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
 
 # ==============================================================================
 # Checks
@@ -209,9 +219,19 @@ $(BENCH_DIR):
 
 .PHONY: signoff ci clean
 
-signoff: finish
-	$(MAKE) --no-print-directory gds
-	signoff run signoff/orpharion_sga.toml
+# The whole sign-off of the level, from the RTL to the GDS: the command's
+# checks, then the project's own scripts, each a make target named in
+# SIGNOFF_CHECKS. Both run to the end, and any failure fails the target.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CHECKS ?=
+
+signoff: $(GDS)
+	@status=0; \
+	signoff run signoff/orpharion_sga.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Each check runs whatever the others gave; the last line counts them
 CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad

@@ -22,8 +22,11 @@ set_clock_uncertainty -hold  8  [get_clocks fab_clk]
 # Mode
 # ==============================================================================
 
-# Shift is a mode of its own, so the scan enable is held off here
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
+  # Shift is a mode of its own, so the scan enable is held off here. The
+  # layout leaves it free, so that repair also sees the shift paths.
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The reset synchronizers are bypassed only in test
 set_case_analysis 0 [get_ports test_mode]
 
@@ -115,8 +118,24 @@ set_input_delay  {*}$fab_ref  -min 0   [get_ports hresetn]
 # rst_n and hresetn are asynchronous to both clocks and enter through their
 # reset synchronizers. The bound keeps the wire to the first stage short.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Hold has no meaning on an asynchronous input
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
+  # Hold has no meaning on an asynchronous input. The layout keeps the check,
+  # because the shift mode times the reset pins as test inputs.
+  set_false_path -hold -from [get_ports {rst_n hresetn}]
+}
+
+# Register inputs other than the first synchronizer stages
+set bypassed {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {![string match u_rst_*.stage1_n* [get_full_name $pin]]} {
+    lappend bypassed $pin
+  }
+}
+# With test_mode held at 0 the bypass of each reset synchronizer passes
+# nothing from its pin, so the pins reach only their first stages. Synthesis
+# merges the bypass muxes into the reset logic, where case analysis cannot
+# block them, so the pins' other paths are cut here.
+set_false_path -setup -from [get_ports {rst_n hresetn}] -to $bypassed
 
 # Every path between the two clocks ends in a two-flop synchronizer or in data
 # that the configuration handshake holds stable. One core period keeps the

@@ -17,6 +17,11 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/orpharion_sga.v
 export SDC_FILE             = $(PROJECT_DIR)/constraints/orpharion_sga_func.sdc
 
+# The layout reads the functional constraints with the scan enable free and
+# the reset pins' hold checks kept, so that the shift mode's paths get hold
+# repair as well
+export LAYOUT_SHIFT_PATHS = 1
+
 # ==============================================================================
 # Libraries and corners
 # ==============================================================================
@@ -62,38 +67,18 @@ export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
+# Rows stop 2.7 um short of the RAMs' pin edges, clear of the SRAM grid's M8
+# straps (flow/pdn.tcl)
 export MACRO_PLACE_HALO   = 2 2
-export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_X  = 2.7
 export MACRO_ROWS_HALO_Y  = 1
 
 # ==============================================================================
-# Placement
+# Later stages
 # ==============================================================================
 
-export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
-export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
-
-# ==============================================================================
-# Clock tree and repair
-# ==============================================================================
-
-# Port budgets follow the tree, so timing repair waits for the SDC to be read
-# again in post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export FLOW_SDC_FILE          = $(SDC_FILE)
-
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT    = 100
-
-# ==============================================================================
-# Routing
-# ==============================================================================
-
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Each stage's settings lie in a file of their own, so that a change reruns
+# the flow from that stage on
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -33,7 +33,10 @@ add_pdn_connect -grid core -layers {M2 M9}
 
 # M8 runs along the cell rails, and a strap there would cut the rails below it
 # off from M9, so the M8 straps lie over the RAMs alone. Via stacks join the
-# M9 straps to the M4 supply pins of each RAM.
+# M9 straps to the M4 supply pins of each RAM. An M8 strap is drawn out to
+# the far edge of an M9 strap that crosses the halo's edge, up to 2.6 um from
+# the RAM, so the rows stop 2.7 um short of the RAMs (MACRO_ROWS_HALO_X) to
+# keep the rail stacks clear of its vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256} \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M8 -width 1.600 -spacing 2.720 -pitch 8.640 -offset 2.000

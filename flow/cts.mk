@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# cts.mk    Clock tree and timing repair settings
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# LVT clock buffers. Skew is bounded for the 80 ps limit with room for
+# routing, and the sink slew for the 60 ps limit at the typical corner.
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} \
+                  -max_skew 40 -max_sink_slew 55
+
+# The SRAMs hang on the register tree about 40 ps ahead of the registers at
+# the fast corner, where their inputs' 50 ps of hold binds
+export SRAM_CLOCK_LEAD   = 40
+export SRAM_CLOCK_CORNER = fast
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# Port budgets follow the tree, so timing repair waits for the SDC to be read
+# again in post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# Hold at the ports read 3 ps short at sign-off with a margin of 10 ps
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
