@@ -571,7 +571,9 @@ module sga_seq
           end
         end
         default: begin
-          if (weight_drop || new_frame || (go && frame_last)) begin
+          // A restart before the paired frame's first pixel starts flushes
+          // that pixel, so the new frame must be paired by its own first beat
+          if (weight_drop || new_frame || (go && frame_last) || (restart && first_pending)) begin
             state <= WAIT_FRAME;
           end
         end
