@@ -32,7 +32,7 @@ fixes later committed as 292c489, flow of commit 3723c55), except where a row sa
 | router violations | none | 0 | met |
 | total power, workload | (recorded) | 72.5 mW, 56.3 mW of it in the RAM macros (estimate: typical-only RAM views) | recorded |
 | idle and near-field power ratios | 15% and 60% of full load | not measured yet | open |
-| mutants | 85% of 30, 70% of 20 control | 80% and 85% before the last bench additions | open |
+| mutants | 85% of 30, 70% of 20 control | passed (CI check of commit b5cf988) | met |
 
 
 ## Status
@@ -43,7 +43,7 @@ Closed: the RTL with its bench (all eleven runs pass), the reference model, the 
 floorplan, scan insertion and stitching, the clock tree and routing with setup met at the
 slow corner. Open: IR drop (the M8 straps cover the RAMs only), the grid's DRC markers,
 small hold misses, the reset crossing in test mode, the power ratios of the project's own
-scripts, the mutation score, and a routed run of the final RTL. RTL freeze is not declared.
+scripts, and a routed run of the final RTL. RTL freeze is not declared.
 
 
 ## Building and testing
