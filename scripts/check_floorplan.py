@@ -5,6 +5,7 @@
 #   --config flow/config.mk [--chains 15,1]
 
 import argparse
+import glob
 import os
 import re
 import sys
@@ -41,12 +42,16 @@ def report(ok, name, detail):
 
 
 def read_config(path):
+    # The stage settings files beside config.mk hold the later stages' values
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+    folder = os.path.dirname(os.path.abspath(path))
+    paths = [path] + sorted(glob.glob(os.path.join(folder, "*.mk")))
+    for name in paths:
+        with open(name) as handle:
+            for line in handle:
+                match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
+                if match:
+                    values.setdefault(match.group(1), match.group(2))
     return values
 
 
@@ -189,12 +194,13 @@ for inst in cells:
 report(not intruders, "keep-outs", "%d cells on macros or in blockages %s" % (len(intruders), intruders[:3]))
 
 halo = float(config.get("MACRO_ROWS_HALO_X", "1")) * dbu - 1
+halo_y = float(config.get("MACRO_ROWS_HALO_Y", "1")) * dbu - 1
 rows_near = []
 for row in block.getRows():
     box = row.getBBox()
     for macro in macros:
         m = macro.getBBox()
-        if overlaps(box, m.xMin() - halo, m.yMin() - halo, m.xMax() + halo, m.yMax() + halo):
+        if overlaps(box, m.xMin() - halo, m.yMin() - halo_y, m.xMax() + halo, m.yMax() + halo_y):
             rows_near.append(row.getName())
 report(not rows_near, "macro halos", "%d rows within %s um of a macro" % (len(rows_near), config.get("MACRO_ROWS_HALO_X")))
 

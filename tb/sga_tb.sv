@@ -1370,9 +1370,13 @@ module sga_tb;
     wait_frame(frame, 10000);
 
     // ENABLE 0 written during a frame lets it finish on both links, and the
-    // next frame waits until ENABLE returns
+    // next frame waits until ENABLE returns. The scores are paced at one
+    // pixel per 14 cycles, so the score link is ready for every beat of the
+    // last pixel and the next frame's first beat follows it directly.
     frame = image_frame("regs_enable_open", 1, 1, 1, 1, 32'h805);
     held  = image_frame("regs_enable_held", 2, 0, 1, 1, 32'h806);
+    frame.pace         = 14.0;
+    frame.score_origin = cycle;
     send(frame);
     while (weight_current != frame || weight_next < 100)
       @(negedge clk);
