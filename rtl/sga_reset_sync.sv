@@ -25,8 +25,18 @@ module sga_reset_sync (
     logic_n <= stage2_n;
   end
 
-  // Scan bypass
-  assign rst_port_n  = test_mode ? rst_in_n : stage2_n;
-  assign rst_logic_n = test_mode ? rst_in_n : logic_n;
+  // Scan bypass. The pin passes only through the kept gate, which a
+  // constant test_mode of 0 closes, so that outside test mode the pin
+  // reaches the first stage alone.
+  logic rst_test_n;
+
+  sga_test_and u_bypass (
+    .test_mode  (test_mode),
+    .rst_in_n   (rst_in_n),
+    .rst_test_n (rst_test_n)
+  );
+
+  assign rst_port_n  = rst_test_n | (~test_mode & stage2_n);
+  assign rst_logic_n = rst_test_n | (~test_mode & logic_n);
 
 endmodule
