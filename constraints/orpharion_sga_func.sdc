@@ -27,7 +27,9 @@ if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
   # layout leaves it free, so that repair also sees the shift paths.
   set_case_analysis 0 [get_ports scan_en]
 }
-# The reset synchronizers are bypassed only in test
+# The reset synchronizers are bypassed only in test. With test_mode at 0 the
+# kept gate of each bypass is closed, so a reset pin reaches its first
+# synchronizer stage alone.
 set_case_analysis 0 [get_ports test_mode]
 
 # ==============================================================================
@@ -123,19 +125,6 @@ if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
   # because the shift mode times the reset pins as test inputs.
   set_false_path -hold -from [get_ports {rst_n hresetn}]
 }
-
-# Register inputs other than the first synchronizer stages
-set bypassed {}
-foreach pin [all_registers -edge_triggered -data_pins] {
-  if {![string match u_rst_*.stage1_n* [get_full_name $pin]]} {
-    lappend bypassed $pin
-  }
-}
-# With test_mode held at 0 the bypass of each reset synchronizer passes
-# nothing from its pin, so the pins reach only their first stages. Synthesis
-# merges the bypass muxes into the reset logic, where case analysis cannot
-# block them, so the pins' other paths are cut here.
-set_false_path -setup -from [get_ports {rst_n hresetn}] -to $bypassed
 
 # Every path between the two clocks ends in a two-flop synchronizer or in data
 # that the configuration handshake holds stable. One core period keeps the
