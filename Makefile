@@ -106,7 +106,7 @@ def-%: | $(DEF_DIR)
 
 $(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl))
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/place.mk))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC)))

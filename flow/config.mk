@@ -66,6 +66,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_finish.tcl
 
 # Rows stop 2.7 um short of the RAMs' pin edges, clear of the SRAM grid's M8
 # straps (flow/pdn.tcl)
