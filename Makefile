@@ -238,7 +238,7 @@ CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan chec
 
 .PHONY: ci-signoff
 ci-signoff:
-	signoff run signoff/orpharion_sga.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/orpharion_sga.toml --only lock,design,bench,coverage,mutants -j 8
 
 ci:
 	@passed=0; failed=0; failures=""; \
