@@ -8,7 +8,7 @@
 # function alone, from an all-X start.
 CHECK_SIM = poppy sim -nospecify -f {filelist} --top {top}
 
-# Activity of one bench run on a netlist for the power ratios, run from the
-# repository root as the bench expects. {vcd} is the file written and
-# {plusargs} the run.
-CHECK_ACTIVITY = poppy sim -nospecify -vcd {vcd} -f {filelist} --top {top} {plusargs}
+# One bench run on a netlist, from the repository root, for the power window
+# of the activity check. The check runs it twice, the second time under a
+# wrapper module that dumps the design within the window alone.
+CHECK_BENCH = poppy sim -nospecify -f {filelist} --top {top} {plusargs}
