@@ -154,7 +154,7 @@ picture: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	  || { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
 
 # Picture of the routed design for the documents, at 0.45 um a pixel
-doc/layout.png: $(DEF_DIR)/6_final.def
+doc/layout.png: $(DEF_DIR)/6_final.def | $(REPORT_DIR)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.45 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
@@ -217,13 +217,15 @@ $(BENCH_DIR):
 # Sign-off and CI
 # ==============================================================================
 
+include signoff/checks.mk
+
 .PHONY: signoff ci clean
 
 # The whole sign-off of the level, from the RTL to the GDS: the command's
 # checks, then the project's own scripts, each a make target named in
 # SIGNOFF_CHECKS. Both run to the end, and any failure fails the target.
 SIGNOFF_JOBS   ?= 8
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= own-checks
 
 signoff: $(GDS)
 	@status=0; \

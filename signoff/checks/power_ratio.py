@@ -60,6 +60,7 @@ def check(options):
     for role, report in reports.items():
         print(f"{role:<6} {report['run']:<20} {report['standard']:10.4f} mW {report['macro']:8.4f} "
               f"{report['total']:10.4f}   {report['activity']}")
+        readers.figure(f"power_standard_{report['run']}_mw", f"{report['standard']:.4f}")
 
     problems = []
     for role, limit in (("idle", options.max_idle), ("near", options.max_near)):
@@ -67,7 +68,7 @@ def check(options):
         ratio = 100.0 * report["standard"] / full
         print(f"{role} ratio     {ratio:6.2f} % of full load ({report['run']} over {reports['full']['run']}), "
               f"at most {limit:g} %")
-        readers.figure(f"power_{role}_ratio_pct", f"{ratio:.2f}")
+        readers.figure(f"power_ratio_{report['run']}_pct", f"{ratio:.2f}")
         if ratio > limit:
             problems.append(f"{role} run {report['run']} draws {ratio:.2f}% of the standard-cell power of "
                             f"{reports['full']['run']}, at most {limit:g}%")

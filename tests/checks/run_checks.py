@@ -84,6 +84,13 @@ def cases(kit, out):
                python + [f"{CHECKS}/xprop_reset.py", "--top", "tiny_reset", "--source",
                          f"{TESTS}/xprop_reset/{name}.v", "--cells", cells, "--out", f"{out}/xprop_reset/{name}"])
 
+    # Power window of an activity file
+    for name, verdict, reason, window in (("good_window", "pass", None, ("58.8", "176.4")),
+                                          ("bad_past_end", "fail", "before the window's end", ("200", "300"))):
+        yield ("vcd_window", name, verdict, reason, {},
+               python + [f"{CHECKS}/vcd_window.py", "--vcd", f"{TESTS}/power_ratio/full.vcd",
+                         "--from-ns", window[0], "--to-ns", window[1], "--out", f"{out}/vcd_window/{name}.vcd"])
+
     # Power of three runs, then their ratios
     for run in ("full", "idle", "near"):
         yield ("power_ratio", f"report_{run}", "pass", None,

@@ -1,0 +1,199 @@
+# ------------------------------------------------------------------------------
+# checks.mk    Own sign-off checks on the routed design
+# ------------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS_DIR    = $(BUILD)/checks
+CHECK_SCRIPTS = signoff/checks
+
+FINAL_ODB     = $(RESULTS)/6_final.odb
+FINAL_DEF     = $(DEF_DIR)/6_final.def
+FINAL_SPEF    = $(RESULTS)/6_final.spef
+FINAL_NETLIST = $(CHECKS_DIR)/final/orpharion_sga.v
+
+# ==============================================================================
+# Kit views and models
+# ==============================================================================
+
+NLDM    = $(PLATFORM_DIR)/lib/NLDM
+MACROS  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))' 2>/dev/null)
+
+# $(1) corner (SS, TT or FF): the cells of the three flavours and the macros
+check_libs = $(foreach vt,LVT SLVT RVT,$(foreach family,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(NLDM)/asap7sc7p5t_$(family))) $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Corner names as the Liberty files spell them
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Pins and functions are the same at every corner
+NETLIST_LIBS = $(call check_libs,SS)
+
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+OWN_MODELS  = sim/models/ICGx1_ASAP7_75t_L.sv $(foreach macro,$(MACROS),sim/models/$(macro).sv)
+
+BENCH_TOP   = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+CORE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"))' 2>/dev/null)
+CLOCK_ARGS     = $(shell $(PYTHON) -c 'import json; print(" ".join("--clock %s:%s" % (clock["port"], clock["period_ns"]) for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2>/dev/null)
+
+# ==============================================================================
+# Limits
+# ==============================================================================
+
+START_UTILIZATION_PCT = 52
+MAX_SKEW_PS           = 80
+SKEW_CORNERS          = ss tt ff
+MAX_SLVT_PCT          = 28
+MIN_GATED_PCT         = 90
+MAX_IDLE_PCT          = 15
+MAX_NEAR_PCT          = 60
+
+# The sign-off's power check runs at the typical corner, and the
+# specification names no other
+POWER_CORNER = TT
+
+# ==============================================================================
+# Final netlist
+# ==============================================================================
+
+$(FINAL_NETLIST): $(FINAL_ODB) $(CHECK_SCRIPTS)/final_netlist.tcl
+	mkdir -p $(dir $@)
+	ODB=$(FINAL_ODB) NETLIST=$@ $(PNR_RUN) $(CHECK_SCRIPTS)/final_netlist.tcl > $(dir $@)netlist.log 2>&1 \
+	  || { tail -20 $(dir $@)netlist.log; exit 1; }
+
+# The finish stage writes the DEF itself; this only restores a lost copy
+$(FINAL_DEF): $(FINAL_ODB)
+	$(MAKE) --no-print-directory def-6_final
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# $(1) value read from the design description, $(2) what it is
+define require
+	@[ -n "$(strip $(1))" ] || { echo "$(DESIGN_JSON) gives no $(2)"; exit 1; }
+endef
+
+# $(1) check name, $(2) command, $(3) log name if not the check's. The log
+# goes to build/checks/NAME.log, its figures and verdict to the console. A
+# check passes only on a zero exit and its own CHECK PASS line.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(or $(3),$(1)).log
+	$(2) > $(CHECKS_DIR)/$(or $(3),$(1)).log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|CHECK) ' $(CHECKS_DIR)/$(or $(3),$(1)).log; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK PASS $(1)$$' $(CHECKS_DIR)/$(or $(3),$(1)).log
+endef
+
+.PHONY: check-scan-shift check-xprop-reset check-l-utilization check-core-skew check-slvt-share \
+  check-gated-flops check-power-ratio own-checks
+
+check-scan-shift: $(FINAL_NETLIST) $(NETLIST_LIBS) $(OWN_MODELS)
+	$(call run_check,scan_shift,SIM='$(CHECK_SIM)' $(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py \
+	  --netlist $(FINAL_NETLIST) $(foreach lib,$(NETLIST_LIBS),--liberty $(lib)) --cells $(CELL_MODELS) \
+	  $(foreach model,$(OWN_MODELS),--model $(model)) --core-chains 15 --fabric-chains 1 \
+	  --out $(CHECKS_DIR)/scan_shift)
+
+check-xprop-reset: $(FINAL_NETLIST) $(OWN_MODELS)
+	$(call require,$(CLOCK_ARGS),clocks)
+	$(call run_check,xprop_reset,SIM='$(CHECK_SIM)' $(PYTHON) $(CHECK_SCRIPTS)/xprop_reset.py \
+	  --source $(FINAL_NETLIST) $(foreach model,$(OWN_MODELS),--source $(model)) --cells $(CELL_MODELS) \
+	  $(CLOCK_ARGS) --out $(CHECKS_DIR)/xprop_reset)
+
+# The target is the starting utilization, so it is judged on the placed
+# design, before the clock tree and hold repair add their buffers
+check-l-utilization: $(PLACED_DEF) $(CHECK_LEFS)
+	$(call run_check,l_utilization,$(PYTHON) $(CHECK_SCRIPTS)/l_utilization.py --def $(PLACED_DEF) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target $(START_UTILIZATION_PCT))
+
+# The layout extracts one set of parasitics, so every corner reads the same SPEF
+check-core-skew: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(CHECK_LEFS) \
+  $(foreach corner,$(SKEW_CORNERS),$(call check_libs,$(call upper,$(corner))))
+	$(call run_check,core_skew,DEF=$(FINAL_DEF) LEFS="$(CHECK_LEFS)" SDC=$(FUNC_SDC) OPENROAD=$(OPENROAD) \
+	  CORNERS="$(SKEW_CORNERS)" MAX_SKEW_PS=$(MAX_SKEW_PS) \
+	  $(foreach corner,$(SKEW_CORNERS),LIBS_$(corner)="$(call check_libs,$(call upper,$(corner)))" SPEF_$(corner)=$(FINAL_SPEF)) \
+	  $(OPENROAD) -exit -no_init -no_splash $(CHECK_SCRIPTS)/core_skew.tcl)
+
+check-slvt-share: $(FINAL_DEF)
+	$(call run_check,slvt_share,$(PYTHON) $(CHECK_SCRIPTS)/slvt_share.py --def $(FINAL_DEF) --max $(MAX_SLVT_PCT))
+
+check-gated-flops: $(FINAL_NETLIST) $(NETLIST_LIBS)
+	$(call run_check,gated_flops,$(PYTHON) $(CHECK_SCRIPTS)/gated_flops.py --netlist $(FINAL_NETLIST) \
+	  $(foreach lib,$(NETLIST_LIBS),--liberty $(lib)) --min $(MIN_GATED_PCT))
+
+# ==============================================================================
+# Power of the bench runs
+# ==============================================================================
+
+# Activity of the power window of one bench run on the final netlist
+$(CHECKS_DIR)/power/%.vcd: $(FINAL_NETLIST) $(OWN_MODELS) $(BENCH_FILES) $(CHECK_SCRIPTS)/activity.py \
+  $(CHECK_SCRIPTS)/vcd_window.py
+	$(call require,$(BENCH_FILES),bench files)
+	$(call require,$(CORE_PERIOD_NS),period of clk)
+	@echo " $(BENCH_RUNS) " | grep -q -- ' +test=$* ' || { echo "$(DESIGN_JSON) has no bench run +test=$*"; exit 1; }
+	$(call run_check,activity,SIM_BENCH='$(CHECK_BENCH)' $(PYTHON) $(CHECK_SCRIPTS)/activity.py \
+	  --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) $(foreach model,$(OWN_MODELS),--model $(model)) \
+	  $(foreach file,$(BENCH_FILES),--bench $(file)) --top $(BENCH_TOP) \
+	  --plusargs '+test=$* +period_ns=$(CORE_PERIOD_NS)' --vcd $@ --out $(CHECKS_DIR)/power/$*,activity_$*)
+
+# Power of that window with the extracted parasitics. The activity check
+# dumps the design under its wrapper module, activity_window.
+$(CHECKS_DIR)/power/%.rpt: $(CHECKS_DIR)/power/%.vcd $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(CHECK_LEFS) \
+  $(call check_libs,$(POWER_CORNER)) $(CHECK_SCRIPTS)/power_report.tcl
+	$(call run_check,power_report,RUN=$* ACTIVITY=$< SCOPE=activity_window/$(BENCH_TOP)/dut DEF=$(FINAL_DEF) \
+	  LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(POWER_CORNER))" SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
+	  REPORT=$@ $(OPENROAD) -exit -no_init -no_splash $(CHECK_SCRIPTS)/power_report.tcl,power_$*)
+
+POWER_RUNS = workload idle nearfield
+
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).vcd)
+
+check-power-ratio: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).rpt)
+	$(call run_check,power_ratio,$(PYTHON) $(CHECK_SCRIPTS)/power_ratio.py \
+	  --full $(CHECKS_DIR)/power/workload.rpt --idle $(CHECKS_DIR)/power/idle.rpt \
+	  --near $(CHECKS_DIR)/power/nearfield.rpt --max-idle $(MAX_IDLE_PCT) --max-near $(MAX_NEAR_PCT))
+
+# ==============================================================================
+# All checks
+# ==============================================================================
+
+# Target, log name and the figures that the summary shows
+OWN_CHECKS = check-scan-shift:scan_shift:scan_chains_shifted \
+             check-xprop-reset:xprop_reset:xprop_unknown_outputs \
+             check-l-utilization:l_utilization:l_utilization_pct \
+             check-core-skew:core_skew:core_skew_ps \
+             check-slvt-share:slvt_share:slvt_share_pct \
+             check-gated-flops:gated_flops:gated_flops_pct \
+             check-power-ratio:power_ratio:power_ratio_
+
+# Every check runs whatever the others gave. A check without a verdict line
+# (a missing input, a crash) counts as failed.
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@summary=$(CHECKS_DIR)/summary.txt; : > $$summary.new; passed=0; failed=0; \
+	for entry in $(OWN_CHECKS); do \
+	  IFS=: read -r target name figure <<< "$$entry"; \
+	  console=$(CHECKS_DIR)/$$name.console; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target 2>&1 | tee $$console; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  figures=$$(grep -E "^FIGURE $$figure" $$console | cut -d' ' -f2- | paste -sd ' ' -); \
+	  if [ $$status -eq 0 ] && grep -q "^CHECK PASS $$name$$" $$console; then \
+	    verdict=PASS; reason=""; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	    reason=$$(grep -E '^CHECK FAIL' $$console | tail -1 | sed 's/^CHECK FAIL //'); \
+	    [ -n "$$reason" ] || reason="no verdict: $$(grep -E 'Error|No rule|missing' $$console | head -1)"; \
+	  fi; \
+	  printf '%-4s  %-14s  %-44s  %6s s  %s\n' $$verdict $$name "$${figures:-no figure}" $$seconds "$$reason" >> $$summary.new; \
+	done; \
+	echo "$$passed passed, $$failed failed" >> $$summary.new; \
+	mv $$summary.new $$summary; \
+	echo; cat $$summary; \
+	[ $$failed -eq 0 ]
