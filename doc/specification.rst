@@ -547,7 +547,9 @@ stage clears the flops that drive the link and bus handshakes
 ``hrdata``) at the third clock edge after the port falls, and the logic
 stage resets the rest at the fourth, so no port takes a transfer while the
 logic behind it is in reset. No output is gated asynchronously. In
-``test_mode`` both stages follow the port directly. At power-up both resets
+``test_mode`` both stages follow the port directly. The port reaches them
+through a kept AND cell with ``test_mode`` (``sga_test_and``), so with
+``test_mode`` at 0 the port drives the first synchronizer stage alone. At power-up both resets
 must be asserted together for at least four ``hclk`` edges, so that both
 synchronizers are reset before either releases.
 
@@ -780,16 +782,25 @@ clock wires on M4 to M7. Traffic between the
 north row and the engines runs south through the channels and over the
 macros on M5 to M7, because the macros block M1 to M4 only.
 
-The standard-cell rails are on M1 and M2. The M9 straps are 1.6 um wide at a
-pitch of 8.64 um and reach the rails and the RAMs' M4 supply pins through via
-stacks. The M8 straps (1.6 um at 8.64 um) run over the RAMs only, because M8
-runs along the rails and a strap over the standard cells would cut the rails
-under it off from M9. The block's supply pins are on M9.
+The standard-cell rails are on M1 and M2. The M9 straps are 1.6 um wide at
+a pitch of 8.64 um for each net and reach the rails and the RAMs' M4 supply
+pins through via stacks of four cuts a level at a pitch of 0.114 um, which
+keeps the V6 to V8 cuts at the deck's spacing and the M7 pads within 0.64 um.
+The M8 straps are 0.3 um wide, with one strap of each net in every 1.62 um.
+Because M8 runs along the rails, each M8 strap lies centred on a rail of its
+own net, and VDD and VSS straps are 0.81 um apart, so that the stacks of the
+rails on either side pass it. The RAMs carry the same straps at the same
+positions, and the gaps that the grid builder leaves in the RAM halos are
+closed, so every M8 strap runs from the west edge to the east edge and joins
+every M9 strap of its net. The block's supply pins are on M9.
 
 The static IR drop must stay within 2.5% of the supply on each rail. The
 analysis takes 3 mW for each fakeram_256x128 and 5 mW for the
-fakeram7_256x256, 32 mW for the ten macros. The block is flat, so the whole
-2.5% applies to its own grid. The drop has not been analysed yet.
+fakeram7_256x256, 32 mW for the ten macros, and feeds each rail from a bump
+map of 16 um pads at a 50 um pitch, VSS offset 25 um from VDD, on the M9
+straps under each pad. The block is flat, so the whole 2.5% applies to its
+own grid. The whole sign-off of the routed block reads 1.16% on VDD and
+1.48% on VSS.
 
 
 ------------
@@ -842,9 +853,9 @@ Sign-off targets
 ----------------
 
 The block signs off at the targets in the following table. The last column
-gives the figure reached so far and the step that gave it. Figures that rest
-on the SRAM timing are estimates, because the macros have a typical-corner
-model only.
+gives the figure of the whole sign-off and the project's own checks on the
+routed block of commit ``3e567e1``. Figures that rest on the SRAM timing or
+power are estimates, because the macros have a typical-corner model only.
 
 .. list-table::
    :header-rows: 1
@@ -852,20 +863,19 @@ model only.
 
    * - item
      - target
-     - so far
+     - routed block
    * - setup, core and fabric clocks
      - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
-     - core +25.7 ps, fabric +800 ps after placement with ideal clocks
-       (estimate)
+     - core +51.8 ps at SS, shift mode +960 ps
    * - hold
      - met at SS and FF, 8 ps uncertainty
-     - not analysed yet
+     - +14.5 ps at FF, +30.9 ps at SS
    * - core skew
      - at most 80 ps
-     - no clock tree yet
+     - 38.9 ps (sign-off), 36.6 ps over the registers at SS
    * - throughput (workload run)
      - at least 66.4 strip pixels/us
-     - 77.3 in RTL simulation
+     - 77.3 in RTL and gate-level simulation
    * - steady-state issue interval
      - exactly G cycles (workload and nearfield runs)
      - met in RTL simulation
@@ -874,25 +884,41 @@ model only.
      - 304.074 x 190.080 um, notch 101.358 x 95.040 um
    * - starting utilization
      - 52%
-     - 52.03% at the floorplan, 52.6% after placement
+     - 52.70% over the L after global placement, 54.77% routed
    * - SLVT share
      - at most 28% of cells
-     - 0.8% after placement
+     - 0.51% of the routed cells
    * - static IR drop
      - at most 2.5% per rail
-     - not analysed yet
+     - 1.16% on VDD, 1.48% on VSS
    * - idle power
      - at most 15% of full load
-     - not measured yet
+     - 9.04% (1.47 of 16.22 mW)
    * - near-field power at 60 frames/s
      - at most 60% of full load
-     - not measured yet
+     - 63.80% (10.35 of 16.22 mW), open
    * - gated flops
      - at least 90%
-     - 99.6% after a quick synthesis
+     - 99.64% of 15,526 flops
    * - cells
      - about 50,000 placed, at most 100,000
-     - 49,463 after synthesis
+     - 49,699 after synthesis, 64,339 placed with taps and buffers
    * - DRC, LVS
      - no class of error beyond a stock ASAP7 block
-     - not run yet
+     - none in three draws of 124 of the 620 windows, LVS clean
+
+
+----------
+RTL freeze
+----------
+
+The RTL is frozen at commit ``14e9d32`` of 22 December 2026, the last change
+that the first whole sign-off runs called for (the kept gate of each reset
+bypass). From then on an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit, and coverage of lines
+and branches (at least 90% each) runs in CI. The coverage configuration
+excludes no code. The sign-off leaves out only points in constant functions
+and in code that constants switch off (4 points).
+
+The near-field power ratio is open at this freeze (see the sign-off targets
+above), and a fix of it would be such a change.

@@ -12,38 +12,46 @@ placed cells and ten SRAM macros inside an L-shaped outline.
 
 ## Targets and results
 
-Figures from the first routed run and its whole sign-off (RTL of commit 3d15e99 with the
-fixes later committed as 292c489, flow of commit 3723c55), except where a row says otherwise.
+Figures from the whole sign-off and the project's own checks (`make own-checks`) on the
+routed block of commit 3e567e1, run on 22 December 2026. The layout picture is of the same
+run. Figures that rest on the SRAM timing or power are estimates, because the macros have
+typical-corner views only.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +25.4 ps (SS), +235.8 ps (TT) | met |
-| hold, all modes and corners | not negative | -40.5 ps shift SS (rst_n to its synchronizer), -3.4 ps func FF | open |
-| core skew | 80 ps | 35 ps | met |
-| clock slew at registers | 60 ps (typical) | 28.4 ps | met |
+| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +51.8 ps (SS), +221 ps (TT) | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +960 ps at SS) | met |
+| hold, both modes, every corner | not negative | +14.5 ps (FF), +30.9 ps (SS) | met |
+| core skew | 80 ps | 38.9 ps (sign-off), 36.6 ps over the registers (own check, SS) | met |
+| clock slew at registers | 60 ps (typical) | 27.1 ps | met |
 | throughput | 66.4 M strip pixels/s | 77.3 (bench workload run) | met |
-| placed cells | about 50,000 | 49,582 synthesized, 58,278 placed | met |
+| cells | about 50,000 placed, at most 100,000 | 49,699 synthesized, 64,339 placed with taps, tree and repair buffers | met |
 | outline | L, 1.6:1, notch W/3 x H/2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um | met |
-| starting utilization over the L | 52% | 52.03% at the floorplan | met |
-| SLVT share | at most 28% | 0.8% after placement | met |
-| gated flops | at least 90% | 99.65% (synthesized netlist) | met |
-| static IR drop | 2.5% per rail | 26.7% VDD, 15.9% VSS | open |
-| DRC | no class beyond a stock block | M7.W.2 and V6.S.1-2-3 in the grid | open |
-| router violations | none | 0 | met |
-| total power, workload | (recorded) | 72.5 mW, 56.3 mW of it in the RAM macros (estimate: typical-only RAM views) | recorded |
-| idle and near-field power ratios | 15% and 60% of full load | not measured yet | open |
-| mutants | 85% of 30, 70% of 20 control | passed (CI check of commit b5cf988) | met |
+| starting utilization over the L | 52% | 52.70% after global placement (own check); 54.77% routed | met |
+| SLVT share | at most 28% | 0.51% (own check, final DEF) | met |
+| gated flops | at least 90% | 99.64% of 15,526 (own check, final netlist) | met |
+| static IR drop | 2.5% per rail | 1.16% VDD, 1.48% VSS | met |
+| DRC | no class beyond a stock block | none (three draws of 124 of 620 windows) | met |
+| LVS, routing | clean | clean, 0 router violations | met |
+| power, workload | (recorded) | 72.47 mW, 56.25 mW of it in the RAMs (estimate) | recorded |
+| idle power | at most 15% of full load | 9.04% (1.47 of 16.22 mW standard-cell power) | met |
+| near-field power | at most 60% of full load | 63.80% (10.35 of 16.22 mW) | open |
+| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | met |
+| control outputs after reset | never unknown | 0 unknown (own check) | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.14% branches | met |
+| mutants | 85% of 30, 70% of 20 control | 90%, 95% | met |
 
 
 ## Status
 
-The block is not signed off. The first whole sign-off ran on the first routed database
-and gave SIGNOFF FAIL; every miss stands in signoff/pending with its figure and cause.
-Closed: the RTL with its bench (all eleven runs pass), the reference model, the L
-floorplan, scan insertion and stitching, the clock tree and routing with setup met at the
-slow corner. Open: IR drop (the M8 straps cover the RAMs only), the grid's DRC markers,
-small hold misses, the reset crossing in test mode, the power ratios of the project's own
-scripts, and a routed run of the final RTL. RTL freeze is not declared.
+The block is not signed off. The whole sign-off of the routed block gives every check a
+pass, and `make signoff` fails on one of the project's own checks: the near-field power
+ratio (63.80% against 60%), which stands in signoff/pending with its cause. In near field a
+pixel arrives every 12.8 cycles while its groups and the pipeline drain keep each engine
+busy for 20, so the unit clock gates never close. RTL freeze is declared at commit
+14e9d32 (doc/specification.rst, section RTL freeze); a fix of the near-field power needs an
+RTL change with that report as its reason. runs/ holds the table of runs and the records
+of the runs that decided the clock taps, the power grid and the reset bypass.
 
 
 ## Building and testing
@@ -52,13 +60,15 @@ The test command, which CI runs on a clean checkout, is
 
     bash .ci/run
 
-It installs what it uses and runs `make ci`: the sign-off lock, design, bench and mutant
-checks, the reference model's tests, the flow through global placement with its guard,
+It installs what it uses and runs `make ci`: the sign-off lock, design, bench, coverage and
+mutant checks, the reference model's tests, the flow through global placement with its guard,
 the equivalence proof of that placement's netlist against the RTL, the early sign-off on the
 placed design, and the floorplan checker with its deliberately damaged input.
 
 `make signoff` rebuilds the block from the RTL to GDS and runs the whole sign-off and the
-project's own checks (outside CI).
+project's own checks (outside CI). `make own-checks` runs the project's checks alone on the
+routed block and writes build/checks/summary.txt; they take about 16 minutes, most of it in
+the gate-level bench runs for power.
 
 The project needs the machine's `signoff` command (the sign-off of the project), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, and the synthesis,
@@ -73,7 +83,7 @@ layout, simulation and equivalence tools listed with their versions in
 | tb/ | self-checking top-level testbench and its test plan |
 | model/ | bit-exact reference model, case generator and model tests |
 | tests/ | generated cases (tests/cases), bad inputs of the project's checks |
-| sim/models/ | behavioural models of the kit's clock gate and RAMs for the project's own simulations |
+| sim/models/ | behavioural models of the kit's clock gate, AND cell and RAMs for the project's own simulations |
 | constraints/ | functional and shift-mode SDC |
 | flow/ | flow settings and layout scripts (floorplan, macros, pins, grid, scan, clock tree, repair) |
 | tools/ | everything that names the build tools |
