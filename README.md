@@ -12,9 +12,10 @@ placed cells and ten SRAM macros inside an L-shaped outline.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks (`make own-checks`) on the
-routed block of commit 3e567e1, run on 22 December 2026. The layout picture is of the same
-run. Figures that rest on the SRAM timing or power are estimates, because the macros have
+Figures from the whole sign-off (SIGNOFF PASS, run with `--record` on commit 16a65b7) and
+the project's own checks (`make own-checks`) on the routed block built at commit 3e567e1,
+whose flow inputs are those of 16a65b7, on 22 December 2026. The layout picture is of the
+same block, and runs/README.rst holds the report lines. Figures that rest on the SRAM timing or power are estimates, because the macros have
 typical-corner views only.
 
 | target | specification | measured | status |
@@ -44,9 +45,9 @@ typical-corner views only.
 
 ## Status
 
-The block is not signed off. The whole sign-off of the routed block gives every check a
-pass, and `make signoff` fails on one of the project's own checks: the near-field power
-ratio (63.80% against 60%), which stands in signoff/pending with its cause. In near field a
+The block is not signed off. The sign-off command gives SIGNOFF PASS on the routed block,
+and `make signoff` fails on one of the project's own checks: the near-field power ratio
+(63.80% against 60%), which stands in signoff/pending with its cause. In near field a
 pixel arrives every 12.8 cycles while its groups and the pipeline drain keep each engine
 busy for 20, so the unit clock gates never close. RTL freeze is declared at commit
 14e9d32 (doc/specification.rst, section RTL freeze); a fix of the near-field power needs an
