@@ -218,6 +218,7 @@ $(BENCH_DIR):
 # ==============================================================================
 
 include signoff/checks.mk
+include flow/handoff.mk
 
 .PHONY: signoff ci clean
 

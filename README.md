@@ -71,6 +71,14 @@ project's own checks (outside CI). `make own-checks` runs the project's checks a
 routed block and writes build/checks/summary.txt; they take about 16 minutes, most of it in
 the gate-level bench runs for power.
 
+`make handoff` writes the views of the routed block for chip integration into build/handoff:
+the GDS, an abstract LEF, the netlist without supply pins, the SPEF of the final extraction,
+the functional and shift-mode SDC that the block was signed off with, and a Liberty timing
+model for each of the SS, TT and FF corners. Each model is written in a session of its own,
+from the functional constraints without their input driving cells. The SRAM macros have
+typical views only, which every corner reads, so paths through them carry typical delays with
+the constraints' 10% derate in all three models.
+
 The project needs the machine's `signoff` command (the sign-off of the project), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, and the synthesis,
 layout, simulation and equivalence tools listed with their versions in
