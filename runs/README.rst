@@ -32,7 +32,10 @@ The global route reports of the third to fifth runs were overwritten by the
 next run and not kept. Their detailed routes ended with no violation.
 
 The whole sign-off's figures are recorded in ``signoff.csv`` by
-``signoff run signoff/orpharion_sga.toml --record``.
+``signoff run signoff/orpharion_sga.toml --record``. ``make signoff`` on a
+clean clone of commit ``321bec0`` rebuilt the block in 32 minutes with the
+same figures, and its record check passed against that file. The power
+ratios of the project's own checks are diagnosed in run 04.
 
 Last whole sign-off
 ===================

@@ -50,9 +50,12 @@ and `make signoff` fails on one of the project's own checks: the near-field powe
 (63.80% against 60%), which stands in signoff/pending with its cause. In near field a
 pixel arrives every 12.8 cycles while its groups and the pipeline drain keep each engine
 busy for 20, so the unit clock gates never close. RTL freeze is declared at commit
-14e9d32 (doc/specification.rst, section RTL freeze); a fix of the near-field power needs an
-RTL change with that report as its reason. runs/ holds the table of runs and the records
-of the runs that decided the clock taps, the power grid and the reset bypass.
+14e9d32 (Orpharion-SGA Block Specification, section RTL freeze); a fix of the near-field power needs an
+RTL change with that report as its reason. `make signoff` on a clean clone of commit
+321bec0 rebuilt the block and gave the same figures in 32 minutes: SIGNOFF PASS with the
+record check comparing against runs/signoff.csv, and the same one failure among the own
+checks. runs/ holds the table of runs and the records of the runs that decided the clock
+taps, the power grid, the reset bypass and the power ratios.
 
 
 ## Building and testing
