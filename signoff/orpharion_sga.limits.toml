@@ -80,3 +80,9 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_strip_pixels_per_us"
 min    = 66.4
+
+# Outline: the L's bounding box at 52% starting utilization,
+# 304.074 x 190.080 um (1.6:1) with the north-east notch of 101.358 x 95.040 um
+[[goal]]
+figure = "die_area_um2"
+max    = 57800
