@@ -159,6 +159,22 @@ check-power-ratio: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).rpt)
 	  --full $(CHECKS_DIR)/power/workload.rpt --idle $(CHECKS_DIR)/power/idle.rpt \
 	  --near $(CHECKS_DIR)/power/nearfield.rpt --max-idle $(MAX_IDLE_PCT) --max-near $(MAX_NEAR_PCT))
 
+# Split of the three runs by unit and clock-tree level, for the run records.
+# Not a check: it reads the same inputs as the power reports.
+$(CHECKS_DIR)/power/%.csv: $(CHECKS_DIR)/power/%.vcd $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(CHECK_LEFS) \
+  $(call check_libs,$(POWER_CORNER)) scripts/power_split.tcl
+	ACTIVITY=$< SCOPE=activity_window/$(BENCH_TOP)/dut DEF=$(FINAL_DEF) LEFS="$(CHECK_LEFS)" \
+	  LIBS="$(call check_libs,$(POWER_CORNER))" SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) OUT=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/power_split.tcl > $(@:.csv=_split.log) 2>&1 \
+	  || { tail -20 $(@:.csv=_split.log); exit 1; }
+
+.PHONY: power-split
+SPLIT_RUNS = workload nearfield idle
+
+power-split: $(foreach run,$(SPLIT_RUNS),$(CHECKS_DIR)/power/$(run).csv) scripts/power_split.py
+	$(PYTHON) scripts/power_split.py $(foreach run,$(SPLIT_RUNS),$(run)=$(CHECKS_DIR)/power/$(run).csv) \
+	  | tee $(CHECKS_DIR)/power/split.txt
+
 # ==============================================================================
 # All checks
 # ==============================================================================
