@@ -262,6 +262,7 @@ module orpharion_sga #(
   // Direction engines
   // ---------------------------------------------------------------------------
 
+  logic                  left_next;
   logic                  left_valid;
   logic                  left_first;
   logic                  left_last;
@@ -295,6 +296,7 @@ module orpharion_sga #(
     .iss_miss      (iss_miss),
     .iss_tag       (iss_tag),
     .iss_weight    (wgt_data[39:0]),
+    .res_next      (left_next),
     .res_valid     (left_valid),
     .res_first     (left_first),
     .res_last      (left_last),
@@ -409,6 +411,7 @@ module orpharion_sga #(
     .st_next_near   (st_next_near),
     .st_next_read   (st_next_read),
     .st_next_parity (st_next_parity),
+    .res_valid      (|upper_valid),
     .res_block      (upper_block),
     .res_data       (upper_data),
     .prev_word      (prev_word),
@@ -428,7 +431,7 @@ module orpharion_sga #(
     .rst_port_n    (rst_port_n),
     .rst_logic_n   (rst_logic_n),
     .scan_en       (scan_en),
-    .pipe_en       (pipe_en),
+    .res_next      (left_next),
     .res_valid     ({upper_valid, left_valid}),
     .res_data      ({upper_data, left_data}),
     .res_active    (left_active),

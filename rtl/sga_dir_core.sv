@@ -28,6 +28,7 @@ module sga_dir_core
   input  logic [1023:0]       prev_store,
   input  logic [15:0]         prev_max,
 
+  output logic                res_next,
   output logic                res_valid,
   output logic                res_first,
   output logic                res_last,
@@ -257,6 +258,7 @@ module sga_dir_core
   end
 
   assign l0_start = l0_valid & l0_first;
+  assign res_next = l2_valid;
 
   // ---------------------------------------------------------------------------
   // Shared maximum term

@@ -25,6 +25,7 @@ module sga_dir_left
   input  logic [5:0]         iss_tag,
   input  logic [39:0]        iss_weight,
 
+  output logic               res_next,
   output logic               res_valid,
   output logic               res_first,
   output logic               res_last,
@@ -78,6 +79,7 @@ module sga_dir_left
     .iss_weight    (iss_weight),
     .prev_store    (store),
     .prev_max      (max_strip),
+    .res_next      (res_next),
     .res_valid     (res_valid),
     .res_first     (res_first),
     .res_last      (res_last),
@@ -89,6 +91,23 @@ module sga_dir_left
     .l0_start      (l0_start),
     .l0_strip      (l0_strip),
     .l0_miss       (l0_miss)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Store clock
+  // ---------------------------------------------------------------------------
+
+  // The pixel store and the maximum take results in 7 of every 13 cycles of
+  // a near-field pixel, so they hang on a root gate of their own, which the
+  // unit gate's 14-cycle drain would otherwise hold open.
+  logic [1:0] gm_load;
+  logic       store_clk;
+
+  sga_icg u_gate_store (
+    .clk     (clk),
+    .en      (res_valid | (|gm_load)),
+    .test_en (scan_en),
+    .gclk    (store_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -105,7 +124,7 @@ module sga_dir_left
       logic block_clk;
 
       sga_icg u_gate_block (
-        .clk     (unit_clk),
+        .clk     (store_clk),
         .en      (res_block[s*GROUPS+g]),
         .test_en (scan_en),
         .gclk    (block_clk)
@@ -136,7 +155,6 @@ module sga_dir_left
   logic [7:0] high_max;
   logic       gm_first;
   logic       gm_last;
-  logic [1:0] gm_load;
   logic       gm_clk;
 
   always_comb begin
@@ -169,7 +187,7 @@ module sga_dir_left
   assign high_max = high_node[7:0];
 
   sga_icg u_gate_group_max (
-    .clk     (unit_clk),
+    .clk     (store_clk),
     .en      (res_valid),
     .test_en (scan_en),
     .gclk    (gm_clk)
@@ -203,7 +221,7 @@ module sga_dir_left
     logic max_clk;
 
     sga_icg u_gate_max (
-      .clk     (unit_clk),
+      .clk     (store_clk),
       .en      (gm_load[s]),
       .test_en (scan_en),
       .gclk    (max_clk)

@@ -78,6 +78,7 @@ module sga_dir_upper
     .iss_weight    (iss_weight),
     .prev_store    (store),
     .prev_max      (prev_max),
+    .res_next      (),
     .res_valid     (res_valid),
     .res_first     (),
     .res_last      (),
@@ -95,12 +96,23 @@ module sga_dir_upper
   // Previous-line store
   // ---------------------------------------------------------------------------
 
+  // The store loads at most four words a pixel, so it hangs on a root gate of
+  // its own rather than under the unit gate, which stays open for the drain.
+  logic store_clk;
+
+  sga_icg u_gate_store (
+    .clk     (clk),
+    .en      (|prev_word_load),
+    .test_en (scan_en),
+    .gclk    (store_clk)
+  );
+
   for (genvar s = 0; s < 2; s++) begin : g_strip
     for (genvar w = 0; w < 4; w++) begin : g_word
       logic word_clk;
 
       sga_icg u_gate_word (
-        .clk     (unit_clk),
+        .clk     (store_clk),
         .en      (prev_word_load[4*s+w]),
         .test_en (scan_en),
         .gclk    (word_clk)

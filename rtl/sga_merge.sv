@@ -11,8 +11,7 @@ module sga_merge
   input  logic                 rst_port_n,
   input  logic                 rst_logic_n,
   input  logic                 scan_en,
-  input  logic                 pipe_en,
-
+  input  logic                 res_next,
   input  logic [3:0]           res_valid,
   input  logic [4*8*LANES-1:0] res_data,
   input  logic [LANES-1:0]     res_active,
@@ -58,9 +57,12 @@ module sga_merge
   logic pack_valid;
   logic mx_valid;
 
+  // The gate opens on res_next, one edge ahead of the first result. Every
+  // later step is caused by a term that was already in the enable at the edge
+  // before, so the registered enable is never late.
   always_ff @(posedge clk) begin
-    unit_en <= ~rst_port_n | ~rst_logic_n | pipe_en | fifo_nonempty | out_valid | skid_valid
-             | pack_valid | mx_valid | credit_return;
+    unit_en <= ~rst_port_n | ~rst_logic_n | res_next | (|res_valid) | fifo_nonempty | out_valid
+             | skid_valid | pack_valid | mx_valid | credit_return;
   end
 
   sga_icg u_gate_unit (

@@ -25,6 +25,7 @@ module sga_state
   input  logic [2:0]            st_next_read,
   input  logic                  st_next_parity,
 
+  input  logic                  res_valid,
   input  logic [3*2*GROUPS-1:0] res_block,
   input  logic [3*8*LANES-1:0]  res_data,
 
@@ -190,6 +191,18 @@ module sga_state
 
   logic [3*512-1:0] write_buffer;
 
+  // The buffers take results in 6 of every 13 cycles of a near-field pixel,
+  // so they hang on a root gate of their own rather than under the unit
+  // gate, which stays open for the drain.
+  logic buffer_clk;
+
+  sga_icg u_gate_buffer (
+    .clk     (clk),
+    .en      (res_valid),
+    .test_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
   for (genvar d = 0; d < 3; d++) begin : g_buffer
     for (genvar g = 0; g < GROUPS; g++) begin : g_block
       localparam int FIRST = g * LANES;
@@ -198,7 +211,7 @@ module sga_state
       logic block_clk;
 
       sga_icg u_gate_block (
-        .clk     (unit_clk),
+        .clk     (buffer_clk),
         .en      (res_block[d*2*GROUPS + g] | res_block[d*2*GROUPS + GROUPS + g]),
         .test_en (scan_en),
         .gclk    (block_clk)
