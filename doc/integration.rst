@@ -1,0 +1,608 @@
+=======================================
+Orpharion-SGA Integration Specification
+=======================================
+
+.. sectnum::
+   :suffix: .
+
+.. contents:: Contents
+   :depth: 1
+   :local:
+
+
+--------
+Overview
+--------
+
+``orpharion_sga`` is delivered as a hardened, flat ASAP7 block of the
+L-shaped outline, clocked at 850 MHz (core) and 400 MHz (fabric), with ten
+SRAM macros inside it. The parent places it, joins its supply on the M9
+straps, routes to its pins on the west and south edges and uses the
+north-east notch for its own cells. The ports, link protocols and
+registers are given in the Orpharion-SGA Interface Specification, and the
+design in the Orpharion-SGA Block Specification.
+
+The figures in sections 8 and 9 come from one run of the routed block,
+named there. Figures taken from the other documents are named with their
+source.
+
+
+--------------
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the routed
+block (the finish stage's database, DEF, GDS and SPEF) and from the power
+check's runs. Nothing in that folder is committed, and every file is
+rebuilt from committed files. The views are given in the following table,
+where ``orpharion_sga`` is shortened to ``sga``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - file
+     - contents
+     - how it is made
+   * - ``sga.gds``
+     - layout of the routed block
+     - copy of the finish stage's GDS
+   * - ``sga.odb``
+     - routed database of the layout tool
+     - copy of ``6_final.odb``. Only the layout tool reads it; OpenROAD and
+       other tools read the DEF
+   * - ``sga.def``
+     - routed DEF: cells, wires, special nets, the notch keep-outs
+     - copy of the finish stage's DEF (``flow/write_def.tcl``)
+   * - ``sga.lef``
+     - abstract: pins, obstructions, the L footprint
+     - ``flow/handoff_views.tcl`` (``write_abstract_lef`` after the notch
+       keep-outs are taken out of the session's copy of the database), then
+       ``scripts/handoff_lef.py`` adds the OVERLAP polygon of the L
+   * - ``sga.v``
+     - netlist without supply pins; taps, fill and decap left out; scan
+       ports kept
+     - ``flow/handoff_views.tcl`` (``write_verilog -remove_cells``)
+   * - ``sga_pg.v``
+     - netlist with the supply ports ``VDD`` and ``VSS`` and every cell,
+       taps, fill and decap included, for the parent's LVS
+     - ``flow/handoff_views.tcl`` (``write_verilog -include_pwr_gnd``)
+   * - ``sga.spef``
+     - parasitics of the final extraction, one set for every corner
+     - copy of the finish stage's SPEF
+   * - ``sga_ss.lib``, ``sga_tt.lib``, ``sga_ff.lib``
+     - Liberty timing model at each corner
+     - ``flow/handoff_timing.tcl`` (``write_timing_model``), one session a
+       corner, from the functional SDC without its driving cells
+   * - ``sga_func_ss.sdc`` to ``sga_shift_ff.sdc``
+     - stand-alone constraints of each mode (func, shift) at each corner
+       (ss, tt, ff), section 6
+     - ``flow/handoff_sdc.tcl`` reads the signed-off SDC on the routed DEF
+       and writes it out, ``scripts/handoff_sdc.py`` turns it into plain
+       numbers
+   * - ``power/workload.rpt``, ``idle.rpt``, ``nearfield.rpt``
+     - power report of each bench run's window at the typical corner
+     - copies of the power check's reports (``make check-power-ratio``,
+       ``signoff/checks/power_report.tcl``)
+   * - ``power/workload.vcd``, ``idle.vcd``, ``nearfield.vcd``
+     - activity of each window that the report read
+     - copies of the power check's VCD files
+       (``signoff/checks/activity.py``)
+   * - ``power/summary.rst``
+     - one table of the three runs (section 8)
+     - ``scripts/handoff_power.py`` from the three reports
+   * - ``MANIFEST``
+     - SHA-256 of every file
+     - ``make handoff``
+
+Two checks judge the views, each with a bad input in ``tests/handoff`` on
+which it must be seen to fail. They are given in the following table, with
+the power check whose reports the hand-off copies. ``make check-handoff``
+runs the two checks and their two ``-bad`` targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - target
+     - what it shows
+     - bad input (target)
+   * - ``check-handoff-lef``
+     - no obstruction of any layer in the notch, an OVERLAP outline that
+       is exactly the L, every signal pin on the west or south edge, and
+       the supply pins equal to the M9 straps of the routed DEF
+     - ``bad_notch.lef`` (``check-handoff-lef-bad``)
+   * - ``check-handoff-sdc``
+     - each hand-off SDC, read with the hand-off netlist, Liberty and SPEF
+       in a fresh OpenSTA session, matches every object, and its worst
+       setup and hold slacks per clock at SS and FF equal those of the
+       signed-off SDC on the routed DEF within 2 ps
+     - ``bad_port.sdc`` (``check-handoff-sdc-bad``)
+   * - ``check-power-ratio``
+     - the power check whose reports the hand-off copies
+       (``signoff/checks.mk``); it fails on the near-field ratio, section 10
+     - the project's own
+       (``tests/checks/power_ratio``)
+
+
+---------------------------
+Outline, pins and the notch
+---------------------------
+
+The block is an L inside a bounding box of 304.074 x 190.080 um, with the
+north-east corner notched from (202.716, 95.040) to (304.074, 190.080) um
+(101.358 x 95.040 um) for the line buffers of the rectification block. The
+notch belongs to the parent. The abstract has no obstruction of any layer
+in it, and its OBS ends with an OVERLAP polygon of the L:
+
+.. code-block:: text
+
+   LAYER OVERLAP ;
+    POLYGON  0.000 0.000 304.074 0.000 304.074 95.040 202.716 95.040
+             202.716 190.080 0.000 190.080 ;
+
+The kit's technology LEF has its OVERLAP layer commented out. The parent's
+technology LEF must define ``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` for
+the footprint to be read. Without it OpenROAD warns (ODB-0176, undefined
+layer) and drops the polygon, and because the polygon stands last it keeps
+every other obstruction. Inside the block, the floorplan keeps a band of
+2.70 um along both notch edges free of cells and obstructs every routing and
+cut layer over the notch (``flow/floorplan.tcl``), so no wire, strap or via
+of the block lies in it. The DEF keeps those keep-outs; the abstract does
+not.
+
+All 302 signal pins lie on the west and south edges, none on the north or
+east edge or on the two edges of the notch. They are given in the following
+table (Block Specification, section 15).
+
+=====  ====  =====  ==========  ==========================================
+edge   pins  layer  pitch (um)  order
+=====  ====  =====  ==========  ==========================================
+west   109   M4     0.576       from y = 12 um northwards: ``clk``,
+                                ``rst_n``, score link, weight link (to
+                                y = 79.5 um, below the weight RAM)
+south  193   M5     0.48        from x = 12 um eastwards: ``hclk``,
+                                ``hresetn``, AHB-Lite address phase,
+                                ``hwdata``, response and ``irq``, test
+                                ports, then the output link centred on
+                                W/2
+=====  ====  =====  ==========  ==========================================
+
+Groups are separated by 2.304 um. Each pin is 0.240 um long into the block
+and 0.024 um wide, on a track of its layer. Signals inside the block use M1
+to M7. The macros block M1 to M4 only, and traffic over them runs on M5 to
+M7.
+
+
+-----------------
+Supply connection
+-----------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. The straps
+are 1.6 um wide at a pitch of 8.64 um for each net and run north and south
+over the whole L, those east of x = 202.716 um ending below the notch at
+y = 94.04 um. They reach the M1 and M2 rails and the RAMs' M4 supply pins
+through via stacks, and M8 straps of 0.3 um join every M9 strap of their
+net from the west edge to the east edge (Block Specification, section 15).
+The LEF check compares each pin shape with the DEF's M9 wires of its net;
+the shapes per net are given in section 9.
+
+The sign-off's static IR analysis (``signoff/orpharion_sga.toml``,
+``[power] sources``) fed each rail at points on the M9 straps under a bump
+map. The feed points are given in the following table;
+``scripts/bump_sources.py`` prints them from a routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - value
+   * - pads
+     - 16 um, at a pitch of 50 um in x and y, VSS offset 25 um in x from
+       VDD
+   * - VDD pad centres
+     - (25 + 50i, 25 + 50j) um: 20 pads over the L (rows y = 25 and 75 to
+       x = 275, rows y = 125 and 175 to x = 175)
+   * - VSS pad centres
+     - (50 + 50i, 25 + 50j) um: 20 pads over the L (rows y = 25 and 75 to
+       x = 300, rows y = 125 and 175 to x = 200)
+   * - feed points
+     - on every M9 strap of the net within 8 um of a pad centre in x, at
+       the pad's middle and 4 um to either side in y: 108 points on VDD
+       and 114 on VSS
+   * - drop limit
+     - 2.5% of the supply on each rail; the block is flat, so the whole
+       limit applies to its own grid (Block Specification, section 15)
+   * - drop of the block
+     - 1.16% on VDD and 1.48% on VSS in the whole sign-off (README), or
+       46% and 59% of the limit
+   * - power in the analysis
+     - the workload run's window at the typical corner, the RAMs at the
+       specification's 3 mW for each fakeram_256x128 and 5 mW for the
+       fakeram7_256x256 (32 mW for the ten macros,
+       ``orpharion_sga.limits.toml``)
+
+The analysis is static and starts at the feed points as ideal sources, so
+the drop of the bumps, the package and the parent's grid down to M9 is not
+in these figures and adds to them. A parent that feeds the straps at fewer
+points, or at other places, than the table gives has not been analysed.
+
+The RAM power is an estimate. The macros have typical-corner views only, and
+three figures for them exist: the 32 mW that the IR analysis assumed, the
+Macro group of the power check's reports (section 8), from the macros'
+typical Liberty views with the run's activity, and the whole sign-off's
+recorded workload power of 72.47 mW, 56.25 mW of it in the RAMs (README,
+``runs/signoff.csv``).
+
+
+-----------------------
+Clocks, resets and test
+-----------------------
+
+The block has two clocks, asynchronous to each other, given in the
+following table (Block Specification, section 11).
+
+======  ====  ========  ==================  ========  ===============================
+clock   port  SDC name  func                shift     contents
+======  ====  ========  ==================  ========  ===============================
+core    clk   core_clk  1.176 ns (850 MHz)  10 ns     datapath, links, SRAMs
+fabric  hclk  fab_clk   2.5 ns (400 MHz)    10 ns     AHB-Lite slave, register bank
+======  ====  ========  ==================  ========  ===============================
+
+Each clock has a tree of its own inside the block, from its port. The core
+tree holds its skew to at most 80 ps over the registers and feeds the SRAMs
+from a tap of their own, ahead of the registers (Block Specification,
+section 11). The latency from each clock port to
+the registers, which the parent's tree must account for, is given in
+section 9.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``hresetn`` the fabric, both active low and
+asynchronous. Each is synchronized for assertion and release by two flops
+(the port stage) and one more (the logic stage), so the clock of the domain
+must run while its reset is asserted. Counting E1 as the first rising edge
+of the domain's clock after the reset port changes, the steps are given in
+the following table (Interface Specification, section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - core (``rst_n``)
+     - fabric (``hresetn``)
+   * - port falls, first stage low
+     - E1
+     - E1
+   * - handshake outputs cleared (ready, valid low, ``hreadyout`` 1,
+       ``hresp`` and ``hrdata`` 0)
+     - E3
+     - E3
+   * - logic takes its reset values
+     - E4
+     - E4
+   * - port rises, port stage high
+     - after E2
+     - after E2
+   * - logic stage high
+     - after E3
+     - after E3
+   * - first AHB-Lite transfer performed
+     -
+     - E4
+
+The order that the parent must keep is as follows.
+
+1. At power-up, assert both resets together for at least four ``hclk``
+   edges, with both clocks running, so that both synchronizers are reset
+   before either releases.
+2. Hold ``hresetn`` low for at least two rising ``hclk`` edges whenever it
+   is asserted.
+3. After the releases the register bank sends its configuration to the
+   core (the reset values PAIRS 8, LINES 720 and ENABLE 1, 8 ``hclk``
+   cycles after the fabric logic stage rises), and the input links take
+   beats once the core holds it.
+
+A reset of one domain alone is allowed. A core reset alone clears the
+pipelines, link buffers, frame state and the core's copy of the
+configuration; pixels in flight are lost, ``cost_ready``, ``weight_ready``
+and ``disp_valid`` fall at E3, and the register bank resends the
+configuration when the core reports through a synchronized level that it
+holds none, with the register values of the moment. STATUS.CONFIG_BUSY
+reads 1 until the resend has completed, the input links stay not ready
+until the configuration has arrived, and each link then discards beats
+until its next first beat. A fabric reset alone returns every register to its
+reset value and sends the reset configuration once; the core's frame in
+progress keeps its own copy, and the new configuration applies from the
+next frame. The behaviour of every port under each reset alone is given in
+the Interface Specification, section 10.
+
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+The modes are set by two ports, given in the following table.
+
+======  ===========  =============  ==================================================
+mode    ``scan_en``  ``test_mode``  effect
+======  ===========  =============  ==================================================
+func    0            0              functional operation
+shift   1            1              every scan flop takes its scan input, every clock
+                                    gate is open, every SRAM enable is held low, and
+                                    the reset ports drive the resets directly
+======  ===========  =============  ==================================================
+
+There are 16 chains of mux-D flops, up to 100 MHz in shift. Chains 0 to 14
+run on ``clk`` from ``scan_in[14:0]`` to ``scan_out[14:0]`` and hold 1,023
+or 1,024 flops each; chain 15 runs on ``hclk`` from ``scan_in[15]`` to
+``scan_out[15]`` and holds 141 flops. No chain crosses a domain. Each chain
+connects QN to SI, so every stage inverts. The four reset synchronizer flops
+are not scanned. ``scan_en`` has its own buffer tree. In shift mode every
+port has 3.0 ns each way against the 10 ns shift clock.
+
+
+--------------------------------------
+Constraints that the parent must carry
+--------------------------------------
+
+The Liberty models leave out the exceptions that name ``-to``, among them
+the bounds and hold false paths between the two clocks
+(``flow/handoff_timing.tcl``), so the parent's constraints must carry those.
+The block's exceptions are given in the following table, with the reason of
+each; the hand-off SDC holds the same lines with the same reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]``
+     - func, shift
+     - fabric to core ends in a two-flop synchronizer or in data the
+       configuration handshake holds; one core period keeps it settled
+   * - ``set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]``
+     - func, shift
+     - core to fabric (status snapshot, CONFIGURED level) ends in a
+       synchronizer or held data, bounded alike
+   * - ``set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]``
+       and the same from ``core_clk`` to ``fab_clk``
+     - func, shift
+     - the clocks are asynchronous, so no hold relation exists across them
+   * - ``set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]``
+     - func
+     - asynchronous resets enter through their synchronizers; the bound
+       keeps the wire to the first stage short
+   * - ``set_false_path -hold -from [get_ports {rst_n hresetn}]``
+     - func
+     - hold has no meaning on the asynchronous reset inputs in the
+       functional mode
+
+The bounds rest on the interface's handshake guards, which hold for the
+periods of 1.176 and 2.5 ns only (Interface Specification, section 9):
+other clock periods need the guards recomputed. The parent must also hold
+``scan_en`` and ``test_mode`` at 0 in the functional mode (both are set as
+case analysis in the SDC). The budgets assume a BUFx2_ASAP7_75t_R driver
+on every input and a 5 fF load on every output. ``rst_n`` and ``hresetn``
+are asynchronous inputs that reach only their synchronizers.
+
+The stand-alone SDC
+~~~~~~~~~~~~~~~~~~~
+
+The signed-off SDC (``constraints/orpharion_sga_func.sdc`` and
+``_shift.sdc``) sources a file of the sign-off installation and counts each
+port budget from the clock arrival at the register nearest the mean arrival
+of the built tree, which it finds in the layout. The hand-off SDC needs
+neither: it holds the clocks, uncertainties, case settings, drivers, loads,
+derates and exceptions of the signed-off SDC as write_sdc gave them, and the
+port delays as plain numbers against the clock edge at the clock port, with
+the clocks propagated through the block's tree. Each number is the budget
+plus that reference register's clock arrival at the corner (the late
+arrival for ``-max``, the early one for ``-min``) for an input, and the
+budget less it for an output. Because the arrival differs by corner, there
+is one file per mode and corner; each file's header names the register and
+the latency it assumes, and section 9 gives them. Another corner, or a
+parent that moves the block's clock arrival, needs the numbers recomputed.
+The reference register is found from the database: the signed-off SDC read
+on the netlist alone, without the layout, chooses its register among other
+candidates and can give other figures (section 9).
+
+
+-------------------
+Timing at the ports
+-------------------
+
+Budgets count from the mean clock arrival at the registers. Every input goes
+straight to a flop next to its pin and every output comes from one, except
+``disp_ready`` and the AHB-Lite address phase. The budgets are given in the
+following table (Interface Specification, section 1; Block Specification,
+section 16), as the external delay the parent may use in the functional
+mode and the time left inside the block after it and the setup
+uncertainty.
+
+=================================  ========  ================  ===========  ===========
+ports                              clock     external budget   uncertainty  left inside
+=================================  ========  ================  ===========  ===========
+scores in, ``disp_ready`` in,      core_clk  0.530 ns          0.035 ns     0.611 ns
+``rst_n``, ``scan_in[14:0]``
+weights in                         core_clk  0.640 ns          0.035 ns     0.501 ns
+link outputs, ``scan_out[14:0]``   core_clk  0.470 ns          0.035 ns     0.671 ns
+AHB-Lite in and out, ``irq``       fab_clk   1.25 ns           0.075 ns     1.175 ns
+``hresetn``, ``scan_in[15]``       fab_clk   0.530 ns in       0.075 ns
+``scan_out[15]``                   fab_clk   0.470 ns out      0.075 ns
+every port (shift)                 both      3.0 ns            0.035/0.075  6.965/6.925 ns
+=================================  ========  ================  ===========  ===========
+
+The minimum external delay is 0 on every port. The tightest paths are
+``disp_ready`` into the enables of the output and skid registers and the
+AHB-Lite address decode into ``hreadyout`` and ``hresp``.
+
+The timing carries 5% on-chip variation each way on every cell and net, and
+10% each way on the SRAM arcs. The SRAMs have one typical-corner view, which
+every corner reads, so every figure that rests on a path into or out of a
+RAM is an estimate: the SS and FF slacks of section 9, the Liberty models
+(whose paths through the RAMs carry typical delays with the 10% derate at
+all three corners) and the RAM power of section 8.
+
+
+-----
+Power
+-----
+
+The power of the routed block in the windows of three bench runs, from the
+power check's reports at the typical corner with the extracted parasitics,
+is given in the following table. Standard cells are the reports'
+Sequential, Combinational and Clock groups and the RAMs their Macro group;
+the ratio is the standard-cell power of the run over the workload run's,
+which is what the specification's limits name. The RAM figures are
+estimates (section 4). The activity of each window was read from the run's
+VCD file in ``power/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 12 14 12 12
+
+   * - run
+     - window (ns)
+     - total (mW)
+     - standard cells (mW)
+     - RAMs (mW, estimate)
+     - ratio to workload
+     - limit
+   * - workload
+     - 3687.348 to 18589.620
+     - 40.41
+     - 16.22
+     - 24.18
+     - 100%
+     - basis
+   * - idle
+     - 4066.608 to 6418.608
+     - 25.63
+     - 1.47
+     - 24.16
+     - 9.04%
+     - at most 15%
+   * - nearfield
+     - 5997.012 to 11765.292
+     - 34.53
+     - 10.35
+     - 24.18
+     - 63.80%
+     - at most 60%, open
+
+The workload run aggregates two frames at full rate, the idle run keeps the
+clock running with no input for 2,000 cycles, and the nearfield run paces
+D = 32 pixels at 60 frames/s (one strip pixel per 12.8 cycles).
+
+
+---------------------------
+Figures of the routed block
+---------------------------
+
+The timing and layout figures of the routed block of the current main
+commit are given in the following table. The latencies are those the
+hand-off SDC assumes; the slacks are the signed-off SDC's on the routed DEF
+with the extracted SPEF (``flow/handoff_sdc.tcl``), one corner a session,
+in OpenROAD; path_delay is the group of the bounds of section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - core_clk latency to the reference register, late / early (ps),
+       func
+     - 404.0 / 344.7
+     - 300.6 / 257.0
+     - 242.4 / 208.9
+   * - fab_clk latency, late / early (ps), func
+     - 136.9 / 116.1
+     - 98.5 / 83.2
+     - 75.8 / 65.2
+   * - core_clk latency, late / early (ps), shift
+     - 405.9 / 354.5
+     - 303.8 / 267.4
+     - 246.1 / 216.9
+   * - fab_clk latency, late / early (ps), shift
+     - 136.1 / 117.1
+     - 97.8 / 84.6
+     - 75.6 / 65.8
+   * - func setup slack, core_clk / fab_clk / path_delay (ps)
+     - 48.2 / 767.7 / 54.8
+     - 238.3 / 903.7 / 221.6
+     - 320.0 / 978.2 / 312.5
+   * - func hold slack, core_clk / fab_clk (ps)
+     - 31.6 / 47.8
+     - 20.2 / 27.2
+     - 14.4 / 18.6
+   * - shift setup slack, core_clk / fab_clk / path_delay (ps)
+     - 6149.9 / 6406.2 / 956.9
+     - 6411.7 / 6572.1 / 1031.8
+     - 6560.0 / 6664.3 / 1072.8
+   * - shift hold slack, core_clk / fab_clk (ps)
+     - 55.8 / 49.3
+     - 34.9 / 28.6
+     - 20.1 / 20.1
+   * - largest difference, hand-off SDC on the netlist against the
+       signed-off SDC (``check-handoff-sdc``, SS and FF), ps
+     - 0.001
+     - not checked
+     - 0.001
+   * - shift setup slack of core_clk with the signed-off SDC read on the
+       netlist alone, without the database, in OpenSTA (ps)
+     - 6156.9
+     - not run
+     - not run
+   * - M9 supply pin shapes per net (``check-handoff-lef``)
+     - 36: 35 straps of 1.6 um and one wire of 0.4 um, each an M9 wire of
+       its net in the DEF
+     -
+     -
+   * - abstract obstructions in the notch (``check-handoff-lef``)
+     - 0 of 55,783 OBS shapes
+     -
+     -
+
+The whole sign-off's own figures of the block are in the README and
+``runs/README.rst``; it reports its setup slack at SS and its hold slack at
+FF with its own timer, so they can differ from this table by a few ps.
+
+
+----------
+Open items
+----------
+
+The open items of the block that bear on integration are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - near-field power ratio
+     - 63.80% of the workload's standard-cell power against a limit of 60%,
+       open (README, ``signoff/pending``, ``runs/04_power_ratios.rst``). In
+       near field the engines' root clock gates never close. A fix needs an
+       RTL change, after the RTL freeze at commit ``14e9d32``, and would
+       change the netlist, the layout and every view of this hand-off.
+   * - RAM views
+     - typical-corner timing and power only; every figure that rests on
+       them is an estimate (sections 4, 7 and 8)
+   * - OVERLAP layer
+     - the kit's technology LEF has none; the parent adds it (section 3)
+   * - IR drop above M9
+     - not analysed; the block's 1.16% and 1.48% start at the feed points
+       (section 4)
+   * - DRC
+     - the sign-off's deck ran on 124 of the 620 windows in each run, and
+       the final block on three draws, which need not cover every window
+       (``runs/02_power_grid.rst``)

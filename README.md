@@ -75,12 +75,16 @@ routed block and writes build/checks/summary.txt; they take about 16 minutes, mo
 the gate-level bench runs for power.
 
 `make handoff` writes the views of the routed block for chip integration into build/handoff:
-the GDS, an abstract LEF, the netlist without supply pins, the SPEF of the final extraction,
-the functional and shift-mode SDC that the block was signed off with, and a Liberty timing
-model for each of the SS, TT and FF corners. Each model is written in a session of its own,
-from the functional constraints without their input driving cells. The SRAM macros have
-typical views only, which every corner reads, so paths through them carry typical delays with
-the constraints' 10% derate in all three models.
+the GDS, the routed database and its DEF, an abstract LEF with the L footprint and the notch
+left free, the netlist without and with supply pins, the SPEF of the final extraction, a
+stand-alone SDC for each mode and corner, a Liberty timing model for each of the SS, TT and FF
+corners (each written in a session of its own), and the power reports of the three bench runs
+with their activity files and a summary table. `make check-handoff` reads each stand-alone
+SDC in a fresh timing session against the signed-off SDC, and checks the abstract's notch,
+footprint, pin edges and supply pins, each check also on a bad input. The Orpharion-SGA
+Integration Specification (doc/integration.rst) describes every view. The SRAM macros have
+typical views only, which every corner reads, so paths through them carry typical delays
+with the constraints' 10% derate in all three models.
 
 The project needs the machine's `signoff` command (the sign-off of the project), the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, and the synthesis,
