@@ -66,6 +66,10 @@ module sga_dir_core
 
   logic b_clk;
   logic b_weight_clk;
+  logic control_clk;
+  logic l0_valid;
+  logic l1_valid;
+  logic l2_valid;
 
   sga_icg u_gate_broadcast (
     .clk     (clk),
@@ -81,7 +85,7 @@ module sga_dir_core
     .gclk    (b_weight_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_logic_n) begin
       b_valid       <= 1'b0;
       b_load        <= '0;
@@ -137,7 +141,6 @@ module sga_dir_core
   // Tag pipeline
   // ---------------------------------------------------------------------------
 
-  logic                l0_valid;
   logic [LANES-1:0]    l0_load;
   logic                l0_max_load;
   logic                l0_first;
@@ -146,7 +149,6 @@ module sga_dir_core
   logic [LANES-1:0]    l0_active;
   logic [5:0]          l0_tag;
 
-  logic                l1_valid;
   logic [LANES-1:0]    l1_load;
   logic                l1_first;
   logic                l1_last;
@@ -155,7 +157,6 @@ module sga_dir_core
   logic [LANES-1:0]    l1_active;
   logic [5:0]          l1_tag;
 
-  logic                l2_valid;
   logic [LANES-1:0]    l2_load;
   logic                l2_first;
   logic                l2_last;
@@ -197,7 +198,17 @@ module sga_dir_core
     .gclk    (l3_tag_clk)
   );
 
-  always_ff @(posedge clk) begin
+  // The valid and load flops change only while a group is in flight. Behind
+  // a gate of their own they need no delay stages in the unit's tree to meet
+  // the fine gates' latency.
+  sga_icg u_gate_control (
+    .clk     (clk),
+    .en      (~rst_logic_n | iss_valid | b_valid | l0_valid | l1_valid | l2_valid | res_valid),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_logic_n) begin
       l0_valid    <= 1'b0;
       l0_load     <= '0;

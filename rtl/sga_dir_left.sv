@@ -105,7 +105,7 @@ module sga_dir_left
 
   sga_icg u_gate_store (
     .clk     (clk),
-    .en      (res_valid | (|gm_load)),
+    .en      (~rst_logic_n | res_valid | (|gm_load)),
     .test_en (scan_en),
     .gclk    (store_clk)
   );
@@ -203,7 +203,7 @@ module sga_dir_left
     gm_last  <= res_last;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge store_clk) begin
     if (!rst_logic_n) begin
       gm_load <= '0;
     end else begin

@@ -72,6 +72,19 @@ module sga_merge
     .gclk    (unit_clk)
   );
 
+  // The control and output flops change only while a beat is on its way.
+  // Behind a gate of their own they need no delay stages in the unit's tree
+  // to meet the fine gates' latency.
+  logic control_clk;
+
+  sga_icg u_gate_control (
+    .clk     (unit_clk),
+    .en      (~rst_port_n | ~rst_logic_n | res_valid[0] | mx_valid | pack_valid | fifo_nonempty
+              | out_valid | skid_valid | credit_return | ev_frame_done),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Maximum over directions
   // ---------------------------------------------------------------------------
@@ -103,7 +116,7 @@ module sga_merge
     .gclk    (mx_clk)
   );
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_logic_n) begin
       mx_valid <= 1'b0;
     end else begin
@@ -162,7 +175,7 @@ module sga_merge
   logic [FIFO_DEPTH-1:0]  write_select;
   logic                   pack_clk;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_logic_n) begin
       hold_count    <= 3'd0;
       first_pending <= 1'b0;
@@ -253,7 +266,7 @@ module sga_merge
   assign fifo_nonempty = (fifo_count != '0);
   assign pop           = fifo_nonempty & ~skid_valid;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_logic_n) begin
       fifo_count    <= '0;
       read_select   <= FIFO_DEPTH'(1);
@@ -285,7 +298,7 @@ module sga_merge
   // load of the output register's enables
   logic port_valid;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_port_n) begin
       out_valid  <= 1'b0;
       port_valid <= 1'b0;
@@ -295,7 +308,7 @@ module sga_merge
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_logic_n) begin
       skid_valid    <= 1'b0;
       ev_frame_done <= 1'b0;
@@ -307,7 +320,7 @@ module sga_merge
 
   // The register loads only real beats, so that no unwritten FIFO entry
   // reaches the pins. The first flag is a control output and is reset.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (out_load) begin
       out_beat <= skid_valid ? skid_beat : fifo_head;
     end
