@@ -169,6 +169,7 @@ module orpharion_sga #(
   logic                credit_return;
   logic                merge_busy;
   logic                pipe_en;
+  logic                engine_en;
 
   sga_seq #(
     .LANES (LANES)
@@ -221,6 +222,7 @@ module orpharion_sga #(
     .credit_return      (credit_return),
     .merge_busy         (merge_busy),
     .pipe_en            (pipe_en),
+    .engine_en          (engine_en),
     .st_busy            (st_busy),
     .st_near            (st_near),
     .st_frame           (st_frame),
@@ -284,7 +286,7 @@ module orpharion_sga #(
     .clk           (clk),
     .rst_logic_n   (rst_logic_n),
     .scan_en       (scan_en),
-    .unit_en       (pipe_en),
+    .unit_en       (engine_en),
     .iss_valid     (iss_valid),
     .iss_first     (iss_first),
     .iss_last      (iss_last),
@@ -312,7 +314,7 @@ module orpharion_sga #(
     .clk            (clk),
     .rst_logic_n    (rst_logic_n),
     .scan_en        (scan_en),
-    .unit_en        (pipe_en),
+    .unit_en        (engine_en),
     .iss_valid      (iss_valid),
     .iss_first      (iss_first),
     .iss_last       (iss_last),
@@ -340,7 +342,7 @@ module orpharion_sga #(
     .clk            (clk),
     .rst_logic_n    (rst_logic_n),
     .scan_en        (scan_en),
-    .unit_en        (pipe_en),
+    .unit_en        (engine_en),
     .iss_valid      (iss_valid),
     .iss_first      (iss_first),
     .iss_last       (iss_last),
@@ -368,7 +370,7 @@ module orpharion_sga #(
     .clk            (clk),
     .rst_logic_n    (rst_logic_n),
     .scan_en        (scan_en),
-    .unit_en        (pipe_en),
+    .unit_en        (engine_en),
     .iss_valid      (iss_valid),
     .iss_first      (iss_first),
     .iss_last       (iss_last),

@@ -21,6 +21,8 @@ package sga_pkg;
   localparam int FIFO_DEPTH      = 24;
   localparam int FIFO_COUNT_BITS = 5;
   localparam int DRAIN_CYCLES  = 14;
+  localparam int ENGINE_DRAIN  = 6;
+  localparam int PAIR_WAIT     = 24;
 
   // ---------------------------------------------------------------------------
   // Arithmetic

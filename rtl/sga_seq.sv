@@ -63,6 +63,7 @@ module sga_seq
   input  logic                 credit_return,
   input  logic                 merge_busy,
   output logic                 pipe_en,
+  output logic                 engine_en,
 
   output logic                 st_busy,
   output logic                 st_near,
@@ -229,6 +230,10 @@ module sga_seq
   logic       drop_now;
   logic       drop_pending;
   logic       go;
+  logic       go_ready;
+  logic       pair_hold;
+  logic [1:0] pixels_ready;
+  logic [4:0] pair_wait;
   logic       restart;
   logic       new_frame;
   logic       strip0;
@@ -261,8 +266,15 @@ module sga_seq
   // flushed pixel never pairs. No pixel starts while the weight side drops
   // a frame, which could move the record before it is taken.
   assign restart   = pin_beat & pin_first & in_frame;
-  assign go        = (state == RUN) & ~weight_drop & ~restart & ~drop_pending & ~wrow_dropping & next_ready
+  assign go_ready  = (state == RUN) & ~weight_drop & ~restart & ~drop_pending & ~wrow_dropping & next_ready
                    & (~next_first | first_pending) & rec_valid & (credit_ok | ~pixel_out) & pace_ok;
+  assign go        = go_ready & ~pair_hold;
+
+  // In near field a lone pixel waits for the next one, up to PAIR_WAIT
+  // cycles, so that two pixels pass the engines back to back and their unit
+  // gates close for the rest of the two pixels' time.
+  assign pixels_ready = write_ptr - next_ptr;
+  assign pair_hold    = run_near & ~sel_valid & (pixels_ready == 2'd1) & (pair_wait != 5'(PAIR_WAIT));
   assign new_frame = (state == RUN) & ~first_pending & next_ready & next_first;
 
   assign strip0     = (count_pair == 3'd0) & ~count_strip;
@@ -542,8 +554,10 @@ module sga_seq
       count_parity  <= 1'b0;
       seq_abandon   <= 1'b0;
       drop_pending  <= 1'b0;
+      pair_wait     <= 5'd0;
     end else begin
       drop_pending <= drop_now;
+      pair_wait    <= (go_ready & pair_hold) ? pair_wait + 5'd1 : 5'd0;
       issue_ptr   <= issue_ptr_next;
       issuing     <= issuing_next;
       freed       <= freed_next;
@@ -760,6 +774,7 @@ module sga_seq
   logic [FIFO_COUNT_BITS-1:0] credit_taken;
   logic                       take_credit;
   logic [4:0]                 drain;
+  logic [2:0]                 engine_drain;
 
   assign credit_plus  = credit + FIFO_COUNT_BITS'(credit_return);
   assign credit_taken = credit_plus - FIFO_COUNT_BITS'(pixel_beats);
@@ -769,17 +784,23 @@ module sga_seq
     if (!rst_logic_n) begin
       credit    <= FIFO_COUNT_BITS'(FIFO_DEPTH);
       credit_ok <= 1'b1;
-      drain     <= 5'd0;
+      drain        <= 5'd0;
+      engine_drain <= 3'd0;
     end else begin
       credit    <= take_credit ? credit_taken : credit_plus;
       credit_ok <= take_credit ? (credit_plus >= FIFO_COUNT_BITS'(8) + FIFO_COUNT_BITS'(pixel_beats))
                                : (credit_plus >= FIFO_COUNT_BITS'(8));
-      drain     <= sel_valid ? 5'(DRAIN_CYCLES) : ((drain != 5'd0) ? drain - 5'd1 : 5'd0);
+      drain        <= sel_valid ? 5'(DRAIN_CYCLES) : ((drain != 5'd0) ? drain - 5'd1 : 5'd0);
+      engine_drain <= sel_valid ? 3'(ENGINE_DRAIN) : ((engine_drain != 3'd0) ? engine_drain - 3'd1 : 3'd0);
     end
   end
 
+  // The engines' last flops change 7 edges after the last group leaves the
+  // issue register. The state unit's windows run longer and keep the full
+  // drain.
   always_ff @(posedge clk) begin
-    pipe_en <= ~rst_logic_n | go | sel_valid | iss_valid | (drain != 5'd0);
+    pipe_en   <= ~rst_logic_n | go | sel_valid | iss_valid | (drain != 5'd0);
+    engine_en <= ~rst_logic_n | go | sel_valid | iss_valid | (engine_drain != 3'd0);
   end
 
   // ---------------------------------------------------------------------------
@@ -831,8 +852,11 @@ module sga_seq
   always_ff @(posedge clk) begin
     if (reset_seen && rst_logic_n) begin
       if ((state == RUN) && pace_ok && next_ready && rec_valid && !weight_drop && !restart && !drop_pending && !wrow_dropping
-          && (!next_first || first_pending) && (credit_ok || !pixel_out)) begin
+          && (!next_first || first_pending) && (credit_ok || !pixel_out) && !pair_hold) begin
         assert (go);
+      end
+      if (pair_hold) begin
+        assert (run_near && pair_wait < 5'(PAIR_WAIT));
       end
       if (go) begin
         assert (rec_epoch == run_epoch);
