@@ -474,25 +474,25 @@ VCD file in ``power/``.
      - limit
    * - workload
      - 3687.348 to 18589.620
-     - 40.41
-     - 16.22
+     - 40.47
+     - 16.29
      - 24.18
      - 100%
      - basis
    * - idle
      - 4066.608 to 6418.608
-     - 25.63
-     - 1.47
+     - 25.69
+     - 1.53
      - 24.16
-     - 9.04%
+     - 9.36%
      - at most 15%
    * - nearfield
      - 5997.012 to 11765.292
-     - 34.53
-     - 10.35
+     - 33.93
+     - 9.75
      - 24.18
-     - 63.80%
-     - at most 60%, open
+     - 59.88%
+     - at most 60%
 
 The workload run aggregates two frames at full rate, the idle run keeps the
 clock running with no input for 2,000 cycles, and the nearfield run paces
@@ -589,11 +589,11 @@ following table.
    * - item
      - state
    * - near-field power ratio
-     - 63.80% of the workload's standard-cell power against a limit of 60%,
-       open (README, ``signoff/pending``, ``runs/04_power_ratios.rst``). In
-       near field the engines' root clock gates never close. A fix needs an
-       RTL change, after the RTL freeze at commit ``14e9d32``, and would
-       change the netlist, the layout and every view of this hand-off.
+     - met at 59.88% against 60%, a margin of 0.12 points. A near-field
+       pixel may wait up to 24 cycles for the next one (Orpharion-SGA Block
+       Specification, section Throughput), which adds latency but no
+       throughput loss. Any change of the block must measure the ratio
+       again.
    * - RAM views
      - typical-corner timing and power only; every figure that rests on
        them is an estimate (sections 4, 7 and 8)

@@ -77,6 +77,14 @@ the links are busy 73%, 45% and 61% of the cycles. At G = 5 the weight link
 needs every cycle, so at that setting any pause of the weight source costs
 throughput.
 
+In near field a pixel that finds the engines idle waits for the next
+strip pixel, for at most 24 cycles (``PAIR_WAIT``), and the two then issue
+back to back. With the score link keeping up the next pixel is always
+there, so the interval and the rate above are unchanged. At 60 frames/s a
+pixel arrives every 12.8 cycles, and the engines' unit gates close between
+the pairs (see Clock gating and power). The last
+pixel of a frame issues alone after the wait.
+
 In steady state the first output beats of consecutive output pixels are
 exactly G cycles apart inside each run of 160 output pixels of a line (with
 ``disp_ready`` held at 1 and the inputs never starving). Across a line, pair
@@ -573,22 +581,34 @@ port is given in the Orpharion-SGA Interface Specification, section 10.
 Clock gating and power
 ----------------------
 
-Flops are gated at two levels. A unit gate at the root of each unit's
-subtree is open while the unit has work in flight, and fine gates under it
+Flops are gated at two levels. A root gate on the free-running clock is
+open while its part of a unit has work in flight, and fine gates under it
 cover the lane stages, the pipeline and tag registers, the score and weight
-buffers, the pixel stores, the FIFO entries and the register words. Every
-gate is an integrated clock gate (ICGx1_ASAP7_75t_L) placed next to its
-registers, with its test enable on ``scan_en``, and every enable comes from a
-flop. The root enables are given in the following table.
+buffers, the pixel stores, the FIFO entries and the register words. The
+engines' and the merge unit's control flops sit behind a fine gate of their
+own, so that no flop hangs straight on a root gate there. Every gate is an
+integrated clock gate (ICGx1_ASAP7_75t_L) placed next to its registers, with
+its test enable on ``scan_en``. Root enables come from flops, and fine
+enables from flops or an OR of flops. The root enables are given in the
+following table.
 
-================  ==========================================================
-unit              root gate open while
-================  ==========================================================
-u_seq, u_wrow     reset, link ready, configured and enabled, or work held
-engines, u_state  a pixel start or a group in flight, and 14 cycles after
-u_merge           the engines run, or the FIFO, packer or output hold a beat
-u_regs            no root gate, 13 fine gates on words, capture and crossings
-================  ==========================================================
+=========================  =================================================
+root gate                  open while
+=========================  =================================================
+u_seq, u_wrow              reset, link ready, configured and enabled, or
+                           work held
+engines (unit)             a pixel start or a group in flight, and 6 cycles
+                           after the last group (``ENGINE_DRAIN``)
+left engine (store)        a result or a maximum load in flight
+upward engines (store)     a previous-line word load
+u_state (unit)             a pixel start or a group in flight, and 14 cycles
+                           after (``DRAIN_CYCLES``)
+u_state (write buffers)    a result of the upward engines
+u_merge                    the engines' last stage holds a group, or the
+                           FIFO, packer or output hold a beat
+u_regs                     no root gate, 13 fine gates on words, capture and
+                           crossings
+=========================  =================================================
 
 At least 90% of the flops must be behind a gate. A quick synthesis at
 6 lanes puts 15,114 of 15,169 flops (99.6%) behind a gate and 14,016 (92.4%)
@@ -799,8 +819,8 @@ analysis takes 3 mW for each fakeram_256x128 and 5 mW for the
 fakeram7_256x256, 32 mW for the ten macros, and feeds each rail from a bump
 map of 16 um pads at a 50 um pitch, VSS offset 25 um from VDD, on the M9
 straps under each pad. The block is flat, so the whole 2.5% applies to its
-own grid. The whole sign-off of the routed block reads 1.16% on VDD and
-1.48% on VSS.
+own grid. The whole sign-off of the routed block of commit ``bbafbb9``
+reads 1.08% on VDD and 1.47% on VSS.
 
 
 ------------
@@ -854,7 +874,7 @@ Sign-off targets
 
 The block signs off at the targets in the following table. The last column
 gives the figure of the whole sign-off and the project's own checks on the
-routed block of commit ``3e567e1``. Figures that rest on the SRAM timing or
+routed block of commit ``bbafbb9``. Figures that rest on the SRAM timing or
 power are estimates, because the macros have a typical-corner model only.
 
 .. list-table::
@@ -866,13 +886,13 @@ power are estimates, because the macros have a typical-corner model only.
      - routed block
    * - setup, core and fabric clocks
      - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
-     - core +51.8 ps at SS, shift mode +960 ps
+     - core +52.6 ps at SS, shift mode +953 ps
    * - hold
      - met at SS and FF, 8 ps uncertainty
-     - +14.5 ps at FF, +30.9 ps at SS
+     - +12.8 ps at FF, +42.0 ps at SS
    * - core skew
      - at most 80 ps
-     - 38.9 ps (sign-off), 36.6 ps over the registers at SS
+     - 20.9 ps (sign-off), 28.0 ps over the registers at SS
    * - throughput (workload run)
      - at least 66.4 strip pixels/us
      - 77.3 in RTL and gate-level simulation
@@ -884,28 +904,28 @@ power are estimates, because the macros have a typical-corner model only.
      - 304.074 x 190.080 um, notch 101.358 x 95.040 um
    * - starting utilization
      - 52%
-     - 52.70% over the L after global placement, 54.77% routed
+     - 52.73% over the L after global placement
    * - SLVT share
      - at most 28% of cells
-     - 0.51% of the routed cells
+     - 0.65% of the routed cells
    * - static IR drop
      - at most 2.5% per rail
-     - 1.16% on VDD, 1.48% on VSS
+     - 1.08% on VDD, 1.47% on VSS
    * - idle power
      - at most 15% of full load
-     - 9.04% (1.47 of 16.22 mW)
+     - 9.36% (1.53 of 16.29 mW)
    * - near-field power at 60 frames/s
      - at most 60% of full load
-     - 63.80% (10.35 of 16.22 mW), open
+     - 59.88% (9.75 of 16.29 mW)
    * - gated flops
      - at least 90%
-     - 99.64% of 15,526 flops
+     - 99.63% of 15,538 flops
    * - cells
      - about 50,000 placed, at most 100,000
-     - 49,699 after synthesis, 64,339 placed with taps and buffers
+     - 49,950 after synthesis, 64,793 placed with taps and buffers
    * - DRC, LVS
      - no class of error beyond a stock ASAP7 block
-     - none in three draws of 124 of the 620 windows, LVS clean
+     - none in 124 of the 620 windows, LVS clean
 
 
 ----------
@@ -920,5 +940,9 @@ and branches (at least 90% each) runs in CI. The coverage configuration
 excludes no code. The sign-off leaves out only points in constant functions
 and in code that constants switch off (4 points).
 
-The near-field power ratio is open at this freeze (see the sign-off targets
-above), and a fix of it would be such a change.
+The near-field power ratio was open at this freeze. The power_ratio report
+of the project's own checks (63.80% against 60%) called for three RTL
+changes after it, each measured on the routed block: root gates of their
+own for the stores and write buffers (62.86%), gates for the engines' and
+merge unit's control flops (62.16%), and near-field pixel pairing with the
+engines' own drain (59.88%).

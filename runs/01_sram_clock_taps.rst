@@ -16,8 +16,12 @@ Runs
 
 The runs of 22 December 2026, 06:43 to 07:25, built the clock tree of the
 placed design again and again from ``3_place.odb`` (``make cts``). The RTL was
-commit ``96fa2c8`` with the RTL maintainer's uncommitted changes of that hour;
-the netlist grew from 49,352 to 49,631 cells over the runs. The tree builder
+commit ``96fa2c8`` with uncommitted RTL changes that were not saved with the
+runs, so the exact RTL of these runs cannot be recovered. The next RTL commit
+(``292c489``, 09:50) holds changes of the kind that were in progress, among
+them the RAM wrappers on the free-running clock that these runs depend on,
+but which of its changes were already in the runs is not known. The netlist
+grew from 49,352 to 49,631 cells over the runs. The tree builder
 ran with LVT buffers (BUFx4 to BUFx12f), ``-max_skew 40`` and
 ``-max_sink_slew 55``, and clock wires were estimated on M5.
 
@@ -60,9 +64,14 @@ before the tree, so that the builder balances the group with the registers.
 then tries each tap on the nets of its own branch with zero to eight BUFx2
 stages, and keeps the trial whose average lead at the fast corner (where the
 inputs' hold binds) is nearest 40 ps (``SRAM_CLOCK_LEAD``). The lead is set at
-the fast corner; at the slow corner the same taps lead by 72 to 104 ps, which
-only adds margin to the read paths. The tree's own buffers are set
-dont_touch before repair, so that the registers keep their arrivals.
+the fast corner; at the slow corner the same taps lead by 72 to 104 ps. That
+lead adds margin to the paths out of the RAMs and is taken from the setup of
+every path into them (address, write data, enables). In the whole sign-off of
+commit ``bbafbb9`` (run 05) the worst setup slack into a RAM at SS was
++670 ps (``wd_in[107]`` of ``u_state.u_ram_ur0``, from ``ram_wdata[363]``),
+and out of a RAM +873 ps, against +52.6 ps for the block, so neither binds.
+The tree's own buffers are set dont_touch before repair, so that the
+registers keep their arrivals.
 
 Figures
 =======

@@ -26,66 +26,74 @@ date   commit               stage                setup WNS        TNS  hold     
 12-22  058f604 + joined M8  GDS, grid checks     +32.5 ps (flow)  0    --        not kept  12,120   --          run 02
 12-22  14e9d32 + V8 edit    GDS, whole sign-off  +54.0 ps         0    +15.1 ps  0         192      10,779 um2  runs 02, 03
 12-22  3e567e1              GDS, whole sign-off  +51.8 ps         0    +14.5 ps  0         0        10,782 um2  runs 02, 03
+12-22  527f30d              GDS, power check     +44.6 ps (flow)  0    --        not kept  --       --          run 05
+12-22  c43ca59              GDS, power check     +32.2 ps (flow)  0    --        not kept  --       --          run 05
+12-22  bbafbb9              GDS, power check     +42.2 ps (flow)  0    --        not kept  --       --          run 05
+12-22  bbafbb9, clean       GDS, whole sign-off  +52.6 ps         0    +12.8 ps  0         0        10,845 um2  run 05
+       clone
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
 next run and not kept. Their detailed routes ended with no violation.
 
 The whole sign-off's figures are recorded in ``signoff.csv`` by
-``signoff run signoff/orpharion_sga.toml --record``. ``make signoff`` on a
-clean clone of commit ``321bec0`` rebuilt the block in 32 minutes with the
-same figures, and its record check passed against that file. The power
-ratios of the project's own checks are diagnosed in run 04.
+``signoff run signoff/orpharion_sga.toml --record`` (run of ``16a65b7``). The
+``make signoff`` of commit ``bbafbb9`` on a clean clone compared its figures
+with that file and passed the record check. The power ratios of the
+project's own checks are diagnosed in run 04 and closed in run 05, and the
+worst timing paths are given in run 06.
 
 Last whole sign-off
 ===================
 
-The check lines of the whole sign-off run with ``--record`` on commit ``16a65b7``
-(22 December 2026, 17:26 to 17:39, eight jobs), on the routed block built at
-``3e567e1``, whose flow inputs are the same, are given below, followed by the
-summary of ``make own-checks`` on the same block. Notes are left out.::
+The check lines of ``make signoff`` on a clean clone of commit ``bbafbb9``
+(22 December 2026, 22:05 to 23:31, eight jobs) are given below, followed
+by the summary of the project's own checks of the same run. Notes are left
+out.::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 25 s
-    PASS  size         2 of 2 items passed, 27 s
-    PASS  structure    7 of 7 items passed, 32 s
-    PASS  grid         7 of 7 items passed, 43 s
-    PASS  design       14 of 14 items passed, 59 s
-    PASS  parasitics   3 of 3 items passed, 114 s
-    PASS  corners      11 of 11 items passed, 115 s
-    PASS  electrical   13 of 13 items passed, 115 s
-    PASS  slack        36 of 36 items passed, 119 s
-    PASS  equiv        6 of 6 items passed, 124 s
-    PASS  crossings    6 of 6 items passed, 126 s
-    PASS  lvs          7 of 7 items passed, 146 s
-    PASS  macros       11 of 11 items passed, 220 s
-    PASS  bench        15 of 15 items passed, 372 s
-    PASS  routing      6 of 6 items passed, 375 s
-    PASS  clocks       16 of 16 items passed, 398 s
-    PASS  constrained  19 of 19 items passed, 398 s
-    PASS  exceptions   3 of 3 items passed, 398 s
-    PASS  sdc          23 of 23 items passed, 398 s
-    PASS  coverage     3 of 3 items passed, 402 s
-    PASS  rtl          6 of 6 items passed, 410 s
-    PASS  gatesim      22 of 22 items passed, 446 s
-    PASS  power        4 of 4 items passed, 534 s
-    PASS  ir           2 of 2 items passed, 642 s
-    PASS  drc          3 of 3 items passed, 739 s
-    PASS  mutants      2 of 2 items passed, 798 s
+    PASS  placement    4 of 4 items passed, 78 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  grid         7 of 7 items passed, 125 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  parasitics   3 of 3 items passed, 434 s
+    PASS  electrical   13 of 13 items passed, 435 s
+    PASS  slack        36 of 36 items passed, 442 s
+    PASS  corners      11 of 11 items passed, 446 s
+    PASS  lvs          7 of 7 items passed, 449 s
+    PASS  crossings    6 of 6 items passed, 546 s
+    PASS  macros       11 of 11 items passed, 843 s
+    PASS  rtl          6 of 6 items passed, 848 s
+    PASS  coverage     3 of 3 items passed, 981 s
+    PASS  exceptions   3 of 3 items passed, 1154 s
+    PASS  constrained  19 of 19 items passed, 1155 s
+    PASS  clocks       16 of 16 items passed, 1156 s
+    PASS  sdc          23 of 23 items passed, 1156 s
+    PASS  routing      6 of 6 items passed, 1215 s
+    PASS  bench        15 of 15 items passed, 1220 s
+    PASS  gatesim      22 of 22 items passed, 1484 s
+    PASS  power        4 of 4 items passed, 1522 s
+    PASS  ir           2 of 2 items passed, 1784 s
+    PASS  drc          3 of 3 items passed, 2426 s
+    PASS  mutants      2 of 2 items passed, 2471 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS orpharion_sga: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS orpharion_sga: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    PASS  scan_shift      scan_chains_shifted 16                             9 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            3 s
-    PASS  l_utilization   l_utilization_pct 52.70                            2 s
-    PASS  core_skew       core_skew_ps 36.6                                144 s
-    PASS  slvt_share      slvt_share_pct 0.51                                2 s
-    PASS  gated_flops     gated_flops_pct 99.64                              6 s
-    FAIL  power_ratio     power_ratio_idle_pct 9.04 power_ratio_nearfield_pct 63.80     959 s  power_ratio: near run nearfield draws 63.80% of the standard-cell power of workload, at most 60%
-    6 passed, 1 failed
+The summary of the own checks follows.::
+
+    PASS  scan_shift      scan_chains_shifted 16                            43 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           15 s
+    PASS  l_utilization   l_utilization_pct 52.73                           10 s
+    PASS  core_skew       core_skew_ps 28.0                                414 s
+    PASS  slvt_share      slvt_share_pct 0.65                               17 s
+    PASS  gated_flops     gated_flops_pct 99.63                             31 s
+    PASS  power_ratio     power_ratio_idle_pct 9.36 power_ratio_nearfield_pct 59.88    1497 s
+    7 passed, 0 failed

@@ -12,50 +12,65 @@ placed cells and ten SRAM macros inside an L-shaped outline.
 
 ## Targets and results
 
-Figures from the whole sign-off (SIGNOFF PASS, run with `--record` on commit 16a65b7) and
-the project's own checks (`make own-checks`) on the routed block built at commit 3e567e1,
-whose flow inputs are those of 16a65b7, on 22 December 2026. The layout picture is of the
-same block, and runs/README.rst holds the report lines. Figures that rest on the SRAM timing or power are estimates, because the macros have
-typical-corner views only.
+Figures from `make signoff` on a clean clone of commit bbafbb9 on 22 December 2026 (22:05 to
+23:31): the whole sign-off gave SIGNOFF PASS with 29 checks, the record check among them,
+and the project's own checks all passed. The layout picture is of the same block, and
+runs/README.rst holds the report lines. Figures that rest on the SRAM timing or power are
+estimates, because the macros have typical-corner views only.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +51.8 ps (SS), +221 ps (TT) | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +960 ps at SS) | met |
-| hold, both modes, every corner | not negative | +14.5 ps (FF), +30.9 ps (SS) | met |
-| core skew | 80 ps | 38.9 ps (sign-off), 36.6 ps over the registers (own check, SS) | met |
-| clock slew at registers | 60 ps (typical) | 27.1 ps | met |
+| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +52.6 ps (SS), +233 ps (TT) | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +953 ps at SS) | met |
+| hold, both modes, every corner | not negative | +12.8 ps (FF), +42.0 ps (SS) | met |
+| core skew | 80 ps | 20.9 ps (sign-off), 28.0 ps over the registers (own check, SS) | met |
+| clock slew at registers | 60 ps (typical) | 26.7 ps | met |
 | throughput | 66.4 M strip pixels/s | 77.3 (bench workload run) | met |
-| cells | about 50,000 placed, at most 100,000 | 49,699 synthesized, 64,339 placed with taps, tree and repair buffers | met |
-| outline | L, 1.6:1, notch W/3 x H/2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um | met |
-| starting utilization over the L | 52% | 52.70% after global placement (own check); 54.77% routed | met |
-| SLVT share | at most 28% | 0.51% (own check, final DEF) | met |
-| gated flops | at least 90% | 99.64% of 15,526 (own check, final netlist) | met |
-| static IR drop | 2.5% per rail | 1.16% VDD, 1.48% VSS | met |
-| DRC | no class beyond a stock block | none (three draws of 124 of 620 windows) | met |
+| cells | about 50,000 placed, at most 100,000 | 49,950 synthesized, 64,793 placed with taps, tree and repair buffers | met |
+| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | met |
+| starting utilization over the L | 52% | 52.73% after global placement (own check) | met |
+| SLVT share | at most 28% | 0.65% (own check, final DEF) | met |
+| gated flops | at least 90% | 99.63% of 15,538 (own check, final netlist) | met |
+| static IR drop | 2.5% per rail | 1.08% VDD, 1.47% VSS | met |
+| DRC | no class beyond a stock block | none (124 of 620 windows) | met |
 | LVS, routing | clean | clean, 0 router violations | met |
-| power, workload | (recorded) | 72.47 mW, 56.25 mW of it in the RAMs (estimate) | recorded |
-| idle power | at most 15% of full load | 9.04% (1.47 of 16.22 mW standard-cell power) | met |
-| near-field power | at most 60% of full load | 63.80% (10.35 of 16.22 mW) | open |
+| power, workload | (recorded) | 72.49 mW, 56.27 mW of it in the RAMs (estimate) | recorded |
+| idle power | at most 15% of full load | 9.36% (1.53 of 16.29 mW standard-cell power) | met |
+| near-field power | at most 60% of full load | 59.88% (9.75 of 16.29 mW) | met |
 | scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | met |
 | control outputs after reset | never unknown | 0 unknown (own check) | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.14% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 90%, 95% | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.15% branches | met |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% (survivors listed below) | met |
 
 
 ## Status
 
-The block is not signed off. The sign-off command gives SIGNOFF PASS on the routed block,
-and `make signoff` fails on one of the project's own checks: the near-field power ratio
-(63.80% against 60%), which stands in signoff/pending with its cause. In near field a
-pixel arrives every 12.8 cycles while its groups and the pipeline drain keep each engine
-busy for 20, so the unit clock gates never close. RTL freeze is declared at commit
-14e9d32 (Orpharion-SGA Block Specification, section RTL freeze); a fix of the near-field power needs an
-RTL change with that report as its reason. `make signoff` on a clean clone of commit
-321bec0 rebuilt the block and gave the same figures in 32 minutes: SIGNOFF PASS with the
-record check comparing against runs/signoff.csv, and the same one failure among the own
-checks. runs/ holds the table of runs and the records of the runs that decided the clock
-taps, the power grid, the reset bypass and the power ratios.
+The block is signed off at commit bbafbb9: `make signoff` from a clean clone gave SIGNOFF
+PASS and every own check passed, the near-field power ratio at 59.88% against 60%. Three
+RTL changes after the RTL freeze (commit 14e9d32) closed that ratio, each with the
+power_ratio report as its reason (run 05): root gates of their own for the stores and write
+buffers, gates for the engines' and merge unit's control flops, and near-field pixel pairing
+with the engines' own drain. The margin is 0.12 points, so any change of the layout or the
+RTL must measure the ratio again.
+
+Open and weak points:
+
+- The 10,868 hold buffers (17% of the placed cells, 0.44 mW or 2.7% of the workload's
+  standard-cell power, run 05) sit mostly on the scan links, because the chains
+  are stitched by location rather than by clock-tree leaf. A chain order that follows the
+  leaves was not tried; it is open area and power recovery.
+- Eight mutants survived the mutation check of the clean run (4 of 30, 4 of 20 control):
+  `l1_active[1]` of the left engine, the configuration receiver's acknowledge term, the
+  weight RAM's write enable, `pin_first` in the score link's pixel size, `b_valid` of an
+  upward engine, the reset term of the left engine's store gate, the `go` term of the
+  engines' enable and `pair_ok` of the frame pairing. The two gate-enable terms change
+  power but no output. No bench check was added for them; they stand as open test work.
+- DRC is judged on the deck's sampled windows (124 of 620) only.
+- RAM timing and power are typical-only estimates; the worst setup slack into a RAM at SS is
+  +670 ps (write data of `u_state.u_ram_ur0`), so the 72 to 104 ps clock lead of the RAMs
+  at the slow corner costs the RAM inputs no margin that binds (run 01).
+- The Liberty models omit the cross-clock exceptions, which the hand-off SDC carries, and
+  there is no shift-mode model.
 
 
 ## Building and testing
