@@ -408,7 +408,7 @@ the latency it assumes, and section 9 gives them. Another corner, or a
 parent that moves the block's clock arrival, needs the numbers recomputed.
 The reference register is found from the database: the signed-off SDC read
 on the netlist alone, without the layout, chooses its register among other
-candidates and can give other figures (section 9).
+candidates and can give other figures.
 
 
 -------------------
@@ -503,8 +503,9 @@ D = 32 pixels at 60 frames/s (one strip pixel per 12.8 cycles).
 Figures of the routed block
 ---------------------------
 
-The timing and layout figures of the routed block of the current main
-commit are given in the following table. The latencies are those the
+The timing and layout figures of the routed block, from ``make handoff``
+and ``make check-handoff`` on a clean clone of commit ``f4bb185`` (flow inputs
+of ``bbafbb9``), are given in the following table. The latencies are those the
 hand-off SDC assumes; the slacks are the signed-off SDC's on the routed DEF
 with the extracted SPEF (``flow/handoff_sdc.tcl``), one corner a session,
 in OpenROAD; path_delay is the group of the bounds of section 6.
@@ -519,54 +520,49 @@ in OpenROAD; path_delay is the group of the bounds of section 6.
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 404.0 / 344.7
-     - 300.6 / 257.0
-     - 242.4 / 208.9
+     - 381.4 / 326.2
+     - 284.2 / 243.7
+     - 229.4 / 198.2
    * - fab_clk latency, late / early (ps), func
-     - 136.9 / 116.1
-     - 98.5 / 83.2
-     - 75.8 / 65.2
+     - 113.2 / 91.2
+     - 79.4 / 66.2
+     - 61.5 / 51.7
    * - core_clk latency, late / early (ps), shift
-     - 405.9 / 354.5
-     - 303.8 / 267.4
-     - 246.1 / 216.9
+     - 378.2 / 332.3
+     - 284.6 / 248.0
+     - 230.6 / 201.8
    * - fab_clk latency, late / early (ps), shift
-     - 136.1 / 117.1
-     - 97.8 / 84.6
-     - 75.6 / 65.8
+     - 111.2 / 92.1
+     - 79.4 / 66.2
+     - 61.8 / 51.9
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 48.2 / 767.7 / 54.8
-     - 238.3 / 903.7 / 221.6
-     - 320.0 / 978.2 / 312.5
+     - 42.2 / 723.5 / 69.1
+     - 298.9 / 880.0 / 233.7
+     - 364.1 / 963.2 / 323.2
    * - func hold slack, core_clk / fab_clk (ps)
-     - 31.6 / 47.8
-     - 20.2 / 27.2
-     - 14.4 / 18.6
+     - 41.5 / 47.0
+     - 26.3 / 27.4
+     - 14.0 / 18.1
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6149.9 / 6406.2 / 956.9
-     - 6411.7 / 6572.1 / 1031.8
-     - 6560.0 / 6664.3 / 1072.8
+     - 6233.5 / 6130.9 / 950.9
+     - 6457.1 / 6394.5 / 1027.1
+     - 6584.6 / 6539.6 / 1070.3
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 55.8 / 49.3
-     - 34.9 / 28.6
-     - 20.1 / 20.1
+     - 63.6 / 51.6
+     - 38.1 / 29.7
+     - 22.4 / 20.7
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
      - not checked
      - 0.001
-   * - shift setup slack of core_clk with the signed-off SDC read on the
-       netlist alone, without the database, in OpenSTA (ps)
-     - 6156.9
-     - not run
-     - not run
    * - M9 supply pin shapes per net (``check-handoff-lef``)
      - 36: 35 straps of 1.6 um and one wire of 0.4 um, each an M9 wire of
        its net in the DEF
      -
      -
    * - abstract obstructions in the notch (``check-handoff-lef``)
-     - 0 of 55,783 OBS shapes
+     - 0 of 55,396 OBS shapes
      -
      -
 

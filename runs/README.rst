@@ -31,6 +31,8 @@ date   commit               stage                setup WNS        TNS  hold     
 12-22  bbafbb9              GDS, power check     +42.2 ps (flow)  0    --        not kept  --       --          run 05
 12-22  bbafbb9, clean       GDS, whole sign-off  +52.6 ps         0    +12.8 ps  0         0        10,845 um2  run 05
        clone
+12-23  f4bb185, clean       GDS, whole sign-off  +52.6 ps         0    +12.8 ps  0         0        10,845 um2  release 1.0
+       clone                and hand-off
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the

@@ -73,6 +73,28 @@ Open and weak points:
   there is no shift-mode model.
 
 
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0`. It holds the RTL, the testbench and model, the
+constraints, the layout flow and its settings, the sign-off configuration and the project's
+own checks, from which `make signoff` and `make handoff` rebuild the routed block and its
+hand-off views (build/handoff, not committed; the Orpharion-SGA Integration Specification
+lists them). Its figures are those of the table above, from `make signoff` on a clean clone
+of commit bbafbb9, whose flow inputs equal the tag's. `make signoff` on a clean clone of
+commit f4bb185 (23:41 to 01:25) repeated every figure: SIGNOFF PASS with 29 checks and all
+seven own checks passed, near field at 59.88%. `signoff run signoff/orpharion_sga.toml
+--release` on the routed block of the bbafbb9 clone, with signoff/pending empty, gave SIGNOFF PASS with the
+release bars. `make handoff` and `make check-handoff` ran on the same clone: 23 hand-off files (5.9 GB, 5.5 GB of it
+the three activity files), the stand-alone SDC matching the signed-off worst slacks within
+0.001 ps at SS and FF, the abstract with no obstruction in the notch, the L as its OVERLAP
+outline, signal pins on the south (M5) and west (M4) edges and the supply pins on the M9
+straps, each check failing as it must on its bad input.
+
+Every target of the table is met. The release leaves open the points listed under Status:
+the hold buffers on the scan links, eight surviving mutants, DRC on sampled windows, the
+RAMs' typical-only views and the Liberty models without a shift mode.
+
+
 ## Building and testing
 
 The test command, which CI runs on a clean checkout, is
