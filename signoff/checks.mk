@@ -175,6 +175,14 @@ power-split: $(foreach run,$(SPLIT_RUNS),$(CHECKS_DIR)/power/$(run).csv) scripts
 	$(PYTHON) scripts/power_split.py $(foreach run,$(SPLIT_RUNS),$(run)=$(CHECKS_DIR)/power/$(run).csv) \
 	  | tee $(CHECKS_DIR)/power/split.txt
 
+# Placed cells by origin and hold buffers by stage and path, for the run
+# records. Not a check.
+.PHONY: placed-cells
+placed-cells: $(DEF_DIR)/1_synth.def $(DEF_DIR)/4_cts.def $(FINAL_DEF) scripts/placed_cells.py
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/placed_cells.py $(DEF_DIR)/1_synth.def $(DEF_DIR)/4_cts.def $(FINAL_DEF) \
+	  | tee $(CHECKS_DIR)/placed_cells.txt
+
 # ==============================================================================
 # All checks
 # ==============================================================================
