@@ -74,7 +74,8 @@
       "+test=regs",
       "+test=framing",
       "+test=columns",
-      "+test=cases"
+      "+test=cases",
+      "+test=pairwait"
     ]
   },
   "spec": "doc/specification.rst",

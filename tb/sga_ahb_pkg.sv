@@ -33,6 +33,7 @@ package sga_ahb_pkg;
     int          waits;
     logic [31:0] rdata;
     longint      finish;
+    longint      taken_cycle;
 
     function new(bit select, logic [1:0] trans, bit write, logic [2:0] size,
                  logic [11:0] address, logic [31:0] wdata);
@@ -48,6 +49,7 @@ package sga_ahb_pkg;
       waits        = 0;
       rdata        = '0;
       finish       = 0;
+      taken_cycle  = 0;
     endfunction
 
     function bit active();

@@ -51,6 +51,12 @@ package sga_frame_pkg;
     int minimum;
     bit whole_pixels;
 
+    // Cycles from the last score beat of a pixel to the first of the next,
+    // and the pixel's place among all score pixels of the run
+    int pixel_gap [];
+    bit timed;
+    int first_slot;
+
     int received;
     bit started;
     bit complete;
@@ -80,6 +86,8 @@ package sga_frame_pkg;
       mode              = MODE_EXACT;
       minimum           = 0;
       whole_pixels      = 0;
+      timed             = 0;
+      first_slot        = -1;
       received          = 0;
       started           = 0;
       complete          = 0;

@@ -25,6 +25,11 @@ package sga_ref_pkg;
   localparam int MAX_DEPTH      = 64;
   localparam int DIRECTIONS     = 4;
 
+  // Near-field pair wait, and the cycles from a pixel's last score beat to
+  // its first output beat when it starts at once
+  localparam int PAIR_WAIT      = 24;
+  localparam int PIXEL_LATENCY  = 14;
+
   localparam int DIR_LEFT       = 0;
   localparam int DIR_UPLEFT     = 1;
   localparam int DIR_UP         = 2;

@@ -200,8 +200,19 @@ module sga_tb;
   real         rate_end_ns         = 0.0;
   sga_random   score_random        = new(1);
 
+  // Every score pixel of the run in the order of its last beat, with the edge
+  // of that beat and the edge at which the pixel started issue (from its
+  // first output beat, -1 until seen)
+  longint      pixel_done [$];
+  longint      pixel_start [$];
+  int          pixel_kind [$];
+  longint      score_pixel_end     = 0;
+  sga_frame    score_gate_frame    = null;
+  int          score_gate_pixel    = -1;
+
   always @(negedge clk) begin : score_driver
     bit offer;
+    int pixel;
     if (score_taken) begin
       score_next++;
       if (score_next >= score_current.score_limit)
@@ -229,6 +240,14 @@ module sga_tb;
           && real'(cycle - score_current.score_origin)
              < score_current.pace * real'(score_next / score_current.beats_per_pixel()))
         offer = 0;
+      if (score_next % score_current.beats_per_pixel() == 0) begin
+        pixel = score_next / score_current.beats_per_pixel();
+        if (score_current == score_gate_frame && pixel == score_gate_pixel)
+          offer = 0;
+        if (pixel < score_current.pixel_gap.size()
+            && cycle < score_pixel_end + score_current.pixel_gap[pixel])
+          offer = 0;
+      end
     end
 
     if (offer && !score_holding) begin
@@ -260,6 +279,14 @@ module sga_tb;
         rate_end_ns    = $realtime + core_period / 2.0;
       end
       score_total++;
+      if (score_next % score_current.beats_per_pixel() == score_current.beats_per_pixel() - 1) begin
+        if (score_next < score_current.beats_per_pixel())
+          score_current.first_slot = pixel_done.size();
+        pixel_done.push_back(cycle + 1);
+        pixel_start.push_back(-1);
+        pixel_kind.push_back(-1);
+        score_pixel_end = cycle + 1;
+      end
     end
   end
 
@@ -275,6 +302,7 @@ module sga_tb;
   int          weight_restarts_done = 0;
   longint      weight_total         = 0;
   sga_random   weight_random        = new(2);
+  bit          weight_pause         = 0;
 
   always @(negedge clk) begin : weight_driver
     bit offer;
@@ -303,6 +331,8 @@ module sga_tb;
       if (weight_current.pace > 0.0
           && real'(cycle - weight_current.weight_origin)
              < weight_current.pace * real'(weight_next / WEIGHT_BEATS))
+        offer = 0;
+      if (weight_pause)
         offer = 0;
     end
 
@@ -374,6 +404,7 @@ module sga_tb;
       if (frame != null) begin
         check_interval(frame, beat);
         check_column(frame, beat);
+        check_latency(frame, beat);
       end
     end
 
@@ -434,6 +465,81 @@ module sga_tb;
                        data[8*k +: 8], column_limit));
   endfunction
 
+  // A pixel whose last score beat transfers at edge E may start issue at
+  // R = E + 2. It starts G after the pixel before while that one is in issue,
+  // else at R, and in near field at the earlier of R + PAIR_WAIT and the next
+  // pixel's R. Its first output beat transfers PIXEL_LATENCY - 2 edges after
+  // the start. Where the pixel before is a warm-up pixel, whose start is not
+  // seen, the rule is applied only if that pixel must have left issue.
+  localparam int KIND_LONE   = 0;
+  localparam int KIND_PAIRED = 1;
+  localparam int KIND_BEHIND = 2;
+  localparam int KIND_BOUND  = 3;
+
+  int          latency_counts [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_LONE:   return "alone";
+      KIND_PAIRED: return "first of a pair";
+      KIND_BEHIND: return "behind the pixel before";
+      default:     return "bound only";
+    endcase
+  endfunction
+
+  function automatic void check_latency(sga_frame frame, int beat);
+    int     output_pixel;
+    int     slot;
+    int     wait_limit;
+    int     kind;
+    longint ready;
+    longint start;
+    longint expected;
+    longint latency;
+    if (!frame.timed || frame.first_slot < 0 || beat % frame.beats_per_pixel() != 0)
+      return;
+    output_pixel = beat / frame.beats_per_pixel();
+    slot = frame.first_slot + (output_pixel / LINE_OUTPUTS) * LINE_PIXELS + 2 * WARM_UP
+         + output_pixel % LINE_OUTPUTS;
+    if (slot >= pixel_done.size()) begin
+      fail($sformatf("%s: output before the pixel's last score beat", frame.describe(beat, 0)));
+      return;
+    end
+    latency    = cycle + 1 - pixel_done[slot];
+    start      = cycle + 1 - (PIXEL_LATENCY - 2);
+    ready      = pixel_done[slot] + 2;
+    wait_limit = frame.near ? PAIR_WAIT : frame.interval();
+    pixel_start[slot] = start;
+
+    kind     = KIND_BOUND;
+    expected = start;
+    if (pixel_start[slot - 1] >= 0 && ready <= pixel_start[slot - 1] + frame.interval()) begin
+      kind     = KIND_BEHIND;
+      expected = pixel_start[slot - 1] + frame.interval();
+    end else if (pixel_start[slot - 1] >= 0
+                 || ready > pixel_done[slot - 1] + 2 + wait_limit + frame.interval()) begin
+      kind     = KIND_LONE;
+      expected = ready;
+      if (frame.near) begin
+        expected = ready + PAIR_WAIT;
+        if (slot + 1 < pixel_done.size() && pixel_done[slot + 1] + 2 <= expected) begin
+          kind     = KIND_PAIRED;
+          expected = pixel_done[slot + 1] + 2;
+        end
+      end
+    end
+    pixel_kind[slot] = kind;
+    latency_counts[frame.near][kind]++;
+
+    if (latency > PIXEL_LATENCY + wait_limit)
+      fail($sformatf("latency: %s came %0d cycles after its last score beat, at most %0d allowed",
+                     frame.describe(beat, 0), latency, PIXEL_LATENCY + wait_limit));
+    else if (start != expected)
+      fail($sformatf("latency: %s (%s) came %0d cycles after its last score beat, expected %0d",
+                     frame.describe(beat, 0), kind_name(kind), latency,
+                     latency + expected - start));
+  endfunction
+
   // ===========================================================================
   // Reset watches
   // ===========================================================================
@@ -479,6 +585,8 @@ module sga_tb;
     if (ahb_accept) begin
       ahb_data    = ahb_address;
       ahb_address = null;
+      if (ahb_data != null)
+        ahb_data.taken_cycle = cycle;
       if (ahb_data != null && ahb_data.write)
         hwdata = ahb_data.wdata;
     end
@@ -644,6 +752,25 @@ module sga_tb;
     frame.stall_seed = key;
     frame.compute();
     return frame;
+  endfunction
+
+  // Score pixel gaps of a timed frame. The warm-up pixels of a line follow
+  // back to back. The output pixels come in units of one to three pixels,
+  // each unit UNIT_GAP after the one before, so that it finds the engines
+  // idle. The gaps inside the units put the partner on both sides of the end
+  // of the pair wait (20, 21) and of the first pixel's issue (26, 27).
+  localparam int UNIT_GAP = 34;
+  localparam int UNIT_PATTERN [23] = '{34, 34, 0, 34, 6, 34, 12, 34, 19, 34, 20, 34, 21,
+                                       34, 26, 34, 27, 34, 0, 0, 34, 2, 30};
+
+  function automatic void pace_units(sga_frame frame);
+    frame.pixel_gap = new[frame.pixels()];
+    for (int pixel = 0; pixel < frame.pixels(); pixel++) begin
+      int place;
+      place = pixel % LINE_PIXELS - 2 * WARM_UP;
+      frame.pixel_gap[pixel] = (place < 0) ? 0 : UNIT_PATTERN[place % 23];
+    end
+    frame.timed = 1;
   endfunction
 
   task automatic send(sga_frame frame);
@@ -1662,6 +1789,174 @@ module sga_tb;
     wait_register(REG_FRAME_COUNT, 32'd6, 32'hFFFF, "FRAME_COUNT after the cases");
   endtask
 
+  // Holds the score link in front of a pixel of the frame until the pixel
+  // before has started issue and left the engines, so that the pixel waits
+  // alone once released
+  task automatic hold_pixel(sga_frame frame, int pixel);
+    int guard;
+    score_gate_frame = frame;
+    score_gate_pixel = pixel;
+    guard = 0;
+    while (frame.first_slot < 0 || pixel_start.size() < frame.first_slot + pixel
+           || pixel_start[frame.first_slot + pixel - 1] < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("frame %s: pixel %0d not reached", frame.name, pixel - 1));
+        return;
+      end
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic release_pixel(sga_frame frame, int pixel);
+    score_gate_pixel = -1;
+    while (pixel_done.size() <= frame.first_slot + pixel)
+      @(negedge clk);
+  endtask
+
+  function automatic void expect_kind(sga_frame frame, int pixel, int kind, string what);
+    int slot;
+    slot = frame.first_slot + pixel;
+    if (frame.first_slot < 0 || slot >= pixel_kind.size() || pixel_kind[slot] != kind)
+      fail($sformatf("%s: pixel %0d of frame %s is %s, expected %s", what, pixel, frame.name,
+                     (frame.first_slot < 0 || slot >= pixel_kind.size()) ? "not output"
+                     : kind_name(pixel_kind[slot]), kind_name(kind)));
+  endfunction
+
+  task automatic run_pairwait();
+    localparam int PIXEL = 100;
+    sga_frame        mixed;
+    sga_frame        closing;
+    sga_frame        opening;
+    sga_frame        held;
+    sga_frame        fabric;
+    sga_frame        cut;
+    sga_frame        after;
+    sga_ahb_transfer write;
+    longint          held_at;
+    longint          load;
+    int              last;
+    watchdog_ns = 100000.0;
+    start_up();
+    configure(1, 2);
+
+    // Two lines of lone and paired pixels. The weight link pauses in line 1's
+    // weights while pixel 40 waits, until the score link is held in front of
+    // line 1 for the missing weights.
+    mixed = image_frame("pairwait_mixed", 0, 1, 1, 2, 32'hC00);
+    pace_units(mixed);
+    last = mixed.pixels() - 1;
+    mixed.pixel_gap[40]   = UNIT_GAP;
+    mixed.pixel_gap[41]   = UNIT_GAP;
+    mixed.pixel_gap[last] = UNIT_GAP;
+    send(mixed);
+    while (mixed.first_slot < 0 || pixel_done.size() <= mixed.first_slot + 40)
+      @(negedge clk);
+    if (weight_current != mixed || weight_next <= LINE_PIXELS * WEIGHT_BEATS
+        || weight_next >= 2 * LINE_PIXELS * WEIGHT_BEATS)
+      fail($sformatf("weight pause not inside line 1's weights: weight beat %0d", weight_next));
+    weight_pause = 1;
+    while (!(score_current == mixed && score_next >= (LINE_PIXELS + 2) * mixed.beats_per_pixel()))
+      @(negedge clk);
+    held_at = score_total;
+    repeat (200) @(negedge clk);
+    if (score_total != held_at)
+      fail("score link not held while line 1's weights are incomplete");
+    weight_pause = 0;
+    wait_frame(mixed, 30000);
+    expect_kind(mixed, 40, KIND_LONE, "pixel waiting at the weight pause");
+    expect_kind(mixed, last, KIND_LONE, "last pixel of a frame with nothing behind it");
+
+    // The last pixel of a frame pairs with the next frame's first pixel
+    wait_weights_sent(20000);
+    configure(1, 1);
+    closing = image_frame("pairwait_closing", 1, 1, 1, 1, 32'hC01);
+    opening = image_frame("pairwait_opening", 2, 1, 1, 1, 32'hC02);
+    pace_units(closing);
+    pace_units(opening);
+    last = closing.pixels() - 1;
+    closing.pixel_gap[last] = UNIT_GAP;
+    opening.pixel_gap[0]    = 9;
+    send(closing);
+    send(opening);
+
+    // ENABLE written to 0 so that it reaches the core (about 11 edges after
+    // the address phase) while pixel PIXEL of the next frame waits alone.
+    // The frame ends, and its last pixel issues alone, because the link
+    // takes no first beat of the frame behind it.
+    opening.pixel_gap[PIXEL + 1] = UNIT_GAP;
+    opening.pixel_gap[last]      = UNIT_GAP;
+    hold_pixel(opening, PIXEL);
+    expect_kind(closing, last, KIND_PAIRED, "last pixel with the next frame's first behind it");
+    write = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_CONTROL, 32'h0);
+    ahb_queue.push_back(write);
+    release_pixel(opening, PIXEL);
+    ahb_wait(write);
+    load = write.taken_cycle + 11 - pixel_done[opening.first_slot + PIXEL];
+    note($sformatf("ENABLE 0 taken %0d edges after the waiting pixel's last score beat", load - 11));
+    if (load < 5 || load > PAIR_WAIT - 4)
+      fail($sformatf("ENABLE 0 not placed inside the pair wait (%0d edges after the last beat)", load));
+    wait_configured();
+    held = image_frame("pairwait_held", 3, 0, 1, 1, 32'hC03);
+    pace_units(held);
+    send(held);
+    wait_frame(opening, 20000);
+    expect_kind(opening, PIXEL, KIND_LONE, "pixel waiting while ENABLE falls");
+    expect_kind(opening, last, KIND_LONE, "last pixel with ENABLE 0");
+    repeat (300) @(negedge clk);
+    if (score_current != held || score_next != 0 || weight_current != held || weight_next != 0
+        || score_taken || weight_taken)
+      fail($sformatf("beats of the next frame accepted with ENABLE 0: %0d score and %0d weight beats",
+                     score_next, weight_next));
+    reg_write(REG_CONTROL, 32'h1);
+    wait_configured();
+    wait_frame(held, 20000);
+
+    // hresetn alone while a pixel waits: the frame is exact and the pixel
+    // keeps its wait
+    fabric = image_frame("pairwait_fabric", 0, 1, 1, 1, 32'hC04);
+    pace_units(fabric);
+    fabric.pixel_gap[PIXEL + 1] = UNIT_GAP;
+    send(fabric);
+    hold_pixel(fabric, PIXEL);
+    release_pixel(fabric, PIXEL);
+    fabric_reset_pulse(null);
+    wait_frame(fabric, 20000);
+    expect_kind(fabric, PIXEL, KIND_LONE, "pixel waiting through a fabric reset");
+    configure(1, 1);
+
+    // rst_n alone while a pixel waits: the pixel is lost, the output stops
+    // after the pixel before, and the next frame is exact
+    cut   = image_frame("pairwait_core_cut", 1, 1, 1, 1, 32'hC05);
+    after = image_frame("pairwait_after_reset", 2, 1, 1, 1, 32'hC06);
+    pace_units(cut);
+    pace_units(after);
+    cut.mode         = MODE_PREFIX;
+    cut.whole_pixels = 1;
+    cut.minimum      = (PIXEL - 2 * WARM_UP) * cut.beats_per_pixel();
+    cut.pixel_gap[PIXEL + 1] = UNIT_GAP;
+    send(cut);
+    hold_pixel(cut, PIXEL);
+    release_pixel(cut, PIXEL);
+    core_reset_pulse(0.5, 6, after);
+    if (cut.received != cut.minimum)
+      fail($sformatf("core reset: frame %s left %0d output beats, expected %0d up to the waiting pixel",
+                     cut.name, cut.received, cut.minimum));
+    wait_frame(after, 20000);
+
+    note($sformatf("latency checks at D = 32: %0d alone, %0d first of a pair, %0d behind, %0d bound only",
+                   latency_counts[1][KIND_LONE], latency_counts[1][KIND_PAIRED],
+                   latency_counts[1][KIND_BEHIND], latency_counts[1][KIND_BOUND]));
+    note($sformatf("latency checks at D = 64: %0d alone, %0d behind, %0d bound only",
+                   latency_counts[0][KIND_LONE], latency_counts[0][KIND_BEHIND],
+                   latency_counts[0][KIND_BOUND]));
+    if (latency_counts[1][KIND_LONE] < 100 || latency_counts[1][KIND_PAIRED] < 100
+        || latency_counts[1][KIND_BEHIND] < 100 || latency_counts[0][KIND_LONE] < 50
+        || latency_counts[0][KIND_BEHIND] < 20)
+      fail("too few latency checks of a kind");
+  endtask
+
   // ===========================================================================
   // Main and watchdog
   // ===========================================================================
@@ -1687,6 +1982,7 @@ module sga_tb;
       "framing":    run_framing();
       "columns":    run_columns();
       "cases":      run_cases();
+      "pairwait":   run_pairwait();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
