@@ -145,6 +145,87 @@ A score frame has PAIRS x LINES x 192 x D/8 beats (8,847,360 for the camera
 frame at D = 64). Its first beat carries ``cost_first`` = 1, and
 ``cost_frame`` and ``cost_near`` are read on that beat only.
 
+Latency and pair wait
+~~~~~~~~~~~~~~~~~~~~~
+
+Let E be the edge at which a pixel's last score beat transfers. The beat is
+in the pin register from E, the pixel is complete in the two-pixel score
+buffer from E + 1, and the pixel can enter the group register (cycle S of
+the Orpharion-SGA Block Specification, section 8) at R = E + 2 at the
+earliest. The first output beat carries disparities 0 to 7, so it is
+complete only with the pixel's second group, which reaches the output
+register at S + 11. With ``disp_ready`` at 1 the beat transfers at S + 12.
+The latency from the last score beat to the first output beat is therefore
+14 cycles plus the wait S - R.
+
+A pixel starts as given in the following table, once its line's weights are
+complete and the output FIFO has room for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - when the pixel is complete
+     - start S
+   * - another pixel is in issue, started at S'
+     - S' + G, directly behind it
+   * - no pixel in issue, D = 64
+     - R
+   * - no pixel in issue, D = 32
+     - the earlier of R + 24 and the R of the next strip pixel
+
+In near field a pixel that finds the engines idle therefore waits for the
+next strip pixel for at most 24 cycles (``PAIR_WAIT``), and the two pass the
+engines back to back. A pixel that finds another in issue starts directly
+behind it and does not wait, so the two kinds of wait never add up. The next strip
+pixel can belong to the next frame. With w the cycles between the last score
+beats of a pixel and of the next strip pixel, the latencies are given in the
+following table.
+
+=======================================  ===============  ===============
+pixel                                    D = 64           D = 32
+=======================================  ===============  ===============
+no pixel in issue, w up to 24            14               14 + w
+no pixel in issue, w above 24            14               38
+behind a pixel in issue                  14 to 14 + G     14 to 14 + G
+bound                                    25               38
+=======================================  ===============  ===============
+
+The bound holds for every output pixel of a frame in progress with
+``disp_ready`` held at 1. Only pixels held for the pairing of their frame
+(section 6) or for late weights of their line can start later. These are
+the first pixels of a frame or line, which are never output.
+
+The outcomes of the events that can meet a waiting pixel are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event during the wait
+     - outcome
+   * - the pixel is the frame's last
+     - It waits like any other pixel. It starts with the next frame's first
+       pixel if that pixel is complete within 24 cycles, and otherwise
+       alone after the full wait, 38 cycles after its last score beat.
+   * - ENABLE written to 0
+     - No effect on the wait. The frame in progress completes, and since the
+       link then takes no first beat of the next frame, the frame's last
+       pixel starts alone after the full wait.
+   * - core reset alone (``rst_n``)
+     - The waiting pixel is lost with every pixel in flight (section 10),
+       and no beat of it reaches the output link.
+   * - fabric reset alone (``hresetn``)
+     - No effect. The wait ends as it would without the reset, and the
+       frame completes with the core's own copy of the configuration.
+   * - pause of the weight link
+     - No effect on the wait, because a pixel waits only once its line's
+       weights are complete. A pause that leaves the next line's weights
+       incomplete holds that line's first pixel, and the score link stops
+       with two pixels in the buffer. When the weights are complete, the
+       held pixel starts at once, because the pixel behind it is complete.
+
 
 -----------
 Weight link

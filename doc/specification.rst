@@ -82,8 +82,10 @@ strip pixel, for at most 24 cycles (``PAIR_WAIT``), and the two then issue
 back to back. With the score link keeping up the next pixel is always
 there, so the interval and the rate above are unchanged. At 60 frames/s a
 pixel arrives every 12.8 cycles, and the engines' unit gates close between
-the pairs (see Clock gating and power). The last
-pixel of a frame issues alone after the wait.
+the pairs (see Clock gating and power). The last pixel of a frame waits as
+well, and issues with the next frame's first pixel if that one arrives in
+time, else alone. The latency of each case is given in the Orpharion-SGA
+Interface Specification, section 3.1.
 
 In steady state the first output beats of consecutive output pixels are
 exactly G cycles apart inside each run of 160 output pixels of a line (with
@@ -308,6 +310,15 @@ G = 6 the next pixel takes the term at c + 7 and c + 8, so at those settings
 the loop has to close earlier than nine cycles. M is kept for each strip
 because the other strip's pixel finishes in between. One w4 M register per
 engine is enough, because consecutive pixels use it in disjoint cycles.
+
+The near-field pair wait cannot delay this loop. It holds a pixel only while
+no pixel is in issue, so it can start A(x + 1) later than c + G + 1 but
+never earlier, and a later start only adds slack. A pixel that arrives
+while another is in issue starts directly behind it, as at full rate. The
+nine-cycle limit is therefore a latest time for M(x), not for the start of
+A(x + 1). M(x) and the pixel store keep their values behind their closed
+gates until the next pixel of strip A replaces them, so A(x + 1) can start
+any number of cycles later.
 
 The neighbour bytes of pixel x are written into the engine's own store
 (2 strips of 64 bytes, byte g LANES + k from lane k in group g) at T + g + 4
