@@ -219,6 +219,7 @@ $(BENCH_DIR):
 
 include signoff/checks.mk
 include flow/handoff.mk
+include tests/mutants/mutants.mk
 
 .PHONY: signoff ci clean
 
