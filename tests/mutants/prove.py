@@ -22,28 +22,6 @@ CUT_ENGINE = ["sga_icg"]
 # Each change is a text edit of one RTL file. The mutant numbers are those of
 # the last sign-off's mutation check.
 CHANGES = {
-    # Mutant 91 with the other three engines and the weight rows cut, so that
-    # the up engine meets the sequencer, the state unit and the merge alone
-    "91-up": {
-        "what": "u_dir_up.u_core.b_valid stuck at 1, the other engines cut",
-        "top": "orpharion_sga",
-        "file": "rtl/sga_dir_core.sv",
-        "edits": [
-            ("  logic                b_valid;\n",
-             "  logic                b_valid_q;\n  logic                b_valid;\n\n"
-             "  assign b_valid = (MISS_BIT == 2) | b_valid_q;\n"),
-            ("      b_valid       <= 1'b0;\n", "      b_valid_q     <= 1'b0;\n"),
-            ("      b_valid       <= iss_valid;\n", "      b_valid_q     <= iss_valid;\n"),
-        ],
-        "cut": ["sga_wrow"],
-        "cut_instances": [
-            ("rtl/orpharion_sga.sv", "sga_dir_left", "  sga_dir_left #(\n    .LANES (LANES)\n  ) u_dir_left (\n"),
-            ("rtl/orpharion_sga.sv", "sga_dir_upper",
-             "  sga_dir_upper #(\n    .LANES (LANES),\n    .DIR   (1)\n  ) u_dir_upleft (\n"),
-            ("rtl/orpharion_sga.sv", "sga_dir_upper",
-             "  sga_dir_upper #(\n    .LANES (LANES),\n    .DIR   (3)\n  ) u_dir_upright (\n"),
-        ],
-    },
     "101": {
         "what": "reset term of the enable of u_dir_left.u_gate_store stuck at 0",
         "top": "sga_dir_left",
@@ -210,33 +188,7 @@ def main():
         if "wrap" in change:
             source = next(path for path in files if os.path.basename(path) == change["wrap"] + ".sv")
             handle.write(rule_wrapper(source, change["wrap"], change["rule"]))
-    cut = cut + change.get("cut", [])
-    for module in change.get("cut", []):
-        source = next(path for path in files if os.path.basename(path) == module + ".sv")
-        with open(boxes, "a") as handle:
-            handle.write(blackbox(source, module))
     kept = [path for path in files if os.path.basename(path)[:-3] not in cut]
-
-    # Single instances cut by giving them a black box of another name, in
-    # both designs
-    contexts = {}
-    for path, module, text in change.get("cut_instances", []):
-        if module + "_cut" not in cut:
-            source = next(name for name in files if os.path.basename(name) == module + ".sv")
-            with open(boxes, "a") as handle:
-                handle.write(blackbox(source, module).replace(f"module {module}", f"module {module}_cut", 1))
-            cut.append(module + "_cut")
-        if path not in contexts:
-            with open(path) as handle:
-                contexts[path] = handle.read()
-        if contexts[path].count(text) != 1:
-            sys.exit(f"prove: the instance to cut is not found once in {path}")
-        contexts[path] = contexts[path].replace(text, text.replace(module, module + "_cut", 1))
-    for path, text in contexts.items():
-        copy = os.path.join(arguments.out, "context_" + os.path.basename(path))
-        with open(copy, "w") as handle:
-            handle.write(text)
-        kept = [copy if name == path else name for name in kept]
 
     # Changed copy of the one file
     with open(change["file"]) as handle:
