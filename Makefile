@@ -220,6 +220,7 @@ $(BENCH_DIR):
 include signoff/checks.mk
 include flow/handoff.mk
 include tests/mutants/mutants.mk
+include tests/mutants/links.mk
 
 .PHONY: signoff ci clean
 
