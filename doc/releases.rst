@@ -1,0 +1,63 @@
+..
+   ===========================================================================
+   releases.rst
+   Release notes of the hardened block
+   ===========================================================================
+
+============================
+Orpharion-SGA Release Notes
+============================
+
+.. sectnum::
+   :suffix: .
+
+.. contents:: Contents
+   :depth: 1
+   :local:
+
+
+A release of Orpharion-SGA is the repository at the commit that released
+it. Its figures come from ``make signoff`` on a clean clone of a named
+commit whose flow inputs (RTL, constraints, layout scripts and settings)
+equal the released commit's. Each release is named below by both commits.
+No tag is relied on, because a tag does not travel with every copy of the
+repository.
+
+The hand-off set (GDS, routed database, abstract, netlists, SPEF, SDC,
+Liberty and power reports) is rebuilt by ``make handoff`` and is not
+committed. The Orpharion-SGA Integration Specification describes it.
+
+
+-----------
+Release 1.0
+-----------
+
+The following table names the commits of release 1.0.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    bbafbb9 (22 December 2026, 22:05 to 23:31)
+figures repeated           f4bb185 (23:41 to 01:25)
+released                   ecc995c
+=========================  ==========================================
+
+Verdicts. ``make signoff`` on a clean clone of bbafbb9 gave SIGNOFF PASS
+with 29 checks, the record check among them, and all seven of the
+project's own checks passed. The clean clone of f4bb185 repeated every
+figure. ``signoff run signoff/orpharion_sga.toml --release`` on the routed
+block of the bbafbb9 clone, with ``signoff/pending`` empty, gave SIGNOFF
+PASS with the release bars. ``make handoff`` and ``make check-handoff`` on
+the f4bb185 clone wrote the 23 hand-off files and passed, each check also
+failing as it must on its bad input.
+
+Main figures. Setup slack +52.6 ps at SS, hold slack +12.8 ps at FF, core
+skew 20.9 ps, IR drop 1.08% (VDD) and 1.47% (VSS), workload power
+72.49 mW (56.27 mW of it in the RAMs, an estimate), idle 9.36% and near
+field 59.88% of full load, 77.3 strip pixels per us, coverage 99.76% of
+lines and 99.15% of branches, mutants 86.7% and 80% (control).
+
+Open points. The hold buffers on the scan links (10,868 hold buffers in
+all), eight surviving mutants with no added test, DRC on the deck's
+sampled windows only, typical-only RAM views, and Liberty models without
+a shift mode.
