@@ -14,6 +14,8 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--clock", required=True, help="the one clock: every step is one of its edges")
 parser.add_argument("--hold", action="append", default=[], help="NAME=0|1")
 parser.add_argument("--cut", action="append", default=[], help="module whose instances are cut")
+parser.add_argument("--qualify", action="append", default=[],
+                    help="OUTPUT=VALID: the output is compared only while the original's VALID is 1")
 parser.add_argument("--clock-gate", default="sga_icg")
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
@@ -239,11 +241,16 @@ gate_outputs, gate_cut = place(gate, "gate.")
 # Comparison
 # ==============================================================================
 
-# Every output in every step, and the pins of each cut instance as far as
-# they act: a memory reads its address only with ce, and writes only with we
+# Every output in every step, or only while its valid is 1, and the pins of
+# each cut instance as far as they act: a memory reads its address only with
+# ce, and writes only with we
+qualifiers = dict(entry.split("=") for entry in arguments.qualify)
 differences = []
 for name in gold_outputs:
-    differences.append(differ(gold_outputs[name], gate_outputs[name]))
+    difference = differ(gold_outputs[name], gate_outputs[name])
+    if name in qualifiers:
+        difference = binary(gold_outputs[qualifiers[name]], [difference], "$and")[0]
+    differences.append(difference)
 
 if set(gold_cut) != set(gate_cut) or any(len(users) != 2 for users in cut_users.values()):
     sys.exit("miter: the two designs cut different instances or flops")

@@ -6,7 +6,10 @@ MUTANT_DIR    = $(BUILD)/mutants
 MUTANT_BUDGET ?= 2400
 
 # Survivors of the mutation check proved equal to the RTL, some in steps
-MUTANT_PROOFS = 101 4-issue 4-core 107-seq 107-left 107-upper1 107-upper2 107-upper3
+MUTANT_PROOFS = 101 4-issue 4-core 107-seq 107-left 107-upper1 107-upper2 107-upper3 91-left
+
+# Steps still without a verdict, run only on their own (mutant-proof-91-up)
+MUTANT_OPEN = 91-up
 
 # Mutants that the testbench catches, one at each level of proof
 MUTANT_BAD = 16 19

@@ -22,6 +22,40 @@ CUT_ENGINE = ["sga_icg"]
 # Each change is a text edit of one RTL file. The mutant numbers are those of
 # the last sign-off's mutation check.
 CHANGES = {
+    # Mutant 91 in two steps: the left engine raises its result valid only
+    # after res_next or its own valid, and with that rule on the cut left
+    # engine the up engine meets the sequencer, the state unit and the merge
+    # with the other engines and the weight rows cut
+    "91-left": {
+        "what": "left engine's res_valid forced to follow res_next or res_valid",
+        "top": "sga_dir_left",
+        "file": "rtl/sga_dir_left.sv",
+        "edits": [("module sga_dir_left\n", "module sga_dir_left_inner\n")],
+        "outer": ("sga_dir_left", "sga_dir_left_inner", "next"),
+    },
+    "91-up": {
+        "what": "u_dir_up.u_core.b_valid stuck at 1, the other engines cut, the left one under its rule",
+        "top": "orpharion_sga",
+        "file": "rtl/sga_dir_core.sv",
+        "edits": [
+            ("  logic                b_valid;\n",
+             "  logic                b_valid_q;\n  logic                b_valid;\n\n"
+             "  assign b_valid = (MISS_BIT == 2) | b_valid_q;\n"),
+            ("      b_valid       <= 1'b0;\n", "      b_valid_q     <= 1'b0;\n"),
+            ("      b_valid       <= iss_valid;\n", "      b_valid_q     <= iss_valid;\n"),
+        ],
+        "qualify": ["disp_first=disp_valid", "disp_frame=disp_valid", "disp_near=disp_valid",
+                    "disp_data=disp_valid"],
+        "cut": ["sga_wrow"],
+        "cut_instances": [
+            ("rtl/orpharion_sga.sv", "sga_dir_left", "next",
+             "  sga_dir_left #(\n    .LANES (LANES)\n  ) u_dir_left (\n"),
+            ("rtl/orpharion_sga.sv", "sga_dir_upper", None,
+             "  sga_dir_upper #(\n    .LANES (LANES),\n    .DIR   (1)\n  ) u_dir_upleft (\n"),
+            ("rtl/orpharion_sga.sv", "sga_dir_upper", None,
+             "  sga_dir_upper #(\n    .LANES (LANES),\n    .DIR   (3)\n  ) u_dir_upright (\n"),
+        ],
+    },
     "101": {
         "what": "reset term of the enable of u_dir_left.u_gate_store stuck at 0",
         "top": "sga_dir_left",
@@ -162,6 +196,33 @@ def rule_wrapper(path, module, rule):
             f"    {connection},\n    .*\n  );\n\nendmodule\n")
 
 
+# Rules that a wrapper of the same ports puts on the module's outputs. The
+# left engine's result valid rises only after res_next or holds.
+OUTPUT_RULES = {
+    "next": ("res_valid", "rule_valid", """
+  logic rule_valid;
+  logic valid_seen;
+
+  always_ff @(posedge clk) begin
+    valid_seen <= res_next | res_valid;
+  end
+
+  assign res_valid = rule_valid & valid_seen;
+"""),
+}
+
+
+def output_wrapper(path, module, name, inner, rule):
+    """A module of the same ports that applies a rule to the outputs of the module."""
+    header = blackbox(path, module).split("\n", 1)[1].rsplit("endmodule", 1)[0]
+    header = re.sub(rf"^module {module}\b", f"module {name}", header)
+    parameters = re.findall(r"^\s*parameter\s+int\s+(\w+)", header, re.M)
+    passed = ", ".join(f".{parameter}({parameter})" for parameter in parameters)
+    port, net, body = OUTPUT_RULES[rule]
+    return (header + "\n" + body + f"\n  {inner} #({passed}) u_rule (\n"
+            f"    .{port} ({net}),\n    .*\n  );\n\nendmodule\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("change", choices=sorted(CHANGES))
@@ -188,7 +249,38 @@ def main():
         if "wrap" in change:
             source = next(path for path in files if os.path.basename(path) == change["wrap"] + ".sv")
             handle.write(rule_wrapper(source, change["wrap"], change["rule"]))
+    cut = cut + change.get("cut", [])
+    for module in change.get("cut", []):
+        source = next(path for path in files if os.path.basename(path) == module + ".sv")
+        with open(boxes, "a") as handle:
+            handle.write(blackbox(source, module))
     kept = [path for path in files if os.path.basename(path)[:-3] not in cut]
+
+    # Single instances cut by giving them a black box of another name in both
+    # designs, some under a wrapper that puts a rule on their outputs
+    contexts = {}
+    for path, module, rule, text in change.get("cut_instances", []):
+        source = next(name for name in files if os.path.basename(name) == module + ".sv")
+        if module + "_cut" not in cut:
+            with open(boxes, "a") as handle:
+                handle.write(blackbox(source, module).replace(f"module {module}", f"module {module}_cut", 1))
+            cut.append(module + "_cut")
+        replacement = module + "_cut"
+        if rule is not None:
+            replacement = f"{module}_{rule}"
+            with open(boxes, "a") as handle:
+                handle.write(output_wrapper(source, module, replacement, module + "_cut", rule))
+        if path not in contexts:
+            with open(path) as handle:
+                contexts[path] = handle.read()
+        if contexts[path].count(text) != 1:
+            sys.exit(f"prove: the instance to cut is not found once in {path}")
+        contexts[path] = contexts[path].replace(text, text.replace(module, replacement, 1))
+    for path, text in contexts.items():
+        copy = os.path.join(arguments.out, "context_" + os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        kept = [copy if name == path else name for name in kept]
 
     # Changed copy of the one file
     with open(change["file"]) as handle:
@@ -198,6 +290,9 @@ def main():
         if text.count(old) != 1:
             sys.exit(f"prove: the text to change is not found once in {change['file']}: {old.strip()}")
         text = text.replace(old, new)
+    if "outer" in change:
+        name, inner, rule = change["outer"]
+        text += "\n" + output_wrapper(change["file"], name, name, inner, rule)
     changed = os.path.join(arguments.out, os.path.basename(change["file"]))
     with open(changed, "w") as handle:
         handle.write(text)
@@ -216,6 +311,8 @@ def main():
     for module in cut:
         if module != "sga_icg":
             command += ["--cut", module]
+    for entry in change.get("qualify", []):
+        command += ["--qualify", entry]
     if run(command, f"{arguments.out}/miter.log") != 0:
         sys.exit(f"prove: miter failed, see {arguments.out}/miter.log")
 
