@@ -610,7 +610,11 @@ given in the following table.
      -
      - E4
 
-``hresetn`` must stay low for at least two rising ``hclk`` edges. At
+``hresetn`` must stay low for at least two rising ``hclk`` edges, and
+``rst_n`` for at least two rising ``clk`` edges. The merge unit opens its
+clock gate one edge after the logic stage falls, so a reset of one edge
+leaves an idle merge unit as it was, with ``disp_first`` of its last beat
+still set while ``disp_valid`` is 0. At
 power-up both resets must be asserted together for at least four ``hclk``
 edges, so that both synchronizers are reset before either releases.
 
