@@ -61,3 +61,52 @@ Open points. The hold buffers on the scan links (10,868 hold buffers in
 all), eight surviving mutants with no added test, DRC on the deck's
 sampled windows only, typical-only RAM views, and Liberty models without
 a shift mode.
+
+
+-----------
+Release 1.1
+-----------
+
+Release 1.1 adds tests and proofs to release 1.0. Its RTL, constraints,
+layout scripts and settings equal those of release 1.0, so the routed block
+is the same. The following table names its commits.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    1c7695c (23 December 2026, 05:18 to 07:02)
+released                   the commit that adds this section
+=========================  ==========================================
+
+Contents added. The pairwait bench run, which checks the near-field pair
+wait at the ports (latency of lone, paired and queued pixels, the frame's
+last pixel, ENABLE written to 0, core and fabric resets alone and a weight
+link pause during the wait), and its outcomes in the Orpharion-SGA
+Interface Specification, section Latency and pair wait. Proofs of six of
+the eight surviving mutants (``make mutant-proofs``, ``make
+links-proofs``), each proof script with its bad inputs. The count of the
+placed cells and hold buffers (``make placed-cells``, run 07), the record
+of the surviving mutants (run 08), and a minimum low time for ``rst_n``.
+
+Verdicts. ``make signoff`` on a clean clone of 1c7695c gave SIGNOFF PASS
+with 29 checks, the record check among them, and all seven own checks
+passed. ``signoff run signoff/orpharion_sga.toml --release`` on its routed
+block, with ``signoff/pending`` empty, gave SIGNOFF PASS with the release bars (06:12 to 07:12). ``make
+handoff`` and ``make check-handoff`` on the same clone passed (07:02 to
+07:16). The MANIFEST lists 23 files (5.5 GB), the stand-alone SDC matched
+the signed-off worst slacks within 0.001 ps at SS and FF, and the abstract
+has no obstruction in the notch, the L (48,165.3 um2) as its OVERLAP
+outline, 193 signal pins on the south edge (M5) and 109 on the west edge
+(M4), and 36 M9 straps for each supply. Each check failed as it must on its
+bad input.
+
+Main figures. As release 1.0, apart from the bench: twelve runs, 77.3
+strip pixels per us, coverage 99.76% of lines and 99.15% of branches,
+mutants 86.7% and 80% (control) with the same draw and verdicts.
+
+Open points. Mutants 21 (weight RAM write enable) and 91 (the up engine's
+valid flag) survive with no answer. The state unit's write-order assertion
+fires on a legal dropped frame while the output stays exact, and waits for
+the next RTL change. The hold buffers on the scan links, DRC on sampled
+windows, typical-only RAM views and Liberty models without a shift mode
+stay open as in release 1.0.

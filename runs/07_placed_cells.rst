@@ -27,7 +27,8 @@ sorts the cells of the final DEF by the stage that added them, from the
 names that the layout tools give inserted cells and from the synthesized
 netlist's DEF. The figures below are from the routed block of the clean
 clone of commit f4bb185 (release 1.0), whose flow inputs equal those of
-commit bbafbb9.
+commit bbafbb9. The routed block of the clean clone of commit 1c7695c
+(release 1.1) gave the same counts in every row.
 
 The placed count is made up as the following table shows.
 

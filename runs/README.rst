@@ -33,6 +33,8 @@ date   commit               stage                setup WNS        TNS  hold     
        clone
 12-23  f4bb185, clean       GDS, whole sign-off  +52.6 ps         0    +12.8 ps  0         0        10,845 um2  release 1.0
        clone                and hand-off
+12-23  1c7695c, clean       GDS, whole sign-off  +52.6 ps         0    +12.8 ps  0         0        10,845 um2  release 1.1,
+       clone                and hand-off                                                                        runs 07, 08
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -43,46 +45,48 @@ The whole sign-off's figures are recorded in ``signoff.csv`` by
 ``make signoff`` of commit ``bbafbb9`` on a clean clone compared its figures
 with that file and passed the record check. The power ratios of the
 project's own checks are diagnosed in run 04 and closed in run 05, and the
-worst timing paths are given in run 06.
+worst timing paths are given in run 06. Run 07 sorts the placed cells and
+the hold buffers of the routed block, and run 08 answers the surviving
+mutants of release 1.0.
 
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff`` on a clean clone of commit ``bbafbb9``
-(22 December 2026, 22:05 to 23:31, eight jobs) are given below, followed
-by the summary of the project's own checks of the same run. Notes are left
-out.::
+The check lines of ``make signoff`` on a clean clone of commit ``1c7695c``
+(23 December 2026, 05:18 to 07:02, eight jobs, release 1.1) are given
+below, followed by the summary of the project's own checks of the same run.
+Notes are left out.::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 78 s
-    PASS  size         2 of 2 items passed, 82 s
-    PASS  structure    7 of 7 items passed, 92 s
-    PASS  design       14 of 14 items passed, 123 s
-    PASS  grid         7 of 7 items passed, 125 s
-    PASS  equiv        6 of 6 items passed, 367 s
-    PASS  parasitics   3 of 3 items passed, 434 s
-    PASS  electrical   13 of 13 items passed, 435 s
-    PASS  slack        36 of 36 items passed, 442 s
-    PASS  corners      11 of 11 items passed, 446 s
-    PASS  lvs          7 of 7 items passed, 449 s
-    PASS  crossings    6 of 6 items passed, 546 s
-    PASS  macros       11 of 11 items passed, 843 s
-    PASS  rtl          6 of 6 items passed, 848 s
-    PASS  coverage     3 of 3 items passed, 981 s
-    PASS  exceptions   3 of 3 items passed, 1154 s
-    PASS  constrained  19 of 19 items passed, 1155 s
-    PASS  clocks       16 of 16 items passed, 1156 s
-    PASS  sdc          23 of 23 items passed, 1156 s
-    PASS  routing      6 of 6 items passed, 1215 s
-    PASS  bench        15 of 15 items passed, 1220 s
-    PASS  gatesim      22 of 22 items passed, 1484 s
-    PASS  power        4 of 4 items passed, 1522 s
-    PASS  ir           2 of 2 items passed, 1784 s
-    PASS  drc          3 of 3 items passed, 2426 s
-    PASS  mutants      2 of 2 items passed, 2471 s
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 402 s
+    PASS  lvs          7 of 7 items passed, 418 s
+    PASS  electrical   13 of 13 items passed, 436 s
+    PASS  parasitics   3 of 3 items passed, 439 s
+    PASS  slack        36 of 36 items passed, 444 s
+    PASS  corners      11 of 11 items passed, 444 s
+    PASS  crossings    6 of 6 items passed, 512 s
+    PASS  coverage     3 of 3 items passed, 818 s
+    PASS  rtl          6 of 6 items passed, 836 s
+    PASS  macros       11 of 11 items passed, 952 s
+    PASS  bench        16 of 16 items passed, 1247 s
+    PASS  exceptions   3 of 3 items passed, 1302 s
+    PASS  constrained  19 of 19 items passed, 1304 s
+    PASS  clocks       16 of 16 items passed, 1304 s
+    PASS  sdc          23 of 23 items passed, 1304 s
+    PASS  power        4 of 4 items passed, 1508 s
+    PASS  gatesim      24 of 24 items passed, 1573 s
+    PASS  routing      6 of 6 items passed, 1608 s
+    PASS  ir           2 of 2 items passed, 1871 s
+    PASS  drc          3 of 3 items passed, 2432 s
+    PASS  mutants      2 of 2 items passed, 2483 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -91,11 +95,11 @@ out.::
 
 The summary of the own checks follows.::
 
-    PASS  scan_shift      scan_chains_shifted 16                            43 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           15 s
-    PASS  l_utilization   l_utilization_pct 52.73                           10 s
-    PASS  core_skew       core_skew_ps 28.0                                414 s
-    PASS  slvt_share      slvt_share_pct 0.65                               17 s
-    PASS  gated_flops     gated_flops_pct 99.63                             31 s
-    PASS  power_ratio     power_ratio_idle_pct 9.36 power_ratio_nearfield_pct 59.88    1497 s
+    PASS  scan_shift      scan_chains_shifted 16                            40 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           16 s
+    PASS  l_utilization   l_utilization_pct 52.73                           11 s
+    PASS  core_skew       core_skew_ps 28.0                                435 s
+    PASS  slvt_share      slvt_share_pct 0.65                               19 s
+    PASS  gated_flops     gated_flops_pct 99.63                             28 s
+    PASS  power_ratio     power_ratio_idle_pct 9.36 power_ratio_nearfield_pct 59.88    2861 s
     7 passed, 0 failed
