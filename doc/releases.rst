@@ -75,7 +75,7 @@ is the same. The following table names its commits.
 item                       commit
 =========================  ==========================================
 figures                    1c7695c (23 December 2026, 05:18 to 07:02)
-released                   the commit that adds this section
+released                   e1fbfe0
 =========================  ==========================================
 
 Contents added. The pairwait bench run, which checks the near-field pair

@@ -94,7 +94,7 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | release | figures | released by | verdict |
 |---|---|---|---|
 | 1.0 | bbafbb9 (repeated on f4bb185) | ecc995c | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
-| 1.1 | 1c7695c | the commit that adds this row | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
+| 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 
 Release 1.1 adds the pairwait run (the near-field pair wait, specified in the Orpharion-SGA
 Interface Specification, section Latency and pair wait), the proofs of six surviving
