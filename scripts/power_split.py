@@ -106,11 +106,30 @@ def main():
           count=lambda key: sum(1 for row in first
                                 if tree_level(row) == "a unit root gate only" and row["gate"] == key))
 
-    # Hold buffers
+    # Hold buffers, in all and by component
     hold = re.compile(args.hold_pattern)
     table("hold buffers (mW)", ["hold buffers"], runs,
           lambda rows, key: sum(row["total"] for row in rows if hold.search(row["instance"])),
           count=lambda key: sum(1 for row in first if hold.search(row["instance"])))
+    components = ["internal", "switching", "leakage", "total"]
+    table("hold buffers by component (mW)", components, runs,
+          lambda rows, key: sum(row[key] for row in rows if hold.search(row["instance"])))
+
+    # Ratios of each run to the first, of the standard cells as they are and
+    # with the hold buffers left out: the figure that removing every hold
+    # buffer would give if nothing else changed
+    if len(runs) >= 2:
+        names = list(runs)
+        print("\nstandard-cell power ratios to the first run (%)")
+        print(f"{'':34s}" + "".join(f"  {name:>10s}" for name in names[1:]))
+        for title, keep in (("as built", lambda row: True),
+                            ("without the hold buffers", lambda row: not hold.search(row["instance"]))):
+            base = sum(row["total"] for row in standard(runs[names[0]]) if keep(row))
+            line = f"{title:34s}"
+            for name in names[1:]:
+                figure = sum(row["total"] for row in standard(runs[name]) if keep(row))
+                line += f"  {100 * figure / base:10.2f}"
+            print(line)
 
 
 if __name__ == "__main__":
