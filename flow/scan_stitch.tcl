@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# scan_stitch.tcl    Scan chains stitched by placed location
+# scan_stitch.tcl    Scan chains stitched by clock gate and placed location
 # ------------------------------------------------------------------------------
 
 set db    [ord::get_db]
@@ -90,16 +90,97 @@ proc second_stage {inst block} {
 # Chain order
 # ==============================================================================
 
-# Units of a domain are sorted from west to east and cut into chains of equal
-# length. Each chain runs north along its west half and back south along its
-# east half, so it starts and ends near the scan pins on the south edge.
-proc serpentine {group} {
-  set half [expr {[llength $group] / 2}]
-  set west [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $group $half end]]
+# The tree builder gives each clock gate a subtree of its own, balanced only
+# coarsely against the others, so a QN to SI link between flops of two gates
+# carries their skew with no logic to absorb it. Flops are therefore chained
+# gate by gate: a chain crosses from one gate's flops to another's only where
+# it must, and within a gate it follows the placement, so that neighbours
+# share a leaf of the tree.
+
+# Nearest clock gate above a flop, through buffers and inverters, or the
+# clock port's name for a flop on the free-running clock
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  utl::error FLW 304 "no clock gate or port found above [$inst getName]"
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Units in nearest-neighbour order from a start point; returns the flops and
+# the point where the walk ends
+proc walk {units start} {
   set flops {}
-  foreach unit [concat $west $east] {
+  set here  $start
+  while {[llength $units]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach unit $units {
+      set d [distance $here $unit]
+      if {$best_distance < 0 || $d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    set unit  [lindex $units $best]
+    set units [lreplace $units $best $best]
     lappend flops {*}[lindex $unit 2]
+    set here [lrange $unit 0 1]
+  }
+  return [list $flops $here]
+}
+
+proc centroid {units} {
+  set x 0
+  set y 0
+  foreach unit $units {
+    set x [expr {$x + [lindex $unit 0]}]
+    set y [expr {$y + [lindex $unit 1]}]
+  }
+  set n [llength $units]
+  return [list [expr {$x / $n}] [expr {$y / $n}]]
+}
+
+# A chain's pieces (one gate's units each) run north along the chain's west
+# half and back south along its east half, so that the chain starts and ends
+# near the scan pins on the south edge
+proc chain_order {pieces} {
+  set marked {}
+  foreach piece $pieces {
+    lappend marked [list {*}[centroid $piece] $piece]
+  }
+  set marked [lsort -integer -index 0 $marked]
+  set half [expr {[llength $marked] / 2}]
+  set west [lsort -integer -index 1 [lrange $marked 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 1 [lrange $marked $half end]]
+  set flops {}
+  set here  [list [lindex [lindex $marked 0] 0] 0]
+  foreach piece [concat $west $east] {
+    lassign [walk [lindex $piece 2] $here] walked here
+    lappend flops {*}$walked
   }
   return $flops
 }
@@ -112,30 +193,49 @@ proc order_chains {insts count block} {
       lappend seconds $second
     }
   }
-  set units {}
+
+  # Units (a flop, or a synchronizer's two stages) grouped by clock gate
+  set groups [dict create]
   foreach inst $insts {
     if {$inst in $seconds} {
       continue
     }
     set second [second_stage $inst $block]
     set members [expr {$second eq "NULL" ? [list $inst] : [list $inst $second]}]
-    lappend units [list {*}[center $inst] $members]
+    dict lappend groups [clock_gate $inst] [list {*}[center $inst] $members]
   }
-  set units [lsort -integer -index 0 $units]
 
-  set total [expr {[llength $insts]}]
+  # Gates from west to east by the centre of their flops, each gate's units
+  # from west to east within it, cut into chains of equal length
+  set ordered {}
+  dict for {gate units} $groups {
+    lappend ordered [list {*}[centroid $units] [lsort -integer -index 0 $units]]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+
+  set total [llength $insts]
   set chains {}
-  set group  {}
+  set pieces {}
+  set piece  {}
   set taken  0
-  foreach unit $units {
-    lappend group $unit
-    incr taken [llength [lindex $unit 2]]
-    if {[llength $chains] < $count - 1 && $taken >= ($total * ([llength $chains] + 1)) / $count} {
-      lappend chains [serpentine $group]
-      set group {}
+  foreach group $ordered {
+    foreach unit [lindex $group 2] {
+      lappend piece $unit
+      incr taken [llength [lindex $unit 2]]
+      if {[llength $chains] < $count - 1 && $taken >= ($total * ([llength $chains] + 1)) / $count} {
+        lappend pieces $piece
+        lappend chains [chain_order $pieces]
+        set pieces {}
+        set piece  {}
+      }
+    }
+    if {[llength $piece]} {
+      lappend pieces $piece
+      set piece {}
     }
   }
-  lappend chains [serpentine $group]
+  lappend chains [chain_order $pieces]
+  puts "Scan order: [dict size $groups] clock gates and ports, [llength $insts] flops in $count chains"
   return $chains
 }
 
