@@ -53,8 +53,11 @@ proc mid_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
-# Lead of a group's RAM pins over the register mean, on average
-proc group_lead {pins mean} {
+# Lead of a group's RAM pins over the register mean, on average. The mean is
+# taken anew each time, since a tap's load on a high net of the tree moves
+# the registers below that net as well.
+proc group_lead {pins} {
+  set mean [mean_clock_arrival core_clk $::env(SRAM_CLOCK_CORNER)]
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + $mean - [mid_arrival $pin]}]
@@ -152,29 +155,38 @@ puts [format "SRAM taps: register mean %.1f ps at the %s corner, lead %.1f ps wa
 # Each tap is tried on the nets of its branch, up to six levels above its
 # driver, with the delay stages that bring the group's average lead nearest
 # the wanted one. Moving one tap moves the registers a little, so both are
-# set twice.
+# set again until every group lies within 8 ps of the lead, three times at
+# most.
 foreach entry $::sram_taps {
   puts "SRAM tap [lindex $entry 0]: [strip_chains [lindex $entry 0]] chained buffers taken out"
 }
 estimate_parasitics -placement
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set settled 1
+  foreach entry $::sram_taps {
+    if {abs([group_lead [lindex $entry 1]] - $lead) > 8.0} {
+      set settled 0
+    }
+  }
+  if {$pass > 1 && $settled} {
+    break
+  }
   foreach entry $::sram_taps {
     lassign $entry tap pins
-    set mean [mean_clock_arrival core_clk $corner]
     set home [[[$block findInst $tap] findITerm A] getNet]
     while {[string match ${tap}_delay* [[[lindex [lmap iterm [$home getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst] getName]]} {
       set stage [[lindex [lmap iterm [$home getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
       set home [[$stage findITerm A] getNet]
     }
-    set before [group_lead $pins $mean]
+    set before [group_lead $pins]
     set best {}
     foreach net [lrange [ancestors $home] 0 6] {
       hang_tap $tap $net 0
-      set ahead  [group_lead $pins $mean]
+      set ahead  [group_lead $pins]
       set stages [expr {max(0, min(8, round(($ahead - $lead) / $stage_delay)))}]
       foreach count [lsort -unique -integer [list [expr {max(0, $stages - 1)}] $stages [expr {$stages + 1}]]] {
         hang_tap $tap $net $count
-        set ahead [group_lead $pins $mean]
+        set ahead [group_lead $pins]
         if {![llength $best] || abs($ahead - $lead) < [lindex $best 0]} {
           set best [list [expr {abs($ahead - $lead)}] $net $count]
         }
@@ -186,7 +198,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       remove_dangling $home
     }
     puts [format "SRAM tap %-20s pass %d: %6.1f ps ahead before, on %-24s with %d delay stages, %6.1f ps ahead" \
-      $tap $pass $before [$net getName] $count [group_lead $pins $mean]]
+      $tap $pass $before [$net getName] $count [group_lead $pins]]
   }
 }
 estimate_parasitics -placement
