@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# post_cts.tcl    SRAM clock taps, constraints read again, timing repair
+# post_cts.tcl    Clock gates hoisted, SRAM clock taps, timing repair
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -13,6 +13,89 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # exists now, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# ==============================================================================
+# Clock gates at their branch points
+# ==============================================================================
+
+# The tree builder treats a clock gate as a sink of the tree above it, and
+# pads a shallow gate's branch with buffers that drive nothing but the next
+# buffer or the gate. Those buffers run whenever the tree above runs. Each
+# gate is moved to the top of such a chain, where its branch leaves the
+# shared tree, and the chain then follows the gate, so that the buffers stop
+# with the gate. The path from the branch to the registers keeps its cells
+# and, nearly, its wires: the gate takes the place of the chain's first
+# buffer, and the chain's last buffer drives the gate's old output net.
+
+proc only_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && ![llength [$net getBTerms]]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set hoisted 0
+set moved_buffers 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  # Chain above the gate, nearest buffer first
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && [only_load $net]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] ||
+        ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $chain]} {
+    continue
+  }
+  set top    [lindex $chain end]
+  set bottom [lindex $chain 0]
+  set branch [[$top findITerm A] getNet]
+  set below  [[$bottom findITerm Y] getNet]
+  set gated  [[$gate findITerm GCLK] getNet]
+
+  # branch -> gate -> top ... bottom -> the gate's old output net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm GCLK] disconnect
+  [$top findITerm A] disconnect
+  [$bottom findITerm Y] disconnect
+  set link [odb::dbNet_create $block "[$gate getName]_hoisted"]
+  $link setSigType CLOCK
+  [$gate findITerm CLK] connect $branch
+  [$gate findITerm GCLK] connect $link
+  [$top findITerm A] connect $link
+  [$bottom findITerm Y] connect $gated
+  if {[llength [$below getITerms]] == 0 && [llength [$below getBTerms]] == 0} {
+    odb::dbNet_destroy $below
+  }
+  lassign [$top getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr hoisted
+  incr moved_buffers [llength $chain]
+}
+puts "Clock gates: $hoisted moved to their branch points, $moved_buffers buffers now behind them"
+detailed_placement
 estimate_parasitics -placement
 
 # ==============================================================================
