@@ -65,46 +65,58 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set fab_ref  [at_mean_arrival fab_clk]
 
+# Minimum delays at the ports. The layout repairs hold with one margin on
+# every path (HOLD_SLACK_MARGIN in flow/cts.mk); port paths lose more of it
+# on the way to sign-off than paths inside the block, so the layout's
+# variant of this file moves the ports' minimum delays by a further margin
+# of their own (LAYOUT_PORT_HOLD_MARGIN, in ps). Sign-off reads 0.
+set in_min  0
+set out_min 0
+if {[info exists ::env(LAYOUT_SHIFT_PATHS)] && [info exists ::env(LAYOUT_PORT_HOLD_MARGIN)]} {
+  set in_min  [expr {-$::env(LAYOUT_PORT_HOLD_MARGIN)}]
+  set out_min $::env(LAYOUT_PORT_HOLD_MARGIN)
+}
+
 # Score link
 set score_in [get_ports {cost_valid cost_first cost_frame[*] cost_near cost_data[*]}]
 set_input_delay  {*}$core_ref -max 530 $score_in
-set_input_delay  {*}$core_ref -min 0   $score_in
+set_input_delay  {*}$core_ref -min $in_min $score_in
 set_output_delay {*}$core_ref -max 470 [get_ports cost_ready]
-set_output_delay {*}$core_ref -min 0   [get_ports cost_ready]
+set_output_delay {*}$core_ref -min $out_min [get_ports cost_ready]
 
 # Weight link
 set weight_in [get_ports {weight_valid weight_first weight_frame[*] weight_data[*]}]
 set_input_delay  {*}$core_ref -max 640 $weight_in
-set_input_delay  {*}$core_ref -min 0   $weight_in
+set_input_delay  {*}$core_ref -min $in_min $weight_in
 set_output_delay {*}$core_ref -max 470 [get_ports weight_ready]
-set_output_delay {*}$core_ref -min 0   [get_ports weight_ready]
+set_output_delay {*}$core_ref -min $out_min [get_ports weight_ready]
 
 # Output link
 set disp_out [get_ports {disp_valid disp_first disp_frame[*] disp_near disp_data[*]}]
 set_output_delay {*}$core_ref -max 470 $disp_out
-set_output_delay {*}$core_ref -min 0   $disp_out
+set_output_delay {*}$core_ref -min $out_min $disp_out
 set_input_delay  {*}$core_ref -max 530 [get_ports disp_ready]
-set_input_delay  {*}$core_ref -min 0   [get_ports disp_ready]
+set_input_delay  {*}$core_ref -min $in_min [get_ports disp_ready]
 
 # AHB-Lite and interrupt
 set ahb_in  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata[*] irq}]
 set_input_delay  {*}$fab_ref -max 1250 $ahb_in
-set_input_delay  {*}$fab_ref -min 0    $ahb_in
+set_input_delay  {*}$fab_ref -min $in_min $ahb_in
 set_output_delay {*}$fab_ref -max 1250 $ahb_out
-set_output_delay {*}$fab_ref -min 0    $ahb_out
+set_output_delay {*}$fab_ref -min $out_min $ahb_out
 
 # Scan chains, idle in this mode
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay  {*}$core_ref -max 530 $core_scan_in
-set_input_delay  {*}$core_ref -min 0   $core_scan_in
+set_input_delay  {*}$core_ref -min $in_min $core_scan_in
 set_output_delay {*}$core_ref -max 470 $core_scan_out
-set_output_delay {*}$core_ref -min 0   $core_scan_out
+set_output_delay {*}$core_ref -min $out_min $core_scan_out
 set_input_delay  {*}$fab_ref  -max 530 [get_ports {scan_in[15]}]
-set_input_delay  {*}$fab_ref  -min 0   [get_ports {scan_in[15]}]
+set_input_delay  {*}$fab_ref  -min $in_min [get_ports {scan_in[15]}]
 set_output_delay {*}$fab_ref  -max 470 [get_ports {scan_out[15]}]
-set_output_delay {*}$fab_ref  -min 0   [get_ports {scan_out[15]}]
+set_output_delay {*}$fab_ref  -min $out_min [get_ports {scan_out[15]}]
 
 # ==============================================================================
 # Asynchronous inputs and clock crossings
@@ -113,9 +125,9 @@ set_output_delay {*}$fab_ref  -min 0   [get_ports {scan_out[15]}]
 # The resets get a delay on the clock of their synchronizer, so that the
 # bound below has an arrival to start from
 set_input_delay  {*}$core_ref -max 530 [get_ports rst_n]
-set_input_delay  {*}$core_ref -min 0   [get_ports rst_n]
+set_input_delay  {*}$core_ref -min $in_min [get_ports rst_n]
 set_input_delay  {*}$fab_ref  -max 530 [get_ports hresetn]
-set_input_delay  {*}$fab_ref  -min 0   [get_ports hresetn]
+set_input_delay  {*}$fab_ref  -min $in_min [get_ports hresetn]
 
 # rst_n and hresetn are asynchronous to both clocks and enter through their
 # reset synchronizers. The bound keeps the wire to the first stage short.

@@ -29,7 +29,14 @@ export SRAM_CLOCK_CORNER = fast
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 
-# Hold at the ports read 3 ps short at sign-off with a margin of 10 ps
-export HOLD_SLACK_MARGIN  = 20
+# Hold margins, by path class (run 09). With 20 ps on every path, the routed
+# block of the flow inputs of commit 1d052f8 had its worst hold 3.7 ps under
+# the margin in the flow's own final report and 4.6 ps under it at sign-off,
+# and no path's sign-off slack lay more than 3.5 ps below the flow's, so
+# paths inside the block keep 12 ps. Hold at the ports read 3 ps short at
+# sign-off with a margin of 10 ps, so the ports keep 20 ps: the layout's
+# variant of the constraints moves their minimum delays by the further 8 ps.
+export HOLD_SLACK_MARGIN       = 12
+export LAYOUT_PORT_HOLD_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
