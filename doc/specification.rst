@@ -548,8 +548,10 @@ pins, because their inputs need 50 ps of hold and a flop next to the pins
 gives about 33 ps at the fast corner. Without the early tap about 3,000 hold
 buffers would be needed in the macro channels. The read path absorbs the
 lead, with 0.240 ns clock to output (derated), 0.055 ns setup and 0.040 ns
-lead out of 1.141 ns. These figures are estimates, and the tree has not been
-built yet.
+lead out of 1.141 ns. The layout hangs each of the two RAM groups (the north
+row and the foot) on a net of the built tree, with delay stages where
+needed, until both groups lie within 8 ps of the 40 ps lead at the fast
+corner; the build of release 1.2 ends with the RAM pins 35 to 46 ps ahead.
 
 
 ------
@@ -599,7 +601,10 @@ buffers, the pixel stores, the FIFO entries and the register words. The
 engines' and the merge unit's control flops sit behind a fine gate of their
 own, so that no flop hangs straight on a root gate there. Every gate is an
 integrated clock gate (ICGx1_ASAP7_75t_L) placed next to its registers, with
-its test enable on ``scan_en``. Root enables come from flops, and fine
+its test enable on ``scan_en``. Where the tree builder pads a gate's branch
+with buffers that drive nothing but the next buffer or the gate, the layout
+moves the gate to the top of that chain, so that the chain runs only while
+the gate is open (45 gates and 51 buffers in release 1.2). Root enables come from flops, and fine
 enables from flops or an OR of flops. The root enables are given in the
 following table.
 
@@ -653,11 +658,16 @@ the fabric domain, and no chain crosses a domain. ``scan_in[14:0]`` and
 ``scan_out[14:0]`` belong to the core chains, and ``scan_in[15]`` and
 ``scan_out[15]`` to the fabric chain. The RTL ties ``scan_out`` low. The
 flops are swapped for scan flops of the same drive and Vt after the
-floorplan (15,496 of 15,500), and the chains are stitched by location after
-the first global placement. The flops of each domain are sorted west to
-east and cut into equal chains, each running north along its west half and
-south along its east half. The core chains hold 1,023 or 1,024 flops and the
-fabric chain 141. Each chain connects QN to SI, so every stage inverts.
+floorplan (15,496 of 15,500), and the chains are stitched after the first
+global placement, clock gate by clock gate. The flops of each domain are
+grouped by the nearest clock gate above them, the groups are sorted west to
+east by the centre of their flops and cut into equal chains, and each chain
+runs through its groups north along its west half and south along its east
+half, taking each group's flops in nearest-neighbour order. A link between
+two flops of different gates would carry the skew between the gates'
+subtrees with no logic to absorb it, so a chain changes gate only where a
+group ends. The core chains hold 1,026 or 1,027 flops and the fabric chain
+141. Each chain connects QN to SI, so every stage inverts.
 
 ``scan_en`` drives the test enable of every clock gate, holds every SRAM
 enable low and has its own buffer tree. Only the four reset synchronizer
