@@ -110,3 +110,48 @@ fires on a legal dropped frame while the output stays exact, and waits for
 the next RTL change. The hold buffers on the scan links, DRC on sampled
 windows, typical-only RAM views and Liberty models without a shift mode
 stay open as in release 1.0.
+
+
+-----------
+Release 1.2
+-----------
+
+Release 1.2 recovers area and power in the layout. Its RTL, bench and
+signed-off constraints equal those of release 1.1; the layout flow orders
+the scan chains by clock gate, settles the SRAM clock taps within 8 ps of
+their lead, moves clock gates to the top of the buffer chains in front of
+them and repairs hold with 12 ps inside the block and 20 ps at the ports
+(the layout's variant of the constraints moves the ports' minimum delays;
+sign-off reads them unchanged). Run 09 records the cause, the prediction
+and the builds. The following table names its commits.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    30e9b84 (23 December 2026, 11:52 to 13:35)
+released                   the commit that adds this section
+=========================  ==========================================
+
+Verdicts. ``make signoff`` on a clean clone of 30e9b84 gave SIGNOFF PASS
+with 29 checks, the record check among them, and all seven own checks
+passed. ``signoff run signoff/orpharion_sga.toml --release`` on its routed
+block, with ``signoff/pending`` empty, gave SIGNOFF PASS with the release
+bars (12:14 to 12:48). ``make handoff`` and ``make check-handoff`` on the
+same clone passed (14:34 to 14:47): the MANIFEST lists 23 files (5.5 GB),
+the stand-alone SDC check and the abstract check passed, and each failed as
+it must on its bad input.
+
+Main figures. Setup slack +33.9 ps at SS, hold slack +11.6 ps at FF, core
+skew 38.7 ps (sign-off) and 40.6 ps (own check, SS), IR drop 1.47%,
+workload power 71.97 mW (56.27 mW of it in the RAMs, an estimate),
+standard-cell power 15.77 mW, idle 9.59% and near field 59.70% of full
+load, 55,362 placed cells with 1,264 hold buffers (from 64,793 and
+10,868), cell area 10,091 um2; bench, coverage and mutants as release 1.1.
+
+Open points. Setup slack fell by 18.7 ps and core skew rose by 17.8 ps
+against release 1.1, within their limits. The placed count is 11% over the
+plan's 50,000. The flow does not repeat exactly between build folders (the
+measured build of the same flow inputs in run 09 had 1,198 hold buffers).
+Mutants 21 and 91, the state unit's write-order assertion, the one-edge
+core reset, DRC on sampled windows, typical-only RAM views and Liberty
+models without a shift mode stay open as in release 1.1.

@@ -35,6 +35,14 @@ date   commit               stage                setup WNS        TNS  hold     
        clone                and hand-off
 12-23  1c7695c, clean       GDS, whole sign-off  +52.6 ps         0    +12.8 ps  0         0        10,845 um2  release 1.1,
        clone                and hand-off                                                                        runs 07, 08
+12-23  9e290ac              GDS                  not kept         --   --        not kept  --       --          run 09
+12-23  43c8c76              GDS, power check     +49.9 ps (flow)  0    --        not kept  --       --          run 09
+12-23  1d052f8              GDS, power check,    +41.1 ps         0    +15.4 ps  not kept  --       10,119 um2  run 09
+                            timing checks
+12-23  0c6b090              GDS, power check,    +34.9 ps         0    +11.8 ps  not kept  --       10,089 um2  run 09
+                            timing checks
+12-23  30e9b84, clean       GDS, whole sign-off  +33.9 ps         0    +11.6 ps  0         0        10,091 um2  release 1.2,
+       clone                                                                                                    run 09
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -47,46 +55,49 @@ with that file and passed the record check. The power ratios of the
 project's own checks are diagnosed in run 04 and closed in run 05, and the
 worst timing paths are given in run 06. Run 07 sorts the placed cells and
 the hold buffers of the routed block, and run 08 answers the surviving
-mutants of release 1.0.
+mutants of release 1.0. Run 09 traces the hold buffers to the scan order,
+predicts the power ratios without them and records the four layout changes
+of release 1.2; its builds renewed ``signoff.csv`` with ``--record`` on the
+placement, routing, power, slack, constrained and exceptions checks.
 
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff`` on a clean clone of commit ``1c7695c``
-(23 December 2026, 05:18 to 07:02, eight jobs, release 1.1) are given
+The check lines of ``make signoff`` on a clean clone of commit ``30e9b84``
+(23 December 2026, 11:52 to 13:35, eight jobs, release 1.2) are given
 below, followed by the summary of the project's own checks of the same run.
 Notes are left out.::
 
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 63 s
-    PASS  placement    4 of 4 items passed, 68 s
-    PASS  structure    7 of 7 items passed, 78 s
-    PASS  design       14 of 14 items passed, 104 s
-    PASS  grid         7 of 7 items passed, 108 s
-    PASS  equiv        6 of 6 items passed, 402 s
-    PASS  lvs          7 of 7 items passed, 418 s
-    PASS  electrical   13 of 13 items passed, 436 s
-    PASS  parasitics   3 of 3 items passed, 439 s
-    PASS  slack        36 of 36 items passed, 444 s
-    PASS  corners      11 of 11 items passed, 444 s
-    PASS  crossings    6 of 6 items passed, 512 s
-    PASS  coverage     3 of 3 items passed, 818 s
-    PASS  rtl          6 of 6 items passed, 836 s
-    PASS  macros       11 of 11 items passed, 952 s
-    PASS  bench        16 of 16 items passed, 1247 s
-    PASS  exceptions   3 of 3 items passed, 1302 s
-    PASS  constrained  19 of 19 items passed, 1304 s
-    PASS  clocks       16 of 16 items passed, 1304 s
-    PASS  sdc          23 of 23 items passed, 1304 s
-    PASS  power        4 of 4 items passed, 1508 s
-    PASS  gatesim      24 of 24 items passed, 1573 s
-    PASS  routing      6 of 6 items passed, 1608 s
-    PASS  ir           2 of 2 items passed, 1871 s
-    PASS  drc          3 of 3 items passed, 2432 s
-    PASS  mutants      2 of 2 items passed, 2483 s
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  crossings    6 of 6 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 352 s
+    PASS  lvs          7 of 7 items passed, 490 s
+    PASS  parasitics   3 of 3 items passed, 591 s
+    PASS  electrical   13 of 13 items passed, 591 s
+    PASS  corners      11 of 11 items passed, 592 s
+    PASS  slack        36 of 36 items passed, 595 s
+    PASS  bench        16 of 16 items passed, 616 s
+    PASS  macros       11 of 11 items passed, 876 s
+    PASS  coverage     3 of 3 items passed, 913 s
+    PASS  rtl          6 of 6 items passed, 1018 s
+    PASS  routing      6 of 6 items passed, 1432 s
+    PASS  exceptions   3 of 3 items passed, 1448 s
+    PASS  constrained  19 of 19 items passed, 1450 s
+    PASS  clocks       16 of 16 items passed, 1450 s
+    PASS  sdc          23 of 23 items passed, 1451 s
+    PASS  gatesim      24 of 24 items passed, 1732 s
+    PASS  power        4 of 4 items passed, 1916 s
+    PASS  ir           2 of 2 items passed, 2340 s
+    PASS  drc          3 of 3 items passed, 2905 s
+    PASS  mutants      2 of 2 items passed, 2974 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -95,11 +106,11 @@ Notes are left out.::
 
 The summary of the own checks follows.::
 
-    PASS  scan_shift      scan_chains_shifted 16                            40 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           16 s
-    PASS  l_utilization   l_utilization_pct 52.73                           11 s
-    PASS  core_skew       core_skew_ps 28.0                                435 s
-    PASS  slvt_share      slvt_share_pct 0.65                               19 s
-    PASS  gated_flops     gated_flops_pct 99.63                             28 s
-    PASS  power_ratio     power_ratio_idle_pct 9.36 power_ratio_nearfield_pct 59.88    2861 s
+    PASS  scan_shift      scan_chains_shifted 16                            37 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           14 s
+    PASS  l_utilization   l_utilization_pct 52.73                            9 s
+    PASS  core_skew       core_skew_ps 40.6                                418 s
+    PASS  slvt_share      slvt_share_pct 0.68                               12 s
+    PASS  gated_flops     gated_flops_pct 99.63                             21 s
+    PASS  power_ratio     power_ratio_idle_pct 9.59 power_ratio_nearfield_pct 59.70    2373 s
     7 passed, 0 failed

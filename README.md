@@ -12,33 +12,34 @@ placed cells and ten SRAM macros inside an L-shaped outline.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean clone of commit 1c7695c on 23 December 2026 (05:18
-to 07:02, release 1.1): the whole sign-off gave SIGNOFF PASS with 29 checks, the record
-check among them, and the project's own checks all passed. Every figure other than the
-bench's equals that of release 1.0 (commit bbafbb9), whose RTL, constraints and layout flow
-are the same. The layout picture is of the same block, and runs/README.rst holds the report
-lines. Figures that rest on the SRAM timing or power are estimates, because the macros have
-typical-corner views only.
+Figures from `make signoff` on a clean clone of commit 30e9b84 on 23 December 2026 (11:52
+to 13:35, release 1.2): the whole sign-off gave SIGNOFF PASS with 29 checks, the record
+check among them, and the project's own checks all passed. The RTL and the bench are those
+of release 1.1; the layout flow orders the scan chains by clock gate, settles the SRAM
+clock taps, moves clock gates to the top of their buffer chains and repairs hold with
+12 ps inside the block and 20 ps at the ports (run 09). The layout picture is of the same
+block, and runs/README.rst holds the report lines. Figures that rest on the SRAM timing or
+power are estimates, because the macros have typical-corner views only.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +52.6 ps (SS), +233 ps (TT) | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +953 ps at SS) | met |
-| hold, both modes, every corner | not negative | +12.8 ps (FF), +42.0 ps (SS) | met |
-| core skew | 80 ps | 20.9 ps (sign-off), 28.0 ps over the registers (own check, SS) | met |
-| clock slew at registers | 60 ps (typical) | 26.7 ps | met |
+| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +33.9 ps (SS), +207 ps (TT) | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +958 ps at SS) | met |
+| hold, both modes, every corner | not negative | +11.6 ps (FF), +27.4 ps (SS) | met |
+| core skew | 80 ps | 38.7 ps (sign-off), 40.6 ps over the registers (own check, SS) | met |
+| clock slew at registers | 60 ps (typical) | 26.6 ps | met |
 | throughput | 66.4 M strip pixels/s | 77.3 (bench workload run) | met |
-| cells | about 50,000 placed, at most 100,000 | 49,950 synthesized; 64,793 placed, of them 10,868 hold, 2,680 repair and port and 1,201 clock-tree buffers (run 07) | met at synthesis; placed count open for recovery |
+| cells | about 50,000 placed, at most 100,000 | 49,950 synthesized; 55,362 placed, of them 1,264 hold, 2,676 repair and port and 1,387 clock-tree buffers | met (11% over the plan, run 09) |
 | outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | met |
 | starting utilization over the L | 52% | 52.73% after global placement (own check) | met |
-| SLVT share | at most 28% | 0.65% (own check, final DEF) | met |
+| SLVT share | at most 28% | 0.68% (own check, final DEF) | met |
 | gated flops | at least 90% | 99.63% of 15,538 (own check, final netlist) | met |
-| static IR drop | 2.5% per rail | 1.08% VDD, 1.47% VSS | met |
+| static IR drop | 2.5% per rail | 1.47% (worst rail) | met |
 | DRC | no class beyond a stock block | none (124 of 620 windows) | met |
 | LVS, routing | clean | clean, 0 router violations | met |
-| power, workload | (recorded) | 72.49 mW, 56.27 mW of it in the RAMs (estimate) | recorded |
-| idle power | at most 15% of full load | 9.36% (1.53 of 16.29 mW standard-cell power) | met |
-| near-field power | at most 60% of full load | 59.88% (9.75 of 16.29 mW) | met |
+| power, workload | (recorded) | 71.97 mW, 56.27 mW of it in the RAMs (estimate) | recorded |
+| idle power | at most 15% of full load | 9.59% (1.51 of 15.77 mW standard-cell power) | met |
+| near-field power | at most 60% of full load | 59.70% (9.41 of 15.77 mW) | met |
 | scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | met |
 | control outputs after reset | never unknown | 0 unknown (own check) | met |
 | coverage | 90% of lines and branches | 99.76% lines, 99.15% branches | met |
@@ -47,24 +48,31 @@ typical-corner views only.
 
 ## Status
 
-The block is signed off at commit 1c7695c (release 1.1): `make signoff` from a clean clone
-gave SIGNOFF PASS with 29 checks and every own check passed. The RTL, constraints and layout
-scripts are those of release 1.0 (commit bbafbb9), so every layout figure repeats; release
-1.1 adds the pairwait run and the proofs of the surviving mutants. Three RTL changes after
-the RTL freeze (commit 14e9d32) closed the near-field power ratio, each with the power_ratio
-report as its reason (run 05): root gates of their own for the stores and write buffers,
-gates for the engines' and merge unit's control flops, and near-field pixel pairing with the
-engines' own drain. The margin is 0.12 points, so any change of the layout or the RTL must
-measure the ratio again.
+The block is signed off at commit 30e9b84 (release 1.2): `make signoff` from a clean clone
+gave SIGNOFF PASS with 29 checks and every own check passed, and the release bars passed on
+its routed block. Release 1.2 keeps the RTL, the bench and the constraints of release 1.1
+for sign-off, and recovers area and power in the layout (run 09): the scan chains are
+ordered by clock gate, the SRAM clock taps are settled within 8 ps of their lead, clock
+gates move to the top of the buffer chains that the tree builder puts in front of them, and
+hold is repaired with 12 ps inside the block and 20 ps at the ports. Hold buffers fell from
+10,868 to 1,264, placed cells from 64,793 to 55,362 and standard-cell power at full load
+from 16.29 to 15.77 mW. The near-field ratio is 59.70%, 0.30 points under its limit; three
+RTL changes after the RTL freeze (commit 14e9d32) had closed it, each with the power_ratio
+report as its reason (run 05). Any change of the layout or the RTL must measure the ratio
+again.
 
 Open and weak points:
 
-- The placed count, 64,793 cells against about 50,000, holds 10,868 hold buffers, 2,680
-  repair and port buffers and 1,201 clock-tree buffers besides 49,653 synthesized cells
-  (run 07). 9,391 of the hold buffers sit on scan links, because the chains are stitched by
-  location rather than by clock-tree leaf. All hold buffers together draw 0.44 mW, 2.7% of
-  the workload's standard-cell power (run 05). A chain order that follows the leaves was not tried; it is
-  open area and power recovery.
+- The placed count, 55,362 cells, is 11% over the plan's 50,000: 2,428 setup and slew
+  repair, 1,387 clock-tree, 1,264 hold and 248 port buffers besides 49,672 synthesized cells
+  (run 09). The tree builder made 186 more clock buffers than for release 1.1, for a cause
+  not found; a leaf-aware chain order after the tree and cloned clock gates were not tried.
+- Setup slack fell from +52.6 to +33.9 ps at SS and core skew rose from 20.9 to 38.7 ps
+  (sign-off); the worst setup path is the `rst_n` bound to the first core reset synchronizer
+  stage through its hold buffers. The internal hold margin of 12 ps left +11.6 ps at FF.
+- The clean clone's block differs a little from the build of the same flow inputs measured
+  in run 09 (1,264 against 1,198 hold buffers, setup +33.9 against +34.9 ps): the flow does
+  not repeat exactly between build folders.
 - Two mutants survive with no answer (run 08): the weight RAM's write enable stuck at 1
   (a probe that no word is read twice gave no verdict in 1,800 s, and a search by
   simulation found no such read) and `b_valid` of the up engine stuck at 1 (a cut-down proof
@@ -95,19 +103,17 @@ release notes are doc/releases.rst. No release rests on a git tag.
 |---|---|---|---|
 | 1.0 | bbafbb9 (repeated on f4bb185) | ecc995c | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
+| 1.2 | 30e9b84 | the commit that adds this row | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 
-Release 1.1 adds the pairwait run (the near-field pair wait, specified in the Orpharion-SGA
-Interface Specification, section Latency and pair wait), the proofs of six surviving
-mutants, the count of the placed cells and hold buffers (run 07) and the record of the
-mutants (run 08). Its RTL, constraints and layout flow equal release 1.0's. Release 1.1 was
-run on a clean clone of commit 1c7695c: `make signoff` (05:18 to 07:02) gave the figures
-above; `signoff run signoff/orpharion_sga.toml --release` on its routed block, with
-signoff/pending empty, gave SIGNOFF PASS with the release bars; and `make handoff` with
-`make check-handoff` wrote the 23 hand-off files (5.5 GB) and passed, the stand-alone SDC
-within 0.001 ps of the signed-off worst slacks. The commits after 1c7695c change only the
-documents, the test plan and the mutant proofs, none of them an input of `make signoff`.
-CI (.ci/run on a clean clone of commit ccda81b, empty HOME) passed in 15 minutes: 7 passed,
-0 failed.
+Release 1.2 recovers area and power in the layout (run 09); its RTL, bench and signed-off
+constraints equal release 1.1's. It was run on a clean clone of commit 30e9b84: `make
+signoff` (11:52 to 13:35) gave the figures above, and `signoff run
+signoff/orpharion_sga.toml --release` on its routed block, with signoff/pending empty, gave
+SIGNOFF PASS with the release bars (12:14 to 12:48); and `make handoff` with `make
+check-handoff` wrote the 23 hand-off files (5.5 GB) and passed (14:34 to 14:47). The commits after 30e9b84 change
+only the documents and the layout picture. CI (.ci/run on a clean clone of commit 30e9b84,
+empty HOME) passed in 14 minutes: 7 passed, 0 failed. Release 1.1 added the pairwait run,
+the proofs of six surviving mutants and runs 07 and 08.
 
 
 ## Building and testing
@@ -131,7 +137,7 @@ check equal to the RTL, and `make mutant-proofs-bad` and `make links-proofs-bad`
 proof script failing on changed designs that differ (test plan, section Proofs). On the
 clean clone of commit 2cba2b4 the engine proofs with their bad inputs took 6 minutes at
 -j3, and the link proofs 11 minutes and their bad inputs 2, every target ending as it must. `make placed-cells` counts the routed block's cells by origin and its hold
-buffers by path (run 07). None of these runs in CI or in `make signoff`.
+buffers by path (runs 07 and 09). None of these runs in CI or in `make signoff`.
 
 `make handoff` writes the views of the routed block for chip integration into build/handoff:
 the GDS, the routed database and its DEF, an abstract LEF with the L footprint and the notch
