@@ -129,7 +129,7 @@ and the builds. The following table names its commits.
 item                       commit
 =========================  ==========================================
 figures                    30e9b84 (23 December 2026, 11:52 to 13:35)
-released                   the commit that adds this section
+released                   dc8ba64
 =========================  ==========================================
 
 Verdicts. ``make signoff`` on a clean clone of 30e9b84 gave SIGNOFF PASS

@@ -103,7 +103,7 @@ release notes are doc/releases.rst. No release rests on a git tag.
 |---|---|---|---|
 | 1.0 | bbafbb9 (repeated on f4bb185) | ecc995c | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
-| 1.2 | 30e9b84 | the commit that adds this row | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
+| 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 
 Release 1.2 recovers area and power in the layout (run 09); its RTL, bench and signed-off
 constraints equal release 1.1's. It was run on a clean clone of commit 30e9b84: `make
