@@ -221,6 +221,7 @@ include signoff/checks.mk
 include flow/handoff.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
+include eco/eco.mk
 
 .PHONY: signoff ci clean
 
