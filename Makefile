@@ -202,11 +202,12 @@ model:
 # description; a run passes when its last line is BENCH PASS
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_DIR  = $(BUILD)/bench
+BENCH_LIST = tb/files.f
 
 bench: | $(BENCH_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
-	  $(call run_simulation,tb/files.f,sga_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.176) > $$log 2>&1; \
+	  $(call run_simulation,$(BENCH_LIST),sga_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.176) > $$log 2>&1; \
 	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done; exit $$failed
 

@@ -16,15 +16,22 @@ ECO_JSON  = $(ECO_BUILD)/design.json
 .PHONY: eco-rtl
 eco-rtl: $(ECO_JSON)
 
-$(ECO_JSON): eco/rtl.patch $(DESIGN_JSON) $(RTL_FILES)
+$(ECO_JSON): eco/rtl.patch design.json tb/files.f $(wildcard rtl/*.sv)
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_BUILD)
 	cp -r rtl $(ECO_RTL)
 	patch --quiet --batch -p1 -d $(ECO_BUILD) < eco/rtl.patch
-	$(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [f.replace("rtl/", "$(ECO_RTL)/", 1) if f.startswith("rtl/") else f for f in d["files"]]; \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new
+	sed 's|^rtl/|$(ECO_RTL)/|' tb/files.f > $(ECO_BUILD)/files.f
 	mv $@.new $@
+
+# The testbench's runs on the patched RTL
+.PHONY: eco-bench
+eco-bench: $(ECO_JSON)
+	$(MAKE) --no-print-directory bench BENCH_LIST=$(ECO_BUILD)/files.f BENCH_DIR=$(ECO_BUILD)/bench \
+	  DESIGN_JSON=$(ECO_JSON)
 
 # ==============================================================================
 # Synthesis of the patched RTL
@@ -32,7 +39,7 @@ $(ECO_JSON): eco/rtl.patch $(DESIGN_JSON) $(RTL_FILES)
 
 ECO_SYNTH     = $(ECO_BUILD)/synth
 ECO_NETLIST   = $(ECO_SYNTH)/orpharion_sga.v
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv))
 
 $(ECO_RTL_FILES): $(ECO_JSON) ;
 
