@@ -62,3 +62,46 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 # constraints and flow settings.
 .PHONY: start
 start: $(GDS)
+
+# ==============================================================================
+# Layout ECO
+# ==============================================================================
+
+# The ECO is a variant of the flow: it starts from the start's final
+# database, and the flow's own finish steps write its database, parasitics,
+# reports and GDS.
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/orpharion_sga/eco
+ECO_PATCH   = $(ECO_BUILD)/patch.txt
+ECO_ODB     = $(ECO_RESULTS)/6_final.odb
+ECO_GDS     = $(ECO_RESULTS)/6_final.gds
+ECO_DEF     = $(ECO_BUILD)/def/6_final.def
+ECO_ORFS    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+$(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_PATCH) eco/apply_patch.tcl \
+  flow/config.mk flow/route.mk))
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.sha
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/apply_patch.tcl) RUN_LOG_NAME_STEM=5_eco > /dev/null \
+	  || { tail -30 $(ORFS_WORK)/logs/asap7/orpharion_sga/eco/5_eco.log; rm -f $@; exit 1; }
+	grep '^ECO ' $(ORFS_WORK)/logs/asap7/orpharion_sga/eco/5_eco.log
+	test -f $@
+
+$(ECO_ODB): $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO_GDS): $(ECO_ODB)
+	$(ECO_ORFS) do-gds
+
+$(ECO_DEF): $(ECO_ODB)
+	mkdir -p $(dir $@)
+	ODB=$(ECO_ODB) DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(dir $@)6_final.log 2>&1 \
+	  || { tail -20 $(dir $@)6_final.log; exit 1; }
+
+.PHONY: eco
+eco: $(ECO_GDS) $(ECO_DEF)
+
+.PHONY: eco-layout
+eco-layout: $(ECO_RESULTS)/5_route.odb
