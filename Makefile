@@ -223,6 +223,7 @@ include flow/handoff.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
 include eco/eco.mk
+include tests/order/order.mk
 
 .PHONY: signoff ci clean
 
