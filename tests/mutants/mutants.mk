@@ -2,8 +2,9 @@
 # mutants.mk    Proofs of mutants that change no output
 # ------------------------------------------------------------------------------
 
-MUTANT_DIR    = $(BUILD)/mutants
+MUTANT_DIR    ?= $(BUILD)/mutants
 MUTANT_BUDGET ?= 2400
+MUTANT_RTL    ?= rtl
 
 # Survivors of the mutation check proved equal to the RTL, some in steps
 MUTANT_PROOFS = 101 4-issue 4-core 107-seq 107-left 107-upper1 107-upper2 107-upper3 91-left
@@ -21,7 +22,7 @@ mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 mutant-proof-%:
 	@mkdir -p $(MUTANT_DIR)
-	$(PYTHON) tests/mutants/prove.py $* --out $(MUTANT_DIR)/$* --budget $(MUTANT_BUDGET) \
+	$(PYTHON) tests/mutants/prove.py $* --rtl $(MUTANT_RTL) --out $(MUTANT_DIR)/$* --budget $(MUTANT_BUDGET) \
 	  | tee $(MUTANT_DIR)/$*.txt
 	@grep -q '^PROOF EQUIVALENT $*:' $(MUTANT_DIR)/$*.txt
 
@@ -30,7 +31,7 @@ mutant-proofs-bad: $(addprefix mutant-bad-,$(MUTANT_BAD))
 
 mutant-bad-%:
 	@mkdir -p $(MUTANT_DIR)
-	! $(PYTHON) tests/mutants/prove.py $* --out $(MUTANT_DIR)/$* --budget $(MUTANT_BUDGET) \
+	! $(PYTHON) tests/mutants/prove.py $* --rtl $(MUTANT_RTL) --out $(MUTANT_DIR)/$* --budget $(MUTANT_BUDGET) \
 	  > $(MUTANT_DIR)/$*.txt
 	@cat $(MUTANT_DIR)/$*.txt
 	@grep -q '^PROOF DIFFERENT $*:' $(MUTANT_DIR)/$*.txt

@@ -227,6 +227,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("change", choices=sorted(CHANGES))
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", default="rtl", help="folder read in place of rtl/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--budget", type=int, default=1800, help="seconds for the proof engine")
     arguments = parser.parse_args()
@@ -235,6 +236,15 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     with open(arguments.design) as handle:
         files = json.load(handle)["files"]
+
+    # Every path under rtl/, in the design and in the change, is read from
+    # the chosen RTL folder
+    def relocate(path):
+        return os.path.join(arguments.rtl, path[len("rtl/"):]) if path.startswith("rtl/") else path
+
+    files = [relocate(path) for path in files]
+    change = dict(change, file=relocate(change["file"]),
+                  cut_instances=[(relocate(path), *rest) for path, *rest in change.get("cut_instances", [])])
 
     # Cut modules become black boxes, and the kit cell of the reset bypass
     # an AND
