@@ -609,14 +609,21 @@ given in the following table.
    * - first AHB-Lite transfer performed
      -
      - E4
+   * - shortest reset
+     - 1 rising ``clk`` edge
+     - 2 rising ``hclk`` edges
 
-``hresetn`` must stay low for at least two rising ``hclk`` edges, and
-``rst_n`` for at least two rising ``clk`` edges. The merge unit opens its
-clock gate one edge after the logic stage falls, so a reset of one edge
-leaves an idle merge unit as it was, with ``disp_first`` of its last beat
-still set while ``disp_valid`` is 0. At
-power-up both resets must be asserted together for at least four ``hclk``
-edges, so that both synchronizers are reset before either releases.
+A core reset takes effect if ``rst_n`` is low at one rising ``clk`` edge.
+Every clock gate with reset flops behind it is open at the edges at which
+they are reset, also in an idle unit, so a reset of one edge reaches every
+flop that has a reset. ``hresetn`` must stay low for at least two rising
+``hclk`` edges. After a pulse of one edge the port stage falls only after
+E2, which is then the first edge after ``hresetn`` rises, so a transfer
+taken at E2 is performed at once and its data phase is cut by the port
+stage at E3. A write is then lost under an OKAY response, and a read
+returns 0. At power-up both resets must be asserted together for at least
+four ``hclk`` edges, so that both synchronizers are reset before either
+releases.
 
 The behaviour of every port under each reset alone is given in the
 following table.
@@ -642,7 +649,10 @@ following table.
        are lost, and the next output starts with ``disp_first`` on the next
        frame.
      - unchanged
-   * - ``disp_first``, ``disp_frame``, ``disp_near``, ``disp_data``
+   * - ``disp_first``
+     - 0 from E3, cleared by the merge unit with ``disp_valid``
+     - unchanged
+   * - ``disp_frame``, ``disp_near``, ``disp_data``
      - not meaningful while ``disp_valid`` is 0
      - unchanged
    * - ``disp_ready``
@@ -694,7 +704,9 @@ response. A transfer whose data phase is in progress when ``hresetn`` falls
 may or may not be performed, and the reset values replace its effect.
 
 In ``test_mode`` both synchronizers are bypassed and the reset ports act
-directly.
+directly. The sequencer, the weight rows, the engines and the state unit
+then open their gates one edge after the port falls, so a core reset in
+``test_mode`` must be low for at least two rising ``clk`` edges.
 
 
 ------------------
