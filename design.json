@@ -75,7 +75,10 @@
       "+test=framing",
       "+test=columns",
       "+test=cases",
-      "+test=pairwait"
+      "+test=pairwait",
+      "+test=short_reset",
+      "+test=held_reset",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -153,6 +153,9 @@ module sga_tb;
   longint      core_fall_cycle    = 0;
   longint      core_rise_cycle    = 0;
   bit          core_window_failed = 0;
+  bit          first_watch        = 0;
+  bit          first_open         = 0;
+  bit          first_failed       = 0;
   bit          fabric_watch       = 0;
   longint      fabric_fall_cycle  = 0;
 
@@ -174,11 +177,13 @@ module sga_tb;
     return (test_mode === 1'b1) ? 1 : RESET_LOW_EDGE;
   endfunction
 
+  // A pulse of one edge has risen before the port stage acts, so the window
+  // still opens at the third edge after the fall
   function automatic bit core_in_window();
-    if (!core_watch)
+    if (!core_watch || (cycle - core_fall_cycle) < reset_low_edge())
       return 0;
     if (rst_n === 1'b0)
-      return (cycle - core_fall_cycle) >= reset_low_edge();
+      return 1;
     return (cycle - core_rise_cycle) <= RELEASE_LOW_EDGES;
   endfunction
 
@@ -360,6 +365,7 @@ module sga_tb;
   // ===========================================================================
 
   sga_random   ready_random        = new(3);
+  bit          output_stall        = 0;
   sga_frame    ready_frame         = null;
   bit          disp_hold           = 0;
   logic [67:0] disp_held           = '0;
@@ -394,7 +400,7 @@ module sga_tb;
       ready_random = new((pacing != null) ? pacing.stall_seed ^ 32'h00C0_FFEE : 3);
     end
     chance     = (pacing != null) ? pacing.ready_chance : 100;
-    disp_ready = ready_random.percent(chance);
+    disp_ready = ready_random.percent(chance) && !output_stall;
 
     if (disp_valid === 1'b1 && disp_ready && link_checks) begin
       if (idle_window)
@@ -483,7 +489,7 @@ module sga_tb;
       KIND_LONE:   return "alone";
       KIND_PAIRED: return "first of a pair";
       KIND_BEHIND: return "behind the pixel before";
-      default:     return "bound only";
+      default:       return "bound only";
     endcase
   endfunction
 
@@ -555,6 +561,19 @@ module sga_tb;
                        (rst_n === 1'b0) ? "fell" : "rose"));
       end
     end
+
+    // disp_first is cleared with the port stage and stays 0 until the next
+    // beat is presented
+    if (first_open && (cycle - core_fall_cycle) >= reset_low_edge()) begin
+      if (disp_valid === 1'b1) begin
+        first_open = 0;
+      end else if (disp_first !== 1'b0 && !first_failed) begin
+        first_failed = 1;
+        fail($sformatf("core reset: disp_first %b with disp_valid 0, %0d edges after rst_n fell",
+                       disp_first, cycle - core_fall_cycle));
+      end
+    end
+
     if (link_checks && !core_watch
         && (cost_ready !== 1'b0 && cost_ready !== 1'b1 || weight_ready !== 1'b0 && weight_ready !== 1'b1))
       fail($sformatf("cost_ready %b weight_ready %b", cost_ready, weight_ready));
@@ -915,6 +934,8 @@ module sga_tb;
     core_fall_cycle    = cycle;
     core_watch         = 1;
     core_window_failed = 0;
+    first_open         = first_watch;
+    first_failed       = 0;
     note($sformatf("rst_n low at phase %0.2f%s", phase, (test_mode === 1'b1) ? " in test_mode" : ""));
     if (status_check)
       fork
@@ -925,6 +946,14 @@ module sga_tb;
     sb.core_reset();
     rst_n           = 1'b1;
     core_rise_cycle = cycle;
+
+    // After a pulse of one edge the links still take beats until E3, and
+    // those beats are lost in the reset, so the next frame waits until then
+    while (cycle - core_fall_cycle < reset_low_edge()) begin
+      @(posedge clk);
+      #(0.25 * core_period);
+    end
+    output_stall = 0;
     if (next != null) begin
       score_restarts++;
       weight_restarts++;
@@ -1957,6 +1986,129 @@ module sga_tb;
       fail("too few latency checks of a kind");
   endtask
 
+  // One-edge pulse with the next frame offered from E3. Every output beat
+  // after the pulse must belong to that frame, and it must be exact.
+  task automatic short_pulse(sga_frame next);
+    longint beats_before;
+    beats_before = disp_total;
+    core_reset_pulse(0.5, 1, next);
+    wait_frame(next, 10000);
+    if (disp_total - beats_before != next.output_beats())
+      fail($sformatf("core reset: %0d output beats after the pulse, expected the %0d of frame %s",
+                     disp_total - beats_before, next.output_beats(), next.name));
+  endtask
+
+  task automatic run_short_reset();
+    localparam int HOLDS [2] = '{34, 100};
+    sga_frame cut;
+    sga_frame next;
+    watchdog_ns = 40000.0;
+    start_up();
+    configure(1, 2);
+    first_watch = 1;
+
+    // The score link stops in front of a pixel, and the pulse comes once the
+    // pixels before it have left the output, so the merge unit is idle
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      cut  = image_frame($sformatf("short_cut_%0d", pulse), 2 * pulse, pulse == 0, 1, 2,
+                         32'hD00 + pulse);
+      next = image_frame($sformatf("short_next_%0d", pulse), 2 * pulse + 1, pulse == 0, 1, 2,
+                         32'hD10 + pulse);
+      cut.mode         = MODE_PREFIX;
+      cut.whole_pixels = 1;
+      cut.minimum      = (HOLDS[pulse] - 2 * WARM_UP) * cut.beats_per_pixel();
+      score_gate_frame = cut;
+      score_gate_pixel = HOLDS[pulse];
+      send(cut);
+      wait_output(cut, cut.minimum, 10000);
+      repeat (10) @(negedge clk);
+      if (disp_valid !== 1'b0 || cut.received != cut.minimum)
+        fail($sformatf("short reset: output not idle before the pulse, %0d of %0d beats, disp_valid %b",
+                       cut.received, cut.minimum, disp_valid));
+      short_pulse(next);
+      score_gate_pixel = -1;
+      wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after a one-edge core reset");
+    end
+    first_watch = 0;
+  endtask
+
+  task automatic run_held_reset();
+    sga_frame cut;
+    sga_frame next;
+    longint   taken;
+    watchdog_ns = 40000.0;
+    start_up();
+    configure(1, 2);
+    first_watch = 1;
+
+    // disp_ready held low from the start, so the frame's first beat stays in
+    // the output register and the FIFO fills until the issue stops
+    cut  = image_frame("held_first", 0, 0, 1, 2, 32'hD20);
+    next = image_frame("held_first_next", 1, 0, 1, 2, 32'hD21);
+    cut.mode     = MODE_ABSENT;
+    output_stall = 1;
+    send(cut);
+    while (disp_valid !== 1'b1)
+      @(negedge clk);
+    repeat (300) @(negedge clk);
+    if (disp_first !== 1'b1)
+      fail("held reset: the held beat is not the frame's first");
+    taken = score_total;
+    repeat (100) @(negedge clk);
+    if (score_total != taken)
+      fail("held reset: score link still taking beats with the output held");
+    short_pulse(next);
+    wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after the held reset");
+
+    // The same inside a D = 32 frame, with later beats held
+    cut  = image_frame("held_later", 2, 1, 1, 2, 32'hD22);
+    next = image_frame("held_later_next", 3, 1, 1, 2, 32'hD23);
+    cut.mode = MODE_PREFIX;
+    send(cut);
+    wait_output(cut, 200, 10000);
+    output_stall = 1;
+    repeat (400) @(negedge clk);
+    if (disp_valid !== 1'b1)
+      fail("held reset: no beat held in the output register");
+    short_pulse(next);
+    wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after the second held reset");
+    first_watch = 0;
+  endtask
+
+  // The weights of the first frame stop in line 1, so its scores wait there
+  // until the next frame's first weight beat abandons the weight frame. The
+  // score frame is then dropped after line 0, and the next frame pairs.
+  task automatic run_dropped();
+    localparam int WEIGHT_STOP = 1000;
+    sga_frame stopped;
+    sga_frame next;
+    watchdog_ns = 30000.0;
+    start_up();
+    configure(1, 2);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    stopped = image_frame("dropped_stopped", 0, 1, 1, 2, 32'hD30);
+    next    = image_frame("dropped_next", 1, 1, 1, 2, 32'hD31);
+    stopped.mode         = MODE_PREFIX;
+    stopped.whole_pixels = 1;
+    stopped.minimum      = LINE_OUTPUTS * stopped.beats_per_pixel();
+    stopped.weight_limit = WEIGHT_STOP;
+    send(stopped);
+    while (weight_total < WEIGHT_STOP)
+      @(negedge clk);
+    repeat (3000) @(negedge clk);
+    if (stopped.received != stopped.minimum || score_current != stopped)
+      fail($sformatf("dropped: %0d output beats of line 0 before the next frame, expected %0d with the scores held",
+                     stopped.received, stopped.minimum));
+    send(next);
+    wait_frame(next, 10000);
+    if (stopped.received != stopped.minimum)
+      fail($sformatf("dropped: frame %s left %0d output beats, expected the %0d of line 0",
+                     stopped.name, stopped.received, stopped.minimum));
+    wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE, 32'hF,
+                  "WEIGHT_FRAMING and FRAME_DROPPED after the weights stopped in line 1");
+    wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after the dropped frame");
+  endtask
+
   // ===========================================================================
   // Main and watchdog
   // ===========================================================================
@@ -1971,19 +2123,22 @@ module sga_tb;
                    test_name, run_seed, core_period, LANES));
 
     case (test_name)
-      "workload":   run_workload();
-      "nearfield":  run_nearfield();
-      "idle":       run_idle();
-      "stalls":     run_stalls();
-      "dchange":    run_dchange();
-      "core_reset": run_core_reset();
-      "fab_reset":  run_fab_reset();
-      "regs":       run_regs();
-      "framing":    run_framing();
-      "columns":    run_columns();
-      "cases":      run_cases();
-      "pairwait":   run_pairwait();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":    run_workload();
+      "nearfield":   run_nearfield();
+      "idle":        run_idle();
+      "stalls":      run_stalls();
+      "dchange":     run_dchange();
+      "core_reset":  run_core_reset();
+      "fab_reset":   run_fab_reset();
+      "regs":        run_regs();
+      "framing":     run_framing();
+      "columns":     run_columns();
+      "cases":       run_cases();
+      "pairwait":    run_pairwait();
+      "short_reset": run_short_reset();
+      "held_reset":  run_held_reset();
+      "dropped":     run_dropped();
+      default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
     sb.finish();
