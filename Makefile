@@ -218,11 +218,27 @@ $(BENCH_DIR):
 # Sign-off and CI
 # ==============================================================================
 
+include eco/eco.mk
+
+# The block that the sign-off, the own checks and the hand-off judge: the
+# ECO's (release 1.3), or with SIGNOFF_LEVEL=base the start (release 1.2)
+SIGNOFF_LEVEL ?= eco
+ifeq ($(SIGNOFF_LEVEL),base)
+SIGNOFF_CONFIG = signoff/orpharion_sga.toml
+FINAL_RESULT   = $(RESULTS)/6_final
+FINAL_DEF      = $(DEF_DIR)/6_final.def
+SIGNOFF_INPUTS = $(GDS) $(NETLIST)
+else
+SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
+FINAL_RESULT   = $(ECO_RESULTS)/6_final
+FINAL_DEF      = $(ECO_DEF)
+SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(GDS)
+endif
+
 include signoff/checks.mk
 include flow/handoff.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
-include eco/eco.mk
 include tests/order/order.mk
 
 .PHONY: signoff ci clean
@@ -233,9 +249,9 @@ include tests/order/order.mk
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_CHECKS ?= own-checks
 
-signoff: $(GDS)
+signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run signoff/orpharion_sga.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -245,8 +261,8 @@ signoff: $(GDS)
 CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad
 
 .PHONY: ci-signoff
-ci-signoff:
-	signoff run signoff/orpharion_sga.toml --only lock,design,bench,coverage,mutants -j 8
+ci-signoff: $(ECO_JSON)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -13,8 +13,6 @@ HANDOFF      = $(HANDOFF_DIR)/orpharion_sga
 HANDOFF_SDC  = $(HANDOFF_WORK)/orpharion_sga_views.sdc
 HANDOFF_POWER_DIR = $(HANDOFF_DIR)/power
 
-FINAL_RESULT = $(RESULTS)/6_final
-
 STA ?= sta
 
 # Corners of the Liberty models and of the stand-alone SDC, modes of the SDC
@@ -53,7 +51,7 @@ $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_POWER_DIR):
 # Layout views
 # ==============================================================================
 
-$(HANDOFF).gds: $(GDS) | $(HANDOFF_DIR)
+$(HANDOFF).gds: $(FINAL_RESULT).gds | $(HANDOFF_DIR)
 	cp $< $@
 
 # The database as the layout tool wrote it, and its DEF for other tools

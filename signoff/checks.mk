@@ -7,9 +7,8 @@ include tools/checks.mk
 CHECKS_DIR    = $(BUILD)/checks
 CHECK_SCRIPTS = signoff/checks
 
-FINAL_ODB     = $(RESULTS)/6_final.odb
-FINAL_DEF     = $(DEF_DIR)/6_final.def
-FINAL_SPEF    = $(RESULTS)/6_final.spef
+FINAL_ODB     = $(FINAL_RESULT).odb
+FINAL_SPEF    = $(FINAL_RESULT).spef
 FINAL_NETLIST = $(CHECKS_DIR)/final/orpharion_sga.v
 
 # ==============================================================================
@@ -68,7 +67,7 @@ $(FINAL_NETLIST): $(FINAL_ODB) $(CHECK_SCRIPTS)/final_netlist.tcl
 	  || { tail -20 $(dir $@)netlist.log; exit 1; }
 
 # The finish stage writes the DEF itself; this only restores a lost copy
-$(FINAL_DEF): $(FINAL_ODB)
+$(DEF_DIR)/6_final.def: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory def-6_final
 
 # ==============================================================================
