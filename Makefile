@@ -104,15 +104,23 @@ def-%: | $(DEF_DIR)
 	ODB=$(RESULTS)/$*.odb DEF=$(DEF_DIR)/$*.def $(PNR_RUN) flow/write_def.tcl > $(DEF_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(DEF_DIR)/$*.log; exit 1; }
 
-$(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk))
-$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/place.mk))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC)))
-$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/route.mk))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/route.mk))
-$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/route.mk))
+# Each stamp holds the SDC that its stage reads. The flow copies the
+# constraints from stage to stage, so a stage skipped on an unchanged
+# database would otherwise hand on the copy of an older SDC. The import
+# writes the port hold margin of flow/cts.mk into its SDC.
+$(RESULTS)/%.sdc: $(RESULTS)/%.odb ;
+
+$(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk flow/cts.mk))
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk flow/floorplan.tcl \
+  flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.mk \
+  flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place.mk))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
+  $(FUNC_SDC)))
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/route.mk))
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk))
 
 $(eval $(call stage,import,1_synth,do-yosys do-1_synth))
 $(eval $(call stage,floorplan,2_floorplan,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
