@@ -1,5 +1,39 @@
+diff --git a/rtl/sga_dir_left.sv b/rtl/sga_dir_left.sv
+index 2454ac4..6b3c549 100644
+--- a/rtl/sga_dir_left.sv
++++ b/rtl/sga_dir_left.sv
+@@ -40,9 +40,11 @@ module sga_dir_left
+ 
+   logic unit_clk;
+ 
++  // The enable comes registered from the sequencer, so the logic stage's
++  // reset also opens the gate directly.
+   sga_icg u_gate_unit (
+     .clk     (clk),
+-    .en      (unit_en),
++    .en      (unit_en | ~rst_logic_n),
+     .test_en (scan_en),
+     .gclk    (unit_clk)
+   );
+diff --git a/rtl/sga_dir_upper.sv b/rtl/sga_dir_upper.sv
+index 6fdc427..bf789ff 100644
+--- a/rtl/sga_dir_upper.sv
++++ b/rtl/sga_dir_upper.sv
+@@ -42,9 +42,11 @@ module sga_dir_upper
+ 
+   logic unit_clk;
+ 
++  // The enable comes registered from the sequencer, so the logic stage's
++  // reset also opens the gate directly.
+   sga_icg u_gate_unit (
+     .clk     (clk),
+-    .en      (unit_en),
++    .en      (unit_en | ~rst_logic_n),
+     .test_en (scan_en),
+     .gclk    (unit_clk)
+   );
 diff --git a/rtl/sga_merge.sv b/rtl/sga_merge.sv
-index e323407..92cacde 100644
+index e323407..b4ff61a 100644
 --- a/rtl/sga_merge.sv
 +++ b/rtl/sga_merge.sv
 @@ -65,9 +65,11 @@ module sga_merge
@@ -15,31 +49,66 @@ index e323407..92cacde 100644
      .test_en (scan_en),
      .gclk    (unit_clk)
    );
+@@ -295,11 +297,13 @@ module sga_merge
+   assign out_load = out_free & (skid_valid | pop);
+ 
+   // disp_valid has a flop of its own, so that the pin does not carry the
+-  // load of the output register's enables
++  // load of the output register's enables. Both reset stages clear the
++  // output: after a reset of one edge the port stage rises before the
++  // buffer is reset, and a held beat would be loaded again.
+   logic port_valid;
+ 
+   always_ff @(posedge control_clk) begin
+-    if (!rst_port_n) begin
++    if (!rst_port_n || !rst_logic_n) begin
+       out_valid  <= 1'b0;
+       port_valid <= 1'b0;
+     end else if (out_free) begin
+@@ -324,7 +328,7 @@ module sga_merge
+     if (out_load) begin
+       out_beat <= skid_valid ? skid_beat : fifo_head;
+     end
+-    if (!rst_port_n) begin
++    if (!rst_port_n || !rst_logic_n) begin
+       out_beat[BEAT_FIRST] <= 1'b0;
+     end
+     if (!out_free && !skid_valid) begin
 diff --git a/rtl/sga_seq.sv b/rtl/sga_seq.sv
-index 7753211..2dba9fb 100644
+index 7753211..e78496b 100644
 --- a/rtl/sga_seq.sv
 +++ b/rtl/sga_seq.sv
-@@ -797,10 +797,12 @@ module sga_seq
- 
-   // The engines' last flops change 7 edges after the last group leaves the
-   // issue register. The state unit's windows run longer and keep the full
--  // drain.
-+  // drain. Both enables also take the port stage of the reset, which falls
-+  // one edge ahead of the logic stage, so that the gates are open at the
-+  // first logic-stage reset edge.
-   always_ff @(posedge clk) begin
--    pipe_en   <= ~rst_logic_n | go | sel_valid | iss_valid | (drain != 5'd0);
--    engine_en <= ~rst_logic_n | go | sel_valid | iss_valid | (engine_drain != 3'd0);
-+    pipe_en   <= ~rst_logic_n | go | sel_valid | iss_valid | (drain != 5'd0) | ~rst_port_n;
-+    engine_en <= ~rst_logic_n | go | sel_valid | iss_valid | (engine_drain != 3'd0) | ~rst_port_n;
+@@ -119,9 +119,11 @@ module sga_seq
+     unit_en <= ~rst_port_n | ~rst_logic_n | cost_ready | (cfg_valid & cfg_enable) | unit_busy;
    end
  
-   // ---------------------------------------------------------------------------
++  // In test mode both reset stages follow the port, a cycle ahead of the
++  // registered enable, so the logic stage also opens the gate directly.
+   sga_icg u_gate_unit (
+     .clk     (clk),
+-    .en      (unit_en),
++    .en      (unit_en | ~rst_logic_n),
+     .test_en (scan_en),
+     .gclk    (unit_clk)
+   );
 diff --git a/rtl/sga_state.sv b/rtl/sga_state.sv
-index c70d11a..921988a 100644
+index c70d11a..a9e7e50 100644
 --- a/rtl/sga_state.sv
 +++ b/rtl/sga_state.sv
-@@ -584,42 +584,82 @@ module sga_state
+@@ -44,9 +44,11 @@ module sga_state
+ 
+   logic unit_clk;
+ 
++  // The enable comes registered from the sequencer, so the logic stage's
++  // reset also opens the gate directly.
+   sga_icg u_gate_unit (
+     .clk     (clk),
+-    .en      (unit_en),
++    .en      (unit_en | ~rst_logic_n),
+     .test_en (scan_en),
+     .gclk    (unit_clk)
+   );
+@@ -584,42 +586,82 @@ module sga_state
      end
    end
  
@@ -144,3 +213,20 @@ index c70d11a..921988a 100644
        end
      end
    end
+diff --git a/rtl/sga_wrow.sv b/rtl/sga_wrow.sv
+index 85874a8..71fbec6 100644
+--- a/rtl/sga_wrow.sv
++++ b/rtl/sga_wrow.sv
+@@ -55,9 +55,11 @@ module sga_wrow
+     unit_en <= ~rst_port_n | ~rst_logic_n | weight_ready | (cfg_valid & cfg_enable) | unit_busy;
+   end
+ 
++  // In test mode both reset stages follow the port, a cycle ahead of the
++  // registered enable, so the logic stage also opens the gate directly.
+   sga_icg u_gate_unit (
+     .clk     (clk),
+-    .en      (unit_en),
++    .en      (unit_en | ~rst_logic_n),
+     .test_en (scan_en),
+     .gclk    (unit_clk)
+   );
