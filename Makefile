@@ -207,7 +207,8 @@ model:
 	$(PYTHON) -m pytest -q model
 
 # Every run of the testbench in the simulator, with the plusargs of the design
-# description; a run passes when its last line is BENCH PASS
+# description; a run passes when it exits with 0, so that no assertion of the
+# RTL failed, and its last line is BENCH PASS
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_DIR  = $(BUILD)/bench
 BENCH_LIST = tb/files.f
@@ -216,7 +217,8 @@ bench: | $(BENCH_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	  $(call run_simulation,$(BENCH_LIST),sga_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.176) > $$log 2>&1; \
-	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
 $(BENCH_DIR):

@@ -615,12 +615,15 @@ given in the following table.
 
 A core reset takes effect if ``rst_n`` is low at one rising ``clk`` edge.
 Every clock gate with reset flops behind it is open at the edges at which
-they are reset, also in an idle unit, so a reset of one edge reaches every
-flop that has a reset. ``hresetn`` must stay low for at least two rising
-``hclk`` edges. After a pulse of one edge the port stage falls only after
-E2, which is then the first edge after ``hresetn`` rises, so a transfer
-taken at E2 is performed at once and its data phase is cut by the port
-stage at E3. A write is then lost under an OKAY response, and a read
+they are reset, also in an idle unit, and the merge unit keeps ``disp_valid``
+and ``disp_first`` at 0 until its buffers have been reset at E4, so a reset
+of one edge reaches every flop that has a reset. After a pulse of one or two
+edges the links can still be ready at the edges up to E2, and a beat taken
+there is lost in the reset. ``hresetn`` must stay low for at least two
+rising ``hclk`` edges. After a pulse of one edge the port stage falls only
+after E2, which is then the first edge after ``hresetn`` rises, so a
+transfer taken at E2 is performed at once and its data phase is cut by the
+port stage at E3. A write is then lost under an OKAY response, and a read
 returns 0. At power-up both resets must be asserted together for at least
 four ``hclk`` edges, so that both synchronizers are reset before either
 releases.
@@ -650,7 +653,8 @@ following table.
        frame.
      - unchanged
    * - ``disp_first``
-     - 0 from E3, cleared by the merge unit with ``disp_valid``
+     - 0 from E3 until the first beat of the next frame, cleared by the
+       merge unit with ``disp_valid``
      - unchanged
    * - ``disp_frame``, ``disp_near``, ``disp_data``
      - not meaningful while ``disp_valid`` is 0
@@ -704,9 +708,8 @@ response. A transfer whose data phase is in progress when ``hresetn`` falls
 may or may not be performed, and the reset values replace its effect.
 
 In ``test_mode`` both synchronizers are bypassed and the reset ports act
-directly. The sequencer, the weight rows, the engines and the state unit
-then open their gates one edge after the port falls, so a core reset in
-``test_mode`` must be low for at least two rising ``clk`` edges.
+directly. Every unit gate then opens on the logic stage as well, so a core
+reset of one edge also takes effect in ``test_mode``.
 
 
 ------------------
@@ -767,8 +770,9 @@ outcome is given in the following table, or the order is stated to be free.
      - A normal access. STATUS shows the reset core from the first snapshot
        after the release.
    * - link beat in the first cycles after ``rst_n`` rises
-     - Not taken (ready 0) until the configuration has arrived, then
-       discarded unless it carries the first flag.
+     - Not taken (ready 0) from E3 until the configuration has arrived,
+       then discarded unless it carries the first flag. After a pulse of
+       one or two edges a beat taken up to E2 is lost in the reset.
    * - core reset during a configuration send
      - The core completes the send after its release, and the resend
        follows. The core ends with exactly the register values.

@@ -581,16 +581,16 @@ synchronous reset from one of the two stages, so it can be a mux-D scan flop
 A synchronous reset acts only at an edge that reaches the flop, so every
 clock gate with reset flops behind it is open at their reset edges, also in
 an idle unit. The root gates of the sequencer, the weight rows, the engines
-and the state unit have registered enables, and each enable flop samples
-the port stage, which falls one edge ahead of the logic stage. These gates
-are therefore open from the fourth edge. The merge unit's root gate also
-opens on the port stage directly, so that ``disp_valid`` and ``disp_first``
-are cleared at the third edge. Every other gate with reset flops behind it
-has the reset stage of those flops in its enable. A ``rst_n`` pulse of one
-edge thus resets every flop that has a reset. ``hresetn`` needs two edges
-because of the bus handshake (Orpharion-SGA Interface Specification,
-section 10). In ``test_mode`` the registered enables open one edge after
-the port falls, so a reset there must last two edges.
+and the state unit have registered enables, so the logic stage of the reset
+also opens each of them directly. The merge unit's root gate opens on the
+port stage directly, so that ``disp_valid`` and ``disp_first`` are cleared at
+the third edge, and both stages clear these two flops, so that no beat held
+before the reset is presented again before the buffers are reset at the
+fourth edge. Every other gate with reset flops behind it has the reset stage
+of those flops in its enable. A ``rst_n`` pulse of one edge thus resets
+every flop that has a reset, in ``test_mode`` too. ``hresetn`` needs two
+edges because of the bus handshake (Orpharion-SGA Interface Specification,
+section 10).
 
 A core reset alone clears the pipelines, link buffers, frame state and the
 core's copy of the configuration. The register bank resends the
@@ -618,10 +618,11 @@ integrated clock gate (ICGx1_ASAP7_75t_L) placed next to its registers, with
 its test enable on ``scan_en``. Where the tree builder pads a gate's branch
 with buffers that drive nothing but the next buffer or the gate, the layout
 moves the gate to the top of that chain, so that the chain runs only while
-the gate is open (45 gates and 51 buffers in release 1.2). Root enables come from flops, and the
-merge unit's also from the core reset's port stage. Fine enables come from
-flops or an OR of flops, and where reset flops lie behind a gate its enable
-also takes their reset stage. The root enables are given in the following
+the gate is open (45 gates and 51 buffers in release 1.2). Root enables come from flops and
+the core reset's stages (the logic stage for the sequencer, the weight rows,
+the engines and the state unit, the port stage for the merge unit). Fine
+enables come from flops or an OR of flops, and where reset flops lie behind
+a gate its enable also takes their reset stage. The root enables are given in the following
 table.
 
 =========================  =================================================
@@ -636,9 +637,8 @@ upward engines (store)     a previous-line word load
 u_state (unit)             reset, a pixel start or a group in flight, and 14
                            cycles after (``DRAIN_CYCLES``)
 u_state (write buffers)    a result of the upward engines
-u_merge                    reset (the port stage also directly), the
-                           engines' last stage holds a group, or the FIFO,
-                           packer or output hold a beat
+u_merge                    reset, the engines' last stage holds a group, or
+                           the FIFO, packer or output hold a beat
 u_regs                     no root gate, 13 fine gates on words, capture and
                            crossings
 =========================  =================================================
