@@ -3,11 +3,14 @@
 # ------------------------------------------------------------------------------
 
 # Patch lines, one action each:
-#   cell   NAME MASTER        new cell
-#   pin    NAME PIN NET       pin of a new cell on a new net or a start net
-#   end    INST PIN NET       start pin moved to a new net
-# A start net named on a pin stands for its whole buffer tree: the pin takes
-# the branch nearest to the new cell.
+#   cell NAME MASTER          new cell
+#   pin  NAME PIN NET         pin of a new cell on a new net or a start net
+#   end  INST PIN NET         start pin moved to a new net
+#   remove INST               start cell that the patch leaves dead
+# (connect and reconnect are taken for pin and end)
+# A start net named on a pin stands for its buffer tree: the pin takes the
+# branch of the same polarity nearest to the new cell, so the cells that die
+# are found again here, and a listed cell that still drives a load stays.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
@@ -26,6 +29,7 @@ set cells {}
 set cell_master [dict create]
 set cell_pins   [dict create]
 set ends        {}
+set listed_dead {}
 
 set handle [open $::env(ECO_PATCH)]
 while {[gets $handle line] >= 0} {
@@ -38,11 +42,14 @@ while {[gets $handle line] >= 0} {
       lappend cells [lindex $line 1]
       dict set cell_master [lindex $line 1] [lindex $line 2]
     }
-    pin {
+    pin - connect {
       dict lappend cell_pins [lindex $line 1] [lrange $line 2 3]
     }
-    end {
+    end - reconnect {
       lappend ends [lrange $line 1 3]
+    }
+    remove {
+      lappend listed_dead [lindex $line 1]
     }
     default {
       error "patch line not understood: $line"
@@ -355,6 +362,12 @@ while {[llength $worklist] > 0} {
   lappend removed [$inst getName]
   puts "ECO removed [$inst getName] ([$master getName])"
   odb::dbInst_destroy $inst
+}
+
+foreach name $listed_dead {
+  if {[$block findInst $name] ne "NULL"} {
+    puts "ECO kept $name: it still drives the branch taken by a new cell"
+  }
 }
 
 # ==============================================================================
