@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------------
+# patch.mk    ECO patch of the routed start from the new synthesis
+# ------------------------------------------------------------------------------
+
+START_NETLIST ?= $(RESULTS)/6_final.v
+ECO_PATCH      = $(ECO_BUILD)/patch
+ECO_PATCH_RUN  = $(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --start $(START_NETLIST) --liberty $(EQUIV_LIBS)
+
+# ==============================================================================
+# Patch
+# ==============================================================================
+
+# The patch is written only when the patched start equals the new netlist at
+# every endpoint, and it is deleted when any endpoint stays undecided
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH).txt
+
+$(ECO_PATCH).txt: $(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py
+	$(ECO_PATCH_RUN) --out $(ECO_PATCH) --report $(ECO_PATCH)_report.json > $(ECO_PATCH).log 2>&1 \
+	  || { tail -40 $(ECO_PATCH).log; rm -f $(ECO_PATCH).json; exit 1; }
+	grep -E '^(patch|new against|  changed|patched start|PASS)' $(ECO_PATCH).log
+
+# ==============================================================================
+# Damaged patches
+# ==============================================================================
+
+# The check must reject a patch that leaves one endpoint out, and one whose
+# first new cell has an input stuck at either constant
+ECO_BAD = $(ECO_BUILD)/bad
+
+.PHONY: eco-patch-bad
+eco-patch-bad: $(ECO_PATCH).txt
+	mkdir -p $(ECO_BAD)
+	sed '0,/^reconnect /{/^reconnect /d}' $< > $(ECO_BAD)/missing.txt
+	sed "0,/^connect /s/^\(connect [^ ]* [^ ]*\) .*/\1 1'b0/" $< > $(ECO_BAD)/stuck0.txt
+	sed "0,/^connect /s/^\(connect [^ ]* [^ ]*\) .*/\1 1'b1/" $< > $(ECO_BAD)/stuck1.txt
+	@for damage in missing stuck0 stuck1; do \
+	  if $(ECO_PATCH_RUN) --check $(ECO_BAD)/$$damage.txt > $(ECO_BAD)/$$damage.log 2>&1; then \
+	    echo "FAIL the check passed the damaged patch $$damage"; exit 1; fi; \
+	  grep -m1 '^FAIL' $(ECO_BAD)/$$damage.log | sed "s/^/$$damage: /"; \
+	done
