@@ -26,10 +26,11 @@ $(ECO_PATCH).txt: $(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py
 
 # The check must reject a patch that leaves one endpoint out, and one whose
 # first new cell has an input stuck at either constant
-ECO_BAD = $(ECO_BUILD)/bad
+ECO_BAD        = $(ECO_BUILD)/bad
+ECO_PATCH_FILE ?= $(ECO_PATCH).txt
 
 .PHONY: eco-patch-bad
-eco-patch-bad: $(ECO_PATCH).txt
+eco-patch-bad: $(ECO_PATCH_FILE)
 	mkdir -p $(ECO_BAD)
 	sed '0,/^reconnect /{/^reconnect /d}' $< > $(ECO_BAD)/missing.txt
 	sed "0,/^connect /s/^\(connect [^ ]* [^ ]*\) .*/\1 1'b0/" $< > $(ECO_BAD)/stuck0.txt
@@ -37,5 +38,6 @@ eco-patch-bad: $(ECO_PATCH).txt
 	@for damage in missing stuck0 stuck1; do \
 	  if $(ECO_PATCH_RUN) --check $(ECO_BAD)/$$damage.txt > $(ECO_BAD)/$$damage.log 2>&1; then \
 	    echo "FAIL the check passed the damaged patch $$damage"; exit 1; fi; \
-	  grep -m1 '^FAIL' $(ECO_BAD)/$$damage.log | sed "s/^/$$damage: /"; \
+	  grep -m1 -E '^  differs after patch|^FAIL (patch|nets|reconnection|connection)' $(ECO_BAD)/$$damage.log \
+	    | sed "s/^ */$$damage: /" || { echo "FAIL the damaged patch $$damage was not found to differ"; exit 1; }; \
 	done

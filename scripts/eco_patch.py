@@ -17,10 +17,11 @@ import time
 
 SIGNATURE_BITS = 2048
 CUT_LIMIT      = 16
-LEAF_LIMIT     = 22
+LEAF_LIMIT     = 20
 CUT_ROUNDS     = 8
 CONE_LIMIT     = 5000
-CANDIDATES     = 4
+CANDIDATES     = 16
+DIAGRAM_LIMIT  = 4000000
 SCAN_PINS      = {"SI", "SE"}
 SCAN_PORTS     = ("scan_out[",)
 
@@ -342,6 +343,24 @@ class Model:
             net = self.netlist.instances[name].pins[master.inputs[0]]
         return net
 
+    def chain_root(self, net):
+        """Start of the buffer and inverter chain that ends in a net, with its phase."""
+        phase = False
+        while net in self.cells:
+            name, pin = self.netlist.driver[net]
+            if name == "=":
+                net = pin
+                continue
+            master = self.netlist.master(name)
+            if len(master.inputs) != 1 or len(master.outputs) != 1:
+                break
+            text = master.outputs[pin].replace(" ", "").strip("()")
+            if text not in (master.inputs[0], "!" + master.inputs[0]):
+                break
+            phase = phase != (text != master.inputs[0])
+            net = self.netlist.instances[name].pins[master.inputs[0]]
+        return net, phase
+
     def port_buffer(self, net):
         """Output of the buffer that takes an input port, where there is one."""
         loads = self.netlist.loads.get(net, [])
@@ -388,7 +407,7 @@ class Cone:
             return None
         if net in self.model.leaf:
             return ("leaf:" + self.model.leaf[net], False)
-        if net != self.root and net not in self.opened:
+        if net not in self.opened:
             return self.classes.get(net)
         return None
 
@@ -430,33 +449,41 @@ class Cone:
         return values[self.root]
 
 
-def compare(left, right, inverted=False, limit=CUT_LIMIT):
-    """True when the two cones are proven equal (or complementary), else None."""
-    for round_number in range(CUT_ROUNDS + 1):
-        left_cut, right_cut = left.frontier(), right.frontier()
-        if left_cut is None or right_cut is None:
-            return None
-        left_ids = {cut[0] for cut in left_cut.values()}
-        right_ids = {cut[0] for cut in right_cut.values()}
-        if left_ids == right_ids or round_number == CUT_ROUNDS:
-            break
+def compare(left, right, inverted=False, limit=CUT_LIMIT, diagrams=False):
+    """True when the two cones are proven equal (or complementary), else None.
 
-        # open the cut nets that the other cone does not reach
-        grown = False
-        for cone, cut, other_ids in ((left, left_cut, right_ids), (right, right_cut, left_ids)):
-            for net, (identity, phase) in cut.items():
-                if identity not in other_ids and not identity.startswith("leaf:"):
-                    cone.opened.add(net)
-                    grown = True
-        if not grown:
-            break
-    identities = sorted(left_ids | right_ids)
-    if len(identities) > limit:
-        return None
-    masks, mask = projections(len(identities))
-    variables = dict(zip(identities, masks))
-    if left.table(variables, mask) == right.table(variables, mask) ^ (mask if inverted else 0):
-        return True
+    Cut nets stand for free variables, so equal tables prove equality even
+    where the cut nets depend on each other. Unequal tables prove nothing, and
+    the cuts are moved back toward the leaves and tried again, first only
+    where the two cuts differ, then evenly on both sides.
+    """
+    for uniform in (False, True):
+        left.opened, right.opened = set(), set()
+        for round_number in range(CUT_ROUNDS):
+            left_cut, right_cut = left.frontier(), right.frontier()
+            if left_cut is None or right_cut is None:
+                break
+            left_ids = {cut[0] for cut in left_cut.values()}
+            right_ids = {cut[0] for cut in right_cut.values()}
+            identities = sorted(left_ids | right_ids)
+            if len(identities) <= limit:
+                masks, mask = projections(len(identities))
+                variables = dict(zip(identities, masks))
+                if left.table(variables, mask) == right.table(variables, mask) ^ (mask if inverted else 0):
+                    return True
+            elif diagrams:
+                if diagram_tables(left, right, inverted):
+                    return True
+            elif left_ids == right_ids and not uniform:
+                break
+            grown = False
+            for cone, cut, other_ids in ((left, left_cut, right_ids), (right, right_cut, left_ids)):
+                for net, (identity, phase) in cut.items():
+                    if not identity.startswith("leaf:") and (uniform or identity not in other_ids):
+                        cone.opened.add(net)
+                        grown = True
+            if not grown:
+                break
     return None
 
 
@@ -464,8 +491,163 @@ def leaf_compare(left_model, right_model, left_net, right_net):
     return compare(Cone(left_model, {}, left_net), Cone(right_model, {}, right_net), limit=LEAF_LIMIT)
 
 # ==============================================================================
+# Decision diagrams for the cones that the cuts leave undecided
+# ==============================================================================
+
+class DiagramFull(Exception):
+    pass
+
+
+class Diagrams:
+    """Reduced ordered decision diagrams, enough to compare two cones exactly."""
+
+    def __init__(self, limit):
+        self.limit = limit
+        self.nodes = [(1 << 30, 0, 0), (1 << 30, 1, 1)]
+        self.unique = {}
+        self.cache = {}
+
+    def make(self, variable, low, high):
+        if low == high:
+            return low
+        key = (variable, low, high)
+        node = self.unique.get(key)
+        if node is None:
+            if len(self.nodes) > self.limit:
+                raise DiagramFull()
+            node = len(self.nodes)
+            self.nodes.append(key)
+            self.unique[key] = node
+        return node
+
+    def apply(self, operator, left, right):
+        if operator == "and":
+            if left == 0 or right == 0:
+                return 0
+            if left == 1:
+                return right
+            if right == 1 or left == right:
+                return left
+        elif operator == "or":
+            if left == 1 or right == 1:
+                return 1
+            if left == 0:
+                return right
+            if right == 0 or left == right:
+                return left
+        else:
+            if left == 0:
+                return right
+            if right == 0:
+                return left
+            if left == right:
+                return 0
+        if left > right:
+            left, right = right, left
+        key = (operator, left, right)
+        if key in self.cache:
+            return self.cache[key]
+        left_variable, left_low, left_high = self.nodes[left]
+        right_variable, right_low, right_high = self.nodes[right]
+        variable = min(left_variable, right_variable)
+        if left_variable != variable:
+            left_low = left_high = left
+        if right_variable != variable:
+            right_low = right_high = right
+        result = self.make(variable, self.apply(operator, left_low, right_low),
+                           self.apply(operator, left_high, right_high))
+        self.cache[key] = result
+        return result
+
+
+class Function:
+    """Node of a decision diagram with Python's bit operators, as the cell functions use them."""
+
+    def __init__(self, diagrams, node):
+        self.diagrams = diagrams
+        self.node = node
+
+    def other(self, value):
+        if isinstance(value, Function):
+            return value.node
+        return 1 if value else 0
+
+    def __and__(self, value):
+        return Function(self.diagrams, self.diagrams.apply("and", self.node, self.other(value)))
+
+    def __or__(self, value):
+        return Function(self.diagrams, self.diagrams.apply("or", self.node, self.other(value)))
+
+    def __xor__(self, value):
+        return Function(self.diagrams, self.diagrams.apply("xor", self.node, self.other(value)))
+
+    def __invert__(self):
+        return Function(self.diagrams, self.diagrams.apply("xor", self.node, 1))
+
+    __rand__, __ror__, __rxor__ = __and__, __or__, __xor__
+
+    def __eq__(self, value):
+        return self.node == self.other(value)
+
+    def __hash__(self):
+        return self.node
+
+
+def diagram_tables(left, right, inverted=False, limit=DIAGRAM_LIMIT):
+    """Compares two cones at their present cuts: True, False, or None when the diagrams grow too large."""
+    order = []
+    for cone in (left, right):
+        stack, seen = [cone.root], set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net.startswith("1'b"):
+                continue
+            seen.add(net)
+            cut = cone.cut_of(net)
+            if cut is not None:
+                if cut[0] not in order:
+                    order.append(cut[0])
+            else:
+                stack.extend(reversed(cone.model.sources(net)))
+    diagrams = Diagrams(limit)
+    true = Function(diagrams, 1)
+    variables = {identity: Function(diagrams, diagrams.make(index, 0, 1)) for index, identity in enumerate(order)}
+    try:
+        return left.table(variables, true) == right.table(variables, true) ^ (true if inverted else 0)
+    except DiagramFull:
+        return None
+
+
+def diagram_compare(left_model, right_model, left_net, right_net):
+    """Exact comparison over the leaves alone."""
+    return diagram_tables(Cone(left_model, {}, left_net), Cone(right_model, {}, right_net))
+
+
+# ==============================================================================
 # Matching of two netlists
 # ==============================================================================
+
+def leaf_values(seed):
+    """Random leaf values: a quarter of the bits even, the rest mostly ones or mostly zeros.
+
+    Wide AND and OR trees look constant under even values, which would put
+    hundreds of unrelated nets under one signature.
+    """
+    generator = random.Random(seed)
+    quarter = SIGNATURE_BITS // 4
+    values = {}
+
+    def value(leaf):
+        if leaf not in values:
+            even = generator.getrandbits(quarter)
+            draws = [generator.getrandbits(quarter) for _ in range(6)]
+            ones = draws[0] | draws[1] | draws[2]
+            zeros = draws[3] & draws[4] & draws[5]
+            sparse = generator.getrandbits(quarter) & generator.getrandbits(quarter) & zeros
+            values[leaf] = even | ones << quarter | zeros << 2 * quarter | sparse << 3 * quarter
+        return values[leaf]
+    return value
+
 
 class Matcher:
     """Proves nets of the new netlist equal to nets of the start, from the leaves on."""
@@ -473,13 +655,7 @@ class Matcher:
     def __init__(self, new, start, seed=1):
         self.new, self.start = new, start
         self.mask = (1 << SIGNATURE_BITS) - 1
-        generator = random.Random(seed)
-        values = {}
-
-        def value(leaf):
-            if leaf not in values:
-                values[leaf] = generator.getrandbits(SIGNATURE_BITS)
-            return values[leaf]
+        value = leaf_values(seed)
         self.new_signature = new.simulate(value, self.mask)
         self.start_signature = start.simulate(value, self.mask)
         self.by_signature = {}
@@ -489,55 +665,80 @@ class Matcher:
         self.new_class = {}
         self.start_class = {}
         self.match = {}
+        for net, leaf in start.leaf.items():
+            self.spread(net, ("leaf:" + leaf, False))
 
     def canonical(self, signature):
         inverse = signature ^ self.mask
         return (signature, False) if signature <= inverse else (inverse, True)
 
     def run(self):
+        """Gives a class to every start net proven equal to a new net, or to its complement."""
         for net in self.new.order:
             if net in self.new.leaf:
                 continue
             key, phase = self.canonical(self.new_signature[net])
             candidates = [(other, other_phase != phase) for other, other_phase in self.by_signature.get(key, [])]
-            candidates.sort(key=lambda item: (item[1], item[0] not in self.start_class))
-            for other, inverted in candidates[:CANDIDATES]:
-                if self.prove(net, other, inverted):
+            if len(candidates) > CANDIDATES:
+                near = self.fanin_ids(self.new, self.new_class, net)
+                candidates.sort(key=lambda item: -len(near & self.fanin_ids(self.start, self.start_class, item[0])))
+            candidates.sort(key=lambda item: (item[0] not in self.start_class, item[1]))
+            tried = 0
+            for other, inverted in candidates:
+                if other in self.start_class and net in self.new_class:
+                    continue
+                if tried == CANDIDATES:
                     break
+                tried += 1
+                self.prove(net, other, inverted)
+            if net not in self.new_class and candidates:
+                self.prove(net, candidates[0][0], candidates[0][1], diagrams=True)
 
-    def prove(self, net, other, inverted):
+    def fanin_ids(self, model, classes, net):
+        """Classes of the nets that a net's cell reads, through buffers and inverters."""
+        result = set()
+        for source in model.sources(model.chain_root(net)[0]):
+            identity = self.identity(classes, model, source)
+            if identity is not None:
+                result.add(identity[0])
+        return result
+
+    def prove(self, net, other, inverted, diagrams=False):
         left = Cone(self.new, self.new_class, net)
-        if not compare(left, Cone(self.start, self.start_class, other), inverted):
-            return False
-        identity = self.identity(self.start_class, self.start, other)
+        if not compare(left, Cone(self.start, self.start_class, other), inverted, diagrams=diagrams):
+            if not diagrams or not diagram_tables(Cone(self.new, {}, net), Cone(self.start, {}, other), inverted):
+                return False
+        root, root_phase = self.start.chain_root(other)
+        identity = self.identity(self.start_class, self.start, root)
         if identity is None:
-            self.assign_start(other, "net:" + net, inverted)
+            identity = ("net:" + net, inverted != root_phase)
             self.new_class[net] = ("net:" + net, False)
-        else:
-            self.new_class[net] = (identity[0], identity[1] != inverted)
+        elif net not in self.new_class:
+            self.new_class[net] = (identity[0], identity[1] ^ root_phase ^ inverted)
+        self.spread(root, identity)
         self.match[net] = (other, inverted)
         return True
 
-    def assign_start(self, net, identity, phase):
-        """Gives a class to a start net and to every buffered copy of it."""
-        self.start_class[net] = (identity, phase)
-        stack = [self.start.buffer_root(net)]
-        seen = set()
+    def spread(self, root, identity):
+        """Gives a class to a start net and to its copies through buffers and inverters."""
+        stack = [(root, identity[1])]
         while stack:
-            current = stack.pop()
-            if current in seen or current is None:
-                continue
-            seen.add(current)
-            if current not in self.start.leaf:
-                self.start_class.setdefault(current, (identity, phase))
-            for name, pin in self.start.netlist.loads.get(current, []):
+            net, phase = stack.pop()
+            if net not in self.start.leaf:
+                if net in self.start_class and net != root:
+                    continue
+                self.start_class.setdefault(net, (identity[0], phase))
+            for name, pin in self.start.netlist.loads.get(net, []):
                 if name == "=":
                     continue
                 master = self.start.netlist.master(name)
-                if master.combinational and len(master.inputs) == 1:
-                    for output, text in master.outputs.items():
-                        if text.strip("() ") == pin:
-                            stack.append(self.start.netlist.instances[name].pins.get(output))
+                if master.combinational and len(master.inputs) == 1 and len(master.outputs) == 1:
+                    output, text = next(iter(master.outputs.items()))
+                    text = text.replace(" ", "").strip("()")
+                    if text in (pin, "!" + pin):
+                        target = self.start.netlist.instances[name].pins.get(output)
+                        if target:
+                            stack.append((target, phase != (text != pin)))
 
     def identity(self, classes, model, net):
         if net in model.leaf:
@@ -554,6 +755,12 @@ class Matcher:
         if compare(Cone(self.new, self.new_class, new_net), Cone(self.start, self.start_class, start_net)):
             return True
         if leaf_compare(self.new, self.start, new_net, start_net):
+            return True
+        verdict = diagram_compare(self.new, self.start, new_net, start_net)
+        if verdict is not None:
+            return verdict
+        if compare(Cone(self.new, self.new_class, new_net), Cone(self.start, self.start_class, start_net),
+                   diagrams=True):
             return True
         return None
 
@@ -834,13 +1041,7 @@ def main():
     touched = set(changed)
     start_ends = start_netlist.endpoints()
     mask = (1 << SIGNATURE_BITS) - 1
-    generator = random.Random(2)
-    values = {}
-
-    def value(leaf):
-        if leaf not in values:
-            values[leaf] = generator.getrandbits(SIGNATURE_BITS)
-        return values[leaf]
+    value = leaf_values(2)
     before = Model(start_netlist).simulate(value, mask)
     after = Model(patched).simulate(value, mask)
     moved = [name for name in sorted(set(patched_ends) & set(start_ends) - touched)
