@@ -104,15 +104,23 @@ def-%: | $(DEF_DIR)
 	ODB=$(RESULTS)/$*.odb DEF=$(DEF_DIR)/$*.def $(PNR_RUN) flow/write_def.tcl > $(DEF_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(DEF_DIR)/$*.log; exit 1; }
 
-$(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk))
-$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/place.mk))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(FUNC_SDC)))
-$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/route.mk))
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/route.mk))
-$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/route.mk))
+# Each stamp holds the SDC that its stage reads. The flow copies the
+# constraints from stage to stage, so a stage skipped on an unchanged
+# database would otherwise hand on the copy of an older SDC. The import
+# writes the port hold margin of flow/cts.mk into its SDC.
+$(RESULTS)/%.sdc: $(RESULTS)/%.odb ;
+
+$(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk flow/cts.mk))
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk flow/floorplan.tcl \
+  flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.mk \
+  flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place.mk))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
+  $(FUNC_SDC)))
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/route.mk))
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk))
 
 $(eval $(call stage,import,1_synth,do-yosys do-1_synth))
 $(eval $(call stage,floorplan,2_floorplan,do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
@@ -199,7 +207,8 @@ model:
 	$(PYTHON) -m pytest -q model
 
 # Every run of the testbench in the simulator, with the plusargs of the design
-# description; a run passes when its last line is BENCH PASS
+# description; a run passes when it exits with 0, so that no assertion of the
+# RTL failed, and its last line is BENCH PASS
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 BENCH_DIR  = $(BUILD)/bench
 BENCH_LIST = tb/files.f
@@ -208,7 +217,8 @@ bench: | $(BENCH_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	  $(call run_simulation,$(BENCH_LIST),sga_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.176) > $$log 2>&1; \
-	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
 $(BENCH_DIR):
@@ -218,11 +228,28 @@ $(BENCH_DIR):
 # Sign-off and CI
 # ==============================================================================
 
+include eco/eco.mk
+
+# The block that the sign-off, the own checks and the hand-off judge: the
+# ECO's (release 1.3), or with SIGNOFF_LEVEL=base the start (release 1.2)
+SIGNOFF_LEVEL ?= eco
+ifeq ($(SIGNOFF_LEVEL),base)
+SIGNOFF_CONFIG = signoff/orpharion_sga.toml
+FINAL_RESULT   = $(RESULTS)/6_final
+FINAL_DEF      = $(DEF_DIR)/6_final.def
+SIGNOFF_INPUTS = $(GDS) $(NETLIST)
+else
+SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
+FINAL_RESULT   = $(ECO_RESULTS)/6_final
+FINAL_DEF      = $(ECO_DEF)
+SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(GDS)
+endif
+
 include signoff/checks.mk
 include flow/handoff.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
-include eco/eco.mk
+include tests/order/order.mk
 
 .PHONY: signoff ci clean
 
@@ -232,9 +259,9 @@ include eco/eco.mk
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_CHECKS ?= own-checks
 
-signoff: $(GDS)
+signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run signoff/orpharion_sga.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -244,8 +271,8 @@ signoff: $(GDS)
 CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad
 
 .PHONY: ci-signoff
-ci-signoff:
-	signoff run signoff/orpharion_sga.toml --only lock,design,bench,coverage,mutants -j 8
+ci-signoff: $(ECO_JSON)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci:
 	@passed=0; failed=0; failures=""; \
