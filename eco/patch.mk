@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 START_NETLIST ?= $(RESULTS)/6_final.v
-ECO_PATCH      = $(ECO_BUILD)/patch
+ECO_PATCH_BASE = $(ECO_BUILD)/patch
 ECO_PATCH_RUN  = $(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --start $(START_NETLIST) --liberty $(EQUIV_LIBS)
 
 # ==============================================================================
@@ -13,12 +13,12 @@ ECO_PATCH_RUN  = $(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --start $(S
 # The patch is written only when the patched start equals the new netlist at
 # every endpoint, and it is deleted when any endpoint stays undecided
 .PHONY: eco-patch
-eco-patch: $(ECO_PATCH).txt
+eco-patch: $(ECO_PATCH_BASE).txt
 
-$(ECO_PATCH).txt: $(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py
-	$(ECO_PATCH_RUN) --out $(ECO_PATCH) --report $(ECO_PATCH)_report.json > $(ECO_PATCH).log 2>&1 \
-	  || { tail -40 $(ECO_PATCH).log; rm -f $(ECO_PATCH).json; exit 1; }
-	grep -E '^(patch|new against|  changed|patched start|PASS)' $(ECO_PATCH).log
+$(ECO_PATCH_BASE).txt: $(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py
+	$(ECO_PATCH_RUN) --out $(ECO_PATCH_BASE) --report $(ECO_PATCH_BASE)_report.json > $(ECO_PATCH_BASE).log 2>&1 \
+	  || { tail -40 $(ECO_PATCH_BASE).log; rm -f $(ECO_PATCH_BASE).json; exit 1; }
+	grep -E '^(patch|new against|  changed|patched start|PASS)' $(ECO_PATCH_BASE).log
 
 # ==============================================================================
 # Damaged patches
@@ -27,7 +27,7 @@ $(ECO_PATCH).txt: $(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py
 # The check must reject a patch that leaves one endpoint out, and one whose
 # first new cell has an input stuck at either constant
 ECO_BAD        = $(ECO_BUILD)/bad
-ECO_PATCH_FILE ?= $(ECO_PATCH).txt
+ECO_PATCH_FILE ?= $(ECO_PATCH_BASE).txt
 
 .PHONY: eco-patch-bad
 eco-patch-bad: $(ECO_PATCH_FILE)
