@@ -32,12 +32,12 @@ ECO_PATCH_FILE ?= $(ECO_PATCH_BASE).txt
 .PHONY: eco-patch-bad
 eco-patch-bad: $(ECO_PATCH_FILE)
 	mkdir -p $(ECO_BAD)
-	sed '0,/^reconnect /{/^reconnect /d}' $< > $(ECO_BAD)/missing.txt
-	sed "0,/^connect /s/^\(connect [^ ]* [^ ]*\) .*/\1 1'b0/" $< > $(ECO_BAD)/stuck0.txt
-	sed "0,/^connect /s/^\(connect [^ ]* [^ ]*\) .*/\1 1'b1/" $< > $(ECO_BAD)/stuck1.txt
+	sed '0,/^end /{/^end /d}' $< > $(ECO_BAD)/missing.txt
+	sed "0,/^pin /s/^\(pin [^ ]* [^ ]*\) .*/\1 1'b0/" $< > $(ECO_BAD)/stuck0.txt
+	sed "0,/^pin /s/^\(pin [^ ]* [^ ]*\) .*/\1 1'b1/" $< > $(ECO_BAD)/stuck1.txt
 	@for damage in missing stuck0 stuck1; do \
 	  if $(ECO_PATCH_RUN) --check $(ECO_BAD)/$$damage.txt > $(ECO_BAD)/$$damage.log 2>&1; then \
 	    echo "FAIL the check passed the damaged patch $$damage"; exit 1; fi; \
-	  grep -m1 -E '^  differs after patch|^FAIL (patch|nets|reconnection|connection)' $(ECO_BAD)/$$damage.log \
+	  grep -m1 -E '^  differs after patch|^FAIL (patch|nets)' $(ECO_BAD)/$$damage.log \
 	    | sed "s/^ */$$damage: /" || { echo "FAIL the damaged patch $$damage was not found to differ"; exit 1; }; \
 	done

@@ -790,25 +790,24 @@ class Patch:
 
     def write(self, prefix):
         with open(prefix + ".txt", "w") as handle:
-            handle.write("# ECO patch: cell NAME MASTER, connect CELL PIN NET, "
-                         "reconnect INSTANCE PIN NET, remove INSTANCE\n")
+            handle.write("# cell NAME MASTER, pin CELL PIN NET, end INSTANCE PIN NET; "
+                         "start cells left without loads are listed as dead\n")
             for note in self.notes:
                 handle.write("# %s\n" % note)
             for name, master in self.cells:
                 handle.write("cell %s %s\n" % (name, master))
             for cell, pin, net in self.connections:
-                handle.write("connect %s %s %s\n" % (cell, pin, tcl_word(net)))
+                handle.write("pin %s %s %s\n" % (cell, pin, tcl_word(net)))
             for instance, pin, net in self.reconnections:
-                handle.write("reconnect %s %s %s\n" % (tcl_word(instance), pin, tcl_word(net)))
+                handle.write("end %s %s %s\n" % (tcl_word(instance), pin, tcl_word(net)))
             for instance in self.removals:
-                handle.write("remove %s\n" % tcl_word(instance))
+                handle.write("# dead %s\n" % tcl_word(instance))
         with open(prefix + ".json", "w") as handle:
             json.dump({"cells": [{"name": name, "master": master} for name, master in self.cells],
-                       "connections": [{"cell": cell, "pin": pin, "net": net}
-                                       for cell, pin, net in self.connections],
-                       "reconnections": [{"instance": instance, "pin": pin, "net": net}
-                                         for instance, pin, net in self.reconnections],
-                       "removals": self.removals}, handle, indent=2)
+                       "pins": [{"cell": cell, "pin": pin, "net": net} for cell, pin, net in self.connections],
+                       "ends": [{"instance": instance, "pin": pin, "net": net}
+                                for instance, pin, net in self.reconnections],
+                       "dead": self.removals}, handle, indent=2)
             handle.write("\n")
 
     @staticmethod
@@ -817,16 +816,16 @@ class Patch:
         with open(path) as handle:
             for line in handle:
                 words = tcl_split(line)
-                if not words or words[0].startswith("#"):
+                if words[:2] == ["#", "dead"]:
+                    patch.removals.append(words[2])
+                elif not words or words[0].startswith("#"):
                     continue
-                if words[0] == "cell":
+                elif words[0] == "cell":
                     patch.cells.append((words[1], words[2]))
-                elif words[0] == "connect":
+                elif words[0] == "pin":
                     patch.connections.append((words[1], words[2], words[3]))
-                elif words[0] == "reconnect":
+                elif words[0] == "end":
                     patch.reconnections.append((words[1], words[2], words[3]))
-                elif words[0] == "remove":
-                    patch.removals.append(words[1])
                 else:
                     raise SystemExit("FAIL unknown patch line: %s" % line.strip())
         return patch
@@ -944,11 +943,11 @@ def apply(netlist, patch):
         patched.instances[name] = Instance(name, master, {})
     for cell, pin, net in patch.connections:
         if cell not in patched.instances:
-            raise SystemExit("FAIL connection to unknown patch cell %s" % cell)
+            raise SystemExit("FAIL patch pin on unknown cell %s" % cell)
         patched.instances[cell].pins[pin] = net
     for instance, pin, net in patch.reconnections:
         if instance not in patched.instances or pin not in patched.instances[instance].pins:
-            raise SystemExit("FAIL reconnection of unknown pin %s/%s" % (instance, pin))
+            raise SystemExit("FAIL patch end on unknown pin %s/%s" % (instance, pin))
         patched.instances[instance].pins[pin] = net
     for instance in patch.removals:
         if instance not in patched.instances:
