@@ -229,6 +229,7 @@ $(BENCH_DIR):
 # ==============================================================================
 
 include eco/eco.mk
+include eco/patch.mk
 
 # The block that the sign-off, the own checks and the hand-off judge: the
 # ECO's (release 1.3), or with SIGNOFF_LEVEL=base the start (release 1.2)

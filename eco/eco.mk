@@ -77,6 +77,9 @@ ECO_GDS     = $(ECO_RESULTS)/6_final.gds
 ECO_DEF     = $(ECO_BUILD)/def/6_final.def
 ECO_ORFS    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
+# The finish stage writes the start's netlist beside its database
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
+
 $(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_PATCH) eco/apply_patch.tcl \
   flow/config.mk flow/route.mk))
 
