@@ -148,7 +148,6 @@ foreach name $cells {
 }
 
 # Output pins first, so that every new net has its driver
-set start_reads {}
 foreach name $cells {
   set inst [$block findInst $name]
   foreach item [dict get $cell_pins $name] {
@@ -161,15 +160,29 @@ foreach name $cells {
       set net [net_of $net_name]
       $iterm connect $net
       touch $net
-    } elseif {[dict exists $new_nets $net_name] || [lsearch -exact $cells $net_name] >= 0} {
-      $iterm connect [net_of $net_name]
-    } else {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} {
-        set net [net_of $net_name]
-      }
-      lappend start_reads [list $iterm $net]
     }
+  }
+}
+
+# Inputs on new nets now, on start nets once the new cells have places
+set start_reads {}
+foreach name $cells {
+  set inst [$block findInst $name]
+  foreach item [dict get $cell_pins $name] {
+    lassign $item pin_name net_name
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $new_nets $net_name]} {
+      $iterm connect [dict get $new_nets $net_name]
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "patch net $net_name is neither new nor in the start"
+    }
+    lappend start_reads [list $iterm $net]
   }
 }
 foreach item $ends {
