@@ -75,10 +75,7 @@
       "+test=framing",
       "+test=columns",
       "+test=cases",
-      "+test=pairwait",
-      "+test=short_reset",
-      "+test=held_reset",
-      "+test=dropped"
+      "+test=pairwait"
     ]
   },
   "spec": "doc/specification.rst",

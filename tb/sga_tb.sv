@@ -1135,7 +1135,7 @@ module sga_tb;
     sga_frame frames [3];
     real      phases [3];
     int       targets [3];
-    watchdog_ns = 60000.0;
+    watchdog_ns = 100000.0;
     start_up();
     configure(1, 2);
     phases  = '{0.15, 0.5, 0.85};
@@ -1207,6 +1207,14 @@ module sga_tb;
     wait_frame(next, 10000);
     test_mode = 1'b0;
     wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after the test_mode reset");
+
+    // An idle reset of six edges comes first, so that the one-edge pulses
+    // start from the state of a fresh start. After a complete frame the flops
+    // that a pulse can miss may already hold their reset values, which hides
+    // the miss.
+    core_reset_pulse(0.5, 6, null);
+    one_edge_idle_resets();
+    one_edge_held_resets();
   endtask
 
   // hresetn falls 0.4 of a period after an edge E0 and rises five edges
@@ -1690,6 +1698,9 @@ module sga_tb;
                   IRQ_SCORE_FRAMING | IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE,
                   "SCORE_FRAMING after a one-pixel frame");
     wait_register(REG_FRAME_COUNT, 32'd9, 32'hFFFF, "FRAME_COUNT after the one-pixel frame");
+
+    // Weight frame stopped in line 1
+    weights_stopped_in_line_1(32'd9);
   endtask
 
   task automatic run_columns();
@@ -1986,6 +1997,10 @@ module sga_tb;
       fail("too few latency checks of a kind");
   endtask
 
+  // ===========================================================================
+  // Phases of the core_reset and framing runs
+  // ===========================================================================
+
   // One-edge pulse with the next frame offered from E3. Every output beat
   // after the pulse must belong to that frame, and it must be exact.
   task automatic short_pulse(sga_frame next);
@@ -1998,13 +2013,10 @@ module sga_tb;
                      disp_total - beats_before, next.output_beats(), next.name));
   endtask
 
-  task automatic run_short_reset();
+  task automatic one_edge_idle_resets();
     localparam int HOLDS [2] = '{34, 100};
     sga_frame cut;
     sga_frame next;
-    watchdog_ns = 40000.0;
-    start_up();
-    configure(1, 2);
     first_watch = 1;
 
     // The score link stops in front of a pixel, and the pulse comes once the
@@ -2032,13 +2044,10 @@ module sga_tb;
     first_watch = 0;
   endtask
 
-  task automatic run_held_reset();
+  task automatic one_edge_held_resets();
     sga_frame cut;
     sga_frame next;
     longint   taken;
-    watchdog_ns = 40000.0;
-    start_up();
-    configure(1, 2);
     first_watch = 1;
 
     // disp_ready held low from the start, so the frame's first beat stays in
@@ -2078,13 +2087,11 @@ module sga_tb;
   // The weights of the first frame stop in line 1, so its scores wait there
   // until the next frame's first weight beat abandons the weight frame. The
   // score frame is then dropped after line 0, and the next frame pairs.
-  task automatic run_dropped();
+  task automatic weights_stopped_in_line_1(logic [31:0] frames_before);
     localparam int WEIGHT_STOP = 1000;
     sga_frame stopped;
     sga_frame next;
-    watchdog_ns = 30000.0;
-    start_up();
-    configure(1, 2);
+    longint   weights_before;
     reg_write(REG_IRQ_STATUS, 32'hF);
     stopped = image_frame("dropped_stopped", 0, 1, 1, 2, 32'hD30);
     next    = image_frame("dropped_next", 1, 1, 1, 2, 32'hD31);
@@ -2092,8 +2099,9 @@ module sga_tb;
     stopped.whole_pixels = 1;
     stopped.minimum      = LINE_OUTPUTS * stopped.beats_per_pixel();
     stopped.weight_limit = WEIGHT_STOP;
+    weights_before = weight_total;
     send(stopped);
-    while (weight_total < WEIGHT_STOP)
+    while (weight_total - weights_before < WEIGHT_STOP)
       @(negedge clk);
     repeat (3000) @(negedge clk);
     if (stopped.received != stopped.minimum || score_current != stopped)
@@ -2106,7 +2114,7 @@ module sga_tb;
                      stopped.name, stopped.received, stopped.minimum));
     wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE, 32'hF,
                   "WEIGHT_FRAMING and FRAME_DROPPED after the weights stopped in line 1");
-    wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT after the dropped frame");
+    wait_register(REG_FRAME_COUNT, frames_before + 1, 32'hFFFF, "FRAME_COUNT after the dropped frame");
   endtask
 
   // ===========================================================================
@@ -2123,22 +2131,19 @@ module sga_tb;
                    test_name, run_seed, core_period, LANES));
 
     case (test_name)
-      "workload":    run_workload();
-      "nearfield":   run_nearfield();
-      "idle":        run_idle();
-      "stalls":      run_stalls();
-      "dchange":     run_dchange();
-      "core_reset":  run_core_reset();
-      "fab_reset":   run_fab_reset();
-      "regs":        run_regs();
-      "framing":     run_framing();
-      "columns":     run_columns();
-      "cases":       run_cases();
-      "pairwait":    run_pairwait();
-      "short_reset": run_short_reset();
-      "held_reset":  run_held_reset();
-      "dropped":     run_dropped();
-      default:       fail($sformatf("unknown run %s", test_name));
+      "workload":   run_workload();
+      "nearfield":  run_nearfield();
+      "idle":       run_idle();
+      "stalls":     run_stalls();
+      "dchange":    run_dchange();
+      "core_reset": run_core_reset();
+      "fab_reset":  run_fab_reset();
+      "regs":       run_regs();
+      "framing":    run_framing();
+      "columns":    run_columns();
+      "cases":      run_cases();
+      "pairwait":   run_pairwait();
+      default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
     sb.finish();
