@@ -24,4 +24,5 @@ gds   = "build/flow/orfs/results/asap7/orpharion_sga/eco/6_final.gds"
 [frozen]
 start  = "build/flow/def/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO on the routed block of release 1.2: only the patch's cells are added, and only the cells that it leaves without a load are removed"
+except = ["_057839_", "_057848_", "_057983_", "_090368_", "_090808_", "_090809_", "rebuffer4277", "rebuffer4301"]
+reason = "functional ECO on the routed block of release 1.2: the patch adds its cells in free sites and moves no start cell; the cells excepted from placement are removed because the patch leaves them without a load (the inverters that drove the old enables of the unit gates of the merge unit, the sequencer and the weight rows, the last repair inverters of the upper engines' and the state unit's enables, and the three gates of the old D logic of the merge unit's output flops)"
