@@ -108,3 +108,25 @@ eco: $(ECO_GDS) $(ECO_DEF)
 
 .PHONY: eco-layout
 eco-layout: $(ECO_RESULTS)/5_route.odb
+
+# ==============================================================================
+# Slack of the changed endpoints
+# ==============================================================================
+
+# The patch's endpoints in the start and in the ECO's block, with the final
+# extraction, at the slow and the fast corner, each in a session of its own
+ECO_PATH_CORNERS = SS FF
+
+.PHONY: eco-paths
+eco-paths: $(ECO_DEF) $(ECO_ODB) $(DEF_DIR)/6_final.def $(ECO_PATCH)
+	@for corner in $(ECO_PATH_CORNERS); do \
+	  for level in start eco; do \
+	    if [ $$level = start ]; then def=$(DEF_DIR)/6_final.def; spef=$(RESULTS)/6_final.spef; \
+	    else def=$(ECO_DEF); spef=$(ECO_RESULTS)/6_final.spef; fi; \
+	    DEF=$$def SPEF=$$spef SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" PATCH=$(ECO_PATCH) CORNER=$$corner \
+	      LIBS="$$(if [ $$corner = SS ]; then echo '$(call check_libs,SS)'; else echo '$(call check_libs,FF)'; fi)" \
+	      $(OPENROAD) -exit -no_init -no_splash eco/report_paths.tcl > $(ECO_BUILD)/paths_$${level}_$$corner.txt 2>&1 \
+	      || { tail -20 $(ECO_BUILD)/paths_$${level}_$$corner.txt; exit 1; }; \
+	    sed -n "s/^PATHS /$$level /p" $(ECO_BUILD)/paths_$${level}_$$corner.txt; \
+	  done; \
+	done

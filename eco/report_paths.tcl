@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# report_paths.tcl    Slack of the ECO's endpoints at one corner
+# ------------------------------------------------------------------------------
+
+# DEF, SPEF, SDC, LEFS, LIBS, PATCH and CORNER come from the environment.
+# Each corner is timed in a session of its own.
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Endpoints
+# ==============================================================================
+
+set ends {}
+set handle [open $::env(PATCH)]
+while {[gets $handle line] >= 0} {
+  if {[lindex $line 0] in {end reconnect}} {
+    lappend ends "[lindex $line 1]/[lindex $line 2]"
+  }
+}
+close $handle
+if {[llength $ends] == 0} {
+  error "no endpoint in $::env(PATCH)"
+}
+
+puts "PATHS $::env(CORNER) setup WNS [format %.1f [worst_slack -max]] ps hold WNS [format %.1f [worst_slack -min]] ps"
+foreach name $ends {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  puts "PATHS $::env(CORNER) $name setup [format %.1f [get_property $pin slack_max]] ps hold [format %.1f [get_property $pin slack_min]] ps"
+}
+foreach name $ends {
+  report_checks -to [get_pins [string map {[ \\[ ] \\]} $name]] -path_delay max -fields {slew cap} -digits 1
+}
