@@ -984,3 +984,25 @@ changes after it, each measured on the routed block: root gates of their
 own for the stores and write buffers (62.86%), gates for the engines' and
 merge unit's control flops (62.16%), and near-field pixel pairing with the
 engines' own drain (59.88%).
+
+
+-------------
+ECO and start
+-------------
+
+Release 1.3 changes the RTL after sign-off, so the change is made as an ECO
+on the routed block of release 1.2. The frozen design stays as it is:
+``rtl/``, the constraints and the flow settings rebuild that block (``make
+start``), and two builds from scratch in two folders are identical to it.
+The RTL change is the patch ``eco/rtl.patch``, which make applies to a copy.
+The copy is synthesized, and ``scripts/eco_patch.py`` compares every
+endpoint of the start's routed netlist with the new netlist, copies each
+changed endpoint's logic back to the first start nets of the same function,
+and checks that the patched start equals the new netlist at every endpoint.
+``eco/apply_patch.tcl`` then adds the patch's cells in free sites next to
+their loads with every start cell locked, removes the cells that it leaves
+without a load, routes the touched nets again on an incremental global
+route, and hands the block to the flow's finish steps. The ECO has its own
+sign-off configuration with the same limits and a frozen table (ports,
+pins, pin order, outline, clock tree and placement kept). Run 10 records the
+patch and its figures.
