@@ -161,12 +161,6 @@ picture: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	  IMAGE=$(REPORT_DIR)/$(REPORT_STAGE).png $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
 
-# Picture of the routed design for the documents, at 0.45 um a pixel
-doc/layout.png: $(DEF_DIR)/6_final.def | $(REPORT_DIR)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.45 \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
-	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
-
 # ==============================================================================
 # Checks
 # ==============================================================================
@@ -251,6 +245,13 @@ include flow/handoff.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
 include tests/order/order.mk
+
+# Picture of the signed-off block for the documents, at 0.45 um a pixel
+doc/layout.png: $(FINAL_DEF) | $(REPORT_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.45 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
+
 
 .PHONY: signoff ci clean
 

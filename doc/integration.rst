@@ -187,7 +187,7 @@ net from the west edge to the east edge (Block Specification, section 15).
 The LEF check compares each pin shape with the DEF's M9 wires of its net;
 the shapes per net are given in section 9.
 
-The sign-off's static IR analysis (``signoff/orpharion_sga.toml``,
+The sign-off's static IR analysis (``signoff/orpharion_sga.common.toml``,
 ``[power] sources``) fed each rail at points on the M9 straps under a bump
 map. The feed points are given in the following table;
 ``scripts/bump_sources.py`` prints them from a routed DEF.
