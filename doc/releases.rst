@@ -155,3 +155,54 @@ measured build of the same flow inputs in run 09 had 1,198 hold buffers).
 Mutants 21 and 91, the state unit's write-order assertion, the one-edge
 core reset, DRC on sampled windows, typical-only RAM views and Liberty
 models without a shift mode stay open as in release 1.1.
+
+
+-----------
+Release 1.3
+-----------
+
+Release 1.3 fixes two functional faults of release 1.2 as an ECO on its
+signed-off routed block: a core reset of one ``clk`` edge now reaches every
+flop that has a reset, and the state unit's write-order assertion asserts
+the rule that the memory needs. The frozen design (``rtl/``, constraints and
+flow) is release 1.2's and rebuilds its routed block exactly (``make
+start``); the RTL change is ``eco/rtl.patch``, and ``make eco`` applies the
+derived patch to the start's database. Its sign-off configuration is
+``signoff/orpharion_sga_eco.toml``, with the locked limits and a frozen
+table. Run 10 records the faults, the fix, the start's repeat check and the
+figures. The following table names its commits.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    0482e87 (23 December 2026, 18:44 to 20:33)
+released                   RELEASE_COMMIT
+=========================  ==========================================
+
+Verdicts. ``make signoff`` on a clean clone of 0482e87 gave SIGNOFF PASS
+with 30 checks, the frozen and record checks among them, and all seven own
+checks passed. ``signoff run signoff/orpharion_sga_eco.toml --release`` on
+its routed block, with ``signoff/pending`` empty, gave SIGNOFF PASS with the release bars
+(19:36 to 20:22). ``make handoff`` and ``make check-handoff`` on the
+same clone wrote the 23 hand-off files (5.5 GB) and passed (20:36 to 20:47), each check also failing as it must on its bad input; the abstract LEF equals release 1.2's outside its obstructions (same size, pins and pin shapes; 54,359 OBS rectangles against 54,309, where the ECO rerouted nets), with 0 OBS shapes in the notch. CI (``.ci/run`` on a clean clone of 0482e87,
+empty HOME) passed in 15 minutes: 7 passed, 0 failed.
+
+Main figures. Setup slack +32.0 ps at SS, hold slack +11.6 ps at FF,
+core skew 38.7 ps (sign-off) and 40.3 ps (own check, SS), IR drop 1.47%,
+workload power 71.97 mW, standard-cell power 15.77 mW, idle 9.59% and
+near field 59.70% of full load, 55,366 placed cells, 49,851 synthesized
+cells (the sign-off's size check), frozen figures 12 cells added, 8
+removed, none resized or moved, 47 nets rerouted; coverage 99.76% of lines
+and 99.17% of branches, mutants 90% and 75% (control).
+
+The start's repeat check of run 10 found that the flow repeats exactly: the
+build of run 09 whose figures differed from release 1.2's had kept an old
+copy of the constraints in its placed stages, which the stamps now hash.
+
+Open points. Mutants 21 and 91 have no answer, and the new survivor 107 of
+release 1.3's draw (the weight rows' new reset term stuck at 1) is answered
+by reading only. The proofs of run 08 were not run again on the new RTL.
+The full flow from the new RTL was built once and not signed off. The
+placed count is 11% over the plan's 50,000. DRC on sampled windows,
+typical-only RAM views and Liberty models without a shift mode stay open as
+in release 1.2.

@@ -43,6 +43,12 @@ date   commit               stage                setup WNS        TNS  hold     
                             timing checks
 12-23  30e9b84, clean       GDS, whole sign-off  +33.9 ps         0    +11.6 ps  0         0        10,091 um2  release 1.2,
        clone                                                                                                    run 09
+12-23  df5b80a, patched     GDS, full flow       +21.1 ps (flow)  0    --        not kept  --       --          run 10
+       RTL, clean clone
+12-23  8b4f9d0              GDS, ECO, partial    +32.0 ps         0    +11.6 ps  --        --       10,091 um2  run 10
+                            sign-off
+12-23  0482e87, clean       GDS, ECO, whole      +32.0 ps         0    +11.6 ps  --        0        10,091 um2  release 1.3,
+       clone                sign-off                                                                            run 10
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -59,58 +65,72 @@ mutants of release 1.0. Run 09 traces the hold buffers to the scan order,
 predicts the power ratios without them and records the four layout changes
 of release 1.2; its builds renewed ``signoff.csv`` with ``--record`` on the
 placement, routing, power, slack, constrained and exceptions checks.
+Run 10 records the functional ECO of release 1.3, the start's repeat check
+and the full flow from the new RTL; ``signoff run
+signoff/orpharion_sga_eco.toml --record`` on the ECO's block of commit
+``8b4f9d0`` (placement, routing, power, slack, constrained and exceptions,
+then design, bench and size) wrote the rows of ``orpharion_sga-eco``. The
+rows of ``orpharion_sga`` stay those of run 09's build, which had kept old
+constraints in its placed stages (run 10).
 
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff`` on a clean clone of commit ``30e9b84``
-(23 December 2026, 11:52 to 13:35, eight jobs, release 1.2) are given
-below, followed by the summary of the project's own checks of the same run.
-Notes are left out.::
+The check lines of ``make signoff`` on a clean clone of commit ``0482e87``
+(23 December 2026, 18:44 to 20:33, eight jobs, release 1.3: the ECO's block
+against ``signoff/orpharion_sga_eco.toml``) are given below, followed by the
+summary of the project's own checks of the same run. Notes are left out.::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lock         1 of 1 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 56 s
-    PASS  size         2 of 2 items passed, 58 s
-    PASS  structure    7 of 7 items passed, 65 s
-    PASS  design       14 of 14 items passed, 89 s
-    PASS  grid         7 of 7 items passed, 94 s
-    PASS  crossings    6 of 6 items passed, 218 s
-    PASS  equiv        6 of 6 items passed, 352 s
-    PASS  lvs          7 of 7 items passed, 490 s
-    PASS  parasitics   3 of 3 items passed, 591 s
-    PASS  electrical   13 of 13 items passed, 591 s
-    PASS  corners      11 of 11 items passed, 592 s
-    PASS  slack        36 of 36 items passed, 595 s
-    PASS  bench        16 of 16 items passed, 616 s
-    PASS  macros       11 of 11 items passed, 876 s
-    PASS  coverage     3 of 3 items passed, 913 s
-    PASS  rtl          6 of 6 items passed, 1018 s
-    PASS  routing      6 of 6 items passed, 1432 s
-    PASS  exceptions   3 of 3 items passed, 1448 s
-    PASS  constrained  19 of 19 items passed, 1450 s
-    PASS  clocks       16 of 16 items passed, 1450 s
-    PASS  sdc          23 of 23 items passed, 1451 s
-    PASS  gatesim      24 of 24 items passed, 1732 s
-    PASS  power        4 of 4 items passed, 1916 s
-    PASS  ir           2 of 2 items passed, 2340 s
-    PASS  drc          3 of 3 items passed, 2905 s
-    PASS  mutants      2 of 2 items passed, 2974 s
+    PASS  placement    4 of 4 items passed, 91 s
+    PASS  size         2 of 2 items passed, 95 s
+    PASS  structure    7 of 7 items passed, 113 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  crossings    6 of 6 items passed, 289 s
+    PASS  frozen       7 of 7 items passed, 307 s
+    PASS  parasitics   3 of 3 items passed, 362 s
+    PASS  electrical   13 of 13 items passed, 363 s
+    PASS  corners      11 of 11 items passed, 366 s
+    PASS  slack        36 of 36 items passed, 369 s
+    PASS  grid         7 of 7 items passed, 418 s
+    PASS  lvs          7 of 7 items passed, 569 s
+    PASS  equiv        6 of 6 items passed, 631 s
+    PASS  rtl          6 of 6 items passed, 702 s
+    PASS  bench        16 of 16 items passed, 790 s
+    PASS  constrained  19 of 19 items passed, 1003 s
+    PASS  exceptions   3 of 3 items passed, 1003 s
+    PASS  clocks       16 of 16 items passed, 1004 s
+    PASS  sdc          23 of 23 items passed, 1004 s
+    PASS  macros       11 of 11 items passed, 1051 s
+    PASS  power        4 of 4 items passed, 1201 s
+    PASS  coverage     3 of 3 items passed, 1226 s
+    PASS  routing      6 of 6 items passed, 1307 s
+    PASS  gatesim      24 of 24 items passed, 1524 s
+    PASS  ir           2 of 2 items passed, 1620 s
+    PASS  drc          3 of 3 items passed, 2219 s
+    PASS  mutants      2 of 2 items passed, 2306 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS orpharion_sga-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  scan_shift      scan_chains_shifted 16                            38 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           15 s
+    PASS  l_utilization   l_utilization_pct 52.73                            9 s
+    PASS  core_skew       core_skew_ps 40.3                                498 s
+    PASS  slvt_share      slvt_share_pct 0.68                               17 s
+    PASS  gated_flops     gated_flops_pct 99.63                             33 s
+    PASS  power_ratio     power_ratio_idle_pct 9.59 power_ratio_nearfield_pct 59.70    2930 s
 
 The summary of the own checks follows.::
 
-    PASS  scan_shift      scan_chains_shifted 16                            37 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           14 s
+    PASS  scan_shift      scan_chains_shifted 16                            38 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           15 s
     PASS  l_utilization   l_utilization_pct 52.73                            9 s
-    PASS  core_skew       core_skew_ps 40.6                                418 s
-    PASS  slvt_share      slvt_share_pct 0.68                               12 s
-    PASS  gated_flops     gated_flops_pct 99.63                             21 s
-    PASS  power_ratio     power_ratio_idle_pct 9.59 power_ratio_nearfield_pct 59.70    2373 s
+    PASS  core_skew       core_skew_ps 40.3                                498 s
+    PASS  slvt_share      slvt_share_pct 0.68                               17 s
+    PASS  gated_flops     gated_flops_pct 99.63                             33 s
+    PASS  power_ratio     power_ratio_idle_pct 9.59 power_ratio_nearfield_pct 59.70    2930 s
     7 passed, 0 failed

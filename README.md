@@ -12,84 +12,95 @@ placed cells and ten SRAM macros inside an L-shaped outline.
 
 ## Targets and results
 
-Figures from `make signoff` on a clean clone of commit 30e9b84 on 23 December 2026 (11:52
-to 13:35, release 1.2): the whole sign-off gave SIGNOFF PASS with 29 checks, the record
-check among them, and the project's own checks all passed. The RTL and the bench are those
-of release 1.1; the layout flow orders the scan chains by clock gate, settles the SRAM
-clock taps, moves clock gates to the top of their buffer chains and repairs hold with
-12 ps inside the block and 20 ps at the ports (run 09). The layout picture is of the same
+Figures from `make signoff` on a clean clone of commit 0482e87 on 23 December 2026 (18:44
+to 20:33, release 1.3): the whole sign-off of the ECO's block gave SIGNOFF PASS with 30
+checks, the frozen and record checks among them, and the project's own checks all passed.
+Release 1.3 is release 1.2's routed block with a functional ECO that fixes a one-edge core
+reset and the state unit's write-order assertion (run 10). The layout picture is of the same
 block, and runs/README.rst holds the report lines. Figures that rest on the SRAM timing or
 power are estimates, because the macros have typical-corner views only.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +33.9 ps (SS), +207 ps (TT) | met |
+| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +32.0 ps (SS), +207 ps (TT) | met |
 | fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +958 ps at SS) | met |
 | hold, both modes, every corner | not negative | +11.6 ps (FF), +27.4 ps (SS) | met |
-| core skew | 80 ps | 38.7 ps (sign-off), 40.6 ps over the registers (own check, SS) | met |
+| clock gating checks of the ECO's enables | not negative, SS with OCV and uncertainty | worst +278.4 ps setup (SS), +31.6 ps hold of a changed endpoint (FF), `make eco-paths` (run 10) | met |
+| core skew | 80 ps | 38.7 ps (sign-off), 40.3 ps over the registers (own check, SS) | met |
 | clock slew at registers | 60 ps (typical) | 26.6 ps | met |
 | throughput | 66.4 M strip pixels/s | 77.3 (bench workload run) | met |
-| cells | about 50,000 placed, at most 100,000 | 49,950 synthesized; 55,362 placed, of them 1,264 hold, 2,676 repair and port and 1,387 clock-tree buffers | met (11% over the plan, run 09) |
+| cells | about 50,000 placed, at most 100,000 | 49,851 synthesized (the sign-off's size check); 55,366 placed | met (11% over the plan, run 09) |
 | outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | met |
-| starting utilization over the L | 52% | 52.73% after global placement (own check) | met |
+| starting utilization over the L | 52% | 52.73% after global placement of the start (own check) | met |
 | SLVT share | at most 28% | 0.68% (own check, final DEF) | met |
 | gated flops | at least 90% | 99.63% of 15,538 (own check, final netlist) | met |
 | static IR drop | 2.5% per rail | 1.47% (worst rail) | met |
 | DRC | no class beyond a stock block | none (124 of 620 windows) | met |
 | LVS, routing | clean | clean, 0 router violations | met |
+| frozen start | ports, pins, pin order, outline, clock tree, placement of release 1.2 | unchanged; 12 cells added, 8 removed (excepted), 0 resized or moved, 47 nets rerouted | met |
 | power, workload | (recorded) | 71.97 mW, 56.27 mW of it in the RAMs (estimate) | recorded |
 | idle power | at most 15% of full load | 9.59% (1.51 of 15.77 mW standard-cell power) | met |
 | near-field power | at most 60% of full load | 59.70% (9.41 of 15.77 mW) | met |
 | scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | met |
 | control outputs after reset | never unknown | 0 unknown (own check) | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.15% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 86.7%, 80%; of the 8 survivors 6 answered by proofs, 2 open (run 08) | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | met |
+| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 (run 10) | met |
 
 
 ## Status
 
-The block is signed off at commit 30e9b84 (release 1.2): `make signoff` from a clean clone
-gave SIGNOFF PASS with 29 checks and every own check passed, and the release bars passed on
-its routed block. Release 1.2 keeps the RTL, the bench and the constraints of release 1.1
-for sign-off, and recovers area and power in the layout (run 09): the scan chains are
-ordered by clock gate, the SRAM clock taps are settled within 8 ps of their lead, clock
-gates move to the top of the buffer chains that the tree builder puts in front of them, and
-hold is repaired with 12 ps inside the block and 20 ps at the ports. Hold buffers fell from
-10,868 to 1,264, placed cells from 64,793 to 55,362 and standard-cell power at full load
-from 16.29 to 15.77 mW. The near-field ratio is 59.70%, 0.30 points under its limit; three
-RTL changes after the RTL freeze (commit 14e9d32) had closed it, each with the power_ratio
-report as its reason (run 05). Any change of the layout or the RTL must measure the ratio
-again.
+The block is signed off at commit 0482e87 (release 1.3): `make signoff` from a clean clone
+gave SIGNOFF PASS for the ECO's block and every own check passed, and the release bars
+passed on its routed block. Release 1.3 fixes two faults of release 1.2 as a functional ECO
+on its signed-off routed block (run 10). A core reset of one `clk` edge now reaches every
+flop that has a reset: the unit gates of the sequencer, the weight rows, the engines and the
+state unit take the logic stage of the reset in their enables, the merge unit's gate the
+port stage, and both stages clear the merge unit's output flops, so that a beat held before
+the reset is not presented again. `rst_n` therefore needs one edge, in `test_mode` too, and
+`hresetn` keeps two because of the bus handshake. The state unit's write-order assertion
+`g_order` now asserts the rule that the memory needs and holds on the dropped-frame case of
+run 08; `make order-check-bad` shows it firing on writes that overtake their readers.
+
+The frozen design is release 1.2: `rtl/`, the constraints and the flow rebuild its routed
+block (`make start`), and two builds from scratch are identical to it. The RTL change is the
+patch eco/rtl.patch (six files, 58 lines added and 26 removed without comments, most of them
+the assertion's bookkeeping), which make applies to a copy. `make eco-patch` derives the
+layout patch from the copy's synthesis (11 changed endpoints, 12 cells), and `make eco`
+applies it to the start's routed database with every start cell locked. The frozen check of
+the sign-off kept ports, pins, pin order, outline, clock tree and placement, with the eight
+removed cells excepted. Setup slack at SS went from +33.9 to +32.0 ps, because the port
+budget of `rst_n` follows the latest clock arrival at the port registers, which rose by 1.9 ps;
+hold, power and area are unchanged within 0.1%.
 
 Open and weak points:
 
-- The placed count, 55,362 cells, is 11% over the plan's 50,000: 2,428 setup and slew
-  repair, 1,387 clock-tree, 1,264 hold and 248 port buffers besides 49,672 synthesized cells
-  (run 09). The tree builder made 186 more clock buffers than for release 1.1, for a cause
-  not found; a leaf-aware chain order after the tree and cloned clock gates were not tried.
-- Setup slack fell from +52.6 to +33.9 ps at SS and core skew rose from 20.9 to 38.7 ps
-  (sign-off); the worst setup path is the `rst_n` bound to the first core reset synchronizer
-  stage through its hold buffers. The internal hold margin of 12 ps left +11.6 ps at FF.
-- The clean clone's block differs a little from the build of the same flow inputs measured
-  in run 09 (1,264 against 1,198 hold buffers, setup +33.9 against +34.9 ps): the flow does
-  not repeat exactly between build folders.
-- Two mutants survive with no answer (run 08): the weight RAM's write enable stuck at 1
-  (a probe that no word is read twice gave no verdict in 1,800 s, and a search by
-  simulation found no such read) and `b_valid` of the up engine stuck at 1 (a cut-down proof
-  still shows differences that start at one-edge core resets). The six others are answered
-  by proofs (`make mutant-proofs`, `make links-proofs`); the proof of the
-  configuration receiver's acknowledge term holds at the specified clock periods only, and
-  that of `pair_ok` rests on a proved probe and a reading of the code.
-- The write-order assertion of the state unit (`g_order` in `sga_state`) fires on a legal
-  sequence, a frame dropped after the last pixel of a line that writes state and followed by
-  a frame that pairs, while the output stays exact (run 08). Any run with that case fails in
-  RTL simulation. The assertion and a run that holds the case wait for the next RTL change.
-- A core reset of one `clk` edge leaves an idle merge unit unreset; the Orpharion-SGA
-  Interface Specification now asks for two edges, as for `hresetn`.
+- Mutant 91 (`b_valid` of the up engine stuck at 1) has no answer: the cut-down proof on the
+  release 1.3 RTL ended with no verdict after 2,400 s. Mutant 21 (the weight RAM's write
+  enable stuck at 1) is open as before (run 08). The six other survivors of release 1.2 are
+  answered by proofs (`make mutant-proofs`, `make links-proofs`), which were not run again on
+  the release 1.3 RTL.
+- The mutation check of release 1.3 draws other mutants in the changed files. Its survivor
+  107, the weight rows' new reset term stuck at 1, keeps that unit gate open in every cycle;
+  it has no proof and no test and is answered by reading only.
+- The one-edge core reset is held by phases of the core_reset run. With the merge unit idle
+  the unreset flops do not show at the ports (an idle merge unit always shows `disp_first` 0),
+  so on release 1.2 those phases fail on the state unit's write-order assertion, not at the
+  ports; the held-beat phase fails at the ports. After a pulse of one or two edges the links
+  can still take a beat up to E2, which is then lost (Interface Specification, section 10).
+- The write-order assertion does not see a write that lands after its line has ended, nor a
+  read that overtakes its write.
+- The full flow from the release 1.3 RTL (not signed off) has setup +21.1 ps and hold
+  +11.1 ps in the flow's report and 55,278 placed cells; the next full release starts there.
+- The placed count, 55,366 cells, is 11% over the plan's 50,000 (run 09). The tree builder
+  made 186 more clock buffers for release 1.2 than for release 1.1, for a cause not found; a
+  leaf-aware chain order after the tree and cloned clock gates were not tried.
+- The worst setup path is the `rst_n` bound to the first core reset synchronizer stage
+  through its hold buffers, and core skew is 38.7 ps (sign-off).
+- The sign-off record's rows of the start's configuration (`orpharion_sga` in
+  runs/signoff.csv) come from the run 09 build that kept old constraints, not from the clean
+  clone of release 1.2; they were not renewed, since the start is not signed off again.
 - DRC is judged on the deck's sampled windows (124 of 620) only.
-- RAM timing and power are typical-only estimates; the worst setup slack into a RAM at SS is
-  +670 ps (write data of `u_state.u_ram_ur0`), so the 72 to 104 ps clock lead of the RAMs
-  at the slow corner costs the RAM inputs no margin that binds (run 01).
+- RAM timing and power are typical-only estimates (run 01).
 - The Liberty models omit the cross-clock exceptions, which the hand-off SDC carries, and
   there is no shift-mode model.
 
@@ -104,16 +115,21 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.0 | bbafbb9 (repeated on f4bb185) | ecc995c | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
+| 1.3 | 0482e87 | RELEASE_COMMIT | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
 
-Release 1.2 recovers area and power in the layout (run 09); its RTL, bench and signed-off
-constraints equal release 1.1's. It was run on a clean clone of commit 30e9b84: `make
-signoff` (11:52 to 13:35) gave the figures above, and `signoff run
-signoff/orpharion_sga.toml --release` on its routed block, with signoff/pending empty, gave
-SIGNOFF PASS with the release bars (12:14 to 12:48); and `make handoff` with `make
-check-handoff` wrote the 23 hand-off files (5.5 GB) and passed (14:34 to 14:47). The commits after 30e9b84 change
-only the documents and the layout picture. CI (.ci/run on a clean clone of commit 30e9b84,
-empty HOME) passed in 14 minutes: 7 passed, 0 failed. Release 1.1 added the pairwait run,
-the proofs of six surviving mutants and runs 07 and 08.
+Release 1.3 is release 1.2's routed block with the functional ECO of run 10. It was run on a
+clean clone of commit 0482e87: `make signoff` (18:44 to 20:33) gave the figures above,
+`signoff run signoff/orpharion_sga_eco.toml --release` on its routed block, with
+signoff/pending empty, gave SIGNOFF PASS with the release bars (19:36 to 20:22), and `make handoff` with
+`make check-handoff` wrote the 23 hand-off files (5.5 GB) and passed (20:36 to 20:47), each check also failing as it must on its bad input; the abstract LEF equals release 1.2's outside its obstructions (same size, pins and pin shapes; 54,359 OBS rectangles against 54,309, where the ECO rerouted nets), with 0 OBS shapes in the notch. The commits after 0482e87 change only the documents, the
+layout picture and the picture's make rule. CI (.ci/run on a clean clone of commit 0482e87, empty HOME) passed in
+15 minutes: 7 passed, 0 failed. Release 1.2 recovers area and power in the layout (run 09);
+release 1.1 added the pairwait run, the proofs of six surviving mutants and runs 07 and 08.
+
+Release 1.2's routed block is rebuilt by `make start` from any later commit, since `rtl/`, the
+constraints and the flow stay as they were, and `SIGNOFF_LEVEL=base` points the sign-off and
+the own checks at it; the bench of release 1.3 fails its RTL, which has the faults of run 10.
+Release 1.3 is rebuilt and judged by `make signoff`.
 
 
 ## Building and testing
@@ -123,14 +139,24 @@ The test command, which CI runs on a clean checkout, is
     bash .ci/run
 
 It installs what it uses and runs `make ci`: the sign-off lock, design, bench, coverage and
-mutant checks, the reference model's tests, the flow through global placement with its guard,
-the equivalence proof of that placement's netlist against the RTL, the early sign-off on the
+mutant checks on the release 1.3 RTL, the reference model's tests, the flow through global placement with its guard,
+the equivalence proof of that placement's netlist against the frozen RTL, the early sign-off on the
 placed design, and the floorplan checker with its deliberately damaged input.
 
-`make signoff` rebuilds the block from the RTL to GDS and runs the whole sign-off and the
-project's own checks (outside CI). `make own-checks` runs the project's checks alone on the
-routed block and writes build/checks/summary.txt; they take about 16 minutes, most of it in
-the gate-level bench runs for power.
+`make signoff` rebuilds release 1.3 from a clean checkout and runs the whole sign-off of the
+ECO's block (`signoff/orpharion_sga_eco.toml`) and the project's own checks on it (outside
+CI). It builds, in order: the start, which is release 1.2's routed block (`make start`: the
+RTL in `rtl/`, the constraints and the flow as committed; release 1.2 was released at
+commit dc8ba64); the patched copy of the RTL and its synthesis (`make eco-rtl`, `make
+eco-synth`); the layout patch (`make eco-patch`); and the ECO on the start's database with
+the flow's finish steps (`make eco`). `make own-checks` runs the project's checks alone on the
+ECO's block and writes build/checks/summary.txt; they take about 50 minutes, most of it in
+the gate-level bench runs for power. `SIGNOFF_LEVEL=base` points the sign-off, the own
+checks and the hand-off at the start instead, with `signoff/orpharion_sga.toml`. `make eco-paths` times the patch's endpoints in the start
+and in the ECO's block, `make eco-patch-bad` shows the patch check rejecting damaged patches,
+and `make order-check` and `make order-check-bad` run the state unit's write-order
+assertion on the dropped-frame case and on writes that overtake their readers (Test Plan,
+section State write order).
 
 `make -j4 mutant-proofs` and `make links-proofs` prove surviving mutants of the mutation
 check equal to the RTL, and `make mutant-proofs-bad` and `make links-proofs-bad` show each
@@ -168,6 +194,7 @@ layout, simulation and equivalence tools listed with their versions in
 | constraints/ | functional and shift-mode SDC |
 | flow/ | flow settings and layout scripts (floorplan, macros, pins, grid, scan, clock tree, repair) |
 | tools/ | everything that names the build tools |
-| signoff/ | sign-off configuration, the locked limits, the pending list and the project's own checks |
+| eco/ | the ECO of release 1.3: RTL patch, layout stage, endpoint timing and their make targets |
+| signoff/ | sign-off configurations (release 1.3 and the start), the locked limits, the pending list and the project's own checks |
 | doc/ | specification, interface and integration specifications, review table, release notes |
 | runs/ | table of the runs and records of the runs that decided something |
