@@ -176,7 +176,7 @@ figures. The following table names its commits.
 item                       commit
 =========================  ==========================================
 figures                    0482e87 (23 December 2026, 18:44 to 20:33)
-released                   RELEASE_COMMIT
+released                   cfe2402
 =========================  ==========================================
 
 Verdicts. ``make signoff`` on a clean clone of 0482e87 gave SIGNOFF PASS

@@ -115,7 +115,7 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.0 | bbafbb9 (repeated on f4bb185) | ecc995c | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
-| 1.3 | 0482e87 | RELEASE_COMMIT | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
+| 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
 
 Release 1.3 is release 1.2's routed block with the functional ECO of run 10. It was run on a
 clean clone of commit 0482e87: `make signoff` (18:44 to 20:33) gave the figures above,
