@@ -7,7 +7,12 @@
 # Clocks
 # ==============================================================================
 
+# The speed grade sets the core period (CORE_PERIOD_PS). The crossings' and
+# the resets' bound below is one core period of the grade.
 set core_period 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 set fab_period  2500
 
 create_clock -name core_clk -period $core_period [get_ports clk]
@@ -131,7 +136,7 @@ set_input_delay  {*}$fab_ref  -min $in_min [get_ports hresetn]
 
 # rst_n and hresetn are asynchronous to both clocks and enter through their
 # reset synchronizers. The bound keeps the wire to the first stage short.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
   # Hold has no meaning on an asynchronous input. The layout keeps the check,
   # because the shift mode times the reset pins as test inputs.
@@ -141,9 +146,9 @@ if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
 # Every path between the two clocks ends in a two-flop synchronizer or in data
 # that the configuration handshake holds stable. One core period keeps the
 # held data settled before the synchronized request is seen.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Status snapshot and CONFIGURED level back to the fabric, bounded alike
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The clocks are asynchronous, so no hold relation exists across them
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Same for the paths back to the fabric

@@ -9,6 +9,12 @@
 
 set shift_period 10000
 
+# Crossings keep the functional bound of one core period of the speed grade
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 create_clock -name core_clk -period $shift_period [get_ports clk]
 create_clock -name fab_clk  -period $shift_period [get_ports hclk]
 
@@ -82,9 +88,9 @@ set_output_delay {*}$fab_ref -min 0    $fab_out
 
 # Chains never cross a domain. What remains between the clocks ends in a
 # synchronizer or held data, bounded as in the functional mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Paths back to the fabric, bounded alike
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The clocks are asynchronous, so no hold relation exists across them
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Same for the paths back to the fabric
