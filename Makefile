@@ -14,10 +14,33 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 OPENROAD  ?= openroad
 
 # ==============================================================================
+# Speed grade
+# ==============================================================================
+
+# Core clock in MHz. Each grade has its core period, its build folder, its
+# design description and its sign-off configuration; 850 MHz is the default.
+GRADE ?= 850
+GRADE_PERIOD_PS_850  = 1176
+GRADE_PERIOD_PS_1000 = 1000
+
+CORE_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
+ifeq ($(CORE_PERIOD_PS),)
+$(error no speed grade $(GRADE): the grades are 850 and 1000)
+endif
+export GRADE CORE_PERIOD_PS
+
+# ==============================================================================
 # Folders
 # ==============================================================================
 
+ifeq ($(GRADE),850)
 BUILD       = build
+DESIGN_JSON = design.json
+else
+BUILD       = build/g$(GRADE)
+DESIGN_JSON = $(BUILD)/design.json
+GRADE_JSON := $(shell mkdir -p $(BUILD) && python3 scripts/grade_design.py design.json $(CORE_PERIOD_PS) $(DESIGN_JSON))
+endif
 SYNTH_DIR   = $(BUILD)/synth
 FLOW_BUILD  = $(BUILD)/flow
 STAMPS      = $(FLOW_BUILD)/stamps
@@ -28,7 +51,6 @@ ORFS_WORK   = $(abspath $(FLOW_BUILD)/orfs)
 RESULTS     = $(ORFS_WORK)/results/asap7/orpharion_sga/base
 ORFS_LOGS   = $(ORFS_WORK)/logs/asap7/orpharion_sga/base
 
-DESIGN_JSON = design.json
 FUNC_SDC    = constraints/orpharion_sga_func.sdc
 SHIFT_SDC   = constraints/orpharion_sga_shift.sdc
 NETLIST     = $(SYNTH_DIR)/orpharion_sga.v
@@ -210,7 +232,7 @@ BENCH_LIST = tb/files.f
 bench: | $(BENCH_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
-	  $(call run_simulation,$(BENCH_LIST),sga_tb,$$(echo $$run | tr ',' ' ') +period_ns=1.176) > $$log 2>&1; \
+	  $(call run_simulation,$(BENCH_LIST),sga_tb,$$(echo $$run | tr ',' ' ')) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done; exit $$failed

@@ -135,7 +135,7 @@ $(CHECKS_DIR)/power/%.vcd: $(FINAL_NETLIST) $(OWN_MODELS) $(BENCH_FILES) $(CHECK
   $(CHECK_SCRIPTS)/vcd_window.py
 	$(call require,$(BENCH_FILES),bench files)
 	$(call require,$(CORE_PERIOD_NS),period of clk)
-	@echo " $(BENCH_RUNS) " | grep -q -- ' +test=$* ' || { echo "$(DESIGN_JSON) has no bench run +test=$*"; exit 1; }
+	@echo " $(BENCH_RUNS) " | grep -qE -- ' [+]test=$*[ ,]' || { echo "$(DESIGN_JSON) has no bench run +test=$*"; exit 1; }
 	$(call run_check,activity,SIM_BENCH='$(CHECK_BENCH)' $(PYTHON) $(CHECK_SCRIPTS)/activity.py \
 	  --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) $(foreach model,$(OWN_MODELS),--model $(model)) \
 	  $(foreach file,$(BENCH_FILES),--bench $(file)) --top $(BENCH_TOP) \

@@ -1,18 +1,6 @@
 # ------------------------------------------------------------------------------
-# orpharion_sga.common.toml    Modes, crossings and power of orpharion_sga
+# orpharion_sga.common.toml    Macros, crossings and power of orpharion_sga
 # ------------------------------------------------------------------------------
-
-# ==============================================================================
-# Modes
-# ==============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/orpharion_sga_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/orpharion_sga_shift.sdc"]
 
 # ==============================================================================
 # Macros

@@ -6,6 +6,18 @@ include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.to
 design  = "design.json"
 
 # ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/orpharion_sga_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orpharion_sga_shift.sdc"]
+
+# ==============================================================================
 # Files
 # ==============================================================================
 

@@ -7,6 +7,18 @@ include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.to
 design  = "build/eco/design.json"
 
 # ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/orpharion_sga_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orpharion_sga_shift.sdc"]
+
+# ==============================================================================
 # Files
 # ==============================================================================
 
