@@ -267,6 +267,7 @@ include flow/handoff.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
 include tests/order/order.mk
+include tests/reset_bypass/reset_bypass.mk
 
 # Picture of the signed-off block for the documents, at 0.45 um a pixel
 doc/layout.png: $(FINAL_DEF) | $(REPORT_DIR)

@@ -137,11 +137,9 @@ set_input_delay  {*}$fab_ref  -min $in_min [get_ports hresetn]
 # rst_n and hresetn are asynchronous to both clocks and enter through their
 # reset synchronizers. The bound keeps the wire to the first stage short.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-if {![info exists ::env(LAYOUT_SHIFT_PATHS)]} {
-  # Hold has no meaning on an asynchronous input. The layout keeps the check,
-  # because the shift mode times the reset pins as test inputs.
-  set_false_path -hold -from [get_ports {rst_n hresetn}]
-}
+# Hold has no meaning on an asynchronous input. The shift mode drops the
+# check into the first stages as well, so the layout needs none.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Every path between the two clocks ends in a two-flop synchronizer or in data
 # that the configuration handshake holds stable. One core period keeps the

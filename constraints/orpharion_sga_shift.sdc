@@ -83,6 +83,17 @@ set_output_delay {*}$fab_ref -max 3000 $fab_out
 set_output_delay {*}$fab_ref -min 0    $fab_out
 
 # ==============================================================================
+# Reset synchronizers
+# ==============================================================================
+
+# The first stage of each reset synchronizer samples its pin as an
+# asynchronous input in every mode, and test_mode bypasses both stages, so a
+# capture one edge early or late changes no output. Its hold check is
+# dropped as in the functional mode; the reset pins' paths through the
+# bypass keep theirs.
+set_false_path -hold -from [get_ports {rst_n hresetn}] -to [get_cells {u_rst_core.stage1_n* u_rst_fab.stage1_n*}]
+
+# ==============================================================================
 # Clock crossings
 # ==============================================================================
 

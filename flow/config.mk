@@ -17,9 +17,8 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/orpharion_sga.v
 export SDC_FILE             = $(PROJECT_DIR)/constraints/orpharion_sga_func.sdc
 
-# The layout reads the functional constraints with the scan enable free and
-# the reset pins' hold checks kept, so that the shift mode's paths get hold
-# repair as well
+# The layout reads the functional constraints with the scan enable free, so
+# that the shift mode's paths get hold repair as well
 export LAYOUT_SHIFT_PATHS = 1
 
 # ==============================================================================
