@@ -242,6 +242,7 @@ endif
 
 include signoff/checks.mk
 include flow/handoff.mk
+include flow/grade_paths.mk
 include tests/mutants/mutants.mk
 include tests/mutants/links.mk
 include tests/order/order.mk

@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------------------
+# grade_paths.mk    Setup endpoints of the routed block at a speed grade
+# ------------------------------------------------------------------------------
+
+# The grade is timed with the core period in the environment:
+#   CORE_PERIOD_PS=1000 make grade-paths
+# The block and its parasitics default to this build's final ones. They are
+# read as they stand and never rebuilt, so that a released block can be
+# judged from its own files.
+GRADE_PATHS_DEF  ?= $(FINAL_DEF)
+GRADE_PATHS_SPEF ?= $(FINAL_SPEF)
+GRADE_PATHS_OUT  ?= $(BUILD)/grade_paths_$(or $(CORE_PERIOD_PS),1176).txt
+
+.PHONY: grade-paths
+grade-paths:
+	@for file in $(GRADE_PATHS_DEF) $(GRADE_PATHS_SPEF); do \
+	  [ -f $$file ] || { echo "grade-paths: $$file is missing"; exit 1; }; \
+	done
+	DEF=$(GRADE_PATHS_DEF) SPEF=$(GRADE_PATHS_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,SS)" \
+	  CORNER=SS $(OPENROAD) -exit -no_init -no_splash scripts/grade_paths.tcl > $(GRADE_PATHS_OUT) 2>&1 \
+	  || { tail -20 $(GRADE_PATHS_OUT); exit 1; }
+	sed -n '/^GRADE /,/^WORST /p' $(GRADE_PATHS_OUT) | sed '$$d'
+	grep -E '^(INSERTION|VT) ' $(GRADE_PATHS_OUT)
