@@ -226,18 +226,22 @@ include eco/eco.mk
 include eco/patch.mk
 
 # The block that the sign-off, the own checks and the hand-off judge: the
-# ECO's (release 1.3), or with SIGNOFF_LEVEL=base the start (release 1.2)
-SIGNOFF_LEVEL ?= eco
-ifeq ($(SIGNOFF_LEVEL),base)
+# full flow from rtl/, or with SIGNOFF_LEVEL=eco the ECO's block on its start
+SIGNOFF_LEVEL ?= base
+ifeq ($(SIGNOFF_LEVEL),eco)
+SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
+SIGNOFF_VARS   = -D design=$(ECO_JSON) -D synth=$(ECO_NETLIST) -D start=$(ECO_START_DEF)
+SIGNOFF_DESIGN = $(ECO_JSON)
+FINAL_RESULT   = $(ECO_RESULTS)/6_final
+FINAL_DEF      = $(ECO_DEF)
+SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(ECO_START_DEF)
+else
 SIGNOFF_CONFIG = signoff/orpharion_sga.toml
+SIGNOFF_VARS   =
+SIGNOFF_DESIGN = $(DESIGN_JSON)
 FINAL_RESULT   = $(RESULTS)/6_final
 FINAL_DEF      = $(DEF_DIR)/6_final.def
 SIGNOFF_INPUTS = $(GDS) $(NETLIST)
-else
-SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
-FINAL_RESULT   = $(ECO_RESULTS)/6_final
-FINAL_DEF      = $(ECO_DEF)
-SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(GDS)
 endif
 
 include signoff/checks.mk
@@ -263,7 +267,7 @@ SIGNOFF_CHECKS ?= own-checks
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -273,8 +277,8 @@ signoff: $(SIGNOFF_INPUTS)
 CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad
 
 .PHONY: ci-signoff
-ci-signoff: $(ECO_JSON)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+ci-signoff: $(SIGNOFF_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8
 
 ci:
 	@passed=0; failed=0; failures=""; \

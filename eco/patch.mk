@@ -2,7 +2,7 @@
 # patch.mk    ECO patch of the routed start from the new synthesis
 # ------------------------------------------------------------------------------
 
-START_NETLIST ?= $(RESULTS)/6_final.v
+START_NETLIST ?= $(ECO_START_DIR)/6_final.v
 ECO_PATCH_BASE = $(ECO_BUILD)/patch
 ECO_PATCH_RUN  = $(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --start $(START_NETLIST) --liberty $(EQUIV_LIBS)
 
@@ -15,7 +15,10 @@ ECO_PATCH_RUN  = $(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --start $(S
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH_BASE).txt
 
-$(ECO_PATCH_BASE).txt: $(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py
+$(eval $(call stamp,eco_patch,$(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py))
+
+$(ECO_PATCH_BASE).txt: $(STAMPS)/eco_patch.sha
+	mkdir -p $(ECO_BUILD)
 	$(ECO_PATCH_RUN) --out $(ECO_PATCH_BASE) --report $(ECO_PATCH_BASE)_report.json > $(ECO_PATCH_BASE).log 2>&1 \
 	  || { tail -40 $(ECO_PATCH_BASE).log; rm -f $(ECO_PATCH_BASE).json; exit 1; }
 	grep -E '^(patch|new against|  changed|patched start|PASS)' $(ECO_PATCH_BASE).log

@@ -42,9 +42,11 @@ module sga_dir_upper
 
   logic unit_clk;
 
+  // The enable comes registered from the sequencer, so the logic stage's
+  // reset also opens the gate directly.
   sga_icg u_gate_unit (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (unit_en | ~rst_logic_n),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );

@@ -65,9 +65,11 @@ module sga_merge
              | skid_valid | pack_valid | mx_valid | credit_return;
   end
 
+  // The port-stage flops are reset one edge before the registered enable
+  // sees the reset, so the port stage also opens the gate directly.
   sga_icg u_gate_unit (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (unit_en | ~rst_port_n),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );
@@ -295,11 +297,13 @@ module sga_merge
   assign out_load = out_free & (skid_valid | pop);
 
   // disp_valid has a flop of its own, so that the pin does not carry the
-  // load of the output register's enables
+  // load of the output register's enables. Both reset stages clear the
+  // output: after a reset of one edge the port stage rises before the
+  // buffer is reset, and a held beat would be loaded again.
   logic port_valid;
 
   always_ff @(posedge control_clk) begin
-    if (!rst_port_n) begin
+    if (!rst_port_n || !rst_logic_n) begin
       out_valid  <= 1'b0;
       port_valid <= 1'b0;
     end else if (out_free) begin
@@ -324,7 +328,7 @@ module sga_merge
     if (out_load) begin
       out_beat <= skid_valid ? skid_beat : fifo_head;
     end
-    if (!rst_port_n) begin
+    if (!rst_port_n || !rst_logic_n) begin
       out_beat[BEAT_FIRST] <= 1'b0;
     end
     if (!out_free && !skid_valid) begin

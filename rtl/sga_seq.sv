@@ -119,9 +119,11 @@ module sga_seq
     unit_en <= ~rst_port_n | ~rst_logic_n | cost_ready | (cfg_valid & cfg_enable) | unit_busy;
   end
 
+  // In test mode both reset stages follow the port, a cycle ahead of the
+  // registered enable, so the logic stage also opens the gate directly.
   sga_icg u_gate_unit (
     .clk     (clk),
-    .en      (unit_en),
+    .en      (unit_en | ~rst_logic_n),
     .test_en (scan_en),
     .gclk    (unit_clk)
   );

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# orpharion_sga.toml    Sign-off configuration of the frozen design (release 1.2)
+# orpharion_sga.toml    Sign-off configuration of the full flow from rtl/
 # ------------------------------------------------------------------------------
 
 include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml"]
