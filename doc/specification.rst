@@ -990,15 +990,17 @@ engines' own drain (59.88%).
 ECO and start
 -------------
 
-Release 1.3 changes the RTL after sign-off, so the change is made as an ECO
-on the routed block of release 1.2. The frozen design stays as it is:
-``rtl/``, the constraints and the flow settings rebuild that block (``make
-start``), and two builds from scratch in two folders are identical to it.
-The RTL change is the patch ``eco/rtl.patch``, which make applies to a copy.
-The copy is synthesized, and ``scripts/eco_patch.py`` compares every
-endpoint of the start's routed netlist with the new netlist, copies each
-changed endpoint's logic back to the first start nets of the same function,
-and checks that the patched start equals the new netlist at every endpoint.
+Release 1.3 changed the RTL after sign-off, so the change was made as an ECO
+on the routed block of release 1.2, which two builds from scratch in two
+folders had reproduced exactly. ``rtl/`` now holds release 1.3's RTL, and
+the ECO path implements it on a routed start: the start's results and final
+DEF are given by ``ECO_START`` and ``ECO_START_DEF`` (by default this
+build's own routed block), and ``ECO_RTL_PATCH`` may name a patch that make
+applies to a copy of ``rtl/``. The RTL is synthesized, and
+``scripts/eco_patch.py`` compares every endpoint of the start's routed
+netlist with the new netlist, copies each changed endpoint's logic back to
+the first start nets of the same function, and checks that the patched
+start equals the new netlist at every endpoint.
 ``eco/apply_patch.tcl`` then adds the patch's cells in free sites next to
 their loads with every start cell locked, removes the cells that it leaves
 without a load, routes the touched nets again on an incremental global

@@ -61,14 +61,13 @@ the reset is not presented again. `rst_n` therefore needs one edge, in `test_mod
 `g_order` now asserts the rule that the memory needs and holds on the dropped-frame case of
 run 08; `make order-check-bad` shows it firing on writes that overtake their readers.
 
-The frozen design is release 1.2: `rtl/`, the constraints and the flow rebuild its routed
-block (`make start`), and two builds from scratch are identical to it. The RTL change is the
-patch eco/rtl.patch (six files, 58 lines added and 26 removed without comments, most of them
-the assertion's bookkeeping), which make applies to a copy. `make eco-patch` derives the
-layout patch from the copy's synthesis (11 changed endpoints, 12 cells), and `make eco`
-applies it to the start's routed database with every start cell locked. The frozen check of
-the sign-off kept ports, pins, pin order, outline, clock tree and placement, with the eight
-removed cells excepted. Setup slack at SS went from +33.9 to +32.0 ps, because the port
+`rtl/` holds release 1.3's RTL. Its change against release 1.2 touches six files (58 lines
+added and 26 removed without comments, most of them the assertion's bookkeeping). Release 1.3
+was built as an ECO on release 1.2's routed block: `make eco-patch` derives the layout patch
+from the synthesis of the new RTL against the start's routed netlist (11 changed endpoints,
+12 cells), and `make eco` applies it to the start's routed database with every start cell
+locked. The frozen check of the sign-off kept ports, pins, pin order, outline, clock tree and
+placement, with the eight removed cells excepted. Setup slack at SS went from +33.9 to +32.0 ps, because the port
 budget of `rst_n` follows the latest clock arrival at the port registers, which rose by 1.9 ps;
 hold, power and area are unchanged within 0.1%.
 
@@ -126,10 +125,8 @@ layout picture and the picture's make rule. CI (.ci/run on a clean clone of comm
 15 minutes: 7 passed, 0 failed. Release 1.2 recovers area and power in the layout (run 09);
 release 1.1 added the pairwait run, the proofs of six surviving mutants and runs 07 and 08.
 
-Release 1.2's routed block is rebuilt by `make start` from any later commit, since `rtl/`, the
-constraints and the flow stay as they were, and `SIGNOFF_LEVEL=base` points the sign-off and
-the own checks at it; the bench of release 1.3 fails its RTL, which has the faults of run 10.
-Release 1.3 is rebuilt and judged by `make signoff`.
+Each release is rebuilt from the commit that released it, as the section Building earlier
+releases describes.
 
 
 ## Building and testing
@@ -140,23 +137,31 @@ The test command, which CI runs on a clean checkout, is
 
 It installs what it uses and runs `make ci`: the sign-off lock, design, bench, coverage and
 mutant checks on the release 1.3 RTL, the reference model's tests, the flow through global placement with its guard,
-the equivalence proof of that placement's netlist against the frozen RTL, the early sign-off on the
+the equivalence proof of that placement's netlist against the RTL, the early sign-off on the
 placed design, and the floorplan checker with its deliberately damaged input.
 
-`make signoff` rebuilds release 1.3 from a clean checkout and runs the whole sign-off of the
-ECO's block (`signoff/orpharion_sga_eco.toml`) and the project's own checks on it (outside
-CI). It builds, in order: the start, which is release 1.2's routed block (`make start`: the
-RTL in `rtl/`, the constraints and the flow as committed; release 1.2 was released at
-commit dc8ba64); the patched copy of the RTL and its synthesis (`make eco-rtl`, `make
-eco-synth`); the layout patch (`make eco-patch`); and the ECO on the start's database with
-the flow's finish steps (`make eco`). `make own-checks` runs the project's checks alone on the
-ECO's block and writes build/checks/summary.txt; they take about 50 minutes, most of it in
-the gate-level bench runs for power. `SIGNOFF_LEVEL=base` points the sign-off, the own
-checks and the hand-off at the start instead, with `signoff/orpharion_sga.toml`. `make eco-paths` times the patch's endpoints in the start
-and in the ECO's block, `make eco-patch-bad` shows the patch check rejecting damaged patches,
-and `make order-check` and `make order-check-bad` run the state unit's write-order
+`make signoff` runs the full flow from `rtl/`, the constraints and the flow settings, then
+the whole sign-off of the routed block (`signoff/orpharion_sga.toml`) and the project's own
+checks on it (outside CI). `make own-checks` runs the project's checks alone and writes
+build/checks/summary.txt; they take about 50 minutes, most of it in the gate-level bench runs
+for power. `make order-check` and `make order-check-bad` run the state unit's write-order
 assertion on the dropped-frame case and on writes that overtake their readers (Test Plan,
 section State write order).
+
+`SIGNOFF_LEVEL=eco` points the sign-off, the own checks and the hand-off at the block of the
+ECO path instead, with `signoff/orpharion_sga_eco.toml`. The ECO path implements the RTL on a
+routed start without moving its cells. The start is given by `ECO_START`, the folder of its
+routed results (6_final.odb, 6_final.sdc, 5_route.sdc, 6_final.v and 6_final.spef), and by
+`ECO_START_DEF`, its final DEF. Both default to this build's own routed block (`make
+start`). `ECO_RTL_PATCH` names an optional patch, which make applies to a copy of `rtl/`
+(`make eco-rtl`); by default the ECO implements `rtl/` itself. The path builds the RTL's
+synthesis (`make eco-synth`), the layout patch (`make eco-patch`) and the ECO on the start's
+database with the flow's finish steps (`make eco`), and the sign-off's frozen check compares
+the ECO's block with the start's DEF. Its table of excepted cells holds the cells that
+release 1.3's patch removes from release 1.2's block, so another start needs a table of its
+own. `make eco-paths` times the patch's endpoints in the start and in the ECO's block, `make
+eco-patch-bad` shows the patch check rejecting damaged patches, and `make eco-bench` runs the
+testbench on the ECO's RTL.
 
 `make -j4 mutant-proofs` and `make links-proofs` prove surviving mutants of the mutation
 check equal to the RTL, and `make mutant-proofs-bad` and `make links-proofs-bad` show each
@@ -182,6 +187,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, and the synth
 layout, simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst).
 
+
 ## Contents
 
 | folder | contents |
@@ -194,7 +200,7 @@ layout, simulation and equivalence tools listed with their versions in
 | constraints/ | functional and shift-mode SDC |
 | flow/ | flow settings and layout scripts (floorplan, macros, pins, grid, scan, clock tree, repair) |
 | tools/ | everything that names the build tools |
-| eco/ | the ECO of release 1.3: RTL patch, layout stage, endpoint timing and their make targets |
-| signoff/ | sign-off configurations (release 1.3 and the start), the locked limits, the pending list and the project's own checks |
+| eco/ | the ECO path: layout patch, layout stage on a routed start, endpoint timing and their make targets |
+| signoff/ | sign-off configurations (the full flow and the ECO path), the locked limits, the pending list and the project's own checks |
 | doc/ | specification, interface and integration specifications, review table, release notes |
 | runs/ | table of the runs and records of the runs that decided something |
