@@ -49,6 +49,10 @@ date   commit               stage                setup WNS        TNS  hold     
                             sign-off
 12-23  0482e87, clean       GDS, ECO, whole      +32.0 ps         0    +11.6 ps  --        0        10,091 um2  release 1.3,
        clone                sign-off                                                                            run 10
+12-23  45da0b9, ECO path    GDS, ECO, whole      +32.0 ps         0    +11.6 ps  --        0        10,091 um2  README
+       on the release 1.2   sign-off
+       block of a clean
+       clone of cfe2402
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -72,6 +76,12 @@ signoff/orpharion_sga_eco.toml --record`` on the ECO's block of commit
 then design, bench and size) wrote the rows of ``orpharion_sga-eco``. The
 rows of ``orpharion_sga`` stay those of run 09's build, which had kept old
 constraints in its placed stages (run 10).
+The last row is the ECO path after ``rtl/`` became release 1.3's RTL, with
+the start and the RTL patch given as make variables: from the release 1.2
+block of a clean clone of ``cfe2402`` it wrote a final DEF identical byte
+for byte to that clone's release 1.3 block (README, section Building
+earlier releases). Its whole sign-off gave SIGNOFF PASS with 30 checks, the
+frozen and record checks among them; the own checks were not run on it.
 
 Last whole sign-off
 ===================

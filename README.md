@@ -188,6 +188,41 @@ layout, simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst).
 
 
+## Building earlier releases
+
+Each release is rebuilt from the commit that released it, in a clone of its own whose
+`build` is a link to an empty folder:
+
+    git clone REPOSITORY orpharion-sga
+    cd orpharion-sga
+    git checkout COMMIT
+    ln -s /path/to/empty/folder build
+    make signoff
+
+The release commits and the commits of their figures are those of doc/releases.rst, and the
+following table gives what `make signoff` builds and judges at each. Every release commit
+lists the same tool versions in tools/README.rst.
+
+| release | released by | figures | `make signoff` at the release commit |
+|---|---|---|---|
+| 1.0 | ecc995c | bbafbb9 | full flow from `rtl/`, judged with `signoff/orpharion_sga.toml` |
+| 1.1 | e1fbfe0 | 1c7695c | as release 1.0, whose RTL and flow inputs it keeps, with the tests and proofs added in 1.1 |
+| 1.2 | dc8ba64 | 30e9b84 | full flow from `rtl/` with the layout changes of run 09, judged with `signoff/orpharion_sga.toml` |
+| 1.3 | cfe2402 | 0482e87 | release 1.2's routed block as the start, then the ECO of eco/rtl.patch on it, judged with `signoff/orpharion_sga_eco.toml` (SIGNOFF_LEVEL is eco there by default) |
+
+Release 1.3's routed block was rebuilt this way with `make eco` on a clean clone of cfe2402
+at eight threads, without the sign-off. The ECO path of commit 45da0b9 at four threads,
+started from that clone's release 1.2 block with `ECO_START` and `ECO_START_DEF`, derived the
+same layout patch (12 cells, 11 reconnections, 14 removals) and wrote a final DEF identical
+byte for byte to the clone's. Its routed databases, netlist, SPEF and SDC were identical as
+well, and its GDS differed only in the time stamps of its records. `make eco-paths` on it
+gave the figures of run 10: worst enable setup +278.4 ps at SS and worst hold of a changed
+endpoint +31.6 ps at FF. The whole sign-off of that block (`SIGNOFF_LEVEL=eco` with the same
+variables, eight jobs) gave SIGNOFF PASS with 30 checks, the frozen and record checks among
+them, with setup slack +32.0 ps at SS, hold slack +11.6 ps at FF and 12 cells added, 8
+removed and none moved against the start. The own checks were not run on it.
+
+
 ## Contents
 
 | folder | contents |
