@@ -217,7 +217,7 @@ equivalence: $(PLACED_ODB) | $(EQUIV_DIR)/in
 	$(call run_equivalence,$(realpath $(EQUIV_DIR)))
 
 early: $(PLACED_DEF)
-	signoff run signoff/orpharion_sga.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -258,7 +258,7 @@ FINAL_RESULT   = $(ECO_RESULTS)/6_final
 FINAL_DEF      = $(ECO_DEF)
 SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(ECO_START_DEF)
 else
-SIGNOFF_CONFIG = signoff/orpharion_sga.toml
+SIGNOFF_CONFIG = $(if $(filter 850,$(GRADE)),signoff/orpharion_sga.toml,signoff/orpharion_sga_$(GRADE).toml)
 SIGNOFF_VARS   =
 SIGNOFF_DESIGN = $(DESIGN_JSON)
 FINAL_RESULT   = $(RESULTS)/6_final
