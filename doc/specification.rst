@@ -25,7 +25,8 @@ disparities instead of 64.
 
 The block is hardened in ASAP7 as one flat block (``orpharion_sga``) at
 850 MHz, with about 50,000 placed cells and ten SRAM macros, inside an
-L-shaped outline. Its ports, link protocols and registers are given in the
+L-shaped outline. A 1 GHz speed grade is built from the same RTL and flow
+(see Speed grades). Its ports, link protocols and registers are given in the
 Orpharion-SGA Interface Specification.
 
 A frame is processed in vertical strips of 96 columns stepped by 80, two
@@ -70,6 +71,8 @@ LANES  G (D=64)   M pixels/s   frames/s    G (D=32)   M pixels/s   frames/s
 The default build (6 lanes) exceeds the 66.4 M pixels/s limit by 16%. A
 5-lane build is legal but misses the limit by 1.5% and would be recorded as a
 miss. The tightest setting for the pipeline is G = 5 (D = 32 with 7 lanes).
+The 1 GHz grade raises every rate by 1000/850, to 90.9 M strip pixels/s at
+6 lanes (see Speed grades).
 
 Per strip pixel the score link carries D/8 beats, the weight link 5 beats and
 the output link D/8 beats for 160 of every 192 pixels. At D = 64 and G = 11
@@ -80,12 +83,12 @@ throughput.
 In near field a pixel that finds the engines idle waits for the next
 strip pixel, for at most 24 cycles (``PAIR_WAIT``), and the two then issue
 back to back. With the score link keeping up the next pixel is always
-there, so the interval and the rate above are unchanged. At 60 frames/s a
-pixel arrives every 12.8 cycles, and the engines' unit gates close between
-the pairs (see Clock gating and power). The last pixel of a frame waits as
-well, and issues with the next frame's first pixel if that one arrives in
-time, else alone. The latency of each case is given in the Orpharion-SGA
-Interface Specification, section 3.1.
+there, so the interval and the rate above are unchanged. At 60 frames/s and
+850 MHz a pixel arrives every 12.8 cycles, and the engines' unit gates close
+between the pairs (see Clock gating and power). The last pixel of a frame
+waits as well, and issues with the next frame's first pixel if that one
+arrives in time, else alone. The latency of each case is given in the
+Orpharion-SGA Interface Specification, section 3.1.
 
 In steady state the first output beats of consecutive output pixels are
 exactly G cycles apart inside each run of 160 output pixels of a line (with
@@ -93,7 +96,7 @@ exactly G cycles apart inside each run of 160 output pixels of a line (with
 or frame boundary they are 33G apart, because the 32 warm-up pixels between
 them issue at the same interval. The testbench checks this interval as well
 as the average rate, and its workload run measures 77.3 strip pixels/us at
-6 lanes in RTL simulation.
+6 lanes and 1.176 ns in RTL simulation.
 
 
 ---------------
@@ -526,21 +529,37 @@ Clocks and modes
 The block has two asynchronous clocks, given in the following table. The
 names are used in the constraints and the sign-off limits.
 
-======  ====  ========  ==================  ========  ===============================
-clock   port  SDC name  func                shift     contents
-======  ====  ========  ==================  ========  ===============================
-core    clk   core_clk  1.176 ns (850 MHz)  10 ns     datapath, links, SRAMs
-fabric  hclk  fab_clk   2.5 ns (400 MHz)    10 ns     AHB-Lite slave, register bank
-======  ====  ========  ==================  ========  ===============================
+======  ====  ========  =====================  ========  ===============================
+clock   port  SDC name  func                   shift     contents
+======  ====  ========  =====================  ========  ===============================
+core    clk   core_clk  1.176 ns (850 MHz) or  10 ns     datapath, links, SRAMs
+                        1.000 ns (1 GHz)
+fabric  hclk  fab_clk   2.5 ns (400 MHz)       10 ns     AHB-Lite slave, register bank
+======  ====  ========  =====================  ========  ===============================
 
 The two modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). The core clock is set by the
-strip pixel rate. Configuration crosses from fabric to core over a four-phase
-request and acknowledge handshake with two-flop synchronizers, and status
-crosses back the same way, so every data bus that crosses is qualified.
-Every crossing and asynchronous input is bounded by one core period
-(1.176 ns) of maximum delay with clock latency ignored, and is excluded from
-hold checks.
+strip pixel rate of the speed grade (see Speed grades). Configuration
+crosses from fabric to core over a four-phase request and acknowledge
+handshake with two-flop synchronizers, and status crosses back the same way,
+so every data bus that crosses is qualified.
+Every crossing and asynchronous input is bounded by one core period of the
+grade (1.176 ns or 1.000 ns) of maximum delay with clock latency ignored, and
+is excluded from hold checks.
+
+In the shift mode the reset ports reach the flops through the ``test_mode``
+bypass as ordinary inputs and keep their hold checks, except into the first
+stage of each reset synchronizer (``u_rst_core.stage1_n`` and
+``u_rst_fab.stage1_n``). That stage samples its port asynchronously in every
+mode, and ``test_mode`` bypasses both stages, so a capture one edge early or
+late changes no output. The formal proof ``make reset-bypass-proof`` shows
+that in ``test_mode`` both synchronizer outputs follow the port whatever the
+stages hold. This rule applies to both grades. With the check in place the
+layout put delay cells on ``rst_n`` to meet the shift mode's hold, and those
+cells stood in the port's functional bound. The input delay counts from the
+mean clock arrival (about 0.39 ns) while the bound ignores the capture
+clock's latency, so at 1.000 ns the bound leaves only
+1.000 - 0.530 - 0.39 = 0.08 ns from the pin to the first stage.
 
 The core tree has its skew held to 80 ps over the registers. It feeds the
 SRAMs from a tap of their own about 40 ps ahead of the registers at their
@@ -873,26 +892,126 @@ would halve the output rate (2,560 cycles for a line of a pair against 2,112
 at G = 11, or 63.8 M strip pixels/s). The AHB-Lite address phase (``hsel``,
 ``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hready``) is decoded in the
 same cycle into the registered ``hreadyout`` and ``hresp`` and the captured
-address. The time left inside the block after the external budget and the
-setup uncertainty is given in the following table.
+address. The budgets are the same in both speed grades. The time left inside
+the block after the external budget and the setup uncertainty is given in
+the following table for each grade.
 
-=================================  ========  ======  ===========  ===========
-path                               period    budget  uncertainty  left inside
-=================================  ========  ======  ===========  ===========
-scores in, disp_ready in           1.176 ns  0.530   0.035        0.611 ns
-weights in                         1.176 ns  0.640   0.035        0.501 ns
-link outputs                       1.176 ns  0.470   0.035        0.671 ns
-AHB-Lite in (address phase), out   2.5 ns    1.25    0.075        1.175 ns
-scan, every port (shift)           10 ns     3.0     0.035/0.075  6.965/6.925 ns
-=================================  ========  ======  ===========  ===========
+=================================  ==============  ======  ===========  ==============  ==============
+path                               period          budget  uncertainty  left, 850 MHz   left, 1 GHz
+=================================  ==============  ======  ===========  ==============  ==============
+scores in, disp_ready in           1.176/1.000 ns  0.530   0.035        0.611 ns        0.435 ns
+weights in                         1.176/1.000 ns  0.640   0.035        0.501 ns        0.325 ns
+link outputs                       1.176/1.000 ns  0.470   0.035        0.671 ns        0.495 ns
+AHB-Lite in (address phase), out   2.5 ns          1.25    0.075        1.175 ns        1.175 ns
+scan, every port (shift)           10 ns           3.0     0.035/0.075  6.965/6.925 ns  6.965/6.925 ns
+=================================  ==============  ======  ===========  ==============  ==============
 
 Every port has a BUFx2_ASAP7_75t_R driver and a 5 fF load. ``disp_ready``
 takes the budget of an input from an adjacent block (0.530 ns). The tightest
 paths are ``disp_ready`` into the enables of the output and skid registers
-(0.611 ns) and the AHB-Lite address decode into ``hreadyout`` and ``hresp``
-(1.175 ns). A trial synthesis of the
+(0.611 ns, or 0.435 ns at 1 GHz) and the AHB-Lite address decode into
+``hreadyout`` and ``hresp`` (1.175 ns). A trial synthesis of the
 register bank puts 331 ps of logic on the decode, which leaves 828 ps of
 slack.
+
+
+------------
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, constraints and
+flow, which differ in the core period only. The fabric clock (2.5 ns), the
+shift clock (10 ns), the port budgets, the clock uncertainties, the OCV, the
+core skew limit and the threshold rule are the same in both. The build
+variable ``GRADE`` selects the grade and gives both constraint files the
+core period as ``CORE_PERIOD_PS``. The grades are given in the following
+table, with the rates at 6 lanes and D = 64 and the frames of 1280 x 720.
+
+=====  ==========  ========  ==========  ========  ===================  ===============================  ===========
+grade  core clock  period    M pixels/s  frames/s  build variable       sign-off configuration           build folder
+=====  ==========  ========  ==========  ========  ===================  ===============================  ===========
+850    850 MHz     1.176 ns  77.3        69.9      GRADE=850 (default)  signoff/orpharion_sga.toml       build/
+1000   1 GHz       1.000 ns  90.9        82.2      GRADE=1000           signoff/orpharion_sga_1000.toml  build/g1000
+=====  ==========  ========  ==========  ========  ===================  ===============================  ===========
+
+Rates
+~~~~~
+
+The 850 MHz grade serves 60 frames/s and the 1 GHz grade 80 frames/s, which
+needs
+
+.. math::
+
+   66.4 \times 10^6 \times 80/60 = 88.5 \times 10^6 \text{ strip pixels/s.}
+
+Every figure of the pipeline is counted in cycles and is the same in both
+grades, including G = 11 at 6 lanes, the nine-cycle horizontal recurrence,
+the state RAM slots and the read lead. At 1 GHz the rate is 1000/G M strip
+pixels/s, so the default build gives 1000/11 = 90.9 M, 2.7% above the
+limit. The rate for each legal lane count at 1 GHz is given in the following
+table.
+
+=====  =========  ===========  ==========  =========  ===========  ==========
+LANES  G (D=64)   M pixels/s   frames/s    G (D=32)   M pixels/s   frames/s
+=====  =========  ===========  ==========  =========  ===========  ==========
+5      13         76.9         69.6        7          142.9        129.2
+6      11         90.9         82.2        6          166.7        150.7
+7      10         100.0        90.4        5          200.0        180.8
+=====  =========  ===========  ==========  =========  ===========  ==========
+
+A 5-lane build of the 1 GHz grade misses 80 frames/s by 13%. The
+testbench's workload run measures the rate at the core period that it is
+given (``+period_ns``), so the 1 GHz grade is measured at 1.000 ns.
+
+Margins at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+The external port budgets do not change with the grade, so every core port
+has 0.176 ns less inside the block, as given in the Port budgets table. The
+fabric ports and the shift mode are unchanged.
+
+The SRAM read path has 1.000 - 0.035 = 0.965 ns. The clock to output
+(0.240 ns derated), the setup (0.055 ns) and the early tap's lead (0.040 ns)
+take 0.335 ns of it, which leaves 0.630 ns against 0.806 ns at 850 MHz.
+
+The crossings and the asynchronous inputs are bounded by one core period of
+the grade, 1.000 ns at 1 GHz, because the constraints take the bound from
+``CORE_PERIOD_PS``. For the reset ports little of it is left after the
+port budget and the mean clock arrival (see Clocks and modes).
+
+Near-field pacing
+~~~~~~~~~~~~~~~~~
+
+The near-field power target is set at 60 frames/s in real time. The
+testbench's nearfield run paces both inputs at one strip pixel per 12.8
+cycles, which is 60 frames/s at 850 MHz. The testbench is locked, so the
+1 GHz grade is measured at the same 12.8 cycles, which are 12.8 ns a pixel
+or 70.6 frames/s.
+A pace of 60 frames/s at 1 GHz would be 15.07 cycles a pixel. The run
+therefore puts more activity in each unit of time than 60 frames/s does, and
+the near-field ratio measured at 1 GHz is an upper bound on the ratio at
+60 frames/s. A measured ratio within 60% meets the target.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAM power scales with the clock. The sign-off limits give 3.0 mW for
+each fakeram_256x128 and 5.0 mW for the fakeram7_256x256 at 850 MHz, and the
+sign-off's IR drop analysis takes these figures in both grades. At 1 GHz the
+macros draw the figures in the following table.
+
+================  =====  ============  ==========
+macro             count  850 MHz (mW)  1 GHz (mW)
+================  =====  ============  ==========
+fakeram_256x128   9      3.0           3.53
+fakeram7_256x256  1      5.0           5.88
+all macros        10     32.0          37.6
+================  =====  ============  ==========
+
+The 1 GHz figures are the 850 MHz figures times 1000/850. The IR drop of the
+1 GHz grade with the scaled figures is measured by the project's own check
+(``make check-ir-drop GRADE=1000``), against the same limit of 2.5% per
+rail.
 
 
 --------------
