@@ -68,7 +68,6 @@ reason = "no register uses these write data bits, and NONSEQ and SEQ are decoded
 # ==============================================================================
 
 [power]
-workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 

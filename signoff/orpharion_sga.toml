@@ -25,3 +25,11 @@ sdc  = ["constraints/orpharion_sga_shift.sdc"]
 synth = "build/synth/orpharion_sga.v"
 def   = "build/flow/def/6_final.def"
 gds   = "build/flow/orfs/results/asap7/orpharion_sga/base/6_final.gds"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# The bench run whose activity gives the power
+[power]
+workload = "test=workload"

@@ -43,3 +43,11 @@ max    = 1.000
 [[goal]]
 figure = "bench_strip_pixels_per_us"
 min    = 88.5
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# The bench run whose activity gives the power
+[power]
+workload = "test=workload,period_ns=1.0"

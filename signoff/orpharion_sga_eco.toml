@@ -49,3 +49,11 @@ start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_057839_", "_057848_", "_057983_", "_090368_", "_090808_", "_090809_", "rebuffer4277", "rebuffer4301"]
 reason = "functional ECO on the routed block of release 1.2: the patch adds its cells in free sites and moves no start cell; the cells excepted from placement are removed because the patch leaves them without a load (the inverters that drove the old enables of the unit gates of the merge unit, the sequencer and the weight rows, the last repair inverters of the upper engines' and the state unit's enables, and the three gates of the old D logic of the merge unit's output flops)"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# The bench run whose activity gives the power
+[power]
+workload = "test=workload"
