@@ -52,10 +52,17 @@ MAX_SLVT_PCT          = 28
 MIN_GATED_PCT         = 90
 MAX_IDLE_PCT          = 15
 MAX_NEAR_PCT          = 60
+MAX_IR_DROP_PCT       = 2.5
 
 # The sign-off's power check runs at the typical corner, and the
 # specification names no other
 POWER_CORNER = TT
+
+# Supply of that corner, and the macros' power in the drop analysis at the
+# specification's 850 MHz. A faster grade scales the macros' figures.
+IR_SUPPLY_V = 0.7
+IR_MACRO_MW = fakeram_256x128=3.0 fakeram7_256x256=5.0
+IR_SOURCES  = signoff/orpharion_sga.common.toml
 
 # ==============================================================================
 # Final netlist
@@ -157,6 +164,40 @@ check-power-ratio: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).rpt)
 	$(call run_check,power_ratio,$(PYTHON) $(CHECK_SCRIPTS)/power_ratio.py \
 	  --full $(CHECKS_DIR)/power/workload.rpt --idle $(CHECKS_DIR)/power/idle.rpt \
 	  --near $(CHECKS_DIR)/power/nearfield.rpt --max-idle $(MAX_IDLE_PCT) --max-near $(MAX_NEAR_PCT))
+
+# ==============================================================================
+# Static IR drop
+# ==============================================================================
+
+# Drop of both rails with the workload run's power and the macros at
+# IR_MACRO_MW, fed at the [power] sources of IR_SOURCES. Not one of the own
+# checks: the sign-off command measures the drop at 850 MHz, and a grade
+# lists this one in SIGNOFF_CHECKS.
+IR_INPUTS = $(CHECKS_DIR)/power/workload.vcd $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(CHECK_LEFS) \
+  $(call check_libs,$(POWER_CORNER)) flow/layer_rc.tcl $(CHECK_SCRIPTS)/ir_drop.tcl $(CHECK_SCRIPTS)/feed_points.py
+
+# $(1) feed points, $(2) output folder
+ir_drop = ACTIVITY=$(CHECKS_DIR)/power/workload.vcd SCOPE=activity_window/$(BENCH_TOP)/dut DEF=$(FINAL_DEF) \
+  LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(POWER_CORNER))" SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
+  LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) SOURCES=$(1) MACRO_MW="$(IR_MACRO_MW)" \
+  SUPPLY_V=$(IR_SUPPLY_V) MAX_IR_DROP_PCT=$(MAX_IR_DROP_PCT) PYTHON=$(PYTHON) OUT=$(2) \
+  $(OPENROAD) -exit -no_init -no_splash $(CHECK_SCRIPTS)/ir_drop.tcl
+
+.PHONY: check-ir-drop check-ir-drop-bad
+
+check-ir-drop: $(IR_INPUTS) $(IR_SOURCES)
+	$(call run_check,ir_drop,$(call ir_drop,$(IR_SOURCES),$(CHECKS_DIR)/ir_drop))
+
+# The check must fail with each rail fed at its first point alone
+IR_BAD = $(CHECKS_DIR)/ir_drop_bad
+
+check-ir-drop-bad: $(IR_INPUTS) $(IR_SOURCES)
+	mkdir -p $(IR_BAD)
+	sed -E 's/^(sources\.(VDD|VSS) = \[\[[^]]*\]).*/\1]/' $(IR_SOURCES) > $(IR_BAD)/sources.toml
+	[ "$$($(PYTHON) $(CHECK_SCRIPTS)/feed_points.py $(IR_BAD)/sources.toml | wc -l)" -eq 2 ]
+	! $(call ir_drop,$(IR_BAD)/sources.toml,$(IR_BAD)) > $(IR_BAD).log 2>&1
+	grep -E '^(FIGURE|CHECK) ' $(IR_BAD).log
+	grep -qE '^CHECK FAIL ir_drop: (VDD|VSS) drops' $(IR_BAD).log
 
 # Split of the three runs by unit and clock-tree level, for the run records.
 # Not a check: it reads the same inputs as the power reports.
