@@ -163,7 +163,11 @@ check equal to the RTL, and `make mutant-proofs-bad` and `make links-proofs-bad`
 proof script failing on changed designs that differ (test plan, section Proofs). On the
 clean clone of commit 2cba2b4 the engine proofs with their bad inputs took 6 minutes at
 -j3, and the link proofs 11 minutes and their bad inputs 2, every target ending as it must. `make placed-cells` counts the routed block's cells by origin and its hold
-buffers by path (runs 07 and 09). None of these runs in CI or in `make signoff`.
+buffers by path (runs 07 and 09). None of these runs in CI or in `make signoff`. `make check-ir-drop`
+measures the static drop of both rails in OpenROAD with the workload run's power and each macro at
+`IR_MACRO_MW` (by default the specification's 850 MHz figures, 3.0 and 5.0 mW), so that a faster
+speed grade can set its own macro power, which the sign-off command's drop cannot take. `make
+check-ir-drop-bad` shows it failing with one feed point a rail.
 
 `make handoff` writes the views of the routed block for chip integration into build/handoff:
 the GDS, the routed database and its DEF, an abstract LEF with the L footprint and the notch
