@@ -275,7 +275,7 @@ if {[catch {
     set drop_mv [expr {$drop * 1e3}]
     set drop_pct [expr {100.0 * $drop / $supply}]
     set worst_mv [expr {max($worst_mv, $drop_mv)}]
-    puts [format "rail %-4s drop %7.3f mV  %6.3f%% of %s V  power %.3f mW  worst %s" $net $drop_mv $drop_pct \
+    puts [format "rail %-4s drop %7.3f mV  %6.3f%% of %s V  power %.1f mW  worst %s" $net $drop_mv $drop_pct \
       $supply [expr {$power * 1e3}] $where]
     puts [format "FIGURE ir_drop_%s_pct %.2f" $net $drop_pct]
     if {$drop_pct > $limit} {
