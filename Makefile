@@ -23,6 +23,10 @@ GRADE ?= 850
 GRADE_PERIOD_PS_850  = 1176
 GRADE_PERIOD_PS_1000 = 1000
 
+# The SRAMs' power scales with the clock: 3.0 and 5.0 mW at 850 MHz
+GRADE_MACRO_MW_850  = fakeram_256x128=3.0 fakeram7_256x256=5.0
+GRADE_MACRO_MW_1000 = fakeram_256x128=3.53 fakeram7_256x256=5.88
+
 CORE_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
 ifeq ($(CORE_PERIOD_PS),)
 $(error no speed grade $(GRADE): the grades are 850 and 1000)

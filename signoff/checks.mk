@@ -59,9 +59,9 @@ MAX_IR_DROP_PCT       = 2.5
 POWER_CORNER = TT
 
 # Supply of that corner, and the macros' power in the drop analysis at the
-# specification's 850 MHz. A faster grade scales the macros' figures.
+# speed grade's clock
 IR_SUPPLY_V = 0.7
-IR_MACRO_MW = fakeram_256x128=3.0 fakeram7_256x256=5.0
+IR_MACRO_MW = $(GRADE_MACRO_MW_$(GRADE))
 IR_SOURCES  = signoff/orpharion_sga.common.toml
 
 # ==============================================================================
