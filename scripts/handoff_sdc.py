@@ -39,6 +39,9 @@ REASONS = {
         "the clocks are asynchronous, so no hold relation exists from core to fabric",
     ("set_false_path", True, "ports", ("hresetn", "rst_n"), ()):
         "hold has no meaning on the asynchronous reset inputs in the functional mode",
+    ("set_false_path", True, "ports", ("hresetn", "rst_n"),
+     ("u_rst_core.stage1_n$_DFF_P_", "u_rst_fab.stage1_n$_DFF_P_")):
+        "the first synchronizer stages sample the reset pins asynchronously, and test_mode bypasses both stages",
 }
 
 CASE_REASONS = {
