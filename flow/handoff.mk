@@ -163,10 +163,12 @@ $(HANDOFF_POWER_DIR)/%.vcd: $(CHECKS_DIR)/power/%.vcd | $(HANDOFF_POWER_DIR)
 	cp $< $@
 
 $(HANDOFF_POWER_DIR)/summary.rst: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).rpt \
-  $(CHECKS_DIR)/power/$(run).vcd) scripts/handoff_power.py | $(HANDOFF_POWER_DIR)
+  $(CHECKS_DIR)/power/$(run).vcd) scripts/handoff_power.py | $(HANDOFF_POWER_DIR) $(HANDOFF_WORK)
+	$(call require,$(CORE_PERIOD_NS),period of clk)
 	$(PYTHON) scripts/handoff_power.py $(foreach run,$(POWER_RUNS),\
 	  --run $(run):$(CHECKS_DIR)/power/$(run).rpt:$(CHECKS_DIR)/activity_$(run).log) \
-	  --basis $(firstword $(POWER_RUNS)) --corner $(POWER_CORNER) --out $@ > $(HANDOFF_WORK)/power.log 2>&1 \
+	  --basis $(firstword $(POWER_RUNS)) --corner $(POWER_CORNER) --period-ns $(CORE_PERIOD_NS) \
+	  --out $@ > $(HANDOFF_WORK)/power.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/power.log; exit 1; }
 	cat $@
 

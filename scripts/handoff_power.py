@@ -7,7 +7,7 @@ the reports of the power check (signoff/checks/power_report.tcl) and the
 windows that the activity check printed, as reStructuredText.
 
 usage: handoff_power.py --run workload:REPORT:ACTIVITY_LOG --run idle:... --run nearfield:...
-                        --basis workload --corner TT --out TABLE.rst
+                        --basis workload --corner TT --period-ns 1.176 --out TABLE.rst
 
 Standard cells are the Sequential, Combinational and Clock groups, RAMs the
 Macro group. A missing report, a missing row or an unparsed line stops it.
@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, help="NAME:REPORT:ACTIVITY_LOG")
     parser.add_argument("--basis", required=True, help="run whose standard-cell power is 100%%")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--period-ns", required=True, type=float, help="core clock period of the bench runs")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     try:
@@ -116,12 +117,13 @@ def main():
                      f"{figures['standard']:.2f}", f"{figures['macro']:.2f}",
                      f"{100.0 * figures['standard'] / basis:.2f}%",
                      f"{figures['activity']}, {figures['annotated']:.2f}% of pins"])
-    lines = [f"Power of the bench runs' windows at the {options.corner} corner with the extracted parasitics,",
-             "from the power check's reports (signoff/checks/power_report.tcl). Standard cells are",
-             "its Sequential, Combinational and Clock groups, RAMs its Macro group. The RAM figures are",
-             "estimates: the macros have typical-corner views only, and the IR analysis assumed",
-             "3 mW for each fakeram_256x128 and 5 mW for the fakeram7_256x256 instead. Written by",
-             "scripts/handoff_power.py.", ""] + table(rows)
+    period = options.period_ns
+    lines = [f"Power of the bench runs' windows with the core clock at {period:.3f} ns ({1000.0 / period:.0f} MHz),",
+             f"at the {options.corner} corner with the extracted parasitics, from the power check's reports",
+             "(signoff/checks/power_report.tcl). Standard cells are its Sequential, Combinational and Clock",
+             "groups, RAMs its Macro group. The RAM figures are estimates: the macros have typical-corner",
+             "views only, and the sign-off's IR analysis assumed 3 mW for each fakeram_256x128 and 5 mW",
+             "for the fakeram7_256x256 instead. Written by scripts/handoff_power.py.", ""] + table(rows)
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
