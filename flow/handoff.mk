@@ -6,6 +6,7 @@
 # power check's runs; doc/integration.rst describes every file. The checks
 # of the hand-off are check-handoff-sdc and check-handoff-lef, each with a
 # -bad target that must see it fail on a bad input in tests/handoff/.
+# compare-handoff-lef compares the abstracts of the two speed grades.
 
 HANDOFF_DIR  = $(BUILD)/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff
@@ -228,3 +229,31 @@ check-handoff-lef-bad: $(HANDOFF).def $(HANDOFF_BAD_LEF) scripts/handoff_check_l
 	grep -E '^(OBS-IN-NOTCH|OVERLAP|PIN-OFF-EDGE|CHECK) ' $(CHECKS_DIR)/handoff_lef_bad.log
 	grep -q '^CHECK FAIL handoff_lef: OBS shapes overlap the notch.*; no OVERLAP outline.*; 1 signal pin shapes are not on the west or south edge (irq ' \
 	  $(CHECKS_DIR)/handoff_lef_bad.log
+
+# ==============================================================================
+# Abstracts of the two speed grades
+# ==============================================================================
+
+# Both grades share the floorplan and the pins, so the parent can take
+# either abstract. Footprint, pins and pin shapes must be equal; the
+# obstructions follow each grade's own routing and are only counted.
+COMPARE_LEF_FIRST  ?= build/handoff/orpharion_sga.lef
+COMPARE_LEF_SECOND ?= build/g1000/handoff/orpharion_sga.lef
+
+.PHONY: compare-handoff-lef compare-handoff-lef-bad
+
+compare-handoff-lef: scripts/compare_lef.py
+	$(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_FIRST) $(COMPARE_LEF_SECOND)
+
+# The comparison must fail on a copy of the first abstract with one shape
+# of irq moved along the south edge by a track of M5
+COMPARE_LEF_BAD = $(CHECKS_DIR)/compare_lef_bad
+
+compare-handoff-lef-bad: scripts/compare_lef.py
+	mkdir -p $(CHECKS_DIR)
+	awk '/^ *PIN irq$$/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} \
+	  /^ *END irq$$/ {pin = 0} {print}' $(COMPARE_LEF_FIRST) > $(COMPARE_LEF_BAD).lef
+	! cmp -s $(COMPARE_LEF_FIRST) $(COMPARE_LEF_BAD).lef
+	! $(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_FIRST) $(COMPARE_LEF_BAD).lef > $(COMPARE_LEF_BAD).log 2>&1
+	grep -E '^(DIFF|LEF COMPARE) ' $(COMPARE_LEF_BAD).log
+	grep -qx 'LEF COMPARE FAIL 1 pin with other shapes (irq)' $(COMPARE_LEF_BAD).log
