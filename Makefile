@@ -251,7 +251,11 @@ include eco/patch.mk
 # ECO's (release 1.3), or with SIGNOFF_LEVEL=base the start (release 1.2)
 SIGNOFF_LEVEL ?= eco
 ifeq ($(SIGNOFF_LEVEL),base)
+ifeq ($(GRADE),850)
 SIGNOFF_CONFIG = signoff/orpharion_sga.toml
+else
+SIGNOFF_CONFIG = signoff/orpharion_sga_$(GRADE).toml
+endif
 FINAL_RESULT   = $(RESULTS)/6_final
 FINAL_DEF      = $(DEF_DIR)/6_final.def
 SIGNOFF_INPUTS = $(GDS) $(NETLIST)
@@ -281,12 +285,22 @@ doc/layout.png: $(FINAL_DEF) | $(REPORT_DIR)
 # The whole sign-off of the level, from the RTL to the GDS: the command's
 # checks, then the project's own scripts, each a make target named in
 # SIGNOFF_CHECKS. Both run to the end, and any failure fails the target.
-SIGNOFF_JOBS   ?= 8
+# RELEASE=1 adds the release bars.
+SIGNOFF_JOBS ?= 8
+RELEASE      ?=
+
+# The RAMs of the 1 GHz grade draw more than the macro power that the
+# command's IR analysis assumes, so the project's own analysis judges that
+# grade's supply drop as well
+ifeq ($(GRADE),850)
 SIGNOFF_CHECKS ?= own-checks
+else
+SIGNOFF_CHECKS ?= own-checks check-ir-drop
+endif
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

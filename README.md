@@ -152,7 +152,10 @@ eco-synth`); the layout patch (`make eco-patch`); and the ECO on the start's dat
 the flow's finish steps (`make eco`). `make own-checks` runs the project's checks alone on the
 ECO's block and writes build/checks/summary.txt; they take about 50 minutes, most of it in
 the gate-level bench runs for power. `SIGNOFF_LEVEL=base` points the sign-off, the own
-checks and the hand-off at the start instead, with `signoff/orpharion_sga.toml`. `make eco-paths` times the patch's endpoints in the start
+checks and the hand-off at the start instead, with `signoff/orpharion_sga.toml`. With
+`GRADE=1000` as well, they judge the 1 GHz grade's build in build/g1000, signed off with
+`signoff/orpharion_sga_1000.toml`, and the sign-off adds `check-ir-drop` to the own checks.
+`make signoff RELEASE=1` adds the sign-off command's release bars. `make eco-paths` times the patch's endpoints in the start
 and in the ECO's block, `make eco-patch-bad` shows the patch check rejecting damaged patches,
 and `make order-check` and `make order-check-bad` run the state unit's write-order
 assertion on the dropped-frame case and on writes that overtake their readers (Test Plan,
