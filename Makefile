@@ -307,11 +307,22 @@ signoff: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Each check runs whatever the others gave; the last line counts them
-CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad
+CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad \
+  reset-bypass-proof reset-bypass-proof-bad
 
-.PHONY: ci-signoff
+.PHONY: ci-signoff ci-grade-config signoff-validate
 ci-signoff: $(ECO_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+# Keys, types and limits of the level's or grade's configuration; nothing
+# is run. The grade's design description is written when make reads this
+# file, so it must exist by now.
+signoff-validate:
+	@[ -s $(DESIGN_JSON) ] || { echo "no design description $(DESIGN_JSON)"; exit 1; }
+	signoff validate $(SIGNOFF_CONFIG)
+
+ci-grade-config:
+	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
 
 ci:
 	@passed=0; failed=0; failures=""; \

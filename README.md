@@ -141,7 +141,10 @@ The test command, which CI runs on a clean checkout, is
 It installs what it uses and runs `make ci`: the sign-off lock, design, bench, coverage and
 mutant checks on the release 1.3 RTL, the reference model's tests, the flow through global placement with its guard,
 the equivalence proof of that placement's netlist against the frozen RTL, the early sign-off on the
-placed design, and the floorplan checker with its deliberately damaged input.
+placed design, the floorplan checker with its deliberately damaged input, the 1 GHz grade's
+sign-off configuration read against the design description that the grade writes
+(`make ci-grade-config`), and the proof behind the shift mode's reset exception with the
+synchronizer on which it must fail (`make reset-bypass-proof`, `make reset-bypass-proof-bad`).
 
 `make signoff` rebuilds release 1.3 from a clean checkout and runs the whole sign-off of the
 ECO's block (`signoff/orpharion_sga_eco.toml`) and the project's own checks on it (outside
