@@ -16,26 +16,28 @@ Overview
 
 ``orpharion_sga`` is delivered as a hardened, flat ASAP7 block of the
 L-shaped outline, clocked at 850 MHz (core) and 400 MHz (fabric), with ten
-SRAM macros inside it. The parent places it, joins its supply on the M9
-straps, routes to its pins on the west and south edges and uses the
+SRAM macros inside it. A second speed grade runs the core at 1 GHz in the
+same footprint (section 10). The parent places it, joins its supply on the
+M9 straps, routes to its pins on the west and south edges and uses the
 north-east notch for its own cells. The ports, link protocols and
 registers are given in the Orpharion-SGA Interface Specification, and the
 design in the Orpharion-SGA Block Specification.
 
-The figures in sections 8 and 9 come from one run of the routed block,
-named there. Figures taken from the other documents are named with their
-source.
+The figures in sections 8 and 9 come from one run of the 850 MHz block, and
+those of section 10 from one run of the 1 GHz block, each named there.
+Figures taken from the other documents are named with their source.
 
 
 --------------
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed
-block (the finish stage's database, DEF, GDS and SPEF) and from the power
-check's runs. Nothing in that folder is committed, and every file is
-rebuilt from committed files. The views are given in the following table,
-where ``orpharion_sga`` is shortened to ``sga``.
+``make handoff`` writes the views into ``build/handoff`` (``build/g1000/handoff``
+for the 1 GHz grade, section 10) from the routed block (the finish stage's
+database, DEF, GDS and SPEF) and from the power check's runs. Nothing in
+that folder is committed, and every file is rebuilt from committed files.
+The views are given in the following table, where ``orpharion_sga`` is
+shortened to ``sga``.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +122,7 @@ runs the two checks and their two ``-bad`` targets.
      - ``bad_port.sdc`` (``check-handoff-sdc-bad``)
    * - ``check-power-ratio``
      - the power check whose reports the hand-off copies
-       (``signoff/checks.mk``); it fails on the near-field ratio, section 10
+       (``signoff/checks.mk``); it fails on the near-field ratio, section 11
      - the project's own
        (``tests/checks/power_ratio``)
 
@@ -380,14 +382,19 @@ each; the hand-off SDC holds the same lines with the same reasons.
      - func
      - hold has no meaning on the asynchronous reset inputs in the
        functional mode
+   * - ``set_false_path -hold -from [get_ports {rst_n hresetn}] -to [get_cells {u_rst_core.stage1_n* u_rst_fab.stage1_n*}]``
+     - shift
+     - the first synchronizer stages sample the reset pins asynchronously,
+       and test_mode bypasses both stages
 
 The bounds rest on the interface's handshake guards, which hold for the
-periods of 1.176 and 2.5 ns only (Interface Specification, section 9):
-other clock periods need the guards recomputed. The parent must also hold
-``scan_en`` and ``test_mode`` at 0 in the functional mode (both are set as
-case analysis in the SDC). The budgets assume a BUFx2_ASAP7_75t_R driver
-on every input and a 5 fF load on every output. ``rst_n`` and ``hresetn``
-are asynchronous inputs that reach only their synchronizers.
+periods of 1.176 and 2.5 ns (Interface Specification, section 9). Section 10
+recomputes them for the 1 GHz grade, and other clock periods need them
+recomputed as well. The parent must also hold ``scan_en`` and ``test_mode``
+at 0 in the functional mode (both are set as case analysis in the SDC). The
+budgets assume a BUFx2_ASAP7_75t_R driver on every input and a 5 fF load on
+every output. ``rst_n`` and ``hresetn`` are asynchronous inputs that reach
+only their synchronizers.
 
 The stand-alone SDC
 ~~~~~~~~~~~~~~~~~~~
@@ -571,6 +578,123 @@ The whole sign-off's own figures of the block are in the README and
 FF with its own timer, so they can differ from this table by a few ps.
 
 
+------------
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, floorplan, pin
+placement and constraint files. Make's ``GRADE`` variable selects the grade
+and gives the constraints its core period (``CORE_PERIOD_PS``). The fabric
+clock stays at 2.5 ns and the shift clocks at 10 ns in both. Each grade has
+its own build folder, hand-off folder and sign-off configuration, as given
+in the following table. The 1 GHz grade is built from the start level
+(``SIGNOFF_LEVEL=base``).
+
+=========  ==================  =========================  ====================================
+``GRADE``  core clock          hand-off folder            sign-off configuration
+=========  ==================  =========================  ====================================
+850        1.176 ns (850 MHz)  ``build/handoff``          ``signoff/orpharion_sga.toml``
+1000       1.000 ns (1 GHz)    ``build/g1000/handoff``    ``signoff/orpharion_sga_1000.toml``
+=========  ==================  =========================  ====================================
+
+850 is the default. Every view of a grade is written from that grade's own
+routed block, so the GDS, the database, the DEF, the netlists and the SPEF
+differ between the grades in their cells and wires. The views that carry
+timing follow the grade's period, as follows.
+
+* The stand-alone SDC gives ``core_clk`` the grade's period and sets the
+  bounds of section 6 (both crossings and the reset pins) to one core
+  period, which is 1000 ps in the 1 GHz grade. The reference registers and
+  latencies in each file's header are those of the grade's own clock tree.
+* The Liberty models are timed against the grade's functional SDC, and the
+  minimum period of ``clk`` in them follows the grade's layout.
+* The power reports come from bench runs at the grade's period, and the
+  summary table states that period in its first line.
+
+The abstract is the same in both grades. ``make compare-handoff-lef``
+compares ``build/handoff/orpharion_sga.lef`` with
+``build/g1000/handoff/orpharion_sga.lef`` and requires the same macro,
+class and SIZE, the same pins with the same direction and use, and the same
+layer and rectangle for every pin shape. The obstructions follow each
+grade's routing and are only counted. A moved pin shape must make it fail
+(``make compare-handoff-lef-bad``). A parent can therefore place either
+grade in the same footprint and route to the same pins.
+
+The handshake guards of the Interface Specification, section 9, recomputed
+with d = T_c = 1.000 ns and T_h = 2.5 ns, still hold:
+8 T_h > 2d + 4 T_c + 3 T_h (20 > 13.5 ns) and
+16 T_c > 2d + 4 T_h + 3 T_c (16 > 15.0 ns). The margin of the second falls
+from 2.9 ns at 850 MHz to 1.0 ns.
+
+The figures of the 1 GHz grade are given in the following table. They come
+from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000
+SIGNOFF_LEVEL=base`` on a build of commit ``293adc7`` whose ``rtl/`` had
+``eco/rtl.patch`` applied, with the hand-off scripts of commit
+``7276af6``. The abstract was compared with that of the 850 MHz grade,
+built the same way from the same tree. The slacks are taken as in
+section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - core_clk latency to the reference register, late / early (ps),
+       func
+     - 382.8 / 323.2
+     - 283.6 / 242.6
+     - 229.0 / 197.6
+   * - fab_clk latency, late / early (ps), func
+     - 128.9 / 109.6
+     - 92.8 / 77.5
+     - 72.1 / 60.8
+   * - func setup slack, core_clk / fab_clk / path_delay (ps)
+     - 6.3 / 716.7 / 44.3
+     - 127.6 / 872.2 / 155.4
+     - 181.2 / 959.7 / 216.0
+   * - func hold slack, core_clk / fab_clk (ps)
+     - 32.7 / 51.0
+     - 20.6 / 28.6
+     - 9.6 / 15.5
+   * - shift setup slack, core_clk / fab_clk / path_delay (ps)
+     - 6321.1 / 6394.1 / 741.7
+     - 6492.8 / 6570.4 / 830.9
+     - 6588.8 / 6665.1 / 880.5
+   * - shift hold slack, core_clk / fab_clk (ps)
+     - 36.4 / 51.0
+     - 26.0 / 29.1
+     - 14.0 / 15.5
+   * - minimum period of ``clk`` in the Liberty model (ps)
+     - 993.7
+     - 694.1
+     - 541.4
+   * - largest difference, hand-off SDC on the netlist against the
+       signed-off SDC (``check-handoff-sdc``, SS and FF), ps
+     - 0.001
+     - not checked
+     - 0.000
+   * - workload power, total / standard cells / RAMs (mW, RAMs an
+       estimate)
+     -
+     - 46.69 / 18.48 / 28.21
+     -
+   * - standard-cell power against the workload run, idle / nearfield
+     -
+     - 9.53% / 59.72%
+     -
+   * - abstract against the 850 MHz grade's (``compare-handoff-lef``)
+     - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
+       59,011 OBS shapes against 59,115
+     -
+     -
+
+As in section 9, the whole sign-off reports its slacks with its own timer,
+so its figures for this grade can differ from the table by a few ps.
+
+
 ----------
 Open items
 ----------
@@ -585,14 +709,18 @@ following table.
    * - item
      - state
    * - near-field power ratio
-     - met at 59.88% against 60%, a margin of 0.12 points. A near-field
-       pixel may wait up to 24 cycles for the next one (Orpharion-SGA Block
-       Specification, section Throughput), which adds latency but no
-       throughput loss. Any change of the block must measure the ratio
-       again.
+     - met at 59.88% against 60%, a margin of 0.12 points, and at 59.72%
+       in the 1 GHz grade (section 10). A near-field pixel may wait up to
+       24 cycles for the next one (Orpharion-SGA Block Specification,
+       section Throughput), which adds latency but no throughput loss. Any
+       change of the block must measure the ratio again.
    * - RAM views
      - typical-corner timing and power only; every figure that rests on
        them is an estimate (sections 4, 7 and 8)
+   * - supply drop of the 1 GHz grade
+     - the sign-off command's IR analysis assumes the 850 MHz RAM power in
+       both grades. The 1 GHz grade's sign-off adds the project's own
+       analysis (``check-ir-drop``), which was not run for section 10
    * - OVERLAP layer
      - the kit's technology LEF has none; the parent adds it (section 3)
    * - IR drop above M9

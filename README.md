@@ -178,7 +178,10 @@ stand-alone SDC for each mode and corner, a Liberty timing model for each of the
 corners (each written in a session of its own), and the power reports of the three bench runs
 with their activity files and a summary table. `make check-handoff` reads each stand-alone
 SDC in a fresh timing session against the signed-off SDC, and checks the abstract's notch,
-footprint, pin edges and supply pins, each check also on a bad input. The Orpharion-SGA
+footprint, pin edges and supply pins, each check also on a bad input. With `GRADE=1000
+SIGNOFF_LEVEL=base` both targets work on the 1 GHz grade in build/g1000/handoff, and `make
+compare-handoff-lef` requires the two grades' abstracts to have the same footprint, pins and
+pin shapes (`make compare-handoff-lef-bad` shows it failing on a moved pin shape). The Orpharion-SGA
 Integration Specification (doc/integration.rst) describes every view. The SRAM macros have
 typical views only, which every corner reads, so paths through them carry typical delays
 with the constraints' 10% derate in all three models.
