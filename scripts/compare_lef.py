@@ -45,7 +45,7 @@ def statement(words, index):
 
 
 def geometry(words, index, layer, shapes, where):
-    """Appends a RECT, POLYGON or VIA statement to shapes, in database units."""
+    """Appends a RECT, POLYGON or VIA statement to shapes, in units of 1 / SCALE um."""
     fields, index = statement(words, index)
     kind, values = fields[0], fields[1:]
     if values[:1] == ["MASK"]:
@@ -232,6 +232,8 @@ def main():
         reasons = compare(sys.argv[1], sys.argv[2])
     except Failure as error:
         reasons = [str(error)]
+    except (IndexError, ValueError) as error:
+        reasons = [f"unparsed LEF ({error})"]
     if reasons:
         print(f"LEF COMPARE FAIL {'; '.join(reasons)}")
         sys.exit(1)
