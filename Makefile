@@ -290,23 +290,44 @@ doc/layout.png: $(FINAL_DEF) | $(REPORT_DIR)
 # The whole sign-off of the level, from the RTL to the GDS: the command's
 # checks, then the project's own scripts, each a make target named in
 # SIGNOFF_CHECKS. Both run to the end, and any failure fails the target.
-SIGNOFF_JOBS   ?= 8
+# RELEASE=1 adds the release bars.
+SIGNOFF_JOBS ?= 8
+RELEASE      ?=
+
+# The RAMs of the 1 GHz grade draw more than the macro power that the
+# command's IR analysis assumes, so the project's own analysis judges that
+# grade's supply drop as well
+ifeq ($(GRADE),850)
 SIGNOFF_CHECKS ?= own-checks
+else
+SIGNOFF_CHECKS ?= own-checks check-ir-drop
+endif
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 # Each check runs whatever the others gave; the last line counts them
-CI_CHECKS = ci-signoff model global_place equivalence early check-floorplan check-floorplan-bad
+CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad \
+  reset-bypass-proof reset-bypass-proof-bad
 
-.PHONY: ci-signoff
+.PHONY: ci-signoff ci-grade-config signoff-validate
 ci-signoff: $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8
+
+# Keys, types and limits of the level's or grade's configuration; nothing
+# is run. The grade's design description is written when make reads this
+# file, so it must exist by now.
+signoff-validate:
+	@[ -s $(DESIGN_JSON) ] || { echo "no design description $(DESIGN_JSON)"; exit 1; }
+	signoff validate $(SIGNOFF_CONFIG)
+
+ci-grade-config:
+	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
 
 ci:
 	@passed=0; failed=0; failures=""; \

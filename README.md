@@ -138,11 +138,17 @@ The test command, which CI runs on a clean checkout, is
 It installs what it uses and runs `make ci`: the sign-off lock, design, bench, coverage and
 mutant checks on the release 1.3 RTL, the reference model's tests, the flow through global placement with its guard,
 the equivalence proof of that placement's netlist against the RTL, the early sign-off on the
-placed design, and the floorplan checker with its deliberately damaged input.
+placed design, the floorplan checker with its deliberately damaged input, the 1 GHz grade's
+sign-off configuration read against the design description that the grade writes
+(`make ci-grade-config`), and the proof behind the shift mode's reset exception with the
+synchronizer on which it must fail (`make reset-bypass-proof`, `make reset-bypass-proof-bad`).
 
 `make signoff` runs the full flow from `rtl/`, the constraints and the flow settings, then
 the whole sign-off of the routed block (`signoff/orpharion_sga.toml`) and the project's own
-checks on it (outside CI). `make own-checks` runs the project's checks alone and writes
+checks on it (outside CI). With `GRADE=1000` it builds and judges the 1 GHz grade in
+build/g1000 with `signoff/orpharion_sga_1000.toml`, and adds `check-ir-drop`, the supply drop
+with the RAMs' power at 1 GHz, to the own checks. `make signoff RELEASE=1` adds the sign-off
+command's release bars. `make own-checks` runs the project's checks alone and writes
 build/checks/summary.txt; they take about 50 minutes, most of it in the gate-level bench runs
 for power. `make order-check` and `make order-check-bad` run the state unit's write-order
 assertion on the dropped-frame case and on writes that overtake their readers (Test Plan,
@@ -181,7 +187,10 @@ stand-alone SDC for each mode and corner, a Liberty timing model for each of the
 corners (each written in a session of its own), and the power reports of the three bench runs
 with their activity files and a summary table. `make check-handoff` reads each stand-alone
 SDC in a fresh timing session against the signed-off SDC, and checks the abstract's notch,
-footprint, pin edges and supply pins, each check also on a bad input. The Orpharion-SGA
+footprint, pin edges and supply pins, each check also on a bad input. With `GRADE=1000
+SIGNOFF_LEVEL=base` both targets work on the 1 GHz grade in build/g1000/handoff, and `make
+compare-handoff-lef` requires the two grades' abstracts to have the same footprint, pins and
+pin shapes (`make compare-handoff-lef-bad` shows it failing on a moved pin shape). The Orpharion-SGA
 Integration Specification (doc/integration.rst) describes every view. The SRAM macros have
 typical views only, which every corner reads, so paths through them carry typical delays
 with the constraints' 10% derate in all three models.
