@@ -278,8 +278,14 @@ include tests/mutants/links.mk
 include tests/order/order.mk
 include tests/reset_bypass/reset_bypass.mk
 
-# Picture of the signed-off block for the documents, at 0.45 um a pixel
-doc/layout.png: $(FINAL_DEF) | $(REPORT_DIR)
+# Picture of the signed-off block for the documents, at 0.45 um a pixel, one
+# for each grade
+LAYOUT_PICTURE = doc/layout$(if $(filter 850,$(GRADE)),,_$(GRADE)).png
+
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) | $(REPORT_DIR)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.45 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/layout_picture.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }

@@ -53,6 +53,14 @@ date   commit               stage                setup WNS        TNS  hold     
        on the release 1.2   sign-off
        block of a clean
        clone of cfe2402
+12-23  e9421a3 with the     GDS, slack and       +19.6 ps         0    -55.0 ps  --        --       --          run 11
+       release 1.3 RTL,     electrical                              (shift)
+       1 GHz
+12-23  as above, first      GDS                  -14.3 ps (flow)  --   --        not kept  --       --          run 11
+       stage gated in
+       test mode, 1 GHz
+12-23  293adc7, 1 GHz       GDS, whole sign-off  +18.5 ps         0    +9.1 ps   1         0        10,168 um2  run 11
+12-23  293adc7, 850 MHz     GDS, whole sign-off  +44.6 ps         0    +12.1 ps  0         0        10,108 um2  run 11
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
