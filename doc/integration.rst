@@ -252,6 +252,8 @@ core    clk   core_clk  1.176 ns (850 MHz)  10 ns     datapath, links, SRAMs
 fabric  hclk  fab_clk   2.5 ns (400 MHz)    10 ns     AHB-Lite slave, register bank
 ======  ====  ========  ==================  ========  ===============================
 
+The 1 GHz grade runs ``core_clk`` at 1.000 ns, as section 10 describes.
+
 Each clock has a tree of its own inside the block, from its port. The core
 tree holds its skew to at most 80 ps over the registers and feeds the SRAMs
 from a tap of their own, ahead of the registers (Block Specification,
@@ -587,8 +589,8 @@ placement and constraint files. Make's ``GRADE`` variable selects the grade
 and gives the constraints its core period (``CORE_PERIOD_PS``). The fabric
 clock stays at 2.5 ns and the shift clocks at 10 ns in both. Each grade has
 its own build folder, hand-off folder and sign-off configuration, as given
-in the following table. The 1 GHz grade is built from the start level
-(``SIGNOFF_LEVEL=base``).
+in the following table. Both grades are the full flow from ``rtl/``
+(``SIGNOFF_LEVEL=base``, the default).
 
 =========  ==================  =========================  ====================================
 ``GRADE``  core clock          hand-off folder            sign-off configuration
@@ -627,12 +629,13 @@ with d = T_c = 1.000 ns and T_h = 2.5 ns, still hold:
 from 2.9 ns at 850 MHz to 1.0 ns.
 
 The figures of the 1 GHz grade are given in the following table. They come
-from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000
-SIGNOFF_LEVEL=base`` on a build of commit ``293adc7`` whose ``rtl/`` had
-``eco/rtl.patch`` applied, with the hand-off scripts of commit
-``7276af6``. The abstract was compared with that of the 850 MHz grade,
-built the same way from the same tree. The slacks are taken as in
-section 9.
+from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000`` on the
+clean clone of commit ``6fef317`` of release 1.4 (24 December 2026, 00:47 to
+00:52). The abstract was compared with the 850 MHz grade's from the other
+clean clone of the same commit. The slacks are taken as in section 9, from
+the flow's extraction, which reads setup on ``core_clk`` at SS about 12 ps
+lower than the sign-off's own (+6.3 ps against +18.5 ps; +33.6 ps against
++44.6 ps in the 850 MHz grade).
 
 .. list-table::
    :header-rows: 1

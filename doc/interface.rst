@@ -567,7 +567,8 @@ The guards rest on the crossing bound of one core period (1.176 ns) and on
 the clock periods. With d = 1.176 ns, T_c = 1.176 ns and T_h = 2.5 ns they
 require 8 T_h > 2d + 4 T_c + 3 T_h (20 > 14.6 ns) and
 16 T_c > 2d + 4 T_h + 3 T_c (18.8 > 15.9 ns). Other clock periods need the
-guards recomputed.
+guards recomputed. At the 1 GHz grade's d = T_c = 1.000 ns they give 20 > 13.5 ns
+and 16 > 15.0 ns.
 
 
 -------------------

@@ -206,3 +206,67 @@ The full flow from the new RTL was built once and not signed off. The
 placed count is 11% over the plan's 50,000. DRC on sampled windows,
 typical-only RAM views and Liberty models without a shift mode stay open as
 in release 1.2.
+
+
+-----------
+Release 1.4
+-----------
+
+Release 1.4 adds a 1 GHz speed grade for an 80 frames/s mode and builds
+both grades from one RTL and one flow. ``rtl/`` is release 1.3's RTL
+(``eco/rtl.patch`` applied and retired), and ``make GRADE=1000`` builds the
+1 GHz grade in ``build/g1000`` with the core period of 1.000 ns in the same
+constraints, signed off by ``signoff/orpharion_sga_1000.toml`` with the
+goals ``period_ns`` at most 1.000 and ``bench_strip_pixels_per_us`` at least
+88.5. The 850 MHz grade is the full flow from ``rtl/`` and replaces
+release 1.3's ECO'd block; the ECO path stays in the flow with its start and
+RTL patch as make variables. The shift mode no longer times the reset pins
+into the first synchronizer stages for hold, which frees the ``rst_n``
+bound at 1.000 ns (run 11). The following table names its commits.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    6fef317 (23 and 24 December 2026, 23:33 to 00:52)
+released                   the commit that adds this section
+=========================  ==========================================
+
+Verdicts. ``make signoff RELEASE=1`` on a clean clone of 6fef317 gave
+SIGNOFF PASS with the release bars for the 850 MHz grade (29 checks, the
+record check among them, 23:33 to 00:35), and ``make signoff RELEASE=1
+GRADE=1000`` on a second clean clone gave SIGNOFF PASS with the release bars
+for the 1 GHz grade (29 checks, the goals and record checks among them,
+23:33 to 00:45), with ``signoff/pending`` empty. All seven own checks passed
+for each grade, and the 1 GHz grade's supply-drop check with the RAMs'
+power at 1 GHz passed. ``make handoff`` and ``make check-handoff`` wrote and
+passed each grade's 23 hand-off files (5.4 GB each; 00:39 to 00:44 and
+00:47 to 00:52), each check also failing as it must on its bad input, and
+``make compare-handoff-lef`` found the two abstracts equal in size, pins and
+pin shapes (304 pins, 374 shapes; 59,115 and 59,011 OBS shapes, not
+compared), failing as it must on a moved pin shape. Both clean clones'
+final DEFs equal those of the recorded builds byte for byte. CI
+(``.ci/run`` on a clean clone of 6fef317, empty HOME) passed in 10 minutes:
+10 passed, 0 failed.
+
+Main figures of the 850 MHz grade. Setup slack +44.6 ps at SS, hold slack
++12.1 ps at FF, core skew 34.5 ps (sign-off) and 41.0 ps (own check, SS),
+IR drop 1.47%, workload power 72.07 mW, standard-cell power 15.88 mW, idle
+9.17% and near field 59.68% of full load, SLVT 4.17%, 55,270 placed cells,
+49,851 synthesized cells, 77.3 strip pixels per us.
+
+Main figures of the 1 GHz grade. Setup slack +18.5 ps at SS, hold slack
++9.1 ps at FF, core skew 41.1 ps (sign-off) and 46.1 ps (own check, SS),
+IR drop 1.56% (sign-off, RAMs at 850 MHz power) and 1.54% (own check, RAMs
+at 1 GHz power), workload power 78.71 mW, standard-cell power 18.48 mW,
+idle 9.53% and near field 59.72% of full load (near field paced at
+70.6 frames/s), SLVT 2.26%, 56,061 placed cells, 49,698 synthesized cells,
+90.91 strip pixels per us. Coverage (99.76% of lines, 99.17% of branches)
+and mutants (90% and 75%) are those of the shared RTL and bench.
+
+Open points. The 1 GHz near-field ratio is measured at 70.6 frames/s, since
+the locked bench paces in cycles. The sign-off's IR check takes the RAMs'
+power at 850 MHz for both grades; the 1 GHz figure at its own RAM power is
+the project's check, whose method reads lower than the sign-off's on the
+same block. Mutants 21, 91 and 107 have no answer, and mutant 107's proof
+scripts no longer apply to the release 1.3 RTL. DRC on sampled windows,
+typical-only RAM views and Liberty models without a shift mode stay open.

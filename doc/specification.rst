@@ -1029,60 +1029,78 @@ RVT, 22.6% LVT and 0.8% SLVT (taps included).
 Sign-off targets
 ----------------
 
-The block signs off at the targets in the following table. The last column
-gives the figure of the whole sign-off and the project's own checks on the
-routed block of commit ``bbafbb9``. Figures that rest on the SRAM timing or
-power are estimates, because the macros have a typical-corner model only.
+The block signs off at the targets in the following table. The last two
+columns give the figures of the whole sign-off and the project's own checks
+on the routed blocks of release 1.4 (``make signoff RELEASE=1`` on clean
+clones of commit 6fef317, one for each grade). Figures that rest on the SRAM
+timing or power are estimates, because the macros have a typical-corner
+model only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 32 38
+   :widths: 22 30 24 24
 
    * - item
      - target
-     - routed block
+     - 850 MHz grade
+     - 1 GHz grade
    * - setup, core and fabric clocks
      - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
-     - core +52.6 ps at SS, shift mode +953 ps
+     - core +44.6 ps at SS, shift mode +967 ps
+     - core +18.5 ps at SS, shift mode +745 ps
    * - hold
      - met at SS and FF, 8 ps uncertainty
-     - +12.8 ps at FF, +42.0 ps at SS
+     - +12.1 ps at FF, +32.8 ps at SS
+     - +9.1 ps at FF, +32.4 ps at SS
    * - core skew
      - at most 80 ps
-     - 20.9 ps (sign-off), 28.0 ps over the registers at SS
+     - 34.5 ps (sign-off), 41.0 ps over the registers at SS
+     - 41.1 ps (sign-off), 46.1 ps over the registers at SS
    * - throughput (workload run)
-     - at least 66.4 strip pixels/us
+     - at least 66.4 (850 MHz) or 88.5 (1 GHz) strip pixels/us
      - 77.3 in RTL and gate-level simulation
+     - 90.91 in RTL and gate-level simulation
    * - steady-state issue interval
      - exactly G cycles (workload and nearfield runs)
+     - met in RTL simulation
      - met in RTL simulation
    * - outline
      - L, W = 1.6 H, notch W/3 x H/2
      - 304.074 x 190.080 um, notch 101.358 x 95.040 um
+     - the same
    * - starting utilization
      - 52%
-     - 52.73% over the L after global placement
+     - 52.71% over the L after global placement
+     - 52.73%
    * - SLVT share
      - at most 28% of cells
-     - 0.65% of the routed cells
+     - 4.17% of the routed cells
+     - 2.26% of the routed cells
    * - static IR drop
      - at most 2.5% per rail
-     - 1.08% on VDD, 1.47% on VSS
+     - 1.47% on the worst rail
+     - 1.56% with the RAMs at 850 MHz power (sign-off), 1.54% with the
+       RAMs at 1 GHz power (own check)
    * - idle power
      - at most 15% of full load
-     - 9.36% (1.53 of 16.29 mW)
+     - 9.17% (1.46 of 15.88 mW)
+     - 9.53% (1.76 of 18.48 mW)
    * - near-field power at 60 frames/s
      - at most 60% of full load
-     - 59.88% (9.75 of 16.29 mW)
+     - 59.68% (9.48 of 15.88 mW)
+     - 59.72% (11.03 of 18.48 mW), paced at 70.6 frames/s
    * - gated flops
      - at least 90%
      - 99.63% of 15,538 flops
+     - 99.63% of 15,538 flops
    * - cells
      - about 50,000 placed, at most 100,000
-     - 49,950 after synthesis, 64,793 placed with taps and buffers
+     - 49,851 after synthesis, 55,270 placed
+     - 49,698 after synthesis, 56,061 placed
    * - DRC, LVS
      - no class of error beyond a stock ASAP7 block
-     - none in 124 of the 620 windows, LVS clean
+     - none in the sampled windows, LVS clean
+     - none in the sampled windows, LVS clean
 
 
 ----------

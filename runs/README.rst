@@ -54,7 +54,7 @@ date   commit               stage                setup WNS        TNS  hold     
        block of a clean
        clone of cfe2402
 12-23  e9421a3 with the     GDS, slack and       +19.6 ps         0    -55.0 ps  --        --       --          run 11
-       release 1.3 RTL,     electrical                              (shift)
+       release 1.3 RTL,     electrical                                 (shift)
        1 GHz
 12-23  as above, first      GDS                  -14.3 ps (flow)  --   --        not kept  --       --          run 11
        stage gated in
@@ -90,65 +90,121 @@ block of a clean clone of ``cfe2402`` it wrote a final DEF identical byte
 for byte to that clone's release 1.3 block (README, section Building
 earlier releases). Its whole sign-off gave SIGNOFF PASS with 30 checks, the
 frozen and record checks among them; the own checks were not run on it.
+Run 11 records the 1 GHz speed grade and the 850 MHz grade's full flow from
+the release 1.3 RTL. The whole sign-off with ``--record`` on the builds of
+``293adc7``'s flow inputs renewed the rows of ``orpharion_sga`` (the
+850 MHz grade, replacing those of run 09's build) and wrote those of
+``orpharion_sga-1000``; the release's clean clones passed the record check
+against them.
 
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff`` on a clean clone of commit ``0482e87``
-(23 December 2026, 18:44 to 20:33, eight jobs, release 1.3: the ECO's block
-against ``signoff/orpharion_sga_eco.toml``) are given below, followed by the
-summary of the project's own checks of the same run. Notes are left out.::
+The check lines of ``make signoff RELEASE=1`` on two clean clones of commit
+``6fef317`` (23 and 24 December 2026, six jobs each, release 1.4) are given
+below, each followed by the summary of the project's own checks of the same
+run. Notes are left out. The 850 MHz grade ran from 23:33 to 00:35 against
+``signoff/orpharion_sga.toml``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         1 of 1 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 91 s
-    PASS  size         2 of 2 items passed, 95 s
-    PASS  structure    7 of 7 items passed, 113 s
-    PASS  design       14 of 14 items passed, 120 s
-    PASS  crossings    6 of 6 items passed, 289 s
-    PASS  frozen       7 of 7 items passed, 307 s
-    PASS  parasitics   3 of 3 items passed, 362 s
-    PASS  electrical   13 of 13 items passed, 363 s
-    PASS  corners      11 of 11 items passed, 366 s
-    PASS  slack        36 of 36 items passed, 369 s
-    PASS  grid         7 of 7 items passed, 418 s
-    PASS  lvs          7 of 7 items passed, 569 s
-    PASS  equiv        6 of 6 items passed, 631 s
-    PASS  rtl          6 of 6 items passed, 702 s
-    PASS  bench        16 of 16 items passed, 790 s
-    PASS  constrained  19 of 19 items passed, 1003 s
-    PASS  exceptions   3 of 3 items passed, 1003 s
-    PASS  clocks       16 of 16 items passed, 1004 s
-    PASS  sdc          23 of 23 items passed, 1004 s
-    PASS  macros       11 of 11 items passed, 1051 s
-    PASS  power        4 of 4 items passed, 1201 s
-    PASS  coverage     3 of 3 items passed, 1226 s
-    PASS  routing      6 of 6 items passed, 1307 s
-    PASS  gatesim      24 of 24 items passed, 1524 s
-    PASS  ir           2 of 2 items passed, 1620 s
-    PASS  drc          3 of 3 items passed, 2219 s
-    PASS  mutants      2 of 2 items passed, 2306 s
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 186 s
+    PASS  lvs          7 of 7 items passed, 249 s
+    PASS  macros       11 of 11 items passed, 331 s
+    PASS  electrical   13 of 13 items passed, 340 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    PASS  corners      11 of 11 items passed, 342 s
+    PASS  slack        36 of 36 items passed, 343 s
+    PASS  bench        16 of 16 items passed, 566 s
+    PASS  crossings    6 of 6 items passed, 604 s
+    PASS  exceptions   3 of 3 items passed, 684 s
+    PASS  constrained  19 of 19 items passed, 685 s
+    PASS  clocks       16 of 16 items passed, 685 s
+    PASS  sdc          23 of 23 items passed, 685 s
+    PASS  rtl          6 of 6 items passed, 690 s
+    PASS  coverage     3 of 3 items passed, 782 s
+    PASS  routing      6 of 6 items passed, 837 s
+    PASS  power        4 of 4 items passed, 997 s
+    PASS  gatesim      24 of 24 items passed, 1124 s
+    PASS  ir           2 of 2 items passed, 1165 s
+    PASS  drc          3 of 3 items passed, 1593 s
+    PASS  mutants      2 of 2 items passed, 1693 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    PASS  scan_shift      scan_chains_shifted 16                            38 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           15 s
-    PASS  l_utilization   l_utilization_pct 52.73                            9 s
-    PASS  core_skew       core_skew_ps 40.3                                498 s
-    PASS  slvt_share      slvt_share_pct 0.68                               17 s
-    PASS  gated_flops     gated_flops_pct 99.63                             33 s
-    PASS  power_ratio     power_ratio_idle_pct 9.59 power_ratio_nearfield_pct 59.70    2930 s
+    SIGNOFF PASS orpharion_sga: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The summary of the own checks follows.::
+The own checks of the 850 MHz grade::
 
-    PASS  scan_shift      scan_chains_shifted 16                            38 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           15 s
-    PASS  l_utilization   l_utilization_pct 52.73                            9 s
-    PASS  core_skew       core_skew_ps 40.3                                498 s
-    PASS  slvt_share      slvt_share_pct 0.68                               17 s
-    PASS  gated_flops     gated_flops_pct 99.63                             33 s
-    PASS  power_ratio     power_ratio_idle_pct 9.59 power_ratio_nearfield_pct 59.70    2930 s
+    PASS  scan_shift      scan_chains_shifted 16                            18 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            9 s
+    PASS  l_utilization   l_utilization_pct 52.71                            7 s
+    PASS  core_skew       core_skew_ps 41.0                                245 s
+    PASS  slvt_share      slvt_share_pct 4.17                                8 s
+    PASS  gated_flops     gated_flops_pct 99.63                             14 s
+    PASS  power_ratio     power_ratio_idle_pct 9.17 power_ratio_nearfield_pct 59.68    1483 s
     7 passed, 0 failed
+
+The 1 GHz grade (``GRADE=1000``) ran from 23:33 to 00:45 against
+``signoff/orpharion_sga_1000.toml``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  crossings    6 of 6 items passed, 152 s
+    PASS  lvs          7 of 7 items passed, 202 s
+    PASS  equiv        6 of 6 items passed, 341 s
+    PASS  electrical   13 of 13 items passed, 362 s
+    PASS  parasitics   3 of 3 items passed, 364 s
+    PASS  corners      11 of 11 items passed, 365 s
+    PASS  slack        36 of 36 items passed, 365 s
+    PASS  rtl          6 of 6 items passed, 423 s
+    PASS  macros       11 of 11 items passed, 497 s
+    PASS  coverage     3 of 3 items passed, 697 s
+    PASS  routing      6 of 6 items passed, 822 s
+    PASS  bench        16 of 16 items passed, 869 s
+    PASS  power        4 of 4 items passed, 928 s
+    PASS  exceptions   3 of 3 items passed, 1007 s
+    PASS  clocks       16 of 16 items passed, 1008 s
+    PASS  constrained  19 of 19 items passed, 1008 s
+    PASS  sdc          23 of 23 items passed, 1008 s
+    PASS  ir           2 of 2 items passed, 1118 s
+    PASS  gatesim      24 of 24 items passed, 1136 s
+    PASS  drc          3 of 3 items passed, 1592 s
+    PASS  mutants      2 of 2 items passed, 1689 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS orpharion_sga-1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of the 1 GHz grade, and its supply-drop check with the RAMs'
+power at 1 GHz::
+
+    PASS  scan_shift      scan_chains_shifted 16                            17 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            9 s
+    PASS  l_utilization   l_utilization_pct 52.73                            7 s
+    PASS  core_skew       core_skew_ps 46.1                                246 s
+    PASS  slvt_share      slvt_share_pct 2.26                                8 s
+    PASS  gated_flops     gated_flops_pct 99.63                             14 s
+    PASS  power_ratio     power_ratio_idle_pct 9.53 power_ratio_nearfield_pct 59.72    1472 s
+    7 passed, 0 failed
+
+    FIGURE ir_drop_VDD_pct 1.36
+    FIGURE ir_drop_VSS_pct 1.54
+    FIGURE ir_drop_mv 10.75
+    CHECK PASS ir_drop

@@ -5,100 +5,94 @@ matching scores per pixel (32 in the near-field setting) and five guidance weigh
 and direction, aggregates the scores along the left, upper-left, up and upper-right
 directions with truncated 8x8 products, and sends the maximum over directions to the
 disparity-regression block. Frames are processed in strips of 96 columns stepped by 80, two
-strips interleaved by pixel. The block is hardened flat in ASAP7 at 850 MHz with about 50,000
-placed cells and ten SRAM macros inside an L-shaped outline.
+strips interleaved by pixel. The block is hardened flat in ASAP7 with about 50,000 placed
+cells and ten SRAM macros inside an L-shaped outline, in two speed grades built from one RTL
+and one flow: 850 MHz (the default, 60 frames/s of 1280 x 720) and 1 GHz (`GRADE=1000`,
+80 frames/s).
 
-![layout](doc/layout.png)
+![layout of the 850 MHz grade](doc/layout.png)
 
 ## Targets and results
 
-Figures from `make signoff` on a clean clone of commit 0482e87 on 23 December 2026 (18:44
-to 20:33, release 1.3): the whole sign-off of the ECO's block gave SIGNOFF PASS with 30
-checks, the frozen and record checks among them, and the project's own checks all passed.
-Release 1.3 is release 1.2's routed block with a functional ECO that fixes a one-edge core
-reset and the state unit's write-order assertion (run 10). The layout picture is of the same
-block, and runs/README.rst holds the report lines. Figures that rest on the SRAM timing or
-power are estimates, because the macros have typical-corner views only.
+Figures from `make signoff RELEASE=1` on two clean clones of commit 6fef317 on 23 December 2026,
+one for each grade (release 1.4): the whole sign-off gave SIGNOFF PASS with the release bars
+for both grades, and the project's own checks all passed (7 of 7, and for the 1 GHz grade the
+supply-drop check at its RAM power as well). Run 11 derives the grade and records the
+development runs, runs/README.rst holds the report lines, and doc/layout_1000.png is the
+1 GHz grade's layout. Figures that rest on the SRAM timing or power are estimates, because
+the macros have typical-corner views only.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock | 850 MHz (1.176 ns), slow corner, 5% OCV | setup slack +32.0 ps (SS), +207 ps (TT) | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | met at every corner (shift setup +958 ps at SS) | met |
-| hold, both modes, every corner | not negative | +11.6 ps (FF), +27.4 ps (SS) | met |
-| clock gating checks of the ECO's enables | not negative, SS with OCV and uncertainty | worst +278.4 ps setup (SS), +31.6 ps hold of a changed endpoint (FF), `make eco-paths` (run 10) | met |
-| core skew | 80 ps | 38.7 ps (sign-off), 40.3 ps over the registers (own check, SS) | met |
-| clock slew at registers | 60 ps (typical) | 26.6 ps | met |
-| throughput | 66.4 M strip pixels/s | 77.3 (bench workload run) | met |
-| cells | about 50,000 placed, at most 100,000 | 49,851 synthesized (the sign-off's size check); 55,366 placed | met (11% over the plan, run 09) |
-| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | met |
-| starting utilization over the L | 52% | 52.73% after global placement of the start (own check) | met |
-| SLVT share | at most 28% | 0.68% (own check, final DEF) | met |
-| gated flops | at least 90% | 99.63% of 15,538 (own check, final netlist) | met |
-| static IR drop | 2.5% per rail | 1.47% (worst rail) | met |
-| DRC | no class beyond a stock block | none (124 of 620 windows) | met |
-| LVS, routing | clean | clean, 0 router violations | met |
-| frozen start | ports, pins, pin order, outline, clock tree, placement of release 1.2 | unchanged; 12 cells added, 8 removed (excepted), 0 resized or moved, 47 nets rerouted | met |
-| power, workload | (recorded) | 71.97 mW, 56.27 mW of it in the RAMs (estimate) | recorded |
-| idle power | at most 15% of full load | 9.59% (1.51 of 15.77 mW standard-cell power) | met |
-| near-field power | at most 60% of full load | 59.70% (9.41 of 15.77 mW) | met |
-| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | met |
-| control outputs after reset | never unknown | 0 unknown (own check) | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 (run 10) | met |
+| target | specification | 850 MHz grade | 1 GHz grade | status |
+|---|---|---|---|---|
+| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +44.6 ps (SS), +291.2 ps (TT) | +18.5 ps (SS), +127.8 ps (TT) | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +967 ps (SS) | shift setup +745 ps (SS) | met |
+| hold, both modes, every corner | not negative | +12.1 ps (FF), +32.8 ps (SS) | +9.1 ps (FF), +32.4 ps (SS) | met |
+| core skew | 80 ps | 34.5 ps (sign-off), 41.0 ps over the registers (own, SS) | 41.1 ps, 46.1 ps | met |
+| clock slew at registers | 60 ps (typical) | 27.0 ps | 27.2 ps | met |
+| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | met |
+| cells | about 50,000 placed, at most 100,000 | 49,851 synthesized, 55,270 placed | 49,698, 56,061 | met (11% and 12% over the plan) |
+| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | same | met |
+| starting utilization over the L | 52% | 52.71% (own check) | 52.73% | met |
+| SLVT share | at most 28% | 4.17% (own check) | 2.26% | met |
+| gated flops | at least 90% | 99.63% of 15,538 | 99.63% | met |
+| static IR drop | 2.5% per rail | 1.47% (sign-off, worst rail) | 1.56% (sign-off, RAMs at 850 MHz power); 1.54% VSS, 1.36% VDD (own check, RAMs at 3.53 and 5.88 mW) | met |
+| DRC | no class beyond a stock block | none (sampled windows) | none | met |
+| LVS, routing | clean | clean, 0 router violations | clean, 0 | met |
+| power, workload | (recorded) | 72.07 mW, 56.25 mW in the RAMs (estimate) | 78.71 mW, 60.31 mW in the RAMs (estimate, at 850 MHz RAM power) | recorded |
+| idle power | at most 15% of full load | 9.17% (1.46 of 15.88 mW standard-cell power) | 9.53% (1.76 of 18.48 mW) | met |
+| near-field power at 60 frames/s | at most 60% of full load | 59.68% (9.48 of 15.88 mW) | 59.72% (11.03 of 18.48 mW), paced at 70.6 frames/s: an upper bound | met |
+| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | 16 of 16 | met |
+| control outputs after reset | never unknown | 0 unknown (own check) | 0 | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | met |
+| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | met |
 
 
 ## Status
 
-The block is signed off at commit 0482e87 (release 1.3): `make signoff` from a clean clone
-gave SIGNOFF PASS for the ECO's block and every own check passed, and the release bars
-passed on its routed block. Release 1.3 fixes two faults of release 1.2 as a functional ECO
-on its signed-off routed block (run 10). A core reset of one `clk` edge now reaches every
-flop that has a reset: the unit gates of the sequencer, the weight rows, the engines and the
-state unit take the logic stage of the reset in their enables, the merge unit's gate the
-port stage, and both stages clear the merge unit's output flops, so that a beat held before
-the reset is not presented again. `rst_n` therefore needs one edge, in `test_mode` too, and
-`hresetn` keeps two because of the bus handshake. The state unit's write-order assertion
-`g_order` now asserts the rule that the memory needs and holds on the dropped-frame case of
-run 08; `make order-check-bad` shows it firing on writes that overtake their readers.
+Both grades are signed off at commit 6fef317 (release 1.4): `make signoff RELEASE=1` from a
+clean clone gave SIGNOFF PASS with the release bars for each grade, every own check passed,
+and the hand-off of each grade was written and checked. Both grades are the full flow from
+`rtl/`, which is release 1.3's RTL; no RTL change was needed for 1 GHz. The 850 MHz grade
+replaces release 1.3's ECO'd block with a fresh build of the same RTL. The ECO path stays in
+the flow (`SIGNOFF_LEVEL=eco`), with its start and RTL patch as make variables, and rebuilds
+release 1.3's routed block byte for byte (section Building earlier releases).
 
-`rtl/` holds release 1.3's RTL. Its change against release 1.2 touches six files (58 lines
-added and 26 removed without comments, most of them the assertion's bookkeeping). Release 1.3
-was built as an ECO on release 1.2's routed block: `make eco-patch` derives the layout patch
-from the synthesis of the new RTL against the start's routed netlist (11 changed endpoints,
-12 cells), and `make eco` applies it to the start's routed database with every start cell
-locked. The frozen check of the sign-off kept ports, pins, pin order, outline, clock tree and
-placement, with the eight removed cells excepted. Setup slack at SS went from +33.9 to +32.0 ps, because the port
-budget of `rst_n` follows the latest clock arrival at the port registers, which rose by 1.9 ps;
-hold, power and area are unchanged within 0.1%.
+The 1 GHz grade was planned from release 1.3's block timed at 1.000 ns (run 11): 553
+endpoints failed, most of them lane products and sums (-119 ps) and the `disp_ready` fan-out
+(-102 ps), and the `rst_n` bound (-144 ps). Synthesis and repair at the grade's period closed
+the lanes and ports with 1,267 SLVT cells (2.26%). The `rst_n` bound was closed at its cause:
+the shift mode timed the reset pin into the first synchronizer stage for hold, and the delay
+cells for that check stood in the pin's bound of one core period, which leaves only about
+60 ps at 1.000 ns because the port budget counts from the mean clock arrival. That stage
+samples its pin asynchronously in every mode and is bypassed in test mode, so the shift
+constraints now drop that hold check, with `make reset-bypass-proof` proving that in test mode
+the synchronizer's outputs follow the pin whatever its stages hold. A first fix in the RTL,
+gating the stage in test mode, failed the locked bench and was dropped.
 
 Open and weak points:
 
-- Mutant 91 (`b_valid` of the up engine stuck at 1) has no answer: the cut-down proof on the
-  release 1.3 RTL ended with no verdict after 2,400 s. Mutant 21 (the weight RAM's write
-  enable stuck at 1) is open as before (run 08). The six other survivors of release 1.2 are
-  answered by proofs (`make mutant-proofs`, `make links-proofs`), which were not run again on
-  the release 1.3 RTL.
-- The mutation check of release 1.3 draws other mutants in the changed files. Its survivor
-  107, the weight rows' new reset term stuck at 1, keeps that unit gate open in every cycle;
-  it has no proof and no test and is answered by reading only.
-- The one-edge core reset is held by phases of the core_reset run. With the merge unit idle
-  the unreset flops do not show at the ports (an idle merge unit always shows `disp_first` 0),
-  so on release 1.2 those phases fail on the state unit's write-order assertion, not at the
-  ports; the held-beat phase fails at the ports. After a pulse of one or two edges the links
-  can still take a beat up to E2, which is then lost (Interface Specification, section 10).
+- The bench is locked and paces the near-field run at 12.8 cycles a pixel, which is
+  60 frames/s at 850 MHz and 70.6 frames/s at 1 GHz. The 1 GHz near-field ratio (59.72%) is
+  therefore measured at more activity than 60 frames/s in time and bounds the ratio from
+  above; 60 frames/s in time was not simulated.
+- The sign-off's IR check takes the RAMs' power at 850 MHz from the limits for both grades;
+  the 1 GHz grade's drop with the RAMs' power at 1 GHz is the project's own check
+  (`make check-ir-drop GRADE=1000`), whose method reads about 0.16 points lower than the
+  sign-off's on the same block, for a cause not found.
+- The 1 GHz grade keeps +18.5 ps of setup and +9.1 ps of hold (a RAM input, whose taps spread
+  over 89 ps in that grade against 11 ps at 850 MHz). With the flow's extraction, which the
+  hand-off's SPEF carries, setup on `core_clk` at SS reads +6.3 ps (+33.6 ps at 850 MHz),
+  about 12 ps below the sign-off's own extraction.
+- The 850 MHz grade uses more SLVT cells (4.17%) than the 1 GHz grade (2.26%); the cause was
+  not traced.
+- Mutants 21, 91 and 107 have no answer (run 10). The proofs of the other survivors
+  (`make mutant-proofs`, `make links-proofs`) were not run again on the release 1.3 RTL, and
+  mutant 107's proof scripts no longer apply to it ("text to change is not found").
 - The write-order assertion does not see a write that lands after its line has ended, nor a
-  read that overtakes its write.
-- The full flow from the release 1.3 RTL (not signed off) has setup +21.1 ps and hold
-  +11.1 ps in the flow's report and 55,278 placed cells; the next full release starts there.
-- The placed count, 55,366 cells, is 11% over the plan's 50,000 (run 09). The tree builder
-  made 186 more clock buffers for release 1.2 than for release 1.1, for a cause not found; a
-  leaf-aware chain order after the tree and cloned clock gates were not tried.
-- The worst setup path is the `rst_n` bound to the first core reset synchronizer stage
-  through its hold buffers, and core skew is 38.7 ps (sign-off).
-- The sign-off record's rows of the start's configuration (`orpharion_sga` in
-  runs/signoff.csv) come from the run 09 build that kept old constraints, not from the clean
-  clone of release 1.2; they were not renewed, since the start is not signed off again.
-- DRC is judged on the deck's sampled windows (124 of 620) only.
+  read that overtakes its write. After a one- or two-edge reset pulse the links can still take
+  a beat up to E2, which is then lost (Interface Specification, section 10).
+- Placed cells lie 11% (850 MHz) and 12% (1 GHz) over the plan's 50,000.
+- DRC is judged on the deck's sampled windows only.
 - RAM timing and power are typical-only estimates (run 01).
 - The Liberty models omit the cross-clock exceptions, which the hand-off SDC carries, and
   there is no shift-mode model.
@@ -115,9 +109,23 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
+| 1.4 | 6fef317 | the commit that adds these notes (named in the next) | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
+
+Release 1.4 adds the 1 GHz grade and builds both grades from one RTL (run 11). It was run on
+two clean clones of commit 6fef317, one for each grade: `make signoff RELEASE=1` gave SIGNOFF
+PASS with the release bars and 29 checks for the 850 MHz grade (23:33 to 00:35) and, with
+`GRADE=1000`, for the 1 GHz grade (23:33 to 00:45, the goals `period_ns` and
+`bench_strip_pixels_per_us` among them), with signoff/pending empty; every own check passed,
+and the 1 GHz supply-drop check at its RAM power as well. `make handoff` with `make
+check-handoff` wrote and passed each grade's 23 hand-off files (5.4 GB each), and `make
+compare-handoff-lef` found the two grades' abstracts equal in size, pins and pin shapes (304
+pins, 374 shapes), the obstructions aside. Both clones' final DEFs equal those of the builds
+whose figures runs/signoff.csv records, byte for byte. CI (.ci/run on a clean clone of
+6fef317, empty HOME) passed in 10 minutes: 10 passed, 0 failed. The commits after 6fef317
+change only the documents.
 
 Release 1.3 is release 1.2's routed block with the functional ECO of run 10. It was run on a
-clean clone of commit 0482e87: `make signoff` (18:44 to 20:33) gave the figures above,
+clean clone of commit 0482e87: `make signoff` (18:44 to 20:33) gave the figures of run 10,
 `signoff run signoff/orpharion_sga_eco.toml --release` on its routed block, with
 signoff/pending empty, gave SIGNOFF PASS with the release bars (19:36 to 20:22), and `make handoff` with
 `make check-handoff` wrote the 23 hand-off files (5.5 GB) and passed (20:36 to 20:47), each check also failing as it must on its bad input; the abstract LEF equals release 1.2's outside its obstructions (same size, pins and pin shapes; 54,359 OBS rectangles against 54,309, where the ECO rerouted nets), with 0 OBS shapes in the notch. The commits after 0482e87 change only the documents, the
@@ -187,8 +195,8 @@ stand-alone SDC for each mode and corner, a Liberty timing model for each of the
 corners (each written in a session of its own), and the power reports of the three bench runs
 with their activity files and a summary table. `make check-handoff` reads each stand-alone
 SDC in a fresh timing session against the signed-off SDC, and checks the abstract's notch,
-footprint, pin edges and supply pins, each check also on a bad input. With `GRADE=1000
-SIGNOFF_LEVEL=base` both targets work on the 1 GHz grade in build/g1000/handoff, and `make
+footprint, pin edges and supply pins, each check also on a bad input. With `GRADE=1000`
+both targets work on the 1 GHz grade in build/g1000/handoff, and `make
 compare-handoff-lef` requires the two grades' abstracts to have the same footprint, pins and
 pin shapes (`make compare-handoff-lef-bad` shows it failing on a moved pin shape). The Orpharion-SGA
 Integration Specification (doc/integration.rst) describes every view. The SRAM macros have
@@ -224,7 +232,10 @@ lists the same tool versions in tools/README.rst.
 | 1.3 | cfe2402 | 0482e87 | release 1.2's routed block as the start, then the ECO of eco/rtl.patch on it, judged with `signoff/orpharion_sga_eco.toml` (SIGNOFF_LEVEL is eco there by default) |
 
 Release 1.3's routed block was rebuilt this way with `make eco` on a clean clone of cfe2402
-at eight threads, without the sign-off. The ECO path of commit 45da0b9 at four threads,
+at eight threads, without the sign-off. The files of the release run itself lay in a build
+folder of a machine that has since been replaced and were not kept, and no checksum of them
+was committed, so the rebuild is compared below with a second, independent rebuild and with
+the figures that the release recorded, not with the released DEF. The ECO path of commit 45da0b9 at four threads,
 started from that clone's release 1.2 block with `ECO_START` and `ECO_START_DEF`, derived the
 same layout patch (12 cells, 11 reconnections, 14 removals) and wrote a final DEF identical
 byte for byte to the clone's. Its routed databases, netlist, SPEF and SDC were identical as
