@@ -228,7 +228,7 @@ bound at 1.000 ns (run 11). The following table names its commits.
 item                       commit
 =========================  ==========================================
 figures                    6fef317 (23 and 24 December 2026, 23:33 to 00:52)
-released                   the commit that adds this section
+released                   9c3ef32
 =========================  ==========================================
 
 Verdicts. ``make signoff RELEASE=1`` on a clean clone of 6fef317 gave

@@ -109,7 +109,7 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.1 | 1c7695c | e1fbfe0 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
-| 1.4 | 6fef317 | the commit that adds these notes (named in the next) | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
+| 1.4 | 6fef317 | 9c3ef32 | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
 
 Release 1.4 adds the 1 GHz grade and builds both grades from one RTL (run 11). It was run on
 two clean clones of commit 6fef317, one for each grade: `make signoff RELEASE=1` gave SIGNOFF
