@@ -14,6 +14,7 @@ define bypass_prove
 	rm -rf $(1) && mkdir -p $(1)
 	sed -e 's|@SYNC@|$(abspath $(2))|' -e 's|@AND@|$(abspath rtl/sga_test_and.sv)|' \
 	  -e 's|@HARNESS@|$(abspath tests/reset_bypass/reset_bypass_proof.sv)|' \
+	  -e 's|@CELL@|$(abspath sim/models/AND2x2_ASAP7_75t_L.sv)|' \
 	  tests/reset_bypass/reset_bypass.sby.in > $(1)/reset_bypass.sby
 	(cd $(1) && sby -f reset_bypass.sby > sby.log 2>&1); tail -1 $(1)/sby.log
 endef

@@ -2,15 +2,6 @@
 // reset_bypass_proof.sv    Reset outputs in test mode, formal harness
 // -----------------------------------------------------------------------------
 
-// Function of the kept library gate of the bypass
-module AND2x2_ASAP7_75t_L (
-  input  logic A,
-  input  logic B,
-  output logic Y
-);
-  assign Y = A & B;
-endmodule
-
 module reset_bypass_proof (
   input logic clk,
   input logic rst_in_n,

@@ -122,7 +122,8 @@ compare-handoff-lef` found the two grades' abstracts equal in size, pins and pin
 pins, 374 shapes), the obstructions aside. Both clones' final DEFs equal those of the builds
 whose figures runs/signoff.csv records, byte for byte. CI (.ci/run on a clean clone of
 6fef317, empty HOME) passed in 10 minutes: 10 passed, 0 failed. The commits after 6fef317
-change only the documents.
+change only the documents and the reset proof's harness, which now reads the project's model
+of the AND cell instead of a copy of it.
 
 Release 1.3 is release 1.2's routed block with the functional ECO of run 10. It was run on a
 clean clone of commit 0482e87: `make signoff` (18:44 to 20:33) gave the figures of run 10,
