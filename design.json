@@ -4,6 +4,7 @@
     "rtl/sga_pkg.sv",
     "rtl/sga_icg.sv",
     "rtl/sga_test_and.sv",
+    "rtl/sga_revision.sv",
     "rtl/sga_sync.sv",
     "rtl/sga_reset_sync.sv",
     "rtl/sga_ram_state.sv",

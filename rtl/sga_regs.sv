@@ -47,7 +47,7 @@ module sga_regs (
   localparam logic [2:0]  WORD_IRQ_ENABLE  = 3'd5;
   localparam logic [2:0]  WORD_FRAME_COUNT = 3'd6;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5347_4101;
+  localparam logic [23:0] ID_PART          = 24'h53_4741;
   localparam logic [2:0]  PAIRS_M1_RESET   = 3'd7;
   localparam logic [9:0]  LINES_M1_RESET   = 10'd719;
 
@@ -399,12 +399,17 @@ module sga_regs (
   // Read data
   // ---------------------------------------------------------------------------
 
+  logic [7:0]  revision;
   logic [31:0] read_value;
+
+  sga_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     read_value = '0;
     case (word_q)
-      WORD_ID:          read_value = ID_VALUE;
+      WORD_ID:          read_value = {ID_PART, revision};
       WORD_CONTROL:     read_value[0] = control_enable_q;
       WORD_FRAME_SIZE:  read_value = {6'd0, lines_m1_q, 13'd0, pairs_m1_q};
       WORD_STATUS:      read_value[5:0] = {status_configured, config_busy, status_frame, status_near, status_busy};

@@ -1,10 +1,13 @@
 sim/models/ICGx1_ASAP7_75t_L.sv
 sim/models/AND2x2_ASAP7_75t_L.sv
+sim/models/TIEHIx1_ASAP7_75t_L.sv
+sim/models/TIELOx1_ASAP7_75t_L.sv
 sim/models/fakeram_256x128.sv
 sim/models/fakeram7_256x256.sv
 rtl/sga_pkg.sv
 rtl/sga_icg.sv
 rtl/sga_test_and.sv
+rtl/sga_revision.sv
 rtl/sga_sync.sv
 rtl/sga_reset_sync.sv
 rtl/sga_ram_state.sv
