@@ -60,6 +60,7 @@ DIE_HEIGHT  = 190.080
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.080 1.080 302.994 189.000
 
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/revision.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
