@@ -880,6 +880,263 @@ own grid. The whole sign-off of the routed block of commit ``bbafbb9``
 reads 1.08% on VDD and 1.47% on VSS.
 
 
+------------------------
+Spare cells and revision
+------------------------
+
+The block carries groups of spare cells and a revision field made of tie
+cells, so that a functional fix or a new revision can be made in the metal
+and via layers alone. Every group holds the same 17 LVT cells and stands
+among the logic of one unit. The revision is held in bits 7:0 of the ID
+register.
+
+Group contents
+~~~~~~~~~~~~~~
+
+The cells of one group are given in the following table, with their widths
+from the kit's LEF views. Every cell is one row (0.27 um) high.
+
+===================  =====  ==========  ==========  ============================================
+cell                 count  width (um)  total (um)  use
+===================  =====  ==========  ==========  ============================================
+INVx2_ASAP7_75t_L    2      0.216       0.432       polarity of a moved load
+BUFx2_ASAP7_75t_L    1      0.270       0.270       a new or lengthened net
+NAND2x1_ASAP7_75t_L  2      0.324       0.648       enable and reset terms
+NOR2x1_ASAP7_75t_L   2      0.324       0.648       enable and reset terms
+AOI21x1_ASAP7_75t_L  1      0.432       0.432       enable and reset terms at a flop's D
+OAI21x1_ASAP7_75t_L  1      0.432       0.432       enable and reset terms at a flop's D
+AOI22x1_ASAP7_75t_L  1      0.540       0.540       selection at a flop's D
+OAI22x1_ASAP7_75t_L  1      0.540       0.540       selection at a flop's D
+XOR2x1_ASAP7_75t_L   1      0.648       0.648       sum, carry and comparison bits of the lanes
+XNOR2x1_ASAP7_75t_L  1      0.648       0.648       sum, carry and comparison bits of the lanes
+SDFHx1_ASAP7_75t_L   1      1.350       1.350       a register added by a fix
+TIEHIx1_ASAP7_75t_L  1      0.162       0.162       constant 1 for a fix
+TIELOx1_ASAP7_75t_L  2      0.162       0.324       constant 0 for a fix, and the group's input tie
+group                17                 7.074
+===================  =====  ==========  ==========  ============================================
+
+A group therefore takes 7.074 x 0.27 = 1.910 um2.
+
+The mix follows the block's logic and its one functional ECO. Release 1.3's
+patch put six NAND2 gates into the unit enables, where an enable flop meets
+a reset net, and an AO33, an AO32, an OA21 and four inverters onto the
+output flops of ``u_merge`` (Run 10: Functional ECO, section The fix). The
+AOI and OAI cells cover such terms at a flop's D. The XOR2 and XNOR2 cover
+the lanes' arithmetic, whose truncated products and carry-save sums are
+built from full adders. The flop is the scan flop that the scan swap gives
+the design's x1 flops, so a register added by a fix matches its neighbours
+in function and size.
+
+Most cells can also stand in for a simpler one. With one input of each
+pair left on the tie-low, the AOI21, OAI21, AOI22 and OAI22 act as NAND2
+gates, so a group holds six NAND2 functions. A NOR2 or an XNOR2 with one
+input low acts as an inverter, and so does an XOR2 with one input on the
+spare tie-high, so a group holds six inverters besides its buffer.
+
+Every spare is an LVT cell. An SLVT spare would count against the SLVT limit
+(see Threshold rule) and leak most while it waits unused. The LVT cells are
+also faster than the RVT cells that make up most of the logic (5.1 against
+6.4 ps/fF of load for a NAND2x1 at the slow corner), which shortens the
+detour of a fix.
+
+Number of groups
+~~~~~~~~~~~~~~~~
+
+The spare area is held between 1% and 3% of the standard-cell area, which
+in release 1.4 is 10,108.5 um2 in the 850 MHz grade and 10,168.3 um2 in the
+1 GHz grade. This allows 53 to 158 groups. Within that range the count
+follows from the demand of a fix and the reach of a spare.
+
+Rebuilt from the mix, the largest share of release 1.3's patch (the output
+flops of ``u_merge``) takes 18 gates. These are nine NAND2 functions (two
+for each three-input AND, one for the two-input AND and one for each OR),
+eight inverters and the OAI21. One group holds 13 gates and six NAND2
+functions, so that share needs two groups, while an enable fix of the same
+patch needs one NAND2. A fix site must therefore find two groups within
+reach.
+
+A spare at a distance d from the fix site lengthens the input net by d and
+adds its own output wire of length d back to the loads. At the slow corner
+this detour costs
+
+.. math::
+
+   (6.4 + 5.1) \ \text{ps/fF} \times 0.173 \ \text{fF/um} = 2.0 \ \text{ps/um}
+
+of d, with an x1 RVT cell driving the spare (NAND2x1 at 80 ps slew), an x1
+LVT spare and the flow's signal wire capacitance. The reach is set to
+20 um, a detour of 40 ps, which the worst setup path of the 850 MHz grade
+(+44.6 ps) can still absorb. In the 1 GHz grade (+18.5 ps) a fix on a path
+near the worst one needs a spare within 9 um. The fabric clock has a period
+of 2.5 ns, so a longer reach is accepted in ``u_regs``.
+
+The share of the placed logic cells that find two groups within 20 um is
+given in the following table for several counts. The groups were set at the
+cluster centres of each unit's cells in the routed blocks of release 1.4,
+by the shares given under Placement, and each count was clustered three times
+from different starts. The range over the three is given.
+
+======  ================  ==============  ================  ================
+groups  spare area (um2)  of cell area    850 MHz grade     1 GHz grade
+======  ================  ==============  ================  ================
+72      137.5             1.36%           76.9 to 80.6%     81.3 to 82.1%
+96      183.4             1.81%           88.9 to 89.8%     90.6 to 91.5%
+108     206.3             2.04%           92.9 to 94.2%     93.7 to 94.4%
+120     229.2             2.27%           94.1 to 95.5%     95.4 to 96.5%
+132     252.1             2.49%           95.6 to 95.7%     96.4 to 97.1%
+======  ================  ==============  ================  ================
+
+The block carries 120 groups (2,040 cells and 229.2 um2), which is 2.27% of
+the cell area of the 850 MHz grade and 2.25% of the 1 GHz grade. It is the
+smallest count in the table at which every clustering of both grades puts at
+least 94% of the cells within reach of two groups. Beyond it every 12 groups gain about one point,
+because the cells still out of reach stand apart from every cluster. One
+clustering of the 850 MHz grade leaves 2,821 cells out, most of them in
+``u_wrow`` (904), ``u_state`` (643) and ``u_regs`` (601). These are RAM data
+flops in the channels of the north row and the register bank, which is
+spread thinly over the south-west corner.
+
+Placement
+~~~~~~~~~
+
+Each unit's share of the groups is proportional to its cell count, with at
+least one group for every unit and the remaining groups given to the largest
+fractions. A unit's cells are the cells named with its instance prefix
+(registers, clock gates and kept cells) and the unnamed cells of synthesis
+and repair. An unnamed cell belongs to the unit of the nearest named cell in
+its fanout, or in its fan-in where its fanout reaches none. Clock tree
+buffers, taps, fillers and macros belong to no unit. The counts of the
+routed block of the 850 MHz grade of release 1.4 (the clean clone of commit
+``6fef317``) and the shares at 120 groups are given in the following table.
+
+=============  =============  ======  =====  ======  ==========================================
+unit           cells by name  cells   share  groups  region
+=============  =============  ======  =====  ======  ==========================================
+u_dir_left     2,163          8,633   15.9%  19      foot, between the west edge and the middle
+u_dir_up       2,040          8,284   15.3%  18      below the UP RAMs
+u_dir_upleft   2,040          8,305   15.3%  18      below the UL RAMs
+u_dir_upright  2,040          8,510   15.7%  19      foot, west of the UR RAMs
+u_state        2,709          7,102   13.1%  16      channels of the north row, foot up to the
+                                                     UR RAMs
+u_merge        2,095          4,538   8.4%   10      middle of the south edge
+u_seq          1,474          3,717   6.9%   8       west edge
+u_wrow         1,231          4,304   7.9%   10      west edge and the weight RAM's channel
+u_regs         233            766     1.4%   2       west end of the south edge
+all units      16,025         54,159  100%   120
+=============  =============  ======  =====  ======  ==========================================
+
+The other 1,111 of the block's 55,270 placed cells are clock tree buffers.
+The routed block of the 1 GHz grade gives the same shares but for
+``u_dir_upright`` (18) and ``u_wrow`` (11). The flow counts the cells of its
+own placed design, so its shares can differ from the table by a group.
+
+Inside a unit the groups stand at the centres of clusters of its placed
+cells, which a query of the placed design finds. The engines' groups thus
+lie in their lane regions, and the state controller's by its macros on both
+arms of the L (6 of its 16 in the north arm and the rest in the foot). The
+groups of ``u_merge`` lie along the south edge beside the output pins, those
+of ``u_seq`` and ``u_wrow`` at the west edge, and those of ``u_regs`` among
+the fabric domain's flops. A centre that falls in the notch or its band, under
+a macro or in a macro halo (2 um) is moved to the nearest free sites outside
+them. The groups are inserted at the end of the global placement, after the
+scan chains are stitched, and the detailed placement legalizes them with
+the other cells.
+
+Connections
+~~~~~~~~~~~
+
+The connections of a group are given in the following table.
+
+======================================  ============================
+pin                                     connection
+======================================  ============================
+every input of the spare gates          group's input tie (TIELOx1)
+spare flop D, SI, SE and CLK            group's input tie (TIELOx1)
+spare gate outputs, spare flop QN       open
+spare TIEHIx1 H and TIELOx1 L           open
+======================================  ============================
+
+Every spare and the group's tie net are named with the prefix ``spare_``
+and the group number (``spare_g042_nand2_1``, ``spare_g042_low``). The spare
+gates and the three tie cells of each group are dont_touch through the flow,
+so that repair neither sizes nor removes them. The spare flop is left
+unmarked, because the clock tree builder stops at a dont_touch flop. With
+its clock tied low it joins no tree. No spare is in a scan chain, because
+the chains are stitched before the groups are inserted.
+
+Counting
+~~~~~~~~
+
+Spares are placed cells and count in every figure of the placed design. At
+120 groups they add 2,040 cells and 229.2 um2 to the figures of release 1.4
+(55,270 placed cells and 10,108.5 um2 in the 850 MHz grade), and 0.48 points
+of utilization over the L. They count in the denominator of the SLVT share
+and never in its numerator. The 120 spare flops have no clock, so they are
+neither gated nor ungated. The gated-flop share is taken over the clocked
+flops, and the spare flops are reported as a separate number.
+
+Revision
+~~~~~~~~
+
+The ID register reads 0x53474101 (register map in the Orpharion-SGA
+Interface Specification, section 8). Its fields are given in the following
+table.
+
+=====  ========  ========  ==================================
+bits   field     value     source
+=====  ========  ========  ==================================
+31:8   PART      0x534741  constant of the register bank
+7:0    REVISION  0x01      tie cells of ``u_regs.u_revision``
+=====  ========  ========  ==================================
+
+Each revision bit N has a tie-high cell
+(``u_regs.u_revision.g_bit[N].u_high``, TIEHIx1_ASAP7_75t_L) and a tie-low
+cell (``g_bit[N].u_low``, TIELOx1_ASAP7_75t_L), 16 cells in all. The bit's
+loads hang on the cell that gives its value, and the output of the other
+cell is open. Both cells are dont_touch in synthesis, and the layout keeps
+them and their nets whole from before the floorplan, whose tie repair would
+otherwise give each load a tie cell of its own and delete the unused one.
+
+A new revision is a metal-only change that moves the loads of each changed
+bit to the other cell's output. The change from 0x01 to 0x02 is given in
+the following table.
+
+===  ==============================  ==============================
+bit  revision 0x01                   revision 0x02
+===  ==============================  ==============================
+0    loads on ``g_bit[0].u_high``    loads on ``g_bit[0].u_low``
+1    loads on ``g_bit[1].u_low``     loads on ``g_bit[1].u_high``
+7:2  loads on ``u_low``              unchanged
+===  ==============================  ==============================
+
+The revision bits feed the read data of the fabric clock, so the length of a
+moved wire is not critical. The read value stays 0x53474101 in this
+release. The testbench takes the expected revision as ``+revision=HH`` (two
+hex digits, 01 by default) and expects ID to read 0x534741HH.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO changes the metal and via layers alone. Every cell keeps
+its site and orientation, and the base layers of the changed layout must
+equal those of the released one. Within that rule a change may:
+
+* move the loads of a revision bit to the other tie cell of the bit,
+* connect spare gates and the spare flop of groups within reach, each used
+  input taken off the group's tie and each unused input left on it,
+* use the spare tie cells for constants,
+* leave a cell that a fix takes out of use in place, with its inputs moved
+  to a group's tie, because a floating input can draw current,
+* clock a spare flop that is put to use from the nearest leaf net of its
+  domain's tree, after which that leaf is timed again and the flop stays
+  outside the scan chains.
+
+A change needs new base layers if it needs more cells of one kind than the
+groups within reach of its site hold, a kind that the mix lacks and cannot
+build in the time the path allows (a clock gate, a larger drive, an SLVT
+cell), or a moved or resized cell.
+
+
 ------------
 Port budgets
 ------------
