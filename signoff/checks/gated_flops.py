@@ -104,6 +104,7 @@ def check(options):
 
     gated = 0
     ungated = []
+    spares = []
     sources = Counter()
     open_gates = set()
     for path, cell in flops:
@@ -111,6 +112,9 @@ def check(options):
         if not clock_pins:
             raise CheckError(f"{cell.name} has no clock pin in Liberty")
         net = netlist.net_of(path, clock_pins[0])
+        if readers.is_spare_flop(netlist, path, net):
+            spares.append(path)
+            continue
         kind, where = ("open", "unconnected") if net is None else clock_source(netlist, net, open_gates)
         if kind == "gate":
             gated += 1
@@ -118,9 +122,13 @@ def check(options):
         ungated.append(path)
         sources[f"{kind} {where}"] += 1
 
-    share = 100.0 * gated / len(flops)
+    counted = len(flops) - len(spares)
+    if counted == 0:
+        raise CheckError("the netlist holds no flip-flop but spares")
+    share = 100.0 * gated / counted
     print(f"netlist        {', '.join(options.netlist)}")
-    print(f"flops          {len(flops)}  (every Liberty cell with an ff or latch group, clock gates aside)")
+    print(f"flops          {counted}  (every Liberty cell with an ff or latch group, clock gates and spares aside)")
+    print(f"spare flops    {len(spares)}  (clock on their group's tie cell, neither gated nor ungated)")
     print(f"gated          {gated}")
     print(f"ungated        {len(ungated)}")
     for source, count in sources.most_common():
@@ -131,9 +139,10 @@ def check(options):
         for path in sorted(ungated)[:options.list]:
             print(f"  {path}")
     readers.figure("gated_flops_pct", f"{share:.2f}")
-    readers.figure("flops", len(flops))
+    readers.figure("flops", counted)
+    readers.figure("spare_flops", len(spares))
     if share < options.min:
-        return f"{share:.2f}% of {len(flops)} flops are behind a clock gate, at least {options.min:g}% needed"
+        return f"{share:.2f}% of {counted} flops are behind a clock gate, at least {options.min:g}% needed"
     return None
 
 

@@ -750,6 +750,23 @@ def trace_back(netlist, net, through_gates=False, limit=256):
     raise CheckError(f"trace from {net} is longer than {limit} cells")
 
 
+# A spare flop is a spare_gNNN_ cell whose clock pin is driven by its own
+# group's tie cell, spare_gNNN_tie. A flop with a tied clock under any other
+# name is no spare, and each check treats it as the register it claims to be.
+SPARE = re.compile(r"^(spare_g\d+)_")
+
+
+def is_spare_flop(netlist, path, clock_net):
+    match = SPARE.match(path.rsplit("/", 1)[-1])
+    driver = netlist.driver(clock_net) if clock_net is not None else None
+    if match is None or driver is None or driver[0] in ("port", "constant"):
+        return False
+    owner, pin = driver
+    cell = netlist.library[netlist.cells[owner][0]]
+    tie = not cell.inputs() and cell.pins[pin].get("function", "").strip() in ("0", "1")
+    return tie and owner.rsplit("/", 1)[-1] == f"{match.group(1)}_tie"
+
+
 # ==============================================================================
 # LEF and DEF
 # ==============================================================================

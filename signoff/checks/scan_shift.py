@@ -192,11 +192,16 @@ def check(options):
     netlist = readers.load_netlist(options.netlist, options.top, options.liberty)
     netlist.require_known_cells()
 
+    # Spare flops belong to no chain; a flop with a tied clock that is no
+    # spare stays among the scan flops and must sit in a chain
     scan_cells = {}
+    spares = []
     plain = []
     for path, (cell_name, _) in netlist.cells.items():
         cell = netlist.library.get(cell_name)
-        if is_scan_cell(cell):
+        if is_scan_cell(cell) and readers.is_spare_flop(netlist, path, netlist.net_of(path, cell.clock_pins()[0])):
+            spares.append(path)
+        elif is_scan_cell(cell):
             scan_cells[path] = cell
         elif cell is not None and cell.sequential:
             plain.append(path)
@@ -238,7 +243,7 @@ def check(options):
     # Domains and balance
     lengths = {options.core_clock: [], options.fabric_clock: []}
     print(f"netlist        {', '.join(options.netlist)}")
-    print(f"scan flops     {len(scan_cells)}   plain flops {len(plain)}")
+    print(f"scan flops     {len(scan_cells)}   plain flops {len(plain)}   spare flops {len(spares)}")
     print("chain  domain   length  polarity")
     for index, flops, inversion, domains in traced:
         domain = domains[0] if len(domains) == 1 else "+".join(domains)
@@ -260,6 +265,7 @@ def check(options):
                 problems.append(f"chains on {domain} differ by {spread} flops, at most {options.max_imbalance}")
     readers.figure("scan_chains", len(traced))
     readers.figure("scan_flops", len(scan_cells))
+    readers.figure("spare_flops", len(spares))
     if problems:
         return "; ".join(problems)
 

@@ -33,18 +33,24 @@ def arguments():
     return parser.parse_args()
 
 
+# Spare cells count like any other standard cell; they are only listed apart
 def masters_of(options):
     if options.def_file:
         design = readers.read_def(options.def_file, wanted=("COMPONENTS",))
-        return Counter(component["master"] for component in design["components"]), options.def_file
-    modules = readers.read_verilog(options.netlist)
-    netlist = readers.Netlist(modules, options.top, {})
-    return Counter(cell for _, cell, _ in netlist.leaves), ", ".join(options.netlist)
+        instances = [(component["name"], component["master"]) for component in design["components"]]
+        source = options.def_file
+    else:
+        modules = readers.read_verilog(options.netlist)
+        netlist = readers.Netlist(modules, options.top, {})
+        instances = [(path.rsplit("/", 1)[-1], cell) for path, cell, _ in netlist.leaves]
+        source = ", ".join(options.netlist)
+    spares = Counter(master for name, master in instances if readers.SPARE.match(name.lstrip("\\")))
+    return Counter(master for _, master in instances), spares, source
 
 
 def check(options):
     macros = options.macro or ["fakeram*"]
-    masters, source = masters_of(options)
+    masters, spares, source = masters_of(options)
     if not masters:
         raise CheckError(f"{source} holds no instance")
 
@@ -77,10 +83,17 @@ def check(options):
     for vt in ("L", "R", "SL", "SRAM"):
         if by_vt[vt]:
             print(f"  {VT_NAMES[vt]:<12} {by_vt[vt]:>8}  {100.0 * by_vt[vt] / total:6.2f}%")
+    spare_vt = Counter()
+    for master, count in spares.items():
+        match = KIT_CELL.match(master)
+        spare_vt[VT_NAMES.get(match.group("vt"), "other") if match else "other"] += count
+    listing = ", ".join(f"{vt} {count}" for vt, count in sorted(spare_vt.items())) or "none"
+    print(f"spare cells    {sum(spares.values())}  (counted above: {listing})")
     aside = ", ".join(f"{name} {count}" for name, count in sorted(physical.items())) or "none"
     print(f"not counted    macros {macro_count}; fill, decap and tap: {aside}")
     readers.figure("slvt_share_pct", f"{share:.2f}")
     readers.figure("standard_cells", total)
+    readers.figure("spare_cells", sum(spares.values()))
     if share > options.max:
         return f"{share:.2f}% of {total} standard cells are SLVT, at most {options.max:g}% allowed"
     return None

@@ -47,7 +47,8 @@ def cases(kit, out):
     openroad = ["openroad", "-exit", "-no_init", "-no_splash"]
 
     # Gated flops
-    for name, verdict, reason in (("good_gated", "pass", None), ("bad_ungated", "fail", "70.00% of 10 flops")):
+    for name, verdict, reason in (("good_gated", "pass", None), ("bad_ungated", "fail", "70.00% of 10 flops"),
+                                  ("good_spare", "pass", None), ("bad_tied_clock", "fail", "81.82% of 11 flops")):
         yield ("gated_flops", name, verdict, reason, {},
                python + [f"{CHECKS}/gated_flops.py", "--top", "tiny", "--netlist",
                          f"{TESTS}/gated_flops/{name}.v"] + liberty)
@@ -72,7 +73,9 @@ def cases(kit, out):
     # Scan shift
     for name, verdict, reason in (("good_chains", "pass", None),
                                   ("bad_broken_link", "fail", "chain 0 is broken after f1"),
-                                  ("bad_blocked_clock", "fail", "chain 0 differs at bit 0")):
+                                  ("bad_blocked_clock", "fail", "chain 0 differs at bit 0"),
+                                  ("good_spare", "pass", None),
+                                  ("bad_tied_clock", "fail", "scan flops in no chain: 1 (f9)")):
         yield ("scan_shift", name, verdict, reason, {},
                python + [f"{CHECKS}/scan_shift.py", "--top", "tiny_scan", "--netlist",
                          f"{TESTS}/scan_shift/{name}.v", "--cells", cells, "--out", f"{out}/scan_shift/{name}",
