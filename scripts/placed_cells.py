@@ -75,6 +75,8 @@ def origin(name, master, synthesized):
         return "tap cells"
     if master.startswith(("FILLER", "DECAP")):
         return "fill and decap cells"
+    if plain.startswith("spare_"):
+        return "spare cells"
     for prefix, label in ADDED:
         if plain.startswith(prefix):
             return label
