@@ -140,7 +140,7 @@ $(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk flow/cts.mk))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk flow/revision.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
 $(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.mk \
-  flow/global_place.tcl flow/scan_stitch.tcl))
+  flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place.mk))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
   $(FUNC_SDC)))

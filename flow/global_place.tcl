@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# global_place.tcl    After global placement: keep-outs cleared, scan stitched
+# global_place.tcl    After global placement: keep-outs, scan and spares
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
@@ -84,3 +84,10 @@ puts "Keep-outs: $moved cells moved out of placement blockages"
 # ==============================================================================
 
 source $::env(SCAN_STITCH_TCL)
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# After the stitch, so that no spare flop joins a chain
+source $::env(SPARES_TCL)
