@@ -111,9 +111,9 @@ $(RESULTS)/$(2).odb: $(STAMPS)/$(1).sha
 $(1): $(RESULTS)/$(2).odb
 endef
 
-# The guard stops the flow on an unconstrained endpoint, a constraint that
-# matches nothing, an illegal macro or an unconnected supply; the database
-# of a stage that fails it is removed
+# The guard stops the flow on an unconstrained endpoint, a register without
+# a clock, a constraint that matches nothing, an illegal macro or an
+# unconnected supply; the database of a stage that fails it is removed
 GUARD_DIR = $(FLOW_BUILD)/guard
 define guard
 	mkdir -p $(GUARD_DIR)
@@ -188,10 +188,40 @@ picture: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	  || { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Spare groups counted in a stage's database against the groups that global
+# placement listed, and drawn by unit over the placed block
+SPARE_TABLE = $(ORFS_WORK)/reports/asap7/orpharion_sga/base/spare_groups.txt
+SPARE_STAGE ?= 6_final
+
+.PHONY: spare-report spare-picture
+spare-report: $(RESULTS)/$(SPARE_STAGE).odb | $(REPORT_DIR)
+	ODB=$(RESULTS)/$(SPARE_STAGE).odb SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) flow/spare_report.tcl \
+	  > $(REPORT_DIR)/spares_$(SPARE_STAGE).txt 2>&1 || { tail -20 $(REPORT_DIR)/spares_$(SPARE_STAGE).txt; exit 1; }
+	grep -E '^(u_|Spares)' $(REPORT_DIR)/spares_$(SPARE_STAGE).txt
+
+spare-picture: $(DEF_DIR)/3_place.def | $(REPORT_DIR)
+	$(PYTHON) scripts/spare_picture.py $< $(SPARE_TABLE) $(REPORT_DIR)/spares.png \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
-.PHONY: check-floorplan check-floorplan-bad equivalence early model bench
+.PHONY: check-floorplan check-floorplan-bad check-guard-bad equivalence early model bench
+
+# The guard must fail on a copy of the placed design in which a register's
+# clock is tied like a spare flop's
+check-guard-bad: $(PLACED_ODB)
+	mkdir -p $(GUARD_DIR)/bad
+	ODB=$(PLACED_ODB) BAD_ODB=$(GUARD_DIR)/bad/tied_clock.odb $(PNR_RUN) tests/guard/tie_clock.tcl \
+	  > $(GUARD_DIR)/bad/tie_clock.log 2>&1 || { tail -20 $(GUARD_DIR)/bad/tie_clock.log; exit 1; }
+	! ODB=$(GUARD_DIR)/bad/tied_clock.odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) GUARD_DIR=$(GUARD_DIR)/bad \
+	  $(PNR_RUN) flow/check_placed.tcl > $(GUARD_DIR)/bad/guard.log 2>&1
+	grep -E '^FAULT: clock pin of u_regs\..* is tied by spare_g000_tie' $(GUARD_DIR)/bad/guard.log
 
 check-floorplan: $(PLACED_DEF)
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -203,6 +233,7 @@ check-floorplan-bad: $(PLACED_DEF)
 	! $(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --def $(FLOW_BUILD)/bad.def --config flow/config.mk \
 	  --chains 15,1 > $(FLOW_BUILD)/bad.log 2>&1
 	grep -E '^FAIL' $(FLOW_BUILD)/bad.log
+	grep -qE '^FAIL  scan chains .*cross a domain' $(FLOW_BUILD)/bad.log
 
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family))) \

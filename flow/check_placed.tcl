@@ -2,8 +2,9 @@
 # check_placed.tcl    Flow guard on a placed database
 # ------------------------------------------------------------------------------
 
-# Stops the flow on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an unconnected supply.
+# Stops the flow on an unconstrained endpoint, a register without a clock,
+# a constraint that matches nothing, an illegal macro or an unconnected
+# supply.
 
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {LVT SLVT RVT} {
@@ -41,10 +42,54 @@ if {[regexp {unconstrained endpoint} $text]} {
 }
 
 # ==============================================================================
+# Spare flops
+# ==============================================================================
+
+# A spare flop is a spare_gNNN_ cell whose clock pin lies on its own group's
+# tie net, spare_gNNN_low. It has no clock, so it is set aside and counted.
+# Any other flop whose clock pin is tied or open has no clock either, and
+# timing does not report it, so it is a fault here.
+set block [ord::get_db_block]
+
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set spare_flops 0
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set name [$inst getName]
+    set net  [$iterm getNet]
+    if {$net eq "NULL"} {
+      fault "clock pin of $name is open"
+    } elseif {[tie_driver $net] eq "NULL"} {
+      incr registers
+    } elseif {[regexp {^(spare_g[0-9]+)_} $name -> group] && [$net getName] eq "${group}_low"} {
+      incr spare_flops
+    } else {
+      fault "clock pin of $name is tied by [[tie_driver $net] getName]"
+    }
+  }
+}
+puts "Registers: $registers clocked, $spare_flops spare flops set aside"
+
+# ==============================================================================
 # Macros
 # ==============================================================================
 
-set block [ord::get_db_block]
 set die   [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -105,4 +150,4 @@ foreach net {VDD VSS} {
 if {$faults} {
   utl::error FLW 401 "$faults faults in the placed design"
 }
-puts "Flow guard: constraints, macros and supplies clean"
+puts "Flow guard: constraints, registers, macros and supplies clean ($spare_flops spare flops)"
