@@ -349,7 +349,7 @@ signoff: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Each check runs whatever the others gave; the last line counts them
-CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad \
+CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad check-guard-bad \
   reset-bypass-proof reset-bypass-proof-bad
 
 .PHONY: ci-signoff ci-grade-config signoff-validate

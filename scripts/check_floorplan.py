@@ -355,7 +355,24 @@ def loads(net, pin):
     return [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == pin]
 
 
-flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+def tie_driven(net):
+    source = driver(net) if net is not None else None
+    return source is not None and source.getInst().getMaster().getType() in ("CORE_TIEHIGH", "CORE_TIELOW")
+
+
+# A spare flop is a spare_gNNN_ cell whose clock lies on its group's own tie
+# net. It belongs to no chain and is counted apart. A scan flop with a tied
+# clock under any other name stays among the flops and must be on a chain.
+def is_spare_flop(inst):
+    match = re.match(r"^(spare_g\d+)_", inst.getName())
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock is not None else None
+    return match is not None and net is not None and net.getName() == match.group(1) + "_low" and tie_driven(net)
+
+
+scan_cells = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+spare_flops = [inst for inst in scan_cells if is_spare_flop(inst)]
+flops = [inst for inst in scan_cells if not is_spare_flop(inst)]
 plain = [inst.getName() for inst in cells if re.match(r"^(DFF|ASYNC|SDFL)", inst.getMaster().getName())]
 core_count, fabric_count = [int(value) for value in args.chains.split(",")]
 expected = {port: count for port, count in (("clk", core_count), ("hclk", fabric_count))}
@@ -407,8 +424,31 @@ if unscanned or len(plain) != 4:
     chain_problems.append("%d plain flops %s" % (len(plain), plain[:6]))
 summary = " ".join("%d:%s:%d" % (index, "/".join(domains), length) for index, length, domains in chains)
 report(stitched and not chain_problems, "scan chains",
-       "%d scan flops, %d plain; %s %s" % (len(flops), len(plain), summary if stitched else "not stitched",
-                                           chain_problems))
+       "%d scan flops, %d plain, %d spare aside; %s %s"
+       % (len(flops), len(plain), len(spare_flops), summary if stitched else "not stitched", chain_problems))
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+groups = {}
+for inst in cells:
+    match = re.match(r"^(spare_g\d+)_", inst.getName())
+    if match:
+        groups.setdefault(match.group(1), []).append(inst)
+spare_problems = []
+wanted = int(config.get("SPARE_GROUPS", "0"))
+if len(groups) != wanted:
+    spare_problems.append("%d groups, SPARE_GROUPS is %d" % (len(groups), wanted))
+sizes = sorted({len(members) for members in groups.values()})
+if len(sizes) > 1:
+    spare_problems.append("groups of %s cells" % sizes)
+if len(spare_flops) != len(groups):
+    spare_problems.append("%d spare flops" % len(spare_flops))
+spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for members in groups.values()
+                 for inst in members) / dbu / dbu
+report(not spare_problems, "spare cells", "%d groups, %d cells, %.1f um2 %s"
+       % (len(groups), sum(len(members) for members in groups.values()), spare_area, spare_problems))
 
 # ==============================================================================
 # Result
