@@ -21,6 +21,7 @@ module sga_tb;
   string       test_name    = "";
   int unsigned run_seed     = 1;
   real         watchdog_ns  = 100000.0;
+  logic [31:0] id_value     = {ID_PREFIX, REVISION_DEFAULT};
 
   logic        clk          = 1'b0;
   logic        hclk         = 1'b0;
@@ -1321,7 +1322,7 @@ module sga_tb;
     fabric_reset_pulse(null);
     test_mode = 1'b0;
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a test_mode reset");
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a test_mode reset");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID after a test_mode reset");
     wait_register(REG_STATUS, 32'h21 | (32'd1 << 2) | 32'h2, 32'h3F,
                   "STATUS after the fabric resets, with the core frame still open");
   endtask
@@ -1360,7 +1361,7 @@ module sga_tb;
     start_up_core_first();
 
     // Identification and reset values
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL reset value");
     reg_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "FRAME_SIZE reset value");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
@@ -1401,7 +1402,7 @@ module sga_tb;
     expect_response(list[9], 0, 2, "read FRAME_SIZE directly after its write");
     expect_data(list[9], 32'h0000_0000, "FRAME_SIZE read after write");
     expect_response(list[10], 0, 1, "read ID after a read");
-    expect_data(list[10], ID_VALUE, "ID back to back");
+    expect_data(list[10], id_value, "ID back to back");
 
     // IDLE, BUSY and hsel low take no wait state and have no effect
     list = {};
@@ -1451,7 +1452,7 @@ module sga_tb;
     ahb_run(list);
     foreach (list[i])
       expect_response(list[i], 0, 0, "write to a read-only register");
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID after a write");
     reg_expect(REG_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT after a write");
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
@@ -2121,30 +2122,47 @@ module sga_tb;
   // Main and watchdog
   // ===========================================================================
 
+  function automatic bit is_hex_byte(string text);
+    if (text.len() != 2)
+      return 0;
+    for (int i = 0; i < 2; i++)
+      if (!(text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]}))
+        return 0;
+    return 1;
+  endfunction
+
   initial begin : main
+    string revision_text;
     sb = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", run_seed));
+    if ($value$plusargs("revision=%s", revision_text)) begin
+      if (is_hex_byte(revision_text))
+        id_value[7:0] = 8'(revision_text.atohex());
+      else
+        fail($sformatf("+revision=%s is not two hex digits", revision_text));
+    end
     build_products();
-    note($sformatf("run %s, seed %0d, core period %0.3f ns, LANES %0d",
-                   test_name, run_seed, core_period, LANES));
+    note($sformatf("run %s, seed %0d, core period %0.3f ns, LANES %0d, ID %h",
+                   test_name, run_seed, core_period, LANES, id_value));
 
-    case (test_name)
-      "workload":   run_workload();
-      "nearfield":  run_nearfield();
-      "idle":       run_idle();
-      "stalls":     run_stalls();
-      "dchange":    run_dchange();
-      "core_reset": run_core_reset();
-      "fab_reset":  run_fab_reset();
-      "regs":       run_regs();
-      "framing":    run_framing();
-      "columns":    run_columns();
-      "cases":      run_cases();
-      "pairwait":   run_pairwait();
-      default:      fail($sformatf("unknown run %s", test_name));
-    endcase
+    if (error_count == 0)
+      case (test_name)
+        "workload":   run_workload();
+        "nearfield":  run_nearfield();
+        "idle":       run_idle();
+        "stalls":     run_stalls();
+        "dchange":    run_dchange();
+        "core_reset": run_core_reset();
+        "fab_reset":  run_fab_reset();
+        "regs":       run_regs();
+        "framing":    run_framing();
+        "columns":    run_columns();
+        "cases":      run_cases();
+        "pairwait":   run_pairwait();
+        default:      fail($sformatf("unknown run %s", test_name));
+      endcase
 
     sb.finish();
     $display("BENCH beats accepted: %0d score, %0d weight, %0d output", score_total,
