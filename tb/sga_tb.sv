@@ -1030,23 +1030,37 @@ module sga_tb;
     wait_register(REG_FRAME_COUNT, 32'd2, 32'hFFFF, "FRAME_COUNT after two frames");
   endtask
 
-  // Both inputs paced at one strip pixel per 12.8 cycles (60 frames/s), the
-  // weights one line and a few pixels ahead, then a D = 32 burst at full rate
+  // Both inputs paced at 60 frames/s, the weights one line and a few pixels
+  // ahead, then a D = 32 burst at full rate
   task automatic run_nearfield();
-    localparam real PACE = 12.8;
+    localparam real FRAME_STRIP_PIXELS = 1280.0 * 720.0 * 96.0 / 80.0;
+    real      pace;
+    real      frame_period_ns;
+    real      rate;
     sga_frame paced;
     sga_frame burst;
     longint   origin;
-    real      begin_ns;
     watchdog_ns = 40000.0;
+
+    // 12.8 cycles a strip pixel is 60 frames/s at 850 MHz. Another grade
+    // gives the frame period, and the pace is then set in time.
+    pace = 12.8;
+    if ($value$plusargs("frame_period_ns=%f", frame_period_ns)) begin
+      if (frame_period_ns <= 0.0)
+        fail($sformatf("+frame_period_ns=%0.3f is not a positive time", frame_period_ns));
+      else
+        pace = frame_period_ns / FRAME_STRIP_PIXELS / core_period;
+    end
+    note($sformatf("pace %0.3f cycles a strip pixel", pace));
+
     start_up();
     configure(1, 3);
     paced = image_frame("nearfield_paced", 0, 1, 1, 3, 32'h200);
     burst = image_frame("nearfield_burst", 1, 1, 1, 3, 32'h201);
     origin              = cycle + 4;
-    paced.pace          = PACE;
+    paced.pace          = pace;
     paced.weight_origin = origin;
-    paced.score_origin  = origin + longint'(PACE * real'(LINE_PIXELS + 8));
+    paced.score_origin  = origin + longint'(pace * real'(LINE_PIXELS + 8));
     rate_begin_beat = score_total + LINE_PIXELS * paced.beats_per_pixel();
     rate_end_beat   = score_total + paced.score_beats() - 1;
     send(paced);
@@ -1054,9 +1068,10 @@ module sga_tb;
     wait_frame(paced, 20000);
     $display("FIGURE power_from_ns %0.3f", rate_begin_ns);
     $display("FIGURE power_to_ns %0.3f", rate_end_ns);
-    note($sformatf("paced input: %0.2f strip pixels per us",
-                   real'(rate_end_beat - rate_begin_beat) / 4.0
-                   / ((rate_end_ns - rate_begin_ns) / 1000.0)));
+    rate = real'(rate_end_beat - rate_begin_beat) / real'(paced.beats_per_pixel())
+         / ((rate_end_ns - rate_begin_ns) / 1000.0);
+    note($sformatf("paced input: %0.2f strip pixels per us, %0.1f frames/s",
+                   rate, rate * 1.0e6 / FRAME_STRIP_PIXELS));
 
     // The burst frame's output starts at least 32 pixels after the paced one ends
     interval_on = 1;
