@@ -137,16 +137,23 @@ check-gated-flops: $(FINAL_NETLIST) $(NETLIST_LIBS)
 # Power of the bench runs
 # ==============================================================================
 
+# Plusargs of bench run $(1) in the design description besides its name and
+# the core period (the nearfield run's frame period at 1 GHz)
+bench_comma := ,
+bench_extra = $(filter-out +test=% +period_ns=%,$(subst $(bench_comma), ,$(filter +test=$(1) \
+  +test=$(1)$(bench_comma)%,$(BENCH_RUNS))))
+
 # Activity of the power window of one bench run on the final netlist
-$(CHECKS_DIR)/power/%.vcd: $(FINAL_NETLIST) $(OWN_MODELS) $(BENCH_FILES) $(CHECK_SCRIPTS)/activity.py \
-  $(CHECK_SCRIPTS)/vcd_window.py
+$(CHECKS_DIR)/power/%.vcd: $(FINAL_NETLIST) $(OWN_MODELS) $(BENCH_FILES) $(DESIGN_JSON) \
+  $(CHECK_SCRIPTS)/activity.py $(CHECK_SCRIPTS)/vcd_window.py
 	$(call require,$(BENCH_FILES),bench files)
 	$(call require,$(CORE_PERIOD_NS),period of clk)
 	@echo " $(BENCH_RUNS) " | grep -qE -- ' [+]test=$*[ ,]' || { echo "$(DESIGN_JSON) has no bench run +test=$*"; exit 1; }
 	$(call run_check,activity,SIM_BENCH='$(CHECK_BENCH)' $(PYTHON) $(CHECK_SCRIPTS)/activity.py \
 	  --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) $(foreach model,$(OWN_MODELS),--model $(model)) \
 	  $(foreach file,$(BENCH_FILES),--bench $(file)) --top $(BENCH_TOP) \
-	  --plusargs '+test=$* +period_ns=$(CORE_PERIOD_NS)' --vcd $@ --out $(CHECKS_DIR)/power/$*,activity_$*)
+	  --plusargs '$(strip +test=$* +period_ns=$(CORE_PERIOD_NS) $(call bench_extra,$*))' \
+	  --vcd $@ --out $(CHECKS_DIR)/power/$*,activity_$*)
 
 # Power of that window with the extracted parasitics. The activity check
 # dumps the design under its wrapper module, activity_window.
