@@ -21,6 +21,7 @@ module sga_tb;
   string       test_name    = "";
   int unsigned run_seed     = 1;
   real         watchdog_ns  = 100000.0;
+  logic [31:0] id_value     = {ID_PREFIX, REVISION_DEFAULT};
 
   logic        clk          = 1'b0;
   logic        hclk         = 1'b0;
@@ -1029,23 +1030,37 @@ module sga_tb;
     wait_register(REG_FRAME_COUNT, 32'd2, 32'hFFFF, "FRAME_COUNT after two frames");
   endtask
 
-  // Both inputs paced at one strip pixel per 12.8 cycles (60 frames/s), the
-  // weights one line and a few pixels ahead, then a D = 32 burst at full rate
+  // Both inputs paced at 60 frames/s, the weights one line and a few pixels
+  // ahead, then a D = 32 burst at full rate
   task automatic run_nearfield();
-    localparam real PACE = 12.8;
+    localparam real FRAME_STRIP_PIXELS = 1280.0 * 720.0 * 96.0 / 80.0;
+    real      pace;
+    real      frame_period_ns;
+    real      rate;
     sga_frame paced;
     sga_frame burst;
     longint   origin;
-    real      begin_ns;
     watchdog_ns = 40000.0;
+
+    // 12.8 cycles a strip pixel is 60 frames/s at 850 MHz. Another grade
+    // gives the frame period, and the pace is then set in time.
+    pace = 12.8;
+    if ($value$plusargs("frame_period_ns=%f", frame_period_ns)) begin
+      if (frame_period_ns <= 0.0)
+        fail($sformatf("+frame_period_ns=%0.3f is not a positive time", frame_period_ns));
+      else
+        pace = frame_period_ns / FRAME_STRIP_PIXELS / core_period;
+    end
+    note($sformatf("pace %0.3f cycles a strip pixel", pace));
+
     start_up();
     configure(1, 3);
     paced = image_frame("nearfield_paced", 0, 1, 1, 3, 32'h200);
     burst = image_frame("nearfield_burst", 1, 1, 1, 3, 32'h201);
     origin              = cycle + 4;
-    paced.pace          = PACE;
+    paced.pace          = pace;
     paced.weight_origin = origin;
-    paced.score_origin  = origin + longint'(PACE * real'(LINE_PIXELS + 8));
+    paced.score_origin  = origin + longint'(pace * real'(LINE_PIXELS + 8));
     rate_begin_beat = score_total + LINE_PIXELS * paced.beats_per_pixel();
     rate_end_beat   = score_total + paced.score_beats() - 1;
     send(paced);
@@ -1053,9 +1068,10 @@ module sga_tb;
     wait_frame(paced, 20000);
     $display("FIGURE power_from_ns %0.3f", rate_begin_ns);
     $display("FIGURE power_to_ns %0.3f", rate_end_ns);
-    note($sformatf("paced input: %0.2f strip pixels per us",
-                   real'(rate_end_beat - rate_begin_beat) / 4.0
-                   / ((rate_end_ns - rate_begin_ns) / 1000.0)));
+    rate = real'(rate_end_beat - rate_begin_beat) / real'(paced.beats_per_pixel())
+         / ((rate_end_ns - rate_begin_ns) / 1000.0);
+    note($sformatf("paced input: %0.2f strip pixels per us, %0.1f frames/s",
+                   rate, rate * 1.0e6 / FRAME_STRIP_PIXELS));
 
     // The burst frame's output starts at least 32 pixels after the paced one ends
     interval_on = 1;
@@ -1321,7 +1337,7 @@ module sga_tb;
     fabric_reset_pulse(null);
     test_mode = 1'b0;
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a test_mode reset");
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a test_mode reset");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID after a test_mode reset");
     wait_register(REG_STATUS, 32'h21 | (32'd1 << 2) | 32'h2, 32'h3F,
                   "STATUS after the fabric resets, with the core frame still open");
   endtask
@@ -1360,7 +1376,7 @@ module sga_tb;
     start_up_core_first();
 
     // Identification and reset values
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL reset value");
     reg_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "FRAME_SIZE reset value");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
@@ -1401,7 +1417,7 @@ module sga_tb;
     expect_response(list[9], 0, 2, "read FRAME_SIZE directly after its write");
     expect_data(list[9], 32'h0000_0000, "FRAME_SIZE read after write");
     expect_response(list[10], 0, 1, "read ID after a read");
-    expect_data(list[10], ID_VALUE, "ID back to back");
+    expect_data(list[10], id_value, "ID back to back");
 
     // IDLE, BUSY and hsel low take no wait state and have no effect
     list = {};
@@ -1451,7 +1467,7 @@ module sga_tb;
     ahb_run(list);
     foreach (list[i])
       expect_response(list[i], 0, 0, "write to a read-only register");
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID after a write");
     reg_expect(REG_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT after a write");
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
@@ -2121,30 +2137,47 @@ module sga_tb;
   // Main and watchdog
   // ===========================================================================
 
+  function automatic bit is_hex_byte(string text);
+    if (text.len() != 2)
+      return 0;
+    for (int i = 0; i < 2; i++)
+      if (!(text[i] inside {["0":"9"], ["a":"f"], ["A":"F"]}))
+        return 0;
+    return 1;
+  endfunction
+
   initial begin : main
+    string revision_text;
     sb = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", run_seed));
+    if ($value$plusargs("revision=%s", revision_text)) begin
+      if (is_hex_byte(revision_text))
+        id_value[7:0] = 8'(revision_text.atohex());
+      else
+        fail($sformatf("+revision=%s is not two hex digits", revision_text));
+    end
     build_products();
-    note($sformatf("run %s, seed %0d, core period %0.3f ns, LANES %0d",
-                   test_name, run_seed, core_period, LANES));
+    note($sformatf("run %s, seed %0d, core period %0.3f ns, LANES %0d, ID %h",
+                   test_name, run_seed, core_period, LANES, id_value));
 
-    case (test_name)
-      "workload":   run_workload();
-      "nearfield":  run_nearfield();
-      "idle":       run_idle();
-      "stalls":     run_stalls();
-      "dchange":    run_dchange();
-      "core_reset": run_core_reset();
-      "fab_reset":  run_fab_reset();
-      "regs":       run_regs();
-      "framing":    run_framing();
-      "columns":    run_columns();
-      "cases":      run_cases();
-      "pairwait":   run_pairwait();
-      default:      fail($sformatf("unknown run %s", test_name));
-    endcase
+    if (error_count == 0)
+      case (test_name)
+        "workload":   run_workload();
+        "nearfield":  run_nearfield();
+        "idle":       run_idle();
+        "stalls":     run_stalls();
+        "dchange":    run_dchange();
+        "core_reset": run_core_reset();
+        "fab_reset":  run_fab_reset();
+        "regs":       run_regs();
+        "framing":    run_framing();
+        "columns":    run_columns();
+        "cases":      run_cases();
+        "pairwait":   run_pairwait();
+        default:      fail($sformatf("unknown run %s", test_name));
+      endcase
 
     sb.finish();
     $display("BENCH beats accepted: %0d score, %0d weight, %0d output", score_total,
