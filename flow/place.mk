@@ -16,7 +16,7 @@ export SCAN_STITCH_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 # Every group holds the mix below in LVT, and one more tie cell that holds
 # all of the group's inputs low.
 export SPARES_TCL        = $(FLOW_DIR)/spares.tcl
-export SPARE_GROUPS      = 96
+export SPARE_GROUPS      = 120
 export SPARE_UNITS       = u_dir_left u_dir_up u_dir_upleft u_dir_upright u_state u_merge u_seq u_wrow u_regs
 export SPARE_CELL_SUFFIX = _ASAP7_75t_L
 export SPARE_TIE_CELL    = TIELOx1

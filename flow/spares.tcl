@@ -77,10 +77,9 @@ proc is_free {x y rows keep_outs} {
 # Cells of each unit
 # ==============================================================================
 
-set points [dict create]
-foreach unit $units {
-  dict set points $unit {}
-}
+# Named cells (registers, clock gates, kept cells) carry their unit's prefix
+set unit_of [dict create]
+set frontier {}
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -90,17 +89,92 @@ foreach inst [$block getInsts] {
   if {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
   }
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
   set name [$inst getName]
   foreach unit $units {
     if {[string first "$unit." $name] == 0} {
-      set box [$inst getBBox]
-      dict lappend points $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict set unit_of $inst $unit
+      lappend frontier $inst
       break
     }
   }
+}
+
+# An unnamed cell of synthesis or repair joins the unit of the nearest named
+# cell in its fanout, found breadth first from the named cells backwards
+proc drivers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+proc loads {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+proc spread {unit_of frontier step} {
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      set unit [dict get $unit_of $inst]
+      foreach other [$step $inst] {
+        if {[dict exists $unit_of $other] || [[$other getMaster] isBlock]} {
+          continue
+        }
+        if {[[$other getMaster] getType] ne "CORE"} {
+          continue
+        }
+        dict set unit_of $other $unit
+        lappend next $other
+      }
+    }
+    set frontier $next
+  }
+  return $unit_of
+}
+
+set unit_of [spread $unit_of $frontier drivers]
+
+# Cells whose fanout reaches no named cell join the nearest in their fan-in
+set unit_of [spread $unit_of [dict keys $unit_of] loads]
+
+set points [dict create]
+foreach unit $units {
+  dict set points $unit {}
+}
+dict for {inst unit} $unit_of {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend points $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set total 0
@@ -304,8 +378,8 @@ foreach unit $units {
   }
   incr spare_cells $unit_cells
   set spare_area [expr {$spare_area + $unit_area}]
-  puts [format "Spares: %-14s %3d groups %5d cells %8.2f um2" $unit [dict get $shares $unit] $unit_cells \
-          [expr {double($unit_area) / $dbu / $dbu}]]
+  puts [format "Spares: %-14s %6d unit cells %3d groups %5d cells %8.2f um2" $unit [llength $cells] \
+          [dict get $shares $unit] $unit_cells [expr {double($unit_area) / $dbu / $dbu}]]
 }
 
 # ==============================================================================
