@@ -428,7 +428,7 @@ Budgets count from the mean clock arrival at the registers. Every input goes
 straight to a flop next to its pin and every output comes from one, except
 ``disp_ready`` and the AHB-Lite address phase. The budgets are given in the
 following table (Interface Specification, section 1; Block Specification,
-section 16), as the external delay the parent may use in the functional
+section 17), as the external delay the parent may use in the functional
 mode and the time left inside the block after it and the setup
 uncertainty.
 
