@@ -29,14 +29,29 @@ read-before-write order of the three upward directions, the weight RAM halves
 inside the arms, the port budgets, the lane stage at 1.176 ns, the gated-flop
 share and an idle power estimate of about 6%.
 
+A third review, before the spare build, worked four cases through the Block
+Specification's section Spare cells and revision and the sections that it
+relies on: an enable fix in a lane of ``u_dir_left``, a fix in the register
+bank, a fix on the worst path of the 1 GHz grade, and the revision changes
+from 0x01 to 0x02 and from 0x02 to 0x03. No flow or simulation was run. The
+review recomputed, and found sound, the group of 17 cells (7.074 um wide,
+1.910 um2), every row of the table of group counts, the 120 groups
+(2,040 cells, 229.2 um2, 2.27% and 2.25% of the cell areas of the two
+grades, 0.48 points of utilization), the shares of the units by largest
+remainder, the 18 gates and two groups of the largest share of release 1.3's
+patch, the detour of 2.0 ps/um, the counting of spares in the SLVT and
+gated-flop shares, and the tie moves of both revision changes. The fixes of
+its findings T1 to T11 are changes to the Block Specification.
+
 
 --------
 Findings
 --------
 
 The findings are listed in the following table, R1 to R12 from the first
-review and S1 to S6 from the second. The runs named in the last column are
-testbench runs unless a sign-off check is named.
+review, S1 to S6 from the second and T1 to T11 from the third. The runs
+named in the last column are testbench runs unless a sign-off check is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +256,150 @@ testbench runs unless a sign-off check is named.
      - A read back to back after a write gets a second wait state, so it
        returns the value after the write.
      - regs (write then read of the same register back to back)
+   * - T1
+     - The reach counts the wire alone. An enable fix in a lane of
+       ``u_dir_left`` adds one NAND2 to the enable of the lane stage's fine
+       gate. At 20 um the detour takes 40 ps of the worst path of the
+       850 MHz grade (+44.6 ps), which leaves 4.6 ps for the NAND2 itself.
+       The distance is not defined either. A straight-line 20 um can be
+       28 um of wire (57 ps), and a fix that spans two groups also routes
+       between them, up to 40 um more.
+     - medium
+     - The reach is a Manhattan distance from the fix site. A spare can
+       serve a path when the path's setup slack covers 2.0 ps/um of added
+       wire plus the delay of the added cells, taken from the timing of the
+       changed design. The 20 um reach stays as the basis of the coverage
+       table.
+     - not run (timing of a trial change on the worst path of each grade)
+   * - T2
+     - A spare flop put to use is clocked from the nearest leaf net of its
+       domain. In a lane, or among the register words of ``u_regs``, that
+       leaf lies below a fine gate whose enable belongs to other registers.
+       The new register then loads only when that gate opens, and a
+       synchronous reset at its D is lost where that enable lacks the reset
+       stage (Block Specification, section Resets).
+     - medium
+     - The flop is clocked from a leaf below the gate of the registers it
+       works with, whose enable covers every edge at which it loads or
+       resets, and that leaf is timed again.
+     - not run (gate-level run of a fix that uses a spare flop)
+   * - T3
+     - Section Scan says that only the four reset synchronizer flops are not
+       scanned. The 120 spare flops stay outside the chains, and so does a
+       spare flop after a fix puts it to use.
+     - low
+     - Only the four reset synchronizer flops and the spare flops, used or
+       not, are not scanned.
+     - not run (scan report of the spare build, chained flops against all
+       flops)
+   * - T4
+     - The stand-in rule is wrong for the AOI cells. With one input of each
+       pair on the tie-low, the AOI21 becomes an inverter of its B input and
+       the AOI22 a constant 1. Only the OAI21 and OAI22 give a NAND2 that
+       way, so an enable fix that takes the AOI21 as its NAND2 by this rule
+       gets the wrong function.
+     - low
+     - The AOI21 acts as a NAND2 with B on the tie-low, the AOI22 with one
+       input of one pair on it, and the OAI21 and OAI22 with one input of
+       each pair on it. A group still holds six NAND2 functions.
+     - not run (equivalence of each stand-in with a NAND2)
+   * - T5
+     - Nothing shows that a change is metal-only. The base layers are not
+       named and no check compares them with the released layout. The ECO
+       path of section ECO and start places each patch cell in a free site,
+       which changes the base layers, and its frozen table keeps the clock
+       tree, which a used spare flop changes by one sink.
+     - medium
+     - The base layers are every layer below V1, because every standard-cell
+       pin is on M1 and the router's wires start on M2. A metal-only change passes
+       when its netlist equals the new RTL at every endpoint, its DEF holds
+       the released components with the same name, master, site and
+       orientation, and its base layers equal the released ones. A new sink
+       on a clock leaf net is allowed. A change made on the path of section
+       ECO and start needs new base layers.
+     - not run (comparison of the base layers, which must fail on a layout
+       with one added cell)
+   * - T6
+     - The longer reach accepted in ``u_regs`` has no value. Its 2 groups
+       serve 766 cells spread over the south-west corner, and one clustering
+       leaves 601 of them without two groups within 20 um. A register bank
+       fix thus has no limit, and its paths that cross to the core are
+       bounded by one core period (1.000 ns at 1 GHz), not by 2.5 ns.
+     - low
+     - The rule of T1 applies in ``u_regs``, with the slack of the path in
+       its own constraint. That is the fabric period inside the fabric
+       domain and one core period of the grade for a crossing.
+     - not run
+   * - T7
+     - A fix that adds a signal from the register bank to the core has no
+       crossing rule. A synchronizer built from spare flops would have its
+       two stages a group apart, against the rule that the first stage is
+       kept next to the second (section Scan). The bound of one core period
+       and the hold exclusion cover a crossing through ``spare_`` cells only
+       if they are set between the clocks and not on named cells, which the
+       specification does not state.
+     - low
+     - A signal that a fix adds between the domains joins the qualified data
+       bus of the configuration or status handshake. A fix that needs a new
+       synchronizer needs new base layers. The crossing bound and the hold
+       exclusion are set between the two clocks.
+     - not run (timing report of a crossing through a spare, which must show
+       the bound)
+   * - T8
+     - A fix on the worst path of the 1 GHz grade (+18.5 ps) may use spares
+       within 9 um, and less once the added cell is counted (T1). At
+       120 groups a group stands for about 270 um2 of the L outside the
+       macros, so groups lie about 16 um apart and a circle of 9 um holds
+       less than one on average. The coverage table gives no figure at
+       9 um, and the section does not say what a fix does with no spare in
+       reach. A failing path is answered soundly, because a larger drive, an
+       SLVT cell and a resized cell need new base layers.
+     - medium
+     - The 1 GHz column also gives the share of cells with two groups within
+       9 um. A fix on a path whose slack does not cover its detour and cells
+       needs new base layers in that grade. Spares do not repair a setup
+       failure, because the mix holds no larger drive and an LVT spare of
+       the same drive gains 1.3 ps/fF of load, which the detour takes back
+       within a few microns.
+     - not run (coverage at 9 um, and the count of 1 GHz endpoints with less
+       than 40 ps of slack)
+   * - T9
+     - Only the tie cells of ``u_regs.u_revision`` are dont_touch in
+       synthesis. A kept tie cell still drives a known constant, so
+       synthesis can fold the value into the ID read logic and leave the
+       cell without loads. The bit then has no loads to move and a metal
+       change cannot alter it, while the ID still reads 0x53474101.
+     - medium
+     - The wrapper's hierarchy and output nets are kept in synthesis as
+       well, so that no constant crosses it. A check of the synthesized and
+       final netlists finds for each bit exactly one cell with loads, the
+       cell of the bit's value.
+     - not run (netlist check, which must fail on a netlist with one bit
+       folded)
+   * - T10
+     - The change from 0x01 to 0x02 moves the loads of bits 0 and 1, and the
+       change to 0x03 moves bit 0 back to ``g_bit[0].u_high``. Nothing else
+       is said to follow. The RTL still gives 0x01, so the equivalence
+       check of the changed netlist fails on the ID read data. The testbench
+       expects 01 unless given ``+revision``, and ID is given as 0x53474101
+       with the register map as reference.
+     - medium
+     - The RTL revision follows every metal change of the bits, and such an
+       RTL change is allowed under the freeze. Equivalence is checked
+       against RTL of the same revision, the testbench and gate-level runs
+       of the changed block take the new ``+revision``, and the Interface
+       Specification gives ID as 0x534741 followed by the revision.
+     - not run (ID read with ``+revision=02`` on a netlist with the two bits
+       moved, which must fail with the default 01)
+   * - T11
+     - Two counts do not add up. At 1.910 um2 a group, 1% of the 1 GHz cell
+       area (10,168.3 um2) needs 54 groups, so the range of 53 to 158 holds
+       for the 850 MHz grade only (54 to 159 at 1 GHz). The list of release
+       1.3's patch (six NAND2 gates, an AO33, an AO32, an OA21 and four
+       inverters) adds to 13 cells, against the 12 cells that the release
+       1.5 change counts.
+     - low
+     - The range is given for both grades (54 to 158). The patch list is
+       checked against Run 10 and its total stated. With 12 cells the
+       largest share still needs two groups and an enable fix one NAND2.
+     - recomputed from the section's figures
