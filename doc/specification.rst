@@ -706,8 +706,7 @@ group ends. The core chains hold 1,026 or 1,027 flops and the fabric chain
 141. Each chain connects QN to SI, so every stage inverts.
 
 ``scan_en`` drives the test enable of every clock gate, holds every SRAM
-enable low and has its own buffer tree. Only the four reset synchronizer
-flops are not scanned. The first stage of each two-flop synchronizer is
+enable low and has its own buffer tree. Only the four reset synchronizer flops and the spare flops, used or not, are not scanned. The first stage of each two-flop synchronizer is
 kept next to its second stage.
 
 
@@ -917,8 +916,7 @@ group                17                 7.074
 
 A group therefore takes 7.074 x 0.27 = 1.910 um2.
 
-The mix follows the block's logic and its one functional ECO. Release 1.3's
-patch put six NAND2 gates into the unit enables, where an enable flop meets
+The mix follows the block's logic and its one functional ECO. Release 1.3's patch put 13 cells into the block (Run 10 counts them as 12 but lists the same 13): six NAND2 gates into the unit enables, where an enable flop meets
 a reset net, and an AO33, an AO32, an OA21 and four inverters onto the
 output flops of ``u_merge`` (Run 10: Functional ECO, section The fix). The
 AOI and OAI cells cover such terms at a flop's D. The XOR2 and XNOR2 cover
@@ -927,9 +925,9 @@ built from full adders. The flop is the scan flop that the scan swap gives
 the design's x1 flops, so a register added by a fix matches its neighbours
 in function and size.
 
-Most cells can also stand in for a simpler one. With one input of each
-pair left on the tie-low, the AOI21, OAI21, AOI22 and OAI22 act as NAND2
-gates, so a group holds six NAND2 functions. A NOR2 or an XNOR2 with one
+Most cells can also stand in for a simpler one. The AOI21 with its B input on the tie-low, the AOI22 with one input of one
+pair on it, and the OAI21 and OAI22 with one input of each pair on it act
+as NAND2 gates, so a group holds six NAND2 functions. A NOR2 or an XNOR2 with one
 input low acts as an inverter, and so does an XOR2 with one input on the
 spare tie-high, so a group holds six inverters besides its buffer.
 
@@ -944,7 +942,7 @@ Number of groups
 
 The spare area is held between 1% and 3% of the standard-cell area, which
 in release 1.4 is 10,108.5 um2 in the 850 MHz grade and 10,168.3 um2 in the
-1 GHz grade. This allows 53 to 158 groups. Within that range the count
+1 GHz grade. This allows 53 to 158 groups in the 850 MHz grade and 54 to 159 in the 1 GHz grade, so 54 to 158 in both. Within that range the count
 follows from the demand of a fix and the reach of a spare.
 
 Rebuilt from the mix, the largest share of release 1.3's patch (the output
@@ -964,11 +962,24 @@ this detour costs
    (6.4 + 5.1) \ \text{ps/fF} \times 0.173 \ \text{fF/um} = 2.0 \ \text{ps/um}
 
 of d, with an x1 RVT cell driving the spare (NAND2x1 at 80 ps slew), an x1
-LVT spare and the flow's signal wire capacitance. The reach is set to
-20 um, a detour of 40 ps, which the worst setup path of the 850 MHz grade
-(+44.6 ps) can still absorb. In the 1 GHz grade (+18.5 ps) a fix on a path
-near the worst one needs a spare within 9 um. The fabric clock has a period
-of 2.5 ns, so a longer reach is accepted in ``u_regs``.
+LVT spare and the flow's signal wire capacitance. The distance d is the Manhattan distance from the fix site, because the
+detour is wire. The reach is set to 20 um, a detour of 40 ps of wire, which
+is the basis of the coverage table below. A spare can serve a path when the
+path's setup slack in the grade covers 2.0 ps per um of added wire plus the
+delay of the cells that the fix adds, taken from the timing of the changed
+design. An enable fix on the worst path of the 850 MHz grade (+44.6 ps) thus
+has 4.6 ps left for its NAND2 at 20 um, and a fix that spans two groups adds
+the wire between them. In the 1 GHz grade (+18.5 ps) the wire alone allows 9 um on the worst path,
+and less once the added cells are counted. At 120 groups a group stands for
+about 270 um2 of the L outside the macros, so groups lie about 16 um apart
+and few sites find two within 9 um. A fix on a path whose slack does not
+cover its detour and cells needs new base layers in that grade. Spares do
+not repair a setup failure, because the mix holds no larger drive and an LVT
+spare of the same drive gains 1.3 ps/fF of load, which the detour takes back
+within a few microns. In ``u_regs`` the same rule applies with the slack of the path in its own
+constraint. That is the fabric period of 2.5 ns inside the fabric domain,
+which gives a longer reach, and one core period of the grade for a path
+that crosses to the core.
 
 The share of the placed logic cells that find two groups within 20 um is
 given in the following table for several counts. The groups were set at the
@@ -1093,8 +1104,7 @@ Each revision bit N has a tie-high cell
 (``u_regs.u_revision.g_bit[N].u_high``, TIEHIx1_ASAP7_75t_L) and a tie-low
 cell (``g_bit[N].u_low``, TIELOx1_ASAP7_75t_L), 16 cells in all. The bit's
 loads hang on the cell that gives its value, and the output of the other
-cell is open. Both cells are dont_touch in synthesis, and the layout keeps
-them and their nets whole from before the floorplan, whose tie repair would
+cell is open. Both cells are dont_touch in synthesis, so no constant crosses from them into the read data and each bit is read from its cell's net. The layout keeps the cells and their nets whole from before the floorplan, whose tie repair would
 otherwise give each load a tie cell of its own and delete the unused one.
 
 A new revision is a metal-only change that moves the loads of each changed
@@ -1112,7 +1122,12 @@ bit  revision 0x01                   revision 0x02
 The revision bits feed the read data of the fabric clock, so the length of a
 moved wire is not critical. The read value stays 0x53474101 in this
 release. The testbench takes the expected revision as ``+revision=HH`` (two
-hex digits, 01 by default) and expects ID to read 0x534741HH.
+hex digits, 01 by default) and expects ID to read 0x534741HH. The RTL
+value of the revision (``REVISION`` of ``sga_revision``) follows every metal
+change of the bits, and such an RTL change is allowed under the freeze. The
+equivalence checks compare the changed netlist with RTL of the same
+revision, and the testbench and the gate-level runs of the changed block
+take the new value with ``+revision``.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1127,9 +1142,24 @@ equal those of the released one. Within that rule a change may:
 * use the spare tie cells for constants,
 * leave a cell that a fix takes out of use in place, with its inputs moved
   to a group's tie, because a floating input can draw current,
-* clock a spare flop that is put to use from the nearest leaf net of its
-  domain's tree, after which that leaf is timed again and the flop stays
+* clock a spare flop that is put to use from a leaf net below the clock gate
+  of the registers it works with, whose enable covers every edge at which it
+  loads or resets, after which that leaf is timed again and the flop stays
   outside the scan chains.
+
+The base layers are every layer below V1, because every standard-cell pin
+is on M1 and the router's wires start on M2. A metal-only change passes
+when its netlist equals the new RTL at every endpoint, its DEF holds the
+released components with the same name, master, site and orientation, and
+its base layers equal those of the released layout. A new sink on a clock
+leaf net is the only change to the clock tree that it may make. A change
+made on the functional ECO path (section ECO and start) adds cells and needs
+new base layers.
+
+A signal that a fix adds between the domains joins the qualified data bus
+of the configuration or status handshake. A fix that needs a new
+synchronizer needs new base layers, because the two stages of a
+synchronizer built from spares would stand a group apart.
 
 A change needs new base layers if it needs more cells of one kind than the
 groups within reach of its site hold, a kind that the mix lacks and cannot
