@@ -2,12 +2,6 @@
 # apply_patch.tcl    Functional ECO on the routed start database
 # ------------------------------------------------------------------------------
 
-# Patch lines, one action each:
-#   cell NAME MASTER          new cell
-#   pin  NAME PIN NET         pin of a new cell on a new net or a start net
-#   end  INST PIN NET         start pin moved to a new net
-#   remove INST               start cell that the patch leaves dead
-# (connect and reconnect are taken for pin and end)
 # A start net named on a pin stands for its buffer tree: the pin takes the
 # branch of the same polarity nearest to the new cell, so the cells that die
 # are found again here, and a listed cell that still drives a load stays.
@@ -25,41 +19,13 @@ set report_dir $::env(REPORTS_DIR)
 # Patch
 # ==============================================================================
 
-set cells {}
-set cell_master [dict create]
-set cell_pins   [dict create]
-set ends        {}
-set listed_dead {}
-
-set handle [open $::env(ECO_PATCH)]
-while {[gets $handle line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  switch -- [lindex $line 0] {
-    cell {
-      lappend cells [lindex $line 1]
-      dict set cell_master [lindex $line 1] [lindex $line 2]
-    }
-    pin - connect {
-      dict lappend cell_pins [lindex $line 1] [lrange $line 2 3]
-    }
-    end - reconnect {
-      lappend ends [lrange $line 1 3]
-    }
-    remove {
-      lappend listed_dead [lindex $line 1]
-    }
-    default {
-      error "patch line not understood: $line"
-    }
-  }
-}
-close $handle
-if {[llength $cells] == 0 && [llength $ends] == 0} {
-  error "empty patch $::env(ECO_PATCH)"
-}
+source [file join [file dirname [info script]] patch_lines.tcl]
+set patch       [read_patch $::env(ECO_PATCH)]
+set cells       [dict get $patch cells]
+set cell_master [dict get $patch masters]
+set cell_pins   [dict get $patch pins]
+set ends        [dict get $patch ends]
+set listed_dead [dict get $patch dead]
 
 # ==============================================================================
 # Timing before
@@ -210,11 +176,6 @@ dict for {name net} $new_nets {
 # Places
 # ==============================================================================
 
-proc pin_xy {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Each new cell goes to the middle of what it drives, those that feed new
 # cells after the cells that they feed
 set placed [dict create]
@@ -269,57 +230,11 @@ if {[dict size $placed] != [llength $cells]} {
   error "new cells without a place: [dict size $placed] of [llength $cells]"
 }
 
-# A start net read by a new cell is taken where its buffer tree comes
-# nearest: nets behind buffers, or behind two inverters, carry the same signal
-proc buffer_tree {net} {
-  set tree [list [list $net 0]]
-  set seen [dict create [$net getName] 1]
-  for {set index 0} {$index < [llength $tree]} {incr index} {
-    lassign [lindex $tree $index] from parity
-    foreach iterm [$from getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set next $parity
-      } elseif {[string match INV* [$master getName]]} {
-        set next [expr {1 - $parity}]
-      } else {
-        continue
-      }
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $seen [[$out getNet] getName]]} {
-          dict set seen [[$out getNet] getName] 1
-          lappend tree [list [$out getNet] $next]
-        }
-      }
-    }
-  }
-  set same {}
-  foreach item $tree {
-    if {[lindex $item 1] == 0} {
-      lappend same [lindex $item 0]
-    }
-  }
-  return $same
-}
-
+# A start net read by a new cell is taken where its buffer tree comes nearest
 foreach item $start_reads {
   lassign $item iterm root
   lassign [dict get $placed [[$iterm getInst] getName]] x y
-  set best $root
-  set best_distance inf
-  foreach net [buffer_tree $root] {
-    foreach other [$net getITerms] {
-      lassign [pin_xy $other] px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
+  lassign [nearest_branch $root $x $y] best best_distance
   $iterm connect $best
   touch $best
   puts "ECO [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads [$best getName] (tree of [$root getName], [format %.1f [expr {$best_distance / double($dbu)}]] um)"

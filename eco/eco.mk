@@ -24,8 +24,41 @@ ECO_START_DIR  = $(abspath $(ECO_START))
 start: $(ECO_START_DIR)/6_final.odb $(ECO_START_DEF)
 
 # ==============================================================================
-# RTL
+# Patched RTL
 # ==============================================================================
+
+# A copy of rtl/ with a patch applied (patch -p1 from the repository's root),
+# with its design description, file list and synthesis.
+# $(1) variable prefix, $(2) target prefix, $(3) folder, $(4) patch, $(5)
+# plusargs added to every bench run of the design description
+define patched_rtl
+$(1)_RTL       = $(3)/rtl
+$(1)_JSON      = $(3)/design.json
+$(1)_LIST      = $(3)/files.f
+$(1)_SYNTH     = $(3)/synth
+$(1)_NETLIST   = $(3)/synth/orpharion_sga.v
+$(1)_RTL_FILES = $$(patsubst rtl/%,$(3)/rtl/%,$$(wildcard rtl/*.sv))
+
+.PHONY: $(2)-rtl $(2)-synth
+$(2)-rtl: $(3)/design.json
+$(2)-synth: $(3)/synth/orpharion_sga.v
+
+$(3)/design.json: $(4) $(DESIGN_JSON) tb/files.f $$(wildcard rtl/*.sv)
+	rm -rf $(3)/rtl
+	mkdir -p $(3)
+	cp -r rtl $(3)/rtl
+	patch --quiet --batch -p1 -d $(3) < $(4)
+	$(PYTHON) scripts/patched_design.py $(DESIGN_JSON) $(3)/rtl $$@.new --plusargs "$(5)"
+	sed 's|^rtl/|$(3)/rtl/|' tb/files.f > $(3)/files.f
+	mv $$@.new $$@
+
+$$($(1)_RTL_FILES) $(3)/files.f: $(3)/design.json ;
+
+$(3)/synth/orpharion_sga.v: $(STAMPS)/$(2)_synth.sha
+	rm -rf $(3)/synth
+	mkdir -p $(3)/synth
+	$$(call run_synthesis,$(3)/design.json,$(FUNC_SDC),$(3)/synth)
+endef
 
 ECO_RTL_PATCH ?=
 
@@ -41,40 +74,8 @@ eco-synth: $(ECO_NETLIST)
 
 else
 
-# A copy of rtl/ with the patch applied (patch -p1 from the repository's root)
-ECO_RTL     = $(ECO_BUILD)/rtl
-ECO_JSON    = $(ECO_BUILD)/design.json
-ECO_LIST    = $(ECO_BUILD)/files.f
-ECO_SYNTH   = $(ECO_BUILD)/synth
-ECO_NETLIST = $(ECO_SYNTH)/orpharion_sga.v
-
-.PHONY: eco-rtl
-eco-rtl: $(ECO_JSON)
-
-$(ECO_JSON): $(ECO_RTL_PATCH) design.json tb/files.f $(wildcard rtl/*.sv)
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_BUILD)
-	cp -r rtl $(ECO_RTL)
-	patch --quiet --batch -p1 -d $(ECO_BUILD) < $(ECO_RTL_PATCH)
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [f.replace("rtl/", "$(ECO_RTL)/", 1) if f.startswith("rtl/") else f for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new
-	sed 's|^rtl/|$(ECO_RTL)/|' tb/files.f > $(ECO_LIST)
-	mv $@.new $@
-
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv))
-
-$(ECO_RTL_FILES) $(ECO_LIST): $(ECO_JSON) ;
-
+$(eval $(call patched_rtl,ECO,eco,$(ECO_BUILD),$(ECO_RTL_PATCH),))
 $(eval $(call stamp,eco_synth,$(ECO_JSON) $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
-
-.PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
-	rm -rf $(ECO_SYNTH)
-	mkdir -p $(ECO_SYNTH)
-	$(call run_synthesis,$(ECO_JSON),$(FUNC_SDC),$(ECO_SYNTH))
 
 endif
 
@@ -105,7 +106,7 @@ ECO_START_COPY = $(ORFS_WORK)/results/asap7/orpharion_sga/eco_start
 $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
 
 $(eval $(call stamp,eco_layout,$(ECO_START_DIR)/6_final.odb $(ECO_START_DIR)/6_final.sdc \
-  $(ECO_START_DIR)/5_route.sdc $(ECO_PATCH) eco/apply_patch.tcl flow/config.mk flow/route.mk))
+  $(ECO_START_DIR)/5_route.sdc $(ECO_PATCH) eco/apply_patch.tcl eco/patch_lines.tcl flow/config.mk flow/route.mk))
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.sha
 	rm -rf $(ECO_START_COPY)
@@ -124,10 +125,15 @@ $(ECO_ODB): $(ECO_RESULTS)/5_route.odb
 $(ECO_GDS): $(ECO_ODB)
 	$(ECO_ORFS) do-gds
 
-$(ECO_DEF): $(ECO_ODB)
+# $(1) database; the recipe writes the target DEF and a log beside it
+define final_def
 	mkdir -p $(dir $@)
-	ODB=$(ECO_ODB) DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(dir $@)6_final.log 2>&1 \
+	ODB=$(1) DEF=$@ $(PNR_RUN) flow/write_def.tcl > $(dir $@)6_final.log 2>&1 \
 	  || { tail -20 $(dir $@)6_final.log; exit 1; }
+endef
+
+$(ECO_DEF): $(ECO_ODB)
+	$(call final_def,$(ECO_ODB))
 
 .PHONY: eco
 eco: $(ECO_GDS) $(ECO_DEF)

@@ -4,7 +4,19 @@
 
 START_NETLIST ?= $(ECO_START_DIR)/6_final.v
 ECO_PATCH_BASE = $(ECO_BUILD)/patch
-ECO_PATCH_RUN  = $(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --start $(START_NETLIST) --liberty $(EQUIV_LIBS)
+
+# $(1) new netlist, $(2) start netlist
+eco_patch_run = $(PYTHON) scripts/eco_patch.py --new $(1) --start $(2) --liberty $(EQUIV_LIBS)
+ECO_PATCH_RUN = $(call eco_patch_run,$(ECO_NETLIST),$(START_NETLIST))
+
+# $(1) prefix of the patch files, $(2) new netlist, $(3) start netlist, $(4)
+# further options
+define derive_patch
+	mkdir -p $(dir $(1))
+	$(call eco_patch_run,$(2),$(3)) $(4) --out $(1) --report $(1)_report.json > $(1).log 2>&1 \
+	  || { tail -40 $(1).log; rm -f $(1).json; exit 1; }
+	grep -E '^(patch|ties|new against|  changed|patched start|PASS)' $(1).log
+endef
 
 # ==============================================================================
 # Patch
@@ -18,10 +30,7 @@ eco-patch: $(ECO_PATCH_BASE).txt
 $(eval $(call stamp,eco_patch,$(ECO_NETLIST) $(START_NETLIST) scripts/eco_patch.py))
 
 $(ECO_PATCH_BASE).txt: $(STAMPS)/eco_patch.sha
-	mkdir -p $(ECO_BUILD)
-	$(ECO_PATCH_RUN) --out $(ECO_PATCH_BASE) --report $(ECO_PATCH_BASE)_report.json > $(ECO_PATCH_BASE).log 2>&1 \
-	  || { tail -40 $(ECO_PATCH_BASE).log; rm -f $(ECO_PATCH_BASE).json; exit 1; }
-	grep -E '^(patch|new against|  changed|patched start|PASS)' $(ECO_PATCH_BASE).log
+	$(call derive_patch,$(ECO_PATCH_BASE),$(ECO_NETLIST),$(START_NETLIST))
 
 # ==============================================================================
 # Damaged patches
