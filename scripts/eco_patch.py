@@ -5,6 +5,7 @@
 
 import argparse
 import gzip
+import heapq
 import json
 import random
 import re
@@ -855,12 +856,32 @@ def derive(matcher, changed, new_ends, start_ends):
                 return start.port_buffer(leaf[5:])
             name, pin = leaf.rsplit("/", 1)
             instance = start.netlist.instances.get(name)
+            if instance is None and {"D", "CLK"} <= set(new.netlist.master(name).inputs):
+                return register(name, pin)
             if instance is None or pin not in instance.pins:
                 raise SystemExit("FAIL leaf %s of the new netlist is not in the start" % leaf)
             return instance.pins[pin]
         if net in matcher.match and not matcher.match[net][1]:
             return start.buffer_root(matcher.match[net][0])
         return None
+
+    def register(name, pin):
+        # A new register keeps its name, so that the check pairs it with the
+        # new netlist's. Its outputs are named before its inputs are built,
+        # because its own output may feed its input cone.
+        instance = new.netlist.instances[name]
+        master = new.netlist.master(name)
+        counter[0] += 1
+        patch.cells.append((name, instance.master))
+        patch.notes.append("%s is a new register of the new netlist" % name)
+        outputs = [(output_pin, instance.pins[output_pin]) for output_pin in master.outputs
+                   if output_pin in instance.pins]
+        for output_pin, net in outputs:
+            created[net] = "eco_net_%d_%s" % (counter[0], output_pin)
+            patch.connections.append((name, output_pin, created[net]))
+        for input_pin in master.inputs:
+            patch.connections.append((name, input_pin, build(instance.pins.get(input_pin, "1'b0"))))
+        return created[instance.pins[pin]]
 
     def build(net):
         if net in created:
@@ -928,6 +949,159 @@ def dead_cells(netlist, patch):
                 loads[source] = [load for load in loads.get(source, []) if load != (name, input_pin)]
                 queue.append(source)
     return removed
+
+# ==============================================================================
+# Pins moved between constants
+# ==============================================================================
+
+def tie_values(netlist):
+    """Nets driven by a tie cell, with the value that they carry."""
+    result = {}
+    for net, (name, pin) in netlist.driver.items():
+        if name == "=":
+            continue
+        master = netlist.master(name)
+        if master.combinational and not master.inputs and master.outputs[pin] in ("0", "1"):
+            result[net] = int(master.outputs[pin])
+    return result
+
+
+def tie_pins(netlist, root, ties):
+    """Pins on tie nets in the combinational cone of a net."""
+    pins = []
+    seen = set()
+    stack = [root]
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in netlist.driver:
+            continue
+        seen.add(net)
+        name, pin = netlist.driver[net]
+        if name == "=":
+            stack.append(pin)
+            continue
+        master = netlist.master(name)
+        if master.sequential:
+            continue
+        instance = netlist.instances[name]
+        for input_pin in master.inputs:
+            source = instance.pins.get(input_pin)
+            if source in ties:
+                pins.append((name, input_pin, source))
+            elif source:
+                stack.append(source)
+    return pins
+
+
+class Flipper:
+    """Values of the start's nets when some pins are held at constants."""
+
+    def __init__(self, model, values, mask):
+        self.netlist = model.netlist
+        self.values = values
+        self.mask = mask
+        self.position = {net: index for index, net in enumerate(model.order)}
+
+    def run(self, held):
+        changed = {}
+        queue, queued = [], set()
+
+        def push(name):
+            master = self.netlist.master(name)
+            if name in queued or master.sequential:
+                return
+            queued.add(name)
+            instance = self.netlist.instances[name]
+            order = min(self.position.get(instance.pins.get(pin), 0) for pin in master.outputs)
+            heapq.heappush(queue, (order, name))
+
+        def update(net, value):
+            changed[net] = value
+            for load, pin in self.netlist.loads.get(net, []):
+                if load == "=":
+                    update(pin, value)
+                else:
+                    push(load)
+
+        for name, pin in held:
+            push(name)
+        while queue:
+            name = heapq.heappop(queue)[1]
+            queued.discard(name)
+            instance = self.netlist.instances[name]
+            for output_pin, (function, used) in self.netlist.master(name).functions.items():
+                net = instance.pins.get(output_pin)
+                if net is None:
+                    continue
+                inputs = []
+                for input_pin in used:
+                    if (name, input_pin) in held:
+                        inputs.append(self.mask if held[(name, input_pin)] else 0)
+                    else:
+                        source = instance.pins.get(input_pin, "1'b0")
+                        inputs.append(changed.get(source, self.values.get(source, 0)))
+                value = function(self.mask, 0, *inputs)
+                if value != changed.get(net, self.values.get(net, 0)):
+                    update(net, value)
+        return changed
+
+
+def tie_moves(matcher, changed, new_ends, start_ends):
+    """Pins of the start moved to the other constant, chosen net by net while
+    they make more changed endpoints equal and change no other endpoint."""
+    netlist = matcher.start.netlist
+    ties = tie_values(netlist)
+    mask = matcher.mask
+    pins = []
+    for name in changed:
+        if not name.startswith("port:") and start_ends[name] in ties:
+            pins.append(tuple(name.rsplit("/", 1)) + (start_ends[name],))
+        pins.extend(tie_pins(netlist, start_ends[name], ties))
+    by_net = {}
+    for name, pin, net in pins:
+        if (name, pin) not in by_net.setdefault(net, []):
+            by_net[net].append((name, pin))
+    groups = [(net, tuple(members)) for net, members in sorted(by_net.items())]
+    groups += [(net, (member,)) for net, members in sorted(by_net.items()) if len(members) > 1 for member in members]
+
+    readers = {}
+    for name, net in start_ends.items():
+        readers.setdefault(net, []).append(name)
+    flipper = Flipper(matcher.start, matcher.start_signature, mask)
+
+    def outcome(held):
+        values = flipper.run(held)
+        touched = {name for net in values for name in readers.get(net, [])}
+        touched |= {"%s/%s" % key for key in held if "%s/%s" % key in start_ends}
+
+        def value(name):
+            key = tuple(name.rsplit("/", 1))
+            if key in held:
+                return mask if held[key] else 0
+            return values.get(start_ends[name], matcher.start_signature[start_ends[name]])
+
+        fixed = {name for name in changed if value(name) == matcher.new_signature[new_ends[name]]}
+        broken = [name for name in touched - set(changed)
+                  if value(name) != matcher.start_signature[start_ends[name]]]
+        return fixed, broken
+
+    held, solved = {}, set()
+    while len(solved) < len(changed):
+        best = None
+        for net, members in groups:
+            if all(member in held for member in members):
+                continue
+            trial = dict(held)
+            trial.update({member: 1 - ties[net] for member in members})
+            fixed, broken = outcome(trial)
+            if broken or len(fixed) <= len(solved):
+                continue
+            if best is None or (len(fixed), -len(trial)) > (len(best[1]), -len(best[0])):
+                best = (trial, fixed)
+        if best is None:
+            break
+        held, solved = best
+    return held, solved
 
 # ==============================================================================
 # Applying a patch
@@ -998,6 +1172,8 @@ def main():
     parser.add_argument("--out", help="prefix of the patch files to write")
     parser.add_argument("--check", help="patch file to check instead of deriving one")
     parser.add_argument("--report", help="JSON record of the endpoints and the check")
+    parser.add_argument("--ties", action="store_true",
+                        help="move start pins between constants before copying cells, as a metal-only change does")
     arguments = parser.parse_args()
 
     began = time.time()
@@ -1021,11 +1197,19 @@ def main():
         report("only in start", only_start)
         record.update(changed=changed, undecided=undecided, only_new=only_new, only_start=only_start,
                       equal=len(equal))
-        if undecided or only_new or only_start:
+        held, solved = {}, set()
+        if arguments.ties:
+            held, solved = tie_moves(matcher, changed, new_ends, start_ends)
+            log("ties: %d pins moved to the other constant make %d of %d changed endpoints equal"
+                % (len(held), len(solved), len(changed)))
+        patch = derive(matcher, [name for name in changed if name not in solved], new_ends, start_ends)
+        patch.reconnections[:0] = [(name, pin, "1'b%d" % value) for (name, pin), value in sorted(held.items())]
+        patch.removals = dead_cells(start_netlist, patch)
+        registers = {name for name, master in patch.cells}
+        missing = [name for name in only_new if name.rsplit("/", 1)[0] not in registers]
+        if undecided or missing or only_start:
             failed = True
             log("FAIL endpoints undecided or not in both netlists")
-        patch = derive(matcher, changed, new_ends, start_ends)
-        patch.removals = dead_cells(start_netlist, patch)
         log("patch: %d cells, %d reconnections, %d removals"
             % (len(patch.cells), len(patch.reconnections), len(patch.removals)))
         if arguments.out:
