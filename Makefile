@@ -250,6 +250,7 @@ $(BENCH_DIR):
 
 include eco/eco.mk
 include eco/patch.mk
+include eco/metal.mk
 
 # The block that the sign-off, the own checks and the hand-off judge: the
 # full flow from rtl/, or with SIGNOFF_LEVEL=eco the ECO's block on its start
