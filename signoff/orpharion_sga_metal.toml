@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# orpharion_sga_metal.toml    Sign-off configuration of the metal-only ECO
+# ------------------------------------------------------------------------------
+
+name    = "orpharion_sga-metal"
+include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml"]
+design  = "$design"
+
+# ==============================================================================
+# Variables
+# ==============================================================================
+
+# make passes the patched design description, its synthesis, the base's
+# final DEF and the ECO's DEF and GDS (-D); the defaults are the revision
+# change on this build's own 850 MHz block
+[vars]
+design = "build/metal/design.json"
+synth  = "build/metal/synth/orpharion_sga.v"
+start  = "build/flow/def/6_final.def"
+def    = "build/metal/def/6_final.def"
+gds    = "build/flow/orfs/results/asap7/orpharion_sga/metal/6_final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/orpharion_sga_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orpharion_sga_shift.sdc"]
+
+# ==============================================================================
+# Files
+# ==============================================================================
+
+[files]
+synth = "$synth"
+def   = "$def"
+gds   = "$gds"
+
+# ==============================================================================
+# Frozen
+# ==============================================================================
+
+[frozen]
+start  = "$start"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+reason = "metal-only ECO on a routed base: the change is made by moving pins between the base's own tie cells and spare cells, so every cell, fill included, keeps its master and place, and only wires and vias differ"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# The bench run whose activity gives the power
+[power]
+workload = "test=workload"
