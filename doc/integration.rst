@@ -122,7 +122,7 @@ runs the two checks and their two ``-bad`` targets.
      - ``bad_port.sdc`` (``check-handoff-sdc-bad``)
    * - ``check-power-ratio``
      - the power check whose reports the hand-off copies
-       (``signoff/checks.mk``); it fails on the near-field ratio, section 11
+       (``signoff/checks.mk``); it fails on the near-field ratio, section 12
      - the project's own
        (``tests/checks/power_ratio``)
 
@@ -696,6 +696,151 @@ lower than the sign-off's own (+6.3 ps against +18.5 ps; +33.6 ps against
 
 As in section 9, the whole sign-off reports its slacks with its own timer,
 so its figures for this grade can differ from the table by a few ps.
+
+
+------------------
+Metal-only changes
+------------------
+
+A change of logic can be carried into the signed-off block in its metal and
+via layers alone, so that a respin keeps every base layer. Every cell, fill
+included, keeps its master and place, and only wires, vias and the pins'
+connections differ. The block holds two kinds of cells for such changes.
+
+The revision field of the ID register (bits 7 to 0) is made of 16 tie
+cells, one tie-high (``u_regs.u_revision.g_bit[N].u_high``) and one tie-low
+(``u_regs.u_revision.g_bit[N].u_low``) for each bit. A bit reads one of
+them, and the other has an open output. A new revision moves the loads of
+each changed bit to its other tie cell. Both cells of every bit are kept
+through synthesis and layout, so revision 0x01 can become any value.
+
+Spare cells are placed in groups, each in the region of one unit, all LVT
+and named with the prefix ``spare_``. Every input of a group, the flop's
+clock, scan enable and scan input included, is tied to the group's own
+tie-low net (``spare_gNNN_low``). Spare gates and ties are dont_touch, and
+spare flops are in no scan chain. A group contains the cells given in the
+following table.
+
+=============  ======  ==============================================
+cell           count   use
+=============  ======  ==============================================
+INVx2          2       inverter
+BUFx2          1       buffer
+NAND2x1        2       two-input NAND
+NOR2x1         2       two-input NOR
+AOI21x1        1       AND-OR-invert
+OAI21x1        1       OR-AND-invert
+AOI22x1        1       AND-OR-invert
+OAI22x1        1       OR-AND-invert
+XOR2x1         1       exclusive OR
+XNOR2x1        1       exclusive NOR
+SDFHx1         1       flop, clocked from the register's clock net
+TIEHIx1        1       constant 1, output open
+TIELOx1        1       constant 0, output open
+TIELOx1        1       ties the group's inputs
+=============  ======  ==============================================
+
+Changes in scope
+~~~~~~~~~~~~~~~~
+
+A metal-only change can:
+
+- change a constant that reaches the logic through a tie cell, such as the
+  revision field;
+- add gates of the functions in the table above, one open spare for each
+  new gate;
+- add registers, one spare flop for each, clocked from the clock net of
+  the register that they join (a clock gate's output or the port's tree).
+
+Any other function (an AO33 or a multiplexer, for example), more new cells
+of a function than open spares remain, new ports, clock gates, RAM changes
+and timing repair need new base layers. No cell is resized or buffered, so
+the changed paths must meet timing with the spares where they stand.
+
+Flow
+~~~~
+
+The path starts from a routed block of either grade and an RTL patch. The
+patch is applied to a copy of ``rtl/``, which is synthesized, and the new
+netlist is compared with the block's netlist at every endpoint. Changed
+endpoints are first made equal by moving pins in their cones from one
+constant to the other. What remains is copied from the new netlist as
+cells. The patched block must then equal the new netlist at every endpoint,
+or the path stops. The patch is mapped onto the block as follows:
+
+- a pin that leaves a revision tie takes the other tie of the same bit;
+- any other constant takes the nearest spare tie of its value;
+- a new gate takes the nearest open spare of the same function, and a new
+  register the nearest open spare flop;
+- a cell without an open spare of its kind stops the path with the message
+  that the change needs base layers.
+
+The rewiring runs on a copy of the block's final database. The wires of the
+touched nets are removed and routed again, incrementally in the global
+router and then in the detailed router. Other nets keep their wires where
+the router leaves them. The step fails if any cell was added, removed, moved
+or resized, and reports the nets rerouted and the cells used by kind. The
+flow's own finish steps then write the final database, parasitics, reports
+and GDS as flow variant ``metal``.
+
+The make variables of the path are given in the following table.
+
+========================  ===============================================  ===================================
+variable                  meaning                                          default
+========================  ===============================================  ===================================
+``METAL_START``           folder of the base's routed results              this build's own results
+                          (6_final.odb, 6_final.sdc, 5_route.sdc,
+                          6_final.v, 6_final.spef)
+``METAL_START_DEF``       the base's final DEF                             ``build/flow/def/6_final.def``
+``METAL_RTL_PATCH``       RTL patch, applied with ``patch -p1`` from       ``tests/cases/revision_02.patch``
+                          the repository root
+``METAL_BENCH_PLUSARGS``  plusargs added to every bench run of the         ``+revision=02``
+                          patched design description
+``METAL_SIGNOFF_ARGS``    further options of the sign-off, such as         none
+                          ``--only``
+``GRADE``                 speed grade of the base; results go to           850
+                          ``$(BUILD)/metal``
+========================  ===============================================  ===================================
+
+The targets of the path are given in the following table.
+
+=====================  ====================================================================
+target                 result
+=====================  ====================================================================
+``metal-synth``        patched RTL, its design description and synthesis
+``metal-patch``        the patch against the base's netlist, with its check
+``metal-eco``          rewired block with its final database, SPEF, GDS and DEF
+``metal-patch-bad``    the patch check rejecting a constant tied the wrong way, and the
+                       rewiring stopping on a cell without a spare
+``metal-bench``        the testbench's runs on the patched RTL
+``metal-signoff``      sign-off of the rewired block with
+                       ``signoff/orpharion_sga_metal.toml``
+=====================  ====================================================================
+
+The sign-off judges the rewired block against the patched RTL (``equiv``
+and ``rtl``) and compares it with the base's DEF, keeping base layers,
+placement, ports, pins, pin order and outline (``frozen``).
+
+Qualification
+~~~~~~~~~~~~~
+
+The path was qualified with the revision change from 0x01 to 0x02
+(``tests/cases/revision_02.patch``) on the 850 MHz block with spares. The
+change moves the loads of bit 0 from its tie-high to its tie-low cell and
+those of bit 1 the other way. The results are given in the following table.
+
+==================================  ==========
+figure                              result
+==================================  ==========
+pins moved                          (run 12)
+cells used                          (run 12)
+nets rerouted (rewiring)            (run 12)
+cells added, removed, moved         (run 12)
+nets rerouted (sign-off)            (run 12)
+frozen, equiv, rtl                  (run 12)
+routing, drc, lvs                   (run 12)
+time of ``metal-eco``               (run 12)
+==================================  ==========
 
 
 ----------

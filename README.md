@@ -178,6 +178,17 @@ own. `make eco-paths` times the patch's endpoints in the start and in the ECO's 
 eco-patch-bad` shows the patch check rejecting damaged patches, and `make eco-bench` runs the
 testbench on the ECO's RTL.
 
+`make metal-eco` carries an RTL change into a routed block in metal and vias alone, with
+every cell, fill included, left where it is. `METAL_START` and `METAL_START_DEF` name the
+base (by default this build's own routed block, of either grade), and `METAL_RTL_PATCH` the
+change (by default `tests/cases/revision_02.patch`, the revision change from 0x01 to 0x02 that
+qualifies the path). Constants move to the revision's other tie cell or to a spare tie, new
+gates and flops take the nearest open spare of their function, and a change that needs any
+other cell stops with a message. `make metal-signoff` judges the result with
+`signoff/orpharion_sga_metal.toml`, and `make metal-patch-bad` shows the patch check and the
+rewiring failing on bad inputs. The Orpharion-SGA Integration Specification, section
+Metal-only changes, gives the variables, the rules and the qualification.
+
 `make -j4 mutant-proofs` and `make links-proofs` prove surviving mutants of the mutation
 check equal to the RTL, and `make mutant-proofs-bad` and `make links-proofs-bad` show each
 proof script failing on changed designs that differ (test plan, section Proofs). On the
