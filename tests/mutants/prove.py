@@ -112,7 +112,7 @@ CHANGES = {
         "wrap": "sga_dir_left",
         "rule": "busy",
         "file": "rtl/sga_dir_left.sv",
-        "old": "    .en      (unit_en),\n",
+        "old": "    .en      (unit_en | ~rst_logic_n),\n",
         "new": "    .en      (1'b1),\n",
     },
     **{f"107-upper{direction}": {
@@ -122,7 +122,7 @@ CHANGES = {
         "rule": "busy",
         "parameters": {"DIR": direction},
         "file": "rtl/sga_dir_upper.sv",
-        "old": "    .en      (unit_en),\n",
+        "old": "    .en      (unit_en | ~rst_logic_n),\n",
         "new": "    .en      (1'b1),\n",
     } for direction in (1, 2, 3)},
     # Changes that the testbench catches, on which the proof must fail
