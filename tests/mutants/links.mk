@@ -4,9 +4,9 @@
 
 LINKS_PROVE   = $(PYTHON) tests/mutants/links_prove.py
 LINKS_BUILD   = $(BUILD)/mutants/links
-LINKS_PROOFS  = mutant_12 mutant_25 mutant_108
+LINKS_PROOFS  = mutant_12 mutant_25 mutant_109
 LINKS_OPEN    = mutant_21
-LINKS_BAD     = bad_12_acknowledge bad_12_free_clocks bad_21_ram_ce bad_25_drop bad_108_held
+LINKS_BAD     = bad_12_acknowledge bad_12_free_clocks bad_21_ram_ce bad_25_drop bad_109_held
 
 .PHONY: links-proofs links-proofs-open links-proofs-bad
 

@@ -54,13 +54,13 @@ PROOFS = {
     'mutant_21': dict(kind='probe', top='sga_wrow', files=WROW_FILES,
                       probe='links_weight_reads.sv'),
     'mutant_25': dict(kind='miter', top='sga_seq', files=SEQ_FILES, change=PIXEL_SIZE_ANY_BEAT),
-    'mutant_108': dict(kind='probe', top='sga_seq', files=SEQ_FILES, probe='links_run_near.sv'),
+    'mutant_109': dict(kind='probe', top='sga_seq', files=SEQ_FILES, probe='links_run_near.sv'),
     'bad_12_acknowledge': dict(kind='pair', change=LOAD_ON_ACKNOWLEDGE),
     'bad_12_free_clocks': dict(kind='pair', change=LOAD_EVERY_CYCLE, wrapper=FREE_CLOCKS),
     'bad_21_ram_ce': dict(kind='probe', top='sga_wrow', files=WROW_FILES,
                           probe='links_weight_reads.sv', change=RAM_CE_INVERTED),
     'bad_25_drop': dict(kind='miter', top='sga_seq', files=SEQ_FILES, change=DROP_INVERTED),
-    'bad_108_held': dict(kind='probe', top='sga_seq', files=SEQ_FILES, probe='links_run_near.sv',
+    'bad_109_held': dict(kind='probe', top='sga_seq', files=SEQ_FILES, probe='links_run_near.sv',
                          change=RUN_NEAR_HELD),
 }
 

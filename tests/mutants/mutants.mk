@@ -7,7 +7,7 @@ MUTANT_BUDGET ?= 2400
 MUTANT_RTL    ?= rtl
 
 # Survivors of the mutation check proved equal to the RTL, some in steps
-MUTANT_PROOFS = 101 4-issue 4-core 107-seq 107-left 107-upper1 107-upper2 107-upper3 91-left
+MUTANT_PROOFS = 101 4-issue 4-core 108-seq 108-left 108-upper1 108-upper2 108-upper3 91-left
 
 # Steps still without a verdict, run only on their own (mutant-proof-91-up)
 MUTANT_OPEN = 91-up

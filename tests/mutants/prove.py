@@ -86,10 +86,10 @@ CHANGES = {
         "old": "    l2_active <= l1_active;\n",
         "new": "    l2_active <= l1_active | (LANES'(MISS_BIT == 0) << 1);\n",
     },
-    # Mutant 107 in two steps: the engine enable covers the engines' busy
+    # Mutant 108 in two steps: the engine enable covers the engines' busy
     # pipeline, and an engine whose enable covers it may have its unit gate
     # open at every edge
-    "107-seq": {
+    "108-seq": {
         "what": "engine_en covers the engines' busy pipeline",
         "top": "sga_seq",
         "file": "rtl/sga_seq.sv",
@@ -106,7 +106,7 @@ CHANGES = {
              "  // The engines' last flops change 7 edges after the last group leaves the\n"),
         ],
     },
-    "107-left": {
+    "108-left": {
         "what": "left engine's unit gate always open, its enable covering the busy pipeline",
         "top": "sga_dir_left_rule",
         "wrap": "sga_dir_left",
@@ -115,7 +115,7 @@ CHANGES = {
         "old": "    .en      (unit_en | ~rst_logic_n),\n",
         "new": "    .en      (1'b1),\n",
     },
-    **{f"107-upper{direction}": {
+    **{f"108-upper{direction}": {
         "what": f"upper engine {direction}'s unit gate always open, its enable covering the busy pipeline",
         "top": "sga_dir_upper_rule",
         "wrap": "sga_dir_upper",
