@@ -260,11 +260,25 @@ class Netlist:
             return "%s/%s" % (name, pin)
         return None
 
+    def tied(self, net):
+        """True for a net that a constant or a tie cell drives."""
+        if net.startswith("1'b"):
+            return True
+        source = self.driver.get(net)
+        if source is None or source[0] == "=":
+            return False
+        return not self.master(source[0]).inputs
+
     def endpoints(self):
         result = {}
         for instance in self.instances.values():
             master = self.masters.get(instance.master)
             if master is None or master.combinational:
+                continue
+            # A flop whose every input is tied, clock included, is an unused
+            # spare and holds no state of the design
+            inputs = [net for pin, net in instance.pins.items() if pin.split("[")[0] in master.inputs]
+            if inputs and all(self.tied(net) for net in inputs):
                 continue
             for pin, net in instance.pins.items():
                 if pin.split("[")[0] in master.inputs and pin not in SCAN_PINS:
