@@ -74,26 +74,31 @@ $(HANDOFF).v $(HANDOFF)_pg.v $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/notch.
 $(HANDOFF).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/notch.txt scripts/handoff_lef.py | $(HANDOFF_DIR)
 	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_WORK)/abstract.lef --notch $(HANDOFF_WORK)/notch.txt --out $@
 
-# The finish stage writes the SPEF together with the final database
-$(HANDOFF).spef: $(FINAL_RESULT).odb | $(HANDOFF_DIR)
-	cp $(FINAL_RESULT).spef $@
+# The SPEF is extracted again from the routed DEF by OpenROAD's extractor,
+# as the sign-off extracts it. The finish stage's SPEF reads about 10% more
+# capacitance from the same rules, which cost 12 ps of setup at SS.
+$(HANDOFF).spef: $(FINAL_DEF) $(CHECK_LEFS) flow/handoff_spef.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	LEFS="$(CHECK_LEFS)" DEF=$(FINAL_DEF) RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	grep -E 'RCX-0443' $(HANDOFF_WORK)/spef.log
 
 # ==============================================================================
 # Stand-alone constraints
 # ==============================================================================
 
 # Each mode's signed-off SDC is read in a session of its own at each corner,
-# on the routed DEF with the extracted parasitics, and written out with the
+# on the routed DEF with the hand-off's parasitics, and written out with the
 # clock arrivals at its reference pins; the sessions run side by side, one
 # thread each, at most THREADS at once
 HANDOFF_EVALS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_WORK)/sdc_$(mode)_$(corner).sdc $(HANDOFF_WORK)/sdc_$(mode)_$(corner).txt))
 
-$(HANDOFF_EVALS) &: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(CHECK_LEFS) flow/handoff_sdc.tcl \
+$(HANDOFF_EVALS) &: $(FINAL_DEF) $(HANDOFF).spef $(FUNC_SDC) $(SHIFT_SDC) $(CHECK_LEFS) flow/handoff_sdc.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(call check_libs,$(call upper,$(corner)))) | $(HANDOFF_WORK)
 	$(call require,$(MACROS),macros)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
-	  env -u LAYOUT_SHIFT_PATHS LEFS="$(CHECK_LEFS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) \
+	  env -u LAYOUT_SHIFT_PATHS LEFS="$(CHECK_LEFS)" DEF=$(FINAL_DEF) SPEF=$(HANDOFF).spef \
 	  SDC_func=$(FUNC_SDC) SDC_shift=$(SHIFT_SDC) WORK=$(HANDOFF_WORK) OPENROAD=$(OPENROAD) \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call check_libs,$(call upper,$(corner)))") \
 	  xargs -P $(THREADS) -n 2 sh -c 'eval "libs=\"\$$LIBS_$$2\" sdc=\"\$$SDC_$$1\""; \
