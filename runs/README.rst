@@ -96,6 +96,9 @@ the release 1.3 RTL. The whole sign-off with ``--record`` on the builds of
 850 MHz grade, replacing those of run 09's build) and wrote those of
 ``orpharion_sga-1000``; the release's clean clones passed the record check
 against them.
+Run 12 traces the 12 ps by which the finish stage's extraction read setup
+at SS below the sign-off's on the 1 GHz block, and records the hand-off's
+own extraction that now agrees with the sign-off.
 
 Last whole sign-off
 ===================
