@@ -34,7 +34,7 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` (``build/g1000/handoff``
 for the 1 GHz grade, section 10) from the routed block (the finish stage's
-database, DEF, GDS and SPEF) and from the power check's runs. Nothing in
+database, DEF and GDS) and from the power check's runs. Nothing in
 that folder is committed, and every file is rebuilt from committed files.
 The views are given in the following table, where ``orpharion_sga`` is
 shortened to ``sga``.
@@ -70,8 +70,9 @@ shortened to ``sga``.
        taps, fill and decap included, for the parent's LVS
      - ``flow/handoff_views.tcl`` (``write_verilog -include_pwr_gnd``)
    * - ``sga.spef``
-     - parasitics of the final extraction, one set for every corner
-     - copy of the finish stage's SPEF
+     - parasitics of the routed DEF, one set for every corner
+     - ``flow/handoff_spef.tcl``, OpenROAD's extractor with the
+       platform's rules and via resistance, as the sign-off extracts
    * - ``sga_ss.lib``, ``sga_tt.lib``, ``sga_ff.lib``
      - Liberty timing model at each corner
      - ``flow/handoff_timing.tcl`` (``write_timing_model``), one session a
@@ -517,7 +518,11 @@ and ``make check-handoff`` on a clean clone of commit ``f4bb185`` (flow inputs
 of ``bbafbb9``), are given in the following table. The latencies are those the
 hand-off SDC assumes; the slacks are the signed-off SDC's on the routed DEF
 with the extracted SPEF (``flow/handoff_sdc.tcl``), one corner a session,
-in OpenROAD; path_delay is the group of the bounds of section 6.
+in OpenROAD; path_delay is the group of the bounds of section 6. This
+table was taken with the finish stage's SPEF, which the hand-off carried
+until release 1.4 and which reads setup on ``core_clk`` at SS about 11 ps
+lower than the sign-off's extraction (section 10). It has not been
+measured again with the hand-off's present SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -628,14 +633,22 @@ with d = T_c = 1.000 ns and T_h = 2.5 ns, still hold:
 16 T_c > 2d + 4 T_h + 3 T_c (16 > 15.0 ns). The margin of the second falls
 from 2.9 ns at 850 MHz to 1.0 ns.
 
-The figures of the 1 GHz grade are given in the following table. They come
-from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000`` on the
-clean clone of commit ``6fef317`` of release 1.4 (24 December 2026, 00:47 to
-00:52). The abstract was compared with the 850 MHz grade's from the other
-clean clone of the same commit. The slacks are taken as in section 9, from
-the flow's extraction, which reads setup on ``core_clk`` at SS about 12 ps
-lower than the sign-off's own (+6.3 ps against +18.5 ps; +33.6 ps against
-+44.6 ps in the 850 MHz grade).
+The figures of the 1 GHz grade are given in the following table. The
+timing rows come from the hand-off's SPEF, the Liberty models, the
+stand-alone SDC and ``make check-handoff``, rebuilt from the routed block
+of release 1.4 (clean clone of commit ``6fef317``). The power and abstract
+rows are those of release 1.4 and were not rebuilt. The abstract was
+compared with the 850 MHz grade's from the other clean clone of the same
+commit. The slacks are taken as in section 9. The hand-off's SPEF is
+the sign-off's extraction, so they agree with the whole sign-off's.
+
+The finish stage's own SPEF is not part of the hand-off. It comes from the
+layout tool's extractor, which reads 10.4% more capacitance than the
+sign-off's from the same rules (63.75 pF against 57.73 pF, most of it on
+M2 to M5 and on short nets), while resistance agrees within 2%. With it,
+setup on ``core_clk`` at SS reads +6.3 ps against the sign-off's +18.5 ps
+(+33.6 ps against +44.6 ps in the 850 MHz grade). Timing of the parent
+must use the hand-off's SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -647,38 +660,38 @@ lower than the sign-off's own (+6.3 ps against +18.5 ps; +33.6 ps against
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 382.8 / 323.2
-     - 283.6 / 242.6
-     - 229.0 / 197.6
+     - 380.8 / 328.0
+     - 285.3 / 243.6
+     - 231.1 / 198.3
    * - fab_clk latency, late / early (ps), func
-     - 128.9 / 109.6
-     - 92.8 / 77.5
-     - 72.1 / 60.8
+     - 130.9 / 108.3
+     - 93.1 / 77.6
+     - 72.2 / 60.9
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6.3 / 716.7 / 44.3
-     - 127.6 / 872.2 / 155.4
-     - 181.2 / 959.7 / 216.0
+     - 18.5 / 717.2 / 47.7
+     - 127.8 / 873.3 / 154.6
+     - 181.0 / 960.7 / 214.5
    * - func hold slack, core_clk / fab_clk (ps)
-     - 32.7 / 51.0
-     - 20.6 / 28.6
-     - 9.6 / 15.5
+     - 32.4 / 50.4
+     - 20.4 / 28.0
+     - 9.1 / 15.6
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6321.1 / 6394.1 / 741.7
-     - 6492.8 / 6570.4 / 830.9
-     - 6588.8 / 6665.1 / 880.5
+     - 6328.1 / 6400.5 / 745.0
+     - 6497.0 / 6573.6 / 833.0
+     - 6591.4 / 6667.6 / 881.8
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 36.4 / 51.0
-     - 26.0 / 29.1
-     - 14.0 / 15.5
+     - 36.3 / 51.2
+     - 25.9 / 29.3
+     - 13.6 / 15.6
    * - minimum period of ``clk`` in the Liberty model (ps)
-     - 993.7
-     - 694.1
-     - 541.4
+     - 981.5
+     - 690.1
+     - 538.2
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
      - not checked
-     - 0.000
+     - 0.001
    * - workload power, total / standard cells / RAMs (mW, RAMs an
        estimate)
      -
@@ -694,8 +707,10 @@ lower than the sign-off's own (+6.3 ps against +18.5 ps; +33.6 ps against
      -
      -
 
-As in section 9, the whole sign-off reports its slacks with its own timer,
-so its figures for this grade can differ from the table by a few ps.
+The whole sign-off reports its slacks with its own timer. Its functional
+setup and hold slacks and its shift setup slacks equal the table's within
+0.1 ps. Its shift hold slacks (+32.4, +20.6 and +9.1 ps at SS, TT and FF)
+are lower than the table's two clock groups, for a cause not traced.
 
 
 ----------

@@ -80,9 +80,10 @@ Open and weak points:
   (`make check-ir-drop GRADE=1000`), whose method reads about 0.16 points lower than the
   sign-off's on the same block, for a cause not found.
 - The 1 GHz grade keeps +18.5 ps of setup and +9.1 ps of hold (a RAM input, whose taps spread
-  over 89 ps in that grade against 11 ps at 850 MHz). With the flow's extraction, which the
-  hand-off's SPEF carries, setup on `core_clk` at SS reads +6.3 ps (+33.6 ps at 850 MHz),
-  about 12 ps below the sign-off's own extraction.
+  over 89 ps in that grade against 11 ps at 850 MHz). The finish stage's extraction reads 10%
+  more capacitance than the sign-off's, and setup on `core_clk` at SS about 12 ps lower (+6.3
+  ps at 1 GHz, +33.6 ps at 850 MHz). The hand-off's SPEF is extracted as the sign-off extracts
+  (run 12); the 850 MHz grade's hand-off figures were not measured again with it.
 - The 850 MHz grade uses more SLVT cells (4.17%) than the 1 GHz grade (2.26%); the cause was
   not traced.
 - Mutants 21, 91 and 107 have no answer (run 10). The proofs of the other survivors
@@ -191,7 +192,7 @@ check-ir-drop-bad` shows it failing with one feed point a rail.
 
 `make handoff` writes the views of the routed block for chip integration into build/handoff:
 the GDS, the routed database and its DEF, an abstract LEF with the L footprint and the notch
-left free, the netlist without and with supply pins, the SPEF of the final extraction, a
+left free, the netlist without and with supply pins, a SPEF extracted as the sign-off does, a
 stand-alone SDC for each mode and corner, a Liberty timing model for each of the SS, TT and FF
 corners (each written in a session of its own), and the power reports of the three bench runs
 with their activity files and a summary table. `make check-handoff` reads each stand-alone
