@@ -40,3 +40,9 @@ export HOLD_SLACK_MARGIN       = 12
 export LAYOUT_PORT_HOLD_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
+
+# Setup repair keeps every cell at its threshold voltage. Before the routes
+# the repair sizes all cells together whenever the worst slack lies
+# under its aim, and with Vt swaps allowed it moved up to 15,700 cells, a few
+# thousand of them to SLVT, on paths that met.
+export SKIP_VT_SWAP = 1
