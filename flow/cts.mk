@@ -41,8 +41,12 @@ export LAYOUT_PORT_HOLD_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
-# Setup repair keeps every cell at its threshold voltage. Before the routes
-# the repair sizes all cells together whenever the worst slack lies
-# under its aim, and with Vt swaps allowed it moved up to 15,700 cells, a few
-# thousand of them to SLVT, on paths that met.
-export SKIP_VT_SWAP = 1
+# Setup repair keeps every cell at its threshold voltage in the 850 MHz grade.
+# Before the routes the repair sizes all cells together whenever the worst
+# slack lies under its aim, and with threshold swaps allowed one reset
+# input 0.7 ps short moved 14,000 cells, 1,900 of them to SLVT, on paths
+# that met. The 1 GHz grade's lanes need the faster cells (run 12): without
+# swaps its setup slack fell from +18.5 to +4.8 ps at sign-off.
+SKIP_VT_SWAP_850  = 1
+SKIP_VT_SWAP_1000 = 0
+export SKIP_VT_SWAP = $(SKIP_VT_SWAP_$(GRADE))
