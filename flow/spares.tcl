@@ -101,10 +101,11 @@ foreach inst [$block getInsts] {
 
 # An unnamed cell of synthesis or repair joins the unit of the nearest named
 # cell in its fanout, found breadth first from the named cells backwards
-proc drivers {inst} {
+# Cells on the other side of an instance's inputs (drivers) or outputs (loads)
+proc neighbours {inst side} {
   set found {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {$side eq "drivers" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
       continue
     }
     set net [$iterm getNet]
@@ -112,26 +113,7 @@ proc drivers {inst} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        lappend found [$other getInst]
-      }
-    }
-  }
-  return $found
-}
-
-proc loads {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
+      if {$side eq "drivers" ? [$other isOutputSignal] : [$other isInputSignal]} {
         lappend found [$other getInst]
       }
     }
@@ -144,7 +126,7 @@ proc spread {unit_of frontier step} {
     set next {}
     foreach inst $frontier {
       set unit [dict get $unit_of $inst]
-      foreach other [$step $inst] {
+      foreach other [neighbours $inst $step] {
         if {[dict exists $unit_of $other] || [[$other getMaster] isBlock]} {
           continue
         }
