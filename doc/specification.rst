@@ -1271,13 +1271,10 @@ Near-field pacing
 
 The near-field power target is set at 60 frames/s in real time. The
 testbench's nearfield run paces both inputs at one strip pixel per 12.8
-cycles, which is 60 frames/s at 850 MHz. The testbench is locked, so the
-1 GHz grade is measured at the same 12.8 cycles, which are 12.8 ns a pixel
-or 70.6 frames/s.
-A pace of 60 frames/s at 1 GHz would be 15.07 cycles a pixel. The run
-therefore puts more activity in each unit of time than 60 frames/s does, and
-the near-field ratio measured at 1 GHz is an upper bound on the ratio at
-60 frames/s. A measured ratio within 60% meets the target.
+cycles, which is 60 frames/s at 850 MHz. The 1 GHz grade's run takes the
+frame period (``+frame_period_ns=16666667``) and paces at the cycles that
+give 60 frames/s at its clock, 15.07 cycles a pixel. Both grades are thus
+measured at 60 frames/s in time.
 
 SRAM power
 ~~~~~~~~~~
