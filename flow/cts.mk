@@ -38,7 +38,11 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 # variant of the constraints moves their minimum delays by the further 8 ps.
 export HOLD_SLACK_MARGIN       = 12
 export LAYOUT_PORT_HOLD_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+# The 1 GHz grade's repair aims 15 ps above zero: aimed at zero, its lanes,
+# crowded by the spare groups, ended at +15.3 ps at sign-off (run 12)
+SETUP_SLACK_MARGIN_850  = 0
+SETUP_SLACK_MARGIN_1000 = 15
+export SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN_$(GRADE))
 export TNS_END_PERCENT    = 100
 
 # Setup repair keeps every cell at its threshold voltage in the 850 MHz grade.
