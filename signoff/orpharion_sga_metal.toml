@@ -54,6 +54,7 @@ reason = "metal-only ECO on a routed base: the change is made by moving pins bet
 # Power
 # ==============================================================================
 
-# The bench run whose activity gives the power
+# The bench run whose activity gives the power; the qualification's bench
+# runs carry the expected revision of its patch
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=02"
