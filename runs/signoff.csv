@@ -2,35 +2,35 @@ name,figure,value
 orpharion_sga,bench_power_from_ns,3687.35
 orpharion_sga,bench_power_to_ns,18589.6
 orpharion_sga,bench_strip_pixels_per_us,77.3
-orpharion_sga,cell_area_um2,10108.5
+orpharion_sga,cell_area_um2,10375.9
 orpharion_sga,core_area_um2,56735.7
 orpharion_sga,die_area_um2,57798.4
 orpharion_sga,excepted_endpoints,186
 orpharion_sga,exceptions,15
-orpharion_sga,hold_slack_ns,0.012077
+orpharion_sga,hold_slack_ns,0.01086
 orpharion_sga,max_delays_ns,1.176
 orpharion_sga,period_ns,1.176
-orpharion_sga,power_mw,72.0745
-orpharion_sga,setup_slack_ns,0.044644
-orpharion_sga,synth_cells,49851
+orpharion_sga,power_mw,71.948
+orpharion_sga,setup_slack_ns,0.092678
+orpharion_sga,synth_cells,49931
 orpharion_sga,timed_endpoints,65726
-orpharion_sga,wire_length_um,420036
+orpharion_sga,wire_length_um,421963
 orpharion_sga-1000,bench_power_from_ns,3141.5
 orpharion_sga-1000,bench_power_to_ns,15813.5
 orpharion_sga-1000,bench_strip_pixels_per_us,90.91
-orpharion_sga-1000,cell_area_um2,10168.3
+orpharion_sga-1000,cell_area_um2,10383.8
 orpharion_sga-1000,core_area_um2,56735.7
 orpharion_sga-1000,die_area_um2,57798.4
 orpharion_sga-1000,excepted_endpoints,186
 orpharion_sga-1000,exceptions,15
-orpharion_sga-1000,hold_slack_ns,0.009101
+orpharion_sga-1000,hold_slack_ns,0.012254
 orpharion_sga-1000,max_delays_ns,1
 orpharion_sga-1000,period_ns,1
-orpharion_sga-1000,power_mw,78.7135
-orpharion_sga-1000,setup_slack_ns,0.01851
-orpharion_sga-1000,synth_cells,49698
+orpharion_sga-1000,power_mw,79.037
+orpharion_sga-1000,setup_slack_ns,0.024058
+orpharion_sga-1000,synth_cells,49685
 orpharion_sga-1000,timed_endpoints,65726
-orpharion_sga-1000,wire_length_um,418431
+orpharion_sga-1000,wire_length_um,425109
 orpharion_sga-eco,bench_power_from_ns,3687.35
 orpharion_sga-eco,bench_power_to_ns,18589.6
 orpharion_sga-eco,bench_strip_pixels_per_us,77.3
@@ -47,3 +47,19 @@ orpharion_sga-eco,setup_slack_ns,0.031972
 orpharion_sga-eco,synth_cells,49851
 orpharion_sga-eco,timed_endpoints,65726
 orpharion_sga-eco,wire_length_um,414125
+orpharion_sga-metal,bench_power_from_ns,3687.35
+orpharion_sga-metal,bench_power_to_ns,18589.6
+orpharion_sga-metal,bench_strip_pixels_per_us,77.3
+orpharion_sga-metal,cell_area_um2,10375.9
+orpharion_sga-metal,core_area_um2,56735.7
+orpharion_sga-metal,die_area_um2,57798.4
+orpharion_sga-metal,excepted_endpoints,186
+orpharion_sga-metal,exceptions,15
+orpharion_sga-metal,hold_slack_ns,0.01086
+orpharion_sga-metal,max_delays_ns,1.176
+orpharion_sga-metal,period_ns,1.176
+orpharion_sga-metal,power_mw,71.948
+orpharion_sga-metal,setup_slack_ns,0.092678
+orpharion_sga-metal,synth_cells,49900
+orpharion_sga-metal,timed_endpoints,65726
+orpharion_sga-metal,wire_length_um,421964
