@@ -458,6 +458,18 @@ The fields are given in the following table.
      - field
      - reset
      - meaning
+   * - ID
+     - 31:8
+     - PART
+     - 0x534741
+     - part number of the block
+   * - ID
+     - 7:0
+     - REVISION
+     - 0x01
+     - layout revision, changed by a metal-only change of its tie cells
+       (Orpharion-SGA Block Specification, section Spare cells and
+       revision)
    * - CONTROL
      - 0
      - ENABLE
