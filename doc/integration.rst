@@ -513,16 +513,13 @@ D = 32 pixels at 60 frames/s (one strip pixel per 12.8 cycles).
 Figures of the routed block
 ---------------------------
 
-The timing and layout figures of the routed block, from ``make handoff``
-and ``make check-handoff`` on a clean clone of commit ``f4bb185`` (flow inputs
-of ``bbafbb9``), are given in the following table. The latencies are those the
-hand-off SDC assumes; the slacks are the signed-off SDC's on the routed DEF
-with the extracted SPEF (``flow/handoff_sdc.tcl``), one corner a session,
-in OpenROAD; path_delay is the group of the bounds of section 6. This
-table was taken with the finish stage's SPEF, which the hand-off carried
-until release 1.4 and which reads setup on ``core_clk`` at SS about 11 ps
-lower than the sign-off's extraction (section 10). It has not been
-measured again with the hand-off's present SPEF.
+The timing and layout figures of the routed block of the 850 MHz grade,
+from ``make handoff`` and ``make check-handoff`` on a clean clone of commit
+``a9e0f78`` (release 1.5), are given in the following table. The latencies
+are those the hand-off SDC assumes; the slacks are the signed-off SDC's on
+the routed DEF with the hand-off's SPEF (``flow/handoff_sdc.tcl``), one
+corner a session, in OpenROAD; path_delay is the group of the bounds of
+section 6. The hand-off's SPEF is the sign-off's extraction (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -534,55 +531,63 @@ measured again with the hand-off's present SPEF.
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 381.4 / 326.2
-     - 284.2 / 243.7
-     - 229.4 / 198.2
+     - 374.9 / 319.4
+     - 278.4 / 237.6
+     - 223.3 / 193.9
    * - fab_clk latency, late / early (ps), func
-     - 113.2 / 91.2
-     - 79.4 / 66.2
-     - 61.5 / 51.7
+     - 139.8 / 117.9
+     - 99.7 / 83.4
+     - 77.0 / 65.1
    * - core_clk latency, late / early (ps), shift
-     - 378.2 / 332.3
-     - 284.6 / 248.0
-     - 230.6 / 201.8
+     - 382.9 / 334.1
+     - 283.4 / 248.1
+     - 227.5 / 199.8
    * - fab_clk latency, late / early (ps), shift
-     - 111.2 / 92.1
-     - 79.4 / 66.2
-     - 61.8 / 51.9
+     - 141.4 / 121.9
+     - 101.5 / 87.4
+     - 79.0 / 68.3
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 42.2 / 723.5 / 69.1
-     - 298.9 / 880.0 / 233.7
-     - 364.1 / 963.2 / 323.2
+     - 92.7 / 776.5 / 189.3
+     - 280.3 / 910.1 / 313.0
+     - 356.5 / 982.6 / 381.9
    * - func hold slack, core_clk / fab_clk (ps)
-     - 41.5 / 47.0
-     - 26.3 / 27.4
-     - 14.0 / 18.1
+     - 37.8 / 44.6
+     - 23.2 / 26.7
+     - 10.9 / 14.9
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6233.5 / 6130.9 / 950.9
-     - 6457.1 / 6394.5 / 1027.1
-     - 6584.6 / 6539.6 / 1070.3
+     - 6203.6 / 6341.2 / 971.6
+     - 6428.9 / 6532.4 / 1041.1
+     - 6556.5 / 6638.3 / 1079.9
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 63.6 / 51.6
-     - 38.1 / 29.7
-     - 22.4 / 20.7
+     - 58.9 / 52.2
+     - 37.9 / 29.6
+     - 22.4 / 14.9
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
      - not checked
      - 0.001
    * - M9 supply pin shapes per net (``check-handoff-lef``)
-     - 36: 35 straps of 1.6 um and one wire of 0.4 um, each an M9 wire of
-       its net in the DEF
+     - 36 for VDD and 36 for VSS, each an M9 wire of its net in the DEF
      -
      -
    * - abstract obstructions in the notch (``check-handoff-lef``)
-     - 0 of 55,396 OBS shapes
+     - 0 of 58,280 OBS shapes
+     -
+     -
+   * - abstract against release 1.4's (``compare-handoff-lef``)
+     - SIZE, 304 pins and 374 pin shapes equal; 58,280 OBS shapes
+       against 59,115
      -
      -
 
 The whole sign-off's own figures of the block are in the README and
-``runs/README.rst``; it reports its setup slack at SS and its hold slack at
-FF with its own timer, so they can differ from this table by a few ps.
+``runs/README.rst``. It reports its slacks with its own timer. Its functional
+setup and hold slacks equal the table's within 0.1 ps. Its shift setup
+slacks (+948.6, +1,027.0 and +1,070.7 ps at SS, TT and FF) lie 23, 14 and
+9 ps below the table's path_delay group, and its shift hold slacks (+37.8,
++23.2 and +10.9 ps) below the table's two clock groups, for causes not
+traced.
 
 
 ------------
@@ -633,21 +638,22 @@ with d = T_c = 1.000 ns and T_h = 2.5 ns, still hold:
 16 T_c > 2d + 4 T_h + 3 T_c (16 > 15.0 ns). The margin of the second falls
 from 2.9 ns at 850 MHz to 1.0 ns.
 
-The figures of the 1 GHz grade are given in the following table. The
-timing rows come from the hand-off's SPEF, the Liberty models, the
-stand-alone SDC and ``make check-handoff``, rebuilt from the routed block
-of release 1.4 (clean clone of commit ``6fef317``). The power and abstract
-rows are those of release 1.4 and were not rebuilt. The abstract was
-compared with the 850 MHz grade's from the other clean clone of the same
-commit. The slacks are taken as in section 9. The hand-off's SPEF is
-the sign-off's extraction, so they agree with the whole sign-off's.
+The figures of the 1 GHz grade are given in the following table. They come
+from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000`` on a
+clean clone of commit ``a9e0f78`` (release 1.5). The abstract was compared
+with the 850 MHz grade's from the other clean clone of the same commit, and
+with release 1.4's. The slacks are taken as in section 9. The hand-off's
+SPEF is the sign-off's extraction, so they agree with the whole sign-off's.
+The minimum period of ``clk`` in the Liberty models was not read in this
+release.
 
 The finish stage's own SPEF is not part of the hand-off. It comes from the
 layout tool's extractor, which reads 10.4% more capacitance than the
 sign-off's from the same rules (63.75 pF against 57.73 pF, most of it on
 M2 to M5 and on short nets), while resistance agrees within 2%. With it,
-setup on ``core_clk`` at SS reads +6.3 ps against the sign-off's +18.5 ps
-(+33.6 ps against +44.6 ps in the 850 MHz grade). Timing of the parent
+setup on ``core_clk`` at SS read +6.3 ps against the sign-off's +18.5 ps
+in release 1.4's 1 GHz block (+33.6 ps against +44.6 ps in its 850 MHz
+grade, run 12). Timing of the parent
 must use the hand-off's SPEF.
 
 .. list-table::
@@ -660,33 +666,29 @@ must use the hand-off's SPEF.
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 380.8 / 328.0
-     - 285.3 / 243.6
-     - 231.1 / 198.3
+     - 398.4 / 338.2
+     - 298.5 / 254.3
+     - 241.5 / 208.8
    * - fab_clk latency, late / early (ps), func
-     - 130.9 / 108.3
-     - 93.1 / 77.6
-     - 72.2 / 60.9
+     - 131.0 / 111.5
+     - 94.8 / 78.3
+     - 73.5 / 61.4
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 18.5 / 717.2 / 47.7
-     - 127.8 / 873.3 / 154.6
-     - 181.0 / 960.7 / 214.5
+     - 34.1 / 743.2 / 24.1
+     - 135.2 / 890.8 / 138.4
+     - 185.4 / 973.6 / 202.0
    * - func hold slack, core_clk / fab_clk (ps)
-     - 32.4 / 50.4
-     - 20.4 / 28.0
-     - 9.1 / 15.6
+     - 32.1 / 49.8
+     - 19.9 / 28.5
+     - 12.3 / 14.9
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6328.1 / 6400.5 / 745.0
-     - 6497.0 / 6573.6 / 833.0
-     - 6591.4 / 6667.6 / 881.8
+     - 6207.1 / 6405.6 / 797.2
+     - 6428.3 / 6573.8 / 866.2
+     - 6555.0 / 6666.6 / 904.2
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 36.3 / 51.2
-     - 25.9 / 29.3
-     - 13.6 / 15.6
-   * - minimum period of ``clk`` in the Liberty model (ps)
-     - 981.5
-     - 690.1
-     - 538.2
+     - 38.3 / 53.3
+     - 27.7 / 30.4
+     - 19.3 / 16.7
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
@@ -695,22 +697,26 @@ must use the hand-off's SPEF.
    * - workload power, total / standard cells / RAMs (mW, RAMs an
        estimate)
      -
-     - 46.69 / 18.48 / 28.21
+     - 47.03 / 18.82 / 28.21
      -
    * - standard-cell power against the workload run, idle / nearfield
+       (nearfield paced at 60 frames/s)
      -
-     - 9.53% / 59.72%
+     - 9.08% / 52.46%
      -
-   * - abstract against the 850 MHz grade's (``compare-handoff-lef``)
+   * - abstract against the 850 MHz grade's and release 1.4's
+       (``compare-handoff-lef``)
      - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
-       59,011 OBS shapes against 59,115
+       63,120 OBS shapes against 58,280 and 59,011
      -
      -
 
 The whole sign-off reports its slacks with its own timer. Its functional
-setup and hold slacks and its shift setup slacks equal the table's within
-0.1 ps. Its shift hold slacks (+32.4, +20.6 and +9.1 ps at SS, TT and FF)
-are lower than the table's two clock groups, for a cause not traced.
+setup and hold slacks equal the table's within 0.1 ps, its worst setup being
+the reset bound (path_delay). Its shift setup slacks (+794.7, +865.0 and
++904.2 ps at SS, TT and FF) lie up to 2.5 ps below the table's path_delay
+group, and its shift hold slacks (+32.1, +19.9 and +12.3 ps) below the
+table's two clock groups, for causes not traced.
 
 
 ------------------
@@ -840,22 +846,24 @@ Qualification
 ~~~~~~~~~~~~~
 
 The path was qualified with the revision change from 0x01 to 0x02
-(``tests/cases/revision_02.patch``) on the 850 MHz block with spares. The
+(``tests/cases/revision_02.patch``) on the 850 MHz block with spares of
+release 1.5 (clean clone of commit ``a9e0f78``, run 12). The
 change moves the loads of bit 0 from its tie-high to its tie-low cell and
 those of bit 1 the other way. The results are given in the following table.
 
-==================================  ==========
+==================================  =======================================================
 figure                              result
-==================================  ==========
-pins moved                          (run 12)
-cells used                          (run 12)
-nets rerouted (rewiring)            (run 12)
-cells added, removed, moved         (run 12)
-nets rerouted (sign-off)            (run 12)
-frozen, equiv, rtl                  (run 12)
-routing, drc, lvs                   (run 12)
-time of ``metal-eco``               (run 12)
-==================================  ==========
+==================================  =======================================================
+pins moved                          3 (two to bit 0's ``u_low``, one to bit 1's ``u_high``)
+cells used                          2 revision tie cells, no spare gate or flop
+nets rerouted (rewiring)            4
+cells added, removed, moved         0, 0, 0 (none resized)
+nets rerouted (sign-off)            4
+frozen, equiv, rtl                  pass, pass, pass
+routing, drc, lvs                   pass, pass (sampled windows), pass
+whole sign-off                      SIGNOFF PASS with the release bars, 30 checks
+time of ``metal-eco``               2 minutes at four threads
+==================================  =======================================================
 
 
 ----------

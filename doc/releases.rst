@@ -270,3 +270,76 @@ the project's check, whose method reads lower than the sign-off's on the
 same block. Mutants 21, 91 and 107 have no answer, and mutant 107's proof
 scripts no longer apply to the release 1.3 RTL. DRC on sampled windows,
 typical-only RAM views and Liberty models without a shift mode stay open.
+
+
+-----------
+Release 1.5
+-----------
+
+Release 1.5 puts 120 spare groups (2,040 LVT cells, 229.2 um2) and a
+metal-programmable revision into both grades, and qualifies the metal-only
+ECO path (``make metal-eco``) on the 850 MHz grade with the revision change
+from 0x01 to 0x02. The ID register still reads 0x53474101. The 850 MHz
+grade's setup repair keeps every cell's threshold, which takes its SLVT share
+from 4.17% to 0.59%, and the 1 GHz grade's repair aims 15 ps above zero. The
+hand-off's SPEF is extracted as the sign-off extracts, and the 1 GHz
+near-field run is paced at 60 frames/s in time (run 12). The following
+table names its commits.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    a9e0f78 (24 December 2026, 03:57 to 05:18)
+released                   the commit that adds this section
+=========================  ==========================================
+
+Verdicts. ``make signoff RELEASE=1`` on a clean clone of a9e0f78 gave
+SIGNOFF PASS with the release bars for the 850 MHz grade (29 checks, the
+record check among them, 03:57 to 05:04), and ``make signoff RELEASE=1
+GRADE=1000`` on a second clean clone gave SIGNOFF PASS with the release bars
+for the 1 GHz grade (29 checks, the goals and record checks among them,
+03:57 to 05:13), with ``signoff/pending`` empty. All seven own checks passed
+for each grade, and the 1 GHz grade's supply-drop check with the RAMs' power
+at 1 GHz passed (VSS 1.54%, VDD 1.25%). ``make handoff`` and ``make
+check-handoff`` wrote and passed each grade's hand-off files, each check
+also failing as it must on its bad input, and ``make compare-handoff-lef``
+found each grade's abstract equal to release 1.4's and the two grades'
+abstracts equal to each other in size, pins and pin shapes (304 pins, 374
+shapes; obstructions not compared). Both clean clones' final DEFs, and the
+qualification's, equal those of the recorded builds byte for byte. CI
+(``.ci/run`` with an empty HOME on a clean clone of commit 1c35b3a, which
+differs from the release commit in these notes only) passed in 8 minutes: 11
+passed, 0 failed.
+
+Main figures of the 850 MHz grade. Setup slack +92.7 ps at SS, hold slack
++10.9 ps at FF, core skew 28.1 ps (sign-off) and 31.9 ps (own check, SS),
+IR drop 1.47%, workload power 71.95 mW, standard-cell power 15.76 mW, idle
+9.34% and near field 59.81% of full load, SLVT 0.59%, 57,692 placed cells
+(2,040 spares), 49,931 synthesized cells, 77.3 strip pixels per us.
+
+Main figures of the 1 GHz grade. Setup slack +24.1 ps at SS, hold slack
++12.3 ps at FF, core skew 34.6 ps (sign-off) and 40.6 ps (own check, SS), IR
+drop 1.56% (sign-off, RAMs at 850 MHz power) and 1.54% on VSS and 1.25% on
+VDD (own check, RAMs at 1 GHz power), workload power 79.04 mW, standard-cell
+power 18.82 mW, idle 9.08% (1.71 of 18.82 mW) and near field 52.46% (9.87 of
+18.82 mW) of full load (paced at 60 frames/s in time), SLVT 4.67%, 57,678
+placed cells (2,040 spares), 49,685 synthesized cells, 90.91 strip pixels
+per us. Coverage (99.76% of lines, 99.17% of branches) and mutants (90% and
+75%) are those of the shared RTL and bench.
+
+Metal-only qualification. On the 850 MHz grade's routed block, the revision
+change moved three pins to the other tie cell of bits 0 and 1, used two
+revision tie cells and no spare gate or flop, rerouted four nets, and added,
+removed, moved or resized no cell. Its whole sign-off
+(``signoff/orpharion_sga_metal.toml``, frozen base layers, placement, ports,
+pins, pin order and outline against the base's DEF, equiv and rtl against
+the patched RTL, every bench run at ``+revision=02``) gave SIGNOFF PASS with
+the release bars and 30 checks on the 850 MHz clean clone (04:03 to 04:47).
+The qualification's block is a test of the path and is not released.
+
+Open points. The 850 MHz grade's near-field ratio (59.81%) leaves 0.19
+points to its limit. The path's mapping onto spare gates and flops ran only
+on its bad input. The sign-off's IR check takes the RAMs' power at 850 MHz
+for both grades. Mutant 21 is undecided, and mutants 91 and 107 have no
+answer. DRC on sampled windows, typical-only RAM views and Liberty models
+without a shift mode stay open.

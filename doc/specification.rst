@@ -940,9 +940,10 @@ detour of a fix.
 Number of groups
 ~~~~~~~~~~~~~~~~
 
-The spare area is held between 1% and 3% of the standard-cell area, which
-in release 1.4 is 10,108.5 um2 in the 850 MHz grade and 10,168.3 um2 in the
-1 GHz grade. This allows 53 to 158 groups in the 850 MHz grade and 54 to 159 in the 1 GHz grade, so 54 to 158 in both. Within that range the count
+The spare area is held between 1% and 3% of the standard-cell area, which in
+release 1.4 is 10,108.5 um2 in the 850 MHz grade and 10,168.3 um2 in the 1
+GHz grade. This allows 53 to 158 groups in the 850 MHz grade and 54 to 159
+in the 1 GHz grade, so 54 to 158 in both. Within that range the count
 follows from the demand of a fix and the reach of a spare.
 
 Rebuilt from the mix, the largest share of release 1.3's patch (the output
@@ -962,24 +963,26 @@ this detour costs
    (6.4 + 5.1) \ \text{ps/fF} \times 0.173 \ \text{fF/um} = 2.0 \ \text{ps/um}
 
 of d, with an x1 RVT cell driving the spare (NAND2x1 at 80 ps slew), an x1
-LVT spare and the flow's signal wire capacitance. The distance d is the Manhattan distance from the fix site, because the
-detour is wire. The reach is set to 20 um, a detour of 40 ps of wire, which
-is the basis of the coverage table below. A spare can serve a path when the
-path's setup slack in the grade covers 2.0 ps per um of added wire plus the
-delay of the cells that the fix adds, taken from the timing of the changed
-design. An enable fix on the worst path of the 850 MHz grade (+44.6 ps) thus
+LVT spare and the flow's signal wire capacitance. The distance d is the
+Manhattan distance from the fix site, because the detour is wire. The reach
+is set to 20 um, a detour of 40 ps of wire, which is the basis of the
+coverage table below. A spare can serve a path when the path's setup slack
+in the grade covers 2.0 ps per um of added wire plus the delay of the cells
+that the fix adds, taken from the timing of the changed design. An enable
+fix on the worst path of the 850 MHz grade of release 1.4 (+44.6 ps) thus
 has 4.6 ps left for its NAND2 at 20 um, and a fix that spans two groups adds
-the wire between them. In the 1 GHz grade (+18.5 ps) the wire alone allows 9 um on the worst path,
-and less once the added cells are counted. At 120 groups a group stands for
-about 270 um2 of the L outside the macros, so groups lie about 16 um apart
-and few sites find two within 9 um. A fix on a path whose slack does not
-cover its detour and cells needs new base layers in that grade. Spares do
-not repair a setup failure, because the mix holds no larger drive and an LVT
-spare of the same drive gains 1.3 ps/fF of load, which the detour takes back
-within a few microns. In ``u_regs`` the same rule applies with the slack of the path in its own
-constraint. That is the fabric period of 2.5 ns inside the fabric domain,
-which gives a longer reach, and one core period of the grade for a path
-that crosses to the core.
+the wire between them. In the 1 GHz grade of release 1.4 (+18.5 ps, +24.1 ps
+in release 1.5) the wire alone allows 9 um on the worst path, and less once
+the added cells are counted. At 120 groups a group stands for about 270 um2
+of the L outside the macros, so groups lie about 16 um apart and few sites
+find two within 9 um. A fix on a path whose slack does not cover its detour
+and cells needs new base layers in that grade. Spares do not repair a setup
+failure, because the mix holds no larger drive and an LVT spare of the same
+drive gains 1.3 ps/fF of load, which the detour takes back within a few
+microns. In ``u_regs`` the same rule applies with the slack of the path in
+its own constraint. That is the fabric period of 2.5 ns inside the fabric
+domain, which gives a longer reach, and one core period of the grade for a
+path that crosses to the core.
 
 The share of the placed logic cells that find two groups within 20 um is
 given in the following table for several counts. The groups were set at the
@@ -1315,8 +1318,8 @@ Sign-off targets
 
 The block signs off at the targets in the following table. The last two
 columns give the figures of the whole sign-off and the project's own checks
-on the routed blocks of release 1.4 (``make signoff RELEASE=1`` on clean
-clones of commit 6fef317, one for each grade). Figures that rest on the SRAM
+on the routed blocks of release 1.5 (``make signoff RELEASE=1`` on clean
+clones of commit a9e0f78, one for each grade). Figures that rest on the SRAM
 timing or power are estimates, because the macros have a typical-corner
 model only.
 
@@ -1330,16 +1333,16 @@ model only.
      - 1 GHz grade
    * - setup, core and fabric clocks
      - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
-     - core +44.6 ps at SS, shift mode +967 ps
-     - core +18.5 ps at SS, shift mode +745 ps
+     - core +92.7 ps at SS, shift mode +949 ps
+     - core +24.1 ps at SS, shift mode +795 ps
    * - hold
      - met at SS and FF, 8 ps uncertainty
-     - +12.1 ps at FF, +32.8 ps at SS
-     - +9.1 ps at FF, +32.4 ps at SS
+     - +10.9 ps at FF, +37.8 ps at SS
+     - +12.3 ps at FF, +32.1 ps at SS
    * - core skew
      - at most 80 ps
-     - 34.5 ps (sign-off), 41.0 ps over the registers at SS
-     - 41.1 ps (sign-off), 46.1 ps over the registers at SS
+     - 28.1 ps (sign-off), 31.9 ps over the registers at SS
+     - 34.6 ps (sign-off), 40.6 ps over the registers at SS
    * - throughput (workload run)
      - at least 66.4 (850 MHz) or 88.5 (1 GHz) strip pixels/us
      - 77.3 in RTL and gate-level simulation
@@ -1354,33 +1357,33 @@ model only.
      - the same
    * - starting utilization
      - 52%
-     - 52.71% over the L after global placement
-     - 52.73%
+     - 53.22% over the L after global placement, spares included
+     - 53.28%
    * - SLVT share
      - at most 28% of cells
-     - 4.17% of the routed cells
-     - 2.26% of the routed cells
+     - 0.59% of the routed cells
+     - 4.67% of the routed cells
    * - static IR drop
      - at most 2.5% per rail
      - 1.47% on the worst rail
-     - 1.56% with the RAMs at 850 MHz power (sign-off), 1.54% with the
+     - 1.56% with the RAMs at 850 MHz power (sign-off), 1.54% on VSS and 1.25% on VDD with the
        RAMs at 1 GHz power (own check)
    * - idle power
      - at most 15% of full load
-     - 9.17% (1.46 of 15.88 mW)
-     - 9.53% (1.76 of 18.48 mW)
+     - 9.34% (1.47 of 15.76 mW)
+     - 9.08% (1.71 of 18.82 mW)
    * - near-field power at 60 frames/s
      - at most 60% of full load
-     - 59.68% (9.48 of 15.88 mW)
-     - 59.72% (11.03 of 18.48 mW), paced at 70.6 frames/s
+     - 59.81% (9.43 of 15.76 mW)
+     - 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time
    * - gated flops
      - at least 90%
-     - 99.63% of 15,538 flops
-     - 99.63% of 15,538 flops
+     - 99.63% of 15,538 clocked flops, 120 spare flops apart
+     - 99.63% of 15,538 clocked flops
    * - cells
      - about 50,000 placed, at most 100,000
-     - 49,851 after synthesis, 55,270 placed
-     - 49,698 after synthesis, 56,061 placed
+     - 49,931 after synthesis, 57,692 placed (2,040 spares)
+     - 49,685 after synthesis, 57,678 placed (2,040 spares)
    * - DRC, LVS
      - no class of error beyond a stock ASAP7 block
      - none in the sampled windows, LVS clean

@@ -61,6 +61,21 @@ date   commit               stage                setup WNS        TNS  hold     
        test mode, 1 GHz
 12-23  293adc7, 1 GHz       GDS, whole sign-off  +18.5 ps         0    +9.1 ps   1         0        10,168 um2  run 11
 12-23  293adc7, 850 MHz     GDS, whole sign-off  +44.6 ps         0    +12.1 ps  0         0        10,108 um2  run 11
+12-24  3c56cac, revision,   GDS, logic checks    +36.5 ps (flow)  0    --        not kept  --       --          run 12
+       850 MHz
+12-24  28786f7, 120 spare   GDS, sign-off        +39.0 ps (flow)  0    --        not kept  --       --          run 12
+       groups, 850 MHz      stopped (disk)
+12-24  28786f7, 1 GHz       GDS                  +11.6 ps (flow)  0    --        not kept  --       --          run 12
+12-24  3e24286, no Vt       GDS, slack           +4.8 ps          0    +10.9 ps  not kept  --       --          run 12
+       swaps, 1 GHz
+12-24  a9e0f78 inputs,      GDS, whole sign-off  +92.7 ps         0    +10.9 ps  not kept  0        10,376 um2  run 12
+       850 MHz
+12-24  05ecdea, aim 0,      GDS, whole sign-off  +15.3 ps         0    +12.0 ps  not kept  0        10,381 um2  run 12
+       1 GHz
+12-24  a9e0f78 inputs,      GDS, whole sign-off  +24.1 ps         0    +12.3 ps  not kept  0        10,384 um2  run 12
+       1 GHz
+12-24  a9e0f78 inputs,      GDS, whole sign-off  +92.7 ps         0    +10.9 ps  --        0        10,376 um2  run 12
+       metal-only ECO
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -96,49 +111,56 @@ the release 1.3 RTL. The whole sign-off with ``--record`` on the builds of
 850 MHz grade, replacing those of run 09's build) and wrote those of
 ``orpharion_sga-1000``; the release's clean clones passed the record check
 against them.
-Run 12 traces the 12 ps by which the finish stage's extraction read setup
-at SS below the sign-off's on the 1 GHz block, and records the hand-off's
-own extraction that now agrees with the sign-off.
+Run 12 records release 1.5: the spare groups and the revision in both
+grades, the metal-only qualification, the cause of the 850 MHz grade's SLVT
+share, and the 12 ps by which the finish stage's extraction read setup at SS
+below the sign-off's, with the hand-off's own extraction that now agrees with
+the sign-off. The whole sign-off with ``--record`` on the builds of
+``a9e0f78``'s flow inputs renewed the rows of ``orpharion_sga`` and
+``orpharion_sga-1000`` and wrote those of ``orpharion_sga-metal``. The
+second row of run 12 stopped when the build disk filled; its 25 checks had
+passed.
 
 Last whole sign-off
 ===================
 
 The check lines of ``make signoff RELEASE=1`` on two clean clones of commit
-``6fef317`` (23 and 24 December 2026, six jobs each, release 1.4) are given
-below, each followed by the summary of the project's own checks of the same
-run. Notes are left out. The 850 MHz grade ran from 23:33 to 00:35 against
+``a9e0f78`` (24 December 2026, five jobs each, release 1.5) are given below,
+each followed by the summary of the project's own checks of the same run,
+and then those of the metal-only qualification. Notes are left out. The
+850 MHz grade ran from 03:57 to 05:04 against
 ``signoff/orpharion_sga.toml``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 30 s
-    PASS  size         2 of 2 items passed, 32 s
-    PASS  structure    7 of 7 items passed, 38 s
-    PASS  design       14 of 14 items passed, 50 s
-    PASS  grid         7 of 7 items passed, 52 s
-    PASS  equiv        6 of 6 items passed, 186 s
-    PASS  lvs          7 of 7 items passed, 249 s
-    PASS  macros       11 of 11 items passed, 331 s
-    PASS  electrical   13 of 13 items passed, 340 s
-    PASS  parasitics   3 of 3 items passed, 340 s
-    PASS  corners      11 of 11 items passed, 342 s
-    PASS  slack        36 of 36 items passed, 343 s
-    PASS  bench        16 of 16 items passed, 566 s
-    PASS  crossings    6 of 6 items passed, 604 s
-    PASS  exceptions   3 of 3 items passed, 684 s
-    PASS  constrained  19 of 19 items passed, 685 s
-    PASS  clocks       16 of 16 items passed, 685 s
-    PASS  sdc          23 of 23 items passed, 685 s
-    PASS  rtl          6 of 6 items passed, 690 s
-    PASS  coverage     3 of 3 items passed, 782 s
-    PASS  routing      6 of 6 items passed, 837 s
-    PASS  power        4 of 4 items passed, 997 s
-    PASS  gatesim      24 of 24 items passed, 1124 s
-    PASS  ir           2 of 2 items passed, 1165 s
-    PASS  drc          3 of 3 items passed, 1593 s
-    PASS  mutants      2 of 2 items passed, 1693 s
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 73 s
+    PASS  crossings    6 of 6 items passed, 121 s
+    PASS  lvs          7 of 7 items passed, 276 s
+    PASS  parasitics   3 of 3 items passed, 760 s
+    PASS  electrical   13 of 13 items passed, 760 s
+    PASS  corners      11 of 11 items passed, 760 s
+    PASS  slack        36 of 36 items passed, 762 s
+    PASS  macros       11 of 11 items passed, 765 s
+    PASS  rtl          6 of 6 items passed, 855 s
+    PASS  coverage     3 of 3 items passed, 870 s
+    PASS  equiv        6 of 6 items passed, 893 s
+    PASS  power        4 of 4 items passed, 1118 s
+    PASS  bench        16 of 16 items passed, 1160 s
+    PASS  constrained  19 of 19 items passed, 1191 s
+    PASS  clocks       16 of 16 items passed, 1191 s
+    PASS  exceptions   3 of 3 items passed, 1191 s
+    PASS  sdc          23 of 23 items passed, 1192 s
+    PASS  routing      6 of 6 items passed, 1240 s
+    PASS  ir           2 of 2 items passed, 1316 s
+    PASS  gatesim      24 of 24 items passed, 1584 s
+    PASS  drc          3 of 3 items passed, 2129 s
+    PASS  mutants      2 of 2 items passed, 2221 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -147,67 +169,102 @@ run. Notes are left out. The 850 MHz grade ran from 23:33 to 00:35 against
 
 The own checks of the 850 MHz grade::
 
-    PASS  scan_shift      scan_chains_shifted 16                            18 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            9 s
-    PASS  l_utilization   l_utilization_pct 52.71                            7 s
-    PASS  core_skew       core_skew_ps 41.0                                245 s
-    PASS  slvt_share      slvt_share_pct 4.17                                8 s
-    PASS  gated_flops     gated_flops_pct 99.63                             14 s
-    PASS  power_ratio     power_ratio_idle_pct 9.17 power_ratio_nearfield_pct 59.68    1483 s
+    PASS  scan_shift      scan_chains_shifted 16                            19 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            8 s
+    PASS  l_utilization   l_utilization_pct 53.22                            6 s
+    PASS  core_skew       core_skew_ps 31.9                                220 s
+    PASS  slvt_share      slvt_share_pct 0.59                                9 s
+    PASS  gated_flops     gated_flops_pct 99.63                             15 s
+    PASS  power_ratio     power_ratio_idle_pct 9.34 power_ratio_nearfield_pct 59.81    1241 s
     7 passed, 0 failed
 
-The 1 GHz grade (``GRADE=1000``) ran from 23:33 to 00:45 against
+The 1 GHz grade (``GRADE=1000``) ran from 03:57 to 05:13 against
 ``signoff/orpharion_sga_1000.toml``::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 30 s
-    PASS  size         2 of 2 items passed, 33 s
-    PASS  structure    7 of 7 items passed, 40 s
-    PASS  grid         7 of 7 items passed, 53 s
-    PASS  design       14 of 14 items passed, 59 s
-    PASS  crossings    6 of 6 items passed, 152 s
-    PASS  lvs          7 of 7 items passed, 202 s
-    PASS  equiv        6 of 6 items passed, 341 s
-    PASS  electrical   13 of 13 items passed, 362 s
-    PASS  parasitics   3 of 3 items passed, 364 s
-    PASS  corners      11 of 11 items passed, 365 s
-    PASS  slack        36 of 36 items passed, 365 s
-    PASS  rtl          6 of 6 items passed, 423 s
-    PASS  macros       11 of 11 items passed, 497 s
-    PASS  coverage     3 of 3 items passed, 697 s
-    PASS  routing      6 of 6 items passed, 822 s
-    PASS  bench        16 of 16 items passed, 869 s
-    PASS  power        4 of 4 items passed, 928 s
-    PASS  exceptions   3 of 3 items passed, 1007 s
-    PASS  clocks       16 of 16 items passed, 1008 s
-    PASS  constrained  19 of 19 items passed, 1008 s
-    PASS  sdc          23 of 23 items passed, 1008 s
-    PASS  ir           2 of 2 items passed, 1118 s
-    PASS  gatesim      24 of 24 items passed, 1136 s
-    PASS  drc          3 of 3 items passed, 1592 s
-    PASS  mutants      2 of 2 items passed, 1689 s
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  lvs          7 of 7 items passed, 270 s
+    PASS  equiv        6 of 6 items passed, 295 s
+    PASS  crossings    6 of 6 items passed, 466 s
+    PASS  rtl          6 of 6 items passed, 766 s
+    PASS  electrical   13 of 13 items passed, 793 s
+    PASS  parasitics   3 of 3 items passed, 794 s
+    PASS  corners      11 of 11 items passed, 795 s
+    PASS  slack        36 of 36 items passed, 796 s
+    PASS  bench        16 of 16 items passed, 951 s
+    PASS  macros       11 of 11 items passed, 987 s
+    PASS  power        4 of 4 items passed, 1055 s
+    PASS  coverage     3 of 3 items passed, 1109 s
+    PASS  routing      6 of 6 items passed, 1150 s
+    PASS  exceptions   3 of 3 items passed, 1306 s
+    PASS  constrained  19 of 19 items passed, 1306 s
+    PASS  clocks       16 of 16 items passed, 1306 s
+    PASS  sdc          23 of 23 items passed, 1306 s
+    PASS  ir           2 of 2 items passed, 1323 s
+    PASS  gatesim      24 of 24 items passed, 1544 s
+    PASS  drc          3 of 3 items passed, 2138 s
+    PASS  mutants      2 of 2 items passed, 2231 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS orpharion_sga-1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks of the 1 GHz grade, and its supply-drop check with the RAMs'
-power at 1 GHz::
+The own checks of the 1 GHz grade, with the supply drop at the RAMs' power
+of 1 GHz (``check-ir-drop``: VSS 1.54%, VDD 1.25%, PASS)::
 
     PASS  scan_shift      scan_chains_shifted 16                            17 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            9 s
-    PASS  l_utilization   l_utilization_pct 52.73                            7 s
-    PASS  core_skew       core_skew_ps 46.1                                246 s
-    PASS  slvt_share      slvt_share_pct 2.26                                8 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            7 s
+    PASS  l_utilization   l_utilization_pct 53.28                            6 s
+    PASS  core_skew       core_skew_ps 40.6                                224 s
+    PASS  slvt_share      slvt_share_pct 4.67                                9 s
     PASS  gated_flops     gated_flops_pct 99.63                             14 s
-    PASS  power_ratio     power_ratio_idle_pct 9.53 power_ratio_nearfield_pct 59.72    1472 s
+    PASS  power_ratio     power_ratio_idle_pct 9.08 power_ratio_nearfield_pct 52.46    1245 s
     7 passed, 0 failed
 
-    FIGURE ir_drop_VDD_pct 1.36
-    FIGURE ir_drop_VSS_pct 1.54
-    FIGURE ir_drop_mv 10.75
-    CHECK PASS ir_drop
+The metal-only qualification (``make metal-signoff`` with ``--release``, four
+jobs, on the 850 MHz clone's block) ran from 04:03 to 04:47 against
+``signoff/orpharion_sga_metal.toml``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 110 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  frozen       6 of 6 items passed, 244 s
+    PASS  lvs          7 of 7 items passed, 368 s
+    PASS  equiv        6 of 6 items passed, 387 s
+    PASS  crossings    6 of 6 items passed, 669 s
+    PASS  electrical   13 of 13 items passed, 803 s
+    PASS  parasitics   3 of 3 items passed, 805 s
+    PASS  corners      11 of 11 items passed, 806 s
+    PASS  slack        36 of 36 items passed, 807 s
+    PASS  power        4 of 4 items passed, 1107 s
+    PASS  macros       11 of 11 items passed, 1163 s
+    PASS  exceptions   3 of 3 items passed, 1248 s
+    PASS  constrained  19 of 19 items passed, 1249 s
+    PASS  clocks       16 of 16 items passed, 1249 s
+    PASS  sdc          23 of 23 items passed, 1249 s
+    PASS  rtl          6 of 6 items passed, 1257 s
+    PASS  coverage     3 of 3 items passed, 1265 s
+    PASS  routing      6 of 6 items passed, 1312 s
+    PASS  ir           2 of 2 items passed, 1322 s
+    PASS  bench        16 of 16 items passed, 1439 s
+    PASS  gatesim      24 of 24 items passed, 1761 s
+    PASS  drc          3 of 3 items passed, 2473 s
+    PASS  mutants      2 of 2 items passed, 2587 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS orpharion_sga-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -14,34 +14,37 @@ and one flow: 850 MHz (the default, 60 frames/s of 1280 x 720) and 1 GHz (`GRADE
 
 ## Targets and results
 
-Figures from `make signoff RELEASE=1` on two clean clones of commit 6fef317 on 23 December 2026,
-one for each grade (release 1.4): the whole sign-off gave SIGNOFF PASS with the release bars
-for both grades, and the project's own checks all passed (7 of 7, and for the 1 GHz grade the
-supply-drop check at its RAM power as well). Run 11 derives the grade and records the
-development runs, runs/README.rst holds the report lines, and doc/layout_1000.png is the
-1 GHz grade's layout. Figures that rest on the SRAM timing or power are estimates, because
-the macros have typical-corner views only.
+Figures from `make signoff RELEASE=1` on two clean clones of commit a9e0f78 on 24 December 2026,
+one for each grade (release 1.5, with 120 spare groups and the metal-programmable revision):
+the whole sign-off gave SIGNOFF PASS with the release bars for both grades, and the project's
+own checks all passed (7 of 7, and for the 1 GHz grade the supply-drop check at its RAM power
+as well). Run 12 records the spares, the metal-only qualification and the development runs,
+runs/README.rst holds the report lines, and doc/layout_1000.png is the 1 GHz grade's layout.
+Figures that rest on the SRAM timing or power are estimates, because the macros have
+typical-corner views only.
 
 | target | specification | 850 MHz grade | 1 GHz grade | status |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +44.6 ps (SS), +291.2 ps (TT) | +18.5 ps (SS), +127.8 ps (TT) | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +967 ps (SS) | shift setup +745 ps (SS) | met |
-| hold, both modes, every corner | not negative | +12.1 ps (FF), +32.8 ps (SS) | +9.1 ps (FF), +32.4 ps (SS) | met |
-| core skew | 80 ps | 34.5 ps (sign-off), 41.0 ps over the registers (own, SS) | 41.1 ps, 46.1 ps | met |
-| clock slew at registers | 60 ps (typical) | 27.0 ps | 27.2 ps | met |
+| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +92.7 ps (SS), +280.3 ps (TT) | +24.1 ps (SS), +135.2 ps (TT) | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +949 ps (SS) | shift setup +795 ps (SS) | met |
+| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps (FF), +32.1 ps (SS) | met |
+| core skew | 80 ps | 28.1 ps (sign-off), 31.9 ps over the registers (own, SS) | 34.6 ps, 40.6 ps | met |
+| clock slew at registers | 60 ps (typical) | 28.3 ps | 26.5 ps | met |
 | throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | met |
-| cells | about 50,000 placed, at most 100,000 | 49,851 synthesized, 55,270 placed | 49,698, 56,061 | met (11% and 12% over the plan) |
+| cells | about 50,000 placed, at most 100,000 | 49,931 synthesized, 57,692 placed, 2,040 of them spares | 49,685, 57,678, 2,040 spares | met (15% over the plan, 11% without the spares) |
+| spare cells | 1 to 3% of the standard-cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2 (2.28% at global placement, 2.21% of the routed cell area) | the same | met |
+| revision | ID bits 7:0 changeable in metal alone | 0x01 from 16 kept tie cells; 0x02 built in metal alone and signed off (run 12) | the same cells | met |
 | outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | same | met |
-| starting utilization over the L | 52% | 52.71% (own check) | 52.73% | met |
-| SLVT share | at most 28% | 4.17% (own check) | 2.26% | met |
-| gated flops | at least 90% | 99.63% of 15,538 | 99.63% | met |
-| static IR drop | 2.5% per rail | 1.47% (sign-off, worst rail) | 1.56% (sign-off, RAMs at 850 MHz power); 1.54% VSS, 1.36% VDD (own check, RAMs at 3.53 and 5.88 mW) | met |
+| starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | met |
+| SLVT share | at most 28% | 0.59% (own check) | 4.67% | met |
+| gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 clocked flops | met |
+| static IR drop | 2.5% per rail | 1.47% (sign-off, worst rail) | 1.56% (sign-off, RAMs at 850 MHz power); 1.54% VSS, 1.25% VDD (own check, RAMs at 3.53 and 5.88 mW) | met |
 | DRC | no class beyond a stock block | none (sampled windows) | none | met |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 | met |
-| power, workload | (recorded) | 72.07 mW, 56.25 mW in the RAMs (estimate) | 78.71 mW, 60.31 mW in the RAMs (estimate, at 850 MHz RAM power) | recorded |
-| idle power | at most 15% of full load | 9.17% (1.46 of 15.88 mW standard-cell power) | 9.53% (1.76 of 18.48 mW) | met |
-| near-field power at 60 frames/s | at most 60% of full load | 59.68% (9.48 of 15.88 mW) | 59.72% (11.03 of 18.48 mW), paced at 70.6 frames/s: an upper bound | met |
-| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check) | 16 of 16 | met |
+| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | recorded |
+| idle power | at most 15% of full load | 9.34% (1.47 of 15.76 mW standard-cell power) | 9.08% (1.71 of 18.82 mW) | met |
+| near-field power at 60 frames/s | at most 60% of full load | 59.81% (9.43 of 15.76 mW) | 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time | met |
+| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check), spares in no chain | 16 of 16 | met |
 | control outputs after reset | never unknown | 0 unknown (own check) | 0 | met |
 | coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | met |
 | mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | met |
@@ -49,50 +52,46 @@ the macros have typical-corner views only.
 
 ## Status
 
-Both grades are signed off at commit 6fef317 (release 1.4): `make signoff RELEASE=1` from a
-clean clone gave SIGNOFF PASS with the release bars for each grade, every own check passed,
-and the hand-off of each grade was written and checked. Both grades are the full flow from
-`rtl/`, which is release 1.3's RTL; no RTL change was needed for 1 GHz. The 850 MHz grade
-replaces release 1.3's ECO'd block with a fresh build of the same RTL. The ECO path stays in
-the flow (`SIGNOFF_LEVEL=eco`), with its start and RTL patch as make variables, and rebuilds
-release 1.3's routed block byte for byte (section Building earlier releases).
+Both grades are signed off at commit a9e0f78 (release 1.5), each with 120 spare groups and
+the metal-programmable revision: `make signoff RELEASE=1` from a clean clone gave SIGNOFF PASS
+with the release bars for each grade, every own check passed, and the hand-off of each grade
+was written and checked. The metal-only ECO path (`make metal-eco`) was qualified on the
+850 MHz grade's block with the revision change from 0x01 to 0x02: two tie cells used, four
+nets rerouted, no cell added, removed or moved, and its whole sign-off, with the base
+layers, placement, ports, pins, pin order and outline frozen against the base, gave
+SIGNOFF PASS with the release bars. That block is a test of the path and is not released.
 
-The 1 GHz grade was planned from release 1.3's block timed at 1.000 ns (run 11): 553
-endpoints failed, most of them lane products and sums (-119 ps) and the `disp_ready` fan-out
-(-102 ps), and the `rst_n` bound (-144 ps). Synthesis and repair at the grade's period closed
-the lanes and ports with 1,267 SLVT cells (2.26%). The `rst_n` bound was closed at its cause:
-the shift mode timed the reset pin into the first synchronizer stage for hold, and the delay
-cells for that check stood in the pin's bound of one core period, which leaves only about
-60 ps at 1.000 ns because the port budget counts from the mean clock arrival. That stage
-samples its pin asynchronously in every mode and is bypassed in test mode, so the shift
-constraints now drop that hold check, with `make reset-bypass-proof` proving that in test mode
-the synchronizer's outputs follow the pin whatever its stages hold. A first fix in the RTL,
-gating the stage in test mode, failed the locked bench and was dropped.
+Three findings of release 1.4 are closed (run 12). The 850 MHz grade's SLVT share (4.17%) came
+from the layout's setup repair, which sizes every cell together whenever one endpoint lies
+under its aim and then swapped 14,081 thresholds; that grade's repair now keeps the thresholds
+(0.59% SLVT, setup +92.7 ps). The finish stage's extractor reads 10% more capacitance than the
+sign-off's, so the hand-off's SPEF is now extracted as the sign-off extracts it and its timing
+equals the sign-off's. The 1 GHz near-field run is paced at 60 frames/s in time (52.46% of full
+load). The 1 GHz grade first lost setup margin to the spares (+15.3 ps), and its repair now
+aims 15 ps above zero (+24.1 ps, 4.67% SLVT).
 
 Open and weak points:
 
-- The bench is locked and paces the near-field run at 12.8 cycles a pixel, which is
-  60 frames/s at 850 MHz and 70.6 frames/s at 1 GHz. The 1 GHz near-field ratio (59.72%) is
-  therefore measured at more activity than 60 frames/s in time and bounds the ratio from
-  above; 60 frames/s in time was not simulated.
+- The near-field ratio of the 850 MHz grade is 59.81% against the limit of 60%, a margin of
+  0.19 points (0.32 in release 1.4). The rise of 0.13 points was not traced to the spares'
+  leakage or to the new placement.
 - The sign-off's IR check takes the RAMs' power at 850 MHz from the limits for both grades;
   the 1 GHz grade's drop with the RAMs' power at 1 GHz is the project's own check
   (`make check-ir-drop GRADE=1000`), whose method reads about 0.16 points lower than the
   sign-off's on the same block, for a cause not found.
-- The 1 GHz grade keeps +18.5 ps of setup and +9.1 ps of hold (a RAM input, whose taps spread
-  over 89 ps in that grade against 11 ps at 850 MHz). The finish stage's extraction reads 10%
-  more capacitance than the sign-off's, and setup on `core_clk` at SS about 12 ps lower (+6.3
-  ps at 1 GHz, +33.6 ps at 850 MHz). The hand-off's SPEF is extracted as the sign-off extracts
-  (run 12); the 850 MHz grade's hand-off figures were not measured again with it.
-- The 850 MHz grade uses more SLVT cells (4.17%) than the 1 GHz grade (2.26%); the cause was
-  not traced.
-- Mutants 21, 91 and 107 have no answer (run 10). The proofs of the other survivors
-  (`make mutant-proofs`, `make links-proofs`) were not run again on the release 1.3 RTL, and
-  mutant 107's proof scripts no longer apply to it ("text to change is not found").
+- The metal-only path's mapping of new gates and flops onto spare cells has run only on its
+  bad input (an AO33, rejected); no change that uses a spare gate or flop was built. At
+  1 GHz a fix near the worst path needs a spare within about 9 um, which few sites have.
+- The 1 GHz grade keeps its threshold swaps, because its lanes need the faster cells, so its
+  SLVT share (4.67%) comes from the same repair pass that the 850 MHz grade no longer runs.
+- The project's own skew and power checks and `make grade-paths` still read the finish
+  stage's SPEF, which reads setup about 12 ps lower than the sign-off's.
+- Mutant 21 is undecided and 91 and 107 have no answer; mutant 107 of the current draw (the
+  weight rows' gate term) has no proof (Test Plan).
 - The write-order assertion does not see a write that lands after its line has ended, nor a
   read that overtakes its write. After a one- or two-edge reset pulse the links can still take
   a beat up to E2, which is then lost (Interface Specification, section 10).
-- Placed cells lie 11% (850 MHz) and 12% (1 GHz) over the plan's 50,000.
+- Placed cells lie 15% over the plan's 50,000, 11% without the spares.
 - DRC is judged on the deck's sampled windows only.
 - RAM timing and power are typical-only estimates (run 01).
 - The Liberty models omit the cross-clock exceptions, which the hand-off SDC carries, and
@@ -111,6 +110,22 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
 | 1.4 | 6fef317 | 9c3ef32 | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
+| 1.5 | a9e0f78 | the commit that adds these notes (named in the next) | both grades with spares: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.4's; metal-only qualification SIGNOFF PASS with the release bars |
+
+Release 1.5 adds 120 spare groups and the metal-programmable revision to both grades and
+qualifies the metal-only ECO path (run 12). It was run on two clean clones of commit a9e0f78,
+one for each grade: `make signoff RELEASE=1` gave SIGNOFF PASS with the release bars and 29
+checks for the 850 MHz grade (03:57 to 05:04) and, with `GRADE=1000`, for the 1 GHz grade
+(03:57 to 05:13, the goals among them), with signoff/pending empty; every own check passed, and
+the 1 GHz supply-drop check at its RAM power as well. On the 850 MHz clone, `make metal-eco`
+and `make metal-signoff` with the release bars gave SIGNOFF PASS with 30 checks for the
+revision change, the frozen check among them (04:03 to 04:47). `make handoff` with `make
+check-handoff` wrote and passed each grade's 23 hand-off files (5.5 GB each), and `make
+compare- handoff-lef` found each grade's abstract equal to release 1.4's, and the two grades'
+equal, in size, pins and pin shapes (304 pins, 374 shapes). Both clones' final DEFs, and the
+qualification's, equal those of the builds whose figures runs/signoff.csv records, byte for
+byte. CI (.ci/run with an empty HOME on a clean clone of commit 1c35b3a, which differs from the
+release commit in these notes only) passed in 8 minutes: 11 passed, 0 failed.
 
 Release 1.4 adds the 1 GHz grade and builds both grades from one RTL (run 11). It was run on
 two clean clones of commit 6fef317, one for each grade: `make signoff RELEASE=1` gave SIGNOFF
@@ -146,7 +161,7 @@ The test command, which CI runs on a clean checkout, is
     bash .ci/run
 
 It installs what it uses and runs `make ci`: the sign-off lock, design, bench, coverage and
-mutant checks on the release 1.3 RTL, the reference model's tests, the flow through global placement with its guard,
+mutant checks, the reference model's tests, the flow through global placement with its guard and the spare groups, the guard's failure on a register whose clock is tied (`make check-guard-bad`),
 the equivalence proof of that placement's netlist against the RTL, the early sign-off on the
 placed design, the floorplan checker with its deliberately damaged input, the 1 GHz grade's
 sign-off configuration read against the design description that the grade writes
@@ -193,8 +208,9 @@ Metal-only changes, gives the variables, the rules and the qualification.
 `make -j4 mutant-proofs` and `make links-proofs` prove surviving mutants of the mutation
 check equal to the RTL, and `make mutant-proofs-bad` and `make links-proofs-bad` show each
 proof script failing on changed designs that differ (test plan, section Proofs). On the
-clean clone of commit 2cba2b4 the engine proofs with their bad inputs took 6 minutes at
--j3, and the link proofs 11 minutes and their bad inputs 2, every target ending as it must. `make placed-cells` counts the routed block's cells by origin and its hold
+current RTL (commit 3c56cac, run 12) the engine proofs took 2 minutes and their bad inputs 4
+at -j2, and the link proofs 10 minutes; `make links-proofs-open` (mutant 21) ended undecided
+after 25 minutes, as it must, and every other target ended as it must. `make placed-cells` counts the routed block's cells by origin and its hold
 buffers by path (runs 07 and 09). None of these runs in CI or in `make signoff`. `make check-ir-drop`
 measures the static drop of both rails in OpenROAD with the workload run's power and each macro at
 `IR_MACRO_MW` (by default the specification's 850 MHz figures, 3.0 and 5.0 mW), so that a faster
@@ -243,6 +259,8 @@ lists the same tool versions in tools/README.rst.
 | 1.1 | e1fbfe0 | 1c7695c | as release 1.0, whose RTL and flow inputs it keeps, with the tests and proofs added in 1.1 |
 | 1.2 | dc8ba64 | 30e9b84 | full flow from `rtl/` with the layout changes of run 09, judged with `signoff/orpharion_sga.toml` |
 | 1.3 | cfe2402 | 0482e87 | release 1.2's routed block as the start, then the ECO of eco/rtl.patch on it, judged with `signoff/orpharion_sga_eco.toml` (SIGNOFF_LEVEL is eco there by default) |
+| 1.4 | 9c3ef32 | 6fef317 | full flow from `rtl/` for each grade (`make signoff`, `make signoff GRADE=1000`), judged with `signoff/orpharion_sga.toml` and `signoff/orpharion_sga_1000.toml` |
+| 1.5 | the commit that adds these notes (named in the next) | a9e0f78 | as release 1.4, with the spare groups and the revision; `make metal-eco metal-signoff` on the 850 MHz build gives the qualification |
 
 Release 1.3's routed block was rebuilt this way with `make eco` on a clean clone of cfe2402
 at eight threads, without the sign-off. The files of the release run itself lay in a build
@@ -268,11 +286,11 @@ removed and none moved against the start. The own checks were not run on it.
 | tb/ | self-checking top-level testbench and its test plan |
 | model/ | bit-exact reference model, case generator and model tests |
 | tests/ | generated cases (tests/cases), bad inputs of the project's checks, proofs of surviving mutants (tests/mutants) |
-| sim/models/ | behavioural models of the kit's clock gate, AND cell and RAMs for the project's own simulations |
+| sim/models/ | behavioural models of the kit's clock gate, AND cell, tie cells and RAMs for the project's own simulations |
 | constraints/ | functional and shift-mode SDC |
 | flow/ | flow settings and layout scripts (floorplan, macros, pins, grid, scan, clock tree, repair) |
 | tools/ | everything that names the build tools |
-| eco/ | the ECO path: layout patch, layout stage on a routed start, endpoint timing and their make targets |
-| signoff/ | sign-off configurations (the full flow and the ECO path), the locked limits, the pending list and the project's own checks |
+| eco/ | the functional and metal-only ECO paths: layout patch, rewiring or layout stage on a routed start, endpoint timing and their make targets |
+| signoff/ | sign-off configurations (both grades, the ECO path and the metal-only qualification), the locked limits, the pending list and the project's own checks |
 | doc/ | specification, interface and integration specifications, review table, release notes |
 | runs/ | table of the runs and records of the runs that decided something |
