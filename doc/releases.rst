@@ -290,7 +290,7 @@ table names its commits.
 item                       commit
 =========================  ==========================================
 figures                    a9e0f78 (24 December 2026, 03:57 to 05:18)
-released                   the commit that adds this section
+released                   9163ac5
 =========================  ==========================================
 
 Verdicts. ``make signoff RELEASE=1`` on a clean clone of a9e0f78 gave

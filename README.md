@@ -110,7 +110,7 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.2 | 30e9b84 | dc8ba64 | SIGNOFF PASS, own checks 7 of 7, release bars passed, hand-off checked |
 | 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
 | 1.4 | 6fef317 | 9c3ef32 | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
-| 1.5 | a9e0f78 | the commit that adds these notes (named in the next) | both grades with spares: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.4's; metal-only qualification SIGNOFF PASS with the release bars |
+| 1.5 | a9e0f78 | 9163ac5 | both grades with spares: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.4's; metal-only qualification SIGNOFF PASS with the release bars |
 
 Release 1.5 adds 120 spare groups and the metal-programmable revision to both grades and
 qualifies the metal-only ECO path (run 12). It was run on two clean clones of commit a9e0f78,
@@ -260,7 +260,7 @@ lists the same tool versions in tools/README.rst.
 | 1.2 | dc8ba64 | 30e9b84 | full flow from `rtl/` with the layout changes of run 09, judged with `signoff/orpharion_sga.toml` |
 | 1.3 | cfe2402 | 0482e87 | release 1.2's routed block as the start, then the ECO of eco/rtl.patch on it, judged with `signoff/orpharion_sga_eco.toml` (SIGNOFF_LEVEL is eco there by default) |
 | 1.4 | 9c3ef32 | 6fef317 | full flow from `rtl/` for each grade (`make signoff`, `make signoff GRADE=1000`), judged with `signoff/orpharion_sga.toml` and `signoff/orpharion_sga_1000.toml` |
-| 1.5 | the commit that adds these notes (named in the next) | a9e0f78 | as release 1.4, with the spare groups and the revision; `make metal-eco metal-signoff` on the 850 MHz build gives the qualification |
+| 1.5 | 9163ac5 | a9e0f78 | as release 1.4, with the spare groups and the revision; `make metal-eco metal-signoff` on the 850 MHz build gives the qualification |
 
 Release 1.3's routed block was rebuilt this way with `make eco` on a clean clone of cfe2402
 at eight threads, without the sign-off. The files of the release run itself lay in a build
