@@ -34,11 +34,32 @@ endif
 export GRADE CORE_PERIOD_PS
 
 # ==============================================================================
+# Outline
+# ==============================================================================
+
+# The corner whose notch the L leaves to the parent: ne, the released
+# outline of both grades, or nw, the derivative of the 850 MHz grade. The
+# derivative has its own build folder, sign-off configuration and hand-off.
+OUTLINE ?= ne
+ifeq ($(filter ne nw,$(OUTLINE)),)
+$(error no outline $(OUTLINE): the outlines are ne and nw)
+endif
+ifneq ($(OUTLINE)-$(GRADE),ne-$(GRADE))
+ifneq ($(GRADE),850)
+$(error the $(OUTLINE) outline is a derivative of the 850 MHz grade only)
+endif
+endif
+export OUTLINE
+
+# ==============================================================================
 # Folders
 # ==============================================================================
 
-ifeq ($(GRADE),850)
+ifeq ($(GRADE)-$(OUTLINE),850-ne)
 BUILD       = build
+DESIGN_JSON = design.json
+else ifeq ($(GRADE),850)
+BUILD       = build/$(OUTLINE)
 DESIGN_JSON = design.json
 else
 BUILD       = build/g$(GRADE)
@@ -225,15 +246,16 @@ check-guard-bad: $(PLACED_ODB)
 
 check-floorplan: $(PLACED_DEF)
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --chains 15,1
+	  --chains 15,1 --notch $(OUTLINE)
 
 # The checker must be seen to fail on a damaged copy of the placed design
 check-floorplan-bad: $(PLACED_DEF)
-	$(PYTHON) tests/floorplan/damage_def.py $(PLACED_DEF) $(FLOW_BUILD)/bad.def
+	$(PYTHON) tests/floorplan/damage_def.py $(PLACED_DEF) $(FLOW_BUILD)/bad.def $(OUTLINE)
 	! $(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --def $(FLOW_BUILD)/bad.def --config flow/config.mk \
-	  --chains 15,1 > $(FLOW_BUILD)/bad.log 2>&1
+	  --chains 15,1 --notch $(OUTLINE) > $(FLOW_BUILD)/bad.log 2>&1
 	grep -E '^FAIL' $(FLOW_BUILD)/bad.log
 	grep -qE '^FAIL  scan chains .*cross a domain' $(FLOW_BUILD)/bad.log
+	grep -qE '^FAIL  pin sides .*cost_first on notch' $(FLOW_BUILD)/bad.log
 
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family))) \
@@ -294,7 +316,8 @@ FINAL_RESULT   = $(ECO_RESULTS)/6_final
 FINAL_DEF      = $(ECO_DEF)
 SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(ECO_START_DEF)
 else
-SIGNOFF_CONFIG = $(if $(filter 850,$(GRADE)),signoff/orpharion_sga.toml,signoff/orpharion_sga_$(GRADE).toml)
+SIGNOFF_CONFIG = $(if $(filter 850-ne,$(GRADE)-$(OUTLINE)),signoff/orpharion_sga.toml,\
+  signoff/orpharion_sga_$(if $(filter 850,$(GRADE)),$(OUTLINE),$(GRADE)).toml)
 SIGNOFF_VARS   =
 SIGNOFF_DESIGN = $(DESIGN_JSON)
 FINAL_RESULT   = $(RESULTS)/6_final
@@ -311,8 +334,8 @@ include tests/order/order.mk
 include tests/reset_bypass/reset_bypass.mk
 
 # Picture of the signed-off block for the documents, at 0.45 um a pixel, one
-# for each grade
-LAYOUT_PICTURE = doc/layout$(if $(filter 850,$(GRADE)),,_$(GRADE)).png
+# for each grade and outline
+LAYOUT_PICTURE = doc/layout$(if $(filter 850,$(GRADE)),,_$(GRADE))$(if $(filter ne,$(OUTLINE)),,_$(OUTLINE)).png
 
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE)
@@ -366,6 +389,7 @@ signoff-validate:
 
 ci-grade-config:
 	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
+	$(MAKE) --no-print-directory signoff-validate OUTLINE=nw SIGNOFF_LEVEL=base
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -51,8 +51,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Floorplan
 # ==============================================================================
 
-# Die of 1.6:1 whose north-east notch (a third of the width, half the height)
-# is cut away by floorplan.tcl. The L holds 52% of cells, taps and macros.
+# Die of 1.6:1 whose notch (a third of the width, half the height) is cut
+# away by floorplan.tcl at the north-east corner, or at the north-west one
+# for the derivative (make OUTLINE=nw). The L holds 52% of cells, taps and
+# macros.
+export NOTCH_CORNER = $(or $(OUTLINE),ne)
+
 DIE_WIDTH   = 304.074
 DIE_HEIGHT  = 190.080
 

@@ -34,14 +34,15 @@ write_verilog -include_pwr_gnd $::env(NETLIST_PG)
 # the block's own router stays out. In the abstract those obstructions would
 # close the notch to the parent, which places the rectification block's line
 # buffers there. They are found as the obstructions that cover the same
-# rectangle on every routing layer and touch the die's north-east corner.
+# rectangle on every routing layer and touch the die's north-east or
+# north-west corner, whichever outline the block has.
 set routing_layers [lmap layer [$tech getLayers] {
   expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
 }]
 set boxes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+  if {[$box yMax] != [$die yMax] || ([$box xMax] != [$die xMax] && [$box xMin] != [$die xMin])} {
     continue
   }
   set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -53,7 +54,7 @@ dict for {key obstructions} $boxes {
   set missing [lmap layer $routing_layers {expr {$layer in $layers ? [continue] : $layer}}]
   if {![llength $missing]} {
     if {$notch ne ""} {
-      error "two rectangles at the north-east corner are obstructed on every routing layer: $notch and $key"
+      error "two rectangles at a north corner are obstructed on every routing layer: $notch and $key"
     }
     set notch $key
     foreach obstruction $obstructions {
@@ -63,7 +64,7 @@ dict for {key obstructions} $boxes {
   }
 }
 if {$notch eq ""} {
-  error "no rectangle at the north-east corner is obstructed on every routing layer"
+  error "no rectangle at a north corner is obstructed on every routing layer"
 }
 lassign $notch x0 y0 x1 y1
 set handle [open $::env(NOTCH) w]

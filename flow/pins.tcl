@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# pins.tcl    Port placement on the west and south edges
+# pins.tcl    Port placement on the west and south edges, below the notch
 # ------------------------------------------------------------------------------
 
 proc bus {name width} {
@@ -32,10 +32,12 @@ proc place_edge {edge start pitch gap groups} {
       } else {
         place_pin -pin_name $pin -layer M5 -location [list $at $die_bottom] -pin_size {0.024 0.240} -force_to_die_boundary
       }
+      set last $at
       set position [expr {$position + $pitch}]
     }
     set position [expr {$position + $gap}]
   }
+  return $last
 }
 
 # ==============================================================================
@@ -43,12 +45,25 @@ proc place_edge {edge start pitch gap groups} {
 # ==============================================================================
 
 # South to north: clock and reset, then the score link and the weight link,
-# below the weight RAM at the north end of the edge.
+# on the lower half of the edge, below the weight RAM of a north-east notch's
+# outline and below the notch of a north-west one.
 set clock_core   {clk rst_n}
 set score_link   [concat cost_valid cost_first [bus cost_frame 2] cost_near [bus cost_data 64] cost_ready]
 set weight_link  [concat weight_valid weight_first [bus weight_frame 2] [bus weight_data 32] weight_ready]
 
-place_edge west 12.0 0.576 2.304 [list $clock_core $score_link $weight_link]
+set west_end [place_edge west 12.0 0.576 2.304 [list $clock_core $score_link $weight_link]]
+
+# The west pins end below half the height less the ten-row band, so that the
+# same places serve both outlines: a north-west notch takes the west edge's
+# upper half and the band below it.
+set dbu         [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_height  [expr {[[[ord::get_db_block] getDieArea] dy] / double($dbu)}]
+set west_limit  [expr {$die_height / 2 - 10 * 0.270}]
+if {$west_end > $west_limit} {
+  utl::error FLW 105 "the west pins end at $west_end um, above the notch's band ($west_limit um)"
+}
+puts [format "West pins end at %.3f um, %.3f um below the band of a north-west notch" $west_end \
+  [expr {$west_limit - $west_end}]]
 
 # ==============================================================================
 # South edge

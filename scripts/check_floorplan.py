@@ -2,7 +2,7 @@
 # check_floorplan.py    Placed design held to the floorplan and scan targets
 # ------------------------------------------------------------------------------
 # openroad -python -exit -no_init scripts/check_floorplan.py --def PLACED.def
-#   --config flow/config.mk [--chains 15,1]
+#   --config flow/config.mk [--chains 15,1] [--notch ne|nw]
 
 import argparse
 import glob
@@ -69,6 +69,7 @@ parser.add_argument("--config", required=True)
 parser.add_argument("--chains", default="15,1", help="core and fabric chain counts")
 parser.add_argument("--utilization", type=float, default=52.0)
 parser.add_argument("--tolerance", type=float, default=3.0)
+parser.add_argument("--notch", choices=("ne", "nw"), default="ne", help="corner of the notch")
 args = parser.parse_args()
 
 tech = openroad.Tech()
@@ -100,15 +101,20 @@ report(abs(aspect - 1.6) < 0.01 and abs(width - float(config["DIE_WIDTH"])) < 0.
        "outline", "die %.3f x %.3f um, %.4f:1, config %s x %s"
        % (width, height, aspect, config["DIE_WIDTH"], config["DIE_HEIGHT"]))
 
-# The notch corner is snapped onto the site and row grid, so it may lie up to
-# one site or row inside the nominal third and half
+# The notch's inner corner is snapped onto the site and row grid, so the
+# notch may be up to one site or row larger than the nominal third and half
 site = block.getRows()[0].getSite()
-notch_x = die.xMin() + 2 * die.dx() // 3
 notch_y = die.yMin() + die.dy() // 2
-notch_x = core.xMin() + ((notch_x - core.xMin()) // site.getWidth()) * site.getWidth()
 notch_y = core.yMin() + ((notch_y - core.yMin()) // site.getHeight()) * site.getHeight()
-notch = (notch_x, notch_y, die.xMax(), die.yMax())
-l_area = (die.dx() * die.dy() - (die.xMax() - notch_x) * (die.yMax() - notch_y)) / dbu / dbu
+if args.notch == "ne":
+    notch_x = die.xMin() + 2 * die.dx() // 3
+    notch_x = core.xMin() + ((notch_x - core.xMin()) // site.getWidth()) * site.getWidth()
+    notch = (notch_x, notch_y, die.xMax(), die.yMax())
+else:
+    notch_x = die.xMin() + (die.dx() + 2) // 3
+    notch_x = core.xMin() + -(-(notch_x - core.xMin()) // site.getWidth()) * site.getWidth()
+    notch = (die.xMin(), notch_y, notch_x, die.yMax())
+l_area = (die.dx() * die.dy() - (notch[2] - notch[0]) * (notch[3] - notch[1])) / dbu / dbu
 
 # ==============================================================================
 # Utilization over the L
@@ -165,15 +171,17 @@ report(not shapes_in, "notch wires", "%d wires, straps or vias in the notch %s"
 covered = set()
 for obstruction in block.getObstructions():
     box = obstruction.getBBox()
-    if box.xMin() <= notch_x and box.yMin() <= notch_y and box.xMax() >= die.xMax() and box.yMax() >= die.yMax():
+    if box.xMin() <= notch[0] and box.yMin() <= notch[1] and box.xMax() >= notch[2] and box.yMax() >= notch[3]:
         covered.add(box.getTechLayer().getName())
 routing_layers = [layer.getName() for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"]
 missing = [name for name in routing_layers if name not in covered]
 hard = [b for b in block.getBlockages() if not b.isSoft()]
-blocked = any(b.getBBox().xMin() <= notch_x and b.getBBox().yMin() <= notch_y and
-              b.getBBox().xMax() >= die.xMax() and b.getBBox().yMax() >= die.yMax() for b in hard)
+blocked = any(b.getBBox().xMin() <= notch[0] and b.getBBox().yMin() <= notch[1] and
+              b.getBBox().xMax() >= notch[2] and b.getBBox().yMax() >= notch[3] for b in hard)
 report(not missing and blocked, "notch keep-outs",
-       "placement blockage %s, routing obstructions missing on %s" % ("present" if blocked else "missing", missing))
+       "%s notch (%.3f, %.3f) to (%.3f, %.3f): placement blockage %s, routing obstructions missing on %s"
+       % (args.notch, um(notch[0]), um(notch[1]), um(notch[2]), um(notch[3]),
+          "present" if blocked else "missing", missing))
 
 # ==============================================================================
 # Keep-outs
@@ -208,6 +216,10 @@ report(not rows_near, "macro halos", "%d rows within %s um of a macro" % (len(ro
 # Pins
 # ==============================================================================
 
+# A pin's edge is the die edge or notch edge that its centre lies on, within
+# a micron. The notch's two inner edges are the vertical one at its inner x
+# and the horizontal one at its lower y; no pin may stand on either.
+notch_inner_x = notch[0] if args.notch == "ne" else notch[2]
 wrong_side = []
 sides = {"west": 0, "south": 0}
 for bterm in block.getBTerms():
@@ -222,7 +234,11 @@ for bterm in block.getBTerms():
         y = (box.yMin() + box.yMax()) // 2
         edges = {"west": abs(x - die.xMin()), "south": abs(y - die.yMin()),
                  "north": abs(y - die.yMax()), "east": abs(x - die.xMax())}
-        side = min(edges, key=edges.get)
+        if notch[1] - dbu <= y <= notch[3]:
+            edges["notch"] = abs(x - notch_inner_x)
+        if notch[0] <= x <= notch[2]:
+            edges["notch "] = abs(y - notch[1])
+        side = min(edges, key=edges.get).strip()
         if edges[side] > dbu:
             side = "inside"
         if side != expected:
@@ -272,8 +288,9 @@ if north_gaps != [WEIGHT_CHANNEL, 0.0, STATE_CHANNEL, 0.0, STATE_CHANNEL, 0.0]:
 if foot_gaps != [0.0, STATE_CHANNEL]:
     row_problems.append("foot gaps %s" % foot_gaps)
 for name in NORTH_ROW:
-    if name in by_name and by_name[name].getBBox().xMax() > notch_x:
-        row_problems.append("%s beyond the west arm" % name)
+    box = by_name[name].getBBox() if name in by_name else None
+    if box is not None and (overlaps(box, notch[0], box.yMin(), notch[2], box.yMax()) or box.yMax() <= notch[1]):
+        row_problems.append("%s outside the north arm" % name)
 orients = [str(by_name[name].getOrient()) for name in NORTH_ROW + FOOT_ROW if name in by_name]
 if orients != ["MY", "R0", "MY", "R0", "MY", "R0", "MY", "R0", "MY", "R0"]:
     row_problems.append("orientations %s" % orients)

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 """Checks the hand-off abstract LEF against the routed DEF:
 
-* the notch (the rectangle at the die's north-east corner that the DEF
+* the notch (the rectangle at the die's north-east or north-west corner that the DEF
   obstructs on every routing layer) holds no OBS shape of any layer;
 * OVERLAP shapes in the OBS cover exactly the L: the die less the notch;
 * every signal pin lies on the west edge (x = 0) or the south edge (y = 0),
@@ -96,12 +96,13 @@ def read_def(path):
 
 
 def find_notch(die, blockages):
-    """The blockage rectangle at the die's north-east corner on M1 to M9."""
+    """The blockage rectangle at the die's north-east or north-west corner on M1 to M9."""
     metals = {f"M{index}" for index in range(1, 10)}
     found = [box for box, layers in blockages.items()
-             if metals <= layers and abs(box[2] - die[2]) < EPS and abs(box[3] - die[3]) < EPS]
+             if metals <= layers and abs(box[3] - die[3]) < EPS
+             and (abs(box[2] - die[2]) < EPS or abs(box[0] - die[0]) < EPS)]
     if len(found) != 1:
-        raise Failure(f"the DEF obstructs {len(found)} rectangles at the north-east corner on M1 to M9, one expected")
+        raise Failure(f"the DEF obstructs {len(found)} rectangles at a north corner on M1 to M9, one expected")
     return found[0]
 
 

@@ -47,8 +47,11 @@ def main():
     options = parser.parse_args()
 
     (dx0, dy0, dx1, dy1), (nx0, ny0, nx1, ny1) = read_outline(options.notch)
-    if (nx1, ny1) != (dx1, dy1) or not (dx0 < nx0 < dx1 and dy0 < ny0 < dy1):
-        fail(f"the notch {nx0} {ny0} {nx1} {ny1} is not the north-east corner of the die {dx0} {dy0} {dx1} {dy1}")
+    north_east = (nx1, ny1) == (dx1, dy1) and dx0 < nx0 < dx1
+    north_west = (nx0, ny1) == (dx0, dy1) and dx0 < nx1 < dx1
+    if not (north_east or north_west) or not dy0 < ny0 < dy1:
+        fail(f"the notch {nx0} {ny0} {nx1} {ny1} is not the north-east or north-west corner of the die "
+             f"{dx0} {dy0} {dx1} {dy1}")
 
     with open(options.lef) as handle:
         lines = handle.read().splitlines()
@@ -67,7 +70,10 @@ def main():
         fail(f"{options.lef} already has an OVERLAP layer")
 
     # The L, counter-clockwise from the south-west corner
-    points = [(dx0, dy0), (dx1, dy0), (dx1, ny0), (nx0, ny0), (nx0, dy1), (dx0, dy1)]
+    if north_east:
+        points = [(dx0, dy0), (dx1, dy0), (dx1, ny0), (nx0, ny0), (nx0, dy1), (dx0, dy1)]
+    else:
+        points = [(dx0, dy0), (dx1, dy0), (dx1, dy1), (nx1, dy1), (nx1, ny0), (dx0, ny0)]
     polygon = " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
     footprint = ["    LAYER OVERLAP ;", f"     POLYGON  {polygon} ;"]
 

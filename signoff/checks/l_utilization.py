@@ -13,15 +13,19 @@ NAME = "l_utilization"
 
 def arguments():
     parser = argparse.ArgumentParser(
-        description="Utilization (cells, taps and macros) over the L: the die minus its north-east "
-                    "notch of a third of the width by half the height. Fails on a notch of the wrong "
-                    "size, a row or an instance in the notch, or a utilization outside the target.",
-        usage="l_utilization.py --def FILE --lef GLOB [--lef GLOB ...] [--target PCT] [--tolerance PCT]")
+        description="Utilization (cells, taps and macros) over the L: the die minus its notch of a "
+                    "third of the width by half the height at the north-east or north-west corner. "
+                    "Fails on a notch of the wrong size or at the wrong corner, a row or an instance in "
+                    "the notch, or a utilization outside the target.",
+        usage="l_utilization.py --def FILE --lef GLOB [--lef GLOB ...] [--corner ne|nw] [--target PCT] "
+              "[--tolerance PCT]")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files, glob allowed")
     parser.add_argument("--target", type=float, default=52.0, help="utilization in percent (default 52)")
     parser.add_argument("--tolerance", type=float, default=2.0,
                         help="allowed distance from the target in points (default 2)")
+    parser.add_argument("--corner", choices=("ne", "nw"), default="ne",
+                        help="north corner that holds the notch (default ne)")
     parser.add_argument("--aspect", type=float, default=1.6, help="width over height (default 1.6)")
     parser.add_argument("--notch-tolerance", type=float, default=1.0,
                         help="allowed distance of the notch edges from W/3 and H/2 in um (default 1)")
@@ -45,26 +49,32 @@ def polygon_area(points):
     return abs(total) / 2
 
 
-def find_notch(design, width, height, origin):
-    """The notch in database units, and where it was found."""
+def find_notch(design, width, height, origin, corner):
+    """The notch at the north corner CORNER (ne or nw) in database units, and
+    where it was found."""
     x0, y0 = origin
     die = design["die"]
+    east = corner == "ne"
+    name = "north-east" if east else "north-west"
     if len(die) > 2:
         corners = set(die)
-        missing = (x0 + width, y0 + height)
+        missing = (x0 + width if east else x0, y0 + height)
         if missing in corners:
-            raise CheckError("the die outline keeps its north-east corner")
+            raise CheckError(f"the die outline keeps its {name} corner")
         inner = [(x, y) for x, y in die if x0 < x < x0 + width and y0 < y < y0 + height]
         if len(inner) != 1 or polygon_area(die) <= 0:
-            raise CheckError(f"the die outline is not an L with a north-east notch: {die}")
+            raise CheckError(f"the die outline is not an L with a {name} notch: {die}")
         x, y = inner[0]
-        return (x, y, x0 + width, y0 + height), "die outline"
-    corner = [rect for kind, _, rect in design["blockages"]
-              if kind == "placement" and rect[2] == x0 + width and rect[3] == y0 + height]
-    if corner:
-        rect = max(corner, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
+        return ((x, y, x0 + width, y0 + height) if east else (x0, y, x, y0 + height)), "die outline"
+    found = [rect for kind, _, rect in design["blockages"]
+             if kind == "placement" and rect[3] == y0 + height and (rect[2] == x0 + width if east else rect[0] == x0)]
+    if found:
+        rect = max(found, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))
         return rect, "placement blockage"
-    notch = (x0 + round(2 * width / 3), y0 + round(height / 2), x0 + width, y0 + height)
+    if east:
+        notch = (x0 + round(2 * width / 3), y0 + round(height / 2), x0 + width, y0 + height)
+    else:
+        notch = (x0, y0 + round(height / 2), x0 + round(width / 3), y0 + height)
     return notch, "die size (no blockage in the DEF)"
 
 
@@ -105,7 +115,7 @@ def check(options):
     ys = [y for _, y in design["die"]]
     origin = (min(xs), min(ys))
     width, height = max(xs) - origin[0], max(ys) - origin[1]
-    notch, found_by = find_notch(design, width, height, origin)
+    notch, found_by = find_notch(design, width, height, origin, options.corner)
     notch_width, notch_height = notch[2] - notch[0], notch[3] - notch[1]
     die_area = um(width) * um(height)
     l_area = die_area - um(notch_width) * um(notch_height)
@@ -163,7 +173,7 @@ def check(options):
 
     print(f"def            {options.def_file}")
     print(f"die            W {um(width):.3f} um, H {um(height):.3f} um, W/H {aspect:.3f}")
-    print(f"notch          ({um(notch[0]):.3f}, {um(notch[1]):.3f}) to ({um(notch[2]):.3f}, {um(notch[3]):.3f}), "
+    print(f"notch          {options.corner}: ({um(notch[0]):.3f}, {um(notch[1]):.3f}) to ({um(notch[2]):.3f}, {um(notch[3]):.3f}), "
           f"{um(notch_width):.3f} x {um(notch_height):.3f} um, from the {found_by}")
     print(f"die area       {die_area:12.1f} um2")
     print(f"L area         {l_area:12.1f} um2")
