@@ -62,7 +62,7 @@ POWER_CORNER = TT
 # speed grade's clock
 IR_SUPPLY_V = 0.7
 IR_MACRO_MW = $(GRADE_MACRO_MW_$(GRADE))
-IR_SOURCES  = signoff/orpharion_sga.common.toml
+IR_SOURCES  = signoff/orpharion_sga.bumps_$(OUTLINE).toml
 
 # ==============================================================================
 # Final netlist
@@ -116,7 +116,7 @@ check-xprop-reset: $(FINAL_NETLIST) $(OWN_MODELS)
 # design, before the clock tree and hold repair add their buffers
 check-l-utilization: $(PLACED_DEF) $(CHECK_LEFS)
 	$(call run_check,l_utilization,$(PYTHON) $(CHECK_SCRIPTS)/l_utilization.py --def $(PLACED_DEF) \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --target $(START_UTILIZATION_PCT))
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --corner $(OUTLINE) --target $(START_UTILIZATION_PCT))
 
 # The layout extracts one set of parasitics, so every corner reads the same SPEF
 check-core-skew: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(CHECK_LEFS) \

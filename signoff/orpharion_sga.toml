@@ -2,7 +2,8 @@
 # orpharion_sga.toml    Sign-off configuration of the full flow from rtl/
 # ------------------------------------------------------------------------------
 
-include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml"]
+include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml",
+           "signoff/orpharion_sga.bumps_ne.toml"]
 design  = "design.json"
 
 # ==============================================================================

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 name    = "orpharion_sga-1000"
-include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml"]
+include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml",
+           "signoff/orpharion_sga.bumps_ne.toml"]
 design  = "build/g1000/design.json"
 
 # ==============================================================================

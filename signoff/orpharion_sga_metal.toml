@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 name    = "orpharion_sga-metal"
-include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml"]
+include = ["signoff/orpharion_sga.limits.toml", "signoff/orpharion_sga.common.toml",
+           "signoff/orpharion_sga.bumps_ne.toml"]
 design  = "$design"
 
 # ==============================================================================
