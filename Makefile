@@ -208,6 +208,12 @@ picture: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	  IMAGE=$(REPORT_DIR)/$(REPORT_STAGE).png $(OPENROAD) -no_init -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/picture.log; exit 1; }
 
+# Manhattan distances of the long data paths, for the floorplan's documents
+.PHONY: floorplan-distances
+floorplan-distances: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
+	$(PYTHON) scripts/floorplan_distances.py $< --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef | tee $(REPORT_DIR)/distances_$(REPORT_STAGE).txt
+
 # ==============================================================================
 # Spare cells
 # ==============================================================================

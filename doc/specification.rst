@@ -1301,6 +1301,186 @@ The 1 GHz figures are the 850 MHz figures times 1000/850. The IR drop of the
 rail.
 
 
+---------------------
+North-west derivative
+---------------------
+
+The 850 MHz grade is also built in a second outline, whose notch lies at the
+north-west corner, for a parent that keeps the rectification block's line
+buffers west of the block. The RTL, constraints, testbench, flow and sign-off
+limits are those of the 850 MHz grade. The build variable ``OUTLINE``
+selects the outline: ``ne`` (the default) for the released outline of both
+grades and ``nw`` for the derivative, which builds into ``build/nw`` and is
+signed off by ``signoff/orpharion_sga_nw.toml``. The floorplan script takes
+the corner as ``NOTCH_CORNER``, and the macro, grid, clock tap, spare and
+hand-off scripts find the notch, the north arm and the RAM rows in the
+database. The 1 GHz grade has no north-west outline.
+
+Outline
+~~~~~~~
+
+The derivative is the mirror image of the outline of section Floorplan
+about the vertical centre line, with the same bounding box, notch size,
+area and starting utilization. W/3 = 101.358 um lies on a site edge, 1,857
+sites from the core's west edge, so the notch is exactly a third of the
+width. The dimensions are given in the following table.
+
+=================================  ==================================
+feature                            size
+=================================  ==================================
+bounding box W x H                 304.074 x 190.080 um (1.5997:1)
+notch, from (0, 95.040)            101.358 x 95.040 um
+north arm (east of the notch)      202.716 x 95.040 um
+foot (south half)                  304.074 x 95.040 um
+L area                             48,165.3 um2
+die area                           57,798.4 um2
+=================================  ==================================
+
+The band of 2.70 um that holds no cells lies 10 rows below the notch and
+50 sites east of it. Rows in the band below the notch start at the notch's
+east edge, and rows beside the notch at the band's east edge (104.058 um).
+
+Pins
+~~~~
+
+The pins are placed as in section Pins, at the same positions. The west
+edge below the notch is 95.04 um long, of which the band takes the top
+2.70 um, so 92.34 um are free for the input links. The 109 west pins at a
+pitch of 0.576 um (12 M4 tracks) with two gaps of 2.304 um take
+
+.. math::
+
+   108 \times 0.576 + 2 \times 2.304 = 66.82 \ \mu m
+
+from y = 12 um, up to 78.83 um, which is 13.5 um below the band. The pitch
+and layer of the north-east outline therefore hold, and the parent finds
+the same pin map in both abstracts. The south edge keeps its 193 pins on
+M5 at 0.48 um. No pin lies on the notch's two edges (x = 101.358 um above
+y = 95.04 um, and y = 95.04 um west of x = 101.358 um). The pin script stops
+if the west group would reach the band, and the floorplan check fails on a
+pin on either notch edge.
+
+Macros
+~~~~~~
+
+The north row stands along the north edge of the north arm, from the arm's
+west end at the band's east edge. The weight RAM is thus the macro nearest
+the west edge's input pins, and the state RAMs follow east of it in the
+order, orientations and channels of section Macros and channels. The UR
+group stays at the east end of the foot, which now lies under the north
+row's east end. The placement is given in the following table.
+
+=================================  ======  =======  =======  =======  =======
+macro                              orient  x0 (um)  y0 (um)  x1 (um)  y1 (um)
+=================================  ======  =======  =======  =======  =======
+u_wrow/u_ram                       MY      104.058  104.976  137.308  188.976
+u_state/u_ram_ul0                  R0      153.308  104.976  170.028  188.976
+u_state/u_ram_ul1                  MY      170.028  104.976  186.748  188.976
+u_state/u_ram_ul2                  R0      198.748  104.976  215.468  188.976
+u_state/u_ram_up0                  MY      215.468  104.976  232.188  188.976
+u_state/u_ram_up1                  R0      244.188  104.976  260.908  188.976
+u_state/u_ram_up2                  MY      260.908  104.976  277.628  188.976
+u_state/u_ram_ur0                  R0      240.834  6.720    257.554  90.720
+u_state/u_ram_ur1                  MY      257.554  6.720    274.274  90.720
+u_state/u_ram_ur2                  R0      286.274  6.720    302.994  90.720
+=================================  ======  =======  =======  =======  =======
+
+The north row needs 185.57 um of the arm's 198.94 um, which leaves
+13.37 um of rows east of UP2's channel for its data flops. The UR group
+stands 14.256 um below the north row, and rows fill that band. The
+previous-line traffic of UP1 and UP2 leaves their channels southwards into
+this band above the UR group and turns west at the east end towards the
+up engine's lanes, through the band or over the UR RAMs on M5 to M7.
+
+Distances and delays
+~~~~~~~~~~~~~~~~~~~~
+
+Every score and weight input goes to a flop next to its pin (section Port
+budgets), so the input budgets of 0.530 ns and 0.640 ns end at that flop in
+both outlines. The longer paths of the derivative are register paths of one
+core period, 1.176 - 0.035 = 1.141 ns after the uncertainty. The Manhattan
+distances of the long data paths in the placed blocks are given in the
+following table, from the RAMs' pin edges and the lane registers' centres
+(``make floorplan-distances``).
+
+==========================================  ==========  ==========
+path                                        north-east  north-west
+==========================================  ==========  ==========
+score pins to the farthest lane (um)        232.8       254.6
+weight pins to the weight RAM (um)          111.9       214.8
+weight RAM to the weight registers (um)     81.7        58.4
+weight registers to the farthest lane (um)  186.6       127.1
+UL RAMs to the farthest upper-left lane     123.7       153.8
+UP RAMs to the farthest up lane             128.2       169.8
+UR RAMs to the farthest upper-right lane    110.8       128.7
+==========================================  ==========  ==========
+
+At the 2.0 ps/um of an unbuffered M2 wire (section Spare cells and
+revision) the longest, 254.6 um, would take 509 ps of the 1.141 ns, and
+the router buffers such nets. The weight registers reach every lane of a
+direction through its engine's broadcast register, and the farthest lane is
+counted through it. In the derivative the weight RAM stands in the middle of
+the lanes' span, so the broadcast is 60 um shorter and the weight write path
+103 um longer. The RAM read data is registered next to the pins (section
+Memories), so the RAM to lane distances fall on paths from that register,
+which have the whole period. The worst setup slack at SS of each kind of
+path in the first build of each outline is given in the following table, by
+the classes of ``make grade-paths``.
+
+==========  ===============  ===============
+class       north-east (ps)  north-west (ps)
+==========  ===============  ===============
+lanes       80.9             44.5
+recurrence  181.7            93.4
+ram         656.9            626.3
+weights     216.6            842.5
+ports       126.5            150.9
+==========  ===============  ===============
+
+The lanes (the CSA trees inside each lane) stay the worst class in both
+outlines.
+
+Clock
+~~~~~
+
+The clock root is the ``clk`` pin on the west edge at y = 12 um in both
+outlines. The RAMs hang on two taps below their groups' clock pins, as in
+section Clocks and modes: the north tap moves with the north row to about
+(204, 99) um, against (101, 99) um in the north-east outline, and the foot
+tap stays at (267, 1) um. The tree spans the same foot and a north arm
+that is now east of the root, so its insertion delay is longer (405 ps late
+mean at SS in the first build, against 375 ps).
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of section Routing and supply. The builder stops every
+strap at the notch's obstructions and builds the RAM grids where the RAM
+rows stand, so the moved north row gets its M8 straps and via stacks in
+place. The bump map is the same 50 um map of 16 um pads over the L, with the
+feed points on the M9 straps under each pad and none over the notch: 120
+VDD and 114 VSS points, against 108 and 114 in the north-east outline (file
+``signoff/orpharion_sga.bumps_nw.toml``, generated from the derivative's
+floorplan). The macros take the same 32 mW, and the limit of 2.5% per rail
+applies.
+
+Spare cells
+~~~~~~~~~~~
+
+The 120 groups follow the units' cells as in section Spare cells and
+revision, so they move with the logic. The groups per unit in the first
+build of the derivative are ``u_dir_left`` 20, ``u_dir_up`` 19,
+``u_dir_upleft`` 19, ``u_dir_upright`` 19, ``u_state`` 15, ``u_merge`` 10,
+``u_seq`` 7, ``u_wrow`` 9 and ``u_regs`` 2.
+
+Identification
+~~~~~~~~~~~~~~
+
+The derivative has the same RTL and the same revision tie cells, so its ID
+register reads 0x53474101, as in the north-east outline. Both outlines have
+the same function, and software does not need to tell them apart.
+
+
 --------------
 Threshold rule
 --------------
