@@ -64,6 +64,13 @@ def cases(kit, out):
                                   ("bad_notch_row", "fail", "rows reaching into the notch")):
         yield ("l_utilization", name, verdict, reason, {},
                python + [f"{CHECKS}/l_utilization.py", "--def", f"{TESTS}/l_utilization/{name}.def"] + lefs)
+    for name, source, verdict, reason in (("good_l_nw", "good_l_nw", "pass", None),
+                                          ("bad_notch_cell_nw", "bad_notch_cell_nw", "fail",
+                                           "instances in the notch: 1 (u_stray)"),
+                                          ("bad_wrong_corner", "good_l", "fail", "rows reaching into the notch")):
+        yield ("l_utilization", name, verdict, reason, {},
+               python + [f"{CHECKS}/l_utilization.py", "--def", f"{TESTS}/l_utilization/{source}.def",
+                         "--corner", "nw"] + lefs)
 
     # Core skew
     for name, verdict, reason in (("good_skew", "pass", None), ("bad_skew", "fail", "skew of core_clk at ss")):
