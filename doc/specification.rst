@@ -1301,6 +1301,139 @@ The 1 GHz figures are the 850 MHz figures times 1000/850. The IR drop of the
 rail.
 
 
+--------------
+Threshold rule
+--------------
+
+Synthesis and repair may use RVT, LVT and SLVT cells, and SLVT must stay at
+or below 28% of the cells, which is the headset leakage budget. The LVT
+library provides the tap, tie and hold cells. By count the first synthesis
+uses 94.5% RVT, 4.6% LVT and 0.7% SLVT cells, and the placed design 76.6%
+RVT, 22.6% LVT and 0.8% SLVT (taps included).
+
+
+----------------
+Sign-off targets
+----------------
+
+The block signs off at the targets in the following table. The last two
+columns give the figures of the whole sign-off and the project's own checks
+on the routed blocks of release 1.5 (``make signoff RELEASE=1`` on clean
+clones of commit a9e0f78, one for each grade). Figures that rest on the SRAM
+timing or power are estimates, because the macros have a typical-corner
+model only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - item
+     - target
+     - 850 MHz grade
+     - 1 GHz grade
+   * - setup, core and fabric clocks
+     - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
+     - core +92.7 ps at SS, shift mode +949 ps
+     - core +24.1 ps at SS, shift mode +795 ps
+   * - hold
+     - met at SS and FF, 8 ps uncertainty
+     - +10.9 ps at FF, +37.8 ps at SS
+     - +12.3 ps at FF, +32.1 ps at SS
+   * - core skew
+     - at most 80 ps
+     - 28.1 ps (sign-off), 31.9 ps over the registers at SS
+     - 34.6 ps (sign-off), 40.6 ps over the registers at SS
+   * - throughput (workload run)
+     - at least 66.4 (850 MHz) or 88.5 (1 GHz) strip pixels/us
+     - 77.3 in RTL and gate-level simulation
+     - 90.91 in RTL and gate-level simulation
+   * - steady-state issue interval
+     - exactly G cycles (workload and nearfield runs)
+     - met in RTL simulation
+     - met in RTL simulation
+   * - outline
+     - L, W = 1.6 H, notch W/3 x H/2
+     - 304.074 x 190.080 um, notch 101.358 x 95.040 um
+     - the same
+   * - starting utilization
+     - 52%
+     - 53.22% over the L after global placement, spares included
+     - 53.28%
+   * - SLVT share
+     - at most 28% of cells
+     - 0.59% of the routed cells
+     - 4.67% of the routed cells
+   * - static IR drop
+     - at most 2.5% per rail
+     - 1.47% on the worst rail
+     - 1.56% with the RAMs at 850 MHz power (sign-off), 1.54% on VSS and 1.25% on VDD with the
+       RAMs at 1 GHz power (own check)
+   * - idle power
+     - at most 15% of full load
+     - 9.34% (1.47 of 15.76 mW)
+     - 9.08% (1.71 of 18.82 mW)
+   * - near-field power at 60 frames/s
+     - at most 60% of full load
+     - 59.81% (9.43 of 15.76 mW)
+     - 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time
+   * - gated flops
+     - at least 90%
+     - 99.63% of 15,538 clocked flops, 120 spare flops apart
+     - 99.63% of 15,538 clocked flops
+   * - cells
+     - about 50,000 placed, at most 100,000
+     - 49,931 after synthesis, 57,692 placed (2,040 spares)
+     - 49,685 after synthesis, 57,678 placed (2,040 spares)
+   * - DRC, LVS
+     - no class of error beyond a stock ASAP7 block
+     - none in the sampled windows, LVS clean
+     - none in the sampled windows, LVS clean
+
+
+----------
+RTL freeze
+----------
+
+The RTL is frozen at commit ``14e9d32`` of 22 December 2026, the last change
+that the first whole sign-off runs called for (the kept gate of each reset
+bypass). From then on an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit, and coverage of lines
+and branches (at least 90% each) runs in CI. The coverage configuration
+excludes no code. The sign-off leaves out only points in constant functions
+and in code that constants switch off (4 points).
+
+The near-field power ratio was open at this freeze. The power_ratio report
+of the project's own checks (63.80% against 60%) called for three RTL
+changes after it, each measured on the routed block: root gates of their
+own for the stores and write buffers (62.86%), gates for the engines' and
+merge unit's control flops (62.16%), and near-field pixel pairing with the
+engines' own drain (59.88%).
+
+
+-------------
+ECO and start
+-------------
+
+Release 1.3 changed the RTL after sign-off, so the change was made as an ECO
+on the routed block of release 1.2, which two builds from scratch in two
+folders had reproduced exactly. ``rtl/`` now holds release 1.3's RTL, and
+the ECO path implements it on a routed start: the start's results and final
+DEF are given by ``ECO_START`` and ``ECO_START_DEF`` (by default this
+build's own routed block), and ``ECO_RTL_PATCH`` may name a patch that make
+applies to a copy of ``rtl/``. The RTL is synthesized, and
+``scripts/eco_patch.py`` compares every endpoint of the start's routed
+netlist with the new netlist, copies each changed endpoint's logic back to
+the first start nets of the same function, and checks that the patched
+start equals the new netlist at every endpoint.
+``eco/apply_patch.tcl`` then adds the patch's cells in free sites next to
+their loads with every start cell locked, removes the cells that it leaves
+without a load, routes the touched nets again on an incremental global
+route, and hands the block to the flow's finish steps. The ECO has its own
+sign-off configuration with the same limits and a frozen table (ports,
+pins, pin order, outline, clock tree and placement kept). Run 10 records the
+patch and its figures.
+
+
 ---------------------
 North-west derivative
 ---------------------
@@ -1479,136 +1612,3 @@ Identification
 The derivative has the same RTL and the same revision tie cells, so its ID
 register reads 0x53474101, as in the north-east outline. Both outlines have
 the same function, and software does not need to tell them apart.
-
-
---------------
-Threshold rule
---------------
-
-Synthesis and repair may use RVT, LVT and SLVT cells, and SLVT must stay at
-or below 28% of the cells, which is the headset leakage budget. The LVT
-library provides the tap, tie and hold cells. By count the first synthesis
-uses 94.5% RVT, 4.6% LVT and 0.7% SLVT cells, and the placed design 76.6%
-RVT, 22.6% LVT and 0.8% SLVT (taps included).
-
-
-----------------
-Sign-off targets
-----------------
-
-The block signs off at the targets in the following table. The last two
-columns give the figures of the whole sign-off and the project's own checks
-on the routed blocks of release 1.5 (``make signoff RELEASE=1`` on clean
-clones of commit a9e0f78, one for each grade). Figures that rest on the SRAM
-timing or power are estimates, because the macros have a typical-corner
-model only.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 30 24 24
-
-   * - item
-     - target
-     - 850 MHz grade
-     - 1 GHz grade
-   * - setup, core and fabric clocks
-     - met at SS, 0.63 V, 100 C, 5% OCV, 35 and 75 ps uncertainty
-     - core +92.7 ps at SS, shift mode +949 ps
-     - core +24.1 ps at SS, shift mode +795 ps
-   * - hold
-     - met at SS and FF, 8 ps uncertainty
-     - +10.9 ps at FF, +37.8 ps at SS
-     - +12.3 ps at FF, +32.1 ps at SS
-   * - core skew
-     - at most 80 ps
-     - 28.1 ps (sign-off), 31.9 ps over the registers at SS
-     - 34.6 ps (sign-off), 40.6 ps over the registers at SS
-   * - throughput (workload run)
-     - at least 66.4 (850 MHz) or 88.5 (1 GHz) strip pixels/us
-     - 77.3 in RTL and gate-level simulation
-     - 90.91 in RTL and gate-level simulation
-   * - steady-state issue interval
-     - exactly G cycles (workload and nearfield runs)
-     - met in RTL simulation
-     - met in RTL simulation
-   * - outline
-     - L, W = 1.6 H, notch W/3 x H/2
-     - 304.074 x 190.080 um, notch 101.358 x 95.040 um
-     - the same
-   * - starting utilization
-     - 52%
-     - 53.22% over the L after global placement, spares included
-     - 53.28%
-   * - SLVT share
-     - at most 28% of cells
-     - 0.59% of the routed cells
-     - 4.67% of the routed cells
-   * - static IR drop
-     - at most 2.5% per rail
-     - 1.47% on the worst rail
-     - 1.56% with the RAMs at 850 MHz power (sign-off), 1.54% on VSS and 1.25% on VDD with the
-       RAMs at 1 GHz power (own check)
-   * - idle power
-     - at most 15% of full load
-     - 9.34% (1.47 of 15.76 mW)
-     - 9.08% (1.71 of 18.82 mW)
-   * - near-field power at 60 frames/s
-     - at most 60% of full load
-     - 59.81% (9.43 of 15.76 mW)
-     - 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time
-   * - gated flops
-     - at least 90%
-     - 99.63% of 15,538 clocked flops, 120 spare flops apart
-     - 99.63% of 15,538 clocked flops
-   * - cells
-     - about 50,000 placed, at most 100,000
-     - 49,931 after synthesis, 57,692 placed (2,040 spares)
-     - 49,685 after synthesis, 57,678 placed (2,040 spares)
-   * - DRC, LVS
-     - no class of error beyond a stock ASAP7 block
-     - none in the sampled windows, LVS clean
-     - none in the sampled windows, LVS clean
-
-
-----------
-RTL freeze
-----------
-
-The RTL is frozen at commit ``14e9d32`` of 22 December 2026, the last change
-that the first whole sign-off runs called for (the kept gate of each reset
-bypass). From then on an RTL change needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit, and coverage of lines
-and branches (at least 90% each) runs in CI. The coverage configuration
-excludes no code. The sign-off leaves out only points in constant functions
-and in code that constants switch off (4 points).
-
-The near-field power ratio was open at this freeze. The power_ratio report
-of the project's own checks (63.80% against 60%) called for three RTL
-changes after it, each measured on the routed block: root gates of their
-own for the stores and write buffers (62.86%), gates for the engines' and
-merge unit's control flops (62.16%), and near-field pixel pairing with the
-engines' own drain (59.88%).
-
-
--------------
-ECO and start
--------------
-
-Release 1.3 changed the RTL after sign-off, so the change was made as an ECO
-on the routed block of release 1.2, which two builds from scratch in two
-folders had reproduced exactly. ``rtl/`` now holds release 1.3's RTL, and
-the ECO path implements it on a routed start: the start's results and final
-DEF are given by ``ECO_START`` and ``ECO_START_DEF`` (by default this
-build's own routed block), and ``ECO_RTL_PATCH`` may name a patch that make
-applies to a copy of ``rtl/``. The RTL is synthesized, and
-``scripts/eco_patch.py`` compares every endpoint of the start's routed
-netlist with the new netlist, copies each changed endpoint's logic back to
-the first start nets of the same function, and checks that the patched
-start equals the new netlist at every endpoint.
-``eco/apply_patch.tcl`` then adds the patch's cells in free sites next to
-their loads with every start cell locked, removes the cells that it leaves
-without a load, routes the touched nets again on an incremental global
-route, and hands the block to the flow's finish steps. The ECO has its own
-sign-off configuration with the same limits and a frozen table (ports,
-pins, pin order, outline, clock tree and placement kept). Run 10 records the
-patch and its figures.
