@@ -224,8 +224,17 @@ check-handoff-lef: $(HANDOFF).lef $(HANDOFF).def scripts/handoff_check_lef.py
 	$(call run_check,handoff_lef,$(PYTHON) scripts/handoff_check_lef.py --lef $(HANDOFF).lef --def $(HANDOFF).def)
 
 # The check must fail on an abstract whose notch is closed, without the
-# footprint, and with a pin on the notch's edge
+# footprint, and with a pin on the notch's edge. The north-west outline's
+# copy is mirrored from the north-east one, with its own supply pins.
+ifeq ($(OUTLINE),ne)
 HANDOFF_BAD_LEF = tests/handoff/bad_notch.lef
+else
+HANDOFF_BAD_LEF = $(CHECKS_DIR)/bad_notch_$(OUTLINE).lef
+
+$(HANDOFF_BAD_LEF): tests/handoff/bad_notch.lef $(HANDOFF).lef tests/handoff/mirror_lef.py
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/handoff/mirror_lef.py tests/handoff/bad_notch.lef $(HANDOFF).lef $@
+endif
 
 check-handoff-lef-bad: $(HANDOFF).def $(HANDOFF_BAD_LEF) scripts/handoff_check_lef.py
 	@mkdir -p $(CHECKS_DIR)
