@@ -222,17 +222,27 @@ floorplan-distances: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 # placement listed, and drawn by unit over the placed block
 SPARE_TABLE = $(ORFS_WORK)/reports/asap7/orpharion_sga/base/spare_groups.txt
 SPARE_STAGE ?= 6_final
+SPARE_LEFS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 
-.PHONY: spare-report spare-picture
+.PHONY: spare-report spare-picture spare-coverage
 spare-report: $(RESULTS)/$(SPARE_STAGE).odb | $(REPORT_DIR)
 	ODB=$(RESULTS)/$(SPARE_STAGE).odb SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) flow/spare_report.tcl \
 	  > $(REPORT_DIR)/spares_$(SPARE_STAGE).txt 2>&1 || { tail -20 $(REPORT_DIR)/spares_$(SPARE_STAGE).txt; exit 1; }
 	grep -E '^(u_|Spares)' $(REPORT_DIR)/spares_$(SPARE_STAGE).txt
 
 spare-picture: $(DEF_DIR)/3_place.def | $(REPORT_DIR)
-	$(PYTHON) scripts/spare_picture.py $< $(SPARE_TABLE) $(REPORT_DIR)/spares.png \
-	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+	$(PYTHON) scripts/spare_picture.py $< $(SPARE_TABLE) $(REPORT_DIR)/spares.png $(SPARE_LEFS)
+
+# Share of the unit cells that have two group centres within each reach
+# (Manhattan), for the stage's placed groups and for each count of
+# SPARE_COUNTS clustered afresh from three starts
+SPARE_REACH  ?= 9 20
+SPARE_COUNTS ?= 72 96 108 120 132
+
+spare-coverage: $(DEF_DIR)/$(SPARE_STAGE).def | $(REPORT_DIR)
+	$(PYTHON) scripts/spare_coverage.py --def $< --table $(SPARE_TABLE) --lef $(SPARE_LEFS) \
+	  --reach $(SPARE_REACH) --groups $(SPARE_COUNTS) | tee $(REPORT_DIR)/spare_coverage_$(SPARE_STAGE).txt
 
 # ==============================================================================
 # Checks

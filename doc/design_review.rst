@@ -361,8 +361,12 @@ named.
        failure, because the mix holds no larger drive and an LVT spare of
        the same drive gains 1.3 ps/fF of load, which the detour takes back
        within a few microns.
-     - not run (coverage at 9 um, and the count of 1 GHz endpoints with less
-       than 40 ps of slack)
+     - Spare coverage of the builds of commit 52664f1, whose final DEFs equal
+       release 1.5's (``make spare-coverage``): 92.8% (850 MHz) and 93.4% (1
+       GHz) of the unit cells have two groups within 20 um, and 20.8% and
+       20.3% within 9 um (Block Specification, section Spare cells and
+       revision). The count of 1 GHz endpoints with less than 40 ps of slack
+       was not run, because no timing session was made for it.
    * - T9
      - Only the tie cells of ``u_regs.u_revision`` are dont_touch in
        synthesis. A kept tie cell still drives a known constant, so

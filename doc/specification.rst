@@ -984,31 +984,47 @@ its own constraint. That is the fabric period of 2.5 ns inside the fabric
 domain, which gives a longer reach, and one core period of the grade for a
 path that crosses to the core.
 
-The share of the placed logic cells that find two groups within 20 um is
-given in the following table for several counts. The groups were set at the
-cluster centres of each unit's cells in the routed blocks of release 1.4,
-by the shares given under Placement, and each count was clustered three times
-from different starts. The range over the three is given.
+The share of the unit cells (see Placement) that find two group centres
+within reach is given in the following table for several counts. A
+distance runs from the cell's centre to the group's centre and is
+Manhattan. The figures come from ``make spare-coverage`` on the final blocks
+of both grades built at commit ``52664f1``, whose final DEFs equal release
+1.5's byte for byte (54,563 unit cells at 850 MHz, 54,254 at 1 GHz). At
+each count the groups stand at the cluster centres of each unit's cells, by
+the shares given under Placement, and are not moved off the macros. Each
+count was clustered from three starts, and the range over the three is
+given. The 9 um column is the reach that the wire alone allows on the worst
+path of the 1 GHz grade of release 1.4.
 
-======  ================  ==============  ================  ================
-groups  spare area (um2)  of cell area    850 MHz grade     1 GHz grade
-======  ================  ==============  ================  ================
-72      137.5             1.36%           76.9 to 80.6%     81.3 to 82.1%
-96      183.4             1.81%           88.9 to 89.8%     90.6 to 91.5%
-108     206.3             2.04%           92.9 to 94.2%     93.7 to 94.4%
-120     229.2             2.27%           94.1 to 95.5%     95.4 to 96.5%
-132     252.1             2.49%           95.6 to 95.7%     96.4 to 97.1%
-======  ================  ==============  ================  ================
+======  ================  ============  ==============  ==============  ==============
+groups  spare area (um2)  of cell area  850 MHz, 20 um   1 GHz, 20 um    1 GHz, 9 um
+======  ================  ============  ==============  ==============  ==============
+72      137.5             1.36%         77.4 to 79.5%   75.6 to 77.0%   4.5 to 6.0%
+96      183.4             1.81%         86.3 to 87.6%   88.1 to 88.7%   9.5 to 11.7%
+108     206.3             2.03%         89.4 to 92.7%   92.0 to 92.3%   13.8 to 15.0%
+120     229.2             2.26%         93.0 to 94.4%   93.7 to 93.9%   18.7 to 20.3%
+132     252.1             2.48%         95.2 to 95.7%   95.3 to 95.9%   23.2 to 24.7%
+======  ================  ============  ==============  ==============  ==============
+
+The share of cell area is taken over the 850 MHz grade's 10,146.7 um2 of
+standard cells without the spares. The 120 placed groups, each at the mean
+of its 17 cells' centres, reach 92.8% of the cells of the 850 MHz grade and
+93.4% of the 1 GHz grade at 20 um, and 20.8% and 20.3% at 9 um.
 
 The block carries 120 groups (2,040 cells and 229.2 um2), which is 2.27% of
-the cell area of the 850 MHz grade and 2.25% of the 1 GHz grade. It is the
-smallest count in the table at which every clustering of both grades puts at
-least 94% of the cells within reach of two groups. Beyond it every 12 groups gain about one point,
-because the cells still out of reach stand apart from every cluster. One
-clustering of the 850 MHz grade leaves 2,821 cells out, most of them in
-``u_wrow`` (904), ``u_state`` (643) and ``u_regs`` (601). These are RAM data
-flops in the channels of the north row and the register bank, which is
-spread thinly over the south-west corner.
+the cell area of the 850 MHz grade and 2.25% of the 1 GHz grade of release
+1.4. The count was chosen on release 1.4's routed blocks, where it was the
+smallest at which every clustering of both grades put at least 94% of the
+cells within reach of two groups (94.1 to 95.5% and 95.4 to 96.5%). No
+committed script holds that computation. On release 1.5's blocks the same
+count gives 93.0 to 94.4% (850 MHz) and 93.7 to 93.9% (1 GHz), and only 132 groups keep every clustering above
+94%. The placed groups leave 3,926 cells of the 850 MHz grade out of reach,
+most of them in ``u_wrow`` (922), ``u_state`` (779), ``u_regs`` (745) and
+``u_seq`` (672). These units lie in the channels of the north row and the
+weight RAM, along the west edge and, for the register bank, thinly over the
+south-west corner. At 9 um about one cell in five finds two
+groups, so a fix near the worst path of the 1 GHz grade needs new base
+layers as a rule.
 
 Placement
 ~~~~~~~~~
