@@ -71,8 +71,9 @@ named.
      - high
      - ``disp_ready`` drives the advance enable of a two-entry output
        register directly, with 0.611 ns left inside the block.
-     - stalls (random ``disp_ready``, every beat checked once and in order),
-       workload (rate with ``disp_ready`` held at 1)
+     - Release 1.5 sign-off (a9e0f78), bench: stalls (random ``disp_ready``,
+       every beat checked once and in order), workload (rate with
+       ``disp_ready`` held at 1)
    * - R2
      - No frame marker on the links. After a core reset alone in mid-frame
        (pair 3, line 400, beat 5 of pixel A37) beat 6 is counted as pair 0,
@@ -83,8 +84,9 @@ named.
        discards beats until a first beat, and a first beat off count sets a
        framing flag and restarts the frame. Frame numbers and in-band D were
        added by S1 and S5.
-     - core_reset (reset in mid-frame, then a full frame against the model),
-       framing (first beat off count raises the flag, next frame correct)
+     - Release 1.5 sign-off (a9e0f78), bench: core_reset (reset in mid-frame,
+       then a full frame against the model), framing (first beat off count
+       raises the flag, next frame correct)
    * - R3
      - First AHB-Lite access after ``hresetn`` lost. The release passes a
        two-stage synchronizer, so the flops that capture a NONSEQ address
@@ -94,8 +96,8 @@ named.
      - The address-phase capture flops have no reset. A transfer captured
        while the synchronized reset is still asserted is held with
        ``hreadyout`` low and then performed.
-     - fab_reset (write, then read back, in the first cycle after the
-       release)
+     - Release 1.5 sign-off (a9e0f78), bench: fab_reset (write, then read
+       back, in the first cycle after the release)
    * - R4
      - Every AHB-Lite port straight to or from a flop cannot implement the
        protocol. ``hreadyout`` for the data phase would be loaded at the
@@ -106,8 +108,9 @@ named.
      - The address phase is decoded in the same cycle into the registered
        ``hreadyout`` and ``hresp``, with one wait state on reads, none on
        writes and IDLE, and the two-cycle ERROR (1.175 ns left).
-     - regs (back-to-back reads and writes, IDLE with ``hsel`` high, wrong
-       ``hsize``, unaligned and unmapped addresses)
+     - Release 1.5 sign-off (a9e0f78), bench: regs (back-to-back reads and
+       writes, IDLE with ``hsel`` high, wrong ``hsize``, unaligned and
+       unmapped addresses)
    * - R5
      - ``cost_ready`` and ``weight_ready`` as plain flops with a synchronous
        reset. When ``rst_n`` falls 0.3 ns after an edge with valid and ready
@@ -118,8 +121,9 @@ named.
      - The asynchronous gating first chosen was replaced by the fix of S2.
        The link flops are cleared by the synchronized reset one cycle before
        the logic behind them, so no beat is taken that the logic discards.
-     - core_reset (reset asserted at several phases in mid-traffic, no
-       handshake completes while the logic is in reset), fab_reset
+     - Release 1.5 sign-off (a9e0f78), bench: core_reset (reset asserted at
+       several phases in mid-traffic, no handshake completes while the logic
+       is in reset), fab_reset
    * - R6
      - One D register copied at frame start mishandles the tail of the
        previous frame. With D going from 64 to 32 and no gap, groups 8 to 10
@@ -129,8 +133,8 @@ named.
      - medium
      - Every issued pixel carries its tag (strip, index, line, D, frame,
        first and last group) to ``u_merge``.
-     - dchange (frames switching D from 64 to 32 and back without a gap,
-       against the model)
+     - Release 1.5 sign-off (a9e0f78), bench: dchange (frames switching D from
+       64 to 32 and back without a gap, against the model)
    * - R7
      - Upward prefetch one pixel ahead is late at D = 32. At G = 5, with RAM
        data registered at both ends, w4 M is registered at T + 2 against
@@ -142,8 +146,9 @@ named.
        T + 1. The previous-line pixel is read in the window of the
        predecessor's issue, with the first read at T - 5 at G = 5 and no
        cycle to spare there (Block Specification, section 10).
-     - nearfield (three upward directions at D = 32 against the model, and
-       an assertion that M is valid when first used)
+     - Release 1.5 sign-off (a9e0f78), bench: nearfield (three upward
+       directions at D = 32 against the model, and an assertion that M is
+       valid when first used)
    * - R8
      - Engines reach ``u_merge`` in different cycles. With a broadcast
        register every 100 um, the left engine has about one stage and the
@@ -153,8 +158,8 @@ named.
      - One latency from issue to ``u_merge`` for every engine, with the
        broadcast stages counted and padded. The stage counts are in the
        block specification.
-     - workload (every disparity of every output pixel checked, so one stage
-       off fails it)
+     - Release 1.5 sign-off (a9e0f78), bench: workload (every disparity of
+       every output pixel checked, so one stage off fails it)
    * - R9
      - Sixteen strips of 96 stepped by 80 span 1,296 columns. With strip s
        starting at column 80s, frame columns 0 to 15 are never output and
@@ -162,8 +167,9 @@ named.
      - medium
      - Strip s covers columns 80s - 16 to 80s + 79, and the output covers
        columns 0 to 1279 exactly.
-     - model test of the column map for 1, 2 and 8 pairs, and columns (two
-       pairs, output columns checked)
+     - Release 1.5 CI (clean clone of 1c35b3a), model tests of the column map
+       for 1, 2 and 8 pairs; Release 1.5 sign-off (a9e0f78), bench: columns
+       (two pairs, output columns checked)
    * - R10
      - One M and w4 M register per engine is overwritten by the other strip.
        At G = 11, seven of the eleven groups of A(x + 1) would add the
@@ -174,7 +180,8 @@ named.
        cycle of the next pixel from that pixel's own w4, so no early w4 is
        needed, and one term register per engine serves both strips. This
        replaces the early delivery of w4 first proposed.
-     - workload (different weights in the two strips, against the model)
+     - Release 1.5 sign-off (a9e0f78), bench: workload (different weights in
+       the two strips, against the model)
    * - R11
      - SRAM input hold at the fast corner. The macros need 50 ps of hold and
        a flop next to their pins gives about 33 ps, so about 3,000 hold
@@ -183,8 +190,9 @@ named.
      - medium
      - The SRAMs are clocked from a tap of their own about 40 ps early, and
        the weight RAM's channel is 16 um wide.
-     - sign-off hold check at the fast corner, and the hold buffer count in the run
-       record
+     - Run 01, Fix (SRAM taps 38 to 42 ps ahead of the registers at the fast
+       corner), and the hold buffers counted in Run 07 and Run 09; release 1.5
+       sign-off (a9e0f78), hold +10.9 ps (850 MHz) and +12.3 ps (1 GHz) at FF
    * - R12
      - The throughput limit of 66.4 passes a design that loses one cycle per
        pixel at 6 lanes (70.8), while a 5-lane build (65.4) fails it.
@@ -192,7 +200,8 @@ named.
      - The limit stays at 66.4, the rate that 60 frames/s needs, and a
        5-lane build would be listed as a miss. The testbench also checks
        that each pixel issues G cycles after the last in steady state.
-     - workload and nearfield (issue-interval assertion)
+     - Release 1.5 sign-off (a9e0f78), bench: workload and nearfield (issue-
+       interval assertion)
    * - S1
      - A core reset in the last line of frame N, after the first line of
        frame N + 1's weights was taken. The weight link resumes at the first
@@ -203,8 +212,8 @@ named.
        every output beat. The scores of frame F pair only with the weights
        of frame F. Here delta = 1, so score frame N + 1 is dropped and
        N + 2 pairs.
-     - core_reset (reset in a frame's last line), framing (pairing by
-       number, FRAME_DROPPED)
+     - Release 1.5 sign-off (a9e0f78), bench: core_reset (reset in a frame's
+       last line), framing (pairing by number, FRAME_DROPPED)
    * - S2
      - Ready and valid gated asynchronously by the reset. The outputs can
        change at any point of the cycle, inside the neighbour's setup window,
@@ -215,8 +224,8 @@ named.
        (and returns ``hreadyout``, ``hresp`` and ``hrdata`` to their idle
        values) at the third clock edge, one edge before the logic stage
        resets the logic behind them. No output is gated asynchronously.
-     - core_reset and fab_reset (reset at several phases, no transfer while
-       the logic is in reset)
+     - Release 1.5 sign-off (a9e0f78), bench: core_reset and fab_reset (reset
+       at several phases, no transfer while the logic is in reset)
    * - S3
      - The off-frame columns of strip 0. Its warm-up indexes 0 to 15 lie at
        frame columns -16 to -1 and hold whatever the source sends, and the
@@ -225,8 +234,8 @@ named.
      - Boundary rule at frame column 0. For left and upper-left the previous
        pixel is missing at index 16 of strip 0, so the warm-up columns of
        strip 0 never reach an output.
-     - columns and cases (strip 0 with random warm-up scores, against the
-       model)
+     - Release 1.5 sign-off (a9e0f78), bench: columns and cases (strip 0 with
+       random warm-up scores, against the model)
    * - S4
      - Configurations left unequal by a reset of one domain. After a core
        reset alone the core's copy is lost while the registers keep their
@@ -236,9 +245,9 @@ named.
      - The register bank resends the configuration whenever the core reports
        that it holds none, and once after a fabric reset. The input links
        stay not ready until the core holds a configuration.
-     - core_reset (links not ready until the resend, then a frame correct),
-       fab_reset (reset configuration reaches the core and applies from the
-       next frame)
+     - Release 1.5 sign-off (a9e0f78), bench: core_reset (links not ready
+       until the resend, then a frame correct), fab_reset (reset configuration
+       reaches the core and applies from the next frame)
    * - S5
      - Score source and block using different D for one frame. D written as
        a register to both blocks can reach them on either side of a frame
@@ -246,7 +255,7 @@ named.
      - medium
      - D is carried in band, ``cost_near`` on the first score beat, and
        travels with every pixel to ``disp_near``.
-     - dchange
+     - Release 1.5 sign-off (a9e0f78), bench: dchange
    * - S6
      - A read right after a write returns the old value. ``hwdata`` is
        captured in a flop at the end of the write's data phase and written
@@ -255,7 +264,8 @@ named.
      - medium
      - A read back to back after a write gets a second wait state, so it
        returns the value after the write.
-     - regs (write then read of the same register back to back)
+     - Release 1.5 sign-off (a9e0f78), bench: regs (write then read of the
+       same register back to back)
    * - T1
      - The reach counts the wire alone. An enable fix in a lane of
        ``u_dir_left`` adds one NAND2 to the enable of the lane stage's fine
@@ -270,7 +280,8 @@ named.
        wire plus the delay of the added cells, taken from the timing of the
        changed design. The 20 um reach stays as the basis of the coverage
        table.
-     - not run (timing of a trial change on the worst path of each grade)
+     - not run, because no change that uses a spare has been built (Run 12,
+       What was not run)
    * - T2
      - A spare flop put to use is clocked from the nearest leaf net of its
        domain. In a lane, or among the register words of ``u_regs``, that
@@ -282,7 +293,8 @@ named.
      - The flop is clocked from a leaf below the gate of the registers it
        works with, whose enable covers every edge at which it loads or
        resets, and that leaf is timed again.
-     - not run (gate-level run of a fix that uses a spare flop)
+     - not run, because no fix that uses a spare flop has been built (Run 12,
+       What was not run)
    * - T3
      - Section Scan says that only the four reset synchronizer flops are not
        scanned. The 120 spare flops stay outside the chains, and so does a
@@ -290,8 +302,10 @@ named.
      - low
      - Only the four reset synchronizer flops and the spare flops, used or
        not, are not scanned.
-     - not run (scan report of the spare build, chained flops against all
-       flops)
+     - Release 1.5 CI (clean clone of 1c35b3a), floorplan check of the placed
+       spare build: every scan flop but the 120 spare flops is on a chain, and
+       the four synchronizer flops are the only plain flops. A spare flop put
+       to use was not built.
    * - T4
      - The stand-in rule is wrong for the AOI cells. With one input of each
        pair on the tie-low, the AOI21 becomes an inverter of its B input and
@@ -302,7 +316,8 @@ named.
      - The AOI21 acts as a NAND2 with B on the tie-low, the AOI22 with one
        input of one pair on it, and the OAI21 and OAI22 with one input of
        each pair on it. A group still holds six NAND2 functions.
-     - not run (equivalence of each stand-in with a NAND2)
+     - not run, because the metal-only path maps a gate only onto a spare of
+       its own kind and uses no stand-in
    * - T5
      - Nothing shows that a change is metal-only. The base layers are not
        named and no check compares them with the released layout. The ECO
@@ -317,8 +332,11 @@ named.
        orientation, and its base layers equal the released ones. A new sink
        on a clock leaf net is allowed. A change made on the path of section
        ECO and start needs new base layers.
-     - not run (comparison of the base layers, which must fail on a layout
-       with one added cell)
+     - Run 12, Metal-only qualification: the sign-off's frozen check compared
+       the base layers, placement, ports, pins, pin order and outline of the
+       revision change with the base's DEF and passed (6 of 6 items). Its
+       failure on a layout with one added cell was not run, because the frozen
+       check is the sign-off command's own.
    * - T6
      - The longer reach accepted in ``u_regs`` has no value. Its 2 groups
        serve 766 cells spread over the south-west corner, and one clustering
@@ -329,7 +347,7 @@ named.
      - The rule of T1 applies in ``u_regs``, with the slack of the path in
        its own constraint. That is the fabric period inside the fabric
        domain and one core period of the grade for a crossing.
-     - not run
+     - not run, because no fix in the register bank has been built
    * - T7
      - A fix that adds a signal from the register bank to the core has no
        crossing rule. A synchronizer built from spare flops would have its
@@ -343,8 +361,7 @@ named.
        bus of the configuration or status handshake. A fix that needs a new
        synchronizer needs new base layers. The crossing bound and the hold
        exclusion are set between the two clocks.
-     - not run (timing report of a crossing through a spare, which must show
-       the bound)
+     - not run, because no fix that adds a crossing has been built
    * - T8
      - A fix on the worst path of the 1 GHz grade (+18.5 ps) may use spares
        within 9 um, and less once the added cell is counted (T1). At
@@ -378,8 +395,12 @@ named.
        well, so that no constant crosses it. A check of the synthesized and
        final netlists finds for each bit exactly one cell with loads, the
        cell of the bit's value.
-     - not run (netlist check, which must fail on a netlist with one bit
-       folded)
+     - Run 12, Metal-only qualification: the loads of bits 0 and 1 were found
+       on the tie cells of their values and moved by three pins, after which
+       the netlist equalled the 0x02 RTL at all 33,358 endpoints, so neither
+       bit was folded. Global placement of every build stops unless exactly
+       eight revision tie cells are without loads. The netlist check on a
+       folded bit was not run.
    * - T10
      - The change from 0x01 to 0x02 moves the loads of bits 0 and 1, and the
        change to 0x03 moves bit 0 back to ``g_bit[0].u_high``. Nothing else
@@ -393,8 +414,10 @@ named.
        against RTL of the same revision, the testbench and gate-level runs
        of the changed block take the new ``+revision``, and the Interface
        Specification gives ID as 0x534741 followed by the revision.
-     - not run (ID read with ``+revision=02`` on a netlist with the two bits
-       moved, which must fail with the default 01)
+     - Run 12, Metal-only qualification: equivalence and the RTL checks ran
+       against the RTL patched to 0x02, and every bench run took
+       ``+revision=02`` (bench 16 of 16). Its first whole run failed the power
+       and drop checks, whose workload run lacked the plusarg.
    * - T11
      - Two counts do not add up. At 1.910 um2 a group, 1% of the 1 GHz cell
        area (10,168.3 um2) needs 54 groups, so the range of 53 to 158 holds
@@ -406,4 +429,5 @@ named.
      - The range is given for both grades (54 to 158). The patch list is
        checked against Run 10 and its total stated. With 12 cells the
        largest share still needs two groups and an enable fix one NAND2.
-     - recomputed from the section's figures
+     - not run, a count recomputed from the section's figures and Run 10's
+       patch list
