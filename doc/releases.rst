@@ -27,6 +27,41 @@ The hand-off set (GDS, routed database, abstract, netlists, SPEF, SDC,
 Liberty and power reports) is rebuilt by ``make handoff`` and is not
 committed. The Orpharion-SGA Integration Specification describes it.
 
+A release is rebuilt from the commit that released it, in a clone of its
+own whose ``build`` is a link to an empty folder::
+
+    git clone REPOSITORY orpharion-sga
+    cd orpharion-sga
+    git checkout COMMIT
+    ln -s /path/to/empty/folder build
+    make signoff
+
+What ``make signoff`` builds and judges at each release commit is given in
+the following table. Every release commit lists the same tool versions in
+the tools README.
+
+=======  ===========  =====================================================
+release  released by  ``make signoff`` at the release commit
+=======  ===========  =====================================================
+1.0      ecc995c      full flow from ``rtl/``, judged with
+                      ``signoff/orpharion_sga.toml``
+1.1      e1fbfe0      as release 1.0, whose RTL and flow inputs it keeps,
+                      with the tests and proofs added in 1.1
+1.2      dc8ba64      full flow from ``rtl/`` with the layout changes of
+                      run 09, judged with ``signoff/orpharion_sga.toml``
+1.3      cfe2402      release 1.2's routed block as the start, then the ECO
+                      of ``eco/rtl.patch`` on it, judged with
+                      ``signoff/orpharion_sga_eco.toml`` (SIGNOFF_LEVEL is
+                      eco there by default)
+1.4      9c3ef32      full flow from ``rtl/`` for each grade (``make
+                      signoff``, ``make signoff GRADE=1000``), judged with
+                      ``signoff/orpharion_sga.toml`` and
+                      ``signoff/orpharion_sga_1000.toml``
+1.5      9163ac5      as release 1.4, with the spare groups and the
+                      revision; ``make metal-eco metal-signoff`` on the
+                      850 MHz build gives the qualification
+=======  ===========  =====================================================
+
 
 -----------
 Release 1.0
@@ -185,7 +220,9 @@ checks passed. ``signoff run signoff/orpharion_sga_eco.toml --release`` on
 its routed block, with ``signoff/pending`` empty, gave SIGNOFF PASS with the release bars
 (19:36 to 20:22). ``make handoff`` and ``make check-handoff`` on the
 same clone wrote the 23 hand-off files (5.5 GB) and passed (20:36 to 20:47), each check also failing as it must on its bad input; the abstract LEF equals release 1.2's outside its obstructions (same size, pins and pin shapes; 54,359 OBS rectangles against 54,309, where the ECO rerouted nets), with 0 OBS shapes in the notch. CI (``.ci/run`` on a clean clone of 0482e87,
-empty HOME) passed in 15 minutes: 7 passed, 0 failed.
+empty HOME) passed in 15 minutes: 7 passed, 0 failed. The commits after
+0482e87 change only the documents, the layout picture and the picture's
+make rule.
 
 Main figures. Setup slack +32.0 ps at SS, hold slack +11.6 ps at FF,
 core skew 38.7 ps (sign-off) and 40.3 ps (own check, SS), IR drop 1.47%,
@@ -198,6 +235,25 @@ and 99.17% of branches, mutants 90% and 75% (control).
 The start's repeat check of run 10 found that the flow repeats exactly: the
 build of run 09 whose figures differed from release 1.2's had kept an old
 copy of the constraints in its placed stages, which the stamps now hash.
+
+Rebuild. Release 1.3's routed block was rebuilt with ``make eco`` on a
+clean clone of cfe2402 at eight threads, without the sign-off. The files of
+the release run itself lay in a build folder of a machine that has since
+been replaced and were not kept, and no checksum of them was committed, so
+the rebuild is compared with a second, independent rebuild and with the
+figures that the release recorded, not with the released DEF. The ECO path
+of commit 45da0b9 at four threads, started from that clone's release 1.2
+block with ``ECO_START`` and ``ECO_START_DEF``, derived the same layout
+patch (12 cells, 11 reconnections, 14 removals) and wrote a final DEF
+identical byte for byte to the clone's. Its routed databases, netlist, SPEF
+and SDC were identical as well, and its GDS differed only in the time
+stamps of its records. ``make eco-paths`` on it gave the figures of run 10:
+worst enable setup +278.4 ps at SS and worst hold of a changed endpoint
++31.6 ps at FF. The whole sign-off of that block (``SIGNOFF_LEVEL=eco``
+with the same variables, eight jobs) gave SIGNOFF PASS with 30 checks, the
+frozen and record checks among them, with setup slack +32.0 ps at SS, hold
+slack +11.6 ps at FF and 12 cells added, 8 removed and none moved against
+the start. The own checks were not run on it.
 
 Open points. Mutants 21 and 91 have no answer, and the new survivor 107 of
 release 1.3's draw (the weight rows' new reset term stuck at 1) is answered
@@ -246,7 +302,9 @@ pin shapes (304 pins, 374 shapes; 59,115 and 59,011 OBS shapes, not
 compared), failing as it must on a moved pin shape. Both clean clones'
 final DEFs equal those of the recorded builds byte for byte. CI
 (``.ci/run`` on a clean clone of 6fef317, empty HOME) passed in 10 minutes:
-10 passed, 0 failed.
+10 passed, 0 failed. The commits after 6fef317 change only the documents
+and the reset proof's harness, which now reads the project's model of the
+AND cell instead of a copy of it.
 
 Main figures of the 850 MHz grade. Setup slack +44.6 ps at SS, hold slack
 +12.1 ps at FF, core skew 34.5 ps (sign-off) and 41.0 ps (own check, SS),
@@ -301,8 +359,8 @@ for the 1 GHz grade (29 checks, the goals and record checks among them,
 03:57 to 05:13), with ``signoff/pending`` empty. All seven own checks passed
 for each grade, and the 1 GHz grade's supply-drop check with the RAMs' power
 at 1 GHz passed (VSS 1.54%, VDD 1.25%). ``make handoff`` and ``make
-check-handoff`` wrote and passed each grade's hand-off files, each check
-also failing as it must on its bad input, and ``make compare-handoff-lef``
+check-handoff`` wrote and passed each grade's 23 hand-off files (5.5 GB
+each), each check also failing as it must on its bad input, and ``make compare-handoff-lef``
 found each grade's abstract equal to release 1.4's and the two grades'
 abstracts equal to each other in size, pins and pin shapes (304 pins, 374
 shapes; obstructions not compared). Both clean clones' final DEFs, and the
@@ -333,8 +391,9 @@ revision tie cells and no spare gate or flop, rerouted four nets, and added,
 removed, moved or resized no cell. Its whole sign-off
 (``signoff/orpharion_sga_metal.toml``, frozen base layers, placement, ports,
 pins, pin order and outline against the base's DEF, equiv and rtl against
-the patched RTL, every bench run at ``+revision=02``) gave SIGNOFF PASS with
-the release bars and 30 checks on the 850 MHz clean clone (04:03 to 04:47).
+the patched RTL, every bench run at ``+revision=02``), run by ``make
+metal-eco`` and ``make metal-signoff`` with the release bars, gave SIGNOFF
+PASS with 30 checks on the 850 MHz clean clone (04:03 to 04:47).
 The qualification's block is a test of the path and is not released.
 
 Open points. The 850 MHz grade's near-field ratio (59.81%) leaves 0.19

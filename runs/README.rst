@@ -49,7 +49,7 @@ date   commit               stage                setup WNS        TNS  hold     
                             sign-off
 12-23  0482e87, clean       GDS, ECO, whole      +32.0 ps         0    +11.6 ps  --        0        10,091 um2  release 1.3,
        clone                sign-off                                                                            run 10
-12-23  45da0b9, ECO path    GDS, ECO, whole      +32.0 ps         0    +11.6 ps  --        0        10,091 um2  README
+12-23  45da0b9, ECO path    GDS, ECO, whole      +32.0 ps         0    +11.6 ps  --        0        10,091 um2  release notes
        on the release 1.2   sign-off
        block of a clean
        clone of cfe2402
@@ -102,8 +102,8 @@ constraints in its placed stages (run 10).
 The last row is the ECO path after ``rtl/`` became release 1.3's RTL, with
 the start and the RTL patch given as make variables: from the release 1.2
 block of a clean clone of ``cfe2402`` it wrote a final DEF identical byte
-for byte to that clone's release 1.3 block (README, section Building
-earlier releases). Its whole sign-off gave SIGNOFF PASS with 30 checks, the
+for byte to that clone's release 1.3 block (Orpharion-SGA Release Notes,
+section Release 1.3). Its whole sign-off gave SIGNOFF PASS with 30 checks, the
 frozen and record checks among them; the own checks were not run on it.
 Run 11 records the 1 GHz speed grade and the 850 MHz grade's full flow from
 the release 1.3 RTL. The whole sign-off with ``--record`` on the builds of

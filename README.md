@@ -8,7 +8,8 @@ disparity-regression block. Frames are processed in strips of 96 columns stepped
 strips interleaved by pixel. The block is hardened flat in ASAP7 with about 50,000 placed
 cells and ten SRAM macros inside an L-shaped outline, in two speed grades built from one RTL
 and one flow: 850 MHz (the default, 60 frames/s of 1280 x 720) and 1 GHz (`GRADE=1000`,
-80 frames/s).
+80 frames/s). A derivative of the 850 MHz grade leaves its notch at the north-west corner
+instead of the north-east (`OUTLINE=nw`, built in build/nw).
 
 ![layout of the 850 MHz grade](doc/layout.png)
 
@@ -23,52 +24,41 @@ runs/README.rst holds the report lines, and doc/layout_1000.png is the 1 GHz gra
 Figures that rest on the SRAM timing or power are estimates, because the macros have
 typical-corner views only.
 
-| target | specification | 850 MHz grade | 1 GHz grade | status |
-|---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +92.7 ps (SS), +280.3 ps (TT) | +24.1 ps (SS), +135.2 ps (TT) | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +949 ps (SS) | shift setup +795 ps (SS) | met |
-| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps (FF), +32.1 ps (SS) | met |
-| core skew | 80 ps | 28.1 ps (sign-off), 31.9 ps over the registers (own, SS) | 34.6 ps, 40.6 ps | met |
-| clock slew at registers | 60 ps (typical) | 28.3 ps | 26.5 ps | met |
-| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | met |
-| cells | about 50,000 placed, at most 100,000 | 49,931 synthesized, 57,692 placed, 2,040 of them spares | 49,685, 57,678, 2,040 spares | met (15% over the plan, 11% without the spares) |
-| spare cells | 1 to 3% of the standard-cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2 (2.28% at global placement, 2.21% of the routed cell area) | the same | met |
-| revision | ID bits 7:0 changeable in metal alone | 0x01 from 16 kept tie cells; 0x02 built in metal alone and signed off (run 12) | the same cells | met |
-| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | same | met |
-| starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | met |
-| SLVT share | at most 28% | 0.59% (own check) | 4.67% | met |
-| gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 clocked flops | met |
-| static IR drop | 2.5% per rail | 1.47% (sign-off, worst rail) | 1.56% (sign-off, RAMs at 850 MHz power); 1.54% VSS, 1.25% VDD (own check, RAMs at 3.53 and 5.88 mW) | met |
-| DRC | no class beyond a stock block | none (sampled windows) | none | met |
-| LVS, routing | clean | clean, 0 router violations | clean, 0 | met |
-| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | recorded |
-| idle power | at most 15% of full load | 9.34% (1.47 of 15.76 mW standard-cell power) | 9.08% (1.71 of 18.82 mW) | met |
-| near-field power at 60 frames/s | at most 60% of full load | 59.81% (9.43 of 15.76 mW) | 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time | met |
-| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check), spares in no chain | 16 of 16 | met |
-| control outputs after reset | never unknown | 0 unknown (own check) | 0 | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | met |
-| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | met |
+| target | specification | 850 MHz grade | 1 GHz grade | north-west derivative | status |
+|---|---|---|---|---|---|
+| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +92.7 ps (SS), +280.3 ps (TT) | +24.1 ps (SS), +135.2 ps (TT) | not yet signed off | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +949 ps (SS) | shift setup +795 ps (SS) | not yet signed off | met |
+| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps (FF), +32.1 ps (SS) | not yet signed off | met |
+| core skew | 80 ps | 28.1 ps (sign-off), 31.9 ps over the registers (own, SS) | 34.6 ps, 40.6 ps | not yet signed off | met |
+| clock slew at registers | 60 ps (typical) | 28.3 ps | 26.5 ps | not yet signed off | met |
+| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | not yet signed off | met |
+| cells | about 50,000 placed, at most 100,000 | 49,931 synthesized, 57,692 placed, 2,040 of them spares | 49,685, 57,678, 2,040 spares | not yet signed off | met (15% over the plan, 11% without the spares) |
+| spare cells | 1 to 3% of the standard-cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2 (2.28% at global placement, 2.21% of the routed cell area) | the same | not yet signed off | met |
+| revision | ID bits 7:0 changeable in metal alone | 0x01 from 16 kept tie cells; 0x02 built in metal alone and signed off (run 12) | the same cells | not yet signed off | met |
+| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | same | not yet signed off | met |
+| starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | not yet signed off | met |
+| SLVT share | at most 28% | 0.59% (own check) | 4.67% | not yet signed off | met |
+| gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 clocked flops | not yet signed off | met |
+| static IR drop | 2.5% per rail | 1.47% (sign-off, worst rail) | 1.56% (sign-off, RAMs at 850 MHz power); 1.54% VSS, 1.25% VDD (own check, RAMs at 3.53 and 5.88 mW) | not yet signed off | met |
+| DRC | no class beyond a stock block | none (sampled windows) | none | not yet signed off | met |
+| LVS, routing | clean | clean, 0 router violations | clean, 0 | not yet signed off | met |
+| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | not yet signed off | recorded |
+| idle power | at most 15% of full load | 9.34% (1.47 of 15.76 mW standard-cell power) | 9.08% (1.71 of 18.82 mW) | not yet signed off | met |
+| near-field power at 60 frames/s | at most 60% of full load | 59.81% (9.43 of 15.76 mW) | 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time | not yet signed off | met |
+| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check), spares in no chain | 16 of 16 | not yet signed off | met |
+| control outputs after reset | never unknown | 0 unknown (own check) | 0 | not yet signed off | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | not yet signed off | met |
+| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | not yet signed off | met |
 
 
 ## Status
 
 Both grades are signed off at commit a9e0f78 (release 1.5), each with 120 spare groups and
-the metal-programmable revision: `make signoff RELEASE=1` from a clean clone gave SIGNOFF PASS
-with the release bars for each grade, every own check passed, and the hand-off of each grade
-was written and checked. The metal-only ECO path (`make metal-eco`) was qualified on the
-850 MHz grade's block with the revision change from 0x01 to 0x02: two tie cells used, four
-nets rerouted, no cell added, removed or moved, and its whole sign-off, with the base
-layers, placement, ports, pins, pin order and outline frozen against the base, gave
-SIGNOFF PASS with the release bars. That block is a test of the path and is not released.
-
-Three findings of release 1.4 are closed (run 12). The 850 MHz grade's SLVT share (4.17%) came
-from the layout's setup repair, which sizes every cell together whenever one endpoint lies
-under its aim and then swapped 14,081 thresholds; that grade's repair now keeps the thresholds
-(0.59% SLVT, setup +92.7 ps). The finish stage's extractor reads 10% more capacitance than the
-sign-off's, so the hand-off's SPEF is now extracted as the sign-off extracts it and its timing
-equals the sign-off's. The 1 GHz near-field run is paced at 60 frames/s in time (52.46% of full
-load). The 1 GHz grade first lost setup margin to the spares (+15.3 ps), and its repair now
-aims 15 ps above zero (+24.1 ps, 4.67% SLVT).
+the metal-programmable revision, and the hand-off of each grade was written and checked. The
+metal-only ECO path (`make metal-eco`) was qualified on the 850 MHz grade's block with the
+revision change from 0x01 to 0x02, whose block is a test of the path and is not released.
+The north-west derivative has its floorplan, bump map and sign-off configuration
+(`signoff/orpharion_sga_nw.toml`) and has not yet been signed off.
 
 Open and weak points:
 
@@ -80,8 +70,11 @@ Open and weak points:
   (`make check-ir-drop GRADE=1000`), whose method reads about 0.16 points lower than the
   sign-off's on the same block, for a cause not found.
 - The metal-only path's mapping of new gates and flops onto spare cells has run only on its
-  bad input (an AO33, rejected); no change that uses a spare gate or flop was built. At
-  1 GHz a fix near the worst path needs a spare within about 9 um, which few sites have.
+  bad input (an AO33, rejected); no change that uses a spare gate or flop was built.
+- On release 1.5's blocks (builds of commit 52664f1, `make spare-coverage`) 92.8% of the
+  850 MHz grade's unit cells and 93.4% of the 1 GHz grade's find two spare groups within
+  20 um, below the 94% on which the count of 120 was chosen. At 1 GHz a fix near the worst
+  path needs a spare within about 9 um, where 20.3% of the cells find two groups.
 - The 1 GHz grade keeps its threshold swaps, because its lanes need the faster cells, so its
   SLVT share (4.67%) comes from the same repair pass that the 850 MHz grade no longer runs.
 - The project's own skew and power checks and `make grade-paths` still read the finish
@@ -100,8 +93,9 @@ Open and weak points:
 
 ## Releases
 
-Each release is named by the commit of its figures and the commit that released it; the
-release notes are doc/releases.rst. No release rests on a git tag.
+Each release is named by the commit of its figures and the commit that released it. The
+release notes (doc/releases.rst) give each release's runs, verdicts, figures and open points,
+and how to rebuild it. No release rests on a git tag.
 
 | release | figures | released by | verdict |
 |---|---|---|---|
@@ -111,47 +105,6 @@ release notes are doc/releases.rst. No release rests on a git tag.
 | 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
 | 1.4 | 6fef317 | 9c3ef32 | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
 | 1.5 | a9e0f78 | 9163ac5 | both grades with spares: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.4's; metal-only qualification SIGNOFF PASS with the release bars |
-
-Release 1.5 adds 120 spare groups and the metal-programmable revision to both grades and
-qualifies the metal-only ECO path (run 12). It was run on two clean clones of commit a9e0f78,
-one for each grade: `make signoff RELEASE=1` gave SIGNOFF PASS with the release bars and 29
-checks for the 850 MHz grade (03:57 to 05:04) and, with `GRADE=1000`, for the 1 GHz grade
-(03:57 to 05:13, the goals among them), with signoff/pending empty; every own check passed, and
-the 1 GHz supply-drop check at its RAM power as well. On the 850 MHz clone, `make metal-eco`
-and `make metal-signoff` with the release bars gave SIGNOFF PASS with 30 checks for the
-revision change, the frozen check among them (04:03 to 04:47). `make handoff` with `make
-check-handoff` wrote and passed each grade's 23 hand-off files (5.5 GB each), and `make
-compare- handoff-lef` found each grade's abstract equal to release 1.4's, and the two grades'
-equal, in size, pins and pin shapes (304 pins, 374 shapes). Both clones' final DEFs, and the
-qualification's, equal those of the builds whose figures runs/signoff.csv records, byte for
-byte. CI (.ci/run with an empty HOME on a clean clone of commit 1c35b3a, which differs from the
-release commit in these notes only) passed in 8 minutes: 11 passed, 0 failed.
-
-Release 1.4 adds the 1 GHz grade and builds both grades from one RTL (run 11). It was run on
-two clean clones of commit 6fef317, one for each grade: `make signoff RELEASE=1` gave SIGNOFF
-PASS with the release bars and 29 checks for the 850 MHz grade (23:33 to 00:35) and, with
-`GRADE=1000`, for the 1 GHz grade (23:33 to 00:45, the goals `period_ns` and
-`bench_strip_pixels_per_us` among them), with signoff/pending empty; every own check passed,
-and the 1 GHz supply-drop check at its RAM power as well. `make handoff` with `make
-check-handoff` wrote and passed each grade's 23 hand-off files (5.4 GB each), and `make
-compare-handoff-lef` found the two grades' abstracts equal in size, pins and pin shapes (304
-pins, 374 shapes), the obstructions aside. Both clones' final DEFs equal those of the builds
-whose figures runs/signoff.csv records, byte for byte. CI (.ci/run on a clean clone of
-6fef317, empty HOME) passed in 10 minutes: 10 passed, 0 failed. The commits after 6fef317
-change only the documents and the reset proof's harness, which now reads the project's model
-of the AND cell instead of a copy of it.
-
-Release 1.3 is release 1.2's routed block with the functional ECO of run 10. It was run on a
-clean clone of commit 0482e87: `make signoff` (18:44 to 20:33) gave the figures of run 10,
-`signoff run signoff/orpharion_sga_eco.toml --release` on its routed block, with
-signoff/pending empty, gave SIGNOFF PASS with the release bars (19:36 to 20:22), and `make handoff` with
-`make check-handoff` wrote the 23 hand-off files (5.5 GB) and passed (20:36 to 20:47), each check also failing as it must on its bad input; the abstract LEF equals release 1.2's outside its obstructions (same size, pins and pin shapes; 54,359 OBS rectangles against 54,309, where the ECO rerouted nets), with 0 OBS shapes in the notch. The commits after 0482e87 change only the documents, the
-layout picture and the picture's make rule. CI (.ci/run on a clean clone of commit 0482e87, empty HOME) passed in
-15 minutes: 7 passed, 0 failed. Release 1.2 recovers area and power in the layout (run 09);
-release 1.1 added the pairwait run, the proofs of six surviving mutants and runs 07 and 08.
-
-Each release is rebuilt from the commit that released it, as the section Building earlier
-releases describes.
 
 
 ## Building and testing
@@ -236,46 +189,6 @@ The project needs the machine's `signoff` command (the sign-off of the project),
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, and the synthesis,
 layout, simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst).
-
-
-## Building earlier releases
-
-Each release is rebuilt from the commit that released it, in a clone of its own whose
-`build` is a link to an empty folder:
-
-    git clone REPOSITORY orpharion-sga
-    cd orpharion-sga
-    git checkout COMMIT
-    ln -s /path/to/empty/folder build
-    make signoff
-
-The release commits and the commits of their figures are those of doc/releases.rst, and the
-following table gives what `make signoff` builds and judges at each. Every release commit
-lists the same tool versions in tools/README.rst.
-
-| release | released by | figures | `make signoff` at the release commit |
-|---|---|---|---|
-| 1.0 | ecc995c | bbafbb9 | full flow from `rtl/`, judged with `signoff/orpharion_sga.toml` |
-| 1.1 | e1fbfe0 | 1c7695c | as release 1.0, whose RTL and flow inputs it keeps, with the tests and proofs added in 1.1 |
-| 1.2 | dc8ba64 | 30e9b84 | full flow from `rtl/` with the layout changes of run 09, judged with `signoff/orpharion_sga.toml` |
-| 1.3 | cfe2402 | 0482e87 | release 1.2's routed block as the start, then the ECO of eco/rtl.patch on it, judged with `signoff/orpharion_sga_eco.toml` (SIGNOFF_LEVEL is eco there by default) |
-| 1.4 | 9c3ef32 | 6fef317 | full flow from `rtl/` for each grade (`make signoff`, `make signoff GRADE=1000`), judged with `signoff/orpharion_sga.toml` and `signoff/orpharion_sga_1000.toml` |
-| 1.5 | 9163ac5 | a9e0f78 | as release 1.4, with the spare groups and the revision; `make metal-eco metal-signoff` on the 850 MHz build gives the qualification |
-
-Release 1.3's routed block was rebuilt this way with `make eco` on a clean clone of cfe2402
-at eight threads, without the sign-off. The files of the release run itself lay in a build
-folder of a machine that has since been replaced and were not kept, and no checksum of them
-was committed, so the rebuild is compared below with a second, independent rebuild and with
-the figures that the release recorded, not with the released DEF. The ECO path of commit 45da0b9 at four threads,
-started from that clone's release 1.2 block with `ECO_START` and `ECO_START_DEF`, derived the
-same layout patch (12 cells, 11 reconnections, 14 removals) and wrote a final DEF identical
-byte for byte to the clone's. Its routed databases, netlist, SPEF and SDC were identical as
-well, and its GDS differed only in the time stamps of its records. `make eco-paths` on it
-gave the figures of run 10: worst enable setup +278.4 ps at SS and worst hold of a changed
-endpoint +31.6 ps at FF. The whole sign-off of that block (`SIGNOFF_LEVEL=eco` with the same
-variables, eight jobs) gave SIGNOFF PASS with 30 checks, the frozen and record checks among
-them, with setup slack +32.0 ps at SS, hold slack +11.6 ps at FF and 12 cells added, 8
-removed and none moved against the start. The own checks were not run on it.
 
 
 ## Contents
