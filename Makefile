@@ -214,6 +214,17 @@ floorplan-distances: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	$(PYTHON) scripts/floorplan_distances.py $< --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef | tee $(REPORT_DIR)/distances_$(REPORT_STAGE).txt
 
+# Worst setup path at SS of each data-flow route, with the span between its
+# ends, for the same documents
+ROUTE_PATHS_SPEF ?= $(FINAL_SPEF)
+
+.PHONY: route-paths
+route-paths: $(FINAL_DEF) | $(REPORT_DIR)
+	DEF=$(FINAL_DEF) SPEF=$(ROUTE_PATHS_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,SS)" \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/route_paths.tcl > $(REPORT_DIR)/route_paths.txt 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/route_paths.txt; exit 1; }
+	grep -E '^ROUTE' $(REPORT_DIR)/route_paths.txt
+
 # ==============================================================================
 # Spare cells
 # ==============================================================================
@@ -362,6 +373,16 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) | $(REPORT_DIR)
 	  || { tail -20 $(REPORT_DIR)/layout_picture.log; exit 1; }
 
 
+# Both outlines side by side for the run record, from the committed pictures
+OUTLINE_PICTURE = runs/13_outlines.png
+PICTURE_FONT    = /usr/share/fonts/truetype/dejavu/DejaVuSansMono.ttf
+
+.PHONY: outline-picture
+outline-picture: doc/layout.png doc/layout_nw.png
+	montage -font $(PICTURE_FONT) -label 'north-east, release 1.5' doc/layout.png \
+	  -label 'north-west derivative' doc/layout_nw.png -tile 2x1 -geometry +8+8 -background black \
+	  -fill white -pointsize 16 $(OUTLINE_PICTURE)
+
 .PHONY: signoff ci clean
 
 # The whole sign-off of the level, from the RTL to the GDS: the command's
@@ -390,7 +411,7 @@ signoff: $(SIGNOFF_INPUTS)
 
 # Each check runs whatever the others gave; the last line counts them
 CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad check-guard-bad \
-  reset-bypass-proof reset-bypass-proof-bad
+  ci-outline-nw reset-bypass-proof reset-bypass-proof-bad
 
 .PHONY: ci-signoff ci-grade-config signoff-validate
 ci-signoff: $(SIGNOFF_DESIGN)
@@ -402,6 +423,12 @@ ci-signoff: $(SIGNOFF_DESIGN)
 signoff-validate:
 	@[ -s $(DESIGN_JSON) ] || { echo "no design description $(DESIGN_JSON)"; exit 1; }
 	signoff validate $(SIGNOFF_CONFIG)
+
+# The north-west outline through global placement, its floorplan check and
+# that check's failure on the damaged copy
+.PHONY: ci-outline-nw
+ci-outline-nw:
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad OUTLINE=nw
 
 ci-grade-config:
 	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
