@@ -43,13 +43,27 @@ patch, the detour of 2.0 ps/um, the counting of spares in the SLVT and
 gated-flop shares, and the tie moves of both revision changes. The fixes of
 its findings T1 to T11 are changes to the Block Specification.
 
+A fourth review worked five cases through the Block Specification's section
+North-west derivative, given only the requirements and that section: the
+pins below the notch, the longest score and weight paths from the west pins
+to the farthest lane, the corner turn of the previous-line traffic at the
+east end, the supply drop of the moved macros and the spares' reach. No flow
+or simulation was run by the review. It ran alongside the derivative's first
+build, before its release build, and quoted that build's figures from the
+section. The review recomputed, and found sound, the outline and band, the
+109 west pins at 0.576 um on M4 with 13.5 um to the band, the free notch
+edges, the macro table and channels, the 32 mW of macros, the input budgets
+ending at the pin flops and the spare count of 120. Its findings D1 to D13
+are answered in the section and in Run 13.
+
 
 --------
 Findings
 --------
 
 The findings are listed in the following table, R1 to R12 from the first
-review, S1 to S6 from the second and T1 to T11 from the third. The runs
+review, S1 to S6 from the second, T1 to T11 from the third and D1 to D13
+from the fourth. The runs
 named in the last column are testbench runs unless a sign-off check is
 named.
 
@@ -431,3 +445,131 @@ named.
        largest share still needs two groups and an enable fix one NAND2.
      - not run, a count recomputed from the section's figures and Run 10's
        patch list
+   * - D1
+     - The weights class gains 626 ps in the derivative (216.6 to
+       842.5 ps), while the only shorter path, the broadcast, is 59.5 um
+       shorter and worth at most 119 ps. Either the broadcast endpoints left
+       the class or they are unconstrained.
+     - high
+     - The classes sort each endpoint by its own worst path. In the
+       derivative the worst path into the lanes' ``max_sum`` registers starts
+       in the controller, so those endpoints left the weights class. The
+       section now gives the worst path of each route from its start
+       registers to its end registers (``make route-paths``): the broadcast
+       reads +216.6 ps in the north-east outline and +250.3 ps in the
+       derivative. No endpoint is unconstrained.
+     - Run 13: route-paths on both outlines, and the sign-off's constrained
+       check (19 of 19)
+   * - D2
+     - The corner turn is not counted. UP2's channel opens only into the
+       14.256 um band above the UR group, which holds about 360 usable
+       horizontal tracks against some 266 nets of UP2, 530 with UP1 and
+       about 1,050 with the UR channel under it.
+     - high
+     - The section gives the route over the UR RAMs on M5 to M7 and the
+       global router's result. The derivative's global route ended with 3
+       overflowing M6 edges (1 in the north-east outline), none in the
+       band, and the detailed route with no violation.
+     - Run 13: global route (overflow by layer, tightest area at UR0's
+       south-west corner at 91%), detailed route (0 violations), sign-off
+       routing and DRC checks
+   * - D3
+     - The supply drop of the moved macros is not given. 15 of the 32 mW
+       stand in the easternmost 63 um, the weight RAM is boxed in by the
+       notch, and the feed points depend on the bump map's phase.
+     - medium
+     - The section gives the drop per rail and where it peaks. The map is
+       the block's own assumption, with the same pitch and offset as the
+       north-east outline's; a parent map at another phase has not been
+       analysed and is listed as open.
+     - Run 13: sign-off IR check, VDD 1.01% at UP1, VSS 1.08% at the north
+       row's clock buffer beside the weight RAM
+   * - D4
+     - The clock insertion delay rises from 375 to 405 ps, which leaves the
+       outputs 30 ps less, and the same pin map holds for positions only:
+       the timing views differ.
+     - medium
+     - The section states that the parent must use the derivative's own
+       Liberty models and stand-alone SDC, which carry its latency. The
+       port paths keep their budgets in both modes and corners.
+     - Run 13: sign-off slack check (36 of 36), hand-off SDC check against
+       the derivative's views
+   * - D5
+     - First-build figures are quoted as facts without their stage,
+       parasitics or timing models, before the derivative is signed off.
+     - medium
+     - The section names the run and extraction of every figure, and the
+       signed-off figures stand in Run 13 and the README.
+     - Run 13
+   * - D6
+     - Lanes lose 36 ps and the recurrence 88 ps without a reason, and the
+       distance table has no recurrence path.
+     - medium
+     - Both are paths inside one engine, whose length does not depend on
+       the outline. The worst lane path has seven full adders in both
+       outlines and is slower by its cells' placement and load and by the
+       longer tree's OCV (launch to capture 66.5 against 60.1 ps). The
+       recurrence is positive with 93 ps; the repair aims at zero slack and
+       leaves such paths as placed.
+     - Run 13: grade-paths worst paths of both outlines
+   * - D7
+     - The spares' reach and coverage are not stated for the derivative,
+       and 44.5 ps of lane slack allows a spare about 11 um away.
+     - medium
+     - The section gives the coverage of the derivative's placed groups at
+       9 and 20 um and states that a fix of the derivative is made and
+       signed off on its own block with ``OUTLINE=nw``. The metal-only path
+       has not been qualified on the derivative.
+     - Run 13: ``make spare-coverage OUTLINE=nw`` (91.1% at 20 um, 21.2% at
+       9 um); metal-only qualification of the derivative not run
+   * - D8
+     - Both outlines read 0x53474101, so register reads cannot tell them
+       apart, and a metal change of one outline leaves two layouts with one
+       revision.
+     - medium
+     - Kept, because both outlines have the same RTL and function. The
+       outline is known from the chip that holds the block, and scan
+       patterns are generated from each outline's own netlist. A metal
+       change of the revision bits changes the RTL revision (T10) and so
+       applies to both outlines.
+     - not run, a rule of the specification
+   * - D9
+     - The requirements describe one outline. The port budgets and limits
+       of the derivative are carried over unconfirmed, and CI does not
+       cover it.
+     - medium
+     - The derivative is signed off against the unchanged limits, whose
+       port budgets are the block's own. CI now builds the derivative
+       through global placement and runs its floorplan check and the
+       check's failure on a damaged copy.
+     - Run 13: CI target ci-outline-nw; the sign-off's lock check
+   * - D10
+     - The 509 ps of an unbuffered 254.6 um M2 wire is no legal state; its
+       slew would break the limit, and placement's repair buffers it.
+     - low
+     - The remark is replaced by the measured slack of each route.
+     - Run 13: route-paths, sign-off electrical check (13 of 13)
+   * - D11
+     - 1,857 sites is wrong, since 101.358 / 0.054 = 1,877.
+     - low
+     - Both counts hold: 1,877 sites from the die's edge and 1,857 from the
+       core's, which is inset by 20 sites. The section gives both.
+     - not run, recomputed
+   * - D12
+     - The pin span counts 108 pitches plus two gaps for 109 pins, and the
+       top pin lies at 78.82 um, not 78.83 um.
+     - low
+     - Between groups the step is a pitch plus a gap, so the span is
+       108 x 0.576 + 2 x 2.304 = 66.816 um, and the last pin snaps to the M4
+       track at 78.828 um. The section states the steps and that ``clk``
+       is the first pin.
+     - Run 13: the pin script's report (78.828 um, 13.512 um below the
+       band)
+   * - D13
+     - Rows in the band below the notch start at the notch's edge, so cells
+       can stand in the 2.70 um square at the notch's inner corner.
+     - low
+     - The square keeps its rows in both outlines. The band keeps cells
+       off the routing cells that a notch edge cuts, and the square touches
+       the notch at a corner only.
+     - Run 13: floorplan check of the derivative (15 of 15)

@@ -866,6 +866,53 @@ time of ``metal-eco``               2 minutes at four threads
 ==================================  =======================================================
 
 
+---------------------
+North-west derivative
+---------------------
+
+The 850 MHz grade is also delivered in an L whose notch lies at the
+north-west corner, for a parent that keeps the line buffers west of the
+block (Orpharion-SGA Block Specification, section North-west derivative).
+It has the same RTL, function, ID (0x53474101), ports, constraints and
+limits. Make's ``OUTLINE=nw`` selects it, and it has its own build folder,
+hand-off folder and sign-off configuration, as given in the following table.
+
+=============  ==================  =========================  =====================================
+``OUTLINE``    notch               hand-off folder            sign-off configuration
+=============  ==================  =========================  =====================================
+ne (default)   north-east corner   ``build/handoff``          ``signoff/orpharion_sga.toml``
+nw             north-west corner   ``build/nw/handoff``       ``signoff/orpharion_sga_nw.toml``
+=============  ==================  =========================  =====================================
+
+``make handoff OUTLINE=nw`` writes the views of section 2 for the
+derivative, and ``make check-handoff OUTLINE=nw`` runs their checks, with a
+bad abstract mirrored onto the north-west notch (``tests/handoff/mirror_lef.py``).
+
+The notch runs from (0, 95.040) to (101.358, 190.080) um. The abstract has
+no obstruction of any layer in it, and its OVERLAP polygon is
+
+.. code-block:: text
+
+   LAYER OVERLAP ;
+    POLYGON  0.000 0.000 304.074 0.000 304.074 190.080 101.358 190.080
+             101.358 95.040 0.000 95.040 ;
+
+The 302 signal pins stand at the same places, on the same layers and with
+the same shapes as in the north-east outline (section 3), all below the
+notch on the west edge and along the south edge. ``make compare-handoff-lef``
+with the two abstracts finds the same macro, size, pins and pin shapes, so
+a parent routes to the same pin map. The obstructions differ with the
+routing and the notch.
+
+The M9 straps west of x = 101.358 um end below the notch at y = 94.04 um,
+and the others run the full height. The sign-off's IR analysis fed the
+derivative at the same 50 um bump map over its L, which gives 120 points on
+VDD and 114 on VSS (``signoff/orpharion_sga.bumps_nw.toml``). The timing
+views differ from the north-east outline's, because the clock tree and the
+routing differ: the parent must use the derivative's own Liberty models,
+stand-alone SDC and SPEF. The derivative's figures are given in Run 13.
+
+
 ----------
 Open items
 ----------

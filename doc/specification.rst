@@ -1470,9 +1470,9 @@ Outline
 
 The derivative is the mirror image of the outline of section Floorplan
 about the vertical centre line, with the same bounding box, notch size,
-area and starting utilization. W/3 = 101.358 um lies on a site edge, 1,857
-sites from the core's west edge, so the notch is exactly a third of the
-width. The dimensions are given in the following table.
+area and starting utilization. W/3 = 101.358 um lies on a site edge,
+1,877 sites from the die's west edge and 1,857 from the core's, so the notch
+is exactly a third of the width. The dimensions are given in the following table.
 
 =================================  ==================================
 feature                            size
@@ -1488,20 +1488,25 @@ die area                           57,798.4 um2
 The band of 2.70 um that holds no cells lies 10 rows below the notch and
 50 sites east of it. Rows in the band below the notch start at the notch's
 east edge, and rows beside the notch at the band's east edge (104.058 um).
+The 2.70 um square at the notch's inner corner keeps its rows, as its twin
+does in the north-east outline, because it touches the notch at a corner
+only.
 
 Pins
 ~~~~
 
 The pins are placed as in section Pins, at the same positions. The west
 edge below the notch is 95.04 um long, of which the band takes the top
-2.70 um, so 92.34 um are free for the input links. The 109 west pins at a
-pitch of 0.576 um (12 M4 tracks) with two gaps of 2.304 um take
+2.70 um, so 92.34 um are free for the input links. The 109 west pins,
+``clk`` first at y = 12 um, stand 0.576 um apart (12 M4 tracks), and a gap
+of 2.304 um is added between the three groups, so the last pin lies
 
 .. math::
 
-   108 \times 0.576 + 2 \times 2.304 = 66.82 \ \mu m
+   108 \times 0.576 + 2 \times 2.304 = 66.816 \ \mu m
 
-from y = 12 um, up to 78.83 um, which is 13.5 um below the band. The pitch
+above the first, on the M4 track at 78.828 um, which is 13.5 um below the
+band. The pitch
 and layer of the north-east outline therefore hold, and the parent finds
 the same pin map in both abstracts. The south edge keeps its 193 pins on
 M5 at 0.48 um. No pin lies on the notch's two edges (x = 101.358 um above
