@@ -63,3 +63,19 @@ orpharion_sga-metal,setup_slack_ns,0.092678
 orpharion_sga-metal,synth_cells,49900
 orpharion_sga-metal,timed_endpoints,65726
 orpharion_sga-metal,wire_length_um,421964
+orpharion_sga-nw,bench_power_from_ns,3687.35
+orpharion_sga-nw,bench_power_to_ns,18589.6
+orpharion_sga-nw,bench_strip_pixels_per_us,77.3
+orpharion_sga-nw,cell_area_um2,10419.3
+orpharion_sga-nw,core_area_um2,56735.7
+orpharion_sga-nw,die_area_um2,57798.4
+orpharion_sga-nw,excepted_endpoints,186
+orpharion_sga-nw,exceptions,15
+orpharion_sga-nw,hold_slack_ns,0.01216
+orpharion_sga-nw,max_delays_ns,1.176
+orpharion_sga-nw,period_ns,1.176
+orpharion_sga-nw,power_mw,72.2253
+orpharion_sga-nw,setup_slack_ns,0.058463
+orpharion_sga-nw,synth_cells,49931
+orpharion_sga-nw,timed_endpoints,65726
+orpharion_sga-nw,wire_length_um,444790
