@@ -333,7 +333,8 @@ include eco/patch.mk
 include eco/metal.mk
 
 # The block that the sign-off, the own checks and the hand-off judge: the
-# full flow from rtl/, or with SIGNOFF_LEVEL=eco the ECO's block on its start
+# full flow from rtl/, or with SIGNOFF_LEVEL=eco the ECO's block on its start.
+# Each level keeps its own extraction of the final DEF (signoff/checks.mk).
 SIGNOFF_LEVEL ?= base
 ifeq ($(SIGNOFF_LEVEL),eco)
 SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
@@ -341,6 +342,7 @@ SIGNOFF_VARS   = -D design=$(ECO_JSON) -D synth=$(ECO_NETLIST) -D start=$(ECO_ST
 SIGNOFF_DESIGN = $(ECO_JSON)
 FINAL_RESULT   = $(ECO_RESULTS)/6_final
 FINAL_DEF      = $(ECO_DEF)
+FINAL_SPEF     = $(CHECKS_DIR)/extract/eco/orpharion_sga.spef
 SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(ECO_START_DEF)
 else
 SIGNOFF_CONFIG = $(if $(filter 850-ne,$(GRADE)-$(OUTLINE)),signoff/orpharion_sga.toml,\
@@ -349,6 +351,7 @@ SIGNOFF_VARS   =
 SIGNOFF_DESIGN = $(DESIGN_JSON)
 FINAL_RESULT   = $(RESULTS)/6_final
 FINAL_DEF      = $(DEF_DIR)/6_final.def
+FINAL_SPEF     = $(CHECKS_DIR)/extract/orpharion_sga.spef
 SIGNOFF_INPUTS = $(GDS) $(NETLIST)
 endif
 

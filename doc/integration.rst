@@ -72,7 +72,8 @@ shortened to ``sga``.
    * - ``sga.spef``
      - parasitics of the routed DEF, one set for every corner
      - ``flow/handoff_spef.tcl``, OpenROAD's extractor with the
-       platform's rules and via resistance, as the sign-off extracts
+       platform's rules and via resistance, as the sign-off extracts; the
+       same file that the project's own checks read
    * - ``sga_ss.lib``, ``sga_tt.lib``, ``sga_ff.lib``
      - Liberty timing model at each corner
      - ``flow/handoff_timing.tcl`` (``write_timing_model``), one session a
@@ -654,7 +655,10 @@ M2 to M5 and on short nets), while resistance agrees within 2%. With it,
 setup on ``core_clk`` at SS read +6.3 ps against the sign-off's +18.5 ps
 in release 1.4's 1 GHz block (+33.6 ps against +44.6 ps in its 850 MHz
 grade, run 12). Timing of the parent
-must use the hand-off's SPEF.
+must use the hand-off's SPEF. After release 1.5 the project's own skew,
+power and supply-drop checks, the power split and ``make grade-paths`` read
+the hand-off's SPEF as well. The power table above was read with the
+finish stage's SPEF.
 
 .. list-table::
    :header-rows: 1

@@ -4,15 +4,16 @@
 
 # The grade is timed with the core period in the environment:
 #   CORE_PERIOD_PS=1000 make grade-paths
-# The block and its parasitics default to this build's final ones. They are
-# read as they stand and never rebuilt, so that a released block can be
-# judged from its own files.
+# The block defaults to this build's final DEF and its parasitics to the
+# checks' extraction of that DEF, which is written first when it is missing
+# or older than the DEF. A DEF and SPEF given here are read as they stand and
+# never rebuilt, so that a released block can be judged from its own files.
 GRADE_PATHS_DEF  ?= $(FINAL_DEF)
 GRADE_PATHS_SPEF ?= $(FINAL_SPEF)
 GRADE_PATHS_OUT  ?= $(BUILD)/grade_paths_$(or $(CORE_PERIOD_PS),1176).txt
 
 .PHONY: grade-paths
-grade-paths:
+grade-paths: $(filter $(FINAL_SPEF),$(GRADE_PATHS_SPEF))
 	@for file in $(GRADE_PATHS_DEF) $(GRADE_PATHS_SPEF); do \
 	  [ -f $$file ] || { echo "grade-paths: $$file is missing"; exit 1; }; \
 	done

@@ -74,14 +74,11 @@ $(HANDOFF).v $(HANDOFF)_pg.v $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/notch.
 $(HANDOFF).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/notch.txt scripts/handoff_lef.py | $(HANDOFF_DIR)
 	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_WORK)/abstract.lef --notch $(HANDOFF_WORK)/notch.txt --out $@
 
-# The SPEF is extracted again from the routed DEF by OpenROAD's extractor,
-# as the sign-off extracts it. The finish stage's SPEF reads about 10% more
-# capacitance from the same rules, which cost 12 ps of setup at SS.
-$(HANDOFF).spef: $(FINAL_DEF) $(CHECK_LEFS) flow/handoff_spef.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	LEFS="$(CHECK_LEFS)" DEF=$(FINAL_DEF) RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
-	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
-	grep -E 'RCX-0443' $(HANDOFF_WORK)/spef.log
+# The own checks' extraction of the routed DEF, made as the sign-off extracts
+# it (signoff/checks.mk). It is copied, not extracted again, because the
+# extractor writes the time of day into the SPEF's *DATE line.
+$(HANDOFF).spef: $(FINAL_SPEF) | $(HANDOFF_DIR)
+	cp $< $@
 
 # ==============================================================================
 # Stand-alone constraints

@@ -77,8 +77,6 @@ Open and weak points:
   path needs a spare within about 9 um, where 20.3% of the cells find two groups.
 - The 1 GHz grade keeps its threshold swaps, because its lanes need the faster cells, so its
   SLVT share (4.67%) comes from the same repair pass that the 850 MHz grade no longer runs.
-- The project's own skew and power checks and `make grade-paths` still read the finish
-  stage's SPEF, which reads setup about 12 ps lower than the sign-off's.
 - Mutant 21 is undecided and 91 and 107 have no answer; mutant 107 of the current draw (the
   weight rows' gate term) has no proof (Test Plan).
 - The write-order assertion does not see a write that lands after its line has ended, nor a
