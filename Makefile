@@ -214,17 +214,6 @@ floorplan-distances: $(DEF_DIR)/$(REPORT_STAGE).def | $(REPORT_DIR)
 	$(PYTHON) scripts/floorplan_distances.py $< --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef | tee $(REPORT_DIR)/distances_$(REPORT_STAGE).txt
 
-# Worst setup path at SS of each data-flow route, with the span between its
-# ends, for the same documents
-ROUTE_PATHS_SPEF ?= $(FINAL_SPEF)
-
-.PHONY: route-paths
-route-paths: $(FINAL_DEF) | $(REPORT_DIR)
-	DEF=$(FINAL_DEF) SPEF=$(ROUTE_PATHS_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,SS)" \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/route_paths.tcl > $(REPORT_DIR)/route_paths.txt 2>&1 \
-	  || { tail -20 $(REPORT_DIR)/route_paths.txt; exit 1; }
-	grep -E '^ROUTE' $(REPORT_DIR)/route_paths.txt
-
 # ==============================================================================
 # Spare cells
 # ==============================================================================
