@@ -251,10 +251,14 @@ check-handoff-lef-bad: $(HANDOFF).def $(HANDOFF_BAD_LEF) scripts/handoff_check_l
 COMPARE_LEF_FIRST  ?= build/handoff/orpharion_sga.lef
 COMPARE_LEF_SECOND ?= build/g1000/handoff/orpharion_sga.lef
 
+# Two outlines share the signal pins but not the straps, so their supply
+# pins are compared by name: COMPARE_LEF_ARGS=--supplies-by-name
+COMPARE_LEF_ARGS ?=
+
 .PHONY: compare-handoff-lef compare-handoff-lef-bad
 
 compare-handoff-lef: scripts/compare_lef.py
-	$(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_FIRST) $(COMPARE_LEF_SECOND)
+	$(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_ARGS) $(COMPARE_LEF_FIRST) $(COMPARE_LEF_SECOND)
 
 # The comparison must fail on a copy of the first abstract with one shape
 # of irq moved along the south edge by a track of M5
@@ -265,6 +269,6 @@ compare-handoff-lef-bad: scripts/compare_lef.py
 	awk '/^ *PIN irq$$/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} \
 	  /^ *END irq$$/ {pin = 0} {print}' $(COMPARE_LEF_FIRST) > $(COMPARE_LEF_BAD).lef
 	! cmp -s $(COMPARE_LEF_FIRST) $(COMPARE_LEF_BAD).lef
-	! $(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_FIRST) $(COMPARE_LEF_BAD).lef > $(COMPARE_LEF_BAD).log 2>&1
+	! $(PYTHON) scripts/compare_lef.py $(COMPARE_LEF_ARGS) $(COMPARE_LEF_FIRST) $(COMPARE_LEF_BAD).lef > $(COMPARE_LEF_BAD).log 2>&1
 	grep -E '^(DIFF|LEF COMPARE) ' $(COMPARE_LEF_BAD).log
 	grep -qx 'LEF COMPARE FAIL 1 pin with other shapes (irq)' $(COMPARE_LEF_BAD).log

@@ -4,9 +4,11 @@
 # ------------------------------------------------------------------------------
 """Compares two abstract LEF files of the same block. The macro's name, class
 and SIZE, its pins with their direction and use, and every pin shape (layer
-and geometry) must be equal. Obstructions are counted, not compared.
+and geometry) must be equal. Obstructions are counted, not compared. With
+--supplies-by-name the supply pins' shapes are counted, not compared, for
+two outlines whose straps differ.
 
-usage: compare_lef.py FIRST.lef SECOND.lef
+usage: compare_lef.py [--supplies-by-name] FIRST.lef SECOND.lef
 """
 
 import sys
@@ -173,7 +175,7 @@ def text(shape):
     return f"{layer} {kind} {numbers}" + (f" {shape[3]}" if len(shape) > 3 else "")
 
 
-def compare(first_path, second_path):
+def compare(first_path, second_path, supplies_by_name=False):
     first_name, first = read_lef(first_path)
     second_name, second = read_lef(second_path)
     reasons = []
@@ -202,6 +204,9 @@ def compare(first_path, second_path):
         if (one["direction"], one["use"]) != (other["direction"], other["use"]):
             kinds.append(pin)
             print(f"DIFF pin {pin}: {one['direction']} {one['use']} against {other['direction']} {other['use']}")
+        if supplies_by_name and one["use"] in ("POWER", "GROUND"):
+            print(f"pin {pin}: {len(one['shapes'])} and {len(other['shapes'])} shapes (not compared)")
+            continue
         compared += len(one["shapes"])
         only_first = Counter(one["shapes"]) - Counter(other["shapes"])
         only_second = Counter(other["shapes"]) - Counter(one["shapes"])
@@ -223,13 +228,16 @@ def compare(first_path, second_path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: compare_lef.py FIRST.lef SECOND.lef", file=sys.stderr)
+    arguments = sys.argv[1:]
+    supplies_by_name = "--supplies-by-name" in arguments
+    arguments = [argument for argument in arguments if argument != "--supplies-by-name"]
+    if len(arguments) != 2:
+        print("usage: compare_lef.py [--supplies-by-name] FIRST.lef SECOND.lef", file=sys.stderr)
         sys.exit(2)
-    print(f"first       {sys.argv[1]}")
-    print(f"second      {sys.argv[2]}")
+    print(f"first       {arguments[0]}")
+    print(f"second      {arguments[1]}")
     try:
-        reasons = compare(sys.argv[1], sys.argv[2])
+        reasons = compare(arguments[0], arguments[1], supplies_by_name)
     except Failure as error:
         reasons = [str(error)]
     except (IndexError, ValueError) as error:
