@@ -5,17 +5,7 @@
 # DEF, SPEF, SDC, LEFS, LIBS and CORNER come from the environment. The SDC
 # takes the core period from CORE_PERIOD_PS.
 
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_routed.tcl]
 
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled      1

@@ -4,17 +4,7 @@
 
 # DEF, SPEF, SDC, LEFS and LIBS come from the environment.
 
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_routed.tcl]
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
