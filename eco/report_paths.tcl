@@ -5,17 +5,7 @@
 # DEF, SPEF, SDC, LEFS, LIBS, PATCH and CORNER come from the environment.
 # Each corner is timed in a session of its own.
 
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. scripts read_routed.tcl]
 
 # ==============================================================================
 # Endpoints

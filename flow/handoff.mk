@@ -91,7 +91,7 @@ $(HANDOFF).spef: $(FINAL_SPEF) | $(HANDOFF_DIR)
 HANDOFF_EVALS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_WORK)/sdc_$(mode)_$(corner).sdc $(HANDOFF_WORK)/sdc_$(mode)_$(corner).txt))
 
-$(HANDOFF_EVALS) &: $(FINAL_DEF) $(HANDOFF).spef $(FUNC_SDC) $(SHIFT_SDC) $(CHECK_LEFS) flow/handoff_sdc.tcl \
+$(HANDOFF_EVALS) &: $(FINAL_DEF) $(HANDOFF).spef $(FUNC_SDC) $(SHIFT_SDC) $(CHECK_LEFS) flow/handoff_sdc.tcl scripts/read_routed.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(call check_libs,$(call upper,$(corner)))) | $(HANDOFF_WORK)
 	$(call require,$(MACROS),macros)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \

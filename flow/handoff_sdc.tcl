@@ -27,19 +27,8 @@ if {[info exists ::env(LAYOUT_SHIFT_PATHS)]} {
   exit 1
 }
 
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-
 # The tree is built, so the constraints take their port budgets from it
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. scripts read_routed.tcl]
 
 write_sdc -no_timestamp -digits 6 $::env(WRITTEN)
 
