@@ -456,7 +456,7 @@ named.
        in the controller, so those endpoints left the weights class. The
        section now gives the worst path of each route from its start
        registers to its end registers (``make route-paths``): the broadcast
-       reads +216.6 ps in the north-east outline and +250.3 ps in the
+       reads +220.0 ps in the north-east outline and +260.2 ps in the
        derivative. No endpoint is unconstrained.
      - Run 13: route-paths on both outlines, and the sign-off's constrained
        check (19 of 19)
@@ -508,9 +508,9 @@ named.
      - Both are paths inside one engine, whose length does not depend on
        the outline. The worst lane path has seven full adders in both
        outlines and is slower by its cells' placement and load and by the
-       longer tree's OCV (launch to capture 66.5 against 60.1 ps). The
-       recurrence is positive with 93 ps; the repair aims at zero slack and
-       leaves such paths as placed.
+       longer tree's OCV (6 ps more between launch and capture). The
+       recurrence keeps +99.8 ps; the repair aims at zero slack and leaves
+       such paths as placed.
      - Run 13: grade-paths worst paths of both outlines
    * - D7
      - The spares' reach and coverage are not stated for the derivative,

@@ -1457,7 +1457,7 @@ North-west derivative
 The 850 MHz grade is also built in a second outline, whose notch lies at the
 north-west corner, for a parent that keeps the rectification block's line
 buffers west of the block. The RTL, constraints, testbench, flow and sign-off
-limits are those of the 850 MHz grade. The build variable ``OUTLINE``
+limits are those of the 850 MHz grade, port budgets included. The build variable ``OUTLINE``
 selects the outline: ``ne`` (the default) for the released outline of both
 grades and ``nw`` for the derivative, which builds into ``build/nw`` and is
 signed off by ``signoff/orpharion_sga_nw.toml``. The floorplan script takes
@@ -1544,7 +1544,13 @@ The north row needs 185.57 um of the arm's 198.94 um, which leaves
 stands 14.256 um below the north row, and rows fill that band. The
 previous-line traffic of UP1 and UP2 leaves their channels southwards into
 this band above the UR group and turns west at the east end towards the
-up engine's lanes, through the band or over the UR RAMs on M5 to M7.
+up engine's lanes, through the band or over the UR RAMs on M5 to M7. Each
+state RAM has 128 data bits in each direction and its address and enables,
+some 270 nets at its pin edge. In the derivative's build the global route
+ended with 3 overflowing M6 edges (1 in the north-east outline), none of them
+in the band, and its tightest area (91% of what the detailed router can
+fill) at UR0's south-west corner. The detailed route ended with no
+violation.
 
 Distances and delays
 ~~~~~~~~~~~~~~~~~~~~
@@ -1553,9 +1559,9 @@ Every score and weight input goes to a flop next to its pin (section Port
 budgets), so the input budgets of 0.530 ns and 0.640 ns end at that flop in
 both outlines. The longer paths of the derivative are register paths of one
 core period, 1.176 - 0.035 = 1.141 ns after the uncertainty. The Manhattan
-distances of the long data paths in the placed blocks are given in the
-following table, from the RAMs' pin edges and the lane registers' centres
-(``make floorplan-distances``).
+distances of the long data paths in the routed blocks of run 13 are given
+in the following table, from the RAMs' pin edges and the lane registers'
+centres (``make floorplan-distances``).
 
 ==========================================  ==========  ==========
 path                                        north-east  north-west
@@ -1565,34 +1571,48 @@ weight pins to the weight RAM (um)          111.9       214.8
 weight RAM to the weight registers (um)     81.7        58.4
 weight registers to the farthest lane (um)  186.6       127.1
 UL RAMs to the farthest upper-left lane     123.7       153.8
-UP RAMs to the farthest up lane             128.2       169.8
+(um)
+UP RAMs to the farthest up lane (um)        128.2       169.8
 UR RAMs to the farthest upper-right lane    110.8       128.7
+(um)
 ==========================================  ==========  ==========
 
-At the 2.0 ps/um of an unbuffered M2 wire (section Spare cells and
-revision) the longest, 254.6 um, would take 509 ps of the 1.141 ns, and
-the router buffers such nets. The weight registers reach every lane of a
+Placement's repair buffers the long nets, so their delay is read from the
+timing of the routed blocks. The weight registers reach every lane of a
 direction through its engine's broadcast register, and the farthest lane is
 counted through it. In the derivative the weight RAM stands in the middle of
 the lanes' span, so the broadcast is 60 um shorter and the weight write path
 103 um longer. The RAM read data is registered next to the pins (section
 Memories), so the RAM to lane distances fall on paths from that register,
-which have the whole period. The worst setup slack at SS of each kind of
-path in the first build of each outline is given in the following table, by
-the classes of ``make grade-paths``.
+which have the whole period. The worst setup path at SS of each route,
+from its start registers to its end registers, is given in the following
+table with the Manhattan span between its ends (``make route-paths``, the
+sign-off's extraction, release builds of run 13).
 
-==========  ===============  ===============
-class       north-east (ps)  north-west (ps)
-==========  ===============  ===============
-lanes       80.9             44.5
-recurrence  181.7            93.4
-ram         656.9            626.3
-weights     216.6            842.5
-ports       126.5            150.9
-==========  ===============  ===============
+================================  ==============  ==============  ==============  ==============
+route                             north-east      north-east      north-west      north-west
+                                  slack (ps)      span (um)       slack (ps)      span (um)
+================================  ==============  ==============  ==============  ==============
+scores, sequencer to lanes        885.3           33.8            895.7           85.1
+weights, writer to weight RAM     694.1           88.9            731.3           86.5
+weights, weight RAM to writer     923.9           78.5            865.9           62.7
+weights, writer to broadcast      801.7           122.8           848.7           67.0
+weights, broadcast to lanes       220.0           119.6           260.2           50.8
+state RAMs to controller          779.0           54.4            762.1           61.1
+controller to engines             237.2           23.3            224.8           14.4
+controller to state RAMs          661.0           49.1            642.3           120.3
+================================  ==============  ==============  ==============  ==============
 
-The lanes (the CSA trees inside each lane) stay the worst class in both
-outlines.
+Every route keeps at least 224 ps. The block's worst paths lie inside the
+engines, whose length does not depend on the outline. By the endpoint
+classes of ``make grade-paths``, which sort each endpoint by its own worst
+path, the lanes (the CSA trees inside each lane) are worst at +92.7 ps in the
+north-east outline and +58.5 ps in the derivative, and the left engine's
+recurrence at +189.3 and +99.8 ps. The worst lane path has seven full adders
+in both outlines. In the derivative its cells are slower by their placement
+and load, and the longer clock tree's OCV costs 6 ps more between launch and
+capture. The repair aims at zero slack and leaves such positive paths as
+placed.
 
 Clock
 ~~~~~
@@ -1602,8 +1622,11 @@ outlines. The RAMs hang on two taps below their groups' clock pins, as in
 section Clocks and modes: the north tap moves with the north row to about
 (204, 99) um, against (101, 99) um in the north-east outline, and the foot
 tap stays at (267, 1) um. The tree spans the same foot and a north arm
-that is now east of the root, so its insertion delay is longer (405 ps late
-mean at SS in the first build, against 375 ps).
+that is now east of the root, so its insertion delay is longer: 408 ps late
+mean at SS, against 376 ps (``make grade-paths``, run 13). The port budgets
+count from the mean clock arrival, so the parent must time the derivative
+with its own Liberty models, stand-alone SDC and SPEF, which carry its
+latency, and not with the north-east outline's.
 
 Power grid
 ~~~~~~~~~~
@@ -1616,7 +1639,11 @@ feed points on the M9 straps under each pad and none over the notch: 120
 VDD and 114 VSS points, against 108 and 114 in the north-east outline (file
 ``signoff/orpharion_sga.bumps_nw.toml``, generated from the derivative's
 floorplan). The macros take the same 32 mW, and the limit of 2.5% per rail
-applies.
+applies. The sign-off's drop of the derivative is 1.01% on VDD, at UP1, and
+1.08% on VSS, at the north row's clock buffer beside the weight RAM (run
+13). The map is the block's own assumption at the same pitch and offset as
+the north-east outline's. A parent's map at another phase has not been
+analysed.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1625,11 +1652,20 @@ The 120 groups follow the units' cells as in section Spare cells and
 revision, so they move with the logic. The groups per unit in the first
 build of the derivative are ``u_dir_left`` 20, ``u_dir_up`` 19,
 ``u_dir_upleft`` 19, ``u_dir_upright`` 19, ``u_state`` 15, ``u_merge`` 10,
-``u_seq`` 7, ``u_wrow`` 9 and ``u_regs`` 2.
+``u_seq`` 7, ``u_wrow`` 9 and ``u_regs`` 2. In the derivative's routed
+block 91.1% of the unit cells find two groups within 20 um and 21.2% within
+9 um (``make spare-coverage OUTLINE=nw``), against 92.8% and 20.8% in the
+north-east outline. A fix of the derivative is made on its own block with
+``OUTLINE=nw`` and signed off by its own configuration. The metal-only path
+has not been qualified on the derivative.
 
 Identification
 ~~~~~~~~~~~~~~
 
 The derivative has the same RTL and the same revision tie cells, so its ID
 register reads 0x53474101, as in the north-east outline. Both outlines have
-the same function, and software does not need to tell them apart.
+the same function, and software does not need to tell them apart. The
+outline is known from the chip that holds the block, and scan patterns are
+generated from each outline's own netlist. A metal change of the revision
+bits changes the RTL's revision (section Spare cells and revision), so it
+applies to both outlines.
