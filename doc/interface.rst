@@ -469,7 +469,8 @@ The fields are given in the following table.
      - 0x01
      - layout revision, changed by a metal-only change of its tie cells
        (Orpharion-SGA Block Specification, section Spare cells and
-       revision)
+       revision). Both outlines of the 850 MHz grade read the same value
+       (section North-west derivative there)
    * - CONTROL
      - 0
      - ENABLE
