@@ -468,8 +468,9 @@ named.
      - high
      - The section gives the route over the UR RAMs on M5 to M7 and the
        global router's result. The derivative's global route ended with 3
-       overflowing M6 edges (1 in the north-east outline), none in the
-       band, and the detailed route with no violation.
+       overflowing M6 edges (1 in the north-east outline), over UR0 and UR1
+       near their south edge and none in the band, and the detailed route
+       with no violation.
      - Run 13: global route (overflow by layer, tightest area at UR0's
        south-west corner at 91%), detailed route (0 violations), sign-off
        routing and DRC checks

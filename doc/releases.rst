@@ -60,6 +60,9 @@ release  released by  ``make signoff`` at the release commit
 1.5      9163ac5      as release 1.4, with the spare groups and the
                       revision; ``make metal-eco metal-signoff`` on the
                       850 MHz build gives the qualification
+1.6      @REL16@      as release 1.5, and the north-west derivative
+                      (``make signoff OUTLINE=nw``), judged with
+                      ``signoff/orpharion_sga_nw.toml``
 =======  ===========  =====================================================
 
 
@@ -400,5 +403,69 @@ Open points. The 850 MHz grade's near-field ratio (59.81%) leaves 0.19
 points to its limit. The path's mapping onto spare gates and flops ran only
 on its bad input. The sign-off's IR check takes the RAMs' power at 850 MHz
 for both grades. Mutant 21 is undecided, and mutants 91 and 107 have no
+answer. DRC on sampled windows, typical-only RAM views and Liberty models
+without a shift mode stay open.
+
+
+-----------
+Release 1.6
+-----------
+
+Release 1.6 adds a derivative of the 850 MHz grade whose notch lies at the
+north-west corner (``make ... OUTLINE=nw``), built from the same RTL,
+testbench, constraints and scripts, and keeps both speed grades as released
+in 1.5. The project's own checks now read the sign-off's extraction, and the
+near-field ratio's rise of release 1.5 is traced (run 13). The following
+table names its commits.
+
+=========================  ==========================================
+item                       commit
+=========================  ==========================================
+figures                    b563fcf (24 December 2026, 07:11 to @END@)
+released                   @REL16@
+=========================  ==========================================
+
+Verdicts. ``make signoff RELEASE=1 OUTLINE=nw`` on a clean clone of b563fcf
+gave SIGNOFF PASS with the release bars for the derivative (28 checks, the
+goals and record checks among them, 07:11 to 08:17), and all seven own
+checks passed. That clone stood outside the project's folder, where the
+sign-off finds no lock, so a second clean clone of b563fcf beside the
+project's folder ran the same target again (@SECOND@), with the lock
+compared. ``make handoff OUTLINE=nw`` and ``make check-handoff OUTLINE=nw``
+wrote and passed the derivative's hand-off (5.5 GB), each check also failing
+as it must on its bad input, the abstract's on a copy mirrored onto the
+north-west notch. ``make compare-handoff-lef COMPARE_LEF_ARGS=--supplies-by-name``
+found the derivative's abstract equal to release 1.5's 850 MHz abstract in
+macro, size, pins and the shapes of all 302 signal pins; the two supply pins
+have 36 shapes each, which differ with the notch, and without the option the
+comparison fails on them alone. ``make signoff RELEASE=1`` and ``make
+signoff RELEASE=1 GRADE=1000`` on two more clean clones of b563fcf gave SIGNOFF
+PASS with the release bars (28 checks each, 07:11 to 08:22 and 07:11 to
+@END1000@), own checks 7 of 7 each and the 1 GHz supply-drop check; their
+final DEFs equal release 1.5's byte for byte, and so does the derivative's
+equal its recorded build. The lock, compared separately at b563fcf, passed
+for the three configurations. CI (``.ci/run`` with an empty HOME on a clean
+clone of @CICOMMIT@) passed in @CIMIN@ minutes: @CIRESULT@.
+
+Main figures of the derivative. Setup slack +58.5 ps at SS, hold slack
++12.2 ps at FF, core skew 31.5 ps (sign-off) and 34.8 ps (own check, SS),
+IR drop 1.08% on VSS and 1.01% on VDD, workload power 72.23 mW,
+standard-cell power 15.86 mW, idle 9.08% and near field 59.48% of full load,
+SLVT 0.47%, 58,064 placed cells (2,040 spares), 49,931 synthesized cells,
+utilization over the L 53.23%, 77.3 strip pixels per us. Its ID reads
+0x53474101.
+
+Both grades, own checks on the sign-off's extraction. The 850 MHz grade's
+core skew reads 29.4 ps and its idle and near-field ratios 9.41% and 59.84%
+(31.9 ps, 9.34% and 59.81% on the finish stage's SPEF in release 1.5). The
+1 GHz grade's read 39.9 ps, 9.15% and 52.50% (40.6 ps, 9.08% and 52.46%),
+and its own supply drop @IR1000@. The sign-off's figures of both grades are
+those of release 1.5.
+
+Open points. The 850 MHz grade's near-field margin is 0.16 points. The
+derivative's metal-only path was not qualified, and its drop was analysed
+at the block's own bump map only. The spare groups' coverage at 20 um is
+92.8%, 93.4% and 91.1% in the three builds, below the 94% on which their
+count was chosen. Mutant 21 is undecided, and mutants 91 and 107 have no
 answer. DRC on sampled windows, typical-only RAM views and Liberty models
 without a shift mode stay open.

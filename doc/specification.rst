@@ -1547,8 +1547,8 @@ this band above the UR group and turns west at the east end towards the
 up engine's lanes, through the band or over the UR RAMs on M5 to M7. Each
 state RAM has 128 data bits in each direction and its address and enables,
 some 270 nets at its pin edge. In the derivative's build the global route
-ended with 3 overflowing M6 edges (1 in the north-east outline), none of them
-in the band, and its tightest area (91% of what the detailed router can
+ended with 3 overflowing M6 edges (1 in the north-east outline), all over UR0
+and UR1 near their south edge and none in the band, and its tightest area (91% of what the detailed router can
 fill) at UR0's south-west corner. The detailed route ended with no
 violation.
 

@@ -65,19 +65,21 @@ under the notch lightly used. The macros are given in the specification.
 The routing of both outlines is given in the following table, from the
 final global route and the detailed route of each development build.
 
-==============================  ==============  ==============
+==============================  ==============  ===================================
 figure                          north-east      north-west
-==============================  ==============  ==============
-global route overflow           1 (M6)          3 (M6)
-tightest area                   --              91%, at UR0's south-west corner
+==============================  ==============  ===================================
+global route overflow           1 (M6)          3 (M6), over UR0 and UR1 at
+                                                y = 7 to 10 um
+tightest area                   not kept        91%, at UR0's south-west corner
 detailed route violations       0               0
 wire length, router (mm)        543.0           567.8
 wire length, sign-off (mm)      422.0           444.8
-==============================  ==============  ==============
+==============================  ==============  ===================================
 
 None of the derivative's overflowing edges lies in the band between the UR
 group and the north row, where the previous-line traffic of UP1 and UP2
-turns west. The wire is 5% longer, mostly that traffic and the weight
+turns west; they lie over the UR RAMs near their south edge, where the
+foot's logic routes over them. The wire is 5% longer, mostly that traffic and the weight
 writes, which now run 103 um further to the weight RAM.
 
 The scripts' change left both released grades as they were. The final DEF
@@ -89,17 +91,43 @@ The derivative beside release 1.5
 =================================
 
 The whole sign-off of the derivative gave SIGNOFF PASS (28 checks, the
-record check not applicable in its recording run), and @RELEASE_NW@. The
-figures are given in the following table beside release 1.5's 850 MHz grade
+record check not applicable in its recording run), and all seven own checks
+passed in each of its runs. The figures are given in the following table beside release 1.5's 850 MHz grade
 (run 12), whose own checks are given as read again with the sign-off's
 extraction in this release's build.
 
-@FIGURES@
+========================================  ===================  =============
+figure                                    850 MHz, north-east  north-west
+========================================  ===================  =============
+setup, SS (ps)                            +92.7                +58.5
+setup, TT (ps)                            +280.3               +272.6
+shift setup, SS (ps)                      +948.6               +973.9
+hold, FF (ps)                             +10.9                +12.2
+skew, sign-off (ps)                       28.1                 31.5
+skew, own check at SS (ps)                29.4                 34.8
+clock latency, SS (ps)                    347.2                377.7
+clock slew (ps)                           28.3                 26.8
+placed cells                              57,692               58,064
+synthesized cells                         49,931               49,931
+cell area (um2)                           10,375.9             10,419.3
+utilization over the L (own check)        53.22%               53.23%
+SLVT share (own check)                    0.59%                0.47%
+gated flops (own check)                   99.63%               99.63%
+power, workload (mW)                      71.95                72.23
+standard cells, workload (mW)             15.59                15.86
+idle (own check)                          9.41%                9.08%
+near field (own check)                    59.84%               59.48%
+IR drop, VDD / VSS                        1.04% / 1.47%        1.01% / 1.08%
+wire length, sign-off (mm)                422.0                444.8
+throughput (strip px/us)                  77.3                 77.3
+scan chains shifted (own check)           16                   16
+DRC, LVS, router violations               0, clean, 0          0, clean, 0
+========================================  ===================  =============
 
 The derivative meets every target. Its setup slack is 34 ps lower, in the
 lanes' CSA trees, whose cells the placement left slower and whose clock
-tree is 32 ps longer at SS. Its supply drop is lower on both rails (@IR@).
-The near-field ratio is @NEAR_NW@ against the limit of 60%.
+tree is 32 ps longer at SS. Its supply drop is lower on both rails (the north-east outline's worst VSS point is the weight RAM at the die's west edge, 1.47%; in the derivative the weight RAM stands beside the notch, nearer the middle of the bump map, and the worst VSS point reads 1.08% at the north row's clock buffer beside it).
+The near-field ratio is 59.48% against the limit of 60%.
 
 Own checks on the sign-off's extraction
 =======================================
@@ -140,20 +168,20 @@ inputs of ``make power-split``; the spare cells' share was taken by name with
 a one-off script that is not kept in the repository. The shares of the rise
 are given in the following table, as points of the ratio.
 
-===============================================  ===========  ===========  ======
-group                                            near, 1.4    near, 1.5    points
-                                                 (mW)         (mW)
-===============================================  ===========  ===========  ======
-core clock buffers with no gate above (19, 53)   0.1437       0.2023       +0.150
-fabric clock buffers with no gate above (10, 14) 0.0240       0.0330       +0.023
-SRAM tap buffers                                 0.2508       0.2413       -0.024
-other clock buffers and clock gates              2.1134       2.0614       -0.002
-flops                                            4.2367       4.2125       +0.020
-logic                                            2.7090       2.6714       -0.046
-spare cells (leakage only)                       0            0.0020       +0.005
-not in a group above                             0.0022       0.0025       0.000
-all standard cells                               9.4798       9.4264       +0.126
-===============================================  ===========  ===========  ======
+================================================  ===========  ===========  ======
+group                                             near, 1.4    near, 1.5    points
+                                                  (mW)         (mW)
+================================================  ===========  ===========  ======
+core clock buffers with no gate above (19, 53)    0.1437       0.2023       +0.150
+fabric clock buffers with no gate above (10, 14)  0.0240       0.0330       +0.023
+SRAM tap buffers                                  0.2508       0.2413       -0.024
+other clock buffers and clock gates               2.1134       2.0614       -0.002
+flops                                             4.2367       4.2125       +0.020
+logic                                             2.7090       2.6714       -0.046
+spare cells (leakage only)                        0            0.0020       +0.005
+not in a group above                              0.0022       0.0025       0.000
+all standard cells                                9.4798       9.4264       +0.126
+================================================  ===========  ===========  ======
 
 The spares add 0.005 points, and the revision's tie cells none. The rise
 comes from the placement: the ungated clock trunk grew from 19 to 53

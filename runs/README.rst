@@ -76,6 +76,16 @@ date   commit               stage                setup WNS        TNS  hold     
        1 GHz
 12-24  a9e0f78 inputs,      GDS, whole sign-off  +92.7 ps         0    +10.9 ps  --        0        10,376 um2  run 12
        metal-only ECO
+12-24  81b7dce, notch       GDS                  +80.8 ps (flow)  0    --        1         --       --          run 13
+       parameter, 850 MHz
+12-24  52664f1, north-west  GDS, whole sign-off  +58.5 ps         0    +12.2 ps  3         0        10,419 um2  run 13
+       outline
+12-24  b563fcf, clean       GDS, whole sign-off  +58.5 ps         0    +12.2 ps  3         0        10,419 um2  release 1.6,
+       clone, north-west    and hand-off                                                                        run 13
+12-24  b563fcf, clean       GDS, whole sign-off  +92.7 ps         0    +10.9 ps  1         0        10,376 um2  release 1.6
+       clone, 850 MHz
+12-24  b563fcf, clean       GDS, whole sign-off  +24.1 ps         0    +12.3 ps  0         0        10,384 um2  release 1.6
+       clone, 1 GHz
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -120,6 +130,12 @@ the sign-off. The whole sign-off with ``--record`` on the builds of
 ``orpharion_sga-1000`` and wrote those of ``orpharion_sga-metal``. The
 second row of run 12 stopped when the build disk filled; its 25 checks had
 passed.
+Run 13 records release 1.6: the north-west derivative, built from the same
+scripts with the notch corner as a parameter, its review and its figures
+beside release 1.5's, and the findings of release 1.5. The whole sign-off
+with ``--record`` on the build of ``213b6c1``'s flow inputs wrote the rows of
+``orpharion_sga-nw``; the rows of both grades stay those of run 12, whose
+final DEFs the release builds equal.
 
 Last whole sign-off
 ===================

@@ -15,56 +15,61 @@ instead of the north-east (`OUTLINE=nw`, built in build/nw).
 
 ## Targets and results
 
-Figures from `make signoff RELEASE=1` on two clean clones of commit a9e0f78 on 24 December 2026,
-one for each grade (release 1.5, with 120 spare groups and the metal-programmable revision):
-the whole sign-off gave SIGNOFF PASS with the release bars for both grades, and the project's
-own checks all passed (7 of 7, and for the 1 GHz grade the supply-drop check at its RAM power
-as well). Run 12 records the spares, the metal-only qualification and the development runs,
-runs/README.rst holds the report lines, and doc/layout_1000.png is the 1 GHz grade's layout.
+Figures from `make signoff RELEASE=1` on clean clones of commit b563fcf on 24 December 2026
+(release 1.6): the whole sign-off gave SIGNOFF PASS with the release bars for the 850 MHz grade,
+the 1 GHz grade and the north-west derivative (`OUTLINE=nw`), and the project's own checks all
+passed (7 of 7 each, and for the 1 GHz grade the supply-drop check at its RAM power as well).
+The own checks now read the sign-off's extraction. The two grades' final DEFs equal release
+1.5's byte for byte. Run 13 records the derivative and run 12 the spares, runs/README.rst holds
+the report lines, and doc/layout_1000.png and doc/layout_nw.png are the other builds' layouts.
 Figures that rest on the SRAM timing or power are estimates, because the macros have
 typical-corner views only.
 
 | target | specification | 850 MHz grade | 1 GHz grade | north-west derivative | status |
 |---|---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +92.7 ps (SS), +280.3 ps (TT) | +24.1 ps (SS), +135.2 ps (TT) | not yet signed off | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +949 ps (SS) | shift setup +795 ps (SS) | not yet signed off | met |
-| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps (FF), +32.1 ps (SS) | not yet signed off | met |
-| core skew | 80 ps | 28.1 ps (sign-off), 31.9 ps over the registers (own, SS) | 34.6 ps, 40.6 ps | not yet signed off | met |
-| clock slew at registers | 60 ps (typical) | 28.3 ps | 26.5 ps | not yet signed off | met |
-| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | not yet signed off | met |
-| cells | about 50,000 placed, at most 100,000 | 49,931 synthesized, 57,692 placed, 2,040 of them spares | 49,685, 57,678, 2,040 spares | not yet signed off | met (15% over the plan, 11% without the spares) |
-| spare cells | 1 to 3% of the standard-cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2 (2.28% at global placement, 2.21% of the routed cell area) | the same | not yet signed off | met |
-| revision | ID bits 7:0 changeable in metal alone | 0x01 from 16 kept tie cells; 0x02 built in metal alone and signed off (run 12) | the same cells | not yet signed off | met |
-| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, notch 101.358 x 95.040 um, 57,798 um2 | same | not yet signed off | met |
-| starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | not yet signed off | met |
-| SLVT share | at most 28% | 0.59% (own check) | 4.67% | not yet signed off | met |
-| gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 clocked flops | not yet signed off | met |
-| static IR drop | 2.5% per rail | 1.47% (sign-off, worst rail) | 1.56% (sign-off, RAMs at 850 MHz power); 1.54% VSS, 1.25% VDD (own check, RAMs at 3.53 and 5.88 mW) | not yet signed off | met |
-| DRC | no class beyond a stock block | none (sampled windows) | none | not yet signed off | met |
-| LVS, routing | clean | clean, 0 router violations | clean, 0 | not yet signed off | met |
-| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | not yet signed off | recorded |
-| idle power | at most 15% of full load | 9.34% (1.47 of 15.76 mW standard-cell power) | 9.08% (1.71 of 18.82 mW) | not yet signed off | met |
-| near-field power at 60 frames/s | at most 60% of full load | 59.81% (9.43 of 15.76 mW) | 52.46% (9.87 of 18.82 mW), paced at 60 frames/s in time | not yet signed off | met |
-| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check), spares in no chain | 16 of 16 | not yet signed off | met |
-| control outputs after reset | never unknown | 0 unknown (own check) | 0 | not yet signed off | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | not yet signed off | met |
-| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | not yet signed off | met |
+| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup slack +92.7 ps (SS), +280.3 ps (TT) | +24.1 ps (SS), +135.2 ps (TT) | +58.5 ps (SS), +272.6 ps (TT) | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +949 ps (SS) | shift setup +795 ps (SS) | shift setup +974 ps (SS) | met |
+| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps (FF), +32.1 ps (SS) | +12.2 ps (FF), +27.9 ps (SS) | met |
+| core skew | 80 ps | 28.1 ps (sign-off), 29.4 ps over the registers (own, SS) | 34.6 ps, 39.9 ps | 31.5 ps, 34.8 ps | met |
+| clock slew at registers | 60 ps (typical) | 28.3 ps | 26.5 ps | 26.8 ps | met |
+| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | 77.3 | met |
+| cells | about 50,000 placed, at most 100,000 | 49,931 synthesized, 57,692 placed, 2,040 of them spares | 49,685, 57,678, 2,040 spares | 49,931, 58,064, 2,040 spares | met (15% over the plan, 11% without the spares) |
+| spare cells | 1 to 3% of the standard-cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2 (2.28% at global placement, 2.21% of the routed cell area) | the same | the same (2.20% of the routed cell area) | met |
+| revision | ID bits 7:0 changeable in metal alone | 0x01 from 16 kept tie cells; 0x02 built in metal alone and signed off (run 12) | the same cells | the same cells, ID 0x53474101 | met (metal path not qualified on the derivative) |
+| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, north-east notch 101.358 x 95.040 um, 57,798 um2 | same | same size, notch at the north-west corner | met |
+| starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | 53.23% | met |
+| SLVT share | at most 28% | 0.59% (own check) | 4.67% | 0.47% | met |
+| gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 clocked flops | 99.63% | met |
+| static IR drop | 2.5% per rail | 1.47% VSS, 1.04% VDD (sign-off) | 1.56% VSS, 1.27% VDD (sign-off, RAMs at 850 MHz power); @IR1000@ (own check, RAMs at 3.53 and 5.88 mW) | 1.08% VSS, 1.01% VDD | met |
+| DRC | no class beyond a stock block | none (sampled windows) | none | none | met |
+| LVS, routing | clean | clean, 0 router violations | clean, 0 | clean, 0 | met |
+| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | 72.23 mW, 56.26 mW in the RAMs | recorded |
+| idle power | at most 15% of full load | 9.41% (1.47 of 15.59 mW standard-cell power) | 9.15% | 9.08% (1.44 of 15.86 mW) | met |
+| near-field power at 60 frames/s | at most 60% of full load | 59.84% (9.33 of 15.59 mW) | 52.50%, paced at 60 frames/s in time | 59.48% (9.44 of 15.86 mW) | met |
+| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check), spares in no chain | 16 of 16 | 16 of 16 | met |
+| control outputs after reset | never unknown | 0 unknown (own check) | 0 | 0 | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | same | met |
+| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | same | met |
 
 
 ## Status
 
-Both grades are signed off at commit a9e0f78 (release 1.5), each with 120 spare groups and
-the metal-programmable revision, and the hand-off of each grade was written and checked. The
-metal-only ECO path (`make metal-eco`) was qualified on the 850 MHz grade's block with the
-revision change from 0x01 to 0x02, whose block is a test of the path and is not released.
-The north-west derivative has its floorplan, bump map and sign-off configuration
-(`signoff/orpharion_sga_nw.toml`) and has not yet been signed off.
+Release 1.6 adds the north-west derivative of the 850 MHz grade, signed off at commit b563fcf
+with its hand-off written and checked. Its abstract has the north-east outline's size, pins and
+pin shapes, and its own straps and notch. Both speed grades stay as released in 1.5: their
+final DEFs are unchanged, and their whole sign-off and own checks were run again at b563fcf,
+because the sign-off configurations now take the bump map per outline and the own checks read
+the sign-off's extraction. The metal-only ECO path (`make metal-eco`) was qualified on the
+850 MHz grade's block in release 1.5.
 
 Open and weak points:
 
-- The near-field ratio of the 850 MHz grade is 59.81% against the limit of 60%, a margin of
-  0.19 points (0.32 in release 1.4). The rise of 0.13 points was not traced to the spares'
-  leakage or to the new placement.
+- The near-field ratio of the 850 MHz grade reads 59.84% on the sign-off's extraction, a
+  margin of 0.16 points. Its rise from release 1.4 comes from the placement's longer ungated
+  clock trunk (+0.15 points), not from the spares (+0.005 points), run 13; no build isolated
+  the global placement as its cause.
+- The derivative's metal-only path was not qualified, and its drop was analysed at the block's
+  own bump map only, not at a parent's map of another phase.
 - The sign-off's IR check takes the RAMs' power at 850 MHz from the limits for both grades;
   the 1 GHz grade's drop with the RAMs' power at 1 GHz is the project's own check
   (`make check-ir-drop GRADE=1000`), whose method reads about 0.16 points lower than the
@@ -73,10 +78,13 @@ Open and weak points:
   bad input (an AO33, rejected); no change that uses a spare gate or flop was built.
 - On release 1.5's blocks (builds of commit 52664f1, `make spare-coverage`) 92.8% of the
   850 MHz grade's unit cells and 93.4% of the 1 GHz grade's find two spare groups within
-  20 um, below the 94% on which the count of 120 was chosen. At 1 GHz a fix near the worst
-  path needs a spare within about 9 um, where 20.3% of the cells find two groups.
+  20 um (91.1% in the derivative), below the 94% on which the count of 120 was chosen. At
+  1 GHz a fix near the worst path needs a spare within about 9 um, where 20.3% of the cells
+  find two groups.
 - The 1 GHz grade keeps its threshold swaps, because its lanes need the faster cells, so its
   SLVT share (4.67%) comes from the same repair pass that the 850 MHz grade no longer runs.
+- The release clones stood outside the project's folder, where the sign-off finds no lock;
+  the lock was compared at b563fcf from a clone beside it (PASS for the three configurations).
 - Mutant 21 is undecided and 91 and 107 have no answer; mutant 107 of the current draw (the
   weight rows' gate term) has no proof (Test Plan).
 - The write-order assertion does not see a write that lands after its line has ended, nor a
@@ -103,6 +111,7 @@ and how to rebuild it. No release rests on a git tag.
 | 1.3 | 0482e87 | cfe2402 | SIGNOFF PASS (ECO, frozen start), own checks 7 of 7, release bars passed, hand-off checked |
 | 1.4 | 6fef317 | 9c3ef32 | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
 | 1.5 | a9e0f78 | 9163ac5 | both grades with spares: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.4's; metal-only qualification SIGNOFF PASS with the release bars |
+| 1.6 | b563fcf | @REL16@ | north-west derivative: SIGNOFF PASS with the release bars, own checks 7 of 7, hand-off checked, signal pins equal to release 1.5's abstract; both grades' DEFs equal release 1.5's, signed off again with the release bars |
 
 
 ## Building and testing
@@ -115,15 +124,23 @@ It installs what it uses and runs `make ci`: the sign-off lock, design, bench, c
 mutant checks, the reference model's tests, the flow through global placement with its guard and the spare groups, the guard's failure on a register whose clock is tied (`make check-guard-bad`),
 the equivalence proof of that placement's netlist against the RTL, the early sign-off on the
 placed design, the floorplan checker with its deliberately damaged input, the 1 GHz grade's
-sign-off configuration read against the design description that the grade writes
-(`make ci-grade-config`), and the proof behind the shift mode's reset exception with the
+and the north-west derivative's sign-off configurations read against their design descriptions
+(`make ci-grade-config`), the derivative through global placement with its floorplan check and
+that check's damaged input (`make ci-outline-nw`), and the proof behind the shift mode's reset exception with the
 synchronizer on which it must fail (`make reset-bypass-proof`, `make reset-bypass-proof-bad`).
 
 `make signoff` runs the full flow from `rtl/`, the constraints and the flow settings, then
 the whole sign-off of the routed block (`signoff/orpharion_sga.toml`) and the project's own
 checks on it (outside CI). With `GRADE=1000` it builds and judges the 1 GHz grade in
 build/g1000 with `signoff/orpharion_sga_1000.toml`, and adds `check-ir-drop`, the supply drop
-with the RAMs' power at 1 GHz, to the own checks. `make signoff RELEASE=1` adds the sign-off
+with the RAMs' power at 1 GHz, to the own checks. With `OUTLINE=nw` it builds and judges the
+north-west derivative of the 850 MHz grade in build/nw with `signoff/orpharion_sga_nw.toml`;
+`make handoff OUTLINE=nw` and `make check-handoff OUTLINE=nw` write and check its views in
+build/nw/handoff, and `make compare-handoff-lef COMPARE_LEF_ARGS=--supplies-by-name` compares
+its abstract with the north-east outline's, whose straps differ. `make floorplan-distances`,
+`make route-paths` and `make spare-coverage` report the data-flow distances, the worst path
+of each data-flow route and the spare groups' reach of a build (Block Specification, section
+North-west derivative). `make signoff RELEASE=1` adds the sign-off
 command's release bars. `make own-checks` runs the project's checks alone and writes
 build/checks/summary.txt; they take about 50 minutes, most of it in the gate-level bench runs
 for power. `make order-check` and `make order-check-bad` run the state unit's write-order
