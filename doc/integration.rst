@@ -931,8 +931,10 @@ following table.
    * - item
      - state
    * - near-field power ratio
-     - met at 59.88% against 60%, a margin of 0.12 points, and at 59.72%
-       in the 1 GHz grade (section 10). A near-field pixel may wait up to
+     - met at 59.84% against 60% in the 850 MHz grade, a margin of 0.16
+       points, at 52.50% in the 1 GHz grade and at 59.48% in the north-west
+       derivative (release 1.6, own checks on the hand-off's SPEF). A
+       near-field pixel may wait up to
        24 cycles for the next one (Orpharion-SGA Block Specification,
        section Throughput), which adds latency but no throughput loss. Any
        change of the block must measure the ratio again.
@@ -946,8 +948,12 @@ following table.
    * - OVERLAP layer
      - the kit's technology LEF has none; the parent adds it (section 3)
    * - IR drop above M9
-     - not analysed; the block's 1.16% and 1.48% start at the feed points
-       (section 4)
+     - not analysed; the block's drop (release 1.6: 1.04% on VDD and 1.47%
+       on VSS at 850 MHz, 1.01% and 1.08% in the north-west derivative)
+       starts at the feed points (section 4)
+   * - bump map of the derivative
+     - analysed at the block's own 50 um map only; a parent's map at
+       another phase has not been analysed (section North-west derivative)
    * - DRC
      - the sign-off's deck ran on 124 of the 620 windows in each run, and
        the final block on three draws, which need not cover every window
