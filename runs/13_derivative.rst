@@ -82,6 +82,14 @@ turns west; they lie over the UR RAMs near their south edge, where the
 foot's logic routes over them. The wire is 5% longer, mostly that traffic and the weight
 writes, which now run 103 um further to the weight RAM.
 
+The floorplan check of the derivative (``make check-floorplan OUTLINE=nw``)
+passed its 15 items on the placed block: outline, utilization, the notch's
+rows, cells, pins, wires and keep-outs at the north-west corner, the pin
+sides, the macro rows, the layers, the 16 chains and the 120 spare groups.
+On the damaged copy it failed, among others, on ``cost_first`` moved onto the
+notch's east edge (``pin sides ... cost_first on notch``) and on a cell in the
+notch; CI runs both (``make ci-outline-nw``).
+
 The scripts' change left both released grades as they were. The final DEF
 of each release build equals release 1.5's byte for byte (MD5
 ``c67f7543...`` for 850 MHz and ``92de51e8...`` for 1 GHz), as did the
