@@ -441,7 +441,7 @@ have 36 shapes each, which differ with the notch, and without the option the
 comparison fails on them alone. ``make signoff RELEASE=1`` and ``make
 signoff RELEASE=1 GRADE=1000`` on two more clean clones of b563fcf gave SIGNOFF
 PASS with the release bars (28 checks each, 07:11 to 08:22 and 07:11 to
-@END1000@), own checks 7 of 7 each and the 1 GHz supply-drop check; their
+08:30), own checks 7 of 7 each and the 1 GHz supply-drop check; their
 final DEFs equal release 1.5's byte for byte, and so does the derivative's
 equal its recorded build. The lock, compared separately at b563fcf, passed
 for the three configurations. CI (``.ci/run`` with an empty HOME on a clean
@@ -459,7 +459,7 @@ Both grades, own checks on the sign-off's extraction. The 850 MHz grade's
 core skew reads 29.4 ps and its idle and near-field ratios 9.41% and 59.84%
 (31.9 ps, 9.34% and 59.81% on the finish stage's SPEF in release 1.5). The
 1 GHz grade's read 39.9 ps, 9.15% and 52.50% (40.6 ps, 9.08% and 52.46%),
-and its own supply drop @IR1000@. The sign-off's figures of both grades are
+and its own supply drop VSS 1.54%, VDD 1.25%. The sign-off's figures of both grades are
 those of release 1.5.
 
 Open points. The 850 MHz grade's near-field margin is 0.16 points. The

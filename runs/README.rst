@@ -140,147 +140,78 @@ final DEFs the release builds equal.
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff RELEASE=1`` on two clean clones of commit
-``a9e0f78`` (24 December 2026, five jobs each, release 1.5) are given below,
-each followed by the summary of the project's own checks of the same run,
-and then those of the metal-only qualification. Notes are left out. The
-850 MHz grade ran from 03:57 to 05:04 against
-``signoff/orpharion_sga.toml``::
+The check lines of ``make signoff RELEASE=1 OUTLINE=nw`` on a clean clone of
+commit ``b563fcf`` beside the project's folder (24 December 2026, six jobs,
+08:02 to @NWEND@, release 1.6) are given below, followed by the summary of
+the project's own checks of the same run. Notes are left out. The run judged
+the north-west derivative against ``signoff/orpharion_sga_nw.toml``::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 41 s
-    PASS  size         2 of 2 items passed, 41 s
-    PASS  structure    7 of 7 items passed, 48 s
-    PASS  design       14 of 14 items passed, 71 s
-    PASS  grid         7 of 7 items passed, 73 s
-    PASS  crossings    6 of 6 items passed, 121 s
-    PASS  lvs          7 of 7 items passed, 276 s
-    PASS  parasitics   3 of 3 items passed, 760 s
-    PASS  electrical   13 of 13 items passed, 760 s
-    PASS  corners      11 of 11 items passed, 760 s
-    PASS  slack        36 of 36 items passed, 762 s
-    PASS  macros       11 of 11 items passed, 765 s
-    PASS  rtl          6 of 6 items passed, 855 s
-    PASS  coverage     3 of 3 items passed, 870 s
-    PASS  equiv        6 of 6 items passed, 893 s
-    PASS  power        4 of 4 items passed, 1118 s
-    PASS  bench        16 of 16 items passed, 1160 s
-    PASS  constrained  19 of 19 items passed, 1191 s
-    PASS  clocks       16 of 16 items passed, 1191 s
-    PASS  exceptions   3 of 3 items passed, 1191 s
-    PASS  sdc          23 of 23 items passed, 1192 s
-    PASS  routing      6 of 6 items passed, 1240 s
-    PASS  ir           2 of 2 items passed, 1316 s
-    PASS  gatesim      24 of 24 items passed, 1584 s
-    PASS  drc          3 of 3 items passed, 2129 s
-    PASS  mutants      2 of 2 items passed, 2221 s
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  crossings    6 of 6 items passed, 227 s
+    PASS  lvs          7 of 7 items passed, 272 s
+    PASS  macros       11 of 11 items passed, 274 s
+    PASS  electrical   13 of 13 items passed, 308 s
+    PASS  parasitics   3 of 3 items passed, 311 s
+    PASS  slack        36 of 36 items passed, 313 s
+    PASS  corners      11 of 11 items passed, 313 s
+    PASS  rtl          6 of 6 items passed, 392 s
+    PASS  coverage     3 of 3 items passed, 496 s
+    PASS  routing      6 of 6 items passed, 626 s
+    PASS  exceptions   3 of 3 items passed, 680 s
+    PASS  constrained  19 of 19 items passed, 680 s
+    PASS  clocks       16 of 16 items passed, 680 s
+    PASS  sdc          23 of 23 items passed, 681 s
+    PASS  power        4 of 4 items passed, 756 s
+    PASS  bench        16 of 16 items passed, 870 s
+    PASS  gatesim      24 of 24 items passed, 991 s
+    PASS  ir           2 of 2 items passed, 1057 s
+    PASS  drc          3 of 3 items passed, 1452 s
+    PASS  mutants      2 of 2 items passed, 1534 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS orpharion_sga-nw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks of the 850 MHz grade::
+The own checks of the derivative::
 
-    PASS  scan_shift      scan_chains_shifted 16                            19 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            8 s
-    PASS  l_utilization   l_utilization_pct 53.22                            6 s
-    PASS  core_skew       core_skew_ps 31.9                                220 s
-    PASS  slvt_share      slvt_share_pct 0.59                                9 s
-    PASS  gated_flops     gated_flops_pct 99.63                             15 s
-    PASS  power_ratio     power_ratio_idle_pct 9.34 power_ratio_nearfield_pct 59.81    1241 s
+@NWOWN@
+
+The two speed grades ran ``make signoff RELEASE=1`` and ``make signoff
+RELEASE=1 GRADE=1000`` on clean clones of the same commit outside the
+project's folder, where the sign-off finds no lock (07:11 to 08:22 and
+07:11 to 08:30; the lock passed at ``b563fcf`` from a clone beside the
+folder). Their verdicts and own checks, and the 1 GHz grade's supply-drop
+check at its RAM power::
+
+    SIGNOFF PASS orpharion_sga: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  scan_shift      scan_chains_shifted 16                            20 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           11 s
+    PASS  l_utilization   l_utilization_pct 53.22                            8 s
+    PASS  core_skew       core_skew_ps 29.4                                302 s
+    PASS  slvt_share      slvt_share_pct 0.59                                8 s
+    PASS  gated_flops     gated_flops_pct 99.63                             13 s
+    PASS  power_ratio     power_ratio_idle_pct 9.41 power_ratio_nearfield_pct 59.84    1303 s
     7 passed, 0 failed
 
-The 1 GHz grade (``GRADE=1000``) ran from 03:57 to 05:13 against
-``signoff/orpharion_sga_1000.toml``::
-
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock         1 of 1 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 35 s
-    PASS  size         2 of 2 items passed, 40 s
-    PASS  structure    7 of 7 items passed, 46 s
-    PASS  design       14 of 14 items passed, 56 s
-    PASS  grid         7 of 7 items passed, 70 s
-    PASS  lvs          7 of 7 items passed, 270 s
-    PASS  equiv        6 of 6 items passed, 295 s
-    PASS  crossings    6 of 6 items passed, 466 s
-    PASS  rtl          6 of 6 items passed, 766 s
-    PASS  electrical   13 of 13 items passed, 793 s
-    PASS  parasitics   3 of 3 items passed, 794 s
-    PASS  corners      11 of 11 items passed, 795 s
-    PASS  slack        36 of 36 items passed, 796 s
-    PASS  bench        16 of 16 items passed, 951 s
-    PASS  macros       11 of 11 items passed, 987 s
-    PASS  power        4 of 4 items passed, 1055 s
-    PASS  coverage     3 of 3 items passed, 1109 s
-    PASS  routing      6 of 6 items passed, 1150 s
-    PASS  exceptions   3 of 3 items passed, 1306 s
-    PASS  constrained  19 of 19 items passed, 1306 s
-    PASS  clocks       16 of 16 items passed, 1306 s
-    PASS  sdc          23 of 23 items passed, 1306 s
-    PASS  ir           2 of 2 items passed, 1323 s
-    PASS  gatesim      24 of 24 items passed, 1544 s
-    PASS  drc          3 of 3 items passed, 2138 s
-    PASS  mutants      2 of 2 items passed, 2231 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        4 of 4 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga-1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The own checks of the 1 GHz grade, with the supply drop at the RAMs' power
-of 1 GHz (``check-ir-drop``: VSS 1.54%, VDD 1.25%, PASS)::
-
-    PASS  scan_shift      scan_chains_shifted 16                            17 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            7 s
-    PASS  l_utilization   l_utilization_pct 53.28                            6 s
-    PASS  core_skew       core_skew_ps 40.6                                224 s
-    PASS  slvt_share      slvt_share_pct 4.67                                9 s
-    PASS  gated_flops     gated_flops_pct 99.63                             14 s
-    PASS  power_ratio     power_ratio_idle_pct 9.08 power_ratio_nearfield_pct 52.46    1245 s
+    SIGNOFF PASS orpharion_sga-1000: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  scan_shift      scan_chains_shifted 16                            21 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           10 s
+    PASS  l_utilization   l_utilization_pct 53.28                            7 s
+    PASS  core_skew       core_skew_ps 39.9                                307 s
+    PASS  slvt_share      slvt_share_pct 4.67                                8 s
+    PASS  gated_flops     gated_flops_pct 99.63                             13 s
+    PASS  power_ratio     power_ratio_idle_pct 9.15 power_ratio_nearfield_pct 52.50    1295 s
     7 passed, 0 failed
-
-The metal-only qualification (``make metal-signoff`` with ``--release``, four
-jobs, on the 850 MHz clone's block) ran from 04:03 to 04:47 against
-``signoff/orpharion_sga_metal.toml``::
-
-    PASS  lock         1 of 1 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 63 s
-    PASS  placement    4 of 4 items passed, 66 s
-    PASS  structure    7 of 7 items passed, 81 s
-    PASS  grid         7 of 7 items passed, 110 s
-    PASS  design       14 of 14 items passed, 138 s
-    PASS  frozen       6 of 6 items passed, 244 s
-    PASS  lvs          7 of 7 items passed, 368 s
-    PASS  equiv        6 of 6 items passed, 387 s
-    PASS  crossings    6 of 6 items passed, 669 s
-    PASS  electrical   13 of 13 items passed, 803 s
-    PASS  parasitics   3 of 3 items passed, 805 s
-    PASS  corners      11 of 11 items passed, 806 s
-    PASS  slack        36 of 36 items passed, 807 s
-    PASS  power        4 of 4 items passed, 1107 s
-    PASS  macros       11 of 11 items passed, 1163 s
-    PASS  exceptions   3 of 3 items passed, 1248 s
-    PASS  constrained  19 of 19 items passed, 1249 s
-    PASS  clocks       16 of 16 items passed, 1249 s
-    PASS  sdc          23 of 23 items passed, 1249 s
-    PASS  rtl          6 of 6 items passed, 1257 s
-    PASS  coverage     3 of 3 items passed, 1265 s
-    PASS  routing      6 of 6 items passed, 1312 s
-    PASS  ir           2 of 2 items passed, 1322 s
-    PASS  bench        16 of 16 items passed, 1439 s
-    PASS  gatesim      24 of 24 items passed, 1761 s
-    PASS  drc          3 of 3 items passed, 2473 s
-    PASS  mutants      2 of 2 items passed, 2587 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        2 of 2 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FIGURE ir_drop_VDD_pct 1.25
+    FIGURE ir_drop_VSS_pct 1.54
+    CHECK PASS ir_drop

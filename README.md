@@ -40,7 +40,7 @@ typical-corner views only.
 | starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | 53.23% | met |
 | SLVT share | at most 28% | 0.59% (own check) | 4.67% | 0.47% | met |
 | gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 clocked flops | 99.63% | met |
-| static IR drop | 2.5% per rail | 1.47% VSS, 1.04% VDD (sign-off) | 1.56% VSS, 1.27% VDD (sign-off, RAMs at 850 MHz power); @IR1000@ (own check, RAMs at 3.53 and 5.88 mW) | 1.08% VSS, 1.01% VDD | met |
+| static IR drop | 2.5% per rail | 1.47% VSS, 1.04% VDD (sign-off) | 1.56% VSS, 1.27% VDD (sign-off, RAMs at 850 MHz power); VSS 1.54%, VDD 1.25% (own check, RAMs at 3.53 and 5.88 mW) | 1.08% VSS, 1.01% VDD | met |
 | DRC | no class beyond a stock block | none (sampled windows) | none | none | met |
 | LVS, routing | clean | clean, 0 router violations | clean, 0 | clean, 0 | met |
 | power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | 72.23 mW, 56.26 mW in the RAMs | recorded |
