@@ -63,14 +63,17 @@ The global placement of the derivative keeps the logic in the foot between
 the west pins and the UR RAMs, as in the north-east outline, with the area
 under the notch lightly used. The macros are given in the specification.
 The routing of both outlines is given in the following table, from the
-final global route and the detailed route of each development build.
+final global route and the detailed route of the 850 MHz grade's and the
+derivative's release builds.
 
 ==============================  ==============  ===================================
 figure                          north-east      north-west
 ==============================  ==============  ===================================
 global route overflow           1 (M6)          3 (M6), over UR0 and UR1 at
                                                 y = 7 to 10 um
-tightest area                   not kept        91%, at UR0's south-west corner
+tightest area                   84%, at UR0's   91%, at UR0's south-west corner
+                                south-west
+                                corner
 detailed route violations       0               0
 wire length, router (mm)        543.0           567.8
 wire length, sign-off (mm)      422.0           444.8
@@ -79,8 +82,10 @@ wire length, sign-off (mm)      422.0           444.8
 None of the derivative's overflowing edges lies in the band between the UR
 group and the north row, where the previous-line traffic of UP1 and UP2
 turns west; they lie over the UR RAMs near their south edge, where the
-foot's logic routes over them. The wire is 5% longer, mostly that traffic and the weight
-writes, which now run 103 um further to the weight RAM.
+foot's logic routes over them. The tightest area is the same corner in both
+outlines. The wire is 5% longer; the weight writes run 103 um further to the
+weight RAM, and how the rest of the increase divides among the nets was not
+measured.
 
 The floorplan check of the derivative (``make check-floorplan OUTLINE=nw``)
 passed its 15 items on the placed block: outline, utilization, the notch's
@@ -98,11 +103,13 @@ development builds of commits 81b7dce and 52664f1.
 The derivative beside release 1.5
 =================================
 
-The whole sign-off of the derivative gave SIGNOFF PASS (28 checks, the
-record check not applicable in its recording run), and all seven own checks
-passed in each of its runs. The figures are given in the following table beside release 1.5's 850 MHz grade
-(run 12), whose own checks are given as read again with the sign-off's
-extraction in this release's build.
+The whole sign-off of the derivative gave SIGNOFF PASS in its recording run
+(28 checks, the record check not applicable), in the release clone outside
+the project's folder (28 checks, no lock to compare) and in the release clone
+beside it (29 checks, the lock and record among them), and all seven own
+checks passed in each release run. The figures are given in the following
+table beside release 1.5's 850 MHz grade (run 12), whose own checks are given
+as read again with the sign-off's extraction in this release's build.
 
 ========================================  ===================  =============
 figure                                    850 MHz, north-east  north-west
@@ -134,14 +141,17 @@ DRC, LVS, router violations               0, clean, 0          0, clean, 0
 
 The derivative meets every target. Its setup slack is 34 ps lower, in the
 lanes' CSA trees, whose cells the placement left slower and whose clock
-tree is 32 ps longer at SS. Its supply drop is lower on both rails (the north-east outline's worst VSS point is the weight RAM at the die's west edge, 1.47%; in the derivative the weight RAM stands beside the notch, nearer the middle of the bump map, and the worst VSS point reads 1.08% at the north row's clock buffer beside it).
-The near-field ratio is 59.48% against the limit of 60%.
+tree is about 30 ps longer at SS. Its supply drop is lower on both rails.
+The north-east outline's worst VSS point is the weight RAM at the die's west
+edge (1.47%). In the derivative the weight RAM stands beside the notch,
+nearer the middle of the bump map, and the worst VSS point reads 1.08% at
+the north row's clock buffer beside it. The near-field ratio is 59.48% against the limit of 60%.
 
 Own checks on the sign-off's extraction
 =======================================
 
-The project's skew and power checks, the power split, ``make grade-paths``
-and ``make route-paths`` read the finish stage's SPEF until this release,
+The project's skew and power checks, the power split and ``make
+grade-paths`` read the finish stage's SPEF until this release,
 which holds about 10% more capacitance than the sign-off's extraction from
 the same rules. They now read one extraction of the final DEF, made as the
 sign-off makes it (``signoff/checks.mk``), and the hand-off copies that file.
@@ -163,7 +173,11 @@ IR drop VDD / VSS (own check)             0.99% / 1.31%         0.99% / 1.31%
 
 The worst setup now equals the sign-off's (+92.7 ps). The near-field ratio
 rises by 0.03 points, because the workload run's power falls more than the
-near-field run's, and its margin is 0.16 points.
+near-field run's, and its margin is 0.16 points. In the 1 GHz grade's release
+build the own skew reads 39.9 ps (40.6 ps in release 1.5), the idle and
+near-field ratios 9.15% and 52.50% (9.08% and 52.46%), and the own supply
+drop 1.25% on VDD and 1.54% on VSS, as before. ``make route-paths``, new in
+this release, reads the same extraction.
 
 Near-field ratio of release 1.5
 ===============================
