@@ -420,7 +420,7 @@ signoff-validate:
 # that check's failure on the damaged copy
 .PHONY: ci-outline-nw
 ci-outline-nw:
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad OUTLINE=nw
+	$(MAKE) --no-print-directory global_place check-floorplan check-floorplan-bad OUTLINE=nw
 
 ci-grade-config:
 	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
