@@ -421,7 +421,7 @@ table names its commits.
 =========================  ==========================================
 item                       commit
 =========================  ==========================================
-figures                    b563fcf (24 December 2026, 07:11 to @END@)
+figures                    b563fcf (24 December 2026, 07:11 to 08:59)
 released                   @REL16@
 =========================  ==========================================
 
@@ -430,8 +430,9 @@ gave SIGNOFF PASS with the release bars for the derivative (28 checks, the
 goals and record checks among them, 07:11 to 08:17), and all seven own
 checks passed. That clone stood outside the project's folder, where the
 sign-off finds no lock, so a second clean clone of b563fcf beside the
-project's folder ran the same target again (@SECOND@), with the lock
-compared. ``make handoff OUTLINE=nw`` and ``make check-handoff OUTLINE=nw``
+project's folder ran the same target again (08:02 to 08:59): SIGNOFF PASS with the release
+bars and 29 checks, the lock, goals and record checks among them, and own
+checks 7 of 7 with the same figures. ``make handoff OUTLINE=nw`` and ``make check-handoff OUTLINE=nw``
 wrote and passed the derivative's hand-off (5.5 GB), each check also failing
 as it must on its bad input, the abstract's on a copy mirrored onto the
 north-west notch. ``make compare-handoff-lef COMPARE_LEF_ARGS=--supplies-by-name``
@@ -442,8 +443,10 @@ comparison fails on them alone. ``make signoff RELEASE=1`` and ``make
 signoff RELEASE=1 GRADE=1000`` on two more clean clones of b563fcf gave SIGNOFF
 PASS with the release bars (28 checks each, 07:11 to 08:22 and 07:11 to
 08:30), own checks 7 of 7 each and the 1 GHz supply-drop check; their
-final DEFs equal release 1.5's byte for byte, and so does the derivative's
-equal its recorded build. The lock, compared separately at b563fcf, passed
+final DEFs equal release 1.5's byte for byte, and the derivative's DEF in
+both of its clones equals its recorded build's. The figures commit's CI
+target for the derivative (``ci-outline-nw``) lacked the global placement
+on a clean checkout and failed there; commit 1827b3b adds it. The lock, compared separately at b563fcf, passed
 for the three configurations. CI (``.ci/run`` with an empty HOME on a clean
 clone of @CICOMMIT@) passed in @CIMIN@ minutes: @CIRESULT@.
 

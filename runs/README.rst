@@ -142,7 +142,7 @@ Last whole sign-off
 
 The check lines of ``make signoff RELEASE=1 OUTLINE=nw`` on a clean clone of
 commit ``b563fcf`` beside the project's folder (24 December 2026, six jobs,
-08:02 to @NWEND@, release 1.6) are given below, followed by the summary of
+08:02 to 08:59, release 1.6) are given below, followed by the summary of
 the project's own checks of the same run. Notes are left out. The run judged
 the north-west derivative against ``signoff/orpharion_sga_nw.toml``::
 
@@ -184,7 +184,14 @@ the north-west derivative against ``signoff/orpharion_sga_nw.toml``::
 
 The own checks of the derivative::
 
-@NWOWN@
+    PASS  scan_shift      scan_chains_shifted 16                            17 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            8 s
+    PASS  l_utilization   l_utilization_pct 53.23                            6 s
+    PASS  core_skew       core_skew_ps 34.8                                257 s
+    PASS  slvt_share      slvt_share_pct 0.47                                8 s
+    PASS  gated_flops     gated_flops_pct 99.63                             13 s
+    PASS  power_ratio     power_ratio_idle_pct 9.08 power_ratio_nearfield_pct 59.48    1402 s
+    7 passed, 0 failed
 
 The two speed grades ran ``make signoff RELEASE=1`` and ``make signoff
 RELEASE=1 GRADE=1000`` on clean clones of the same commit outside the

@@ -83,8 +83,10 @@ Open and weak points:
   find two groups.
 - The 1 GHz grade keeps its threshold swaps, because its lanes need the faster cells, so its
   SLVT share (4.67%) comes from the same repair pass that the 850 MHz grade no longer runs.
-- The release clones stood outside the project's folder, where the sign-off finds no lock;
-  the lock was compared at b563fcf from a clone beside it (PASS for the three configurations).
+- The two grades' release clones stood outside the project's folder, where the sign-off finds
+  no lock; the lock was compared at b563fcf from a clone beside it (PASS for the three
+  configurations), and the derivative's second release clone, beside it, passed it in its
+  whole sign-off (29 checks).
 - Mutant 21 is undecided and 91 and 107 have no answer; mutant 107 of the current draw (the
   weight rows' gate term) has no proof (Test Plan).
 - The write-order assertion does not see a write that lands after its line has ended, nor a
