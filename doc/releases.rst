@@ -60,7 +60,7 @@ release  released by  ``make signoff`` at the release commit
 1.5      9163ac5      as release 1.4, with the spare groups and the
                       revision; ``make metal-eco metal-signoff`` on the
                       850 MHz build gives the qualification
-1.6      this commit  as release 1.5, and the north-west derivative
+1.6      896d51b      as release 1.5, and the north-west derivative
                       (``make signoff OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga_nw.toml``
 =======  ===========  =====================================================
@@ -422,7 +422,7 @@ table names its commits.
 item                       commit
 =========================  ==========================================
 figures                    b563fcf (24 December 2026, 07:11 to 08:59)
-released                   the commit that adds this section
+released                   896d51b
 =========================  ==========================================
 
 Verdicts. ``make signoff RELEASE=1 OUTLINE=nw`` on a clean clone of b563fcf
@@ -448,8 +448,8 @@ both of its clones equals its recorded build's. The figures commit's CI
 target for the derivative (``ci-outline-nw``) lacked the global placement
 on a clean checkout and failed there; commit 1827b3b adds it. The lock, compared separately at b563fcf, passed
 for the three configurations. CI (``.ci/run`` with an empty HOME on a clean
-clone of commit 1827b3b, which differs from the release commit in these
-notes only) passed in 11 minutes: 12 passed, 0 failed.
+clone of commit 1827b3b, which differs from the release commit 896d51b in
+the documents only) passed in 11 minutes: 12 passed, 0 failed.
 
 Main figures of the derivative. Setup slack +58.5 ps at SS, hold slack
 +12.2 ps at FF, core skew 31.5 ps (sign-off) and 34.8 ps (own check, SS),
