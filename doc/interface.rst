@@ -438,7 +438,7 @@ writes. The register map is given in the following table.
 ======  ===========  ======  ==========  ==============================
 offset  name         access  reset       contents
 ======  ===========  ======  ==========  ==============================
-0x000   ID           RO      0x53474101  identification
+0x000   ID           RO      0x53474111  identification
 0x004   CONTROL      RW      0x00000001  ENABLE
 0x008   FRAME_SIZE   RW      0x02CF0007  PAIRS - 1, LINES - 1
 0x00C   STATUS       RO      0x00000000  state of the core
@@ -466,11 +466,9 @@ The fields are given in the following table.
    * - ID
      - 7:0
      - REVISION
-     - 0x01
-     - layout revision, changed by a metal-only change of its tie cells
-       (Orpharion-SGA Block Specification, section Spare cells and
-       revision). Both outlines of the 850 MHz grade read the same value
-       (section North-west derivative there)
+     - 0x11
+     - layout revision, bits 7:4 counting the base-layer builds and bits
+       3:0 the metal revisions of each (table below)
    * - CONTROL
      - 0
      - ENABLE
@@ -533,11 +531,17 @@ The fields are given in the following table.
      - FRAME_DROPPED
      - 0
      - a frame discarded to realign (section 6)
+   * - IRQ_STATUS
+     - 4
+     - CONFIG_DONE
+     - 0
+     - CONFIG_BUSY has fallen: the last queued send has completed and the
+       core holds the configuration (not in revision 0x01)
    * - IRQ_ENABLE
-     - 3:0
+     - 4:0
      - as IRQ_STATUS
      - 0
-     - 1 passes the event to ``irq``
+     - 1 passes the event to ``irq`` (bit 4 not in revision 0x01)
    * - FRAME_COUNT
      - 15:0
      - COUNT
@@ -547,7 +551,22 @@ The fields are given in the following table.
 ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered. Writing 1 to an
 IRQ_STATUS bit clears it, and writing 0 leaves it. CONFIG_BUSY is the only
 STATUS bit kept in the fabric domain. The other STATUS bits, FRAME_COUNT and
-the IRQ_STATUS events come from the core as snapshots (section 9).
+IRQ_STATUS bits 3:0 come from the core as snapshots (section 9).
+
+The revisions of the ID register are given in the following table. A block
+of revision 0x01 has no CONFIG_DONE: IRQ_STATUS and IRQ_ENABLE bit 4 read 0
+and ignore writes there, so software tests REVISION before it enables bit 4.
+
+=========  =======================================  ==========================
+REVISION   build                                    CONFIG_DONE
+=========  =======================================  ==========================
+0x01       releases 1.0 to 1.6, both grades and     no
+           both outlines
+0x02       release 1.7, the blocks of release 1.6   yes
+           changed in metal alone
+0x11       base-layer build of the same RTL (the    yes
+           next all-layer revision)
+=========  =======================================  ==========================
 
 
 ------------------------
@@ -565,6 +584,34 @@ core reports through a synchronized level that it holds no configuration
 copies what it receives into its pending copy. A frame uses the pending copy
 in place when its first weight beat is accepted, so its geometry and ENABLE
 are fixed for the whole frame.
+
+CONFIG_DONE lets software wait for an interrupt instead of polling
+CONFIG_BUSY. It is set at the first ``hclk`` edge after CONFIG_BUSY has
+fallen, that is one cycle after a read could first see CONFIG_BUSY at 0,
+and ``irq`` follows one edge later when IRQ_ENABLE bit 4 is 1. Every fall
+of CONFIG_BUSY sets it, the fall after the reset send included. A
+write-1-to-clear of bit 4 takes effect at the same edge as a clear of bits
+3:0, and a clear and a set at the same edge leave the bit set, as for the
+other events. A driver therefore clears CONFIG_DONE, writes CONTROL or
+FRAME_SIZE, and waits for ``irq``. A write after CONFIG_BUSY has fallen
+starts a new send, whose end sets the bit again.
+
+After a fabric reset IRQ_STATUS and IRQ_ENABLE are 0, and CONFIG_BUSY is
+1 from the reset until the reset send has completed. Its fall sets
+CONFIG_DONE, which raises ``irq`` only if software has set IRQ_ENABLE bit 4
+in the meantime.
+
+A core reset during a send holds CONFIG_BUSY at 1 once the fabric has
+synchronized the core's loss of its configuration, until the core has taken
+the send and the resend, and CONFIG_DONE is then set once. A core reset in
+the last cycles of a send can reach the fabric only after the send has
+completed: CONFIG_BUSY then falls for one cycle or more and rises again for
+the resend, and CONFIG_DONE is set at both falls. With the fabric clock at
+2.5 ns this was seen for a core reset 8 and 9 ``hclk`` edges after the
+write was taken. A driver that clears CONFIG_DONE at the first interrupt
+therefore sees a second one after a core reset, and the configuration is in
+the core after the last. STATUS is a snapshot, so it can show CONFIGURED 0
+for up to 45 ns after CONFIG_DONE is set following a core reset.
 
 Status crosses back over a second four-phase handshake that runs
 continuously. Each round carries a snapshot of BUSY, NEAR, FRAME,
@@ -766,7 +813,8 @@ outcome is given in the following table, or the order is stated to be free.
    * - back-pressure on any link
      - No beat is lost or repeated (section 2).
    * - IRQ_STATUS write of 1 and an event on the same bit at the same edge
-     - The bit stays set.
+     - The bit stays set. For CONFIG_DONE the event is the edge after
+       CONFIG_BUSY has fallen.
    * - IRQ_STATUS write of 1 to one bit and an event on another
      - The written bit clears and the other is set.
    * - read of STATUS or FRAME_COUNT while the core changes them
@@ -804,3 +852,14 @@ to 100 MHz, ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``clk`` and
 ``scan_in[15]`` to ``scan_out[15]`` on ``hclk``. ``scan_en`` holds every
 SRAM enable low and opens every clock gate. In the functional mode both
 ``scan_en`` and ``test_mode`` are 0.
+
+The ``irq`` flop lies in the fabric chain, so in shift mode ``irq`` carries
+the chain's data and toggles at the shift clock. The parent must ignore
+``irq`` while ``scan_en`` is 1 and until a fabric reset after the test. In
+revision 0x02 the four flops of CONFIG_DONE (the capture of ``hwdata[4]``,
+IRQ_ENABLE bit 4, IRQ_STATUS bit 4 and the last value of CONFIG_BUSY) are
+spare flops outside the chains. They keep their functional clocks and
+inputs in shift mode, so their contents after a test are unknown until the
+fabric reset, which clears the enable and status bits and, through
+CONFIG_BUSY, the edge detector. In revision 0x11 the same four flops are scan
+flops of the fabric chain.

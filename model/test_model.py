@@ -14,6 +14,7 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases
+import sga_irq_model as irq_model
 import sga_model as model
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
@@ -358,3 +359,139 @@ def test_command_line_check():
         capture_output=True, text=True)
     assert run.returncode == 0, run.stdout + run.stderr
     assert run.stdout.startswith("PASS")
+
+
+# =============================================================================
+# Interrupt registers
+# =============================================================================
+
+DONE = irq_model.CONFIG_DONE
+
+
+def busy_edges(fall, count):
+    """CONFIG_BUSY for each edge's cycle, falling at edge fall."""
+    return [1 if k <= fall else 0 for k in range(count)]
+
+
+def test_config_done_sets_one_edge_after_the_fall():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=DONE)
+    trace = irq_model.run(registers, [dict(busy=b) for b in busy_edges(3, 8)])
+    status = [s for s, _ in trace]
+    irq = [i for _, i in trace]
+    assert status[:4] == [0, 0, 0, 0] and status[4:] == [DONE] * 4
+    assert irq[:5] == [0] * 5 and irq[5:] == [1] * 3
+
+
+def test_clear_at_the_edge_of_the_set_leaves_it_set():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=DONE)
+    trace = irq_model.run(registers, [dict(busy=b, clear=DONE) for b in busy_edges(3, 8)])
+    assert [s for s, _ in trace] == [0, 0, 0, 0, DONE, 0, 0, 0]
+    assert [i for _, i in trace] == [0, 0, 0, 0, 0, 1, 0, 0]
+
+
+def test_clear_without_an_event_clears():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=DONE)
+    irq_model.run(registers, [dict(busy=b) for b in busy_edges(0, 4)])
+    assert registers.status == DONE and registers.irq == 1
+    assert registers.edge(busy=0, clear=DONE) == (0, 1)
+    assert registers.edge(busy=0) == (0, 0)
+
+
+def test_clear_of_another_bit_leaves_the_set():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=DONE)
+    trace = irq_model.run(registers, [dict(busy=b, clear=irq_model.EVENTS) for b in busy_edges(2, 6)])
+    assert [s for s, _ in trace] == [0, 0, 0, DONE, DONE, DONE]
+    assert registers.edge(busy=0, clear=DONE, events=irq_model.FRAME_DONE) == (irq_model.FRAME_DONE, 1)
+    assert registers.edge(busy=0) == (irq_model.FRAME_DONE, 0)
+
+
+def test_event_meeting_a_clear_of_its_own_bit_stays_set():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=irq_model.EVENTS)
+    assert registers.edge(busy=1, clear=irq_model.EVENTS, events=irq_model.FRAME_DROPPED) == (
+        irq_model.FRAME_DROPPED, 0)
+    assert registers.edge(busy=1, clear=irq_model.FRAME_DROPPED) == (0, 1)
+    assert registers.edge(busy=1) == (0, 0)
+
+
+def reset_then_send(enable_after=None, enable_before=None, fall=12):
+    """A fabric reset of three edges, then the reset send until edge fall."""
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=0, enable=enable_before)
+    trace = [registers.edge(busy=1, reset=True) for _ in range(3)]
+    for k in range(fall + 4):
+        trace.append(registers.edge(busy=int(k <= fall), enable=enable_after if k == 2 else None))
+    return registers, trace
+
+
+def test_reset_send_sets_config_done_without_irq():
+    registers, trace = reset_then_send()
+    assert all(s == 0 for s, _ in trace[:3 + 13]) and trace[3 + 13][0] == DONE
+    assert registers.status == DONE and all(i == 0 for _, i in trace)
+
+
+def test_reset_send_raises_irq_when_enabled_after_the_release():
+    registers, trace = reset_then_send(enable_after=DONE)
+    irq = [i for _, i in trace]
+    assert irq.index(1) == 3 + 12 + 2
+
+
+def test_enable_before_the_reset_is_cleared():
+    registers, trace = reset_then_send(enable_before=irq_model.EVENTS | DONE)
+    assert registers.enable == 0 and registers.status == DONE
+    assert all(i == 0 for _, i in trace)
+
+
+def test_reset_clears_irq_from_any_state():
+    registers = irq_model.IrqRegisters()
+    registers.status, registers.enable, registers.irq, registers.busy_before = 0x1F, 0x1F, 1, 0
+    assert registers.edge(busy=1, reset=True) == (0, 0)
+    assert registers.edge(busy=1) == (0, 0)
+
+
+def test_core_reset_during_a_send_sets_config_done_once():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=DONE)
+    levels = [1] * 40 + [0] * 10
+    sets = 0
+    for k, busy in enumerate(levels):
+        before = registers.status
+        status, _ = registers.edge(busy=busy, clear=DONE if k == 45 else 0)
+        sets += int(status & DONE and not before & DONE)
+    assert sets == 1 and registers.status == 0
+    irq_model.run(registers, [dict(busy=0)] * 20)
+    assert registers.status == 0 and registers.irq == 0
+
+
+def test_core_reset_after_the_fall_sets_config_done_again():
+    registers = irq_model.IrqRegisters()
+    registers.edge(busy=1, enable=DONE)
+    irq_model.run(registers, [dict(busy=b) for b in busy_edges(2, 6)])
+    assert registers.status == DONE
+    registers.edge(busy=0, clear=DONE)
+    assert registers.status == 0
+    irq_model.run(registers, [dict(busy=1)] * 20 + [dict(busy=0)] * 2)
+    assert registers.status == DONE
+
+
+def test_irq_follows_an_enable_write_one_edge_later():
+    registers = irq_model.IrqRegisters()
+    irq_model.run(registers, [dict(busy=b) for b in busy_edges(1, 4)])
+    assert registers.edge(busy=0, enable=DONE) == (DONE, 0)
+    assert registers.edge(busy=0) == (DONE, 1)
+    assert registers.edge(busy=0, enable=irq_model.EVENTS) == (DONE, 1)
+    assert registers.edge(busy=0) == (DONE, 0)
+
+
+def test_revision_01_has_no_config_done():
+    registers = irq_model.IrqRegisters(revision=0x01)
+    registers.edge(busy=1, enable=0x1F)
+    assert registers.enable == irq_model.EVENTS
+    trace = irq_model.run(registers, [dict(busy=b) for b in busy_edges(2, 8)])
+    assert all(s == 0 and i == 0 for s, i in trace)
+    registers.edge(busy=0, events=irq_model.FRAME_DONE)
+    assert registers.status == irq_model.FRAME_DONE

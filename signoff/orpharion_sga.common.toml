@@ -60,7 +60,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 what   = "unread_input"
 names  = ["hwdata[31]", "hwdata[30]", "hwdata[29]", "hwdata[28]", "hwdata[27]", "hwdata[26]",
           "hwdata[15]", "hwdata[14]", "hwdata[13]", "hwdata[12]", "hwdata[11]", "hwdata[10]",
-          "hwdata[9]", "hwdata[8]", "hwdata[7]", "hwdata[6]", "hwdata[5]", "hwdata[4]", "htrans[0]"]
+          "hwdata[9]", "hwdata[8]", "hwdata[7]", "hwdata[6]", "hwdata[5]", "htrans[0]"]
 reason = "no register uses these write data bits, and NONSEQ and SEQ are decoded alike"
 
 # ==============================================================================

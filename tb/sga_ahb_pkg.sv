@@ -34,6 +34,7 @@ package sga_ahb_pkg;
     logic [31:0] rdata;
     longint      finish;
     longint      taken_cycle;
+    longint      taken_edge;
 
     function new(bit select, logic [1:0] trans, bit write, logic [2:0] size,
                  logic [11:0] address, logic [31:0] wdata);
@@ -50,6 +51,7 @@ package sga_ahb_pkg;
       rdata        = '0;
       finish       = 0;
       taken_cycle  = 0;
+      taken_edge   = -1;
     endfunction
 
     function bit active();

@@ -580,13 +580,157 @@ module sga_tb;
       fail($sformatf("cost_ready %b weight_ready %b", cost_ready, weight_ready));
   end
 
+  // irq is 0 from E4 of a fabric reset, or from E1 in test_mode. With
+  // irq_quiet set it must stay 0 after the release as well.
+  bit          irq_quiet        = 0;
+  bit          irq_quiet_failed = 0;
+
+  function automatic int irq_reset_edge();
+    return (test_mode === 1'b1) ? 1 : RESET_LOW_EDGE + 1;
+  endfunction
+
   always @(negedge hclk) begin : fabric_reset_check
     if (fabric_watch && hresetn === 1'b0 && fabric_cycle - fabric_fall_cycle >= reset_low_edge()) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0)
         fail($sformatf("fabric reset: hreadyout %b hresp %b hrdata %h, %0d edges after hresetn fell",
                        hreadyout, hresp, hrdata, fabric_cycle - fabric_fall_cycle));
     end
+    if ((fabric_watch && hresetn === 1'b0 || irq_quiet) && !irq_quiet_failed
+        && fabric_cycle - fabric_fall_cycle >= irq_reset_edge() && irq !== 1'b0) begin
+      irq_quiet_failed = 1;
+      fail($sformatf("fabric reset: irq %b %0d edges after hresetn fell%s", irq,
+                     fabric_cycle - fabric_fall_cycle, (hresetn === 1'b0) ? "" : ", after the release"));
+    end
   end
+
+  // ===========================================================================
+  // CONFIG_DONE watch
+  // ===========================================================================
+
+  // Revision 0x01 has no CONFIG_DONE, and bit 4 of IRQ_STATUS and IRQ_ENABLE
+  // reads 0 there
+  bit          has_config_done = 1;
+  logic [31:0] irq_bits        = 32'h1F;
+
+  function automatic logic [31:0] done_bit(bit set = 1);
+    return (has_config_done && set) ? IRQ_CONFIG_DONE : 32'h0;
+  endfunction
+
+  // A window holds one fall of CONFIG_BUSY, at edge F. A one-wait read taken
+  // at edge A returns the registers as they are after A, so STATUS shows
+  // CONFIG_BUSY 0 from A = F on, IRQ_STATUS shows CONFIG_DONE from A = F + 1
+  // on, and irq rises at F + 2 if IRQ_ENABLE bit 4 is 1. Each read narrows
+  // the bounds on F, and the first irq edge fixes it.
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  bit          fall_watch        = 0;
+  bit          fall_status_reads = 0;
+  longint      fall_low          = 0;
+  longint      fall_high         = NEVER;
+  longint      fall_busy_zero    = -1;
+  longint      fall_done_one     = -1;
+  longint      fall_irq_edge     = -1;
+  int          fall_irq_rises    = 0;
+  bit          fall_irq_last     = 0;
+
+  function automatic void watch_read(sga_ahb_transfer t);
+    if (t.write || !t.active() || t.error || t.size != HSIZE_WORD)
+      return;
+    if (!has_config_done && (t.address == REG_IRQ_STATUS || t.address == REG_IRQ_ENABLE)
+        && t.rdata[4] !== 1'b0)
+      fail($sformatf("revision %h: %s returned %h, bit 4 set", id_value[7:0], t.describe(), t.rdata));
+    if (!fall_watch || t.waits != 1)
+      return;
+
+    if (t.address == REG_STATUS) begin
+      if (t.rdata[STATUS_CONFIG_BUSY] === 1'b1) begin
+        if (t.taken_edge + 1 > fall_low)
+          fall_low = t.taken_edge + 1;
+      end else begin
+        if (t.taken_edge < fall_high)
+          fall_high = t.taken_edge;
+        if (fall_busy_zero < 0)
+          fall_busy_zero = t.taken_edge;
+      end
+    end else if (t.address == REG_IRQ_STATUS && fall_status_reads && has_config_done) begin
+      if (t.rdata[4] === 1'b1) begin
+        if (t.taken_edge - 1 < fall_high)
+          fall_high = t.taken_edge - 1;
+        if (fall_done_one < 0)
+          fall_done_one = t.taken_edge;
+      end else if (t.taken_edge > fall_low) begin
+        fall_low = t.taken_edge;
+      end
+    end
+  endfunction
+
+  always @(negedge hclk) begin : fall_irq_watch
+    if (fall_watch) begin
+      if (irq === 1'b1 && !fall_irq_last) begin
+        fall_irq_rises++;
+        if (fall_irq_edge < 0)
+          fall_irq_edge = fabric_cycle;
+      end
+      fall_irq_last = (irq === 1'b1);
+    end
+  end
+
+  // CONFIG_DONE must be 0 when a window opens, so that IRQ_STATUS reads count
+  function automatic void fall_open();
+    fall_watch        = 1;
+    fall_status_reads = 1;
+    fall_low          = 0;
+    fall_high         = NEVER;
+    fall_busy_zero    = -1;
+    fall_done_one     = -1;
+    fall_irq_edge     = -1;
+    fall_irq_rises    = 0;
+    fall_irq_last     = (irq === 1'b1);
+  endfunction
+
+  // With IRQ_ENABLE bit 4 at 1 from edge enable_edge on, irq rises once, at
+  // the later of F + 2 and enable_edge + 1. Returns F where irq fixes it.
+  function automatic longint fall_close(bit irq_on, longint enable_edge, string what);
+    longint fall;
+    longint low;
+    longint high;
+    fall_watch = 0;
+    fall       = -1;
+    low        = fall_low;
+    high       = fall_high;
+    if (high == NEVER) begin
+      fail($sformatf("%s: no read showed CONFIG_BUSY at 0", what));
+      return -1;
+    end
+    if (!has_config_done || !irq_on) begin
+      if (fall_irq_rises != 0)
+        fail($sformatf("%s: irq rose at edge %0d, with %s", what, fall_irq_edge,
+                       has_config_done ? "IRQ_ENABLE bit 4 at 0" : "no CONFIG_DONE in this revision"));
+    end else if (fall_irq_edge < 0) begin
+      fail($sformatf("%s: irq did not rise, CONFIG_BUSY fell between edges %0d and %0d", what, low, high));
+      return -1;
+    end else begin
+      if (fall_irq_rises != 1)
+        fail($sformatf("%s: irq rose %0d times for one fall of CONFIG_BUSY", what, fall_irq_rises));
+      if (fall_irq_edge - 1 > enable_edge) begin
+        fall = fall_irq_edge - 2;
+        if (fall < low || fall > high)
+          fail($sformatf("%s: irq rose at edge %0d, so CONFIG_BUSY fell at %0d, but the reads place the fall between %0d and %0d",
+                         what, fall_irq_edge, fall, low, high));
+      end else if (fall_irq_edge - 1 == enable_edge) begin
+        if (low > enable_edge - 1)
+          fail($sformatf("%s: irq rose at edge %0d with IRQ_ENABLE, but the reads place the fall at %0d or later",
+                         what, fall_irq_edge, low));
+      end else begin
+        fail($sformatf("%s: irq rose at edge %0d, before IRQ_ENABLE bit 4 was written at %0d",
+                       what, fall_irq_edge, enable_edge));
+      end
+    end
+    if (low > high)
+      fail($sformatf("%s: the reads place the fall of CONFIG_BUSY after edge %0d and by edge %0d",
+                     what, low - 1, high));
+    return fall;
+  endfunction
 
   // ===========================================================================
   // AHB-Lite master
@@ -605,10 +749,14 @@ module sga_tb;
     if (ahb_accept) begin
       ahb_data    = ahb_address;
       ahb_address = null;
-      if (ahb_data != null)
+      if (ahb_data != null) begin
         ahb_data.taken_cycle = cycle;
+        ahb_data.taken_edge  = fabric_cycle;
+      end
       if (ahb_data != null && ahb_data.write)
         hwdata = ahb_data.wdata;
+      if (ahb_data != null && ahb_data.write && ahb_data.address == REG_IRQ_STATUS)
+        fall_status_reads = 0;
     end
     if (ahb_address == null && ahb_queue.size() > 0)
       ahb_address = ahb_queue.pop_front();
@@ -635,6 +783,7 @@ module sga_tb;
         ahb_data.done   = 1;
         ahb_data.finish = fabric_cycle;
         read_returns    = !ahb_data.write && ahb_data.active();
+        watch_read(ahb_data);
         ahb_data        = null;
       end else begin
         ahb_data.waits++;
@@ -908,6 +1057,7 @@ module sga_tb;
     released    = fabric_cycle;
     ahb_checks  = 1;
     link_checks = 1;
+    fall_open();
     foreach (reads[i]) begin
       ahb_wait(reads[i]);
       if (reads[i].finish - released > 16)
@@ -1231,6 +1381,7 @@ module sga_tb;
     core_reset_pulse(0.5, 6, null);
     one_edge_idle_resets();
     one_edge_held_resets();
+    config_done_core_resets();
   endtask
 
   // hresetn falls 0.4 of a period after an edge E0 and rises five edges
@@ -1252,6 +1403,7 @@ module sga_tb;
     #0.3;
     hresetn      = 1'b1;
     fabric_watch = 0;
+    fall_open();
     if (cut != null) begin
       ahb_wait(cut);
       if (cut.error || cut.rdata !== 32'd0)
@@ -1265,7 +1417,10 @@ module sga_tb;
     sga_frame        current;
     sga_frame        later;
     sga_ahb_transfer first;
+    sga_ahb_transfer enable;
     logic [31:0]     value;
+    logic [31:0]     status;
+    logic [31:0]     enable_bits;
     watchdog_ns = 30000.0;
     start_up();
     configure(1, 2);
@@ -1288,16 +1443,23 @@ module sga_tb;
     #0.3;
     hresetn      = 1'b1;
     fabric_watch = 0;
+    fall_open();
     ahb_wait(first);
     expect_response(first, 0, -1, "write in the first cycle after hresetn");
     note($sformatf("first write after hresetn took %0d wait states", first.waits));
 
+    // CONFIG_DONE is judged against CONFIG_BUSY by the fall window
     reg_expect(REG_IRQ_ENABLE, 32'h1, 32'hFFFF_FFFF, "IRQ_ENABLE written after hresetn");
     reg_expect(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL after hresetn");
     reg_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "FRAME_SIZE after hresetn");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after hresetn");
+    reg_expect(REG_IRQ_STATUS, 32'h0, ~IRQ_CONFIG_DONE, "IRQ_STATUS after hresetn");
     if (irq !== 1'b0)
       fail("irq set after hresetn");
+
+    // The reset send sets CONFIG_DONE, which raises no irq with IRQ_ENABLE 1
+    wait_configured();
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS once the reset send has completed");
+    void'(fall_close(0, 0, "reset send with IRQ_ENABLE written in the first cycle"));
 
     // The frame in progress keeps its own configuration
     wait_frame(current, 10000);
@@ -1323,13 +1485,34 @@ module sga_tb;
                   "STATUS with the reset-size frame in progress");
     reg_expect(REG_FRAME_COUNT, 32'd1, 32'hFFFF, "FRAME_COUNT with the reset-size frame open");
 
-    // An ERROR response and a read still open at E3 end there with OKAY and 0
+    // An ERROR response and a read still open at E3 end there with OKAY and 0.
+    // IRQ_ENABLE bit 4 written after the first release, before the reset
+    // send completes, lets its fall raise irq. Written before the second
+    // reset, it is cleared, and the fall raises none until it is written
+    // again.
     reg_write(REG_IRQ_ENABLE, 32'h5);
     fabric_reset_pulse(transfer(1, HTRANS_NONSEQ, 0, HSIZE_BYTE, REG_ID, 32'h0));
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a reset that cut an ERROR");
-    reg_write(REG_IRQ_ENABLE, 32'h5);
+    enable = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_IRQ_ENABLE, IRQ_CONFIG_DONE);
+    ahb_queue.push_back(enable);
+    ahb_wait(enable);
+    reg_expect(REG_STATUS, 32'h1 << STATUS_CONFIG_BUSY, 32'h1 << STATUS_CONFIG_BUSY,
+               "CONFIG_BUSY when IRQ_ENABLE bit 4 is written after hresetn");
+    wait_configured();
+    repeat (4) @(negedge hclk);
+    void'(fall_close(1, enable.taken_edge + 2, "reset send with IRQ_ENABLE bit 4 written after hresetn"));
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after the reset send");
+
+    reg_write(REG_IRQ_ENABLE, 32'h15);
     fabric_reset_pulse(transfer(1, HTRANS_NONSEQ, 0, HSIZE_WORD, REG_ID, 32'h0));
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a reset that cut a read");
+    wait_configured();
+    repeat (4) @(negedge hclk);
+    void'(fall_close(0, 0, "reset send with IRQ_ENABLE bit 4 written before hresetn"));
+    status = done_bit();
+    enable_bits = 32'h0;
+    irq_step(REG_IRQ_ENABLE, IRQ_CONFIG_DONE, status, enable_bits, "IRQ_ENABLE bit 4 written after the reset send");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
 
     // test_mode bypasses the synchronizer, so hreadyout is 1 from E1
     reg_write(REG_IRQ_ENABLE, 32'h5);
@@ -1340,6 +1523,10 @@ module sga_tb;
     reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID after a test_mode reset");
     wait_register(REG_STATUS, 32'h21 | (32'd1 << 2) | 32'h2, 32'h3F,
                   "STATUS after the fabric resets, with the core frame still open");
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after the test_mode reset");
+    void'(fall_close(0, 0, "reset send after the test_mode reset"));
+
+    scan_shift_then_reset();
   endtask
 
   // IRQ_STATUS written on every edge while an event arrives, so that the
@@ -1379,11 +1566,15 @@ module sga_tb;
     reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID");
     reg_expect(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL reset value");
     reg_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "FRAME_SIZE reset value");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+    // CONFIG_DONE may already be set by the reset send here, which the fall
+    // window judges against the STATUS reads
+    reg_expect(REG_IRQ_STATUS, 32'h0, ~IRQ_CONFIG_DONE, "IRQ_STATUS reset value");
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
     reg_expect(REG_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT reset value");
     wait_configured();
     reg_expect(REG_STATUS, 32'h20, 32'hFFFF_FFFF, "STATUS once configured");
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS once the reset send has completed");
+    void'(fall_close(0, 0, "reset send at start-up"));
     if (irq !== 1'b0)
       fail("irq set after reset");
 
@@ -1406,7 +1597,7 @@ module sga_tb;
     expect_response(list[2], 0, 2, "read FRAME_SIZE after a write");
     expect_data(list[2], 32'h03FF_0007, "FRAME_SIZE unused bits");
     expect_response(list[3], 0, 1, "read IRQ_ENABLE after a read");
-    expect_data(list[3], 32'h0000_000F, "IRQ_ENABLE unused bits");
+    expect_data(list[3], irq_bits, "IRQ_ENABLE unused bits");
     expect_response(list[4], 0, 0, "write CONTROL after a read");
     expect_response(list[5], 0, 2, "read CONTROL directly after its write");
     expect_data(list[5], 32'h0000_0001, "CONTROL unused bits");
@@ -1477,7 +1668,7 @@ module sga_tb;
     frame = image_frame("regs_frame", 2, 1, 1, 1, 32'h800);
     send(frame);
     wait_frame(frame, 10000);
-    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hF, "FRAME_DONE alone after a frame");
+    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE | done_bit(), 32'h1F, "FRAME_DONE alone after a frame");
     wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "FRAME_COUNT after a frame");
     reg_expect(REG_STATUS, 32'h20 | (32'd2 << 2) | 32'h2, 32'hFFFF_FFFF, "STATUS after a D 32 frame");
     repeat (4) @(negedge hclk);
@@ -1488,14 +1679,15 @@ module sga_tb;
     if (irq !== 1'b1)
       fail("irq not set once IRQ_ENABLE bit 0 is written");
     reg_write(REG_IRQ_STATUS, 32'hE);
-    reg_expect(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hFFFF_FFFF, "IRQ_STATUS after writing ones to clear bits");
+    reg_expect(REG_IRQ_STATUS, IRQ_FRAME_DONE | done_bit(), 32'hFFFF_FFFF,
+               "IRQ_STATUS after writing ones to clear bits");
     reg_write(REG_IRQ_STATUS, 32'h0);
-    reg_expect(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hFFFF_FFFF, "IRQ_STATUS after writing zero");
+    reg_expect(REG_IRQ_STATUS, IRQ_FRAME_DONE | done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after writing zero");
     repeat (4) @(negedge hclk);
     if (irq !== 1'b1)
       fail("irq dropped without a clear");
     reg_write(REG_IRQ_STATUS, IRQ_FRAME_DONE);
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the clear");
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after the clear");
     repeat (4) @(negedge hclk);
     if (irq !== 1'b0)
       fail("irq still set after the clear");
@@ -1523,14 +1715,14 @@ module sga_tb;
     note($sformatf("irq high for %0d cycles in the clear burst", pulses));
     if (pulses == 0)
       fail("FRAME_DONE lost when its event met a write-one-to-clear of the same bit");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the clear burst");
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after the clear burst");
     wait_register(REG_FRAME_COUNT, 32'd3, 32'hFFFF_FFFF, "FRAME_COUNT after the clear burst");
     frame = image_frame("regs_clear_other", 1, 1, 1, 1, 32'h804);
     send(frame);
     wait_frame(frame, 10000);
-    clear_burst(IRQ_SCORE_FRAMING, 40, pulses);
+    clear_burst(IRQ_SCORE_FRAMING | IRQ_CONFIG_DONE, 40, pulses);
     reg_expect(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hFFFF_FFFF,
-               "FRAME_DONE after a burst of clears of SCORE_FRAMING");
+               "FRAME_DONE after a burst of clears of SCORE_FRAMING and CONFIG_DONE");
     if (irq !== 1'b1)
       fail("irq not set by FRAME_DONE during clears of another bit");
     reg_write(REG_IRQ_STATUS, 32'hF);
@@ -1578,6 +1770,11 @@ module sga_tb;
     wait_configured();
     wait_frame(held, 10000);
     wait_register(REG_FRAME_COUNT, 32'd7, 32'hFFFF_FFFF, "FRAME_COUNT after the ENABLE frames");
+
+    // CONFIG_DONE
+    config_done_bits();
+    config_done_edges();
+    config_done_clears();
   endtask
 
   task automatic run_framing();
@@ -2134,6 +2331,408 @@ module sga_tb;
   endtask
 
   // ===========================================================================
+  // CONFIG_DONE
+  // ===========================================================================
+
+  // One write to IRQ_STATUS or IRQ_ENABLE, checked against the registers that
+  // it must leave. irq keeps its old value after edge A + 2 and takes the new
+  // one at A + 3.
+  task automatic irq_step(logic [11:0] address, logic [31:0] data, inout logic [31:0] status,
+                          inout logic [31:0] enable, input string what);
+    sga_ahb_transfer t;
+    logic            old_irq;
+    logic            new_irq;
+    old_irq = |(status & enable);
+    if (address == REG_IRQ_STATUS)
+      status = status & ~data;
+    else
+      enable = data & irq_bits;
+    new_irq = |(status & enable);
+
+    t = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, address, data);
+    ahb_queue.push_back(t);
+    ahb_wait(t);
+    while (fabric_cycle < t.taken_edge + 2)
+      @(negedge hclk);
+    if (fabric_cycle == t.taken_edge + 2 && irq !== old_irq)
+      fail($sformatf("%s: irq %b two edges after the write, expected %b", what, irq, old_irq));
+    @(negedge hclk);
+    if (irq !== new_irq)
+      fail($sformatf("%s: irq %b three edges after the write, expected %b", what, irq, new_irq));
+    reg_expect(REG_IRQ_STATUS, status, 32'hFFFF_FFFF, what);
+    reg_expect(REG_IRQ_ENABLE, enable, 32'hFFFF_FFFF, what);
+  endtask
+
+  // IRQ_STATUS cleared and CONFIG_DONE alone enabled, with no send in flight
+  task automatic arm_config_done(string what);
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    reg_write(REG_IRQ_ENABLE, IRQ_CONFIG_DONE);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    reg_expect(REG_IRQ_ENABLE, done_bit(), 32'hFFFF_FFFF, what);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b with IRQ_STATUS clear", what, irq));
+  endtask
+
+  // Back-to-back polls of STATUS (series 0) or IRQ_STATUS (series 1) behind
+  // a write to CONTROL, starting 0 to 5 cycles after it. The delay of the
+  // handshake depends on the phase of clk, which follows the cycles between
+  // sends, so a random pause before each write keeps the two phases of the
+  // polls against the fall from following the start. A series ends once it
+  // has met both phases twice. The first STATUS poll with CONFIG_BUSY 0 returns
+  // at edge R, with the fall at R - 2 or R - 1, so irq rises at R - 1 or R.
+  // The first IRQ_STATUS poll with CONFIG_DONE gives irq at R - 2 or R - 1.
+  task automatic config_done_edges();
+    localparam int POLLS = 20;
+    int        phases [2][2];
+    sga_random random;
+    phases = '{'{0, 0}, '{0, 0}};
+    random = new(run_seed ^ 32'h00C0_DE00);
+    for (int series = 0; series < 2; series++) begin
+      for (int send = 0;
+           send < 16 && (send < 6 || has_config_done && (phases[series][0] < 2 || phases[series][1] < 2));
+           send++) begin
+        sga_ahb_transfer list [$];
+        string           what;
+        longint          fall;
+        longint          rise;
+        int              first;
+        int              bit_index;
+        int              offset;
+        offset = send % 6;
+        what = $sformatf("CONFIG_DONE against %s polls from %0d cycles after the write",
+                         (series == 0) ? "STATUS" : "IRQ_STATUS", offset);
+        bit_index = (series == 0) ? STATUS_CONFIG_BUSY : 4;
+        arm_config_done(what);
+        repeat (random.below(8)) @(negedge hclk);
+        fall_open();
+        list.push_back(transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_CONTROL, 32'h1));
+        for (int i = 0; i < offset; i++)
+          list.push_back(transfer(0, HTRANS_IDLE, 0, HSIZE_WORD, REG_ID, 32'h0));
+        for (int i = 0; i < POLLS; i++)
+          list.push_back(transfer(1, HTRANS_NONSEQ, 0, HSIZE_WORD,
+                                  (series == 0) ? REG_STATUS : REG_IRQ_STATUS, 32'h0));
+        ahb_run(list);
+        wait_configured();
+        fall = fall_close(1, 0, what);
+        if (series == 0 && list[offset + 1].rdata[STATUS_CONFIG_BUSY] !== 1'b1)
+          fail($sformatf("%s: the first read behind the write shows CONFIG_BUSY %b", what,
+                         list[offset + 1].rdata[STATUS_CONFIG_BUSY]));
+        reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, what);
+        if (!has_config_done || fall < 0)
+          continue;
+
+        first = -1;
+        for (int i = offset + 1; i < list.size() && first < 0; i++)
+          if (list[i].rdata[bit_index] === (series == 0 ? 1'b0 : 1'b1))
+            first = i;
+        if (first <= offset + 1) begin
+          fail($sformatf("%s: %s", what, (first < 0) ? "no poll saw the change"
+                                                     : "the first poll already saw the change"));
+          continue;
+        end
+        rise = fall_irq_edge - (list[first].finish + 1) + ((series == 0) ? 1 : 2);
+        if (rise < 0 || rise > 1)
+          fail($sformatf("%s: irq rose at edge %0d, %0d edges after the first poll that showed the change returned",
+                         what, fall_irq_edge, fall_irq_edge - list[first].finish - 1));
+        else
+          phases[series][rise]++;
+      end
+    end
+
+    if (has_config_done) begin
+      note($sformatf("CONFIG_DONE phases: STATUS %0d and %0d, IRQ_STATUS %0d and %0d",
+                     phases[0][0], phases[0][1], phases[1][0], phases[1][1]));
+      foreach (phases[series, rise])
+        if (phases[series][rise] == 0)
+          fail($sformatf("CONFIG_DONE: no fall met the %s polls at phase %0d",
+                         (series == 0) ? "STATUS" : "IRQ_STATUS", rise));
+    end
+  endtask
+
+  // A send under IRQ_STATUS writes on every edge, so that the set of
+  // CONFIG_DONE meets a clear. Counts the cycles with irq high.
+  task automatic send_under_clears(logic [31:0] bits, string what, output int irq_cycles);
+    localparam int COUNT = 40;
+    sga_ahb_transfer list [$];
+    longint          rise;
+    irq_cycles = 0;
+    rise       = -1;
+    list.push_back(transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_CONTROL, 32'h1));
+    for (int i = 0; i < COUNT; i++)
+      list.push_back(transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_IRQ_STATUS, bits));
+    foreach (list[i])
+      ahb_queue.push_back(list[i]);
+    while (!list[COUNT].done) begin
+      @(negedge hclk);
+      if (irq === 1'b1) begin
+        irq_cycles++;
+        if (rise < 0)
+          rise = fabric_cycle;
+      end
+    end
+    repeat (4) begin
+      @(negedge hclk);
+      if (irq === 1'b1)
+        irq_cycles++;
+    end
+    foreach (list[i])
+      expect_response(list[i], 0, 0, what);
+    if (rise >= 0 && (rise - 1 < list[1].taken_edge + 2 || rise - 1 > list[COUNT].taken_edge + 2))
+      fail($sformatf("%s: CONFIG_DONE set at edge %0d, outside the clears at edges %0d to %0d",
+                     what, rise - 1, list[1].taken_edge + 2, list[COUNT].taken_edge + 2));
+  endtask
+
+  task automatic config_done_clears();
+    int cycles;
+
+    // A clear of its own bit at the edge of the set leaves it set for that
+    // edge, which irq shows for exactly one cycle
+    arm_config_done("CONFIG_DONE under clears of its own bit");
+    send_under_clears(IRQ_CONFIG_DONE, "CONFIG_DONE under clears of its own bit", cycles);
+    note($sformatf("irq high for %0d cycles under clears of CONFIG_DONE", cycles));
+    if (cycles != (has_config_done ? 1 : 0))
+      fail($sformatf("CONFIG_DONE under clears of its own bit: irq high for %0d cycles, expected %0d",
+                     cycles, has_config_done ? 1 : 0));
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the clears of CONFIG_DONE");
+    reg_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_CONFIG_BUSY, "CONFIG_BUSY after the clears of CONFIG_DONE");
+
+    // Clears of the other bits leave it set
+    arm_config_done("CONFIG_DONE under clears of bits 3:0");
+    send_under_clears(IRQ_EVENTS, "CONFIG_DONE under clears of bits 3:0", cycles);
+    if (irq !== (has_config_done ? 1'b1 : 1'b0) || (has_config_done && cycles < 20))
+      fail($sformatf("CONFIG_DONE under clears of bits 3:0: irq %b, high for %0d cycles", irq, cycles));
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after the clears of bits 3:0");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Bit 4 written with the others, read back, and passed to irq alone or
+  // masked. FRAME_DONE is set and enabled from the frames before.
+  task automatic config_done_bits();
+    logic [31:0] status;
+    logic [31:0] enable;
+    status = IRQ_FRAME_DONE | done_bit();
+    enable = IRQ_FRAME_DONE;
+    reg_expect(REG_IRQ_STATUS, status, 32'hFFFF_FFFF, "IRQ_STATUS before the bit 4 writes");
+    reg_expect(REG_IRQ_ENABLE, enable, 32'hFFFF_FFFF, "IRQ_ENABLE before the bit 4 writes");
+    irq_step(REG_IRQ_ENABLE, 32'h0, status, enable, "IRQ_ENABLE cleared with FRAME_DONE and CONFIG_DONE set");
+    irq_step(REG_IRQ_ENABLE, IRQ_CONFIG_DONE, status, enable, "irq from CONFIG_DONE alone");
+    irq_step(REG_IRQ_ENABLE, 32'h0000_000E, status, enable, "CONFIG_DONE masked in IRQ_ENABLE");
+    irq_step(REG_IRQ_STATUS, IRQ_EVENTS, status, enable, "clear of bits 3:0 beside CONFIG_DONE");
+    irq_step(REG_IRQ_ENABLE, 32'hFFFF_FFFF, status, enable, "IRQ_ENABLE written with every bit");
+    irq_step(REG_IRQ_STATUS, 32'hFFFF_FFEF, status, enable, "IRQ_STATUS written with every bit but 4");
+    irq_step(REG_IRQ_STATUS, 32'h0000_001F, status, enable, "clear of CONFIG_DONE with bits 3:0");
+    irq_step(REG_IRQ_STATUS, IRQ_CONFIG_DONE, status, enable, "clear of CONFIG_DONE when clear");
+    irq_step(REG_IRQ_ENABLE, 32'h0, status, enable, "IRQ_ENABLE cleared");
+  endtask
+
+  // Waits for irq to rise and then reads STATUS back to back. CONFIG_BUSY
+  // must read 0, and STATUS, which lags the core by up to 45 ns, must show
+  // CONFIGURED from 18 edges after the set of CONFIG_DONE on.
+  bit done_status_busy = 0;
+
+  task automatic status_at_done(string what);
+    sga_ahb_transfer list [$];
+    longint          set_edge;
+    int              guard;
+    bit              configured;
+    done_status_busy = 1;
+    guard = 0;
+    while (irq !== 1'b1 && guard < 2000) begin
+      @(negedge hclk);
+      guard++;
+    end
+    if (irq !== 1'b1) begin
+      fail($sformatf("%s: irq did not rise", what));
+      done_status_busy = 0;
+      return;
+    end
+    set_edge = fabric_cycle - 1;
+    for (int i = 0; i < 12; i++)
+      list.push_back(transfer(1, HTRANS_NONSEQ, 0, HSIZE_WORD, REG_STATUS, 32'h0));
+    ahb_run(list);
+    configured = 0;
+    foreach (list[i]) begin
+      if (!configured && list[i].rdata[STATUS_CONFIGURED] === 1'b1)
+        note($sformatf("%s: STATUS %h at %0d edges after the set of CONFIG_DONE, %h at %0d", what,
+                       list[0].rdata, list[0].taken_edge - set_edge, list[i].rdata,
+                       list[i].taken_edge - set_edge));
+      if (list[i].rdata[STATUS_CONFIG_BUSY] !== 1'b0
+          || configured && list[i].rdata[STATUS_CONFIGURED] !== 1'b1
+          || list[i].taken_edge - set_edge >= 18 && list[i].rdata[STATUS_CONFIGURED] !== 1'b1) begin
+        fail($sformatf("%s: STATUS %h %0d edges after the set of CONFIG_DONE, expected CONFIG_BUSY 0%s",
+                       what, list[i].rdata, list[i].taken_edge - set_edge,
+                       (configured || list[i].taken_edge - set_edge >= 18) ? " and CONFIGURED 1" : ""));
+        break;
+      end
+      configured = configured | (list[i].rdata[STATUS_CONFIGURED] === 1'b1);
+    end
+    done_status_busy = 0;
+  endtask
+
+  // Polls STATUS from before a core reset until CONFIG_BUSY rises for the
+  // resend, and opens the fall window there
+  bit resend_busy = 0;
+
+  task automatic resend_window(string what);
+    logic [31:0] status;
+    resend_busy = 1;
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_CONFIG_BUSY] === 1'b1) begin
+        fall_open();
+        resend_busy = 0;
+        return;
+      end
+    end
+    fail($sformatf("%s: CONFIG_BUSY not raised for the resend", what));
+    resend_busy = 0;
+  endtask
+
+  // A core reset during a send keeps CONFIG_BUSY at 1 until the core holds
+  // the configuration again, so CONFIG_DONE is set once. rst_n falls 1, 4 and
+  // 7 edges after the write to FRAME_SIZE, around the core's load. A reset
+  // after the fall raises CONFIG_BUSY for the resend, which sets it again.
+  // +late_core_reset=1 adds resets 8 and 9 edges after the write, in the
+  // last cycles of the send, where the current RTL sets CONFIG_DONE twice.
+  task automatic config_done_core_resets();
+    int              delays [$];
+    int              late;
+    sga_ahb_transfer write;
+    logic [31:0]     status;
+    logic [31:0]     enable;
+    string           what;
+    int              guard;
+    delays = '{1, 4, 7};
+    if ($value$plusargs("late_core_reset=%d", late) && late != 0) begin
+      delays.push_back(8);
+      delays.push_back(9);
+    end
+    delays.push_back(-1);
+    foreach (delays[i]) begin
+      what = (delays[i] >= 0) ? $sformatf("core reset %0d edges after a write to FRAME_SIZE", delays[i])
+                              : "core reset after the fall of CONFIG_BUSY";
+      arm_config_done(what);
+      fall_open();
+      write = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_FRAME_SIZE, 32'h0001_0000);
+      ahb_queue.push_back(write);
+      ahb_wait(write);
+
+      if (delays[i] < 0) begin
+        wait_configured();
+        repeat (4) @(negedge hclk);
+        void'(fall_close(1, 0, {what, ", first fall"}));
+        status = done_bit();
+        enable = done_bit();
+        irq_step(REG_IRQ_STATUS, IRQ_CONFIG_DONE, status, enable, {what, ", cleared before it"});
+        fork
+          resend_window(what);
+        join_none
+        repeat (4) @(negedge hclk);
+      end else begin
+        while (fabric_cycle < write.taken_edge + delays[i])
+          @(negedge hclk);
+        if (fall_irq_rises != 0)
+          fail($sformatf("%s: CONFIG_DONE already set when rst_n falls", what));
+      end
+
+      if (has_config_done)
+        fork
+          status_at_done(what);
+        join_none
+      core_reset_pulse(0.5, 6, null);
+      wait_configured();
+      guard = 0;
+      while ((done_status_busy || resend_busy) && guard < 4000) begin
+        @(negedge hclk);
+        guard++;
+      end
+      repeat (8) @(negedge hclk);
+      void'(fall_close(1, 0, what));
+
+      // Set once: cleared, it stays clear
+      status = done_bit();
+      enable = done_bit();
+      reg_expect(REG_IRQ_STATUS, status, 32'hFFFF_FFFF, what);
+      irq_step(REG_IRQ_STATUS, IRQ_CONFIG_DONE, status, enable, {what, ", cleared"});
+      for (int edge_count = 0; edge_count < 200; edge_count++) begin
+        @(negedge hclk);
+        if (irq !== 1'b0) begin
+          fail($sformatf("%s: irq %b %0d edges after CONFIG_DONE was cleared", what, irq, edge_count));
+          break;
+        end
+      end
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ", still clear"});
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Shift with random scan_in and irq high going in, then the functional
+  // mode and a fabric reset, from whose E4 on irq must be 0. The RTL has no
+  // chains, so there the shift only opens the clock gates. The core is reset
+  // after the fabric, because a shift leaves chain data in its flops, and
+  // CONFIG_DONE must then work.
+  task automatic scan_shift_then_reset();
+    localparam int SHIFT_CYCLES = 200;
+    sga_random random;
+    random = new(run_seed ^ 32'h0005_CA2E);
+    reg_write(REG_IRQ_ENABLE, 32'h1F);
+    repeat (4) @(negedge hclk);
+    if (has_config_done && irq !== 1'b1)
+      fail("scan: irq not high before the shift");
+
+    // Shift
+    ahb_checks  = 0;
+    link_checks = 0;
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    note("shift mode");
+    repeat (SHIFT_CYCLES) begin
+      @(negedge hclk);
+      scan_in = 16'(random.next());
+    end
+    @(negedge hclk);
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    @(negedge hclk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge hclk);
+
+    // Fabric reset, with irq watched from E4 on
+    @(posedge hclk);
+    #(0.4 * FABRIC_PERIOD);
+    hresetn           = 1'b0;
+    fabric_fall_cycle = fabric_cycle;
+    fabric_watch      = 1;
+    irq_quiet         = 1;
+    irq_quiet_failed  = 0;
+    note("hresetn low after the shift");
+    repeat (6) @(negedge hclk);
+    #0.3;
+    hresetn      = 1'b1;
+    fabric_watch = 0;
+    repeat (6) @(negedge hclk);
+    ahb_checks = 1;
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after the shift and hresetn");
+
+    // Core reset, then CONFIG_DONE as a driver uses it
+    core_reset_pulse(0.5, 6, null);
+    link_checks = 1;
+    wait_configured();
+    repeat (8) @(negedge hclk);
+    irq_quiet = 0;
+    reg_expect(REG_IRQ_STATUS, done_bit(), IRQ_CONFIG_DONE, "CONFIG_DONE after the resets that follow the shift");
+    arm_config_done("CONFIG_DONE after the shift");
+    fall_open();
+    reg_write(REG_CONTROL, 32'h1);
+    wait_configured();
+    repeat (4) @(negedge hclk);
+    void'(fall_close(1, 0, "CONFIG_DONE after the shift"));
+    reg_expect(REG_IRQ_STATUS, done_bit(), 32'hFFFF_FFFF, "IRQ_STATUS after a send that follows the shift");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ===========================================================================
   // Main and watchdog
   // ===========================================================================
 
@@ -2152,12 +2751,15 @@ module sga_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("revision=%s", revision_text)) begin
       if (is_hex_byte(revision_text))
         id_value[7:0] = 8'(revision_text.atohex());
       else
         fail($sformatf("+revision=%s is not two hex digits", revision_text));
     end
+    has_config_done = (id_value[7:0] != REVISION_NO_DONE);
+    irq_bits        = has_config_done ? (IRQ_EVENTS | IRQ_CONFIG_DONE) : IRQ_EVENTS;
     build_products();
     note($sformatf("run %s, seed %0d, core period %0.3f ns, LANES %0d, ID %h",
                    test_name, run_seed, core_period, LANES, id_value));
