@@ -17,6 +17,11 @@ define run_synthesis
 	grep -E 'FLOW-04[0-9]|PROOF-001' $(3)/synth.log
 endef
 
+# $(1) Verilog of patch logic, $(2) its top, $(3) netlist to write, $(4)
+# library cells allowed
+run_cone_synthesis = { $(SYNTH_TOOL) tools/synth_cones.tcl $(1) $(2) $(3) $(4) > $(3).log 2>&1 \
+  || { tail -20 $(3).log; false; }; } && grep -E 'FLOW-040|PROOF-001' $(3).log
+
 # ==============================================================================
 # Place and route
 # ==============================================================================
