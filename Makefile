@@ -55,16 +55,42 @@ export OUTLINE
 # Folders
 # ==============================================================================
 
+# The level that the sign-off, the own checks and the hand-off judge: the
+# full flow from rtl/ (base), the ECO path's block (eco) or the metal-only
+# revision of an earlier release's block (metal)
+SIGNOFF_LEVEL ?= base
+ifeq ($(filter base eco metal,$(SIGNOFF_LEVEL)),)
+$(error no sign-off level $(SIGNOFF_LEVEL): the levels are base, eco and metal)
+endif
+
+# Release whose RTL the flow builds: empty for the RTL of record, or 1.6,
+# whose RTL a patch in eco/ restores on a copy of rtl/. The metal level
+# revises release 1.6's blocks, so it builds that release by default.
+BASE_RELEASE ?= $(if $(filter metal,$(SIGNOFF_LEVEL)),1.6)
+BASE_ROOT     = build$(if $(BASE_RELEASE),/base$(subst .,,$(BASE_RELEASE)))
+
 ifeq ($(GRADE)-$(OUTLINE),850-ne)
-BUILD       = build
-DESIGN_JSON = design.json
+BUILD       = $(BASE_ROOT)
+RECORD_JSON = design.json
 else ifeq ($(GRADE),850)
-BUILD       = build/$(OUTLINE)
-DESIGN_JSON = design.json
+BUILD       = $(BASE_ROOT)/$(OUTLINE)
+RECORD_JSON = design.json
 else
-BUILD       = build/g$(GRADE)
+BUILD       = $(BASE_ROOT)/g$(GRADE)
+RECORD_JSON = build/g$(GRADE)/design.json
+GRADE_JSON := $(shell mkdir -p build/g$(GRADE) && python3 scripts/grade_design.py design.json $(CORE_PERIOD_PS) $(RECORD_JSON))
+endif
+
+ifeq ($(BASE_RELEASE),)
+DESIGN_JSON = $(RECORD_JSON)
+else
+BASE_PATCH  = eco/base_$(subst .,_,$(BASE_RELEASE)).patch
+BASE_HASHES = eco/base_$(subst .,_,$(BASE_RELEASE)).sha256
 DESIGN_JSON = $(BUILD)/design.json
-GRADE_JSON := $(shell mkdir -p $(BUILD) && python3 scripts/grade_design.py design.json $(CORE_PERIOD_PS) $(DESIGN_JSON))
+BASE_JSON  := $(shell python3 scripts/base_rtl.py $(RECORD_JSON) $(BASE_PATCH) $(BUILD) || echo failed)
+ifneq ($(BASE_JSON),)
+$(error the RTL of release $(BASE_RELEASE) could not be made: $(BASE_JSON))
+endif
 endif
 SYNTH_DIR   = $(BUILD)/synth
 FLOW_BUILD  = $(BUILD)/flow
@@ -160,9 +186,9 @@ $(RESULTS)/%.sdc: $(RESULTS)/%.odb ;
 $(eval $(call stamp,import,$(NETLIST) $(FUNC_SDC) flow/config.mk flow/cts.mk))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk flow/revision.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/layer_rc.tcl))
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.mk \
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/place.mk flow/spare_mix.mk \
   flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl))
-$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place.mk))
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place.mk flow/spare_mix.mk))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl \
   $(FUNC_SDC)))
 $(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk))
@@ -278,16 +304,22 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO_$(vt)_SS_nldm_211120.
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # The equivalence checker refuses paths through links, so it runs in the
-# folder that build/ points to
-equivalence: $(PLACED_ODB) | $(EQUIV_DIR)/in
-	rm -rf $(EQUIV_DIR)/in/* $(EQUIV_DIR)/equivalence.log
-	ODB=$(PLACED_ODB) NETLIST=$(EQUIV_DIR)/in/netlist.v $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(call write_reference,$(EQUIV_DIR),$(RTL_FILES))
+# folder that build/ points to.
+# $(1) folder, $(2) database, $(3) RTL files, $(4) synthesis folder of the RTL
+define equivalence_job
+	mkdir -p $(1)/in
+	rm -rf $(1)/in/* $(1)/equivalence.log
+	ODB=$(2) NETLIST=$(1)/in/netlist.v $(PNR_RUN) flow/write_netlist.tcl > $(1)/netlist.log 2>&1 \
+	  || { tail -20 $(1)/netlist.log; exit 1; }
+	cp -r $(4)/stages $(1)/in/stages
+	$(call write_reference,$(1),$(3))
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" -e "s|@THREADS@|$(THREADS)|" \
-	  tools/equivalence.yaml.in > $(EQUIV_DIR)/job.yaml
-	$(call run_equivalence,$(realpath $(EQUIV_DIR)))
+	  tools/equivalence.yaml.in > $(1)/job.yaml
+	$(call run_equivalence,$(realpath $(1)))
+endef
+
+equivalence: $(PLACED_ODB) | $(EQUIV_DIR)/in
+	$(call equivalence_job,$(EQUIV_DIR),$(PLACED_ODB),$(RTL_FILES),$(SYNTH_DIR))
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -321,10 +353,9 @@ include eco/eco.mk
 include eco/patch.mk
 include eco/metal.mk
 
-# The block that the sign-off, the own checks and the hand-off judge: the
-# full flow from rtl/, or with SIGNOFF_LEVEL=eco the ECO's block on its start.
-# Each level keeps its own extraction of the final DEF (signoff/checks.mk).
-SIGNOFF_LEVEL ?= base
+# The block that the level judges. Each level keeps its own extraction of
+# the final DEF (signoff/checks.mk), and the metal level its own checks and
+# hand-off folders.
 ifeq ($(SIGNOFF_LEVEL),eco)
 SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
 SIGNOFF_VARS   = -D design=$(ECO_JSON) -D synth=$(ECO_NETLIST) -D start=$(ECO_START_DEF)
@@ -333,6 +364,16 @@ FINAL_RESULT   = $(ECO_RESULTS)/6_final
 FINAL_DEF      = $(ECO_DEF)
 FINAL_SPEF     = $(CHECKS_DIR)/extract/eco/orpharion_sga.spef
 SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(ECO_START_DEF)
+else ifeq ($(SIGNOFF_LEVEL),metal)
+SIGNOFF_CONFIG = $(METAL_CONFIG)
+SIGNOFF_VARS   = $(METAL_SIGNOFF_VARS)
+SIGNOFF_DESIGN = $(METAL_JSON)
+FINAL_RESULT   = $(METAL_RESULTS)/6_final
+FINAL_DEF      = $(METAL_DEF)
+CHECKS_DIR     = $(METAL_BUILD)/checks
+HANDOFF_DIR    = $(METAL_BUILD)/handoff
+FINAL_SPEF     = $(CHECKS_DIR)/extract/orpharion_sga.spef
+SIGNOFF_INPUTS = check-base $(METAL_GDS) $(METAL_DEF) $(METAL_NETLIST) $(METAL_JSON) $(METAL_START_DEF)
 else
 SIGNOFF_CONFIG = $(if $(filter 850-ne,$(GRADE)-$(OUTLINE)),signoff/orpharion_sga.toml,\
   signoff/orpharion_sga_$(if $(filter 850,$(GRADE)),$(OUTLINE),$(GRADE)).toml)

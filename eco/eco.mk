@@ -43,12 +43,12 @@ $(1)_RTL_FILES = $$(patsubst rtl/%,$(3)/rtl/%,$$(wildcard rtl/*.sv))
 $(2)-rtl: $(3)/design.json
 $(2)-synth: $(3)/synth/orpharion_sga.v
 
-$(3)/design.json: $(4) $(DESIGN_JSON) tb/files.f $$(wildcard rtl/*.sv)
+$(3)/design.json: $(4) $(RECORD_JSON) tb/files.f $$(wildcard rtl/*.sv)
 	rm -rf $(3)/rtl
 	mkdir -p $(3)
 	cp -r rtl $(3)/rtl
 	patch --quiet --batch -p1 -d $(3) < $(4)
-	$(PYTHON) scripts/patched_design.py $(DESIGN_JSON) $(3)/rtl $$@.new --plusargs "$(5)"
+	$(PYTHON) scripts/patched_design.py $(RECORD_JSON) $(3)/rtl $$@.new --plusargs "$(5)"
 	sed 's|^rtl/|$(3)/rtl/|' tb/files.f > $(3)/files.f
 	mv $$@.new $$@
 

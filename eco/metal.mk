@@ -20,7 +20,7 @@ METAL_START_DIR  = $(abspath $(METAL_START))
 # ==============================================================================
 
 # The default change is the revision test of the qualification
-METAL_RTL_PATCH      ?= tests/cases/revision_02.patch
+METAL_RTL_PATCH      ?= eco/revision_02.patch
 METAL_BENCH_PLUSARGS ?= +revision=02
 
 $(eval $(call patched_rtl,METAL,metal,$(METAL_BUILD),$(METAL_RTL_PATCH),$(METAL_BENCH_PLUSARGS)))
@@ -35,17 +35,43 @@ metal-bench: $(METAL_JSON) $(METAL_LIST)
 # ==============================================================================
 
 # Pins that only change constant are moved between tie cells first, and the
-# rest is copied from the new netlist as cells, which must find spares
-METAL_PATCH_BASE = $(METAL_BUILD)/patch
-METAL_PATCH      = $(METAL_PATCH_BASE).txt
+# rest is copied from the new netlist as cells. Its gates are then mapped
+# again onto the spare group's functions by a synthesis of the patch logic
+# alone, and the patched base must equal the new netlist at every endpoint.
+include flow/spare_mix.mk
+
+METAL_PATCH_BASE  = $(METAL_BUILD)/patch
+METAL_PATCH       = $(METAL_PATCH_BASE).txt
+METAL_FULL_BASE   = $(METAL_BUILD)/patch_full
+METAL_CONES       = $(METAL_BUILD)/cones
+METAL_SPARE_CELLS = $(addsuffix $(SPARE_CELL_SUFFIX),$(filter-out SDF%,$(foreach entry,$(SPARE_MIX),$(firstword $(subst :, ,$(entry))))))
 
 .PHONY: metal-patch
 metal-patch: $(METAL_PATCH)
 
-$(eval $(call stamp,metal_patch,$(METAL_NETLIST) $(METAL_START_DIR)/6_final.v scripts/eco_patch.py))
+$(eval $(call stamp,metal_patch,$(METAL_NETLIST) $(METAL_START_DIR)/6_final.v scripts/eco_patch.py \
+  scripts/patch_cones.py tools/synth_cones.tcl flow/spare_mix.mk))
 
 $(METAL_PATCH): $(STAMPS)/metal_patch.sha
-	$(call derive_patch,$(METAL_PATCH_BASE),$(METAL_NETLIST),$(METAL_START_DIR)/6_final.v,--ties)
+	rm -f $@
+	$(call derive_patch,$(METAL_FULL_BASE),$(METAL_NETLIST),$(METAL_START_DIR)/6_final.v,--ties)
+	rm -rf $(METAL_CONES)
+	mkdir -p $(METAL_CONES)
+	$(PYTHON) scripts/patch_cones.py split --patch $(METAL_FULL_BASE).txt --liberty $(EQUIV_LIBS) \
+	  --verilog $(METAL_CONES)/cones.v --map $(METAL_CONES)/cones.json
+	if [ -f $(METAL_CONES)/cones.v ]; then \
+	  $(call run_cone_synthesis,$(METAL_CONES)/cones.v,patch_cones,$(METAL_CONES)/mapped.v,$(METAL_SPARE_CELLS)) && \
+	  $(PYTHON) scripts/patch_cones.py merge --patch $(METAL_FULL_BASE).txt --liberty $(EQUIV_LIBS) \
+	    --map $(METAL_CONES)/cones.json --netlist $(METAL_CONES)/mapped.v --cells $(METAL_SPARE_CELLS) \
+	    --out $(METAL_BUILD)/remapped; \
+	else \
+	  cp $(METAL_FULL_BASE).txt $(METAL_BUILD)/remapped.txt; \
+	fi
+	$(call eco_patch_run,$(METAL_NETLIST),$(METAL_START_DIR)/6_final.v) --check $(METAL_BUILD)/remapped.txt \
+	  --report $(METAL_PATCH_BASE)_check.json > $(METAL_PATCH_BASE)_check.log 2>&1 \
+	  || { tail -20 $(METAL_PATCH_BASE)_check.log; exit 1; }
+	tail -2 $(METAL_PATCH_BASE)_check.log
+	cp $(METAL_BUILD)/remapped.txt $@
 
 # ==============================================================================
 # Rewiring
@@ -96,8 +122,44 @@ $(METAL_DEF): $(METAL_ODB)
 	$(call final_def,$(METAL_ODB))
 
 .PHONY: metal-eco metal-rewire
-metal-eco: $(METAL_GDS) $(METAL_DEF)
+metal-eco: $(if $(BASE_RELEASE),check-base) $(METAL_GDS) $(METAL_DEF)
 metal-rewire: $(METAL_RESULTS)/6_1_fill.odb
+
+# ==============================================================================
+# Proof and report
+# ==============================================================================
+
+# The revised block's netlist proved equal to the patched RTL by the
+# equivalence checker, with the hints of that RTL's synthesis
+METAL_EQUIV_DIR = $(METAL_BUILD)/equivalence
+
+.PHONY: metal-equivalence
+metal-equivalence: $(METAL_ODB) $(METAL_NETLIST)
+	$(call equivalence_job,$(METAL_EQUIV_DIR),$(METAL_ODB),$(METAL_RTL_FILES),$(METAL_SYNTH))
+
+# Spare groups by distance from the change's site, the registers that it
+# works with, until every kind of the patch is held
+METAL_SITE     ?= u_regs\.(hrdata_q\[4\]|irq\$$|irq_enable_q|irq_status_q|wdata_low_q|write_irq)
+METAL_REACH_UM ?= 100
+
+.PHONY: metal-reach
+metal-reach: $(METAL_PATCH) $(METAL_START_DEF)
+	$(PYTHON) scripts/metal_reach.py --def $(METAL_START_DEF) --patch $(METAL_PATCH) --site '$(METAL_SITE)' \
+	  --reach $(METAL_REACH_UM) | tee $(METAL_BUILD)/reach.txt
+
+# Spares in use, their loads' distance and the slack of their paths at each
+# corner, one corner a session, on the revised block's extraction
+METAL_PATHS_DIR = $(METAL_BUILD)/paths
+
+.PHONY: metal-paths
+metal-paths: $(METAL_DEF) $(CHECKS_DIR)/extract/orpharion_sga.spef
+	mkdir -p $(METAL_PATHS_DIR)
+	for corner in SS TT FF; do \
+	  DEF=$(METAL_DEF) SPEF=$(CHECKS_DIR)/extract/orpharion_sga.spef SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" \
+	    LIBS="$(call check_libs,$${corner})" $(OPENROAD) -exit -no_init -no_splash scripts/metal_paths.tcl \
+	    > $(METAL_PATHS_DIR)/$$corner.txt 2>&1 || { tail -20 $(METAL_PATHS_DIR)/$$corner.txt; exit 1; }; \
+	  echo "== $$corner"; grep -E '^SPARE' $(METAL_PATHS_DIR)/$$corner.txt; \
+	done
 
 # ==============================================================================
 # Damaged patches
@@ -123,15 +185,44 @@ metal-patch-bad: $(METAL_PATCH)
 	grep -m1 'no spare' $(dir $(METAL_LOG))6_metal_bad.log
 
 # ==============================================================================
+# Base
+# ==============================================================================
+
+# A base rebuilt from an earlier release's RTL must give that release's final
+# DEF byte for byte; BASE_HASHES holds its SHA-256 for each grade and outline
+BASE_BLOCK = $(GRADE)-$(OUTLINE)
+
+.PHONY: check-base
+check-base: $(DEF_DIR)/6_final.def
+	@[ -n "$(BASE_RELEASE)" ] || { echo "FAIL check-base needs BASE_RELEASE"; exit 1; }
+	@expected=$$(awk '$$2 == "$(BASE_BLOCK)" { print $$1 }' $(BASE_HASHES)); \
+	actual=$$(sha256sum < $< | cut -d' ' -f1); \
+	[ -n "$$expected" ] || { echo "FAIL $(BASE_HASHES) has no block $(BASE_BLOCK)"; exit 1; }; \
+	if [ "$$actual" = "$$expected" ]; then echo "base $(BASE_BLOCK) equals release $(BASE_RELEASE)'s final DEF"; \
+	else echo "FAIL base $(BASE_BLOCK) differs from release $(BASE_RELEASE)'s final DEF: $$actual"; exit 1; fi
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# The whole sign-off of the qualification in a folder of its own.
-# METAL_SIGNOFF_ARGS passes more options, such as --only.
+# Each block's metal revision has a configuration of its own, which make
+# gives the patched design description, its synthesis, the base's final DEF
+# and the revision's DEF and GDS. METAL_SIGNOFF_ARGS passes more options,
+# such as --only.
+METAL_CONFIG       = signoff/orpharion_sga_metal$(if $(filter 850-ne,$(BASE_BLOCK)),,_$(if $(filter 850,$(GRADE)),$(OUTLINE),$(GRADE))).toml
+METAL_SIGNOFF_VARS = -D design=$(METAL_JSON) -D synth=$(METAL_NETLIST) -D start=$(METAL_START_DEF) \
+  -D def=$(METAL_DEF) -D gds=$(METAL_GDS)
 METAL_SIGNOFF_ARGS ?=
 
 .PHONY: metal-signoff
 metal-signoff: $(METAL_GDS) $(METAL_DEF) $(METAL_NETLIST) $(METAL_JSON) $(METAL_START_DEF)
-	signoff run signoff/orpharion_sga_metal.toml -D design=$(METAL_JSON) -D synth=$(METAL_NETLIST) \
-	  -D start=$(METAL_START_DEF) -D def=$(METAL_DEF) -D gds=$(METAL_GDS) \
-	  --out $(METAL_BUILD)/signoff -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_ARGS)
+	signoff run $(METAL_CONFIG) $(METAL_SIGNOFF_VARS) --out $(METAL_BUILD)/signoff -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_ARGS)
+
+# The patch back to release 1.6's RTL is written from the repository's
+# history by this target, and committed with the RTL of record
+BASE_1_6_COMMIT = b563fcf
+
+.PHONY: base-patch
+base-patch:
+	{ echo "Release 1.6's RTL from the RTL of record, written by make base-patch (git diff -R $(BASE_1_6_COMMIT))"; \
+	  git diff --no-color -R $(BASE_1_6_COMMIT) -- rtl; } > eco/base_1_6.patch

@@ -190,8 +190,10 @@ proc tie_net {iterm value} {
   return [output_net $tie "metal_[$tie getName]"]
 }
 
-# Each new cell of the patch is a spare of its function, nearest to the start
-# pins that it reads and drives
+# Each new cell of the patch is a spare of its function. Its target is the
+# mean of the drivers of the start nets that it reads, the start pins moved
+# onto its output and the targets of the new cells beside it; clock pins are
+# left out, since the clock is taken from the nearest leaf.
 set cells   [dict get $patch cells]
 set masters [dict get $patch masters]
 set pins    [dict get $patch pins]
@@ -203,43 +205,104 @@ foreach item $ends {
   dict lappend readers $net_name [list $inst_name $pin_name]
 }
 
-set spare_of [dict create]
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+set anchors   [dict create]
+set neighbors [dict create]
+set net_cells [dict create]
 foreach name $cells {
-  set kind [kind_of [dict get $masters $name]]
   set points {}
+  dict set neighbors $name {}
   if {[dict exists $pins $name]} {
     foreach item [dict get $pins $name] {
       lassign $item pin_name net_name
+      if {$pin_name eq "CLK" || $net_name in {1'b0 1'b1}} {
+        continue
+      }
+      dict lappend net_cells $net_name $name
       set net [$block findNet $net_name]
       if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-          lappend points [pin_xy $iterm]
+        set point [driver_xy $net]
+        if {$point ne {}} {
+          lappend points $point
         }
       }
       if {[dict exists $readers $net_name]} {
         foreach reader [dict get $readers $net_name] {
-          lappend points [center [$block findInst [lindex $reader 0]]]
+          lappend points [center [$block findInst [string map {\\ {}} [lindex $reader 0]]]]
         }
       }
     }
   }
-  if {[llength $points] == 0} {
-    set die [$block getDieArea]
-    lappend points [list [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]]
+  dict set anchors $name $points
+}
+dict for {net_name names} $net_cells {
+  foreach name $names {
+    foreach other $names {
+      if {$other ne $name} {
+        dict lappend neighbors $name $other
+      }
+    }
   }
-  set x 0
-  set y 0
+}
+
+set all_points {}
+dict for {name points} $anchors {
+  lappend all_points {*}$points
+}
+if {[llength $all_points] == 0} {
+  set die [$block getDieArea]
+  lappend all_points [list [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]]
+}
+proc mean_of {points} {
+  set x 0.0
+  set y 0.0
   foreach point $points {
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
   }
-  set spare [nearest_spare $kind [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+set target [dict create]
+foreach name $cells {
+  dict set target $name [mean_of $all_points]
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach name $cells {
+    set points [dict get $anchors $name]
+    foreach other [dict get $neighbors $name] {
+      lappend points [dict get $target $other]
+    }
+    if {[llength $points] > 0} {
+      dict set target $name [mean_of $points]
+    }
+  }
+}
+
+set spare_of [dict create]
+foreach name $cells {
+  set kind [kind_of [dict get $masters $name]]
+  lassign [dict get $target $name] x y
+  set spare [nearest_spare $kind $x $y]
   if {$spare eq "NULL"} {
     error "no spare $kind for $name ([dict get $masters $name]): that change needs base layers"
   }
   use "spare $kind" $spare
   dict set spare_of $name $spare
-  puts "METAL $name ([dict get $masters $name]) is [$spare getName]"
+  lassign [center $spare] sx sy
+  puts [format "METAL %s (%s) is %s, %.1f um from its target" $name [dict get $masters $name] [$spare getName] \
+    [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]]
 }
 
 # Outputs of the taken spares carry the patch's new nets
@@ -279,7 +342,11 @@ foreach name $cells {
       if {$root eq "NULL"} {
         error "patch net $net_name is neither new nor in the base"
       }
-      move_pin $iterm [lindex [nearest_branch $root $x $y] 0]
+      if {$pin_name eq "CLK"} {
+        move_pin $iterm [lindex [nearest_leaf $root $x $y] 0]
+      } else {
+        move_pin $iterm [lindex [nearest_branch $root $x $y] 0]
+      }
     }
   }
 }

@@ -108,3 +108,27 @@ proc nearest_branch {root x y} {
   }
   return [list $best $best_distance]
 }
+
+# Leaf of a clock net's tree (a net that clocks registers) with the clock
+# pin nearest to a point
+proc nearest_leaf {root x y} {
+  set best NULL
+  set best_distance inf
+  foreach net [buffer_tree $root] {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] || ![[[$other getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [pin_xy $other] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock net [$root getName] has no leaf"
+  }
+  return [list $best $best_distance]
+}

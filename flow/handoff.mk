@@ -8,7 +8,7 @@
 # -bad target that must see it fail on a bad input in tests/handoff/.
 # compare-handoff-lef compares the abstracts of the two speed grades.
 
-HANDOFF_DIR  = $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff
 HANDOFF      = $(HANDOFF_DIR)/orpharion_sga
 HANDOFF_SDC  = $(HANDOFF_WORK)/orpharion_sga_views.sdc

@@ -1121,6 +1121,37 @@ def tie_moves(matcher, changed, new_ends, start_ends):
 # Applying a patch
 # ==============================================================================
 
+def fanout_endpoints(netlist, reconnections):
+    """Endpoints that a moved pin reaches through combinational cells."""
+    reached = set()
+    queue = []
+    for instance, pin, net in reconnections:
+        master = netlist.master(instance)
+        if master.sequential:
+            reached.add("%s/%s" % (instance, pin))
+        else:
+            queue.append(instance)
+    seen = set()
+    while queue:
+        name = queue.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        instance = netlist.instances[name]
+        for output in netlist.master(name).outputs:
+            net = instance.pins.get(output)
+            if net in netlist.outputs:
+                reached.add("port:" + net)
+            for load, load_pin in netlist.loads.get(net, []):
+                if load == "=":
+                    continue
+                if netlist.master(load).sequential:
+                    reached.add("%s/%s" % (load, load_pin))
+                else:
+                    queue.append(load)
+    return reached
+
+
 def apply(netlist, patch):
     patched = netlist.copy()
     for name, master in patch.cells:
@@ -1201,7 +1232,8 @@ def main():
     record = {}
     if arguments.check:
         patch = Patch.read(arguments.check)
-        changed = sorted("%s/%s" % (instance, pin) for instance, pin, net in patch.reconnections)
+        changed = sorted(set("%s/%s" % (instance, pin) for instance, pin, net in patch.reconnections)
+                         | fanout_endpoints(start_netlist, patch.reconnections))
     else:
         matcher, new_ends, start_ends, equal, changed, undecided, only_new, only_start = \
             match_netlists(new_netlist, start_netlist, "new against start")

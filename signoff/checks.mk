@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    = $(BUILD)/checks
+CHECKS_DIR   ?= $(BUILD)/checks
 CHECK_SCRIPTS = signoff/checks
 
 FINAL_ODB     = $(FINAL_RESULT).odb

@@ -12,14 +12,14 @@ design  = "$design"
 # ==============================================================================
 
 # make passes the patched design description, its synthesis, the base's
-# final DEF and the ECO's DEF and GDS (-D); the defaults are the revision
-# change on this build's own 850 MHz block
+# final DEF and the revision's DEF and GDS (-D); the defaults are those of
+# the 850 MHz grade's revision of release 1.6
 [vars]
-design = "build/metal/design.json"
-synth  = "build/metal/synth/orpharion_sga.v"
-start  = "build/flow/def/6_final.def"
-def    = "build/metal/def/6_final.def"
-gds    = "build/flow/orfs/results/asap7/orpharion_sga/metal/6_final.gds"
+design = "build/base16/metal/design.json"
+synth  = "build/base16/metal/synth/orpharion_sga.v"
+start  = "build/base16/flow/def/6_final.def"
+def    = "build/base16/metal/def/6_final.def"
+gds    = "build/base16/flow/orfs/results/asap7/orpharion_sga/metal/6_final.gds"
 
 # ==============================================================================
 # Modes
@@ -49,13 +49,13 @@ gds   = "$gds"
 [frozen]
 start  = "$start"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on a routed base: the change is made by moving pins between the base's own tie cells and spare cells, so every cell, fill included, keeps its master and place, and only wires and vias differ"
+reason = "metal-only revision of a routed base: the change moves pins between the base's own tie cells and connects spare cells, so every cell, fill included, keeps its master and place, and only wires and vias differ"
 
 # ==============================================================================
 # Power
 # ==============================================================================
 
-# The bench run whose activity gives the power; the qualification's bench
-# runs carry the expected revision of its patch
+# The bench run whose activity gives the power; the revision's bench runs
+# carry its expected revision
 [power]
 workload = "test=workload,revision=02"

@@ -4,7 +4,7 @@
  // -----------------------------------------------------------------------------
  
  module sga_revision #(
--  parameter logic [7:0] REVISION = 8'h01
+-  parameter logic [7:0] REVISION = 8'h11
 +  parameter logic [7:0] REVISION = 8'h02
  ) (
    output logic [7:0] revision
