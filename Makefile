@@ -315,7 +315,7 @@ define equivalence_job
 	$(call write_reference,$(1),$(3))
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" -e "s|@THREADS@|$(THREADS)|" \
 	  tools/equivalence.yaml.in > $(1)/job.yaml
-	$(call run_equivalence,$(realpath $(1)))
+	$(call run_equivalence,$$(realpath $(1)))
 endef
 
 equivalence: $(PLACED_ODB) | $(EQUIV_DIR)/in

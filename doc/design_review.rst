@@ -56,14 +56,29 @@ edges, the macro table and channels, the 32 mW of macros, the input budgets
 ending at the pin flops and the spare count of 120. Its findings D1 to D13
 are answered in the section and in Run 13.
 
+A fifth review worked eight cases through the Block Specification's section
+Spare cells and revision, whose subsection CONFIG_DONE in metal plans the
+metal-only revision 0x02 of release 1.6's three blocks, given only the
+requirements and that section: the clock gate enables of the four new
+flops, a clear and a set of CONFIG_DONE at one edge, the reset send, the
+timing of ``hwdata[4]``, scan shift, the new term of ``irq``, the spare
+counts by kind within reach in each block, and the base layers. No flow or
+simulation was run by the review. It ran while the revision's development
+builds were made and before its release builds, and it read the
+section's figures of those builds. The review found sound the enables of
+all four flops, the D term of CONFIG_DONE at every combination of clear,
+set and state, hold of ``hwdata[4]`` by the section's figures, and the
+spare counts by kind within 54 um in every block. Its findings M1 to M12
+are answered in the section, the Interface Specification and Run 14.
+
 
 --------
 Findings
 --------
 
 The findings are listed in the following table, R1 to R12 from the first
-review, S1 to S6 from the second, T1 to T11 from the third and D1 to D13
-from the fourth. The runs
+review, S1 to S6 from the second, T1 to T11 from the third, D1 to D13
+from the fourth and M1 to M12 from the fifth. The runs
 named in the last column are testbench runs unless a sign-off check is
 named.
 
@@ -574,3 +589,110 @@ named.
        off the routing cells that a notch edge cuts, and the square touches
        the notch at a corner only.
      - Run 13: floorplan check of the derivative (15 of 15)
+   * - M1
+     - A core reset alone during a send is not worked through. If it ends
+       the handshake so that CONFIG_BUSY falls, CONFIG_DONE sets and ``irq``
+       rises for a configuration that the core then drops.
+     - medium
+     - The Interface Specification states that every fall of CONFIG_BUSY
+       sets CONFIG_DONE, and that a core reset that reaches the fabric after
+       the send has completed gives two falls and two sets, the
+       configuration being in the core after the last. The bench found this
+       case before the review and the specification was corrected to it.
+     - core_reset: resets 1, 4 and 7 edges into a send (one set) and 8 and 9
+       edges (two sets)
+   * - M2
+     - After a one-edge fabric reset the edge detector holds its old value
+       (unknown at power-up) until the first edge after the reset, so "it
+       reads 1 by the time the reset ends" is false, and the set after the
+       reset send is stated nowhere for the testbench.
+     - medium
+     - The argument is restated: CONFIG_BUSY is 1 at the first edge after
+       any reset, so the detector sets nothing then, and the status bit is
+       0 from its reset term. The Interface Specification states that the
+       fall after every reset send sets CONFIG_DONE.
+     - fab_reset (reads after the release and after the send, ``irq`` 0
+       from E4); own check of unknown control outputs after reset on each
+       revised netlist
+   * - M3
+     - The section puts the ``hwdata`` pins on the west edge, while the
+       requirements put AHB-Lite on the south edge.
+     - medium
+     - The section was wrong; the pins are on the south edge, as the
+       floorplan check requires. The route of ``hwdata[4]`` is now given
+       from each base's DEF.
+     - Run 14: distances from the revised DEFs; floorplan check in CI
+   * - M4
+     - The budget of ``hwdata[4]`` leaves out the setup uncertainty, takes
+       2.0 ps/um for one net, and bounds the flop by the whole reach.
+     - low
+     - The section gives the measured slack of the path at each corner
+       instead of the estimate.
+     - Run 14: metal-paths and the sign-off's slack check of each block
+   * - M5
+     - The reach of 100 um rests on a slack that no changed endpoint was
+       shown to have, and a chain of groups can span twice the reach.
+     - medium
+     - The slack of every new cell's path and of the changed endpoints is
+       measured at every corner in each block. The groups used lie within
+       54 um of the site, and no path was placed by the reach alone.
+     - Run 14: metal-paths at SS, TT and FF; sign-off slack check
+   * - M6
+     - In shift mode the four spare flops capture through their D terms, so
+       ``hwdata[4]`` to ``wdata_low_q[4]`` becomes a live path in that mode,
+       and may be unconstrained or miss hold.
+     - medium
+     - The shift constraints already give the AHB-Lite inputs their delay,
+       and the path is timed in both modes. The first development build
+       missed hold on it by 27 ps in both modes, because the base left
+       ``hwdata[4]`` unread and unbuffered, so the revision now brings the
+       port through a chain of four spares (buffer, two inverters, buffer).
+     - Run 14: sign-off slack check, hold in both modes at every corner;
+       constrained check
+   * - M7
+     - The test loses more than the new flops' D logic. With pair 4 unknown
+       after a load, patterns that expect ``irq`` or ``hrdata_q[4]`` from the
+       base's cones see X, so faults in those cones go undetected.
+     - medium
+     - Listed as open. The project generates no test patterns, so the loss
+       is stated in the section and no pattern set was regenerated. A test
+       program must treat pair 4 as unknown or clear both flops first.
+     - not run, listed open in Run 14
+   * - M8
+     - The NOR2 count need not bind: with the group's TIEHI, an AOI22, AOI21,
+       OAI21 or OAI22 can act as a NOR2, so four groups would hold the
+       patch.
+     - low
+     - Not taken. The mapping uses each spare for its own function, and the
+       five or six groups that it takes lie within 54 um. The substitution is
+       listed as a possible gain.
+     - Run 14: spares used per block
+   * - M9
+     - The spare flops keep their spare names in the DEF, so the proofs must
+       pair four flops with RTL registers of other names, and the plan gives
+       no map.
+     - medium
+     - The names stay. The sign-off's equivalence and RTL checks and the
+       project's proof pair the registers without a map.
+     - Run 14: sign-off equiv and rtl, metal-equivalence, each block
+   * - M10
+     - Connecting an open spare output adds a V1 and may add M1 patches, so
+       the base layers can differ.
+     - medium
+     - The sign-off's frozen check compares the base layers of each revised
+       block with its base's DEF.
+     - Run 14: sign-off frozen check (base_layers) of each block
+   * - M11
+     - The section still says that the spare flops have no clock, while four
+       of them are clocked after the revision.
+     - low
+     - The section counts the four used flops as clocked flops, two gated and
+       two ungated, in the gated share.
+     - Run 14: own gated-flop check of each block
+   * - M12
+     - Bits 7:4 are said to count base-layer builds, but releases 1.0 to 1.6,
+       among them release 1.3 with new base layers, all read 0x01.
+     - low
+     - Bits 7:4 now number the base-layer revisions since the tie-cell
+       revision field of release 1.5.
+     - not run, wording

@@ -1103,7 +1103,9 @@ Spares are placed cells and count in every figure of the placed design. At
 of utilization over the L. They count in the denominator of the SLVT share
 and never in its numerator. The 120 spare flops have no clock, so they are
 neither gated nor ungated. The gated-flop share is taken over the clocked
-flops, and the spare flops are reported as a separate number.
+flops, and the spare flops are reported as a separate number. A spare flop
+that a metal revision puts to use has a clock and counts as a clocked flop,
+gated or ungated by the net it takes.
 
 Revision
 ~~~~~~~~
@@ -1139,14 +1141,17 @@ bit  revision 0x01                   revision 0x02
 ===  ==============================  ==============================
 
 The revision bits feed the read data of the fabric clock, so the length of a
-moved wire is not critical. The read value stays 0x53474101 in this
-release. The testbench takes the expected revision as ``+revision=HH`` (two
-hex digits, 01 by default) and expects ID to read 0x534741HH. The RTL
-value of the revision (``REVISION`` of ``sga_revision``) follows every metal
-change of the bits, and such an RTL change is allowed under the freeze. The
-equivalence checks compare the changed netlist with RTL of the same
-revision, and the testbench and the gate-level runs of the changed block
-take the new value with ``+revision``.
+moved wire is not critical. Bits 7:4 number the base-layer revisions since
+the tie-cell field of release 1.5, and bits 3:0 the metal revisions of each,
+from 1. Releases 1.0 to 1.6 read 0x01, their
+blocks revised in metal alone read 0x02, and a base-layer build of the RTL
+of record reads 0x11 (Orpharion-SGA Interface Specification, section
+Registers). The RTL of record sets ``REVISION`` of ``sga_revision`` to
+0x11, and the metal revision applies a patch that sets it to 0x02 to a copy
+of the RTL, so that the equivalence checks compare a changed netlist with
+RTL of the same revision. The testbench takes the expected revision as
+``+revision=HH`` (two hex digits, 11 by default) and expects ID to read
+0x534741HH.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1184,6 +1189,169 @@ A change needs new base layers if it needs more cells of one kind than the
 groups within reach of its site hold, a kind that the mix lacks and cannot
 build in the time the path allows (a clock gate, a larger drive, an SLVT
 cell), or a moved or resized cell.
+
+CONFIG_DONE in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Revision 0x02 adds IRQ_STATUS and IRQ_ENABLE bit 4, CONFIG_DONE, to the
+three blocks of release 1.6 (the 850 MHz grade, the 1 GHz grade and the
+north-west derivative) in metal alone (Orpharion-SGA Interface
+Specification, sections Registers and Configuration and status). The bit
+is set at the first edge of the fabric clock after CONFIG_BUSY (STATUS bit
+4) has fallen, is cleared by writing 1 to it, stays set when a clear and a
+set meet at one edge, and passes to ``irq`` with its enable. The RTL of
+record holds the change and builds revision 0x11 with new base layers.
+
+The change needs four registers, given in the following table with the
+term at each D, the clock leaf and the enable of the gate above it. The
+names are those of the RTL. In the revised blocks each is a spare flop
+(SDFHx1) of the group named under Groups below, and keeps that name.
+
+=======================  ================================================  =========================  ========================================
+register                 D                                                 clock                      edges at which the clock runs
+=======================  ================================================  =========================  ========================================
+``wdata_low_q[4]``       ``hwdata[4]``, no reset, as bits 3:0              leaf of ``u_wdata_gate``   every write data phase (``write_data_q``),
+                                                                                                      the only edges at which it loads
+``irq_enable_q[4]``      ``wdata_low_q[4]`` and ``hrst_logic_n``           leaf of                    writes to IRQ_ENABLE and every edge in
+                                                                           ``u_irq_enable_gate``      reset, the edges at which it loads or
+                                                                                                      resets
+``config_busy_q``        CONFIG_BUSY, no reset                             ungated ``hclk``           every edge
+``irq_config_done_q``    reset by ``hrst_logic_n``, held unless cleared    ungated ``hclk``           every edge
+                         (``write_irq_status_q`` and ``wdata_low_q[4]``),
+                         set by ``config_busy_q`` and not CONFIG_BUSY
+=======================  ================================================  =========================  ========================================
+
+The gate of IRQ_STATUS bits 3:0 opens on their writes, their events and
+reset only, and the fall of CONFIG_BUSY opens no gate. Its two flops
+therefore take the ungated fabric clock, like ``irq``, and hold their
+value through the D term. Putting the status bit on that gate would need
+its enable rewired to an OR with the event, which changes the timing of a
+gate enable in every block. The edge detector has no reset term. A fabric
+reset sets the send queue at its first edge, so CONFIG_BUSY is 1 at every
+edge from the one after the first reset edge until the reset send has
+completed. The detector can hold an old or unknown value only up to that
+edge, where its AND with a falling CONFIG_BUSY is 0, and the status bit is
+held at 0 by its own reset term. The fall of CONFIG_BUSY after each reset
+send then sets CONFIG_DONE, as the Interface Specification states. The
+changed endpoints of the base are the D pins of ``hrdata_q[4]`` (the read
+multiplexer gains the two bit-4 fields), of ``irq`` (the OR gains the pair
+of bit 4) and of ``hrdata_q[1:0]`` (the revision ties).
+
+Mapping
+^^^^^^^
+
+The patch is derived from the full synthesis of the patched RTL against
+each base's routed netlist: the constants move between the revision ties,
+and the cones of the changed endpoints are copied back to the nets that the
+base already holds. Those gates, 17 cells of the full library (among them
+OA332, AO32 and OA33), are then written as expressions and synthesized
+again with every cell but the spare functions barred (NAND2, NOR2, the
+inverter, the buffer, AOI21, OAI21, AOI22, OAI22, XOR2 and XNOR2). The flops
+map to the spare SDFH. The patched base must equal the full synthesis at
+every endpoint before anything is rewired. The mapped patches hold the
+cells of the following table. The two 850 MHz blocks share one synthesis
+and get the same patch. The 1 GHz grade's synthesis differs, and its patch
+copies 22 gates of the full library, which map to 27 spare gates.
+
+=======  =========  =====  =========  ==========================
+kind     850 MHz    1 GHz  per group  groups that the kind needs
+=======  =========  =====  =========  ==========================
+NOR2     10         11     2          5 (6 at 1 GHz)
+INV      4          5      2          2 (3)
+AOI21    3          3      1          3
+OAI22    3          3      1          3
+NAND2    2          4      2          1 (2)
+OAI21    2          1      1          2 (1)
+SDFH     4          4      1          4
+=======  =========  =====  =========  ==========================
+
+The NOR2 gates bind, so the change needs at least five groups, six at
+1 GHz. An AOI21, OAI21, AOI22 or OAI22 with inputs on a group's TIEHI could
+act as a NOR2 and save a group, but the mapping uses each spare for its own
+function only. A synthesis
+with the NOR2 barred gave 13 inverters, 7 NAND2, 6 OAI21 and 4 OAI22, and
+with the NAND2 barred 12 NOR2, so neither fits the mix better.
+
+Groups
+^^^^^^
+
+The change's site is the centre of the sixteen fabric registers that it
+works with (``hrdata_q[4]``, ``irq``, ``irq_enable_q``, ``irq_status_q``,
+``wdata_low_q`` and the word enables). Every new path lies in the fabric
+domain, whose period is 2.5 ns, so the change takes a reach of 100 um, a
+detour of 200 ps of wire at 2.0 ps/um, and the measured slack of every new
+path decides (Run 14). ``make metal-reach`` lists the groups by
+distance from the site until every kind is held. The nearest groups of the
+three bases are given in the following table, with the distance of each
+group's centre from the site.
+
+=====================  =========================  ===========================  ==========================
+block                  site (um)                  groups until every kind      groups within 100 um
+=====================  =========================  ===========================  ==========================
+850 MHz grade          (37.8, 5.1)                g118 6.2, g104 31.8, g005    33
+                                                  46.8, g105 48.2, g001 50.5
+north-west derivative  (44.8, 6.3)                g118 4.4, g059 33.4, g104    23
+                                                  34.2, g103 47.1, g105 52.3
+1 GHz grade            (38.0, 5.6)                g118 6.1, g105 32.7, g003    35
+                                                  43.2, g106 48.7, g006 50.2,
+                                                  g104 53.9
+=====================  =========================  ===========================  ==========================
+
+Only one of the register bank's two groups lies at the site (the other,
+g119, stands at the bank's second cluster in the north arm), so the change
+takes the groups of ``u_seq`` and ``u_dir_left`` beside it. Each new cell
+takes the nearest open spare of its kind to a target, the mean of the
+drivers of the base nets that it reads, the registers whose pins move onto
+its output, and the targets of the new cells it connects to. A clock pin
+takes the nearest leaf of its clock net that clocks registers.
+
+``hwdata[4]``
+^^^^^^^^^^^^^
+
+The write data arrives 1.25 ns after the fabric clock's edge, which leaves
+1.175 ns after the fabric clock's setup uncertainty for the route to the
+capture flop and its setup. The ``hwdata`` pins lie on the south edge
+beside the register bank, ``hwdata[4]`` at x = 29.1 um in all three
+blocks. The base reads only bits 3:0 and 25:16 of ``hwdata``, so
+``hwdata[4]`` has no port buffer. A first build that wired the capture
+flop's D straight to the port failed the sign-off's port-buffer rule and
+missed hold by 27 ps at the slow corner (21 ps at the fast one), because the
+flop's clock leaf lies behind the write data gate's tree. The port
+therefore reaches the flop through a chain of four spares, a buffer, two
+inverters and a buffer, which is the port's buffer and adds the delay that
+hold needs. The chain's cells take the nearest free spares and so spread
+over two or three groups. The slack of the path in each block and corner is
+given in the Orpharion-SGA run records (Run 14). Both modes time it, since
+the shift constraints give the AHB-Lite inputs the same delays.
+
+Scan
+^^^^
+
+The four spare flops are outside the scan chains, with SE and SI on their
+group's tie. The chains and their lengths are those of the base. The test
+loses control and observation of the four flops and of the gates of their
+D terms. It also loses part of the base's cones of ``irq`` and
+``hrdata_q[4]``: after a scan load the bit-4 pair holds an unknown value,
+so a pattern that expects the base's value there sees an unknown, and the
+faults that such patterns covered go undetected unless the test program
+clears both flops first or treats the pair as unknown. The project
+generates no test patterns, so this loss is not measured. In shift mode
+the four flops keep their functional clocks and capture. The ``irq`` flop is in the fabric chain,
+so ``irq`` toggles with the chain's data in shift mode in every revision,
+and a fabric reset after the test clears the enable and status bits.
+
+Checks of the revision
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each block's base is rebuilt from release 1.6's RTL, which a patch in
+``eco/`` restores on a copy of the RTL of record, and its final DEF must
+equal the release's byte for byte. The revision passes when the patched
+base equals the patched RTL's synthesis at every endpoint, the equivalence
+checker proves the revised netlist equal to that RTL, the rewiring adds,
+removes, moves or resizes no cell, and the whole sign-off of the block's
+metal configuration passes with the release bars, its ``[frozen]`` table
+holding the base layers, placement, ports, pins, pin order and outline of
+the base's DEF.
 
 
 ------------

@@ -44,13 +44,16 @@ METAL_PATCH_BASE  = $(METAL_BUILD)/patch
 METAL_PATCH       = $(METAL_PATCH_BASE).txt
 METAL_FULL_BASE   = $(METAL_BUILD)/patch_full
 METAL_CONES       = $(METAL_BUILD)/cones
+# An input port that the base left unread reaches the patch through this
+# chain of spares, which is its port buffer and holds the data for hold
+METAL_PORT_CHAIN  = $(addsuffix $(SPARE_CELL_SUFFIX),BUFx2 INVx2 INVx2 BUFx2)
 METAL_SPARE_CELLS = $(addsuffix $(SPARE_CELL_SUFFIX),$(filter-out SDF%,$(foreach entry,$(SPARE_MIX),$(firstword $(subst :, ,$(entry))))))
 
 .PHONY: metal-patch
 metal-patch: $(METAL_PATCH)
 
 $(eval $(call stamp,metal_patch,$(METAL_NETLIST) $(METAL_START_DIR)/6_final.v scripts/eco_patch.py \
-  scripts/patch_cones.py tools/synth_cones.tcl flow/spare_mix.mk))
+  scripts/patch_cones.py tools/synth_cones.tcl flow/spare_mix.mk eco/metal.mk))
 
 $(METAL_PATCH): $(STAMPS)/metal_patch.sha
 	rm -f $@
@@ -63,7 +66,7 @@ $(METAL_PATCH): $(STAMPS)/metal_patch.sha
 	  $(call run_cone_synthesis,$(METAL_CONES)/cones.v,patch_cones,$(METAL_CONES)/mapped.v,$(METAL_SPARE_CELLS)) && \
 	  $(PYTHON) scripts/patch_cones.py merge --patch $(METAL_FULL_BASE).txt --liberty $(EQUIV_LIBS) \
 	    --map $(METAL_CONES)/cones.json --netlist $(METAL_CONES)/mapped.v --cells $(METAL_SPARE_CELLS) \
-	    --out $(METAL_BUILD)/remapped; \
+	    --start $(METAL_START_DIR)/6_final.v --port-chain $(METAL_PORT_CHAIN) --out $(METAL_BUILD)/remapped; \
 	else \
 	  cp $(METAL_FULL_BASE).txt $(METAL_BUILD)/remapped.txt; \
 	fi

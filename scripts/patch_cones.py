@@ -173,6 +173,38 @@ def merge(arguments):
         result.reconnections.append((instance, pin, old_to_new.get(net, net)))
     result.removals = list(patch.removals)
 
+    # A start input port that the base left unread has no buffer, and a new
+    # load on it would meet the port directly and take the data too early
+    # for hold, so it gets the chain of spares given by --port-chain
+    ports = set()
+    if arguments.start:
+        with open(arguments.start) as handle:
+            for match in re.finditer(r"\binput\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", handle.read()):
+                for name in match.group(3).split(","):
+                    name = name.strip().lstrip("\\")
+                    if match.group(1) is None:
+                        ports.add(name)
+                    else:
+                        high, low = int(match.group(1)), int(match.group(2))
+                        for index in range(min(high, low), max(high, low) + 1):
+                            ports.add("%s[%d]" % (name, index))
+    chained = {}
+    for index, (cell, pin, net) in enumerate(list(result.connections)):
+        if net in ports and pin != "CLK" and arguments.port_chain:
+            if net not in chained:
+                source = net
+                for depth, master in enumerate(arguments.port_chain):
+                    counter += 1
+                    name = "eco_%d" % counter
+                    output = "eco_port_%s_%d" % (re.sub(r"\W", "_", net), depth + 1)
+                    result.cells.append((name, master))
+                    result.connections.append((name, "A", source))
+                    result.connections.append((name, "Y", output))
+                    source = output
+                chained[net] = source
+                result.notes.append("%s reaches the patch through %s" % (net, " ".join(arguments.port_chain)))
+            result.connections[index] = (cell, pin, chained[net])
+
     result.write(arguments.out)
     counts = {}
     for name, master in result.cells:
@@ -202,6 +234,9 @@ def main():
     merge_parser.add_argument("--netlist", required=True, help="synthesis of the module, spare functions only")
     merge_parser.add_argument("--cells", nargs="+", required=True, help="library cells of the spare functions")
     merge_parser.add_argument("--out", required=True, help="prefix of the patch files to write")
+    merge_parser.add_argument("--start", help="start netlist, whose input ports get --port-chain")
+    merge_parser.add_argument("--port-chain", nargs="*", default=[],
+                              help="spare cells between an unbuffered input port and the patch, in order")
 
     arguments = parser.parse_args()
     if arguments.command == "split":

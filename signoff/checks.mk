@@ -35,10 +35,10 @@ NETLIST_LIBS = $(call check_libs,SS)
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 OWN_MODELS  = sim/models/ICGx1_ASAP7_75t_L.sv $(foreach macro,$(MACROS),sim/models/$(macro).sv)
 
-BENCH_TOP   = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])' 2>/dev/null)
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
-CORE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"))' 2>/dev/null)
-CLOCK_ARGS     = $(shell $(PYTHON) -c 'import json; print(" ".join("--clock %s:%s" % (clock["port"], clock["period_ns"]) for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2>/dev/null)
+BENCH_TOP   = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIGNOFF_DESIGN)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIGNOFF_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+CORE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(SIGNOFF_DESIGN)"))["clocks"] if clock["port"] == "clk"))' 2>/dev/null)
+CLOCK_ARGS     = $(shell $(PYTHON) -c 'import json; print(" ".join("--clock %s:%s" % (clock["port"], clock["period_ns"]) for clock in json.load(open("$(SIGNOFF_DESIGN)"))["clocks"]))' 2>/dev/null)
 
 # ==============================================================================
 # Limits
@@ -154,15 +154,16 @@ check-gated-flops: $(FINAL_NETLIST) $(NETLIST_LIBS)
 # Plusargs of bench run $(1) in the design description besides its name and
 # the core period (the nearfield run's frame period at 1 GHz)
 bench_comma := ,
+CHECK_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(SIGNOFF_DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
 bench_extra = $(filter-out +test=% +period_ns=%,$(subst $(bench_comma), ,$(filter +test=$(1) \
-  +test=$(1)$(bench_comma)%,$(BENCH_RUNS))))
+  +test=$(1)$(bench_comma)%,$(CHECK_RUNS))))
 
 # Activity of the power window of one bench run on the final netlist
-$(CHECKS_DIR)/power/%.vcd: $(FINAL_NETLIST) $(OWN_MODELS) $(BENCH_FILES) $(DESIGN_JSON) \
+$(CHECKS_DIR)/power/%.vcd: $(FINAL_NETLIST) $(OWN_MODELS) $(BENCH_FILES) $(SIGNOFF_DESIGN) \
   $(CHECK_SCRIPTS)/activity.py $(CHECK_SCRIPTS)/vcd_window.py
 	$(call require,$(BENCH_FILES),bench files)
 	$(call require,$(CORE_PERIOD_NS),period of clk)
-	@echo " $(BENCH_RUNS) " | grep -qE -- ' [+]test=$*[ ,]' || { echo "$(DESIGN_JSON) has no bench run +test=$*"; exit 1; }
+	@echo " $(CHECK_RUNS) " | grep -qE -- ' [+]test=$*[ ,]' || { echo "$(SIGNOFF_DESIGN) has no bench run +test=$*"; exit 1; }
 	$(call run_check,activity,SIM_BENCH='$(CHECK_BENCH)' $(PYTHON) $(CHECK_SCRIPTS)/activity.py \
 	  --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) $(foreach model,$(OWN_MODELS),--model $(model)) \
 	  $(foreach file,$(BENCH_FILES),--bench $(file)) --top $(BENCH_TOP) \
