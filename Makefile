@@ -444,7 +444,7 @@ signoff: $(SIGNOFF_INPUTS)
 
 # Each check runs whatever the others gave; the last line counts them
 CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad check-guard-bad \
-  ci-outline-nw reset-bypass-proof reset-bypass-proof-bad
+  ci-outline-nw ci-grade-1000 reset-bypass-proof reset-bypass-proof-bad
 
 .PHONY: ci-signoff ci-grade-config signoff-validate
 ci-signoff: $(SIGNOFF_DESIGN)
@@ -466,6 +466,13 @@ ci-outline-nw:
 ci-grade-config:
 	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
 	$(MAKE) --no-print-directory signoff-validate OUTLINE=nw SIGNOFF_LEVEL=base
+	for config in signoff/orpharion_sga_metal*.toml; do signoff validate $$config || exit 1; done
+
+# The 1 GHz grade's base-layer build of the RTL of record through global
+# placement, with the flow's guard
+.PHONY: ci-grade-1000
+ci-grade-1000:
+	$(MAKE) --no-print-directory global_place GRADE=1000
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -229,3 +229,18 @@ BASE_1_6_COMMIT = b563fcf
 base-patch:
 	{ echo "Release 1.6's RTL from the RTL of record, written by make base-patch (git diff -R $(BASE_1_6_COMMIT))"; \
 	  git diff --no-color -R $(BASE_1_6_COMMIT) -- rtl; } > eco/base_1_6.patch
+
+# The revision's abstract must equal its base's, whose own abstract the base
+# level writes into the base build's hand-off folder
+.PHONY: compare-metal-lef
+compare-metal-lef: scripts/compare_lef.py
+	$(MAKE) --no-print-directory $(BUILD)/handoff/orpharion_sga.lef SIGNOFF_LEVEL=base BASE_RELEASE=$(BASE_RELEASE)
+	$(PYTHON) scripts/compare_lef.py $(BUILD)/handoff/orpharion_sga.lef $(METAL_BUILD)/handoff/orpharion_sga.lef
+
+# Changed nets (red) and spares in use (yellow) over the revised layout, for
+# the run record of the 850 MHz grade
+METAL_PICTURE ?= runs/14_metal.png
+
+.PHONY: metal-picture
+metal-picture: $(METAL_DEF) $(METAL_START_DEF)
+	$(PYTHON) scripts/metal_picture.py $(METAL_DEF) $(METAL_START_DEF) $(METAL_PICTURE) $(SPARE_LEFS)

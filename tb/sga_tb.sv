@@ -2589,36 +2589,88 @@ module sga_tb;
     resend_busy = 0;
   endtask
 
+  // First set of a core reset in the last cycles of a send. IRQ_STATUS is
+  // polled until the set, which is cleared at its irq. CONFIG_BUSY must then
+  // read 1 for the resend, and a second window holds the second fall.
+  bit     late_busy       = 0;
+  longint late_first_fall = -1;
+
+  task automatic late_reset_sets(string what);
+    sga_ahb_transfer clear;
+    logic [31:0]     value;
+    bit              busy;
+    int              guard;
+    late_busy       = 1;
+    late_first_fall = -1;
+
+    // First fall
+    value = 32'h0;
+    for (int poll = 0; poll < 40 && value[4] !== 1'b1; poll++)
+      reg_read(REG_IRQ_STATUS, value);
+    guard = 0;
+    while (irq !== 1'b1 && guard < 20) begin
+      @(negedge hclk);
+      guard++;
+    end
+    late_first_fall = fall_close(1, 0, {what, ", first fall"});
+
+    // Cleared at the first irq
+    clear = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_IRQ_STATUS, IRQ_CONFIG_DONE);
+    ahb_queue.push_back(clear);
+    ahb_wait(clear);
+    while (fabric_cycle < clear.taken_edge + 3)
+      @(negedge hclk);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq %b three edges after the clear at the first irq", what, irq));
+    fall_open();
+
+    // Resend
+    busy = 0;
+    for (int poll = 0; poll < 20 && !busy && fall_irq_rises == 0; poll++) begin
+      reg_read(REG_STATUS, value);
+      busy = (value[STATUS_CONFIG_BUSY] === 1'b1);
+    end
+    if (!busy)
+      fail($sformatf("%s: CONFIG_BUSY did not rise again after the first set", what));
+
+    status_at_done({what, ", second fall"});
+    late_busy = 0;
+  endtask
+
   // A core reset during a send keeps CONFIG_BUSY at 1 until the core holds
   // the configuration again, so CONFIG_DONE is set once. rst_n falls 1, 4 and
-  // 7 edges after the write to FRAME_SIZE, around the core's load. A reset
-  // after the fall raises CONFIG_BUSY for the resend, which sets it again.
-  // +late_core_reset=1 adds resets 8 and 9 edges after the write, in the
-  // last cycles of the send, where the current RTL sets CONFIG_DONE twice.
+  // 7 edges after the write to FRAME_SIZE, around the core's load. At 8 and 9
+  // edges the reset reaches the fabric only after the send has completed, so
+  // CONFIG_BUSY falls, rises for the resend and falls again, and CONFIG_DONE
+  // is set at both falls. A reset after the fall raises CONFIG_BUSY for the
+  // resend, which sets it again.
   task automatic config_done_core_resets();
-    int              delays [$];
-    int              late;
+    localparam int DELAYS [6] = '{1, 4, 7, 8, 9, -1};
     sga_ahb_transfer write;
+    sga_frame        frame;
+    logic [31:0]     size;
     logic [31:0]     status;
     logic [31:0]     enable;
     string           what;
+    bit              late;
+    bit              two_sets;
+    longint          fall;
     int              guard;
-    delays = '{1, 4, 7};
-    if ($value$plusargs("late_core_reset=%d", late) && late != 0) begin
-      delays.push_back(8);
-      delays.push_back(9);
-    end
-    delays.push_back(-1);
-    foreach (delays[i]) begin
-      what = (delays[i] >= 0) ? $sformatf("core reset %0d edges after a write to FRAME_SIZE", delays[i])
+    foreach (DELAYS[i]) begin
+      what = (DELAYS[i] >= 0) ? $sformatf("core reset %0d edges after a write to FRAME_SIZE", DELAYS[i])
                               : "core reset after the fall of CONFIG_BUSY";
+      late     = (DELAYS[i] >= 8);
+      two_sets = late && has_config_done;
+
+      // The late resets alternate the size, so that the next frame shows it
+      size = (DELAYS[i] == 8) ? 32'h0000_0001 : 32'h0001_0000;
       arm_config_done(what);
       fall_open();
-      write = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_FRAME_SIZE, 32'h0001_0000);
+      write = transfer(1, HTRANS_NONSEQ, 1, HSIZE_WORD, REG_FRAME_SIZE, size);
       ahb_queue.push_back(write);
       ahb_wait(write);
 
-      if (delays[i] < 0) begin
+      if (DELAYS[i] < 0) begin
         wait_configured();
         repeat (4) @(negedge hclk);
         void'(fall_close(1, 0, {what, ", first fall"}));
@@ -2630,27 +2682,38 @@ module sga_tb;
         join_none
         repeat (4) @(negedge hclk);
       end else begin
-        while (fabric_cycle < write.taken_edge + delays[i])
+        if (two_sets)
+          fork
+            late_reset_sets(what);
+          join_none
+        while (fabric_cycle < write.taken_edge + DELAYS[i])
           @(negedge hclk);
         if (fall_irq_rises != 0)
           fail($sformatf("%s: CONFIG_DONE already set when rst_n falls", what));
       end
 
-      if (has_config_done)
+      if (has_config_done && !two_sets)
         fork
           status_at_done(what);
         join_none
       core_reset_pulse(0.5, 6, null);
       wait_configured();
       guard = 0;
-      while ((done_status_busy || resend_busy) && guard < 4000) begin
+      while ((done_status_busy || resend_busy || late_busy) && guard < 4000) begin
         @(negedge hclk);
         guard++;
       end
       repeat (8) @(negedge hclk);
-      void'(fall_close(1, 0, what));
+      if (two_sets) begin
+        fall = fall_close(1, 0, {what, ", second fall"});
+        if (late_first_fall >= 0 && fall >= 0)
+          note($sformatf("%s: CONFIG_BUSY fell at A + %0d and A + %0d, write taken at A", what,
+                         late_first_fall - write.taken_edge, fall - write.taken_edge));
+      end else begin
+        void'(fall_close(1, 0, what));
+      end
 
-      // Set once: cleared, it stays clear
+      // Cleared, it stays clear
       status = done_bit();
       enable = done_bit();
       reg_expect(REG_IRQ_STATUS, status, 32'hFFFF_FFFF, what);
@@ -2663,6 +2726,15 @@ module sga_tb;
         end
       end
       reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ", still clear"});
+
+      // Written size in the next frame
+      if (late) begin
+        frame = image_frame($sformatf("late_reset_%0d", DELAYS[i]), 0, 1, 32'(size[2:0]) + 1,
+                            32'(size[25:16]) + 1, 32'hE00 + DELAYS[i]);
+        send(frame);
+        wait_frame(frame, 10000);
+        wait_register(REG_FRAME_COUNT, 32'd1, 32'hFFFF, {what, ", FRAME_COUNT after the next frame"});
+      end
     end
     reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
