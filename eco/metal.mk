@@ -133,12 +133,14 @@ metal-rewire: $(METAL_RESULTS)/6_1_fill.odb
 # ==============================================================================
 
 # The revised block's netlist proved equal to the patched RTL by the
-# equivalence checker, with the hints of that RTL's synthesis
+# equivalence checker. The hints are those of the base's own synthesis,
+# which made the netlist that the revision changes; with the patched RTL's
+# hints the checker found no relation between the registers.
 METAL_EQUIV_DIR = $(METAL_BUILD)/equivalence
 
 .PHONY: metal-equivalence
 metal-equivalence: $(METAL_ODB) $(METAL_NETLIST)
-	$(call equivalence_job,$(METAL_EQUIV_DIR),$(METAL_ODB),$(METAL_RTL_FILES),$(METAL_SYNTH))
+	$(call equivalence_job,$(METAL_EQUIV_DIR),$(METAL_ODB),$(METAL_RTL_FILES),$(SYNTH_DIR))
 
 # Spare groups by distance from the change's site, the registers that it
 # works with, until every kind of the patch is held

@@ -2,19 +2,19 @@ name,figure,value
 orpharion_sga,bench_power_from_ns,3687.35
 orpharion_sga,bench_power_to_ns,18589.6
 orpharion_sga,bench_strip_pixels_per_us,77.3
-orpharion_sga,cell_area_um2,10375.9
+orpharion_sga,cell_area_um2,10408.5
 orpharion_sga,core_area_um2,56735.7
 orpharion_sga,die_area_um2,57798.4
 orpharion_sga,excepted_endpoints,186
 orpharion_sga,exceptions,15
-orpharion_sga,hold_slack_ns,0.01086
+orpharion_sga,hold_slack_ns,0.011713
 orpharion_sga,max_delays_ns,1.176
 orpharion_sga,period_ns,1.176
-orpharion_sga,power_mw,71.948
-orpharion_sga,setup_slack_ns,0.092678
-orpharion_sga,synth_cells,49931
+orpharion_sga,power_mw,72.0685
+orpharion_sga,setup_slack_ns,0.087743
+orpharion_sga,synth_cells,49891
 orpharion_sga,timed_endpoints,65726
-orpharion_sga,wire_length_um,421963
+orpharion_sga,wire_length_um,423210
 orpharion_sga-1000,bench_power_from_ns,3141.5
 orpharion_sga-1000,bench_power_to_ns,15813.5
 orpharion_sga-1000,bench_strip_pixels_per_us,90.91
@@ -58,11 +58,41 @@ orpharion_sga-metal,exceptions,15
 orpharion_sga-metal,hold_slack_ns,0.01086
 orpharion_sga-metal,max_delays_ns,1.176
 orpharion_sga-metal,period_ns,1.176
-orpharion_sga-metal,power_mw,71.948
+orpharion_sga-metal,power_mw,71.9518
 orpharion_sga-metal,setup_slack_ns,0.092678
-orpharion_sga-metal,synth_cells,49900
+orpharion_sga-metal,synth_cells,49874
 orpharion_sga-metal,timed_endpoints,65726
-orpharion_sga-metal,wire_length_um,421964
+orpharion_sga-metal,wire_length_um,423687
+orpharion_sga-metal-1000,bench_power_from_ns,3141.5
+orpharion_sga-metal-1000,bench_power_to_ns,15813.5
+orpharion_sga-metal-1000,bench_strip_pixels_per_us,90.91
+orpharion_sga-metal-1000,cell_area_um2,10383.8
+orpharion_sga-metal-1000,core_area_um2,56735.7
+orpharion_sga-metal-1000,die_area_um2,57798.4
+orpharion_sga-metal-1000,excepted_endpoints,186
+orpharion_sga-metal-1000,exceptions,15
+orpharion_sga-metal-1000,hold_slack_ns,0.004091
+orpharion_sga-metal-1000,max_delays_ns,1
+orpharion_sga-metal-1000,period_ns,1
+orpharion_sga-metal-1000,power_mw,79.0403
+orpharion_sga-metal-1000,setup_slack_ns,0.021739
+orpharion_sga-metal-1000,synth_cells,49873
+orpharion_sga-metal-1000,wire_length_um,426953
+orpharion_sga-metal-nw,bench_power_from_ns,3687.35
+orpharion_sga-metal-nw,bench_power_to_ns,18589.6
+orpharion_sga-metal-nw,bench_strip_pixels_per_us,77.3
+orpharion_sga-metal-nw,cell_area_um2,10419.3
+orpharion_sga-metal-nw,core_area_um2,56735.7
+orpharion_sga-metal-nw,die_area_um2,57798.4
+orpharion_sga-metal-nw,excepted_endpoints,186
+orpharion_sga-metal-nw,exceptions,15
+orpharion_sga-metal-nw,hold_slack_ns,0.01216
+orpharion_sga-metal-nw,max_delays_ns,1.176
+orpharion_sga-metal-nw,period_ns,1.176
+orpharion_sga-metal-nw,power_mw,72.2281
+orpharion_sga-metal-nw,setup_slack_ns,0.058463
+orpharion_sga-metal-nw,synth_cells,49874
+orpharion_sga-metal-nw,wire_length_um,446503
 orpharion_sga-nw,bench_power_from_ns,3687.35
 orpharion_sga-nw,bench_power_to_ns,18589.6
 orpharion_sga-nw,bench_strip_pixels_per_us,77.3
