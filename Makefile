@@ -305,12 +305,14 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,AO_$(vt)_SS_nldm_211120.
 
 # The equivalence checker refuses paths through links, so it runs in the
 # folder that build/ points to.
-# $(1) folder, $(2) database, $(3) RTL files, $(4) synthesis folder of the RTL
+# $(1) folder, $(2) database, $(3) RTL files, $(4) synthesis folder of the
+# RTL, $(5) a command that edits the netlist's copy before the proof
 define equivalence_job
 	mkdir -p $(1)/in
 	rm -rf $(1)/in/* $(1)/equivalence.log
 	ODB=$(2) NETLIST=$(1)/in/netlist.v $(PNR_RUN) flow/write_netlist.tcl > $(1)/netlist.log 2>&1 \
 	  || { tail -20 $(1)/netlist.log; exit 1; }
+	$(5)
 	cp -r $(4)/stages $(1)/in/stages
 	$(call write_reference,$(1),$(3))
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" -e "s|@THREADS@|$(THREADS)|" \

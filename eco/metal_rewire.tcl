@@ -290,11 +290,86 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-set spare_of [dict create]
+# A flop's clock pin joins the nearest sink of its clock's tree, so its
+# spare is chosen by the distance to its target plus the length of that
+# stub; a long stub on a leaf that a clock gate drives breaks the clock
+# slew limit
+proc clock_sinks {net_name} {
+  upvar #0 block block
+  set root [$block findNet $net_name]
+  set points {}
+  if {$root eq "NULL"} {
+    return $points
+  }
+  foreach net [buffer_tree $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend points [pin_xy $iterm]
+      }
+    }
+  }
+  return $points
+}
+
+proc nearest_clocked_spare {kind x y sinks} {
+  upvar #0 spares spares taken taken
+  set best NULL
+  set best_cost inf
+  if {![dict exists $spares $kind]} {
+    return NULL
+  }
+  foreach inst [dict get $spares $kind] {
+    if {[dict exists $taken [$inst getName]] || ![is_open $inst]} {
+      continue
+    }
+    lassign [center $inst] cx cy
+    set stub inf
+    foreach point $sinks {
+      set stub [expr {min($stub, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    }
+    set cost [expr {abs($cx - $x) + abs($cy - $y) + $stub}]
+    if {$cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Flops on the smallest clock trees, below a gate of a few registers,
+# choose first, since a stub there loads a weak driver
+set sinks_of [dict create]
+set clocked {}
+set others {}
 foreach name $cells {
+  dict set sinks_of $name {}
+  foreach item [dict get $pins $name] {
+    if {[lindex $item 0] eq "CLK"} {
+      dict set sinks_of $name [clock_sinks [lindex $item 1]]
+    }
+  }
+  if {[llength [dict get $sinks_of $name]] > 0} {
+    lappend clocked [list [llength [dict get $sinks_of $name]] $name]
+  } else {
+    lappend others $name
+  }
+}
+set order {}
+foreach item [lsort -integer -index 0 $clocked] {
+  lappend order [lindex $item 1]
+}
+lappend order {*}$others
+
+set spare_of [dict create]
+foreach name $order {
   set kind [kind_of [dict get $masters $name]]
   lassign [dict get $target $name] x y
-  set spare [nearest_spare $kind $x $y]
+  set sinks [dict get $sinks_of $name]
+  if {[llength $sinks] > 0} {
+    set spare [nearest_clocked_spare $kind $x $y $sinks]
+  } else {
+    set spare [nearest_spare $kind $x $y]
+  }
   if {$spare eq "NULL"} {
     error "no spare $kind for $name ([dict get $masters $name]): that change needs base layers"
   }
