@@ -133,15 +133,15 @@ metal-rewire: $(METAL_RESULTS)/6_1_fill.odb
 # ==============================================================================
 
 # The revised block's netlist proved equal to the patched RTL by the
-# equivalence checker. The spare flops in use take their registers' names in
-# the proof's copy of the netlist, and the hints are those of the base's own
-# synthesis, which made the netlist that the revision changes. With the
-# spares' own names the checker found no relation between the registers.
+# equivalence checker, with the hints of that RTL's synthesis. The spare
+# flops in use take their registers' names in the proof's copy of the
+# netlist: with the spares' own names the checker found no relation between
+# the registers and ended without a verdict.
 METAL_EQUIV_DIR = $(METAL_BUILD)/equivalence
 
 .PHONY: metal-equivalence
 metal-equivalence: $(METAL_ODB) $(METAL_NETLIST)
-	$(call equivalence_job,$(METAL_EQUIV_DIR),$(METAL_ODB),$(METAL_RTL_FILES),$(SYNTH_DIR),\
+	$(call equivalence_job,$(METAL_EQUIV_DIR),$(METAL_ODB),$(METAL_RTL_FILES),$(METAL_SYNTH),\
 	  $(PYTHON) scripts/rename_spares.py $(METAL_LOG) $(METAL_EQUIV_DIR)/in/netlist.v)
 
 # Spare groups by distance from the change's site, the registers that it

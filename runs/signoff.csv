@@ -71,13 +71,14 @@ orpharion_sga-metal-1000,core_area_um2,56735.7
 orpharion_sga-metal-1000,die_area_um2,57798.4
 orpharion_sga-metal-1000,excepted_endpoints,186
 orpharion_sga-metal-1000,exceptions,15
-orpharion_sga-metal-1000,hold_slack_ns,0.004091
+orpharion_sga-metal-1000,hold_slack_ns,0.012254
 orpharion_sga-metal-1000,max_delays_ns,1
 orpharion_sga-metal-1000,period_ns,1
-orpharion_sga-metal-1000,power_mw,79.0403
-orpharion_sga-metal-1000,setup_slack_ns,0.021739
+orpharion_sga-metal-1000,power_mw,79.0407
+orpharion_sga-metal-1000,setup_slack_ns,0.022484
 orpharion_sga-metal-1000,synth_cells,49873
-orpharion_sga-metal-1000,wire_length_um,426953
+orpharion_sga-metal-1000,timed_endpoints,65734
+orpharion_sga-metal-1000,wire_length_um,426865
 orpharion_sga-metal-nw,bench_power_from_ns,3687.35
 orpharion_sga-metal-nw,bench_power_to_ns,18589.6
 orpharion_sga-metal-nw,bench_strip_pixels_per_us,77.3
@@ -92,6 +93,7 @@ orpharion_sga-metal-nw,period_ns,1.176
 orpharion_sga-metal-nw,power_mw,72.2281
 orpharion_sga-metal-nw,setup_slack_ns,0.058463
 orpharion_sga-metal-nw,synth_cells,49874
+orpharion_sga-metal-nw,timed_endpoints,65734
 orpharion_sga-metal-nw,wire_length_um,446503
 orpharion_sga-nw,bench_power_from_ns,3687.35
 orpharion_sga-nw,bench_power_to_ns,18589.6
