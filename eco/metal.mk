@@ -159,10 +159,12 @@ metal-reach: $(METAL_PATCH) $(METAL_START_DEF)
 METAL_PATHS_DIR = $(METAL_BUILD)/paths
 
 .PHONY: metal-paths
-metal-paths: $(METAL_DEF) $(CHECKS_DIR)/extract/orpharion_sga.spef
+METAL_SPEF = $(METAL_BUILD)/checks/extract/orpharion_sga.spef
+
+metal-paths: $(METAL_DEF) $(METAL_SPEF)
 	mkdir -p $(METAL_PATHS_DIR)
 	for corner in SS TT FF; do \
-	  DEF=$(METAL_DEF) SPEF=$(CHECKS_DIR)/extract/orpharion_sga.spef SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" \
+	  DEF=$(METAL_DEF) SPEF=$(METAL_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" \
 	    LIBS="$(call check_libs,$${corner})" $(OPENROAD) -exit -no_init -no_splash scripts/metal_paths.tcl \
 	    > $(METAL_PATHS_DIR)/$$corner.txt 2>&1 || { tail -20 $(METAL_PATHS_DIR)/$$corner.txt; exit 1; }; \
 	  echo "== $$corner"; grep -E '^SPARE' $(METAL_PATHS_DIR)/$$corner.txt; \

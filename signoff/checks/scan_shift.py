@@ -193,14 +193,19 @@ def check(options):
     netlist.require_known_cells()
 
     # Spare flops belong to no chain; a flop with a tied clock that is no
-    # spare stays among the scan flops and must sit in a chain
+    # spare stays among the scan flops and must sit in a chain. A spare flop
+    # that a metal revision clocks keeps SE on its group's tie and stays
+    # outside the chains; one whose SE is not on that tie must be chained.
     scan_cells = {}
     spares = []
+    spares_in_use = []
     plain = []
     for path, (cell_name, _) in netlist.cells.items():
         cell = netlist.library.get(cell_name)
         if is_scan_cell(cell) and readers.is_spare_flop(netlist, path, netlist.net_of(path, cell.clock_pins()[0])):
             spares.append(path)
+        elif is_scan_cell(cell) and readers.is_spare_flop(netlist, path, netlist.net_of(path, "SE")):
+            spares_in_use.append(path)
         elif is_scan_cell(cell):
             scan_cells[path] = cell
         elif cell is not None and cell.sequential:
@@ -243,7 +248,8 @@ def check(options):
     # Domains and balance
     lengths = {options.core_clock: [], options.fabric_clock: []}
     print(f"netlist        {', '.join(options.netlist)}")
-    print(f"scan flops     {len(scan_cells)}   plain flops {len(plain)}   spare flops {len(spares)}")
+    print(f"scan flops     {len(scan_cells)}   plain flops {len(plain)}   spare flops {len(spares)}   "
+          f"spare flops in use, outside the chains {len(spares_in_use)}")
     print("chain  domain   length  polarity")
     for index, flops, inversion, domains in traced:
         domain = domains[0] if len(domains) == 1 else "+".join(domains)
@@ -266,6 +272,7 @@ def check(options):
     readers.figure("scan_chains", len(traced))
     readers.figure("scan_flops", len(scan_cells))
     readers.figure("spare_flops", len(spares))
+    readers.figure("spare_flops_in_use", len(spares_in_use))
     if problems:
         return "; ".join(problems)
 
