@@ -373,11 +373,32 @@ Metal-only path
 ``make metal-eco`` carries an RTL change into a routed block in metal and
 vias alone, with every cell, fill included, left where it is. Pins that
 only change constant move to the revision's other tie cell or to a spare
-tie, new gates and flops take the nearest open spare of their function, and
-a change that needs any other cell stops with a message. The
-Orpharion-SGA Integration Specification, section Metal-only changes, gives
-the variables, the rules and the qualification. The variables are given in
-the following table.
+tie. The other gates of the patch are synthesized again onto the spare
+functions and take spares near their nets, new flops take spare flops
+near their targets and clock leaves, and an unread input port gets a
+chain of spares as its buffer. A change that needs any other cell stops
+with a message. The Orpharion-SGA Integration Specification, section
+Metal-only changes, gives the rules.
+
+``SIGNOFF_LEVEL=metal`` builds and judges the revision 0x02 of release
+1.6's blocks. It sets ``BASE_RELEASE=1.6``, which rebuilds the block from
+release 1.6's RTL (``eco/base_1_6.patch`` on a copy of ``rtl/``) in
+``build/base16`` (``build/base16/g1000`` and ``build/base16/nw`` for the
+other builds), and takes the RTL of record with ``eco/revision_02.patch``
+as the change. The commands of the three blocks are given in the following
+table. Each runs the whole sign-off of the block's metal configuration and
+the own checks on the revision, whose checks and hand-off folders lie in
+the revision's own folder.
+
+===========================================================  =====================  ==================================
+command                                                      block                  revision's folder
+===========================================================  =====================  ==================================
+``make signoff SIGNOFF_LEVEL=metal``                         850 MHz grade          ``build/base16/metal``
+``make signoff SIGNOFF_LEVEL=metal GRADE=1000``              1 GHz grade            ``build/base16/g1000/metal``
+``make signoff SIGNOFF_LEVEL=metal OUTLINE=nw``              north-west derivative  ``build/base16/nw/metal``
+===========================================================  =====================  ==================================
+
+The variables are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -386,25 +407,34 @@ the following table.
    * - variable
      - meaning
      - default
+   * - ``BASE_RELEASE``
+     - release whose RTL builds the base
+     - 1.6 with ``SIGNOFF_LEVEL=metal``, else none (the RTL of record)
    * - ``METAL_START``
      - folder of the base's routed results, as for ``ECO_START``
-     - this build's own routed block, of either grade
+     - this build's own routed block
    * - ``METAL_START_DEF``
      - the base's final DEF
      - this build's own final DEF
    * - ``METAL_RTL_PATCH``
-     - the change
-     - ``tests/cases/revision_02.patch``, the revision change from 0x01 to
-       0x02 that qualifies the path
+     - the change, applied to a copy of ``rtl/``
+     - ``eco/revision_02.patch``, the revision 0x11 to 0x02
    * - ``METAL_BENCH_PLUSARGS``
      - plusargs added to every bench run of the changed design
      - ``+revision=02``
+   * - ``METAL_PORT_CHAIN``
+     - spares between an unread input port and the patch
+     - a buffer, two inverters and a buffer
+   * - ``METAL_SITE``, ``METAL_REACH_UM``
+     - registers that the change works with, and the reach of
+       ``metal-reach``
+     - the register bank's bit-4 registers, 100 um
    * - ``METAL_SIGNOFF_ARGS``
      - further options of the sign-off command, such as ``--only``
      - none
 
 The path's targets are given in the following table in their order. Each
-writes into ``build/metal``.
+writes into ``$(BUILD)/metal``.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +442,9 @@ writes into ``build/metal``.
 
    * - target
      - work
+   * - ``check-base``
+     - the rebuilt base's final DEF against the release's SHA-256 in
+       ``eco/base_1_6.sha256``
    * - ``metal-rtl``
      - the patched copy of ``rtl/`` with its design description and file
        list
@@ -420,18 +453,34 @@ writes into ``build/metal``.
    * - ``metal-bench``
      - the testbench on the changed RTL
    * - ``metal-patch``
-     - the patch, with the pins that only change constant moved first
+     - the patch, with the pins that only change constant moved first and
+       the gates mapped onto the spare functions, checked at every endpoint
    * - ``metal-rewire``
      - the rewiring of a copy of the base's database
    * - ``metal-eco``
      - the rewired block, finished by the flow's own finish steps, with its
        GDS and final DEF
    * - ``metal-signoff``
-     - the whole sign-off of the result with
-       ``signoff/orpharion_sga_metal.toml``, in ``build/metal/signoff``
+     - the whole sign-off of the result with the block's metal
+       configuration, in ``$(BUILD)/metal/signoff``
+   * - ``metal-equivalence``
+     - the equivalence checker's proof of the revised netlist against the
+       patched RTL, with the spare flops named after their registers in the
+       proof's copy of the netlist
+   * - ``metal-reach``, ``metal-paths``, ``metal-picture``
+     - spare groups by distance from the site; spares in use with their
+       loads' distance and slacks at SS, TT and FF; the picture of the
+       changed nets (``runs/14_metal.png``)
+   * - ``compare-metal-lef``
+     - the revision's abstract against its base's
    * - ``metal-patch-bad``
      - the patch check failing on a moved pin tied to the wrong value, and
        the rewiring stopping on a cell that has no spare of its kind
+   * - ``check-scan-shift-bad``
+     - the own scan check failing on a spare flop in use whose SE is moved
+       to ``scan_en``
+   * - ``base-patch``
+     - writes ``eco/base_1_6.patch`` from the repository's history
 
 
 ------------------
@@ -510,7 +559,8 @@ checks.
    * - ``ci-grade-config``
      - ``signoff-validate`` for the 1 GHz grade and the north-west
        derivative, which reads their sign-off configurations against their
-       design descriptions and runs nothing
+       design descriptions and runs nothing, and ``signoff validate`` of the
+       three metal configurations
    * - ``model``
      - the reference model's tests
    * - ``global_place``
@@ -529,6 +579,9 @@ checks.
    * - ``ci-outline-nw``
      - the derivative through global placement with its floorplan check and
        that check's damaged input
+   * - ``ci-grade-1000``
+     - the 1 GHz grade's base-layer build of the RTL of record through
+       global placement with the guard
    * - ``reset-bypass-proof``
      - the proof behind the shift mode's reset exception
    * - ``reset-bypass-proof-bad``

@@ -219,8 +219,9 @@ map. The feed points are given in the following table;
      - 2.5% of the supply on each rail; the block is flat, so the whole
        limit applies to its own grid (Block Specification, section 15)
    * - drop of the block
-     - 1.16% on VDD and 1.48% on VSS in the whole sign-off (README), or
-       46% and 59% of the limit
+     - 1.04% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
+       grade (release 1.6, and the same in its revision 0x02), or 42% and
+       59% of the limit
    * - power in the analysis
      - the workload run's window at the typical corner, the RAMs at the
        specification's 3 mW for each fakeram_256x128 and 5 mW for the
@@ -236,8 +237,8 @@ The RAM power is an estimate. The macros have typical-corner views only, and
 three figures for them exist: the 32 mW that the IR analysis assumed, the
 Macro group of the power check's reports (section 8), from the macros'
 typical Liberty views with the run's activity, and the whole sign-off's
-recorded workload power of 72.47 mW, 56.25 mW of it in the RAMs (README,
-``runs/signoff.csv``).
+recorded workload power of 71.95 mW, 56.25 mW of it in the RAMs (850 MHz
+grade, release 1.6 and its revision 0x02, ``runs/signoff.csv``).
 
 
 -----------------------
@@ -790,13 +791,22 @@ patch is applied to a copy of ``rtl/``, which is synthesized, and the new
 netlist is compared with the block's netlist at every endpoint. Changed
 endpoints are first made equal by moving pins in their cones from one
 constant to the other. What remains is copied from the new netlist as
-cells. The patched block must then equal the new netlist at every endpoint,
-or the path stops. The patch is mapped onto the block as follows:
+cells. Those gates are written as expressions and synthesized again with
+every cell but the spare functions barred, so that no full-library cell
+(an AO33, say) reaches the spares. The patched block must then equal the
+new netlist at every endpoint, or the path stops. The patch is mapped onto
+the block as follows:
 
 - a pin that leaves a revision tie takes the other tie of the same bit;
 - any other constant takes the nearest spare tie of its value;
-- a new gate takes the nearest open spare of the same function, and a new
-  register the nearest open spare flop;
+- a new gate takes the nearest open spare of the same function to a target
+  placed among the nets and cells that it connects;
+- a new register takes the spare flop that is nearest to its target plus
+  the stub to the nearest sink of its clock's tree, flops on the smallest
+  trees first, and its clock pin joins the nearest leaf of that tree;
+- an input port that the base left unread reaches the patch through a
+  chain of spares (a buffer, two inverters and a buffer), which is its port
+  buffer and holds the data for hold;
 - a cell without an open spare of its kind stops the path with the message
   that the change needs base layers.
 
@@ -817,14 +827,16 @@ variable                  meaning                                          defau
                           (6_final.odb, 6_final.sdc, 5_route.sdc,
                           6_final.v, 6_final.spef)
 ``METAL_START_DEF``       the base's final DEF                             ``build/flow/def/6_final.def``
-``METAL_RTL_PATCH``       RTL patch, applied with ``patch -p1`` from       ``tests/cases/revision_02.patch``
+``METAL_RTL_PATCH``       RTL patch, applied with ``patch -p1`` from       ``eco/revision_02.patch``
                           the repository root
 ``METAL_BENCH_PLUSARGS``  plusargs added to every bench run of the         ``+revision=02``
                           patched design description
 ``METAL_SIGNOFF_ARGS``    further options of the sign-off, such as         none
                           ``--only``
-``GRADE``                 speed grade of the base; results go to           850
+``GRADE``, ``OUTLINE``    grade and outline of the base; results go to     850, ne
                           ``$(BUILD)/metal``
+``BASE_RELEASE``          release whose RTL builds the base, in            1.6 with ``SIGNOFF_LEVEL=metal``
+                          ``build/base16``
 ========================  ===============================================  ===================================
 
 The targets of the path are given in the following table.
@@ -838,8 +850,17 @@ target                 result
 ``metal-patch-bad``    the patch check rejecting a constant tied the wrong way, and the
                        rewiring stopping on a cell without a spare
 ``metal-bench``        the testbench's runs on the patched RTL
-``metal-signoff``      sign-off of the rewired block with
-                       ``signoff/orpharion_sga_metal.toml``
+``metal-signoff``      sign-off of the rewired block with the block's metal configuration
+                       (``signoff/orpharion_sga_metal.toml``, ``_metal_nw`` or
+                       ``_metal_1000``)
+``check-base``         the rebuilt base's final DEF against the release's SHA-256
+``metal-equivalence``  the equivalence checker's proof of the revised netlist against
+                       the patched RTL
+``metal-reach``        spare groups by distance from the change's site
+``metal-paths``        spares in use, their loads' distance and their paths' slacks at SS,
+                       TT and FF
+``metal-picture``      changed nets and spares in use over the revised layout
+``compare-metal-lef``  the revision's abstract against its base's
 =====================  ====================================================================
 
 The sign-off judges the rewired block against the patched RTL (``equiv``
@@ -877,7 +898,8 @@ North-west derivative
 The 850 MHz grade is also delivered in an L whose notch lies at the
 north-west corner, for a parent that keeps the line buffers west of the
 block (Orpharion-SGA Block Specification, section North-west derivative).
-It has the same RTL, function, ID (0x53474101), ports, constraints and
+It has the same RTL, function, ID (0x53474101, and 0x53474102 after the
+revision of section Revision 0x02), ports, constraints and
 limits. Make's ``OUTLINE=nw`` selects it, and it has its own build folder,
 hand-off folder and sign-off configuration, as given in the following table.
 
@@ -915,6 +937,62 @@ VDD and 114 on VSS (``signoff/orpharion_sga.bumps_nw.toml``). The timing
 views differ from the north-east outline's, because the clock tree and the
 routing differ: the parent must use the derivative's own Liberty models,
 stand-alone SDC and SPEF. The derivative's figures are given in Run 13.
+
+
+-------------
+Revision 0x02
+-------------
+
+Release 1.7 revises the three blocks of release 1.6 in their metal and via
+layers alone. Their base layers, placement, ports, pins and outline are
+those of release 1.6, and the abstract of each revised block equals its
+base's in size, pins and every pin shape. The revision adds one field to
+two registers and changes the ID, as given in the following table
+(Orpharion-SGA Interface Specification, section Registers).
+
+=============  ==========  ======================================================
+register       bits        revision 0x02 against 0x01
+=============  ==========  ======================================================
+ID             7:0         reads 0x02 (0x53474102)
+IRQ_STATUS     4           CONFIG_DONE, set at the edge after CONFIG_BUSY falls,
+                           write 1 to clear
+IRQ_ENABLE     4           passes CONFIG_DONE to ``irq``
+=============  ==========  ======================================================
+
+Revision 0x11 is the same RTL built with new base layers, so far for the
+850 MHz grade only. Its function equals revision 0x02's, but it has its own
+placement, routing and timing views, and its four new flops are in the
+fabric scan chain.
+
+The revision gives ``hwdata[4]``, which the base left unread, a setup and a
+hold arc against ``hclk`` in the Liberty models (at SS +7.4 ps setup and
++39.0 ps hold at the smallest slews, in the 850 MHz grade), and 2.31 fF of
+pin capacitance against 0.74 fF on ``hwdata[3]``, because the port reaches
+its capture flop through a chain of spares. ``irq`` keeps its
+clock-to-output arc from ``hclk``. The stand-alone SDC files are
+unchanged, since they already constrain every AHB-Lite input.
+
+The views of each build belong to one revision. ``make handoff
+SIGNOFF_LEVEL=metal`` (with ``GRADE=1000`` or ``OUTLINE=nw``) rebuilds
+release 1.6's block in ``build/base16``, revises it and writes its views to
+the revision's own folder, as given in the following table. A parent that
+integrated release 1.6 can keep its floorplan and pin routing, and must take
+the new timing models, SPEF, netlists and GDS of the revision.
+
+=====================  ========  ======================================  ==========================================
+block                  revision  hand-off folder                         sign-off configuration
+=====================  ========  ======================================  ==========================================
+850 MHz grade          0x02      ``build/base16/metal/handoff``          ``signoff/orpharion_sga_metal.toml``
+1 GHz grade            0x02      ``build/base16/g1000/metal/handoff``    ``signoff/orpharion_sga_metal_1000.toml``
+north-west derivative  0x02      ``build/base16/nw/metal/handoff``       ``signoff/orpharion_sga_metal_nw.toml``
+850 MHz grade          0x11      ``build/handoff``                       ``signoff/orpharion_sga.toml``
+=====================  ========  ======================================  ==========================================
+
+In shift mode ``irq`` toggles with the fabric chain's data in every
+revision, and the four spare flops of revision 0x02 lie outside the chains
+and capture through their functional paths, so a test program must treat
+``irq`` and bit 4 of ``hrdata`` as unknown after a scan load until a fabric
+reset.
 
 
 ----------
