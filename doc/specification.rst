@@ -1302,8 +1302,12 @@ g119, stands at the bank's second cluster in the north arm), so the change
 takes the groups of ``u_seq`` and ``u_dir_left`` beside it. Each new cell
 takes the nearest open spare of its kind to a target, the mean of the
 drivers of the base nets that it reads, the registers whose pins move onto
-its output, and the targets of the new cells it connects to. A clock pin
-takes the nearest leaf of its clock net that clocks registers.
+its output, and the targets of the new cells it connects to. A spare flop
+is chosen by its distance to the target plus the stub from it to the
+nearest sink of its clock's tree, flops on the smallest trees first, and
+its clock pin takes the nearest leaf of that tree. Without the stub the
+1 GHz grade's IRQ_ENABLE flop took a group 47.5 um from its gate, whose
+ICGx1 then broke the clock slew limit.
 
 ``hwdata[4]``
 ^^^^^^^^^^^^^

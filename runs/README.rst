@@ -86,6 +86,18 @@ date   commit               stage                setup WNS        TNS  hold     
        clone, 850 MHz
 12-24  b563fcf, clean       GDS, whole sign-off  +24.1 ps         0    +12.3 ps  0         0        10,384 um2  release 1.6
        clone, 1 GHz
+12-24  1a5a3e3, metal       GDS, slack and       +92.7 ps         0    -26.7 ps  --        --       10,376 um2  run 14
+       revision, 850 MHz    electrical                                 (SS)
+12-24  f68687d, clean       GDS, whole sign-off  +92.7 ps         0    +10.9 ps  --        0        10,376 um2  release 1.7,
+       clone, metal 850                                                                                         run 14
+12-24  f68687d, clean       GDS, whole sign-off  +24.1 ps         0    --        --        --       10,384 um2  run 14
+       clone, metal 1 GHz   stopped (slew)
+12-24  11950ba, clean       GDS, whole sign-off  +22.5 ps         0    +12.3 ps  --        0        10,384 um2  release 1.7,
+       clone, metal 1 GHz                                                                                       run 14
+12-24  7b0323c, clean       GDS, whole sign-off  +58.5 ps         0    +12.2 ps  --        0        10,419 um2  release 1.7,
+       clone, metal NW                                                                                          run 14
+12-24  7b0323c, clean       GDS, whole sign-off  +87.7 ps         0    +11.7 ps  3         0        10,408 um2  release 1.7,
+       clone, 0x11 850 MHz                                                                                      run 14
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -137,88 +149,80 @@ with ``--record`` on the build of ``213b6c1``'s flow inputs wrote the rows of
 ``orpharion_sga-nw``; the rows of both grades stay those of run 12, whose
 final DEFs the release builds equal.
 
+Run 14 records release 1.7: CONFIG_DONE built in metal alone into the
+three blocks of release 1.6 (revision 0x02) from their rebuilt bases, the
+fifth review, the mapping onto the spares, the new paths' slacks, and the
+850 MHz base-layer build of the same RTL (revision 0x11). Recording runs
+of the placement, routing, power, slack, size, bench, exception,
+constrained and clock checks on the development builds, whose DEFs equal
+the release clones', renewed the rows of ``orpharion_sga`` (now revision
+0x11) and ``orpharion_sga-metal`` and wrote those of
+``orpharion_sga-metal-nw`` and ``orpharion_sga-metal-1000``.
+
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff RELEASE=1 OUTLINE=nw`` on a clean clone of
-commit ``b563fcf`` beside the project's folder (24 December 2026, six jobs,
-08:02 to 08:59, release 1.6) are given below, followed by the summary of
-the project's own checks of the same run. Notes are left out. The run judged
-the north-west derivative against ``signoff/orpharion_sga_nw.toml``::
+The check lines of ``make signoff SIGNOFF_LEVEL=metal RELEASE=1`` on a clean
+clone of commit ``f68687d`` beside the project's folder (24 December 2026,
+four jobs, 16:42 to about 17:40, release 1.7) are given below, followed by the
+summary of the project's own checks, run again in the same clone at commit
+``7b0323c`` after the scan check learned to count the spare flops in use
+apart. Notes are left out. The run judged the 850 MHz grade's revision 0x02
+against ``signoff/orpharion_sga_metal.toml``::
 
-    PASS  lock         1 of 1 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 31 s
-    PASS  size         2 of 2 items passed, 33 s
-    PASS  structure    7 of 7 items passed, 39 s
-    PASS  grid         7 of 7 items passed, 55 s
-    PASS  design       14 of 14 items passed, 77 s
-    PASS  equiv        6 of 6 items passed, 150 s
-    PASS  crossings    6 of 6 items passed, 227 s
-    PASS  lvs          7 of 7 items passed, 272 s
-    PASS  macros       11 of 11 items passed, 274 s
-    PASS  electrical   13 of 13 items passed, 308 s
-    PASS  parasitics   3 of 3 items passed, 311 s
-    PASS  slack        36 of 36 items passed, 313 s
-    PASS  corners      11 of 11 items passed, 313 s
-    PASS  rtl          6 of 6 items passed, 392 s
-    PASS  coverage     3 of 3 items passed, 496 s
-    PASS  routing      6 of 6 items passed, 626 s
-    PASS  exceptions   3 of 3 items passed, 680 s
-    PASS  constrained  19 of 19 items passed, 680 s
-    PASS  clocks       16 of 16 items passed, 680 s
-    PASS  sdc          23 of 23 items passed, 681 s
-    PASS  power        4 of 4 items passed, 756 s
-    PASS  bench        16 of 16 items passed, 870 s
-    PASS  gatesim      24 of 24 items passed, 991 s
-    PASS  ir           2 of 2 items passed, 1057 s
-    PASS  drc          3 of 3 items passed, 1452 s
-    PASS  mutants      2 of 2 items passed, 1534 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  crossings    6 of 6 items passed, 142 s
+    PASS  frozen       6 of 6 items passed, 176 s
+    PASS  design       14 of 14 items passed, 190 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  lvs          7 of 7 items passed, 298 s
+    PASS  macros       11 of 11 items passed, 375 s
+    PASS  electrical   13 of 13 items passed, 428 s
+    PASS  parasitics   3 of 3 items passed, 430 s
+    PASS  slack        36 of 36 items passed, 433 s
+    PASS  corners      11 of 11 items passed, 433 s
+    PASS  rtl          6 of 6 items passed, 698 s
+    PASS  bench        16 of 16 items passed, 808 s
+    PASS  exceptions   3 of 3 items passed, 1076 s
+    PASS  constrained  19 of 19 items passed, 1077 s
+    PASS  clocks       16 of 16 items passed, 1077 s
+    PASS  sdc          23 of 23 items passed, 1078 s
+    PASS  power        4 of 4 items passed, 1425 s
+    PASS  coverage     3 of 3 items passed, 1504 s
+    PASS  ir           2 of 2 items passed, 1696 s
+    PASS  routing      6 of 6 items passed, 1808 s
+    PASS  gatesim      24 of 24 items passed, 2368 s
+    PASS  drc          3 of 3 items passed, 3183 s
+    PASS  mutants      2 of 2 items passed, 3342 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga-nw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS orpharion_sga-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FAIL  scan_shift      no figure                                         21 s  scan_shift: scan flops in no chain: 4 (spare_g005_sdfh_1, spare_g104_sdfh_1, spare_g105_sdfh_1, spare_g118_sdfh_1); scan flops whose SE is not scan_en: 4 (spare_g005_sdfh_1, spare_g104_sdfh_1, spare_g105_sdfh_1, spare_g118_sdfh_1)
+    PASS  xprop_reset     xprop_unknown_outputs 0                           11 s  
+    PASS  l_utilization   l_utilization_pct 53.22                            8 s  
+    PASS  core_skew       core_skew_ps 29.4                                334 s  
+    PASS  slvt_share      slvt_share_pct 0.59                                9 s  
+    PASS  gated_flops     gated_flops_pct 99.62                             18 s  
+    PASS  power_ratio     power_ratio_idle_pct 9.43 power_ratio_nearfield_pct 59.85    1838 s  
 
-The own checks of the derivative::
+The own checks of the revision::
 
-    PASS  scan_shift      scan_chains_shifted 16                            17 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            8 s
-    PASS  l_utilization   l_utilization_pct 53.23                            6 s
-    PASS  core_skew       core_skew_ps 34.8                                257 s
-    PASS  slvt_share      slvt_share_pct 0.47                                8 s
-    PASS  gated_flops     gated_flops_pct 99.63                             13 s
-    PASS  power_ratio     power_ratio_idle_pct 9.08 power_ratio_nearfield_pct 59.48    1402 s
+    PASS  scan_shift      scan_chains_shifted 16                           147 s  
+    PASS  xprop_reset     xprop_unknown_outputs 0                           12 s  
+    PASS  l_utilization   l_utilization_pct 53.22                            9 s  
+    PASS  core_skew       core_skew_ps 29.4                                361 s  
+    PASS  slvt_share      slvt_share_pct 0.59                               12 s  
+    PASS  gated_flops     gated_flops_pct 99.62                             19 s  
+    PASS  power_ratio     power_ratio_idle_pct 9.43 power_ratio_nearfield_pct 59.85      10 s  
     7 passed, 0 failed
 
-The two speed grades ran ``make signoff RELEASE=1`` and ``make signoff
-RELEASE=1 GRADE=1000`` on clean clones of the same commit outside the
-project's folder, where the sign-off finds no lock (07:11 to 08:22 and
-07:11 to 08:30; the lock passed at ``b563fcf`` from a clone beside the
-folder). Their verdicts and own checks, and the 1 GHz grade's supply-drop
-check at its RAM power::
-
-    SIGNOFF PASS orpharion_sga: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    PASS  scan_shift      scan_chains_shifted 16                            20 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           11 s
-    PASS  l_utilization   l_utilization_pct 53.22                            8 s
-    PASS  core_skew       core_skew_ps 29.4                                302 s
-    PASS  slvt_share      slvt_share_pct 0.59                                8 s
-    PASS  gated_flops     gated_flops_pct 99.63                             13 s
-    PASS  power_ratio     power_ratio_idle_pct 9.41 power_ratio_nearfield_pct 59.84    1303 s
-    7 passed, 0 failed
-
-    SIGNOFF PASS orpharion_sga-1000: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    PASS  scan_shift      scan_chains_shifted 16                            21 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           10 s
-    PASS  l_utilization   l_utilization_pct 53.28                            7 s
-    PASS  core_skew       core_skew_ps 39.9                                307 s
-    PASS  slvt_share      slvt_share_pct 4.67                                8 s
-    PASS  gated_flops     gated_flops_pct 99.63                             13 s
-    PASS  power_ratio     power_ratio_idle_pct 9.15 power_ratio_nearfield_pct 52.50    1295 s
-    7 passed, 0 failed
-    FIGURE ir_drop_VDD_pct 1.25
-    FIGURE ir_drop_VSS_pct 1.54
-    CHECK PASS ir_drop
+The other two revisions and revision 0x11 of the 850 MHz grade gave the
+verdicts of the Orpharion-SGA Release Notes, section Release 1.7.
