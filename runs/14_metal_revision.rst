@@ -263,7 +263,10 @@ Notes, section Release 1.7. In short, each revision gave SIGNOFF PASS with
 the release bars and 30 checks (lock, frozen, goals and record among them),
 own checks 7 of 7, its hand-off written and checked, its abstract equal to
 its base's (SIZE 304.074 by 190.080 um, 304 pins, all 374 pin shapes), and
-the equivalence checker's proof against the patched RTL. The check lines of
+the equivalence checker's proof against the patched RTL. The sign-off ran
+every bench run, the new cases and the regression runs, on each revised
+netlist with ``+revision=02`` (gatesim, 24 of 24 from random starts and
+from all ones). The check lines of
 the 850 MHz revision's whole sign-off are in ``runs/README.rst``.
 
 What failed or was not run
