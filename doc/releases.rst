@@ -63,6 +63,11 @@ release  released by  ``make signoff`` at the release commit
 1.6      896d51b      as release 1.5, and the north-west derivative
                       (``make signoff OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga_nw.toml``
+1.7      this commit  revision 0x02 of each release 1.6 block, rebuilt
+                      from its base (``make signoff SIGNOFF_LEVEL=metal``,
+                      with ``GRADE=1000`` or ``OUTLINE=nw``), judged with
+                      ``signoff/orpharion_sga_metal*.toml``; ``make
+                      signoff`` builds revision 0x11 of the 850 MHz grade
 =======  ===========  =====================================================
 
 
@@ -473,3 +478,74 @@ at the block's own bump map only. The spare groups' coverage at 20 um is
 count was chosen. Mutant 21 is undecided, and mutants 91 and 107 have no
 answer. DRC on sampled windows, typical-only RAM views and Liberty models
 without a shift mode stay open.
+
+
+-----------
+Release 1.7
+-----------
+
+Release 1.7 adds CONFIG_DONE (IRQ_STATUS and IRQ_ENABLE bit 4) to the three
+blocks of release 1.6 in their metal and via layers alone, as revision
+0x02, and signs off the same RTL built with new base layers for the 850 MHz
+grade as revision 0x11 (run 14). The following table names its commits.
+
+=========================  ==============================================
+item                       commit
+=========================  ==============================================
+figures                    f68687d, 11950ba and 7b0323c (24 December 2026,
+                           16:42 to 20:19), whose flow inputs give the same
+                           blocks byte for byte
+released                   the commit that adds these notes
+=========================  ==============================================
+
+Each block ran in a clean clone beside the project's folder. In every clone
+``make check-base`` found the rebuilt base's final DEF equal to release
+1.6's. The revised DEFs of the clones equal the development builds' and
+each other's across the three commits (MD5 ``a7c4fb0e``, ``fe786063`` and
+``c2603b35``).
+
+Verdicts. The 850 MHz grade's revision (``make signoff SIGNOFF_LEVEL=metal
+RELEASE=1``, clone of f68687d) gave SIGNOFF PASS with the release bars and
+30 checks, frozen and record among them (16:42 to about 17:40). Its own checks
+failed the scan check alone, on the four spare flops in use, which the
+check then learned to count apart (7b0323c); ``make own-checks`` at
+7b0323c in the same clone passed 7 of 7. The derivative's revision failed
+the record check alone at f68687d (its row lacked ``timed_endpoints``); the
+whole target ran again at 7b0323c, after the rows were recorded, and gave
+SIGNOFF PASS with the release bars and 30 checks and own checks 7 of 7. The 1 GHz grade's first
+release run, at f68687d, failed the clock slew limit and was stopped; at
+11950ba the whole sign-off gave SIGNOFF PASS with the release bars and 30
+checks, and the 1 GHz supply-drop check passed (VSS 1.54%, VDD 1.25%); its
+own checks, run again at 7b0323c in the same clone for the scan check,
+passed 7 of 7. The 850 MHz revision 0x11 (``make signoff
+RELEASE=1``, clone of 7b0323c) gave SIGNOFF PASS with the release bars and
+29 checks and own checks 7 of 7; its first run, at f68687d, had been killed
+when the machine ran out of memory. ``make handoff``, ``make check-handoff``
+and ``make compare-metal-lef`` with ``SIGNOFF_LEVEL=metal`` wrote and
+passed each revision's hand-off, every check also failing on its bad input,
+and found each abstract equal to its base's in size, 304 pins and all 374
+pin shapes. ``make metal-equivalence`` proved each revised netlist equal to
+the patched RTL (EQUIVALENT, mode replace). CI (``.ci/run`` with an empty
+HOME on a clean clone of commit de561cf, which differs from the release
+commit in the documents only) passed in about 15 minutes: 13 passed, 0
+failed. Its first run, on commit 4d6788e, failed nine checks when the build
+disk filled, and passed after the old release clones were removed.
+
+Main figures. Revision 0x02 keeps release 1.6's setup slack at SS (+92.7,
++22.5 and +58.5 ps for the 850 MHz grade, the 1 GHz grade and the
+derivative; the 1 GHz grade's was +24.1 ps), hold at FF (+10.9, +12.3 and
++12.2 ps), power (71.95, 79.04 and 72.23 mW) and drop. The new paths keep
+at least 999 ps of setup and 16.2 ps of hold. Idle and near-field ratios
+read 9.43% and 59.85%, 9.17% and 52.51%, and 9.10% and 59.49%. Revision
+0x11 of the 850 MHz grade reads setup +87.7 ps, hold +11.7 ps, core skew
+47.7 ps, power 72.07 mW, idle 9.15% and near field 59.60%.
+
+Open points. The near-field margin of the 850 MHz grade is 0.15 points.
+One spare flop of the 850 MHz revision hangs on the fabric tree's root net,
+which sets the sign-off's skew figure to 82.1 ps. The spare flops are
+outside the scan chains, whose test loss is not measured. The base-layer
+builds of the 1 GHz grade and the derivative were taken through global
+placement only. Mutant 21 is undecided, and mutants 91 and 107 have no
+answer. DRC on sampled windows, typical-only RAM views and Liberty models
+without a shift mode stay open.
+

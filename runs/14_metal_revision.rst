@@ -283,5 +283,8 @@ What failed or was not run
   signed off, and the test plan's gate-level rows of routed netlists were
   not run again on the new bench.
 * The model has no test of the late core reset's two falls.
+* The register bank reads ``config_busy`` before its declaration, which
+  synthesis accepts with a warning (SV-003). Moving the declaration changes
+  no logic but the RTL of record's text, so it is left for its next change.
 * The rewired nets' antenna ratios rest on the sign-off's antenna check,
   which the kit does not have (N/A).

@@ -15,88 +15,82 @@ instead of the north-east (`OUTLINE=nw`, built in build/nw).
 
 ## Targets and results
 
-Figures from `make signoff RELEASE=1` on clean clones of commit b563fcf on 24 December 2026
-(release 1.6). The whole sign-off gave SIGNOFF PASS with the release bars for the 850 MHz
-grade, the 1 GHz grade and the north-west derivative (`OUTLINE=nw`), and the project's own
-checks, which now read the sign-off's extraction, all passed (7 of 7 each, and for the 1 GHz
-grade the supply-drop check at its RAM power as well). The two grades' final DEFs equal
-release 1.5's byte for byte. Run 13 records the derivative and run 12 the spares, and the
-[runs table](runs/README.rst) holds the report lines. The other builds' layouts are
-[1 GHz](doc/layout_1000.png) and [north-west](doc/layout_nw.png). Figures that rest on the
-SRAM timing or power are estimates, because the macros have typical-corner views only.
+Release 1.7 revises the three blocks of release 1.6 in metal alone as revision 0x02, which adds
+IRQ_STATUS and IRQ_ENABLE bit 4, CONFIG_DONE (Interface Specification, section Registers).
+Each block's base was rebuilt from release 1.6's RTL, its final DEF equal to 1.6's byte for
+byte, and changed from 32 to 35 spare cells and 71 to 82 rerouted nets, with no cell added,
+removed, moved or resized. The figures below come from `make signoff SIGNOFF_LEVEL=metal
+RELEASE=1` on clean clones beside the project's folder of commits f68687d, 11950ba and
+7b0323c, whose flow inputs give the same blocks, on 24 December 2026 (details in the
+[release notes](doc/releases.rst), section Release 1.7): SIGNOFF PASS with the release bars
+(30 checks, frozen base layers among them) and the own checks 7 of 7 for each block. Run 14
+records the change, and the [runs table](runs/README.rst) the report lines. Figures that rest
+on the SRAM timing or power are estimates, because the macros have typical views only.
 
-| target | specification | 850 MHz grade | 1 GHz grade | north-west derivative | status |
+| target | specification | 850 MHz, rev 0x02 | 1 GHz, rev 0x02 | north-west, rev 0x02 | status |
 |---|---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), slow corner, 5% OCV | setup +92.7 ps (SS), +280.3 ps (TT) | +24.1 ps (SS), +135.2 ps (TT) | +58.5 ps (SS), +272.6 ps (TT) | met |
-| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +949 ps (SS) | +795 ps (SS) | +974 ps (SS) | met |
-| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps (FF), +32.1 ps (SS) | +12.2 ps (FF), +27.9 ps (SS) | met |
-| core skew | 80 ps | 28.1 ps (sign-off), 29.4 ps over the registers (own, SS) | 34.6 ps, 39.9 ps | 31.5 ps, 34.8 ps | met |
-| clock slew at registers | 60 ps (typical) | 28.3 ps | 26.5 ps | 26.8 ps | met |
-| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 (bench workload run) | 90.91 (workload run at +period_ns=1.0) | 77.3 | met |
-| cells | about 50,000 placed, at most 100,000 | 49,931 synthesized, 57,692 placed, 2,040 of them spares | 49,685, 57,678, 2,040 spares | 49,931, 58,064, 2,040 spares | met (15% over the plan, 11% without the spares) |
-| spare cells | 1 to 3% of the standard-cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2 (2.28% at global placement, 2.21% of the routed cell area) | same | same (2.20% of the routed cell area) | met |
-| revision | ID bits 7:0 changeable in metal alone | 0x01 from 16 kept tie cells; 0x02 built in metal alone and signed off (run 12) | same cells | same cells, ID 0x53474101 | met (metal path not qualified on the derivative) |
-| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, north-east notch 101.358 x 95.040 um, 57,798 um2 | same | same size, north-west notch | met |
-| starting utilization over the L | 52% | 53.22% (own check, spares included) | 53.28% | 53.23% | met |
-| SLVT share | at most 28% | 0.59% (own check) | 4.67% | 0.47% | met |
-| gated flops | at least 90% | 99.63% of 15,538 clocked flops (120 spare flops apart) | 99.63% of 15,538 | 99.63% | met |
-| static IR drop | 2.5% per rail | 1.47% VSS, 1.04% VDD (sign-off) | 1.56% VSS, 1.27% VDD (sign-off, RAMs at 850 MHz power); VSS 1.54%, VDD 1.25% (own check, RAMs at 3.53 and 5.88 mW) | 1.08% VSS, 1.01% VDD | met |
-| DRC | no class beyond a stock block | none (sampled windows) | none | none | met |
-| LVS, routing | clean | clean, 0 router violations | clean, 0 | clean, 0 | met |
-| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs (estimate) | 79.04 mW, 60.30 mW in the RAMs (estimate, at 850 MHz RAM power) | 72.23 mW, 56.26 mW in the RAMs | recorded |
-| idle power | at most 15% of full load | 9.41% (1.47 of 15.59 mW standard-cell power) | 9.15% | 9.08% (1.44 of 15.86 mW) | met |
-| near-field power at 60 frames/s | at most 60% of full load | 59.84% (9.33 of 15.59 mW) | 52.50%, paced at 60 frames/s in time | 59.48% (9.44 of 15.86 mW) | met |
-| scan | 16 chains, shift through every chain | 16 of 16 shifted (own check), spares in no chain | 16 of 16 | 16 of 16 | met |
-| control outputs after reset | never unknown | 0 unknown (own check) | 0 | 0 | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.17% branches | same RTL and bench | same | met |
-| mutants | 85% of 30, 70% of 20 control | 90%, 75%; survivors 12, 21, 25 and 91, 101, 107, 108, 109 | same | same | met |
+| core clock | 850 MHz (1.176 ns) or 1 GHz (1.000 ns), SS, 5% OCV | setup +92.7 ps (SS), +280.5 ps (TT) | +22.5 ps, +136.2 ps | +58.5 ps, +269.9 ps | met |
+| fabric and shift clocks | 400 MHz, 100 MHz | shift setup +948 ps (SS) | +794 ps | +974 ps | met |
+| hold, both modes, every corner | not negative | +10.9 ps (FF), +37.8 ps (SS) | +12.3 ps, +32.1 ps | +12.2 ps, +27.9 ps | met |
+| core skew | 80 ps | 29.4 ps over the core registers (own, SS); sign-off's figure 82.1 ps, set by the fabric clock | 39.5 ps; 34.2 ps | 34.8 ps; 31.5 ps | met |
+| clock slew at registers | 60 ps (typical) | 28.3 ps | 28.5 ps | 26.8 ps | met |
+| throughput | 66.4 M strip pixels/s (850 MHz), 88.5 M (1 GHz) | 77.3 | 90.91 | 77.3 | met |
+| cells | about 50,000 placed, at most 100,000 | 57,692 placed (as 1.6), 49,874 synthesized from the RTL of record | 57,678, 49,873 | 58,064, 49,874 | met (15% over the plan) |
+| spare cells | 1 to 3% of the cell area, no SLVT | 120 groups of 17 LVT cells, 229.2 um2; 32 in use | same; 35 in use | same; 32 in use | met |
+| revision | ID bits 7:0 changeable in metal alone | 0x02, in metal alone from release 1.6 | 0x02 | 0x02 | met |
+| outline | L, 1.6:1, notch W/3 x H/2, die at most 57,800 um2 | 304.074 x 190.080 um, north-east notch, 57,798 um2 | same | north-west notch | met |
+| starting utilization over the L | 52% | 53.22% | 53.28% | 53.23% | met |
+| SLVT share | at most 28% | 0.59% | 4.67% | 0.47% | met |
+| gated flops | at least 90% | 99.62% of 15,542 clocked flops (116 unused spare flops apart) | 99.62% | 99.62% | met |
+| static IR drop | 2.5% per rail | VSS 1.47%, VDD 1.04% | VSS 1.56%, VDD 1.27% (RAMs at 850 MHz power) | VSS 1.08%, VDD 1.01% | met |
+| DRC, LVS, routing | no class beyond a stock block; clean | none (sampled windows), clean, 0 router violations | same | same | met |
+| power, workload | (recorded) | 71.95 mW, 56.25 mW in the RAMs | 79.04 mW, 60.30 mW | 72.23 mW, 56.26 mW | recorded |
+| idle power | at most 15% of full load | 9.43% | 9.17% | 9.10% | met |
+| near-field power at 60 frames/s | at most 60% of full load | 59.85% | 52.51% | 59.49% | met |
+| scan | 16 chains, shift through every chain | 16 of 16 shifted; the 4 spare flops in use outside the chains | same | same | met |
+| control outputs after reset | never unknown | 0 unknown | 0 | 0 | met |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.76%, 99.18%; 90%, 75% | same RTL and bench | same | met |
+
+The same RTL built with new base layers for the 850 MHz grade (revision 0x11, `make signoff
+RELEASE=1`) gave SIGNOFF PASS with the release bars (29 checks) and own checks 7 of 7: setup
++87.7 ps, hold +11.7 ps, core skew 47.7 ps, power 72.07 mW, idle 9.15%, near field 59.60%,
+SLVT 0.66%. The 1 GHz grade's and the derivative's base-layer builds of this RTL go through
+global placement in CI and were not signed off.
 
 
 ## Status
 
-Release 1.6 adds the north-west derivative of the 850 MHz grade, signed off at commit b563fcf
-with its hand-off written and checked. Its abstract has the north-east outline's size, pins and
-pin shapes, and its own straps and notch. Both speed grades stay as released in 1.5, with
-unchanged final DEFs, and their whole sign-off and own checks ran again at b563fcf, because the
-sign-off configurations now take the bump map per outline and the own checks read the
-sign-off's extraction. The metal-only ECO path (`make metal-eco`) was qualified on the
-850 MHz grade's block in release 1.5.
+Release 1.7 is signed off for the three revised blocks and the 850 MHz base-layer build, with
+the revised blocks' hand-off written and checked and their abstracts equal to release 1.6's.
+`make signoff SIGNOFF_LEVEL=metal` builds the 850 MHz grade's revision, `... GRADE=1000` the
+1 GHz grade's and `... OUTLINE=nw` the derivative's, each from its release 1.6 base; `make
+signoff` alone builds revision 0x11 of the 850 MHz grade.
 
 Open and weak points:
 
-- The 850 MHz grade's near-field ratio reads 59.84% on the sign-off's extraction, a margin of
-  0.16 points. Its rise since release 1.4 comes from the placement's longer ungated clock trunk
-  (+0.15 points), not from the spares (+0.005 points), run 13. No build isolated the global
-  placement as its cause.
-- The derivative's metal-only path is not qualified, and its drop was analysed at the block's
-  own bump map only, not at a parent's map of another phase.
-- The sign-off's IR check takes the RAMs' power at 850 MHz from the limits for both grades.
-  The 1 GHz grade's drop at its own RAM power is the project's check (`make check-ir-drop
-  GRADE=1000`), whose method reads about 0.16 points below the sign-off's on the same block,
-  for a cause not found.
-- The metal-only path's mapping of new gates and flops onto spares has run only on its bad
-  input (an AO33, rejected), and no change that uses a spare gate or flop was built.
-- On release 1.5's blocks (builds of commit 52664f1, `make spare-coverage`) 92.8% of the
-  850 MHz grade's unit cells and 93.4% of the 1 GHz grade's find two spare groups within
-  20 um (91.1% in the derivative), below the 94% on which the count of 120 was chosen. At
-  1 GHz a fix near the worst path needs a spare within about 9 um, where 20.3% of the cells
-  find two groups.
-- The 1 GHz grade keeps its threshold swaps, because its lanes need the faster cells, so its
-  SLVT share (4.67%) comes from the repair pass that the 850 MHz grade no longer runs.
-- The two grades' release clones stood outside the project's folder, where the sign-off finds
-  no lock. The lock was compared at b563fcf from a clone beside it (PASS for the three
-  configurations), and the derivative's second release clone, beside it, passed it in its
-  whole sign-off (29 checks).
-- Mutant 21 is undecided and 91 and 107 have no answer. Mutant 107 of the current draw (the
-  weight rows' gate term) has no proof (Top-Level Testbench, section Proofs, engine units).
-- The write-order assertion misses a write that lands after its line has ended and a read that
-  overtakes its write. After a one- or two-edge reset pulse the links can still take a beat up
-  to E2, which is then lost (Interface Specification, section Resets at the ports).
-- Placed cells lie 15% over the plan's 50,000, 11% without the spares.
-- DRC is judged on the deck's sampled windows only.
-- RAM timing and power are typical-only estimates (run 01).
-- The Liberty models omit the cross-clock exceptions, which the hand-off SDC carries, and
-  there is no shift-mode model.
+- The 850 MHz grade's near-field ratio reads 59.85%, a margin of 0.15 points (59.60% in
+  revision 0x11). Its rise since release 1.4 comes from the ungated clock trunk (run 13).
+- The 850 MHz revision hangs one spare flop on the fabric clock tree's root net, 72 ps ahead
+  of the fabric registers, so the sign-off's skew figure reads 82.1 ps; no limit bounds the
+  fabric clock's skew and every path meets timing.
+- The four spare flops are outside the scan chains, so after a scan load the bit-4 pair is
+  unknown and faults of the base's `irq` and `hrdata[4]` cones can go undetected. The
+  project generates no test patterns, so the loss is not measured.
+- The mapping uses each spare for its own function; spare gates with tied inputs could stand
+  in for a NOR2 and save a group (design review M8). The register bank reads `config_busy`
+  ahead of its declaration, which synthesis accepts with a warning.
+- The sign-off's IR check takes the RAMs' power at 850 MHz for both grades. The 1 GHz
+  grade's own check reads about 0.16 points below the sign-off's, for a cause not found.
+- Spare coverage at 20 um is below the 94% that set the count (run 13). The 1 GHz grade keeps
+  its threshold swaps (SLVT 4.67%).
+- Mutant 21 is undecided and 91 and 107 have no answer (Top-Level Testbench, section Proofs,
+  engine units).
+- The write-order assertion misses a write after its line's end and a read that overtakes
+  its write. After a one- or two-edge reset pulse a beat taken up to E2 is lost (Interface
+  Specification, section Resets at the ports).
+- Placed cells lie 15% over the plan's 50,000. DRC is judged on sampled windows. RAM views
+  are typical-only (run 01). The Liberty models omit the cross-clock exceptions, and there is
+  no shift-mode model. A parent bump map at another phase was not analysed for the derivative.
 
 
 ## Releases
@@ -114,6 +108,7 @@ and how to rebuild it. No release rests on a git tag.
 | 1.4 | 6fef317 | 9c3ef32 | both grades: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal |
 | 1.5 | a9e0f78 | 9163ac5 | both grades with spares: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.4's; metal-only qualification SIGNOFF PASS with the release bars |
 | 1.6 | b563fcf | 896d51b | north-west derivative: SIGNOFF PASS with the release bars, own checks 7 of 7, hand-off checked, signal pins equal to release 1.5's abstract; both grades' DEFs equal release 1.5's, signed off again with the release bars |
+| 1.7 | f68687d, 11950ba, 7b0323c | the commit that adds these notes | revision 0x02 of the three blocks in metal alone: SIGNOFF PASS with the release bars, own checks 7 of 7, hand-off checked, abstracts equal to release 1.6's; 850 MHz revision 0x11 SIGNOFF PASS with the release bars |
 
 
 ## Building and testing
