@@ -63,7 +63,7 @@ release  released by  ``make signoff`` at the release commit
 1.6      896d51b      as release 1.5, and the north-west derivative
                       (``make signoff OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga_nw.toml``
-1.7      this commit  revision 0x02 of each release 1.6 block, rebuilt
+1.7      5484eed      revision 0x02 of each release 1.6 block, rebuilt
                       from its base (``make signoff SIGNOFF_LEVEL=metal``,
                       with ``GRADE=1000`` or ``OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga_metal*.toml``; ``make
@@ -495,7 +495,7 @@ item                       commit
 figures                    f68687d, 11950ba and 7b0323c (24 December 2026,
                            16:42 to 20:19), whose flow inputs give the same
                            blocks byte for byte
-released                   the commit that adds these notes
+released                   5484eed
 =========================  ==============================================
 
 Each block ran in a clean clone beside the project's folder. In every clone
