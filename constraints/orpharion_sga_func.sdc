@@ -73,13 +73,16 @@ set fab_ref  [at_mean_arrival fab_clk]
 # Minimum delays at the ports. The layout repairs hold with one margin on
 # every path (HOLD_SLACK_MARGIN in flow/cts.mk); port paths lose more of it
 # on the way to sign-off than paths inside the block, so the layout's
-# variant of this file moves the ports' minimum delays by a further margin
-# of their own (LAYOUT_PORT_HOLD_MARGIN, in ps). Sign-off reads 0.
+# variant of this file lowers the ports' minimum delays by a further margin
+# of their own (LAYOUT_PORT_HOLD_MARGIN, in ps). A lower minimum delay makes
+# hold harder at inputs and outputs alike: an input's data arrives earlier,
+# and an output's data must stay longer after the capture edge. Sign-off
+# reads 0.
 set in_min  0
 set out_min 0
 if {[info exists ::env(LAYOUT_SHIFT_PATHS)] && [info exists ::env(LAYOUT_PORT_HOLD_MARGIN)]} {
   set in_min  [expr {-$::env(LAYOUT_PORT_HOLD_MARGIN)}]
-  set out_min $::env(LAYOUT_PORT_HOLD_MARGIN)
+  set out_min [expr {-$::env(LAYOUT_PORT_HOLD_MARGIN)}]
 }
 
 # Score link

@@ -237,6 +237,9 @@ module sga_seq
   logic [1:0] pixels_ready;
   logic [4:0] pair_wait;
   logic       restart;
+  logic       restart_abandon;
+  logic       in_paired;
+  logic       behind;
   logic       new_frame;
   logic       strip0;
   logic       frame_last;
@@ -268,15 +271,18 @@ module sga_seq
   // flushed pixel never pairs. No pixel starts while the weight side drops
   // a frame, which could move the record before it is taken.
   assign restart   = pin_beat & pin_first & in_frame;
+  assign restart_abandon = restart & in_paired;
   assign go_ready  = (state == RUN) & ~weight_drop & ~restart & ~drop_pending & ~wrow_dropping & next_ready
                    & (~next_first | first_pending) & rec_valid & (credit_ok | ~pixel_out) & pace_ok;
   assign go        = go_ready & ~pair_hold;
 
   // In near field a lone pixel waits for the next one, up to PAIR_WAIT
   // cycles, so that two pixels pass the engines back to back and their unit
-  // gates close for the rest of the two pixels' time.
+  // gates close for the rest of the two pixels' time. A pixel that was
+  // complete while another was in issue (behind) never waits, even when its
+  // start comes after that issue has ended.
   assign pixels_ready = write_ptr - next_ptr;
-  assign pair_hold    = run_near & ~sel_valid & (pixels_ready == 2'd1) & (pair_wait != 5'(PAIR_WAIT));
+  assign pair_hold    = run_near & ~sel_valid & ~behind & (pixels_ready == 2'd1) & (pair_wait != 5'(PAIR_WAIT));
   assign new_frame = (state == RUN) & ~first_pending & next_ready & next_first;
 
   assign strip0     = (count_pair == 3'd0) & ~count_strip;
@@ -557,13 +563,25 @@ module sga_seq
       seq_abandon   <= 1'b0;
       drop_pending  <= 1'b0;
       pair_wait     <= 5'd0;
+      in_paired     <= 1'b0;
+      behind        <= 1'b0;
     end else begin
       drop_pending <= drop_now;
       pair_wait    <= (go_ready & pair_hold) ? pair_wait + 5'd1 : 5'd0;
       issue_ptr   <= issue_ptr_next;
       issuing     <= issuing_next;
       freed       <= freed_next;
-      seq_abandon <= pair_abandon;
+      // The weight frame of an abandoned paired score frame goes with it
+      seq_abandon <= pair_abandon | restart_abandon;
+      // The score frame on the link has been paired: set when its first
+      // pixel pairs, cleared by the first beat of the next frame
+      if (start) begin
+        in_paired <= 1'b0;
+      end else if (pair_ok) begin
+        in_paired <= 1'b1;
+      end
+      // The next pixel is complete and was complete while a pixel was in issue
+      behind <= ~go & next_ready & (behind | sel_valid);
 
       case (state)
         WAIT_FRAME: begin
@@ -627,6 +645,8 @@ module sga_seq
     end
     if (pair_abandon) begin
       seq_abandon_epoch <= rec_epoch;
+    end else if (restart_abandon) begin
+      seq_abandon_epoch <= run_epoch;
     end
   end
 

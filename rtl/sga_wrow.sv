@@ -345,8 +345,15 @@ module sga_wrow
   logic [7:0]  ram_addr;
   logic [255:0] ram_rdata;
 
-  // The write of an assembled word has the port; reads wait for a free cycle
-  assign do_read = (half_state[2*r_half +: 2] == FULL) & ~slot_busy[fill_slot] & ~store_word & ~drop_valid;
+  // The write of an assembled word has the port; reads wait for a free cycle.
+  // A slot can be read into in the cycle that a pixel start frees it, since
+  // the start takes its record from the window at the end of that cycle and
+  // the read's word lands two cycles later. The record behind a start is
+  // then ready a cycle early, which leaves room for one write at G = 5.
+  logic slot_free;
+  logic slot_leaving;
+
+  assign do_read = (half_state[2*r_half +: 2] == FULL) & slot_free & ~store_word & ~drop_valid;
 
   always_ff @(posedge unit_clk) begin
     if (!rst_logic_n) begin
@@ -387,6 +394,9 @@ module sga_wrow
   assign head_beat   = head[2:0];
   assign head_n      = head + 4'd5;
   assign head_leaves = (head_beat >= 3'd3);
+
+  assign slot_leaving = seq_start & head_leaves & (head_slot == fill_slot);
+  assign slot_free    = ~slot_busy[fill_slot] | slot_leaving;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic slot_clk;
@@ -502,7 +512,9 @@ module sga_wrow
         record_count <= (record_count == 8'(LINE_PIXELS - 1)) ? 8'd0 : record_count + 8'd1;
         if (head_leaves) begin
           slot_valid[head_slot] <= 1'b0;
-          slot_busy[head_slot]  <= 1'b0;
+          if (!slot_leaving || !do_read) begin
+            slot_busy[head_slot] <= 1'b0;
+          end
         end
       end
 
@@ -711,7 +723,7 @@ module sga_wrow
       end
     end
     for (int h = 0; h < 2; h++) begin
-      if ((half_state[2*h +: 2] == FULL) && (r_half == 1'(h)) && (r_word == 7'(LINE_WORDS - 1)) && !slot_busy[fill_slot] && !store_word) begin
+      if ((half_state[2*h +: 2] == FULL) && (r_half == 1'(h)) && (r_word == 7'(LINE_WORDS - 1)) && slot_free && !store_word) begin
         room_state[2*h +: 2] = EMPTY;
       end
     end
