@@ -42,6 +42,12 @@ package sga_frame_pkg;
     int score_gap;
     int weight_gap;
     int score_wait;
+
+    // Share of score beats in percent that the source precedes with a pause
+    // of 1 to pause_longest cycles
+    int pause_chance;
+    int pause_longest;
+
     int ready_chance;
     int unsigned stall_seed;
     real pace;
@@ -78,6 +84,8 @@ package sga_frame_pkg;
       score_gap         = 0;
       weight_gap        = 0;
       score_wait        = 0;
+      pause_chance      = 0;
+      pause_longest     = 0;
       ready_chance      = 100;
       stall_seed        = 1;
       pace              = 0.0;

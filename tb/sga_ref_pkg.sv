@@ -10,9 +10,15 @@ package sga_ref_pkg;
   // Design constants
   // ---------------------------------------------------------------------------
 
-  // Lane count of the default build. The testbench never overrides LANES and
-  // takes the issue interval G = ceil(D / LANES) from this value alone.
+  // Lane count, from which the issue interval G = ceil(D / LANES) is taken.
+  // The default build overrides no parameter and assumes the design's own
+  // LANES of 6. SGA_TB_LANES builds the bench for another lane count and
+  // passes it to the design as well.
+`ifdef SGA_TB_LANES
+  localparam int LANES          = `SGA_TB_LANES;
+`else
   localparam int LANES          = 6;
+`endif
 
   localparam int STRIP_WIDTH    = 96;
   localparam int STRIP_STEP     = 80;

@@ -93,7 +93,11 @@ module sga_tb;
   // Single slave on the bus
   assign hready = hreadyout;
 
+`ifdef SGA_TB_LANES
+  orpharion_sga #(.LANES(LANES)) dut (
+`else
   orpharion_sga dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .cost_valid   (cost_valid),
@@ -200,6 +204,7 @@ module sga_tb;
   int          score_restarts_done = 0;
   longint      score_total         = 0;
   longint      score_resume        = 0;
+  int          score_drawn         = -1;
   longint      rate_begin_cycle    = 0;
   longint      rate_end_cycle      = 0;
   real         rate_begin_ns       = 0.0;
@@ -232,6 +237,7 @@ module sga_tb;
     if (score_current == null && score_queue.size() > 0) begin
       score_current = score_queue.pop_front();
       score_next    = 0;
+      score_drawn   = -1;
       score_random  = new(score_current.stall_seed);
       score_resume  = cycle + score_current.score_wait;
     end
@@ -241,6 +247,11 @@ module sga_tb;
     end else if (score_current == null) begin
       offer = 0;
     end else begin
+      if (score_current.pause_chance > 0 && score_drawn != score_next) begin
+        score_drawn = score_next;
+        if (score_random.percent(score_current.pause_chance))
+          score_resume = cycle + 1 + score_random.below(score_current.pause_longest);
+      end
       offer = !score_random.percent(score_current.score_gap) && cycle >= score_resume;
       if (score_current.pace > 0.0
           && real'(cycle - score_current.score_origin)
@@ -1779,7 +1790,7 @@ module sga_tb;
 
   task automatic run_framing();
     sga_frame frames [4];
-    watchdog_ns = 100000.0;
+    watchdog_ns = 180000.0;
     start_up();
     configure(1, 2);
 
@@ -1914,6 +1925,13 @@ module sga_tb;
 
     // Weight frame stopped in line 1
     weights_stopped_in_line_1(32'd9);
+
+    // Paired score frames cut by a number two ahead: after 100 pixels at
+    // D = 64 and D = 32, and at D = 32 while the first pixel waits for its
+    // partner
+    score_cut_two_ahead("framing_skip_64", 2, 0, 100, 0, 32'd10, 32'h920);
+    score_cut_two_ahead("framing_skip_32", 2, 1, 100, 0, 32'd16, 32'h930);
+    score_cut_two_ahead("framing_skip_wait", 2, 1, 1, 10, 32'd22, 32'h940);
   endtask
 
   task automatic run_columns();
@@ -2210,6 +2228,39 @@ module sga_tb;
       fail("too few latency checks of a kind");
   endtask
 
+  // D = 32 frames back to back, each frame's weights offered with its scores,
+  // so that line 1's weights are written while line 0 issues. The score
+  // source pauses before a few of its beats in the first frames, which puts
+  // pixels on both sides of the end of an issue, and the last frames come at
+  // the full score rate.
+  task automatic run_lanes();
+    localparam int PAUSED = 12;
+    localparam int STEADY = 2;
+    sga_frame frames [PAUSED + STEADY];
+    watchdog_ns = 80000.0;
+    start_up();
+    configure(1, 2);
+    foreach (frames[i]) begin
+      frames[i] = image_frame($sformatf("lanes_%0d", i), i, 1, 1, 2, 32'hE00 + i);
+      frames[i].timed = 1;
+      if (i < PAUSED) begin
+        frames[i].stall_seed    = mix(run_seed, 32'hE00 + i);
+        frames[i].pause_chance  = 5;
+        frames[i].pause_longest = 20;
+      end
+      send(frames[i]);
+    end
+    foreach (frames[i])
+      wait_frame(frames[i], 20000);
+
+    note($sformatf("latency checks at D = 32 and G = %0d: %0d alone, %0d first of a pair, %0d behind, %0d bound only",
+                   frames[0].interval(), latency_counts[1][KIND_LONE], latency_counts[1][KIND_PAIRED],
+                   latency_counts[1][KIND_BEHIND], latency_counts[1][KIND_BOUND]));
+    if (latency_counts[1][KIND_LONE] < 20 || latency_counts[1][KIND_PAIRED] < 20
+        || latency_counts[1][KIND_BEHIND] < 1000)
+      fail("too few latency checks of a kind");
+  endtask
+
   // ===========================================================================
   // Phases of the core_reset and framing runs
   // ===========================================================================
@@ -2328,6 +2379,90 @@ module sga_tb;
     wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE, 32'hF,
                   "WEIGHT_FRAMING and FRAME_DROPPED after the weights stopped in line 1");
     wait_register(REG_FRAME_COUNT, frames_before + 1, 32'hFFFF, "FRAME_COUNT after the dropped frame");
+  endtask
+
+  // Reads IRQ_STATUS until one of the bits is set, at most polls times
+  task automatic poll_irq_status(logic [31:0] bits, int polls, output logic [31:0] status);
+    for (int poll = 0; poll < polls; poll++) begin
+      reg_read(REG_IRQ_STATUS, status);
+      if ((status & bits) != 0)
+        return;
+    end
+  endtask
+
+  // The weight link sends frames n to n + 7 complete, and the score link
+  // frame n cut after cut_pixels pixels by the first beat of frame n + 2,
+  // then frames n + 3 to n + 7. The cut frame's weights go with it, weight
+  // frame n + 1 meets score frame n + 2 with delta 3 and is abandoned, and
+  // every later score frame pairs with its own weights. With cut_gap the cut
+  // beat follows the cut frame's last beat after that many cycles.
+  task automatic score_cut_two_ahead(string name, int number, bit near, int cut_pixels,
+                                     int cut_gap, logic [31:0] frames_before, int unsigned key);
+    localparam int FRAMES = 8;
+    sga_frame    frames [FRAMES];
+    logic [31:0] status;
+    longint      weights_before;
+    longint      wait_edges;
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    weights_before = weight_total;
+    foreach (frames[i])
+      frames[i] = image_frame($sformatf("%s_%0d", name, i), number + i, near, 1, 2, key + i);
+
+    // Cut frame, whose first pixel waits alone when it is the only one
+    frames[0].mode         = (cut_pixels > 2 * WARM_UP) ? MODE_PREFIX : MODE_ABSENT;
+    frames[0].whole_pixels = 1;
+    frames[0].score_limit  = cut_pixels * frames[0].beats_per_pixel();
+    if (cut_pixels == 1)
+      frames[0].score_wait = LINE_PIXELS * WEIGHT_BEATS + 200;
+    frames[2].score_wait = cut_gap;
+
+    foreach (frames[i]) begin
+      weight_queue.push_back(frames[i]);
+      if (i != 1) begin
+        sb.expect_frame(frames[i]);
+        score_queue.push_back(frames[i]);
+      end
+    end
+
+    // A lone first pixel must have its line's weights and be cut inside its
+    // pair wait
+    if (cut_pixels == 1) begin
+      while (frames[0].first_slot < 0)
+        @(negedge clk);
+      if (weight_total - weights_before < LINE_PIXELS * WEIGHT_BEATS)
+        fail($sformatf("%s: %0d weight beats taken before the first pixel, line 0 incomplete", name,
+                       weight_total - weights_before));
+    end
+    while (!(score_current == frames[2] && score_next > 0))
+      @(negedge clk);
+    if (cut_pixels == 1) begin
+      wait_edges = cycle - pixel_done[frames[0].first_slot];
+      note($sformatf("%s: cut beat taken %0d edges after the first pixel's last beat", name, wait_edges));
+      if (wait_edges < 4 || wait_edges > PAIR_WAIT - 4)
+        fail($sformatf("%s: cut beat not inside the first pixel's pair wait", name));
+    end
+
+    // The abandon of the cut frame's own weights sets no FRAME_DROPPED. Weight
+    // frame n + 1 meets the new score frame only once its first line is
+    // complete, about 1,000 cycles after the cut.
+    poll_irq_status(IRQ_SCORE_FRAMING, 200, status);
+    if ((status & 32'hF) !== IRQ_SCORE_FRAMING)
+      fail($sformatf("%s: IRQ_STATUS %h after the cut, expected SCORE_FRAMING alone", name, status));
+    reg_write(REG_IRQ_STATUS, IRQ_SCORE_FRAMING);
+    poll_irq_status(IRQ_FRAME_DROPPED, 2000, status);
+    if ((status & 32'hF) !== IRQ_FRAME_DROPPED)
+      fail($sformatf("%s: IRQ_STATUS %h, expected FRAME_DROPPED alone for the weight frame skipped by the scores",
+                     name, status));
+    reg_write(REG_IRQ_STATUS, IRQ_FRAME_DROPPED);
+
+    for (int i = 2; i < FRAMES; i++)
+      wait_frame(frames[i], 20000);
+    if (frames[0].mode == MODE_PREFIX && (frames[0].received == 0 || frames[0].complete))
+      fail($sformatf("%s: the cut frame left %0d output beats", name, frames[0].received));
+    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hF,
+                  $sformatf("%s: FRAME_DONE alone after the frames behind the cut", name));
+    wait_register(REG_FRAME_COUNT, frames_before + FRAMES - 2, 32'hFFFF,
+                  $sformatf("%s: FRAME_COUNT after the frames behind the cut", name));
   endtask
 
   // ===========================================================================
@@ -2850,6 +2985,7 @@ module sga_tb;
         "columns":    run_columns();
         "cases":      run_cases();
         "pairwait":   run_pairwait();
+        "lanes":      run_lanes();
         default:      fail($sformatf("unknown run %s", test_name));
       endcase
 
