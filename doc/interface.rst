@@ -66,9 +66,9 @@ straight to a flop next to its pin, and every output comes from a flop. Every
 port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. In shift mode
 every port has 3.0 ns each way against the 10 ns shift clock.
 
-The inputs ``htrans[0]``, ``hwdata[31:26]`` and ``hwdata[15:4]`` are not
-used, and ``hrdata[31]``, ``hrdata[29]``, ``hrdata[27]`` and ``hrdata[26]``
-are always 0.
+The inputs ``htrans[0]``, ``hwdata[31:26]`` and ``hwdata[15:5]``
+(``hwdata[15:4]`` in revision 0x01) are not used, and ``hrdata[31]``,
+``hrdata[29]``, ``hrdata[27]`` and ``hrdata[26]`` are always 0.
 
 
 -------------
@@ -297,7 +297,12 @@ following table.
      - beat used, the frame ends after its last beat
    * - frame in progress, first flag (off count)
      - framing flag set (SCORE_FRAMING or WEIGHT_FRAMING), the frame in
-       progress abandoned, a new frame started from this beat
+       progress abandoned, a new frame started from this beat. On the score
+       link it also abandons the weight frame paired with the abandoned
+       score frame, so the new score frame is paired by number with the
+       next weight frame. This holds whether or not the paired frame's
+       first pixel has started. FRAME_DROPPED is not set for it, because
+       SCORE_FRAMING reports the loss.
 
 The scores of frame F are aggregated with the weights of frame F. When a
 score frame with number F_s starts, ``u_seq`` waits until the next line of
@@ -396,9 +401,10 @@ starts at the edge named.
 
 A write's ``hwdata`` is sampled at A+1. Read data is valid in the read's
 last data cycle only (A+1 to A+2 with one wait state). A read whose address
-phase is the data phase of a write, to any address, gets the second wait
-state so that it includes that write. A read with one or more cycles between
-it and a write needs one wait state and also sees the write, so every read
+phase is the data phase of a legal write, to any address, gets the second
+wait state so that it includes that write. A read right behind an illegal
+write has one wait state. A read with one or more cycles between it and a
+write needs one wait state and also sees the write, so every read
 returns the value after all earlier writes. ``hrdata`` is 0 in every other
 cycle, and for an illegal read. During the first ERROR cycle the master may
 replace its next transfer with IDLE, as AHB-Lite allows.
@@ -587,11 +593,11 @@ are fixed for the whole frame.
 
 CONFIG_DONE lets software wait for an interrupt instead of polling
 CONFIG_BUSY. It is set at the first ``hclk`` edge after CONFIG_BUSY has
-fallen, that is one cycle after a read could first see CONFIG_BUSY at 0,
-and ``irq`` follows one edge later when IRQ_ENABLE bit 4 is 1. Every fall
-of CONFIG_BUSY sets it, the fall after the reset send included. A
-write-1-to-clear of bit 4 takes effect at the same edge as a clear of bits
-3:0, and a clear and a set at the same edge leave the bit set, as for the
+fallen, which is the edge that loads ``hrdata`` for the first read that
+returns CONFIG_BUSY at 0, and ``irq`` follows one edge later when IRQ_ENABLE
+bit 4 is 1. Every fall of CONFIG_BUSY sets it, the fall after the reset
+send included. A write-1-to-clear of bit 4 takes effect at the same edge as
+a clear of bits 3:0, and a clear and a set at the same edge leave the bit set, as for the
 other events. A driver therefore clears CONFIG_DONE, writes CONTROL or
 FRAME_SIZE, and waits for ``irq``. A write after CONFIG_BUSY has fallen
 starts a new send, whose end sets the bit again.
@@ -617,11 +623,44 @@ Status crosses back over a second four-phase handshake that runs
 continuously. Each round carries a snapshot of BUSY, NEAR, FRAME,
 CONFIGURED and FRAME_COUNT and the events since the previous snapshot. The
 core waits 16 ``clk`` cycles after each round, and snapshots arrive every
-27.5 to 30 ns (11 to 12 ``hclk`` cycles). An event reaches IRQ_STATUS 13.5
-to 45 ns after the core raises it, and STATUS and FRAME_COUNT follow the core
-with the same delay. Events accumulate in the core between snapshots, so none
-is lost in normal operation and none is reported twice. FRAME_COUNT in a
-snapshot counts exactly the FRAME_DONE events of that and earlier snapshots.
+11 to 13 ``hclk`` cycles at 850 MHz (27.5 to 32.5 ns) and every 10 to 11 at
+1 GHz. Events accumulate in the core between snapshots, so none is lost in
+normal operation and none is reported twice. FRAME_COUNT in a snapshot
+counts exactly the FRAME_DONE events of that and earlier snapshots.
+
+The delay of a change is counted from the port transfer that causes it to
+the first ``hclk`` edge from which a read returns the new value, which is
+the edge that loads the register read. A read whose address phase is
+sampled at that edge or later returns the new value. The crossing path
+sets the delay as follows.
+
+#. The core's flop changes one ``clk`` cycle after the transfer for NEAR
+   and FRAME (first score beat of the frame) and for BUSY 0 (last output
+   beat), and two cycles after it for BUSY 1 (first score beat). Events and
+   the frame counter are registered twice on their way into the sender, so
+   FRAME_DONE and FRAME_COUNT are ready two cycles after the frame's last
+   output beat, and any other event two cycles after the core raises it.
+#. The next snapshot takes the change, from one cycle to one round later.
+   Its request rises one ``clk`` cycle after the snapshot is taken.
+#. The fabric's synchronizer takes the request at the first ``hclk`` edge
+   after it arrives, which is up to one ``hclk`` cycle plus the crossing
+   delay after it rises, and the STATUS and FRAME_COUNT registers load the
+   snapshot two ``hclk`` edges later. IRQ_STATUS takes the events one edge
+   after that.
+
+With a crossing delay between 0 and the crossing bound of one core period
+(1.176 ns or 1.000 ns), the delays are given in the following table.
+
+========================  ==========================  ===============  ===============
+register field            counted from                850 MHz          1 GHz
+========================  ==========================  ===============  ===============
+STATUS NEAR and FRAME     first score beat            8.5 to 43.5 ns   8.0 to 37.5 ns
+STATUS BUSY 1             first score beat            9.7 to 44.7 ns   9.0 to 38.5 ns
+STATUS BUSY 0             last output beat            8.5 to 43.5 ns   8.0 to 37.5 ns
+FRAME_COUNT               last output beat            9.7 to 44.7 ns   9.0 to 38.5 ns
+IRQ_STATUS FRAME_DONE     last output beat            12.2 to 47.2 ns  11.5 to 41.0 ns
+IRQ_STATUS, other events  edge that raises the event  12.2 to 47.2 ns  11.5 to 41.0 ns
+========================  ==========================  ===============  ===============
 
 The guards rest on the crossing bound of one core period (1.176 ns) and on
 the clock periods. With d = 1.176 ns, T_c = 1.176 ns and T_h = 2.5 ns they
@@ -678,9 +717,8 @@ A core reset takes effect if ``rst_n`` is low at one rising ``clk`` edge.
 Every clock gate with reset flops behind it is open at the edges at which
 they are reset, also in an idle unit, and the merge unit keeps ``disp_valid``
 and ``disp_first`` at 0 until its buffers have been reset at E4, so a reset
-of one edge reaches every flop that has a reset. After a pulse of one or two
-edges the links can still be ready at the edges up to E2, and a beat taken
-there is lost in the reset. ``hresetn`` must stay low for at least two
+of one edge reaches every flop that has a reset. A beat taken at E1, E2 or
+E3 of a core reset is lost in it. ``hresetn`` must stay low for at least two
 rising ``hclk`` edges. After a pulse of one edge the port stage falls only
 after E2, which is then the first edge after ``hresetn`` rises, so a
 transfer taken at E2 is performed at once and its data phase is cut by the
@@ -725,9 +763,9 @@ following table.
      - unchanged
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - unchanged. STATUS shows the core as before the reset until the first
-       snapshot after the release (30 to 45 ns), which shows BUSY 0,
-       CONFIGURED 0 and FRAME_COUNT 0. CONFIG_BUSY is 1 until the resend has
-       completed.
+       snapshot after the release (27 to 33 ns after ``rst_n`` rises, 24 to
+       29 ns at 1 GHz), which shows BUSY 0, CONFIGURED 0 and FRAME_COUNT 0.
+       CONFIG_BUSY is 1 until the resend has completed.
      - ``hreadyout`` 1, ``hresp`` 0 and ``hrdata`` 0 from E3 while the
        master drives IDLE, as AHB-Lite requires in reset. A NONSEQ or SEQ
        seen in mid-reset is held for at most two edges and then dropped with
@@ -745,7 +783,10 @@ following table.
      - unchanged. A send in flight is completed by the core after its
        release, and the resend follows.
      - reset values from E4. STATUS and FRAME_COUNT read 0 until the first
-       snapshot (at most about 45 ns). The reset configuration (PAIRS 8,
+       snapshot. The first snapshot after the release can be one that the
+       core took before the reset, with its events. STATUS and FRAME_COUNT
+       follow the core from the second snapshot, at most about 48 ns after
+       ``hresetn`` rises (45 ns at 1 GHz). The reset configuration (PAIRS 8,
        LINES 720, ENABLE 1) is sent 8 ``hclk`` cycles after the logic stage
        rises and applies to the core's next frame.
 
@@ -803,11 +844,20 @@ outcome is given in the following table, or the order is stated to be free.
        more send, and the core always ends with the last values written.
    * - first beat off count on the score link
      - SCORE_FRAMING set, the score frame abandoned (its output stops), and
-       a new score frame started from this beat and paired by number.
+       a new score frame started from this beat and paired by number. It
+       also abandons the weight frame paired with the abandoned score frame,
+       so the new score frame is paired by number with the next weight
+       frame. FRAME_DROPPED is not set for it. The weights of an earlier
+       frame whose last pixels are still in issue are kept.
    * - first beat off count on the weight link
      - WEIGHT_FRAMING set, the weight frame abandoned, a score frame paired
        with it dropped (FRAME_DROPPED), and a new weight frame started from
        this beat.
+   * - last beat of a line of weights, then a first beat off count on the
+       weight link
+     - The order is free. A score frame waiting for that line either pairs
+       with it and is dropped at once, or is paired by number with the new
+       weight frame.
    * - first beats on both links in one cycle
      - The order is free, and pairing by number decides.
    * - back-pressure on any link
@@ -818,8 +868,8 @@ outcome is given in the following table, or the order is stated to be free.
    * - IRQ_STATUS write of 1 to one bit and an event on another
      - The written bit clears and the other is set.
    * - read of STATUS or FRAME_COUNT while the core changes them
-     - The read returns the last snapshot (13.5 to 45 ns old). Which side of
-       a change in the core it shows is free.
+     - The read returns the last snapshot, whose delay is given in section
+       9. Which side of a change in the core it shows is free.
    * - write to ID, STATUS or FRAME_COUNT
      - Ignored with OKAY. The next read returns the current value.
    * - read right after a write to the same register
@@ -833,8 +883,8 @@ outcome is given in the following table, or the order is stated to be free.
        after the release.
    * - link beat in the first cycles after ``rst_n`` rises
      - Not taken (ready 0) from E3 until the configuration has arrived,
-       then discarded unless it carries the first flag. After a pulse of
-       one or two edges a beat taken up to E2 is lost in the reset.
+       then discarded unless it carries the first flag. A beat taken at E1,
+       E2 or E3 of a core reset is lost in it.
    * - core reset during a configuration send
      - The core completes the send after its release, and the resend
        follows. The core ends with exactly the register values.

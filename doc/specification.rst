@@ -381,16 +381,18 @@ are out at once (16 at G = 11), so the 24 entries keep the issue running at
 every G. Full rate was measured at G = 10 and G = 5 in RTL simulation.
 
 With the first line of weights complete, the first output beat of a frame
-follows its first score beat by 32G + 22 cycles at D = 64 and 32G + 18 at
-D = 32, because the 32 warm-up pixels of strips A and B come first. The
+follows its first score beat by 32G + 22 cycles at D = 64 and 32G + 21 at
+D = 32, because the 32 warm-up pixels of strips A and B come first. At
+D = 32 the frame's first pixel also finds the engines idle and waits for the
+next strip pixel (Orpharion-SGA Interface Specification, section 3.1). The
 figures are given in the following table.
 
 =====  ======  ======
 LANES  D = 64  D = 32
 =====  ======  ======
-5      438     242
-6      374     210
-7      342     178
+5      438     245
+6      374     213
+7      342     181
 =====  ======  ======
 
 At 7 lanes a D = 64 frame directly after a D = 32 frame starts two cycles
