@@ -597,9 +597,9 @@ fallen, which is the edge that loads ``hrdata`` for the first read that
 returns CONFIG_BUSY at 0, and ``irq`` follows one edge later when IRQ_ENABLE
 bit 4 is 1. Every fall of CONFIG_BUSY sets it, the fall after the reset
 send included. A write-1-to-clear of bit 4 takes effect at the same edge as
-a clear of bits 3:0, and a clear and a set at the same edge leave the bit set, as for the
-other events. A driver therefore clears CONFIG_DONE, writes CONTROL or
-FRAME_SIZE, and waits for ``irq``. A write after CONFIG_BUSY has fallen
+a clear of bits 3:0, and a clear and a set at the same edge leave the bit
+set, as for the other events. A driver therefore clears CONFIG_DONE, writes
+CONTROL or FRAME_SIZE, and waits for ``irq``. A write after CONFIG_BUSY has fallen
 starts a new send, whose end sets the bit again.
 
 After a fabric reset IRQ_STATUS and IRQ_ENABLE are 0, and CONFIG_BUSY is
