@@ -55,43 +55,18 @@ export OUTLINE
 # Folders
 # ==============================================================================
 
-# The level that the sign-off, the own checks and the hand-off judge: the
-# full flow from rtl/ (base), the ECO path's block (eco) or the metal-only
-# revision of an earlier release's block (metal)
-SIGNOFF_LEVEL ?= base
-ifeq ($(filter base eco metal,$(SIGNOFF_LEVEL)),)
-$(error no sign-off level $(SIGNOFF_LEVEL): the levels are base, eco and metal)
-endif
-
-# Release whose RTL the flow builds: empty for the RTL of record, or 1.6,
-# whose RTL a patch in eco/ restores on a copy of rtl/. The metal level
-# revises release 1.6's blocks, so it builds that release by default.
-BASE_RELEASE ?= $(if $(filter metal,$(SIGNOFF_LEVEL)),1.6)
-BASE_ROOT     = build$(if $(BASE_RELEASE),/base$(subst .,,$(BASE_RELEASE)))
-
 ifeq ($(GRADE)-$(OUTLINE),850-ne)
-BUILD       = $(BASE_ROOT)
-RECORD_JSON = design.json
+BUILD       = build
+DESIGN_JSON = design.json
 else ifeq ($(GRADE),850)
-BUILD       = $(BASE_ROOT)/$(OUTLINE)
-RECORD_JSON = design.json
+BUILD       = build/$(OUTLINE)
+DESIGN_JSON = design.json
 else
-BUILD       = $(BASE_ROOT)/g$(GRADE)
-RECORD_JSON = build/g$(GRADE)/design.json
-GRADE_JSON := $(shell mkdir -p build/g$(GRADE) && python3 scripts/grade_design.py design.json $(CORE_PERIOD_PS) $(RECORD_JSON))
+BUILD       = build/g$(GRADE)
+DESIGN_JSON = build/g$(GRADE)/design.json
+GRADE_JSON := $(shell mkdir -p build/g$(GRADE) && python3 scripts/grade_design.py design.json $(CORE_PERIOD_PS) $(DESIGN_JSON))
 endif
 
-ifeq ($(BASE_RELEASE),)
-DESIGN_JSON = $(RECORD_JSON)
-else
-BASE_PATCH  = eco/base_$(subst .,_,$(BASE_RELEASE)).patch
-BASE_HASHES = eco/base_$(subst .,_,$(BASE_RELEASE)).sha256
-DESIGN_JSON = $(BUILD)/design.json
-BASE_JSON  := $(shell python3 scripts/base_rtl.py $(RECORD_JSON) $(BASE_PATCH) $(BUILD) || echo failed)
-ifneq ($(BASE_JSON),)
-$(error the RTL of release $(BASE_RELEASE) could not be made: $(BASE_JSON))
-endif
-endif
 SYNTH_DIR   = $(BUILD)/synth
 FLOW_BUILD  = $(BUILD)/flow
 STAMPS      = $(FLOW_BUILD)/stamps
@@ -351,32 +326,7 @@ $(BENCH_DIR):
 # Sign-off and CI
 # ==============================================================================
 
-include eco/eco.mk
-include eco/patch.mk
-include eco/metal.mk
-
-# The block that the level judges. Each level keeps its own extraction of
-# the final DEF (signoff/checks.mk), and the metal level its own checks and
-# hand-off folders.
-ifeq ($(SIGNOFF_LEVEL),eco)
-SIGNOFF_CONFIG = signoff/orpharion_sga_eco.toml
-SIGNOFF_VARS   = -D design=$(ECO_JSON) -D synth=$(ECO_NETLIST) -D start=$(ECO_START_DEF)
-SIGNOFF_DESIGN = $(ECO_JSON)
-FINAL_RESULT   = $(ECO_RESULTS)/6_final
-FINAL_DEF      = $(ECO_DEF)
-FINAL_SPEF     = $(CHECKS_DIR)/extract/eco/orpharion_sga.spef
-SIGNOFF_INPUTS = $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST) $(ECO_JSON) $(ECO_START_DEF)
-else ifeq ($(SIGNOFF_LEVEL),metal)
-SIGNOFF_CONFIG = $(METAL_CONFIG)
-SIGNOFF_VARS   = $(METAL_SIGNOFF_VARS)
-SIGNOFF_DESIGN = $(METAL_JSON)
-FINAL_RESULT   = $(METAL_RESULTS)/6_final
-FINAL_DEF      = $(METAL_DEF)
-CHECKS_DIR     = $(METAL_BUILD)/checks
-HANDOFF_DIR    = $(METAL_BUILD)/handoff
-FINAL_SPEF     = $(CHECKS_DIR)/extract/orpharion_sga.spef
-SIGNOFF_INPUTS = check-base $(METAL_GDS) $(METAL_DEF) $(METAL_NETLIST) $(METAL_JSON) $(METAL_START_DEF)
-else
+# The block that the sign-off, the own checks and the hand-off judge
 SIGNOFF_CONFIG = $(if $(filter 850-ne,$(GRADE)-$(OUTLINE)),signoff/orpharion_sga.toml,\
   signoff/orpharion_sga_$(if $(filter 850,$(GRADE)),$(OUTLINE),$(GRADE)).toml)
 SIGNOFF_VARS   =
@@ -385,7 +335,6 @@ FINAL_RESULT   = $(RESULTS)/6_final
 FINAL_DEF      = $(DEF_DIR)/6_final.def
 FINAL_SPEF     = $(CHECKS_DIR)/extract/orpharion_sga.spef
 SIGNOFF_INPUTS = $(GDS) $(NETLIST)
-endif
 
 include signoff/checks.mk
 include flow/handoff.mk
@@ -394,6 +343,7 @@ include tests/mutants/mutants.mk
 include tests/mutants/links.mk
 include tests/order/order.mk
 include tests/reset_bypass/reset_bypass.mk
+include tb/lanes.mk
 
 # Picture of the signed-off block for the documents, at 0.45 um a pixel, one
 # for each grade and outline
@@ -445,7 +395,7 @@ signoff: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Each check runs whatever the others gave; the last line counts them
-CI_CHECKS = ci-signoff ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad check-guard-bad \
+CI_CHECKS = ci-signoff bench-lanes ci-grade-config model global_place equivalence early check-floorplan check-floorplan-bad check-guard-bad \
   ci-outline-nw ci-grade-1000 reset-bypass-proof reset-bypass-proof-bad
 
 .PHONY: ci-signoff ci-grade-config signoff-validate
@@ -466,9 +416,8 @@ ci-outline-nw:
 	$(MAKE) --no-print-directory global_place check-floorplan check-floorplan-bad OUTLINE=nw
 
 ci-grade-config:
-	$(MAKE) --no-print-directory signoff-validate GRADE=1000 SIGNOFF_LEVEL=base
-	$(MAKE) --no-print-directory signoff-validate OUTLINE=nw SIGNOFF_LEVEL=base
-	for config in signoff/orpharion_sga_metal*.toml; do signoff validate $$config || exit 1; done
+	$(MAKE) --no-print-directory signoff-validate GRADE=1000
+	$(MAKE) --no-print-directory signoff-validate OUTLINE=nw
 
 # The 1 GHz grade's base-layer build of the RTL of record through global
 # placement, with the flow's guard

@@ -153,15 +153,11 @@ flow settings, then the whole sign-off of the routed block with the build's
 configuration, then the project's own checks on it. The command and the
 checks both run to the end, and any failure fails the target. ``RELEASE=1``
 adds the sign-off command's release bars, and ``SIGNOFF_JOBS`` sets its jobs
-(8 by default).
+(8 by default; the release runs used 4).
 The 1 GHz grade adds ``check-ir-drop`` to the own checks
 (``SIGNOFF_CHECKS``), because its RAMs draw more than the macro power that
 the command's IR analysis assumes. The whole sign-off and the own checks
 stay outside CI.
-
-``SIGNOFF_LEVEL`` selects the block that the sign-off, the own checks and
-the hand-off judge. ``base``, the default, is the full flow's block, and
-``eco`` is the block of the ECO path (section Functional ECO).
 
 Own checks
 ~~~~~~~~~~
@@ -295,192 +291,18 @@ supply pins' shapes instead of comparing them, and with
 ``COMPARE_LEF_SECOND`` set to the derivative's abstract.
 
 
-------------------------
-ECO and metal-only paths
-------------------------
+---------------------------
+Earlier ECO and metal paths
+---------------------------
 
-Functional ECO
-~~~~~~~~~~~~~~
-
-The ECO path implements the RTL on a routed start without moving its
-cells. ``SIGNOFF_LEVEL=eco`` points the sign-off, the own checks and the
-hand-off at the ECO's block instead, with
-``signoff/orpharion_sga_eco.toml``, and the sign-off's frozen check compares
-the ECO's block with the start's DEF. Its table of excepted cells holds the
-cells that release 1.3's patch removes from release 1.2's block, so another
-start needs a table of its own. The variables are given in the following
-table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - variable
-     - meaning
-     - default
-   * - ``ECO_START``
-     - folder of the start's routed results (``6_final.odb``,
-       ``6_final.sdc``, ``5_route.sdc``, ``6_final.v`` and
-       ``6_final.spef``)
-     - this build's own routed block
-   * - ``ECO_START_DEF``
-     - the start's final DEF
-     - this build's own final DEF
-   * - ``ECO_RTL_PATCH``
-     - patch applied to a copy of ``rtl/`` in ``build/eco``
-     - none, so that the ECO implements ``rtl/`` itself
-
-Release 1.3 was the ECO on release 1.2's block built in another clone
-(``ECO_START=CLONE/build/flow/orfs/results/asap7/orpharion_sga/base`` and
-``ECO_START_DEF=CLONE/build/flow/def/6_final.def``). The path's targets are
-given in the following table in their order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - target
-     - work
-   * - ``start``
-     - the start's database and DEF, built by the full flow when they are
-       this build's own
-   * - ``eco-rtl``
-     - the patched copy of ``rtl/`` with its design description and file
-       list
-   * - ``eco-synth``
-     - synthesis of the ECO's RTL
-   * - ``eco-patch``
-     - the layout patch, written only when the patched start equals the new
-       netlist at every endpoint
-   * - ``eco-layout``
-     - the patch applied to a copy of the start's database, every start cell
-       kept in place
-   * - ``eco``
-     - the ECO's block, finished by the flow's own finish steps, with its
-       GDS and final DEF
-   * - ``eco-paths``
-     - the patch's endpoints timed in the start and in the ECO's block, at
-       SS and FF
-   * - ``eco-patch-bad``
-     - the patch check rejecting a patch that leaves one endpoint out, and
-       one whose first new cell has an input stuck at 0 or 1
-   * - ``eco-bench``
-     - the testbench on the ECO's RTL
-
-Metal-only path
-~~~~~~~~~~~~~~~
-
-``make metal-eco`` carries an RTL change into a routed block in metal and
-vias alone, with every cell, fill included, left where it is. Pins that
-only change constant move to the revision's other tie cell or to a spare
-tie. The other gates of the patch are synthesized again onto the spare
-functions and take spares near their nets, new flops take spare flops
-near their targets and clock leaves, and an unread input port gets a
-chain of spares as its buffer. A change that needs any other cell stops
-with a message. The Orpharion-SGA Integration Specification, section
-Metal-only changes, gives the rules.
-
-``SIGNOFF_LEVEL=metal`` builds and judges the revision 0x02 of release
-1.6's blocks. It sets ``BASE_RELEASE=1.6``, which rebuilds the block from
-release 1.6's RTL (``eco/base_1_6.patch`` on a copy of ``rtl/``) in
-``build/base16`` (``build/base16/g1000`` and ``build/base16/nw`` for the
-other builds), and takes the RTL of record with ``eco/revision_02.patch``
-as the change. The commands of the three blocks are given in the following
-table. Each runs the whole sign-off of the block's metal configuration and
-the own checks on the revision, whose checks and hand-off folders lie in
-the revision's own folder.
-
-===========================================================  =====================  ==================================
-command                                                      block                  revision's folder
-===========================================================  =====================  ==================================
-``make signoff SIGNOFF_LEVEL=metal``                         850 MHz grade          ``build/base16/metal``
-``make signoff SIGNOFF_LEVEL=metal GRADE=1000``              1 GHz grade            ``build/base16/g1000/metal``
-``make signoff SIGNOFF_LEVEL=metal OUTLINE=nw``              north-west derivative  ``build/base16/nw/metal``
-===========================================================  =====================  ==================================
-
-The variables are given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
-
-   * - variable
-     - meaning
-     - default
-   * - ``BASE_RELEASE``
-     - release whose RTL builds the base
-     - 1.6 with ``SIGNOFF_LEVEL=metal``, else none (the RTL of record)
-   * - ``METAL_START``
-     - folder of the base's routed results, as for ``ECO_START``
-     - this build's own routed block
-   * - ``METAL_START_DEF``
-     - the base's final DEF
-     - this build's own final DEF
-   * - ``METAL_RTL_PATCH``
-     - the change, applied to a copy of ``rtl/``
-     - ``eco/revision_02.patch``, the revision 0x11 to 0x02
-   * - ``METAL_BENCH_PLUSARGS``
-     - plusargs added to every bench run of the changed design
-     - ``+revision=02``
-   * - ``METAL_PORT_CHAIN``
-     - spares between an unread input port and the patch
-     - a buffer, two inverters and a buffer
-   * - ``METAL_SITE``, ``METAL_REACH_UM``
-     - registers that the change works with, and the reach of
-       ``metal-reach``
-     - the register bank's bit-4 registers, 100 um
-   * - ``METAL_SIGNOFF_ARGS``
-     - further options of the sign-off command, such as ``--only``
-     - none
-
-The path's targets are given in the following table in their order. Each
-writes into ``$(BUILD)/metal``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - target
-     - work
-   * - ``check-base``
-     - the rebuilt base's final DEF against the release's SHA-256 in
-       ``eco/base_1_6.sha256``
-   * - ``metal-rtl``
-     - the patched copy of ``rtl/`` with its design description and file
-       list
-   * - ``metal-synth``
-     - synthesis of the changed RTL
-   * - ``metal-bench``
-     - the testbench on the changed RTL
-   * - ``metal-patch``
-     - the patch, with the pins that only change constant moved first and
-       the gates mapped onto the spare functions, checked at every endpoint
-   * - ``metal-rewire``
-     - the rewiring of a copy of the base's database
-   * - ``metal-eco``
-     - the rewired block, finished by the flow's own finish steps, with its
-       GDS and final DEF
-   * - ``metal-signoff``
-     - the whole sign-off of the result with the block's metal
-       configuration, in ``$(BUILD)/metal/signoff``
-   * - ``metal-equivalence``
-     - the equivalence checker's proof of the revised netlist against the
-       patched RTL, with the spare flops named after their registers in the
-       proof's copy of the netlist
-   * - ``metal-reach``, ``metal-paths``, ``metal-picture``
-     - spare groups by distance from the site; spares in use with their
-       loads' distance and slacks at SS, TT and FF; the picture of the
-       changed nets (``runs/14_metal.png``)
-   * - ``compare-metal-lef``
-     - the revision's abstract against its base's
-   * - ``metal-patch-bad``
-     - the patch check failing on a moved pin tied to the wrong value, and
-       the rewiring stopping on a cell that has no spare of its kind
-   * - ``check-scan-shift-bad``
-     - the own scan check failing on a spare flop in use whose SE is moved
-       to ``scan_en``
-   * - ``base-patch``
-     - writes ``eco/base_1_6.patch`` from the repository's history
+The functional ECO path of release 1.3 and the metal-only path of release
+1.7 stay in the tree outside the build and CI: their make includes and
+patches in ``eco/``, their scripts in ``scripts/``, the patch-gate synthesis
+in ``tools/`` and their sign-off configurations
+(``signoff/orpharion_sga_eco.toml`` and ``signoff/orpharion_sga_metal*.toml``).
+The Makefile no longer includes them, and their patches apply to the RTL of
+release 1.7 only. They run at commit 5ecfbbb, whose flow guide describes
+their targets and variables.
 
 
 ------------------
@@ -556,11 +378,13 @@ checks.
      - what it runs
    * - ``ci-signoff``
      - the sign-off's lock, design, bench, coverage and mutant checks
+   * - ``bench-lanes``
+     - the testbench's seven-lane runs on the RTL built with LANES = 7
+       (lanes and pairwait), outside the sign-off's twelve runs
    * - ``ci-grade-config``
      - ``signoff-validate`` for the 1 GHz grade and the north-west
        derivative, which reads their sign-off configurations against their
-       design descriptions and runs nothing, and ``signoff validate`` of the
-       three metal configurations
+       design descriptions and runs nothing
    * - ``model``
      - the reference model's tests
    * - ``global_place``
@@ -617,6 +441,9 @@ check.
    * - ``grade-paths``
      - setup endpoints at SS of a block timed at the core period given as
        ``CORE_PERIOD_PS``, such as ``make grade-paths CORE_PERIOD_PS=1000``
+   * - ``port-hold``
+     - worst hold slack at FF of the outputs and the inputs of the final
+       block, in the sign-off's constraints and in the layout's variant
    * - ``power-split``
      - power of the three bench runs split by unit and clock-tree level,
        for the run records

@@ -250,3 +250,19 @@ METAL_PICTURE ?= runs/14_metal.png
 .PHONY: metal-picture
 metal-picture: $(METAL_DEF) $(METAL_START_DEF)
 	$(PYTHON) scripts/metal_picture.py $(METAL_DEF) $(METAL_START_DEF) $(METAL_PICTURE) $(SPARE_LEFS)
+
+# A spare flop in use stays outside the chains only while its SE is on its
+# group's tie: with the first one's SE moved to scan_en the check must fail
+SCAN_BAD = $(CHECKS_DIR)/scan_shift_bad
+
+.PHONY: check-scan-shift-bad
+check-scan-shift-bad: $(FINAL_NETLIST) $(NETLIST_LIBS) $(OWN_MODELS)
+	mkdir -p $(SCAN_BAD)
+	awk '/^ *SDFHx1_ASAP7_75t_L spare_g[0-9]+_sdfh_1 \(\.CLK\(/ && $$0 !~ /_low\)/ && !done {cell = 1} \
+	  cell && /\.SE\(spare_g[0-9]+_low\)/ {sub(/\.SE\(spare_g[0-9]+_low\)/, ".SE(scan_en)"); cell = 0; done = 1} {print}' \
+	  $(FINAL_NETLIST) > $(SCAN_BAD)/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(SCAN_BAD)/netlist.v || { echo "FAIL the netlist has no spare flop in use"; exit 1; }
+	! $(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --netlist $(SCAN_BAD)/netlist.v $(foreach lib,$(NETLIST_LIBS),--liberty $(lib)) \
+	  --cells $(CELL_MODELS) $(foreach model,$(OWN_MODELS),--model $(model)) --core-chains 15 --fabric-chains 1 \
+	  --out $(SCAN_BAD) > $(SCAN_BAD).log 2>&1
+	grep -E '^CHECK FAIL scan_shift: .*scan flops in no chain: 1 ' $(SCAN_BAD).log

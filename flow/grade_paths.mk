@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# grade_paths.mk    Setup endpoints and routes of the routed block
+# grade_paths.mk    Setup endpoints, routes and port hold of the routed block
 # ------------------------------------------------------------------------------
 
 # The grade is timed with the core period given on the command line, which
@@ -34,3 +34,19 @@ route-paths: $(FINAL_DEF) $(filter $(FINAL_SPEF),$(ROUTE_PATHS_SPEF)) | $(REPORT
 	  $(OPENROAD) -exit -no_init -no_splash scripts/route_paths.tcl > $(REPORT_DIR)/route_paths.txt 2>&1 \
 	  || { tail -20 $(REPORT_DIR)/route_paths.txt; exit 1; }
 	grep -E '^ROUTE' $(REPORT_DIR)/route_paths.txt
+
+# Worst hold slack at FF of the outputs and the inputs, in the sign-off's
+# constraints and in the layout's variant, which lowers the ports' minimum
+# delays by LAYOUT_PORT_HOLD_MARGIN
+PORT_HOLD_MARGIN = $(shell sed -n 's/^export LAYOUT_PORT_HOLD_MARGIN *= *//p' flow/cts.mk)
+
+.PHONY: port-hold
+port-hold: $(FINAL_DEF) $(FINAL_SPEF) | $(REPORT_DIR)
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,FF)" VARIANT=signoff \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/port_hold.tcl > $(REPORT_DIR)/port_hold.txt 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,FF)" VARIANT=layout \
+	  LAYOUT_SHIFT_PATHS=1 LAYOUT_PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/port_hold.tcl >> $(REPORT_DIR)/port_hold.txt 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
+	grep -E '^PORTHOLD' $(REPORT_DIR)/port_hold.txt
