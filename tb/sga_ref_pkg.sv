@@ -36,6 +36,11 @@ package sga_ref_pkg;
   localparam int PAIR_WAIT      = 24;
   localparam int PIXEL_LATENCY  = 14;
 
+  // Output credits of the sequencer, one per entry of the output FIFO, and
+  // the credits that an output pixel needs before it starts
+  localparam int OUTPUT_CREDITS = 24;
+  localparam int START_CREDITS  = 8;
+
   localparam int DIR_LEFT       = 0;
   localparam int DIR_UPLEFT     = 1;
   localparam int DIR_UP         = 2;

@@ -383,6 +383,13 @@ module sga_tb;
   logic [67:0] disp_held           = '0;
   longint      disp_total          = 0;
 
+  // Edges of the output beats of one frame, and the first edge with
+  // disp_ready at 1 after it was 0
+  sga_frame    edge_watch          = null;
+  longint      watch_edges [$];
+  longint      ready_rise          = -1;
+  bit          ready_before        = 0;
+
   sga_frame    interval_frame      = null;
   int          interval_pixel      = 0;
   longint      interval_cycle      = 0;
@@ -413,12 +420,17 @@ module sga_tb;
     end
     chance     = (pacing != null) ? pacing.ready_chance : 100;
     disp_ready = ready_random.percent(chance) && !output_stall;
+    if (disp_ready && !ready_before)
+      ready_rise = cycle + 1;
+    ready_before = disp_ready;
 
     if (disp_valid === 1'b1 && disp_ready && link_checks) begin
       if (idle_window)
         fail("output beat during the idle window");
       frame = sb.accept(disp_first, disp_frame, disp_near, disp_data, cycle + 1, beat);
       disp_total++;
+      if (frame != null && frame == edge_watch)
+        watch_edges.push_back(cycle + 1);
       if (frame != null) begin
         check_interval(frame, beat);
         check_column(frame, beat);
@@ -2095,6 +2107,115 @@ module sga_tb;
                      : kind_name(pixel_kind[slot]), kind_name(kind)));
   endfunction
 
+  // A pixel complete while the pixel before was in issue and then held by the
+  // output credits past the end of that issue, with no pixel behind it, must
+  // start as soon as the credits return. disp_ready is 0 from the start of a
+  // D = 32 frame whose weights come ahead of its scores, and the score link
+  // is held in front of the pixel behind the one that the credits stop.
+  task automatic credit_wait();
+    localparam int SETTLE  = 100;
+    localparam int RELEASE = 80;
+    localparam int MARGIN  = 4;
+    sga_frame frame;
+    int       beats;
+    int       held;
+    int       pixel;
+    int       slot;
+    int       held_beats;
+    int       guard;
+    longint   start;
+    longint   ready;
+    longint   first_edge;
+    longint   limit;
+    frame = image_frame("pairwait_credit", 3, 1, 1, 1, 32'hC07);
+    frame.score_wait = LINE_PIXELS * WEIGHT_BEATS + 40;
+    beats = frame.beats_per_pixel();
+
+    // The two beats that fill the output register return their credits
+    held  = (OUTPUT_CREDITS + 2 - START_CREDITS) / beats + 1;
+    pixel = 2 * WARM_UP + held;
+    score_gate_frame = frame;
+    score_gate_pixel = pixel + 1;
+    edge_watch = frame;
+    watch_edges.delete();
+    output_stall = 1;
+    send(frame);
+
+    // Score pixels up to the held one
+    guard = 0;
+    while (frame.first_slot < 0) begin
+      @(negedge clk);
+      if (++guard > 20000) begin
+        fail($sformatf("credit wait: no score pixel of frame %s taken", frame.name));
+        return;
+      end
+    end
+    if (weight_current != null || weight_queue.size() > 0)
+      fail($sformatf("credit wait: weights of frame %s incomplete at its first score pixel", frame.name));
+    while (pixel_done.size() <= frame.first_slot + pixel) begin
+      @(negedge clk);
+      if (++guard > 20000) begin
+        fail($sformatf("credit wait: pixel %0d of frame %s not taken", pixel, frame.name));
+        return;
+      end
+    end
+    slot = frame.first_slot + pixel;
+
+    // Starts by the start rule, from the last score beats. Every pixel after
+    // the first must be ready while the one before is in issue.
+    start = pixel_done[frame.first_slot] + 2 + PAIR_WAIT;
+    if (pixel_done[frame.first_slot + 1] + 2 < start)
+      start = pixel_done[frame.first_slot + 1] + 2;
+    for (int p = 1; p <= pixel; p++) begin
+      ready = pixel_done[frame.first_slot + p] + 2;
+      if (ready > start + frame.interval()) begin
+        fail($sformatf("credit wait: pixel %0d ready at %0d, after the issue of the pixel before (%0d to %0d)",
+                       p, ready, start, start + frame.interval()));
+        break;
+      end
+      if (p < pixel)
+        start += frame.interval();
+    end
+
+    // Output released
+    repeat (SETTLE) @(negedge clk);
+    if (frame.received != 0)
+      fail($sformatf("credit wait: %0d output beats with disp_ready at 0", frame.received));
+    output_stall = 0;
+    held_beats = held * beats - frame.received;
+    guard = 0;
+    while (watch_edges.size() <= held * beats) begin
+      @(negedge clk);
+      if (++guard > 2000) begin
+        fail($sformatf("credit wait: output pixel %0d of frame %s not seen", held, frame.name));
+        return;
+      end
+    end
+    if (ready_rise <= start + frame.interval())
+      fail($sformatf("credit wait: disp_ready rose at %0d, inside the issue of the pixel before (%0d to %0d)",
+                     ready_rise, start, start + frame.interval()));
+
+    // First beat of the held pixel directly behind the held beats
+    first_edge = watch_edges[held * beats];
+    limit      = ready_rise + held_beats + MARGIN;
+    note($sformatf("credit wait: pixel %0d ready at %0d, the pixel before in issue from %0d, disp_ready 1 from %0d behind %0d beats, first output beat at %0d",
+                   pixel, ready, start, ready_rise, held_beats, first_edge));
+    if (first_edge > limit)
+      fail($sformatf("credit wait: %s came %0d edges after disp_ready rose behind %0d held beats, at most %0d allowed",
+                     frame.describe(held * beats, 0), first_edge - ready_rise, held_beats,
+                     limit - ready_rise));
+
+    // Pixel behind released after any pair wait would have ended
+    while (cycle < ready_rise + RELEASE)
+      @(negedge clk);
+    score_gate_pixel = -1;
+    wait_frame(frame, 20000);
+    if (pixel_done[slot + 1] + 2 <= ready_rise + held_beats + PAIR_WAIT)
+      fail($sformatf("credit wait: pixel %0d ready at %0d, inside the held pixel's pair wait",
+                     pixel + 1, pixel_done[slot + 1] + 2));
+    edge_watch = null;
+  endtask
+
   task automatic run_pairwait();
     localparam int PIXEL = 100;
     sga_frame        mixed;
@@ -2215,6 +2336,7 @@ module sga_tb;
       fail($sformatf("core reset: frame %s left %0d output beats, expected %0d up to the waiting pixel",
                      cut.name, cut.received, cut.minimum));
     wait_frame(after, 20000);
+    credit_wait();
 
     note($sformatf("latency checks at D = 32: %0d alone, %0d first of a pair, %0d behind, %0d bound only",
                    latency_counts[1][KIND_LONE], latency_counts[1][KIND_PAIRED],
