@@ -35,18 +35,24 @@ route-paths: $(FINAL_DEF) $(filter $(FINAL_SPEF),$(ROUTE_PATHS_SPEF)) | $(REPORT
 	  || { tail -20 $(REPORT_DIR)/route_paths.txt; exit 1; }
 	grep -E '^ROUTE' $(REPORT_DIR)/route_paths.txt
 
-# Worst hold slack at FF of the outputs and the inputs, in the sign-off's
-# constraints and in the layout's variant, which lowers the ports' minimum
-# delays by LAYOUT_PORT_HOLD_MARGIN
+# Worst hold slack at FF of the outputs and the inputs: in the flow's own
+# final database, parasitics and constraints (flow), and on the checks'
+# extraction in the sign-off's constraints (signoff) and in the layout's
+# variant (layout), which lowers the ports' minimum delays by
+# LAYOUT_PORT_HOLD_MARGIN
 PORT_HOLD_MARGIN = $(shell sed -n 's/^export LAYOUT_PORT_HOLD_MARGIN *= *//p' flow/cts.mk)
+PORT_HOLD_RUN    = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,FF)" $(OPENROAD) -exit -no_init -no_splash scripts/port_hold.tcl
 
 .PHONY: port-hold
+# The flow's constraints name the slow library of the port drivers, so the
+# copy read here drops the library and takes the loaded one
 port-hold: $(FINAL_DEF) $(FINAL_SPEF) | $(REPORT_DIR)
-	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,FF)" VARIANT=signoff \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/port_hold.tcl > $(REPORT_DIR)/port_hold.txt 2>&1 \
-	  || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
-	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,FF)" VARIANT=layout \
-	  LAYOUT_SHIFT_PATHS=1 LAYOUT_PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/port_hold.tcl >> $(REPORT_DIR)/port_hold.txt 2>&1 \
-	  || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
+	sed 's/-library [^ ]* //' $(RESULTS)/6_final.sdc > $(REPORT_DIR)/port_hold_flow.sdc
+	DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef SDC=$(REPORT_DIR)/port_hold_flow.sdc VARIANT=flow \
+	  $(PORT_HOLD_RUN) > $(REPORT_DIR)/port_hold.txt 2>&1 || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) VARIANT=signoff \
+	  $(PORT_HOLD_RUN) >> $(REPORT_DIR)/port_hold.txt 2>&1 || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) VARIANT=layout LAYOUT_SHIFT_PATHS=1 \
+	  LAYOUT_PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	  $(PORT_HOLD_RUN) >> $(REPORT_DIR)/port_hold.txt 2>&1 || { tail -20 $(REPORT_DIR)/port_hold.txt; exit 1; }
 	grep -E '^PORTHOLD' $(REPORT_DIR)/port_hold.txt
