@@ -1058,7 +1058,7 @@ module sga_tb;
   // The core leaves reset first and takes its snapshots without a
   // configuration. The fabric sends the reset configuration eight cycles
   // after its logic stage rises, and STATUS lags the core by at least
-  // 13.5 ns, so no STATUS read returned within 16 edges of the release can
+  // 8.5 ns, so no STATUS read returned within 16 edges of the release can
   // show CONFIGURED. Five reads are taken from the first cycle after it.
   task automatic start_up_core_first();
     sga_ahb_transfer reads [$];
@@ -1726,7 +1726,7 @@ module sga_tb;
     reg_expect(REG_STATUS, 32'h20 | (32'd3 << 2), 32'hFFFF_FFFF, "STATUS after a D 64 frame");
     reg_write(REG_IRQ_STATUS, 32'hF);
 
-    // FRAME_DONE arrives 13.5 to 45 ns after the last beat, inside a burst of
+    // FRAME_DONE arrives 12.2 to 47.2 ns after the last beat, inside a burst of
     // clears. Meeting a clear of its own bit it stays set for that edge, which
     // shows as irq. Meeting a clear of another bit it stays set.
     frame = image_frame("regs_clear_same", 0, 1, 1, 1, 32'h803);
@@ -1802,7 +1802,7 @@ module sga_tb;
 
   task automatic run_framing();
     sga_frame frames [4];
-    watchdog_ns = 180000.0;
+    watchdog_ns = 200000.0;
     start_up();
     configure(1, 2);
 
@@ -1840,11 +1840,11 @@ module sga_tb;
     wait_register(REG_FRAME_COUNT, 32'd2, 32'hFFFF, "FRAME_COUNT counts complete frames only");
     reg_write(REG_IRQ_STATUS, 32'hF);
 
-    // A score frame cut in line 0 restarts with its own number, whose weight
-    // frame has its first line used, so the restart is dropped. It is long
-    // enough to reach output pixels, so a restart paired by mistake would be
-    // seen. Then the next score frame arrives one number ahead of the
-    // weights held, which are abandoned.
+    // A score frame cut in line 0 restarts with its own number. The cut
+    // abandons its weight frame, so the restart meets the next weight frame,
+    // one number ahead, and is dropped. It is long enough to reach output
+    // pixels, so a restart paired by mistake would be seen. The next score
+    // frame then pairs with that weight frame.
     frames[0] = image_frame("framing_repeat_cut", 0, 1, 1, 2, 32'h904);
     frames[1] = image_frame("framing_repeat", 0, 1, 1, 2, 32'h905);
     frames[2] = image_frame("framing_ahead", 1, 1, 1, 2, 32'h906);
@@ -1944,6 +1944,9 @@ module sga_tb;
     score_cut_two_ahead("framing_skip_64", 2, 0, 100, 0, 32'd10, 32'h920);
     score_cut_two_ahead("framing_skip_32", 2, 1, 100, 0, 32'd16, 32'h930);
     score_cut_two_ahead("framing_skip_wait", 2, 1, 1, 10, 32'd22, 32'h940);
+
+    // Weight frames cut while word 0 of their line 0 is read
+    weight_cuts_in_read(32'd28);
   endtask
 
   task automatic run_columns();
@@ -2501,6 +2504,33 @@ module sga_tb;
     wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE, 32'hF,
                   "WEIGHT_FRAMING and FRAME_DROPPED after the weights stopped in line 1");
     wait_register(REG_FRAME_COUNT, frames_before + 1, 32'hFFFF, "FRAME_COUNT after the dropped frame");
+  endtask
+
+  // Weight frames cut by the first beat of the next one right after line 0,
+  // the cut beat 1 to READ_CUTS edges behind line 0's last beat. The reader
+  // takes word 0 of a full line a few edges after its last beat, so one of
+  // the cuts meets that read in flight. No score frame is offered until the
+  // complete frame behind the cuts has started, and that frame must be exact.
+  task automatic weight_cuts_in_read(logic [31:0] frames_before);
+    localparam int READ_CUTS = 8;
+    sga_frame cuts [READ_CUTS];
+    sga_frame next;
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    foreach (cuts[i]) begin
+      cuts[i] = image_frame($sformatf("framing_read_cut_%0d", i), i, 1, 1, 2, 32'h950 + i);
+      cuts[i].weight_limit = LINE_PIXELS * WEIGHT_BEATS + i;
+      weight_queue.push_back(cuts[i]);
+    end
+    next = image_frame("framing_after_read_cuts", READ_CUTS, 1, 1, 2, 32'h95F);
+    weight_queue.push_back(next);
+    while (weight_current != next)
+      @(negedge clk);
+    sb.expect_frame(next);
+    score_queue.push_back(next);
+    wait_frame(next, 10000);
+    wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE, 32'hF,
+                  "WEIGHT_FRAMING after the weight cuts in line 0's read");
+    wait_register(REG_FRAME_COUNT, frames_before + 1, 32'hFFFF, "FRAME_COUNT after the weight cuts");
   endtask
 
   // Reads IRQ_STATUS until one of the bits is set, at most polls times
