@@ -344,6 +344,7 @@ include tests/mutants/links.mk
 include tests/order/order.mk
 include tests/reset_bypass/reset_bypass.mk
 include tb/lanes.mk
+include tb/misses.mk
 
 # Picture of the signed-off block for the documents, at 0.45 um a pixel, one
 # for each grade and outline

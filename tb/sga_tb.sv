@@ -1800,6 +1800,40 @@ module sga_tb;
     config_done_clears();
   endtask
 
+  // A score frame cut by a first beat off count while the last pixel of the
+  // frame before waits in the pair wait. Only the cut frame is abandoned, so
+  // the frame before must complete, and the next frame, with the number of
+  // the frame before, meets the next weight frame and is dropped. The RTL
+  // of record flushes the waiting pixel with the cut frame's, so this run
+  // fails on it. It is kept as a listed miss outside the sign-off's runs.
+  task automatic run_flush_miss();
+    sga_frame complete, cut, repeated, following;
+    watchdog_ns = 60000.0;
+    start_up();
+    configure(1, 2);
+
+    complete  = image_frame("flush_complete", 1, 1, 1, 2, 32'hA00);
+    cut       = image_frame("flush_cut", 2, 1, 1, 2, 32'hA01);
+    repeated  = image_frame("flush_repeated", 1, 1, 1, 2, 32'hA02);
+    following = image_frame("flush_following", 2, 1, 1, 2, 32'hA03);
+    complete.pixel_gap = new[complete.pixels()];
+    complete.pixel_gap[complete.pixels() - 1] = 40;
+    cut.mode        = MODE_ABSENT;
+    cut.score_limit = 2;
+    repeated.mode   = MODE_ABSENT;
+    sb.expect_frame(complete);
+    score_queue.push_back(complete);
+    weight_queue.push_back(complete);
+    sb.expect_frame(cut);
+    score_queue.push_back(cut);
+    sb.expect_frame(repeated);
+    score_queue.push_back(repeated);
+    send(following);
+    wait_frame(complete, 20000);
+    wait_frame(following, 20000);
+    repeat (100) @(negedge clk);
+  endtask
+
   task automatic run_framing();
     sga_frame frames [4];
     watchdog_ns = 200000.0;
@@ -3138,6 +3172,7 @@ module sga_tb;
         "cases":      run_cases();
         "pairwait":   run_pairwait();
         "lanes":      run_lanes();
+        "flush_miss": run_flush_miss();
         default:      fail($sformatf("unknown run %s", test_name));
       endcase
 
