@@ -441,6 +441,9 @@ check.
    * - ``grade-paths``
      - setup endpoints at SS of a block timed at the core period given as
        ``CORE_PERIOD_PS``, such as ``make grade-paths CORE_PERIOD_PS=1000``
+   * - ``bench-misses``
+     - the testbench runs that the RTL of record is known to fail (the
+       flush_miss run); it fails while any of them fails and is not in CI
    * - ``port-hold``
      - worst hold slack at FF of the outputs and the inputs of the final
        block, in the sign-off's constraints and in the layout's variant

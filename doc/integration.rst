@@ -219,9 +219,8 @@ map. The feed points are given in the following table;
      - 2.5% of the supply on each rail; the block is flat, so the whole
        limit applies to its own grid (Block Specification, section 15)
    * - drop of the block
-     - 1.04% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
-       grade (release 1.6, and the same in its revision 0x02), or 42% and
-       59% of the limit
+     - 1.16% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
+       grade (release 1.8), or 46% and 59% of the limit
    * - power in the analysis
      - the workload run's window at the typical corner, the RAMs at the
        specification's 3 mW for each fakeram_256x128 and 5 mW for the
@@ -237,8 +236,8 @@ The RAM power is an estimate. The macros have typical-corner views only, and
 three figures for them exist: the 32 mW that the IR analysis assumed, the
 Macro group of the power check's reports (section 8), from the macros'
 typical Liberty views with the run's activity, and the whole sign-off's
-recorded workload power of 71.95 mW, 56.25 mW of it in the RAMs (850 MHz
-grade, release 1.6 and its revision 0x02, ``runs/signoff.csv``).
+recorded workload power of 71.98 mW, 56.26 mW of it in the RAMs (850 MHz
+grade, release 1.8, ``runs/signoff.csv``).
 
 
 -----------------------
@@ -517,7 +516,7 @@ Figures of the routed block
 
 The timing and layout figures of the routed block of the 850 MHz grade,
 from ``make handoff`` and ``make check-handoff`` on a clean clone of commit
-``a9e0f78`` (release 1.5), are given in the following table. The latencies
+``84ac73d`` (release 1.8), are given in the following table. The latencies
 are those the hand-off SDC assumes; the slacks are the signed-off SDC's on
 the routed DEF with the hand-off's SPEF (``flow/handoff_sdc.tcl``), one
 corner a session, in OpenROAD; path_delay is the group of the bounds of
@@ -533,37 +532,37 @@ section 6. The hand-off's SPEF is the sign-off's extraction (section 10).
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 374.9 / 319.4
-     - 278.4 / 237.6
-     - 223.3 / 193.9
+     - 382.1 / 323.6
+     - 282.6 / 241.2
+     - 227.4 / 195.8
    * - fab_clk latency, late / early (ps), func
-     - 139.8 / 117.9
-     - 99.7 / 83.4
-     - 77.0 / 65.1
+     - 132.3 / 108.9
+     - 95.2 / 78.8
+     - 74.4 / 62.0
    * - core_clk latency, late / early (ps), shift
-     - 382.9 / 334.1
-     - 283.4 / 248.1
-     - 227.5 / 199.8
+     - 390.4 / 342.7
+     - 292.7 / 257.2
+     - 236.7 / 208.4
    * - fab_clk latency, late / early (ps), shift
-     - 141.4 / 121.9
-     - 101.5 / 87.4
-     - 79.0 / 68.3
+     - 137.5 / 115.2
+     - 99.4 / 84.3
+     - 78.3 / 66.7
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 92.7 / 776.5 / 189.3
-     - 280.3 / 910.1 / 313.0
-     - 356.5 / 982.6 / 381.9
+     - 49.2 / 764.2 / 179.0
+     - 270.2 / 906.2 / 304.7
+     - 337.1 / 979.9 / 372.7
    * - func hold slack, core_clk / fab_clk (ps)
-     - 37.8 / 44.6
-     - 23.2 / 26.7
-     - 10.9 / 14.9
+     - 30.8 / 41.5
+     - 18.2 / 25.2
+     - 10.9 / 13.9
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6203.6 / 6341.2 / 971.6
-     - 6428.9 / 6532.4 / 1041.1
-     - 6556.5 / 6638.3 / 1079.9
+     - 6217.9 / 6433.7 / 972.4
+     - 6439.2 / 6592.8 / 1041.3
+     - 6558.7 / 6678.6 / 1080.1
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 58.9 / 52.2
-     - 37.9 / 29.6
-     - 22.4 / 14.9
+     - 60.6 / 54.0
+     - 35.0 / 31.3
+     - 18.8 / 16.0
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
@@ -574,22 +573,22 @@ section 6. The hand-off's SPEF is the sign-off's extraction (section 10).
      -
      -
    * - abstract obstructions in the notch (``check-handoff-lef``)
-     - 0 of 58,280 OBS shapes
+     - 0 of 58,313 OBS shapes
      -
      -
-   * - abstract against release 1.4's (``compare-handoff-lef``)
-     - SIZE, 304 pins and 374 pin shapes equal; 58,280 OBS shapes
-       against 59,115
+   * - abstract against the 1 GHz grade's (``compare-handoff-lef``)
+     - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
+       58,313 OBS shapes against 65,293
      -
      -
 
 The whole sign-off's own figures of the block are in the README and
 ``runs/README.rst``. It reports its slacks with its own timer. Its functional
-setup and hold slacks equal the table's within 0.1 ps. Its shift setup
-slacks (+948.6, +1,027.0 and +1,070.7 ps at SS, TT and FF) lie 23, 14 and
-9 ps below the table's path_delay group, and its shift hold slacks (+37.8,
-+23.2 and +10.9 ps) below the table's two clock groups, for causes not
-traced.
+setup and hold slacks and its shift setup slacks (+972.4, +1,041.3 and
++1,080.1 ps at SS, TT and FF) equal the table's within 0.1 ps, the shift
+ones those of the path_delay group. Its shift hold slacks (+30.8, +18.2 and
++10.9 ps) equal its functional ones and lie below the table's two clock
+groups, for causes not traced.
 
 
 ------------
@@ -642,9 +641,9 @@ from 2.9 ns at 850 MHz to 1.0 ns.
 
 The figures of the 1 GHz grade are given in the following table. They come
 from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000`` on a
-clean clone of commit ``a9e0f78`` (release 1.5). The abstract was compared
-with the 850 MHz grade's from the other clean clone of the same commit, and
-with release 1.4's. The slacks are taken as in section 9. The hand-off's
+clean clone of commit ``84ac73d`` (release 1.8). The abstract was compared
+with the 850 MHz grade's from the other clean clone of the same commit. The
+slacks are taken as in section 9. The hand-off's
 SPEF is the sign-off's extraction, so they agree with the whole sign-off's.
 The minimum period of ``clk`` in the Liberty models was not read in this
 release.
@@ -671,29 +670,29 @@ finish stage's SPEF.
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 398.4 / 338.2
-     - 298.5 / 254.3
-     - 241.5 / 208.8
+     - 398.1 / 338.2
+     - 297.9 / 254.8
+     - 242.4 / 208.3
    * - fab_clk latency, late / early (ps), func
-     - 131.0 / 111.5
-     - 94.8 / 78.3
-     - 73.5 / 61.4
+     - 113.6 / 93.7
+     - 79.8 / 67.1
+     - 62.3 / 51.5
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 34.1 / 743.2 / 24.1
-     - 135.2 / 890.8 / 138.4
-     - 185.4 / 973.6 / 202.0
+     - 30.0 / 722.0 / 31.2
+     - 131.2 / 881.6 / 143.3
+     - 181.9 / 964.6 / 204.9
    * - func hold slack, core_clk / fab_clk (ps)
-     - 32.1 / 49.8
-     - 19.9 / 28.5
-     - 12.3 / 14.9
+     - 29.9 / 46.1
+     - 17.6 / 26.7
+     - 11.7 / 14.1
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6207.1 / 6405.6 / 797.2
-     - 6428.3 / 6573.8 / 866.2
-     - 6555.0 / 6666.6 / 904.2
+     - 6258.3 / 6471.8 / 791.7
+     - 6466.4 / 6616.7 / 863.4
+     - 6585.9 / 6695.6 / 901.8
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 38.3 / 53.3
-     - 27.7 / 30.4
-     - 19.3 / 16.7
+     - 41.4 / 51.6
+     - 29.0 / 30.0
+     - 19.5 / 16.1
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
@@ -702,26 +701,25 @@ finish stage's SPEF.
    * - workload power, total / standard cells / RAMs (mW, RAMs an
        estimate)
      -
-     - 47.03 / 18.82 / 28.21
+     - 47.44 / 19.23 / 28.21
      -
    * - standard-cell power against the workload run, idle / nearfield
        (nearfield paced at 60 frames/s)
      -
-     - 9.08% / 52.46%
+     - 9.53% / 52.76%
      -
-   * - abstract against the 850 MHz grade's and release 1.4's
-       (``compare-handoff-lef``)
+   * - abstract against the 850 MHz grade's (``compare-handoff-lef``)
      - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
-       63,120 OBS shapes against 58,280 and 59,011
+       65,293 OBS shapes against 58,313
      -
      -
 
 The whole sign-off reports its slacks with its own timer. Its functional
-setup and hold slacks equal the table's within 0.1 ps, its worst setup being
-the reset bound (path_delay). Its shift setup slacks (+794.7, +865.0 and
-+904.2 ps at SS, TT and FF) lie up to 2.5 ps below the table's path_delay
-group, and its shift hold slacks (+32.1, +19.9 and +12.3 ps) below the
-table's two clock groups, for causes not traced.
+setup and hold slacks equal the table's within 0.1 ps. Its shift setup
+slacks (+791.7, +863.4 and +901.8 ps at SS, TT and FF) equal the table's
+path_delay group, and its shift hold slacks (+29.9, +17.6 and +11.7 ps)
+equal its functional ones and lie below the table's two clock groups, for
+causes not traced.
 
 
 ------------------
@@ -786,86 +784,15 @@ the changed paths must meet timing with the spares where they stand.
 Flow
 ~~~~
 
-The path starts from a routed block of either grade and an RTL patch. The
-patch is applied to a copy of ``rtl/``, which is synthesized, and the new
-netlist is compared with the block's netlist at every endpoint. Changed
-endpoints are first made equal by moving pins in their cones from one
-constant to the other. What remains is copied from the new netlist as
-cells. Those gates are written as expressions and synthesized again with
-every cell but the spare functions barred, so that no full-library cell
-(an AO33, say) reaches the spares. The patched block must then equal the
-new netlist at every endpoint, or the path stops. The patch is mapped onto
-the block as follows:
-
-- a pin that leaves a revision tie takes the other tie of the same bit;
-- any other constant takes the nearest spare tie of its value;
-- a new gate takes the nearest open spare of the same function to a target
-  placed among the nets and cells that it connects;
-- a new register takes the spare flop that is nearest to its target plus
-  the stub to the nearest sink of its clock's tree, flops on the smallest
-  trees first, and its clock pin joins the nearest leaf of that tree;
-- an input port that the base left unread reaches the patch through a
-  chain of spares (a buffer, two inverters and a buffer), which is its port
-  buffer and holds the data for hold;
-- a cell without an open spare of its kind stops the path with the message
-  that the change needs base layers.
-
-The rewiring runs on a copy of the block's final database. The wires of the
-touched nets are removed and routed again, incrementally in the global
-router and then in the detailed router. Other nets keep their wires where
-the router leaves them. The step fails if any cell was added, removed, moved
-or resized, and reports the nets rerouted and the cells used by kind. The
-flow's own finish steps then write the final database, parasitics, reports
-and GDS as flow variant ``metal``.
-
-The make variables of the path are given in the following table.
-
-========================  ===============================================  ===================================
-variable                  meaning                                          default
-========================  ===============================================  ===================================
-``METAL_START``           folder of the base's routed results              this build's own results
-                          (6_final.odb, 6_final.sdc, 5_route.sdc,
-                          6_final.v, 6_final.spef)
-``METAL_START_DEF``       the base's final DEF                             ``build/flow/def/6_final.def``
-``METAL_RTL_PATCH``       RTL patch, applied with ``patch -p1`` from       ``eco/revision_02.patch``
-                          the repository root
-``METAL_BENCH_PLUSARGS``  plusargs added to every bench run of the         ``+revision=02``
-                          patched design description
-``METAL_SIGNOFF_ARGS``    further options of the sign-off, such as         none
-                          ``--only``
-``GRADE``, ``OUTLINE``    grade and outline of the base; results go to     850, ne
-                          ``$(BUILD)/metal``
-``BASE_RELEASE``          release whose RTL builds the base, in            1.6 with ``SIGNOFF_LEVEL=metal``
-                          ``build/base16``
-========================  ===============================================  ===================================
-
-The targets of the path are given in the following table.
-
-=====================  ====================================================================
-target                 result
-=====================  ====================================================================
-``metal-synth``        patched RTL, its design description and synthesis
-``metal-patch``        the patch against the base's netlist, with its check
-``metal-eco``          rewired block with its final database, SPEF, GDS and DEF
-``metal-patch-bad``    the patch check rejecting a constant tied the wrong way, and the
-                       rewiring stopping on a cell without a spare
-``metal-bench``        the testbench's runs on the patched RTL
-``metal-signoff``      sign-off of the rewired block with the block's metal configuration
-                       (``signoff/orpharion_sga_metal.toml``, ``_metal_nw`` or
-                       ``_metal_1000``)
-``check-base``         the rebuilt base's final DEF against the release's SHA-256
-``metal-equivalence``  the equivalence checker's proof of the revised netlist against
-                       the patched RTL
-``metal-reach``        spare groups by distance from the change's site
-``metal-paths``        spares in use, their loads' distance and their paths' slacks at SS,
-                       TT and FF
-``metal-picture``      changed nets and spares in use over the revised layout
-``compare-metal-lef``  the revision's abstract against its base's
-=====================  ====================================================================
-
-The sign-off judges the rewired block against the patched RTL (``equiv``
-and ``rtl``) and compares it with the base's DEF, keeping base layers,
-placement, ports, pins, pin order and outline (``frozen``).
+The path that carries such a change maps an RTL patch onto the revision
+ties and the spares of a routed block, rewires it in the metal and via
+layers and signs it off against the block's frozen base layers. It revised
+the blocks of release 1.6 to revision 0x02 (release 1.7) and was last part
+of the build at commit 5ecfbbb, whose copy of this section gives its
+steps, make variables and targets. Its make includes, patches, scripts and
+sign-off configurations stay in the tree outside the build and CI, and its
+patches apply to the RTL of release 1.7. A metal change of a revision 0x21
+block therefore needs the path brought up to the RTL of record first.
 
 Qualification
 ~~~~~~~~~~~~~
@@ -898,9 +825,8 @@ North-west derivative
 The 850 MHz grade is also delivered in an L whose notch lies at the
 north-west corner, for a parent that keeps the line buffers west of the
 block (Orpharion-SGA Block Specification, section North-west derivative).
-It has the same RTL, function, ID (0x53474101, and 0x53474102 after the
-revision of section Revision 0x02), ports, constraints and
-limits. Make's ``OUTLINE=nw`` selects it, and it has its own build folder,
+It has the same RTL, function, ID (0x53474121, section Revision 0x21),
+ports, constraints and limits. Make's ``OUTLINE=nw`` selects it, and it has its own build folder,
 hand-off folder and sign-off configuration, as given in the following table.
 
 =============  ==================  =========================  =====================================
@@ -936,63 +862,41 @@ derivative at the same 50 um bump map over its L, which gives 120 points on
 VDD and 114 on VSS (``signoff/orpharion_sga.bumps_nw.toml``). The timing
 views differ from the north-east outline's, because the clock tree and the
 routing differ: the parent must use the derivative's own Liberty models,
-stand-alone SDC and SPEF. The derivative's figures are given in Run 13.
+stand-alone SDC and SPEF. The derivative's figures are given in the README
+and in Run 15.
 
 
 -------------
-Revision 0x02
+Revision 0x21
 -------------
 
-Release 1.7 revises the three blocks of release 1.6 in their metal and via
-layers alone. Their base layers, placement, ports, pins and outline are
-those of release 1.6, and the abstract of each revised block equals its
-base's in size, pins and every pin shape. The revision adds one field to
-two registers and changes the ID, as given in the following table
-(Orpharion-SGA Interface Specification, section Registers).
+Release 1.8 delivers the three blocks as new base-layer builds of the RTL
+of record, revision 0x21: the 850 MHz grade, the 1 GHz grade and the
+north-west derivative. Their outline, ports, pin places and supply straps
+are those of the earlier releases, and each has its own placement, routing
+and timing views. Against revision 0x02 of release 1.7 the registers are
+unchanged apart from the ID, which reads 0x21 (0x53474121). The function
+differs in three rules of the Orpharion-SGA Interface Specification: an
+off-count first score beat also abandons the weight frame paired with the
+abandoned score frame (sections 6 and 11), a pixel that was complete while
+another was in issue never takes the near-field pair wait, and at seven
+lanes the record of a pixel behind another is ready at S' + G (section
+3.1; the delivered blocks have six lanes). The four flops of CONFIG_DONE
+are scan flops of the fabric chain, and ``hwdata[4]`` reaches its capture
+flop as the other write data bits do.
 
-=============  ==========  ======================================================
-register       bits        revision 0x02 against 0x01
-=============  ==========  ======================================================
-ID             7:0         reads 0x02 (0x53474102)
-IRQ_STATUS     4           CONFIG_DONE, set at the edge after CONFIG_BUSY falls,
-                           write 1 to clear
-IRQ_ENABLE     4           passes CONFIG_DONE to ``irq``
-=============  ==========  ======================================================
+A parent that integrated release 1.6 or 1.7 can keep its floorplan and
+pin routing, and must take the new timing models, SPEF, netlists and GDS
+of each block. The hand-off folders and sign-off configurations are given
+in the following table.
 
-Revision 0x11 is the same RTL built with new base layers, so far for the
-850 MHz grade only. Its function equals revision 0x02's, but it has its own
-placement, routing and timing views, and its four new flops are in the
-fabric scan chain.
-
-The revision gives ``hwdata[4]``, which the base left unread, a setup and a
-hold arc against ``hclk`` in the Liberty models (at SS +7.4 ps setup and
-+39.0 ps hold at the smallest slews, in the 850 MHz grade), and 2.31 fF of
-pin capacitance against 0.74 fF on ``hwdata[3]``, because the port reaches
-its capture flop through a chain of spares. ``irq`` keeps its
-clock-to-output arc from ``hclk``. The stand-alone SDC files are
-unchanged, since they already constrain every AHB-Lite input.
-
-The views of each build belong to one revision. ``make handoff
-SIGNOFF_LEVEL=metal`` (with ``GRADE=1000`` or ``OUTLINE=nw``) rebuilds
-release 1.6's block in ``build/base16``, revises it and writes its views to
-the revision's own folder, as given in the following table. A parent that
-integrated release 1.6 can keep its floorplan and pin routing, and must take
-the new timing models, SPEF, netlists and GDS of the revision.
-
-=====================  ========  ======================================  ==========================================
-block                  revision  hand-off folder                         sign-off configuration
-=====================  ========  ======================================  ==========================================
-850 MHz grade          0x02      ``build/base16/metal/handoff``          ``signoff/orpharion_sga_metal.toml``
-1 GHz grade            0x02      ``build/base16/g1000/metal/handoff``    ``signoff/orpharion_sga_metal_1000.toml``
-north-west derivative  0x02      ``build/base16/nw/metal/handoff``       ``signoff/orpharion_sga_metal_nw.toml``
-850 MHz grade          0x11      ``build/handoff``                       ``signoff/orpharion_sga.toml``
-=====================  ========  ======================================  ==========================================
-
-In shift mode ``irq`` toggles with the fabric chain's data in every
-revision, and the four spare flops of revision 0x02 lie outside the chains
-and capture through their functional paths, so a test program must treat
-``irq`` and bit 4 of ``hrdata`` as unknown after a scan load until a fabric
-reset.
+=====================  ========  ==========================  ================================
+block                  revision  hand-off folder             sign-off configuration
+=====================  ========  ==========================  ================================
+850 MHz grade          0x21      ``build/handoff``           ``signoff/orpharion_sga.toml``
+1 GHz grade            0x21      ``build/g1000/handoff``     ``signoff/orpharion_sga_1000.toml``
+north-west derivative  0x21      ``build/nw/handoff``        ``signoff/orpharion_sga_nw.toml``
+=====================  ========  ==========================  ================================
 
 
 ----------
@@ -1009,9 +913,9 @@ following table.
    * - item
      - state
    * - near-field power ratio
-     - met at 59.84% against 60% in the 850 MHz grade, a margin of 0.16
-       points, at 52.50% in the 1 GHz grade and at 59.48% in the north-west
-       derivative (release 1.6, own checks on the hand-off's SPEF). A
+     - met at 59.73% against 60% in the 850 MHz grade, a margin of 0.27
+       points, at 52.76% in the 1 GHz grade and at 59.60% in the north-west
+       derivative (release 1.8, own checks on the hand-off's SPEF). A
        near-field pixel may wait up to
        24 cycles for the next one (Orpharion-SGA Block Specification,
        section Throughput), which adds latency but no throughput loss. Any
@@ -1022,16 +926,23 @@ following table.
    * - supply drop of the 1 GHz grade
      - the sign-off command's IR analysis assumes the 850 MHz RAM power in
        both grades. The 1 GHz grade's sign-off adds the project's own
-       analysis (``check-ir-drop``), which was not run for section 10
+       analysis (``check-ir-drop``), which read 1.54% on VSS and 1.36% on
+       VDD in release 1.8
    * - OVERLAP layer
      - the kit's technology LEF has none; the parent adds it (section 3)
    * - IR drop above M9
-     - not analysed; the block's drop (release 1.6: 1.04% on VDD and 1.47%
-       on VSS at 850 MHz, 1.01% and 1.08% in the north-west derivative)
+     - not analysed; the block's drop (release 1.8: 1.16% on VDD and 1.47%
+       on VSS at 850 MHz, 1.27% and 1.08% in the north-west derivative)
        starts at the feed points (section 4)
    * - bump map of the derivative
      - analysed at the block's own 50 um map only; a parent's map at
        another phase has not been analysed (section North-west derivative)
+   * - frame cut behind a waiting pixel
+     - a first score beat off count also flushes the last pixel of the frame
+       before while that pixel still waits (pair wait or output credits);
+       that frame then ends 4 or 8 beats short and its FRAME_DONE is lost.
+       A score source that never cuts a frame is not affected. Not mended
+       in release 1.8; the testbench's flush_miss run fails on it
    * - DRC
      - the sign-off's deck ran on 124 of the 620 windows in each run, and
        the final block on three draws, which need not cover every window

@@ -472,7 +472,7 @@ The fields are given in the following table.
    * - ID
      - 7:0
      - REVISION
-     - 0x11
+     - 0x21
      - layout revision, bits 7:4 counting the base-layer builds and bits
        3:0 the metal revisions of each (table below)
    * - CONTROL
@@ -570,8 +570,10 @@ REVISION   build                                    CONFIG_DONE
            both outlines
 0x02       release 1.7, the blocks of release 1.6   yes
            changed in metal alone
-0x11       base-layer build of the same RTL (the    yes
-           next all-layer revision)
+0x11       base-layer build of release 1.7's RTL,   yes
+           850 MHz grade
+0x21       release 1.8, base-layer builds of the    yes
+           three blocks
 =========  =======================================  ==========================
 
 
@@ -911,5 +913,5 @@ IRQ_ENABLE bit 4, IRQ_STATUS bit 4 and the last value of CONFIG_BUSY) are
 spare flops outside the chains. They keep their functional clocks and
 inputs in shift mode, so their contents after a test are unknown until the
 fabric reset, which clears the enable and status bits and, through
-CONFIG_BUSY, the edge detector. In revision 0x11 the same four flops are scan
-flops of the fabric chain.
+CONFIG_BUSY, the edge detector. In revisions 0x11 and 0x21 the same four
+flops are scan flops of the fabric chain.

@@ -475,7 +475,11 @@ written and released when word 119 is read. The reader keeps a window of two
 words, from which the five beats of each pixel are selected when the pixel
 starts. Per strip pixel the RAM sees 5/8 of a write and 5/8 of a read,
 1.25 accesses in G cycles. A write has the port, and reads wait for a free
-cycle.
+cycle. A window slot can be read into in the cycle in which a pixel start
+frees it, because the start takes its record from the window at the end of
+that cycle and the read's word lands two cycles later. The record of the
+pixel behind is then ready G - 1 cycles after the start, which leaves room
+for one write at G = 5.
 
 Read lead
 ~~~~~~~~~
@@ -1145,14 +1149,14 @@ bit  revision 0x01                   revision 0x02
 The revision bits feed the read data of the fabric clock, so the length of a
 moved wire is not critical. Bits 7:4 number the base-layer revisions since
 the tie-cell field of release 1.5, and bits 3:0 the metal revisions of each,
-from 1. Releases 1.0 to 1.6 read 0x01, their
-blocks revised in metal alone read 0x02, and a base-layer build of the RTL
-of record reads 0x11 (Orpharion-SGA Interface Specification, section
-Registers). The RTL of record sets ``REVISION`` of ``sga_revision`` to
-0x11, and the metal revision applies a patch that sets it to 0x02 to a copy
-of the RTL, so that the equivalence checks compare a changed netlist with
-RTL of the same revision. The testbench takes the expected revision as
-``+revision=HH`` (two hex digits, 11 by default) and expects ID to read
+from 1. Releases 1.0 to 1.6 read 0x01, their blocks revised in metal alone
+read 0x02 (release 1.7), release 1.7's base-layer build read 0x11, and the
+blocks of release 1.8 read 0x21 (Orpharion-SGA Interface Specification,
+section Registers). The RTL of record sets ``REVISION`` of
+``sga_revision`` to 0x21. A metal revision sets it on a copy of the RTL by
+a patch, so that the equivalence checks compare a changed netlist with RTL
+of the same revision. The testbench takes the expected revision as
+``+revision=HH`` (two hex digits, 21 by default) and expects ID to read
 0x534741HH.
 
 Metal-only changes
@@ -1202,7 +1206,8 @@ Specification, sections Registers and Configuration and status). The bit
 is set at the first edge of the fabric clock after CONFIG_BUSY (STATUS bit
 4) has fallen, is cleared by writing 1 to it, stays set when a clear and a
 set meet at one edge, and passes to ``irq`` with its enable. The RTL of
-record holds the change and builds revision 0x11 with new base layers.
+record holds the change, and its base-layer builds were revision 0x11
+(release 1.7) and are revision 0x21 (release 1.8).
 
 The change needs four registers, given in the following table with the
 term at each D, the clock leaf and the enable of the gate above it. The
