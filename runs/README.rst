@@ -98,6 +98,27 @@ date   commit               stage                setup WNS        TNS  hold     
        clone, metal NW                                                                                          run 14
 12-24  7b0323c, clean       GDS, whole sign-off  +87.7 ps         0    +11.7 ps  3         0        10,408 um2  release 1.7,
        clone, 0x11 850 MHz                                                                                      run 14
+12-25  2700d16, clean       GDS, whole sign-off  not kept         --   --        not kept  --       --          run 15
+       clones, 0x12, three  stopped (revision)
+       blocks
+12-25  12a3c2d, clean       GDS, recording run   +49.2 ps         0    +11.0 ps  1         --       10,386 um2  run 15
+       clone, 850 MHz
+12-25  12a3c2d, clean       GDS, recording run   +30.0 ps         0    +11.7 ps  1         --       10,438 um2  run 15
+       clone, 1 GHz
+12-25  12a3c2d, clean       GDS, recording run   +49.7 ps         0    +11.5 ps  2         --       10,439 um2  run 15
+       clone, north-west
+12-25  656bbd9, clean       GDS, whole sign-off  +49.2 ps         0    +10.9 ps  1         0        10,386 um2  run 15
+       clone, 850 MHz
+12-25  656bbd9, clean       GDS, whole sign-off  +30.0 ps         0    +11.7 ps  1         0        10,438 um2  run 15
+       clone, 1 GHz
+12-25  656bbd9, clean       GDS, whole sign-off  +49.7 ps         0    +11.5 ps  2         0        10,439 um2  run 15
+       clone, north-west
+12-25  84ac73d, clean       GDS, whole sign-off  +49.2 ps         0    +10.9 ps  1         0        10,386 um2  release 1.8,
+       clone, 850 MHz                                                                                           run 15
+12-25  84ac73d, clean       GDS, whole sign-off  +30.0 ps         0    +11.7 ps  1         0        10,438 um2  release 1.8,
+       clone, 1 GHz                                                                                             run 15
+12-25  84ac73d, clean       GDS, whole sign-off  +49.7 ps         0    +11.5 ps  2         0        10,439 um2  release 1.8,
+       clone, north-west                                                                                        run 15
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -159,70 +180,71 @@ the release clones', renewed the rows of ``orpharion_sga`` (now revision
 0x11) and ``orpharion_sga-metal`` and wrote those of
 ``orpharion_sga-metal-nw`` and ``orpharion_sga-metal-1000``.
 
+Run 15 records release 1.8: the three faults mended (pairing after a cut
+score frame, the record behind a start at G = 5 with the pair wait of a
+pixel behind another, and the outputs' hold margin in the layout), their
+tests, and the layouts of revision 0x21 of the three blocks from the RTL of
+record. The sign-off's recording runs on the clean clones of ``12a3c2d``
+renewed the rows of ``orpharion_sga``, ``orpharion_sga-1000`` and
+``orpharion_sga-nw``. The rows of the metal configurations stay those of
+release 1.7. The 850 MHz clone's layout was built again at ``656bbd9`` from
+its import stage, and gave the same figures.
+
 Last whole sign-off
 ===================
 
-The check lines of ``make signoff SIGNOFF_LEVEL=metal RELEASE=1`` on a clean
-clone of commit ``f68687d`` beside the project's folder (24 December 2026,
-four jobs, 16:42 to about 17:40, release 1.7) are given below, followed by the
-summary of the project's own checks, run again in the same clone at commit
-``7b0323c`` after the scan check learned to count the spare flops in use
-apart. Notes are left out. The run judged the 850 MHz grade's revision 0x02
-against ``signoff/orpharion_sga_metal.toml``::
+The check lines of ``make signoff RELEASE=1`` on a clean clone of commit
+``84ac73d`` beside the project's folder (25 December 2026, four jobs, 05:53
+to about 06:41, release 1.8) are given below, followed by the summary of
+the project's own checks in the same run. Notes are left out. The run
+judged the 850 MHz grade's revision 0x21 against
+``signoff/orpharion_sga.toml``::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         1 of 1 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 48 s
-    PASS  size         2 of 2 items passed, 53 s
-    PASS  structure    7 of 7 items passed, 62 s
-    PASS  grid         7 of 7 items passed, 67 s
-    PASS  crossings    6 of 6 items passed, 142 s
-    PASS  frozen       6 of 6 items passed, 176 s
-    PASS  design       14 of 14 items passed, 190 s
-    PASS  equiv        6 of 6 items passed, 264 s
-    PASS  lvs          7 of 7 items passed, 298 s
-    PASS  macros       11 of 11 items passed, 375 s
-    PASS  electrical   13 of 13 items passed, 428 s
-    PASS  parasitics   3 of 3 items passed, 430 s
-    PASS  slack        36 of 36 items passed, 433 s
-    PASS  corners      11 of 11 items passed, 433 s
-    PASS  rtl          6 of 6 items passed, 698 s
-    PASS  bench        16 of 16 items passed, 808 s
-    PASS  exceptions   3 of 3 items passed, 1076 s
-    PASS  constrained  19 of 19 items passed, 1077 s
-    PASS  clocks       16 of 16 items passed, 1077 s
-    PASS  sdc          23 of 23 items passed, 1078 s
-    PASS  power        4 of 4 items passed, 1425 s
-    PASS  coverage     3 of 3 items passed, 1504 s
-    PASS  ir           2 of 2 items passed, 1696 s
-    PASS  routing      6 of 6 items passed, 1808 s
-    PASS  gatesim      24 of 24 items passed, 2368 s
-    PASS  drc          3 of 3 items passed, 3183 s
-    PASS  mutants      2 of 2 items passed, 3342 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 74 s
+    PASS  lvs          7 of 7 items passed, 166 s
+    PASS  crossings    6 of 6 items passed, 345 s
+    PASS  macros       11 of 11 items passed, 554 s
+    PASS  equiv        6 of 6 items passed, 555 s
+    PASS  parasitics   3 of 3 items passed, 590 s
+    PASS  electrical   13 of 13 items passed, 590 s
+    PASS  slack        36 of 36 items passed, 592 s
+    PASS  corners      11 of 11 items passed, 592 s
+    PASS  bench        16 of 16 items passed, 980 s
+    PASS  routing      6 of 6 items passed, 1019 s
+    PASS  exceptions   3 of 3 items passed, 1165 s
+    PASS  constrained  19 of 19 items passed, 1165 s
+    PASS  clocks       16 of 16 items passed, 1165 s
+    PASS  sdc          23 of 23 items passed, 1166 s
+    PASS  rtl          6 of 6 items passed, 1172 s
+    PASS  coverage     3 of 3 items passed, 1232 s
+    PASS  power        4 of 4 items passed, 1276 s
+    PASS  ir           2 of 2 items passed, 1540 s
+    PASS  gatesim      24 of 24 items passed, 2118 s
+    PASS  drc          3 of 3 items passed, 2622 s
+    PASS  mutants      2 of 2 items passed, 2823 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS orpharion_sga-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    FAIL  scan_shift      no figure                                         21 s  scan_shift: scan flops in no chain: 4 (spare_g005_sdfh_1, spare_g104_sdfh_1, spare_g105_sdfh_1, spare_g118_sdfh_1); scan flops whose SE is not scan_en: 4 (spare_g005_sdfh_1, spare_g104_sdfh_1, spare_g105_sdfh_1, spare_g118_sdfh_1)
-    PASS  xprop_reset     xprop_unknown_outputs 0                           11 s  
-    PASS  l_utilization   l_utilization_pct 53.22                            8 s  
-    PASS  core_skew       core_skew_ps 29.4                                334 s  
-    PASS  slvt_share      slvt_share_pct 0.59                                9 s  
-    PASS  gated_flops     gated_flops_pct 99.62                             18 s  
-    PASS  power_ratio     power_ratio_idle_pct 9.43 power_ratio_nearfield_pct 59.85    1838 s  
 
-The own checks of the revision::
+The own checks::
 
-    PASS  scan_shift      scan_chains_shifted 16                           147 s  
-    PASS  xprop_reset     xprop_unknown_outputs 0                           12 s  
-    PASS  l_utilization   l_utilization_pct 53.22                            9 s  
-    PASS  core_skew       core_skew_ps 29.4                                361 s  
-    PASS  slvt_share      slvt_share_pct 0.59                               12 s  
-    PASS  gated_flops     gated_flops_pct 99.62                             19 s  
-    PASS  power_ratio     power_ratio_idle_pct 9.43 power_ratio_nearfield_pct 59.85      10 s  
+    PASS  scan_shift      scan_chains_shifted 16                            18 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                           10 s
+    PASS  l_utilization   l_utilization_pct 53.22                            8 s
+    PASS  core_skew       core_skew_ps 39.2                                229 s
+    PASS  slvt_share      slvt_share_pct 0.64                                9 s
+    PASS  gated_flops     gated_flops_pct 99.62                             13 s
+    PASS  power_ratio     power_ratio_idle_pct 9.39 power_ratio_nearfield_pct 59.73    1233 s
     7 passed, 0 failed
 
-The other two revisions and revision 0x11 of the 850 MHz grade gave the
-verdicts of the Orpharion-SGA Release Notes, section Release 1.7.
+The 1 GHz grade and the derivative gave the verdicts of the Orpharion-SGA
+Release Notes, section Release 1.8.
