@@ -68,6 +68,11 @@ release  released by  ``make signoff`` at the release commit
                       with ``GRADE=1000`` or ``OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga_metal*.toml``; ``make
                       signoff`` builds revision 0x11 of the 850 MHz grade
+1.8      (this)       full flow from ``rtl/`` for each block, revision
+                      0x21 (``make signoff``, with ``GRADE=1000`` or
+                      ``OUTLINE=nw``), judged with
+                      ``signoff/orpharion_sga.toml``, ``_1000.toml`` and
+                      ``_nw.toml``; the metal path is outside the build
 =======  ===========  =====================================================
 
 
@@ -549,3 +554,63 @@ placement only. Mutant 21 is undecided, and mutants 91 and 107 have no
 answer. DRC on sampled windows, typical-only RAM views and Liberty models
 without a shift mode stay open.
 
+
+-----------
+Release 1.8
+-----------
+
+Release 1.8 mends three faults of release 1.7 and lays out each delivered
+block afresh from the RTL of record as revision 0x21: the 850 MHz grade,
+the 1 GHz grade and the north-west derivative (run 15). An off-count first
+score beat also abandons the weight frame paired with the abandoned score
+frame, the record of a pixel behind another is ready at S' + G at seven
+lanes and such a pixel never takes the pair wait, and the layout lowers the
+outputs' minimum delays by its port hold margin. The following table names
+its commits.
+
+=========================  ==============================================
+item                       commit
+=========================  ==============================================
+figures                    84ac73d (25 December 2026, 05:48 to 07:16)
+released                   the commit that adds these notes
+=========================  ==============================================
+
+Verdicts. The layouts were built at commit 12a3c2d on three clean clones
+beside the project's folder, whose flow inputs equal 84ac73d's. In each
+clone ``make signoff RELEASE=1`` (with ``GRADE=1000`` or ``OUTLINE=nw``)
+at 84ac73d gave SIGNOFF PASS with the release bars and 29 checks, the lock,
+goals and record checks among them, and own checks 7 of 7; the 1 GHz
+grade's supply-drop check passed (VSS 1.54%, VDD 1.36%). A first release
+run of each at 656bbd9, before the framing run's weight cuts were added to
+the bench, gave the same verdicts and figures, the mutants apart. ``make
+handoff`` and ``make check-handoff`` (with the same variables) wrote and
+passed each block's hand-off (5.5 GB each), every check also failing as it
+must on its bad input. ``make compare-handoff-lef`` found the 1 GHz
+grade's abstract equal to the 850 MHz grade's in size, 304 pins and all
+374 pin shapes, and, with ``--supplies-by-name``, the derivative's equal in
+its 302 signal pins. The abstracts were not compared with release 1.7's,
+whose blocks were not rebuilt.
+
+After 84ac73d, commit e641f24 adds the bench's flush_miss run, outside the
+sign-off's twelve runs, and the later commits change the documents only.
+The sign-off's design and bench checks passed on the bench of e641f24
+(``signoff run --only design,bench``); its other checks ran at 84ac73d. CI
+(``.ci/run`` with an empty HOME on a clean clone of a21125d, which differs
+from the release commit in the release notes and the README only) passed
+in 12 minutes: 14 passed, 0 failed.
+
+Main figures. Setup slack at SS +49.2, +30.0 and +49.7 ps for the 850 MHz
+grade, the 1 GHz grade and the derivative, hold at FF +10.9, +11.7 and
++11.5 ps, workload power 71.98, 79.67 and 72.24 mW, idle 9.39%, 9.53% and
+9.10% and near field 59.73%, 52.76% and 59.60% of full load, SLVT 0.64%,
+20.67% and 0.35%. The outputs' worst hold slack at FF reads +41.3 ps in
+the flow's own view of the 850 MHz block and +50.2 ps at sign-off. ID reads
+0x53474121.
+
+Open points. A first score beat off count also flushes the waiting last
+pixel of the frame before (found while answering a mutant, not mended).
+The 1 GHz grade's setup repair swapped 11,591 cells to a lower threshold.
+The inputs' hold at ``scan_in[15]`` ends short of the layout's aim. The
+metal path is outside the build. Mutant 103 is reached only through the
+flush, and mutant 106 has no answer. DRC on sampled windows, typical-only
+RAM views and Liberty models without a shift mode stay open.
