@@ -68,7 +68,7 @@ release  released by  ``make signoff`` at the release commit
                       with ``GRADE=1000`` or ``OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga_metal*.toml``; ``make
                       signoff`` builds revision 0x11 of the 850 MHz grade
-1.8      (this)       full flow from ``rtl/`` for each block, revision
+1.8      a1ab29d      full flow from ``rtl/`` for each block, revision
                       0x21 (``make signoff``, with ``GRADE=1000`` or
                       ``OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga.toml``, ``_1000.toml`` and
@@ -572,7 +572,7 @@ its commits.
 item                       commit
 =========================  ==============================================
 figures                    84ac73d (25 December 2026, 05:48 to 07:16)
-released                   the commit that adds these notes
+released                   a1ab29d
 =========================  ==============================================
 
 Verdicts. The layouts were built at commit 12a3c2d on three clean clones
