@@ -328,6 +328,11 @@ following table.
        ``weight_first``, its lines invalidated), FRAME_DROPPED set, pairing
        tried again with the next weight frame
 
+Pairing realigns the links while the score link is at most one frame ahead
+of the weight link and the weight link at most two frames ahead of the score
+link, a frame cut by an off-count first beat counting as sent. The sources
+must stay within that range, because the two-bit numbers repeat beyond it.
+
 If the weight frame paired with the score frame in progress is abandoned
 (``weight_first`` off count), the score frame is dropped at once. Pixels
 already issued complete and are output, and FRAME_DROPPED is set.
@@ -444,7 +449,7 @@ writes. The register map is given in the following table.
 ======  ===========  ======  ==========  ==============================
 offset  name         access  reset       contents
 ======  ===========  ======  ==========  ==============================
-0x000   ID           RO      0x53474111  identification
+0x000   ID           RO      0x53474121  identification
 0x004   CONTROL      RW      0x00000001  ENABLE
 0x008   FRAME_SIZE   RW      0x02CF0007  PAIRS - 1, LINES - 1
 0x00C   STATUS       RO      0x00000000  state of the core

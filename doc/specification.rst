@@ -1116,7 +1116,7 @@ gated or ungated by the net it takes.
 Revision
 ~~~~~~~~
 
-The ID register reads 0x53474101 (register map in the Orpharion-SGA
+The ID register reads 0x53474121 (register map in the Orpharion-SGA
 Interface Specification, section 8). Its fields are given in the following
 table.
 
@@ -1124,7 +1124,7 @@ table.
 bits   field     value     source
 =====  ========  ========  ==================================
 31:8   PART      0x534741  constant of the register bank
-7:0    REVISION  0x01      tie cells of ``u_regs.u_revision``
+7:0    REVISION  0x21      tie cells of ``u_regs.u_revision``
 =====  ========  ========  ==================================
 
 Each revision bit N has a tie-high cell
@@ -1842,7 +1842,7 @@ Identification
 ~~~~~~~~~~~~~~
 
 The derivative has the same RTL and the same revision tie cells, so its ID
-register reads 0x53474101, as in the north-east outline. Both outlines have
+register reads the same value as in the north-east outline. Both outlines have
 the same function, and software does not need to tell them apart. The
 outline is known from the chip that holds the block, and scan patterns are
 generated from each outline's own netlist. A metal change of the revision
