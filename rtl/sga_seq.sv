@@ -228,6 +228,7 @@ module sga_seq
   logic       pair_eval;
   logic       pair_ok;
   logic       pair_abandon;
+  logic       pair_skip;
   logic       pair_drop;
   logic       drop_now;
   logic       drop_pending;
@@ -239,6 +240,8 @@ module sga_seq
   logic       restart;
   logic       restart_abandon;
   logic       in_paired;
+  logic       skip_valid;
+  logic [1:0] skip_frame;
   logic       behind;
   logic       new_frame;
   logic       strip0;
@@ -261,9 +264,13 @@ module sga_seq
   assign delta        = rec_frame - next_frame;
   assign pair_eval    = (state == WAIT_FRAME) & next_ready & next_first & rec_valid & ~drop_pending & ~st_start
                       & ~restart;
-  assign pair_ok      = pair_eval & (delta == 2'd0) & rec_first;
-  assign pair_abandon = pair_eval & (delta == 2'd3);
-  assign pair_drop    = pair_eval & ~pair_ok & ~pair_abandon;
+  // A score frame abandoned before its pairing decision still takes its
+  // weight frame: the next one, when it has that number and its first line
+  // is unused. It goes without FRAME_DROPPED, as for a paired cut.
+  assign pair_skip    = pair_eval & skip_valid & rec_first & (rec_frame == skip_frame);
+  assign pair_ok      = pair_eval & ~pair_skip & (delta == 2'd0) & rec_first;
+  assign pair_abandon = pair_eval & ~pair_skip & (delta == 2'd3);
+  assign pair_drop    = pair_eval & ~pair_skip & ~pair_ok & ~pair_abandon;
   assign drop_now     = pair_drop | weight_drop;
 
   // No pixel starts and no frame pairs in a cycle that flushes the buffer,
@@ -311,6 +318,9 @@ module sga_seq
   // ---------------------------------------------------------------------------
 
   logic [1:0]  flush_ptr;
+  logic [1:0]  frame_base;
+  logic        base_held;
+  logic [1:0]  start_ptr;
   logic        in_frame_n;
   logic [1:0]  write_ptr_n;
   logic [2:0]  write_beat_n;
@@ -339,6 +349,7 @@ module sga_seq
     start             = 1'b0;
     framing           = 1'b0;
     place             = '0;
+    start_ptr         = frame_base;
 
     if (drop_pending) begin
       write_ptr_n  = flush_ptr;
@@ -348,14 +359,17 @@ module sga_seq
 
     if (pin_beat) begin
       if (pin_first) begin
-        // A first beat inside a frame abandons it; its pixels not yet issued go
+        // A first beat inside a frame abandons that frame alone. While its
+        // first pixel has not issued, the pixels ahead of it belong to the
+        // frame before (waiting in the pair wait or for credits) and stay.
         if (in_frame) begin
           framing      = 1'b1;
-          write_ptr_n  = flush_ptr;
+          write_ptr_n  = base_held ? frame_base : flush_ptr;
           write_beat_n = 3'd0;
         end
         accept            = 1'b1;
         start             = 1'b1;
+        start_ptr         = write_ptr_n;
         in_frame_n        = 1'b1;
         in_near_n         = pin_near;
         in_frame_number_n = pin_frame;
@@ -467,6 +481,8 @@ module sga_seq
       in_line         <= 10'd0;
       in_pair         <= 3'd0;
       entry_first     <= 2'b00;
+      frame_base      <= 2'd0;
+      base_held       <= 1'b0;
     end else begin
       in_frame        <= in_frame_n;
       write_ptr       <= write_ptr_n;
@@ -478,6 +494,14 @@ module sga_seq
       in_pair         <= in_pair_n;
       if (accept && (place[7:0] == 8'h01 || place[15:8] == 8'h01)) begin
         entry_first[place[8]] <= start;
+      end
+
+      // Entry of the link frame's first pixel, held until that pixel issues
+      if (start) begin
+        frame_base <= start_ptr;
+        base_held  <= 1'b1;
+      end else if (drop_pending || (go && (next_ptr == frame_base))) begin
+        base_held  <= 1'b0;
       end
     end
   end
@@ -564,6 +588,7 @@ module sga_seq
       drop_pending  <= 1'b0;
       pair_wait     <= 5'd0;
       in_paired     <= 1'b0;
+      skip_valid    <= 1'b0;
       behind        <= 1'b0;
     end else begin
       drop_pending <= drop_now;
@@ -571,14 +596,22 @@ module sga_seq
       issue_ptr   <= issue_ptr_next;
       issuing     <= issuing_next;
       freed       <= freed_next;
-      // The weight frame of an abandoned paired score frame goes with it
-      seq_abandon <= pair_abandon | restart_abandon;
+      // The weight frame of an abandoned score frame goes with it
+      seq_abandon <= pair_abandon | pair_skip | restart_abandon;
       // The score frame on the link has been paired: set when its first
       // pixel pairs, cleared by the first beat of the next frame
       if (start) begin
         in_paired <= 1'b0;
       end else if (pair_ok) begin
         in_paired <= 1'b1;
+      end
+      // Number of a score frame abandoned before it paired, kept until the
+      // next pairing decision. Of several such frames the oldest is kept,
+      // since its weights come first.
+      if (restart && !in_paired && !skip_valid) begin
+        skip_valid <= 1'b1;
+      end else if (pair_eval) begin
+        skip_valid <= 1'b0;
       end
       // The next pixel is complete and was complete while a pixel was in issue
       behind <= ~go & next_ready & (behind | sel_valid);
@@ -593,7 +626,7 @@ module sga_seq
             count_line    <= 10'd0;
             count_pair    <= 3'd0;
             count_parity  <= ~count_parity;
-          end else if (pair_abandon) begin
+          end else if (pair_abandon || pair_skip) begin
             state      <= HOLD;
             hold_count <= 2'd2;
           end
@@ -643,10 +676,13 @@ module sga_seq
       run_pairs_m1 <= rec_pairs_m1;
       run_lines_m1 <= rec_lines_m1;
     end
-    if (pair_abandon) begin
+    if (pair_abandon || pair_skip) begin
       seq_abandon_epoch <= rec_epoch;
     end else if (restart_abandon) begin
       seq_abandon_epoch <= run_epoch;
+    end
+    if (restart && !in_paired && !skip_valid) begin
+      skip_frame <= in_frame_number;
     end
   end
 
@@ -884,6 +920,9 @@ module sga_seq
         assert (rec_epoch == run_epoch);
       end
       assert (!(go && sel_valid && !sel_last));
+      if (base_held) begin
+        assert (2'(frame_base - flush_ptr) <= 2'(write_ptr - flush_ptr));
+      end
       assert (2'(write_ptr - issue_ptr) != 2'd3);
     end
   end
