@@ -234,6 +234,8 @@ module sga_seq
   logic       drop_pending;
   logic       go;
   logic       go_ready;
+  logic       start_ready;
+  logic       flush_hold;
   logic       pair_hold;
   logic [1:0] pixels_ready;
   logic [4:0] pair_wait;
@@ -279,9 +281,11 @@ module sga_seq
   // a frame, which could move the record before it is taken.
   assign restart   = pin_beat & pin_first & in_frame;
   assign restart_abandon = restart & in_paired;
-  assign go_ready  = (state == RUN) & ~weight_drop & ~restart & ~drop_pending & ~wrow_dropping & next_ready
-                   & (~next_first | first_pending) & rec_valid & (credit_ok | ~pixel_out) & pace_ok;
-  assign go        = go_ready & ~pair_hold;
+  assign flush_hold  = weight_drop | restart | drop_pending | wrow_dropping;
+  assign start_ready = (state == RUN) & next_ready & (~next_first | first_pending) & rec_valid
+                     & (credit_ok | ~pixel_out) & pace_ok;
+  assign go_ready    = start_ready & ~flush_hold;
+  assign go          = go_ready & ~pair_hold;
 
   // In near field a lone pixel waits for the next one, up to PAIR_WAIT
   // cycles, so that two pixels pass the engines back to back and their unit
@@ -592,7 +596,18 @@ module sga_seq
       behind        <= 1'b0;
     end else begin
       drop_pending <= drop_now;
-      pair_wait    <= (go_ready & pair_hold) ? pair_wait + 5'd1 : 5'd0;
+      // A cycle that holds the starts for a flush or a drop leaves a waiting
+      // pixel's count running, and a pixel that would have started then
+      // starts next, so that a cut behind a pixel costs it no time
+      if (go) begin
+        pair_wait <= 5'd0;
+      end else if (start_ready && pair_hold) begin
+        pair_wait <= pair_wait + 5'd1;
+      end else if (start_ready && flush_hold) begin
+        pair_wait <= 5'(PAIR_WAIT);
+      end else begin
+        pair_wait <= 5'd0;
+      end
       issue_ptr   <= issue_ptr_next;
       issuing     <= issuing_next;
       freed       <= freed_next;
