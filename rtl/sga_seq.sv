@@ -236,6 +236,8 @@ module sga_seq
   logic       go_ready;
   logic       start_ready;
   logic       flush_hold;
+  logic       flush_after;
+  logic       wait_ready;
   logic       pair_hold;
   logic [1:0] pixels_ready;
   logic [4:0] pair_wait;
@@ -285,6 +287,9 @@ module sga_seq
   assign start_ready = (state == RUN) & next_ready & (~next_first | first_pending) & rec_valid
                      & (credit_ok | ~pixel_out) & pace_ok;
   assign go_ready    = start_ready & ~flush_hold;
+
+  // A weight-link cut also takes the record away for the cycle after it
+  assign wait_ready  = start_ready | flush_after;
   assign go          = go_ready & ~pair_hold;
 
   // In near field a lone pixel waits for the next one, up to PAIR_WAIT
@@ -590,20 +595,23 @@ module sga_seq
       count_parity  <= 1'b0;
       seq_abandon   <= 1'b0;
       drop_pending  <= 1'b0;
+      flush_after   <= 1'b0;
       pair_wait     <= 5'd0;
       in_paired     <= 1'b0;
       skip_valid    <= 1'b0;
       behind        <= 1'b0;
     end else begin
       drop_pending <= drop_now;
-      // A cycle that holds the starts for a flush or a drop leaves a waiting
-      // pixel's count running, and a pixel that would have started then
-      // starts next, so that a cut behind a pixel costs it no time
+      flush_after  <= flush_hold;
+      // A cycle that holds the starts for a flush or a drop, and the cycle
+      // after it, leave a waiting pixel's count running, and a pixel that
+      // would have started then starts next, so that a cut behind a pixel
+      // costs it no time
       if (go) begin
         pair_wait <= 5'd0;
-      end else if (start_ready && pair_hold) begin
+      end else if (wait_ready && pair_hold) begin
         pair_wait <= pair_wait + 5'd1;
-      end else if (start_ready && flush_hold) begin
+      end else if (wait_ready && (flush_hold || flush_after)) begin
         pair_wait <= 5'(PAIR_WAIT);
       end else begin
         pair_wait <= 5'd0;
