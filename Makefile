@@ -344,7 +344,6 @@ include tests/mutants/links.mk
 include tests/order/order.mk
 include tests/reset_bypass/reset_bypass.mk
 include tb/lanes.mk
-include tb/misses.mk
 
 # Picture of the signed-off block for the documents, at 0.45 um a pixel, one
 # for each grade and outline

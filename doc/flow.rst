@@ -380,7 +380,7 @@ checks.
      - the sign-off's lock, design, bench, coverage and mutant checks
    * - ``bench-lanes``
      - the testbench's seven-lane runs on the RTL built with LANES = 7
-       (lanes and pairwait), outside the sign-off's twelve runs
+       (lanes, pairwait and framing), outside the sign-off's twelve runs
    * - ``ci-grade-config``
      - ``signoff-validate`` for the 1 GHz grade and the north-west
        derivative, which reads their sign-off configurations against their
@@ -441,9 +441,6 @@ check.
    * - ``grade-paths``
      - setup endpoints at SS of a block timed at the core period given as
        ``CORE_PERIOD_PS``, such as ``make grade-paths CORE_PERIOD_PS=1000``
-   * - ``bench-misses``
-     - the testbench runs that the RTL of record is known to fail (the
-       flush_miss run); it fails while any of them fails and is not in CI
    * - ``port-hold``
      - worst hold slack at FF of the outputs and the inputs of the final
        block, in the sign-off's constraints and in the layout's variant

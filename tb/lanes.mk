@@ -8,7 +8,7 @@
 # overrides no parameter, is left as it is.
 BENCH_LANES       ?= 7
 BENCH_LANES_DIR   ?= $(BUILD)/bench_lanes
-BENCH_LANES_RUNS  ?= +test=lanes +test=pairwait
+BENCH_LANES_RUNS  ?= +test=lanes +test=pairwait +test=framing
 BENCH_LANES_LIST   = $(BENCH_LANES_DIR)/files.f
 BENCH_LANES_FILES  = $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'
 

@@ -1800,43 +1800,9 @@ module sga_tb;
     config_done_clears();
   endtask
 
-  // A score frame cut by a first beat off count while the last pixel of the
-  // frame before waits in the pair wait. Only the cut frame is abandoned, so
-  // the frame before must complete, and the next frame, with the number of
-  // the frame before, meets the next weight frame and is dropped. The RTL
-  // of record flushes the waiting pixel with the cut frame's, so this run
-  // fails on it. It is kept as a listed miss outside the sign-off's runs.
-  task automatic run_flush_miss();
-    sga_frame complete, cut, repeated, following;
-    watchdog_ns = 60000.0;
-    start_up();
-    configure(1, 2);
-
-    complete  = image_frame("flush_complete", 1, 1, 1, 2, 32'hA00);
-    cut       = image_frame("flush_cut", 2, 1, 1, 2, 32'hA01);
-    repeated  = image_frame("flush_repeated", 1, 1, 1, 2, 32'hA02);
-    following = image_frame("flush_following", 2, 1, 1, 2, 32'hA03);
-    complete.pixel_gap = new[complete.pixels()];
-    complete.pixel_gap[complete.pixels() - 1] = 40;
-    cut.mode        = MODE_ABSENT;
-    cut.score_limit = 2;
-    repeated.mode   = MODE_ABSENT;
-    sb.expect_frame(complete);
-    score_queue.push_back(complete);
-    weight_queue.push_back(complete);
-    sb.expect_frame(cut);
-    score_queue.push_back(cut);
-    sb.expect_frame(repeated);
-    score_queue.push_back(repeated);
-    send(following);
-    wait_frame(complete, 20000);
-    wait_frame(following, 20000);
-    repeat (100) @(negedge clk);
-  endtask
-
   task automatic run_framing();
     sga_frame frames [4];
-    watchdog_ns = 200000.0;
+    watchdog_ns = 550000.0;
     start_up();
     configure(1, 2);
 
@@ -1981,6 +1947,23 @@ module sga_tb;
 
     // Weight frames cut while word 0 of their line 0 is read
     weight_cuts_in_read(32'd28);
+
+    // Score frames cut by a number two ahead before they pair: inside the
+    // first pixel, and with the first pixel complete and the second begun
+    score_cut_unpaired("framing_unpaired_32", 1, 1, 1, 32'd29, 32'h960);
+    score_cut_unpaired("framing_unpaired_32_pixel", 2, 1, 6, 32'd35, 32'h970);
+    score_cut_unpaired("framing_unpaired_64", 3, 0, 7, 32'd41, 32'h980);
+    score_cut_unpaired("framing_unpaired_64_pixel", 0, 0, 13, 32'd47, 32'h990);
+
+    // Score frames cut inside their first pixel while the last pixel of the
+    // frame before waits in the pair wait or for output credits
+    score_cut_behind_last(32'd53);
+
+    // The last pixel of a D = 32 frame left alone in its pair wait by a cut
+    // inside the next frame's first pixel, and by a cut of the next weight
+    // frame
+    score_cut_in_wait(32'd63);
+    weight_cut_in_wait(32'd65);
   endtask
 
   task automatic run_columns();
@@ -2651,6 +2634,322 @@ module sga_tb;
                   $sformatf("%s: FRAME_COUNT after the frames behind the cut", name));
   endtask
 
+  // Score frame n cut after cut_beats beats by the first beat of frame n + 2
+  // before it has paired. The weight link is held until the cut is taken, so
+  // that frame n has no complete line of weights to pair with. Weight frame
+  // n then goes with the cut frame, weight frame n + 1 meets score frame
+  // n + 2 with delta 3 and is abandoned, and score frames n + 2 to n + 7
+  // pair with their own weights.
+  task automatic score_cut_unpaired(string name, int number, bit near, int cut_beats,
+                                    logic [31:0] frames_before, int unsigned key);
+    localparam int FRAMES = 8;
+    sga_frame    frames [FRAMES];
+    logic [31:0] status;
+    longint      weights_before;
+    longint      weights_seen;
+    longint      skipped_line;
+    wait_weights_sent(20000);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    weights_before = weight_total;
+    foreach (frames[i])
+      frames[i] = image_frame($sformatf("%s_%0d", name, i), number + i, near, 1, 2, key + i);
+    frames[0].mode        = MODE_ABSENT;
+    frames[0].score_limit = cut_beats;
+
+    weight_pause = 1;
+    foreach (frames[i]) begin
+      weight_queue.push_back(frames[i]);
+      if (i != 1) begin
+        sb.expect_frame(frames[i]);
+        score_queue.push_back(frames[i]);
+      end
+    end
+
+    // Cut taken with no weight beat sent
+    while (!(score_current == frames[2] && score_next > 0))
+      @(negedge clk);
+    note($sformatf("%s: cut after %0d score beats, %0s", name, cut_beats,
+                   (frames[0].first_slot >= 0) ? "the first pixel complete" : "inside the first pixel"));
+    if (weight_total != weights_before)
+      fail($sformatf("%s: %0d weight beats taken before the cut", name, weight_total - weights_before));
+    if ((frames[0].first_slot >= 0) != (cut_beats > frames[0].beats_per_pixel()))
+      fail($sformatf("%s: first pixel %0s at the cut after %0d beats", name,
+                     (frames[0].first_slot >= 0) ? "complete" : "incomplete", cut_beats));
+    weight_pause = 0;
+
+    // The abandon of weight frame n sets no FRAME_DROPPED. FRAME_DROPPED
+    // comes only when weight frame n + 1's first line is complete, behind
+    // all of weight frame n.
+    poll_irq_status(IRQ_SCORE_FRAMING, 200, status);
+    if ((status & 32'hF) !== IRQ_SCORE_FRAMING)
+      fail($sformatf("%s: IRQ_STATUS %h after the cut, expected SCORE_FRAMING alone", name, status));
+    reg_write(REG_IRQ_STATUS, IRQ_SCORE_FRAMING);
+    poll_irq_status(IRQ_FRAME_DROPPED, 3000, status);
+    weights_seen = weight_total - weights_before;
+    skipped_line = frames[0].weight_beats() + LINE_PIXELS * WEIGHT_BEATS;
+    if ((status & 32'hF) !== IRQ_FRAME_DROPPED)
+      fail($sformatf("%s: IRQ_STATUS %h, expected FRAME_DROPPED alone for weight frame n + 1",
+                     name, status));
+    else if (weights_seen < skipped_line)
+      fail($sformatf("%s: FRAME_DROPPED after %0d weight beats, before line 0 of weight frame n + 1 was complete (%0d)",
+                     name, weights_seen, skipped_line));
+    reg_write(REG_IRQ_STATUS, IRQ_FRAME_DROPPED);
+
+    for (int i = 2; i < FRAMES; i++)
+      wait_frame(frames[i], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hF,
+                  $sformatf("%s: FRAME_DONE alone after the frames behind the cut", name));
+    wait_register(REG_FRAME_COUNT, frames_before + FRAMES - 2, 32'hFFFF,
+                  $sformatf("%s: FRAME_COUNT after the frames behind the cut", name));
+  endtask
+
+  // Frames of 1 pair by 1 line, counted from 1 and numbered count mod 4. An
+  // off-count first beat inside the first pixel of a frame abandons that
+  // frame alone. The last pixel of the frame before, waiting in the pair
+  // wait or for output credits, must still be output, and the weight frame
+  // of the cut frame goes with it.
+  task automatic score_cut_behind_last(logic [31:0] frames_before);
+    localparam int FRAMES     = 12;
+    localparam int LAST_PAUSE = 60;
+    localparam int CUT_BEATS  = 3;
+    localparam int SPACING    = 20000;
+    localparam int HELD       = 3;
+    localparam int CUT_WAIT   = 20;
+    localparam int STALL      = 200;
+    sga_frame frames [FRAMES + 1];
+    longint   begin_cycle;
+    int       last;
+    int       before_held;
+    int       guard;
+    wait_weights_sent(20000);
+    configure(1, 1);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    for (int count = 1; count <= FRAMES; count++)
+      frames[count] = image_frame($sformatf("framing_flush_%0d", count), count, count == 1, 1, 1,
+                                  32'hA10 + count);
+    last = frames[1].pixels() - 1;
+
+    // Frame 1 at D = 32, paused before its last pixel so that the pixel finds
+    // the engines idle, then frame 2 cut after 3 beats by frame 3
+    frames[1].pixel_gap       = new[frames[1].pixels()];
+    frames[1].pixel_gap[last] = LAST_PAUSE;
+    frames[2].mode            = MODE_ABSENT;
+    frames[2].score_limit     = CUT_BEATS;
+    for (int count = 1; count <= 4; count++)
+      send(frames[count]);
+    while (!(score_current == frames[3] && score_next > 0))
+      @(negedge clk);
+    note($sformatf("framing_flush: cut beat taken %0d edges after the last score beat of %s",
+                   cycle - pixel_done[frames[1].first_slot + last], frames[1].name));
+    if (cycle - pixel_done[frames[1].first_slot + last] > PAIR_WAIT - 4)
+      fail("framing_flush: cut beat not inside the last pixel's pair wait");
+    if (frames[1].received != (last - 2 * WARM_UP) * frames[1].beats_per_pixel())
+      fail($sformatf("framing_flush: %0d output beats of %s at the cut, expected all but the last pixel's",
+                     frames[1].received, frames[1].name));
+
+    wait_frame(frames[1], 2000);
+    wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DONE, 32'hF,
+                  "framing_flush: SCORE_FRAMING and FRAME_DONE after the frame before the cut");
+    wait_register(REG_FRAME_COUNT, frames_before + 1, 32'hFFFF,
+                  "framing_flush: FRAME_COUNT after the frame before the cut");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    wait_frame(frames[3], 20000);
+    wait_frame(frames[4], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hF,
+                  "framing_flush: FRAME_DONE alone after frames 3 and 4");
+    wait_register(REG_FRAME_COUNT, frames_before + 3, 32'hFFFF,
+                  "framing_flush: FRAME_COUNT after frames 3 and 4");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // Frames 5 to 9 apart, each with its weights
+    for (int count = 5; count <= 9; count++) begin
+      begin_cycle = cycle;
+      send(frames[count]);
+      wait_frame(frames[count], SPACING);
+      while (cycle < begin_cycle + SPACING)
+        @(negedge clk);
+    end
+    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hF,
+                  "framing_flush: FRAME_DONE alone after frames 5 to 9");
+    wait_register(REG_FRAME_COUNT, frames_before + 8, 32'hFFFF,
+                  "framing_flush: FRAME_COUNT after frames 5 to 9");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // Frame 10 at D = 64 with its last pixel held by the output credits. The
+    // score link stops in front of pixel 188 until the output is empty, and
+    // disp_ready then falls, so that pixels 188 to 190 fill the FIFO.
+    frames[11].mode        = MODE_ABSENT;
+    frames[11].score_limit = CUT_BEATS;
+    frames[11].score_wait  = CUT_WAIT;
+    before_held = (last - HELD - 2 * WARM_UP) * frames[10].beats_per_pixel();
+    score_gate_frame = frames[10];
+    score_gate_pixel = last - HELD;
+    for (int count = 10; count <= FRAMES; count++)
+      send(frames[count]);
+    wait_output(frames[10], before_held, 20000);
+    repeat (40) @(negedge clk);
+    if (disp_valid !== 1'b0 || frames[10].received != before_held)
+      fail($sformatf("framing_flush: output of %s not empty in front of pixel %0d (%0d beats)",
+                     frames[10].name, last - HELD, frames[10].received));
+    output_stall     = 1;
+    score_gate_pixel = -1;
+    guard = 0;
+    while (!(score_current == frames[12] && score_next > 0)) begin
+      @(negedge clk);
+      if (++guard > 2000) begin
+        fail("framing_flush: cut beat not taken with disp_ready at 0");
+        break;
+      end
+    end
+    if (frames[10].received != before_held)
+      fail($sformatf("framing_flush: %s at %0d output beats with disp_ready at 0, expected %0d",
+                     frames[10].name, frames[10].received, before_held));
+    repeat (STALL) @(negedge clk);
+    output_stall = 0;
+    wait_frame(frames[10], 2000);
+    wait_frame(frames[12], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DONE, 32'hF,
+                  "framing_flush: SCORE_FRAMING and FRAME_DONE after the cut behind the held pixel");
+    wait_register(REG_FRAME_COUNT, frames_before + 10, 32'hFFFF,
+                  "framing_flush: FRAME_COUNT after the cut behind the held pixel");
+  endtask
+
+  // First output beat of a frame's last pixel against the bound of a pixel
+  // alone at D = 32. The frame must be edge_watch from its first output beat.
+  function automatic void check_last_latency(sga_frame frame, string name);
+    int     beat;
+    longint latency;
+    beat = frame.output_beats() - frame.beats_per_pixel();
+    if (watch_edges.size() != frame.output_beats() || frame.first_slot < 0) begin
+      fail($sformatf("%s: last pixel of %s not seen, %0d of %0d output beats", name, frame.name,
+                     watch_edges.size(), frame.output_beats()));
+      return;
+    end
+    latency = watch_edges[beat] - pixel_done[frame.first_slot + frame.pixels() - 1];
+    note($sformatf("%s: last pixel of %s output %0d cycles after its last score beat", name,
+                   frame.name, latency));
+    if (latency > PIXEL_LATENCY + PAIR_WAIT)
+      fail($sformatf("latency: %s came %0d cycles after its last score beat, at most %0d allowed",
+                     frame.describe(beat, 0), latency, PIXEL_LATENCY + PAIR_WAIT));
+  endfunction
+
+  // Frames of 1 pair by 1 line. The last pixel of a D = 32 frame finds the
+  // engines idle, and the next frame is cut after 3 beats by a third one,
+  // whose first pixel then pauses for 60 cycles. The waiting pixel starts
+  // alone, and the cut frame's weights go with it.
+  task automatic score_cut_in_wait(logic [31:0] frames_before);
+    localparam int LAST_PAUSE = 60;
+    localparam int CUT_BEATS  = 3;
+    localparam int NEXT_PAUSE = 60;
+    sga_frame waiting, cut, next;
+    int       last;
+    longint   cut_edges;
+    wait_weights_sent(20000);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    waiting = image_frame("framing_cut_wait_before", 1, 1, 1, 1, 32'hA30);
+    cut     = image_frame("framing_cut_wait_cut", 2, 0, 1, 1, 32'hA31);
+    next    = image_frame("framing_cut_wait_next", 3, 0, 1, 1, 32'hA32);
+    last = waiting.pixels() - 1;
+    waiting.pixel_gap       = new[waiting.pixels()];
+    waiting.pixel_gap[last] = LAST_PAUSE;
+    cut.mode                = MODE_ABSENT;
+    cut.score_limit         = CUT_BEATS;
+    edge_watch = waiting;
+    watch_edges.delete();
+    send(waiting);
+    send(cut);
+    send(next);
+
+    // Pause inside the first pixel of the cutting frame
+    while (!(score_current == next && score_next > 0))
+      @(negedge clk);
+    score_resume = cycle + NEXT_PAUSE;
+    cut_edges = cycle - pixel_done[waiting.first_slot + last];
+    note($sformatf("framing_cut_wait: cut beat taken %0d edges after the last score beat of %s",
+                   cut_edges, waiting.name));
+    if (cut_edges > PAIR_WAIT - 4)
+      fail("framing_cut_wait: cut beat not inside the last pixel's pair wait");
+
+    wait_frame(waiting, 2000);
+    check_last_latency(waiting, "framing_cut_wait");
+    edge_watch = null;
+    wait_frame(next, 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_SCORE_FRAMING | IRQ_FRAME_DONE, 32'hF,
+                  "framing_cut_wait: SCORE_FRAMING and FRAME_DONE after the cut");
+    wait_register(REG_FRAME_COUNT, frames_before + 2, 32'hFFFF,
+                  "framing_cut_wait: FRAME_COUNT after the cut");
+  endtask
+
+  // Frames of 1 pair by 1 line at D = 32. The next weight frame stops after
+  // 300 beats, and the next one's first beat cuts it while the last pixel of
+  // the frame in issue waits alone with its weights complete. The score frame
+  // of the cut weights follows 100 cycles after that pixel, meets the cutting
+  // frame's weights (delta 1) and is dropped, and the cutting frame pairs.
+  task automatic weight_cut_in_wait(logic [31:0] frames_before);
+    localparam int LAST_PAUSE  = 60;
+    localparam int LATER_BEATS = 300;
+    localparam int CUT_DELAY   = 8;
+    localparam int SCORE_DELAY = 100;
+    sga_frame waiting, later, next;
+    int       last;
+    int       guard;
+    longint   cut_edges;
+    wait_weights_sent(20000);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    waiting = image_frame("framing_weight_wait_before", 0, 1, 1, 1, 32'hA40);
+    later   = image_frame("framing_weight_wait_cut", 1, 1, 1, 1, 32'hA41);
+    next    = image_frame("framing_weight_wait_next", 2, 1, 1, 1, 32'hA42);
+    last = waiting.pixels() - 1;
+    waiting.pixel_gap       = new[waiting.pixels()];
+    waiting.pixel_gap[last] = LAST_PAUSE;
+    later.mode              = MODE_ABSENT;
+    later.weight_limit      = LATER_BEATS;
+    later.score_wait        = SCORE_DELAY;
+    edge_watch = waiting;
+    watch_edges.delete();
+    sb.expect_frame(waiting);
+    sb.expect_frame(later);
+    sb.expect_frame(next);
+    score_queue.push_back(waiting);
+    score_queue.push_back(later);
+    score_queue.push_back(next);
+    weight_queue.push_back(waiting);
+    weight_queue.push_back(later);
+
+    // Cut beat held into the pair wait
+    wait_weights_sent(20000);
+    weight_pause = 1;
+    weight_queue.push_back(next);
+    while (waiting.first_slot < 0 || pixel_done.size() <= waiting.first_slot + last)
+      @(negedge clk);
+    repeat (CUT_DELAY) @(negedge clk);
+    weight_pause = 0;
+    guard = 0;
+    while (!(weight_current == next && weight_next > 0)) begin
+      @(negedge clk);
+      if (++guard > 100) begin
+        fail("framing_weight_wait: cut beat not taken");
+        break;
+      end
+    end
+    cut_edges = cycle - pixel_done[waiting.first_slot + last];
+    note($sformatf("framing_weight_wait: cut beat taken %0d edges after the last score beat of %s",
+                   cut_edges, waiting.name));
+    if (cut_edges < 4 || cut_edges > PAIR_WAIT - 4)
+      fail("framing_weight_wait: cut beat not inside the last pixel's pair wait");
+    if (score_current != later || score_next != 0)
+      fail("framing_weight_wait: score frame of the cut weights begun before the cut");
+
+    wait_frame(waiting, 2000);
+    check_last_latency(waiting, "framing_weight_wait");
+    edge_watch = null;
+    wait_frame(next, 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DROPPED | IRQ_FRAME_DONE, 32'hF,
+                  "framing_weight_wait: WEIGHT_FRAMING, FRAME_DROPPED and FRAME_DONE after the cut");
+    wait_register(REG_FRAME_COUNT, frames_before + 2, 32'hFFFF,
+                  "framing_weight_wait: FRAME_COUNT after the cut");
+  endtask
+
   // ===========================================================================
   // CONFIG_DONE
   // ===========================================================================
@@ -3172,7 +3471,6 @@ module sga_tb;
         "cases":      run_cases();
         "pairwait":   run_pairwait();
         "lanes":      run_lanes();
-        "flush_miss": run_flush_miss();
         default:      fail($sformatf("unknown run %s", test_name));
       endcase
 
