@@ -211,6 +211,8 @@ module sga_seq
   logic [1:0]          entry_first;
   logic [1:0]          entry_near;
   logic [3:0]          entry_frame;
+  logic [1:0]          frame_base;
+  logic                base_held;
 
   // ---------------------------------------------------------------------------
   // Issue decisions
@@ -243,6 +245,7 @@ module sga_seq
   logic [4:0] pair_wait;
   logic       restart;
   logic       restart_abandon;
+  logic       restart_hold;
   logic       in_paired;
   logic       skip_valid;
   logic [1:0] skip_frame;
@@ -279,11 +282,14 @@ module sga_seq
 
   // No pixel starts and no frame pairs in a cycle that flushes the buffer,
   // so that the flush point follows from the issue registers alone and a
-  // flushed pixel never pairs. No pixel starts while the weight side drops
-  // a frame, which could move the record before it is taken.
+  // flushed pixel never pairs. A restart that flushes back to its frame's
+  // first entry leaves the pixels ahead of it alone, so one of them may
+  // start. No pixel starts while the weight side drops a frame, which could
+  // move the record before it is taken.
   assign restart   = pin_beat & pin_first & in_frame;
   assign restart_abandon = restart & in_paired;
-  assign flush_hold  = weight_drop | restart | drop_pending | wrow_dropping;
+  assign restart_hold    = restart & ~(base_held & (frame_base != next_ptr));
+  assign flush_hold  = weight_drop | restart_hold | drop_pending | wrow_dropping;
   assign start_ready = (state == RUN) & next_ready & (~next_first | first_pending) & rec_valid
                      & (credit_ok | ~pixel_out) & pace_ok;
   assign go_ready    = start_ready & ~flush_hold;
@@ -327,8 +333,6 @@ module sga_seq
   // ---------------------------------------------------------------------------
 
   logic [1:0]  flush_ptr;
-  logic [1:0]  frame_base;
-  logic        base_held;
   logic [1:0]  start_ptr;
   logic        in_frame_n;
   logic [1:0]  write_ptr_n;
