@@ -219,8 +219,8 @@ map. The feed points are given in the following table;
      - 2.5% of the supply on each rail; the block is flat, so the whole
        limit applies to its own grid (Block Specification, section 15)
    * - drop of the block
-     - 1.16% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
-       grade (release 1.8), or 46% and 59% of the limit
+     - 1.24% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
+       grade (release 1.9), or 50% and 59% of the limit
    * - power in the analysis
      - the workload run's window at the typical corner, the RAMs at the
        specification's 3 mW for each fakeram_256x128 and 5 mW for the
@@ -236,8 +236,8 @@ The RAM power is an estimate. The macros have typical-corner views only, and
 three figures for them exist: the 32 mW that the IR analysis assumed, the
 Macro group of the power check's reports (section 8), from the macros'
 typical Liberty views with the run's activity, and the whole sign-off's
-recorded workload power of 71.98 mW, 56.26 mW of it in the RAMs (850 MHz
-grade, release 1.8, ``runs/signoff.csv``).
+recorded workload power of 72.10 mW, 56.26 mW of it in the RAMs (850 MHz
+grade, release 1.9, ``runs/signoff.csv``).
 
 
 -----------------------
@@ -516,7 +516,7 @@ Figures of the routed block
 
 The timing and layout figures of the routed block of the 850 MHz grade,
 from ``make handoff`` and ``make check-handoff`` on a clean clone of commit
-``84ac73d`` (release 1.8), are given in the following table. The latencies
+``7339546`` (release 1.9), are given in the following table. The latencies
 are those the hand-off SDC assumes; the slacks are the signed-off SDC's on
 the routed DEF with the hand-off's SPEF (``flow/handoff_sdc.tcl``), one
 corner a session, in OpenROAD; path_delay is the group of the bounds of
@@ -532,63 +532,62 @@ section 6. The hand-off's SPEF is the sign-off's extraction (section 10).
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 382.1 / 323.6
-     - 282.6 / 241.2
-     - 227.4 / 195.8
+     - 415.0 / 355.0
+     - 308.0 / 265.3
+     - 248.3 / 215.0
    * - fab_clk latency, late / early (ps), func
-     - 132.3 / 108.9
-     - 95.2 / 78.8
-     - 74.4 / 62.0
+     - 132.2 / 108.5
+     - 93.6 / 77.7
+     - 72.1 / 61.0
    * - core_clk latency, late / early (ps), shift
-     - 390.4 / 342.7
-     - 292.7 / 257.2
-     - 236.7 / 208.4
+     - 419.1 / 367.0
+     - 312.5 / 273.9
+     - 252.9 / 221.9
    * - fab_clk latency, late / early (ps), shift
-     - 137.5 / 115.2
-     - 99.4 / 84.3
-     - 78.3 / 66.7
+     - 132.9 / 113.2
+     - 95.4 / 81.5
+     - 74.4 / 64.0
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 49.2 / 764.2 / 179.0
-     - 270.2 / 906.2 / 304.7
-     - 337.1 / 979.9 / 372.7
+     - 92.6 / 794.7 / 158.0
+     - 284.9 / 923.0 / 290.8
+     - 363.2 / 992.2 / 363.0
    * - func hold slack, core_clk / fab_clk (ps)
-     - 30.8 / 41.5
-     - 18.2 / 25.2
-     - 10.9 / 13.9
+     - 33.6 / 45.6
+     - 21.1 / 28.0
+     - 11.3 / 15.9
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6217.9 / 6433.7 / 972.4
-     - 6439.2 / 6592.8 / 1041.3
-     - 6558.7 / 6678.6 / 1080.1
+     - 6110.0 / 6506.9 / 970.3
+     - 6368.3 / 6630.9 / 1040.9
+     - 6513.6 / 6701.3 / 1079.0
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 60.6 / 54.0
-     - 35.0 / 31.3
-     - 18.8 / 16.0
+     - 52.4 / 55.3
+     - 31.1 / 32.0
+     - 16.1 / 17.3
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
      - not checked
-     - 0.001
+     - 0.000
    * - M9 supply pin shapes per net (``check-handoff-lef``)
      - 36 for VDD and 36 for VSS, each an M9 wire of its net in the DEF
      -
      -
    * - abstract obstructions in the notch (``check-handoff-lef``)
-     - 0 of 58,313 OBS shapes
+     - 0 of 57,905 OBS shapes
      -
      -
    * - abstract against the 1 GHz grade's (``compare-handoff-lef``)
      - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
-       58,313 OBS shapes against 65,293
+       57,904 OBS shapes against 64,340
      -
      -
 
 The whole sign-off's own figures of the block are in the README and
 ``runs/README.rst``. It reports its slacks with its own timer. Its functional
-setup and hold slacks and its shift setup slacks (+972.4, +1,041.3 and
-+1,080.1 ps at SS, TT and FF) equal the table's within 0.1 ps, the shift
-ones those of the path_delay group. Its shift hold slacks (+30.8, +18.2 and
-+10.9 ps) equal its functional ones and lie below the table's two clock
-groups, for causes not traced.
+setup and hold slacks and its shift setup slacks (+970.3, +1,040.9 and
++1,079.0 ps at SS, TT and FF) equal the table's within 0.1 ps, the shift
+ones those of the path_delay group. Its shift hold slacks (+33.6, +21.1 and
++10.2 ps) lie below the table's two clock groups, for causes not traced.
 
 
 ------------
@@ -641,7 +640,7 @@ from 2.9 ns at 850 MHz to 1.0 ns.
 
 The figures of the 1 GHz grade are given in the following table. They come
 from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000`` on a
-clean clone of commit ``84ac73d`` (release 1.8). The abstract was compared
+clean clone of commit ``7339546`` (release 1.9). The abstract was compared
 with the 850 MHz grade's from the other clean clone of the same commit. The
 slacks are taken as in section 9. The hand-off's
 SPEF is the sign-off's extraction, so they agree with the whole sign-off's.
@@ -670,29 +669,29 @@ finish stage's SPEF.
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 398.1 / 338.2
-     - 297.9 / 254.8
-     - 242.4 / 208.3
+     - 401.0 / 342.5
+     - 300.8 / 258.7
+     - 244.9 / 212.4
    * - fab_clk latency, late / early (ps), func
-     - 113.6 / 93.7
-     - 79.8 / 67.1
-     - 62.3 / 51.5
+     - 116.1 / 95.5
+     - 82.1 / 68.3
+     - 63.6 / 53.3
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 30.0 / 722.0 / 31.2
-     - 131.2 / 881.6 / 143.3
-     - 181.9 / 964.6 / 204.9
+     - 24.4 / 723.0 / 18.8
+     - 131.2 / 881.8 / 133.6
+     - 183.5 / 964.4 / 196.0
    * - func hold slack, core_clk / fab_clk (ps)
-     - 29.9 / 46.1
-     - 17.6 / 26.7
-     - 11.7 / 14.1
+     - 30.2 / 44.9
+     - 17.8 / 27.2
+     - 11.9 / 13.7
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6258.3 / 6471.8 / 791.7
-     - 6466.4 / 6616.7 / 863.4
-     - 6585.9 / 6695.6 / 901.8
+     - 6261.5 / 6392.0 / 794.5
+     - 6456.3 / 6565.0 / 865.2
+     - 6565.8 / 6662.2 / 903.1
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 41.4 / 51.6
-     - 29.0 / 30.0
-     - 19.5 / 16.1
+     - 39.5 / 52.9
+     - 28.6 / 29.6
+     - 19.1 / 14.9
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
@@ -701,23 +700,23 @@ finish stage's SPEF.
    * - workload power, total / standard cells / RAMs (mW, RAMs an
        estimate)
      -
-     - 47.44 / 19.23 / 28.21
+     - 46.99 / 18.78 / 28.21
      -
    * - standard-cell power against the workload run, idle / nearfield
        (nearfield paced at 60 frames/s)
      -
-     - 9.53% / 52.76%
+     - 9.64% / 52.73%
      -
    * - abstract against the 850 MHz grade's (``compare-handoff-lef``)
      - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
-       65,293 OBS shapes against 58,313
+       64,340 OBS shapes against 57,904
      -
      -
 
 The whole sign-off reports its slacks with its own timer. Its functional
 setup and hold slacks equal the table's within 0.1 ps. Its shift setup
-slacks (+791.7, +863.4 and +901.8 ps at SS, TT and FF) equal the table's
-path_delay group, and its shift hold slacks (+29.9, +17.6 and +11.7 ps)
+slacks (+794.5, +865.2 and +903.1 ps at SS, TT and FF) equal the table's
+path_delay group, and its shift hold slacks (+30.2, +17.8 and +11.9 ps)
 equal its functional ones and lie below the table's two clock groups, for
 causes not traced.
 
@@ -791,7 +790,7 @@ the blocks of release 1.6 to revision 0x02 (release 1.7) and was last part
 of the build at commit 5ecfbbb, whose copy of this section gives its
 steps, make variables and targets. Its make includes, patches, scripts and
 sign-off configurations stay in the tree outside the build and CI, and its
-patches apply to the RTL of release 1.7. A metal change of a revision 0x21
+patches apply to the RTL of release 1.7. A metal change of a revision 0x31
 block therefore needs the path brought up to the RTL of record first.
 
 Qualification
@@ -825,7 +824,7 @@ North-west derivative
 The 850 MHz grade is also delivered in an L whose notch lies at the
 north-west corner, for a parent that keeps the line buffers west of the
 block (Orpharion-SGA Block Specification, section North-west derivative).
-It has the same RTL, function, ID (0x53474121, section Revision 0x21),
+It has the same RTL, function, ID (0x53474131, section Revision 0x31),
 ports, constraints and limits. Make's ``OUTLINE=nw`` selects it, and it has its own build folder,
 hand-off folder and sign-off configuration, as given in the following table.
 
@@ -867,35 +866,34 @@ and in Run 15.
 
 
 -------------
-Revision 0x21
+Revision 0x31
 -------------
 
-Release 1.8 delivers the three blocks as new base-layer builds of the RTL
-of record, revision 0x21: the 850 MHz grade, the 1 GHz grade and the
+Release 1.9 delivers the three blocks as new base-layer builds of the RTL
+of record, revision 0x31: the 850 MHz grade, the 1 GHz grade and the
 north-west derivative. Their outline, ports, pin places and supply straps
 are those of the earlier releases, and each has its own placement, routing
-and timing views. Against revision 0x02 of release 1.7 the registers are
-unchanged apart from the ID, which reads 0x21 (0x53474121). The function
-differs in three rules of the Orpharion-SGA Interface Specification: an
-off-count first score beat also abandons the weight frame paired with the
-abandoned score frame (sections 6 and 11), a pixel that was complete while
-another was in issue never takes the near-field pair wait, and at seven
-lanes the record of a pixel behind another is ready at S' + G (section
-3.1; the delivered blocks have six lanes). The four flops of CONFIG_DONE
-are scan flops of the fabric chain, and ``hwdata[4]`` reaches its capture
-flop as the other write data bits do.
+and timing views. Against revision 0x21 of release 1.8 the registers are
+unchanged apart from the ID, which reads 0x31 (0x53474131). The function
+differs in the framing of the score link (Orpharion-SGA Interface
+Specification, sections 3.1, 6 and 11). A score frame cut by an off-count
+first beat before it has paired also abandons the next weight frame when
+that frame has the cut frame's number and its first line is unused. A cut
+removes only the cut frame's pixels, so the last pixels of the frame before
+that still wait, in the near-field pair wait or for output credits, are
+issued and output, and their wait runs on through the cut.
 
-A parent that integrated release 1.6 or 1.7 can keep its floorplan and
-pin routing, and must take the new timing models, SPEF, netlists and GDS
-of each block. The hand-off folders and sign-off configurations are given
-in the following table.
+A parent that integrated release 1.8 can keep its floorplan and pin
+routing, and must take the new timing models, SPEF, netlists and GDS of
+each block. The hand-off folders and sign-off configurations are given in
+the following table.
 
 =====================  ========  ==========================  ================================
 block                  revision  hand-off folder             sign-off configuration
 =====================  ========  ==========================  ================================
-850 MHz grade          0x21      ``build/handoff``           ``signoff/orpharion_sga.toml``
-1 GHz grade            0x21      ``build/g1000/handoff``     ``signoff/orpharion_sga_1000.toml``
-north-west derivative  0x21      ``build/nw/handoff``        ``signoff/orpharion_sga_nw.toml``
+850 MHz grade          0x31      ``build/handoff``           ``signoff/orpharion_sga.toml``
+1 GHz grade            0x31      ``build/g1000/handoff``     ``signoff/orpharion_sga_1000.toml``
+north-west derivative  0x31      ``build/nw/handoff``        ``signoff/orpharion_sga_nw.toml``
 =====================  ========  ==========================  ================================
 
 
@@ -913,9 +911,9 @@ following table.
    * - item
      - state
    * - near-field power ratio
-     - met at 59.73% against 60% in the 850 MHz grade, a margin of 0.27
-       points, at 52.76% in the 1 GHz grade and at 59.60% in the north-west
-       derivative (release 1.8, own checks on the hand-off's SPEF). A
+     - met at 59.83% against 60% in the 850 MHz grade, a margin of 0.17
+       points, at 52.73% in the 1 GHz grade and at 59.62% in the north-west
+       derivative (release 1.9, own checks on the hand-off's SPEF). A
        near-field pixel may wait up to
        24 cycles for the next one (Orpharion-SGA Block Specification,
        section Throughput), which adds latency but no throughput loss. Any
@@ -926,23 +924,17 @@ following table.
    * - supply drop of the 1 GHz grade
      - the sign-off command's IR analysis assumes the 850 MHz RAM power in
        both grades. The 1 GHz grade's sign-off adds the project's own
-       analysis (``check-ir-drop``), which read 1.54% on VSS and 1.36% on
-       VDD in release 1.8
+       analysis (``check-ir-drop``), which read 1.54% on VSS and 1.25% on
+       VDD in release 1.9
    * - OVERLAP layer
      - the kit's technology LEF has none; the parent adds it (section 3)
    * - IR drop above M9
-     - not analysed; the block's drop (release 1.8: 1.16% on VDD and 1.47%
-       on VSS at 850 MHz, 1.27% and 1.08% in the north-west derivative)
+     - not analysed; the block's drop (release 1.9: 1.24% on VDD and 1.47%
+       on VSS at 850 MHz, 1.36% and 1.12% in the north-west derivative)
        starts at the feed points (section 4)
    * - bump map of the derivative
      - analysed at the block's own 50 um map only; a parent's map at
        another phase has not been analysed (section North-west derivative)
-   * - frame cut behind a waiting pixel
-     - a first score beat off count also flushes the last pixel of the frame
-       before while that pixel still waits (pair wait or output credits);
-       that frame then ends 4 or 8 beats short and its FRAME_DONE is lost.
-       A score source that never cuts a frame is not affected. Not mended
-       in release 1.8; the testbench's flush_miss run fails on it
    * - DRC
      - the sign-off's deck ran on 124 of the 620 windows in each run, and
        the final block on three draws, which need not cover every window

@@ -194,7 +194,8 @@ bound                                    25               38
 The bound holds for every output pixel of a frame in progress with
 ``disp_ready`` held at 1. Only pixels held for the pairing of their frame
 (section 6) or for late weights of their line can start later. These are
-the first pixels of a frame or line, which are never output.
+the first pixels of a frame or line, which are never output. A weight-link
+cut can also delay the start of a pixel by up to two cycles (table below).
 
 The outcomes of the events that can meet a waiting pixel are given in the
 following table.
@@ -225,6 +226,16 @@ following table.
        incomplete holds that line's first pixel, and the score link stops
        with two pixels in the buffer. When the weights are complete, the
        held pixel starts at once, because the pixel behind it is complete.
+   * - first beat off count on the score link
+     - No effect on the wait. The cut frame loses only its own pixels, so a
+       waiting last pixel of the frame before keeps its place and starts as
+       it would have without the cut.
+   * - first beat off count on the weight link, cutting a later weight
+       frame
+     - The wait runs on, and the waiting pixel keeps its record. No pixel
+       starts in the cycle of the cut or in the cycle after it, so a wait
+       that ends in those cycles starts the pixel one or two cycles late,
+       at most 40 cycles after its last score beat.
 
 
 -----------
@@ -298,8 +309,10 @@ following table.
    * - frame in progress, first flag (off count)
      - framing flag set (SCORE_FRAMING or WEIGHT_FRAMING), the frame in
        progress abandoned, a new frame started from this beat. On the score
-       link it also abandons the weight frame paired with the abandoned
-       score frame, so the new score frame is paired by number with the
+       link it also abandons the weight frame of the abandoned score frame:
+       the one paired with it, or, if it had not paired yet, the next weight
+       frame when that frame has the abandoned frame's number and its first
+       line is unused. The new score frame is then paired by number with the
        next weight frame. This holds whether or not the paired frame's
        first pixel has started. FRAME_DROPPED is not set for it, because
        SCORE_FRAMING reports the loss.
@@ -449,7 +462,7 @@ writes. The register map is given in the following table.
 ======  ===========  ======  ==========  ==============================
 offset  name         access  reset       contents
 ======  ===========  ======  ==========  ==============================
-0x000   ID           RO      0x53474121  identification
+0x000   ID           RO      0x53474131  identification
 0x004   CONTROL      RW      0x00000001  ENABLE
 0x008   FRAME_SIZE   RW      0x02CF0007  PAIRS - 1, LINES - 1
 0x00C   STATUS       RO      0x00000000  state of the core
@@ -477,7 +490,7 @@ The fields are given in the following table.
    * - ID
      - 7:0
      - REVISION
-     - 0x21
+     - 0x31
      - layout revision, bits 7:4 counting the base-layer builds and bits
        3:0 the metal revisions of each (table below)
    * - CONTROL
@@ -578,6 +591,8 @@ REVISION   build                                    CONFIG_DONE
 0x11       base-layer build of release 1.7's RTL,   yes
            850 MHz grade
 0x21       release 1.8, base-layer builds of the    yes
+           three blocks
+0x31       release 1.9, base-layer builds of the    yes
            three blocks
 =========  =======================================  ==========================
 
@@ -852,10 +867,13 @@ outcome is given in the following table, or the order is stated to be free.
    * - first beat off count on the score link
      - SCORE_FRAMING set, the score frame abandoned (its output stops), and
        a new score frame started from this beat and paired by number. It
-       also abandons the weight frame paired with the abandoned score frame,
-       so the new score frame is paired by number with the next weight
-       frame. FRAME_DROPPED is not set for it. The weights of an earlier
-       frame whose last pixels are still in issue are kept.
+       also abandons the weight frame of the abandoned score frame: the one
+       paired with it, or, if it had not paired yet, the next weight frame
+       when that frame has the abandoned frame's number and its first line
+       is unused. The new score frame is then paired by number with the
+       next weight frame. FRAME_DROPPED is not set for it. The last pixels
+       of an earlier frame that have not issued yet, and that frame's
+       weights, are kept.
    * - first beat off count on the weight link
      - WEIGHT_FRAMING set, the weight frame abandoned, a score frame paired
        with it dropped (FRAME_DROPPED), and a new weight frame started from
@@ -918,5 +936,5 @@ IRQ_ENABLE bit 4, IRQ_STATUS bit 4 and the last value of CONFIG_BUSY) are
 spare flops outside the chains. They keep their functional clocks and
 inputs in shift mode, so their contents after a test are unknown until the
 fabric reset, which clears the enable and status bits and, through
-CONFIG_BUSY, the edge detector. In revisions 0x11 and 0x21 the same four
+CONFIG_BUSY, the edge detector. In revisions 0x11, 0x21 and 0x31 the same four
 flops are scan flops of the fabric chain.
