@@ -119,6 +119,27 @@ date   commit               stage                setup WNS        TNS  hold     
        clone, 1 GHz                                                                                             run 15
 12-25  84ac73d, clean       GDS, whole sign-off  +49.7 ps         0    +11.5 ps  2         0        10,439 um2  release 1.8,
        clone, north-west                                                                                        run 15
+12-25  486e393, clean       GDS, recording run   +76.0 ps (flow)  0    --        not kept  --       --          run 16
+       clones, three        stopped (RTL)
+       blocks
+12-25  bef3093, clean       GDS, recording run   +76.1 ps (flow)  0    --        not kept  --       --          run 16
+       clones, three        stopped (RTL)
+       blocks
+12-25  4cfe02c, clean       GDS, stopped (RTL)   +74.2 ps (flow)  0    --        not kept  --       --          run 16
+       clones, three
+       blocks
+12-25  67a1010, clean       GDS, recording run   +92.6 ps         0    +10.2 ps  2         --       10,413 um2  run 16
+       clone, 850 MHz
+12-25  67a1010, clean       GDS, recording run   +18.8 ps         0    +11.9 ps  2         --       10,406 um2  run 16
+       clone, 1 GHz
+12-25  67a1010, clean       GDS, recording run   +80.9 ps         0    +11.2 ps  4         --       10,363 um2  run 16
+       clone, north-west
+12-25  7339546, clean       GDS, whole sign-off  +92.6 ps         0    +10.2 ps  2         0        10,413 um2  release 1.9,
+       clone, 850 MHz                                                                                           run 16
+12-25  7339546, clean       GDS, whole sign-off  +18.8 ps         0    +11.9 ps  2         0        10,406 um2  release 1.9,
+       clone, 1 GHz                                                                                             run 16
+12-25  7339546, clean       GDS, whole sign-off  +80.9 ps         0    +11.2 ps  4         0        10,363 um2  release 1.9,
+       clone, north-west                                                                                        run 16
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -190,46 +211,52 @@ renewed the rows of ``orpharion_sga``, ``orpharion_sga-1000`` and
 release 1.7. The 850 MHz clone's layout was built again at ``656bbd9`` from
 its import stage, and gave the same figures.
 
+Run 16 records release 1.9: the two faults of the score link's framing
+(a cut before pairing and a cut behind a waiting pixel), the two pair-wait
+faults that their tests brought out, the tests, and the layouts of revision
+0x31 of the three blocks from the RTL of record. The sign-off's recording
+runs on the clean clones of ``67a1010`` renewed the rows of
+``orpharion_sga``, ``orpharion_sga-1000`` and ``orpharion_sga-nw``.
+
 Last whole sign-off
 ===================
 
 The check lines of ``make signoff RELEASE=1`` on a clean clone of commit
-``84ac73d`` beside the project's folder (25 December 2026, four jobs, 05:53
-to about 06:41, release 1.8) are given below, followed by the summary of
-the project's own checks in the same run. Notes are left out. The run
-judged the 850 MHz grade's revision 0x21 against
-``signoff/orpharion_sga.toml``::
+``7339546`` beside the project's folder (25 December 2026, four jobs, 11:02
+to 12:08, release 1.9) are given below, followed by the summary of the
+project's own checks in the same run. Notes are left out. The run judged
+the 850 MHz grade's revision 0x31 against ``signoff/orpharion_sga.toml``::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 32 s
-    PASS  size         2 of 2 items passed, 33 s
-    PASS  structure    7 of 7 items passed, 36 s
-    PASS  grid         7 of 7 items passed, 51 s
-    PASS  design       14 of 14 items passed, 74 s
-    PASS  lvs          7 of 7 items passed, 166 s
-    PASS  crossings    6 of 6 items passed, 345 s
-    PASS  macros       11 of 11 items passed, 554 s
-    PASS  equiv        6 of 6 items passed, 555 s
-    PASS  parasitics   3 of 3 items passed, 590 s
-    PASS  electrical   13 of 13 items passed, 590 s
-    PASS  slack        36 of 36 items passed, 592 s
-    PASS  corners      11 of 11 items passed, 592 s
-    PASS  bench        16 of 16 items passed, 980 s
-    PASS  routing      6 of 6 items passed, 1019 s
-    PASS  exceptions   3 of 3 items passed, 1165 s
-    PASS  constrained  19 of 19 items passed, 1165 s
-    PASS  clocks       16 of 16 items passed, 1165 s
-    PASS  sdc          23 of 23 items passed, 1166 s
-    PASS  rtl          6 of 6 items passed, 1172 s
-    PASS  coverage     3 of 3 items passed, 1232 s
-    PASS  power        4 of 4 items passed, 1276 s
-    PASS  ir           2 of 2 items passed, 1540 s
-    PASS  gatesim      24 of 24 items passed, 2118 s
-    PASS  drc          3 of 3 items passed, 2622 s
-    PASS  mutants      2 of 2 items passed, 2823 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 69 s
+    PASS  lvs          7 of 7 items passed, 287 s
+    PASS  crossings    6 of 6 items passed, 324 s
+    PASS  equiv        6 of 6 items passed, 633 s
+    PASS  parasitics   3 of 3 items passed, 782 s
+    PASS  electrical   13 of 13 items passed, 782 s
+    PASS  slack        36 of 36 items passed, 784 s
+    PASS  corners      11 of 11 items passed, 784 s
+    PASS  constrained  19 of 19 items passed, 1340 s
+    PASS  exceptions   3 of 3 items passed, 1340 s
+    PASS  clocks       16 of 16 items passed, 1340 s
+    PASS  sdc          23 of 23 items passed, 1340 s
+    PASS  macros       11 of 11 items passed, 1365 s
+    PASS  routing      6 of 6 items passed, 1447 s
+    PASS  power        4 of 4 items passed, 1515 s
+    PASS  coverage     3 of 3 items passed, 1521 s
+    PASS  bench        16 of 16 items passed, 1592 s
+    PASS  rtl          6 of 6 items passed, 1600 s
+    PASS  ir           2 of 2 items passed, 1735 s
+    PASS  gatesim      24 of 24 items passed, 3123 s
+    PASS  drc          3 of 3 items passed, 3712 s
+    PASS  mutants      2 of 2 items passed, 3940 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -237,14 +264,14 @@ judged the 850 MHz grade's revision 0x21 against
 
 The own checks::
 
-    PASS  scan_shift      scan_chains_shifted 16                            18 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                           10 s
-    PASS  l_utilization   l_utilization_pct 53.22                            8 s
-    PASS  core_skew       core_skew_ps 39.2                                229 s
-    PASS  slvt_share      slvt_share_pct 0.64                                9 s
-    PASS  gated_flops     gated_flops_pct 99.62                             13 s
-    PASS  power_ratio     power_ratio_idle_pct 9.39 power_ratio_nearfield_pct 59.73    1233 s
+    PASS  scan_shift      scan_chains_shifted 16                            22 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            9 s
+    PASS  l_utilization   l_utilization_pct 53.23                            9 s
+    PASS  core_skew       core_skew_ps 38.9                                337 s
+    PASS  slvt_share      slvt_share_pct 0.60                               11 s
+    PASS  gated_flops     gated_flops_pct 99.62                             19 s
+    PASS  power_ratio     power_ratio_idle_pct 9.48 power_ratio_nearfield_pct 59.83    1473 s
     7 passed, 0 failed
 
 The 1 GHz grade and the derivative gave the verdicts of the Orpharion-SGA
-Release Notes, section Release 1.8.
+Release Notes, section Release 1.9.
