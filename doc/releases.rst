@@ -614,3 +614,61 @@ The inputs' hold at ``scan_in[15]`` ends short of the layout's aim. The
 metal path is outside the build. Mutant 103 is reached only through the
 flush, and mutant 106 has no answer. DRC on sampled windows, typical-only
 RAM views and Liberty models without a shift mode stay open.
+
+
+-----------
+Release 1.9
+-----------
+
+Release 1.9 mends the framing of the score link in the sequencer and lays
+out each delivered block afresh from the RTL of record as revision 0x31:
+the 850 MHz grade, the 1 GHz grade and the north-west derivative (run 16).
+A score frame cut by an off-count first beat before it has paired also
+abandons its weight frame, a cut removes only the cut frame's pixels, so a
+waiting last pixel of the frame before is output, and that pixel's
+near-field pair wait runs on through the cut. The following table names
+its commits.
+
+=========================  ==============================================
+item                       commit
+=========================  ==============================================
+figures                    7339546 (25 December 2026, 11:02 to 12:50)
+released                   the commit that adds these notes
+=========================  ==============================================
+
+Verdicts. The layouts were built at commit 67a1010 on three clean clones
+beside the project's folder, whose flow inputs equal 7339546's. In each
+clone ``make signoff RELEASE=1`` (with ``GRADE=1000`` or ``OUTLINE=nw``)
+at 7339546 gave SIGNOFF PASS with the release bars and 29 checks, the lock,
+goals and record checks among them, and own checks 7 of 7; the 1 GHz
+grade's supply-drop check passed (VSS 1.54%, VDD 1.25%). ``make
+handoff`` and ``make check-handoff`` (with the same variables) wrote and
+passed each block's hand-off, every check also failing as it must on its
+bad input. ``make compare-handoff-lef`` found the 1 GHz grade's abstract
+equal to the 850 MHz grade's in size, 304 pins and all 374 pin shapes, and,
+with ``--supplies-by-name``, the derivative's equal in its 302 signal
+pins. The abstracts
+were not compared with release 1.8's, whose hand-offs were not kept on this
+machine.
+
+After 7339546 the commits change the documents only. CI (``.ci/run`` with
+an empty HOME on a clean clone of 668126e, which differs from the release
+commit in the release notes and the README only) passed in 17 minutes: 14
+passed, 0 failed.
+
+Main figures. Setup slack at SS +92.6, +18.8 and +80.9 ps for the 850 MHz
+grade, the 1 GHz grade and the derivative, hold at FF +10.2, +11.9 and
++11.2 ps, workload power 72.10, 79.22 and 72.29 mW, idle 9.48%, 9.64% and
+9.42% and near field 59.83%, 52.73% and 59.62% of full load, SLVT 0.60%,
+5.69% and 0.36%. ID reads 0x53474131.
+
+Open points. A weight-link cut can start a pixel up to two cycles late,
+and a waiting near-field pixel then up to 40 cycles after its last score
+beat, against the bound of 38; the bench does not place a cut there. The
+850 MHz grade's near-field ratio is 0.17 points under its limit. The
+inputs' hold ends short of the layout's aim at a scan input in the 1 GHz
+grade and the derivative. Mutant 104 is answered by an argument, not a
+proof, mutants 21, 92 and 107 have no answer, and the probe of mutant 109
+no longer covers every read of ``run_near``. The metal path is outside the
+build. DRC on sampled windows, typical-only RAM views and Liberty models
+without a shift mode stay open.
