@@ -633,7 +633,7 @@ its commits.
 item                       commit
 =========================  ==============================================
 figures                    7339546 (25 December 2026, 11:02 to 12:50)
-released                   the commit that adds these notes
+released                   cf8d4e3
 =========================  ==============================================
 
 Verdicts. The layouts were built at commit 67a1010 on three clean clones
