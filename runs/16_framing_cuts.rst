@@ -117,8 +117,9 @@ the following table.
      - fails: 42 cycles
      - passes: 38 cycles
    * - the same with a weight-link cut of a later frame in the wait
+     - not run alone on release 1.8; the sequencer of bef3093 fails: 48
+       cycles
      - fails: 48 cycles
-     - fails: 48 cycles (also with bef3093's sequencer)
      - passes: 38 cycles
 
 The twelve runs took 21.5 to 24.0 s in the sign-off's simulator, within its
@@ -136,7 +137,7 @@ change with the spares could not carry with the new revision number. Bits
 
 The layouts were built three times before the RTL was final. Those of
 486e393 and bef3093 were stopped in their recording runs when the tests
-found the pair-wait faults, and those of 4cfe02c before theirs when the
+found the pair-wait faults, and those of 4cfe02c early in theirs when the
 restart's hold was narrowed. No check had failed on them, and their figures
 are not kept. The layouts of record were built at 67a1010 on clean clones
 at four threads, each in about 5 minutes (``make gds``). The recording runs
