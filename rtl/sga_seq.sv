@@ -231,6 +231,8 @@ module sga_seq
   logic       pair_ok;
   logic       pair_abandon;
   logic       pair_skip;
+  logic       pair_pass;
+  logic       pair_decide;
   logic       pair_drop;
   logic       drop_now;
   logic       drop_pending;
@@ -248,7 +250,10 @@ module sga_seq
   logic       restart_hold;
   logic       in_paired;
   logic       skip_valid;
-  logic [1:0] skip_frame;
+  logic       skip_more;
+  logic       skip_push;
+  logic [1:0] skip_count;
+  logic [5:0] skip_frame;
   logic       behind;
   logic       new_frame;
   logic       strip0;
@@ -271,13 +276,19 @@ module sga_seq
   assign delta        = rec_frame - next_frame;
   assign pair_eval    = (state == WAIT_FRAME) & next_ready & next_first & rec_valid & ~drop_pending & ~st_start
                       & ~restart;
-  // A score frame abandoned before its pairing decision still takes its
-  // weight frame: the next one, when it has that number and its first line
-  // is unused. It goes without FRAME_DROPPED, as for a paired cut.
-  assign pair_skip    = pair_eval & skip_valid & rec_first & (rec_frame == skip_frame);
-  assign pair_ok      = pair_eval & ~pair_skip & (delta == 2'd0) & rec_first;
-  assign pair_abandon = pair_eval & ~pair_skip & (delta == 2'd3);
-  assign pair_drop    = pair_eval & ~pair_skip & ~pair_ok & ~pair_abandon;
+  // Score frames abandoned before their pairing decision still take their
+  // weight frames, oldest first: the next weight frame goes with the oldest
+  // kept number when it has that number and its first line is unused, without
+  // FRAME_DROPPED, as for a paired cut. Either way that number is dropped,
+  // and the score frame pairs only once no kept number is left.
+  assign skip_valid   = (skip_count != 2'd0);
+  assign skip_more    = (skip_count > 2'd1);
+  assign pair_skip    = pair_eval & skip_valid & rec_first & (rec_frame == skip_frame[1:0]);
+  assign pair_pass    = pair_eval & skip_valid & ~pair_skip & skip_more;
+  assign pair_decide  = pair_eval & ~pair_skip & ~pair_pass;
+  assign pair_ok      = pair_decide & (delta == 2'd0) & rec_first;
+  assign pair_abandon = pair_decide & (delta == 2'd3);
+  assign pair_drop    = pair_decide & ~pair_ok & ~pair_abandon;
   assign drop_now     = pair_drop | weight_drop;
 
   // No pixel starts and no frame pairs in a cycle that flushes the buffer,
@@ -288,6 +299,7 @@ module sga_seq
   // move the record before it is taken.
   assign restart   = pin_beat & pin_first & in_frame;
   assign restart_abandon = restart & in_paired;
+  assign skip_push       = restart & ~in_paired;
   assign restart_hold    = restart & ~(base_held & (frame_base != next_ptr));
   assign flush_hold  = weight_drop | restart_hold | drop_pending | wrow_dropping;
   assign start_ready = (state == RUN) & next_ready & (~next_first | first_pending) & rec_valid
@@ -602,7 +614,7 @@ module sga_seq
       flush_after   <= 1'b0;
       pair_wait     <= 5'd0;
       in_paired     <= 1'b0;
-      skip_valid    <= 1'b0;
+      skip_count    <= 2'd0;
       behind        <= 1'b0;
     end else begin
       drop_pending <= drop_now;
@@ -632,13 +644,13 @@ module sga_seq
       end else if (pair_ok) begin
         in_paired <= 1'b1;
       end
-      // Number of a score frame abandoned before it paired, kept until the
-      // next pairing decision. Of several such frames the oldest is kept,
-      // since its weights come first.
-      if (restart && !in_paired && !skip_valid) begin
-        skip_valid <= 1'b1;
-      end else if (pair_eval) begin
-        skip_valid <= 1'b0;
+      // Numbers of score frames abandoned before they paired, oldest first.
+      // A fourth such cut before one pairing decision lies beyond the
+      // pairing range and is not kept.
+      if (skip_push && (skip_count != 2'd3)) begin
+        skip_count <= skip_count + 2'd1;
+      end else if (pair_eval && skip_valid) begin
+        skip_count <= skip_count - 2'd1;
       end
       // The next pixel is complete and was complete while a pixel was in issue
       behind <= ~go & next_ready & (behind | sel_valid);
@@ -708,8 +720,14 @@ module sga_seq
     end else if (restart_abandon) begin
       seq_abandon_epoch <= run_epoch;
     end
-    if (restart && !in_paired && !skip_valid) begin
-      skip_frame <= in_frame_number;
+    if (skip_push) begin
+      for (int k = 0; k < 3; k++) begin
+        if (skip_count == 2'(k)) begin
+          skip_frame[2*k +: 2] <= in_frame_number;
+        end
+      end
+    end else if (pair_eval && skip_valid) begin
+      skip_frame <= {2'd0, skip_frame[5:2]};
     end
   end
 
