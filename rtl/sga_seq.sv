@@ -622,12 +622,12 @@ module sga_seq
       // A cycle that holds the starts for a flush or a drop, and the cycle
       // after it, leave a waiting pixel's count running, and a pixel that
       // would have started then starts next, so that a cut behind a pixel
-      // costs it no time
+      // costs it no time. With no pixel in the buffer the count stays at 0.
       if (go) begin
         pair_wait <= 5'd0;
       end else if (wait_ready && pair_hold) begin
         pair_wait <= pair_wait + 5'd1;
-      end else if (wait_ready && (flush_hold || flush_after)) begin
+      end else if (wait_ready && next_ready && (flush_hold || flush_after)) begin
         pair_wait <= 5'(PAIR_WAIT);
       end else begin
         pair_wait <= 5'd0;
