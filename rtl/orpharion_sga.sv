@@ -136,6 +136,8 @@ module orpharion_sga #(
   logic [2:0]          rec_pairs_m1;
   logic [9:0]          rec_lines_m1;
   logic                seq_start;
+  logic                seq_running;
+  logic [1:0]          seq_run_epoch;
   logic                seq_abandon;
   logic [1:0]          seq_abandon_epoch;
   logic                wrow_abandon;
@@ -193,6 +195,8 @@ module orpharion_sga #(
     .rec_pairs_m1       (rec_pairs_m1),
     .rec_lines_m1       (rec_lines_m1),
     .seq_start          (seq_start),
+    .seq_running        (seq_running),
+    .seq_run_epoch      (seq_run_epoch),
     .seq_abandon        (seq_abandon),
     .seq_abandon_epoch  (seq_abandon_epoch),
     .wrow_abandon       (wrow_abandon),
@@ -251,6 +255,8 @@ module orpharion_sga #(
     .rec_pairs_m1       (rec_pairs_m1),
     .rec_lines_m1       (rec_lines_m1),
     .seq_start          (seq_start),
+    .seq_running        (seq_running),
+    .seq_run_epoch      (seq_run_epoch),
     .seq_abandon        (seq_abandon),
     .seq_abandon_epoch  (seq_abandon_epoch),
     .wrow_abandon       (wrow_abandon),

@@ -31,6 +31,8 @@ module sga_seq
   input  logic [2:0]           rec_pairs_m1,
   input  logic [9:0]           rec_lines_m1,
   output logic                 seq_start,
+  output logic                 seq_running,
+  output logic [1:0]           seq_run_epoch,
   output logic                 seq_abandon,
   output logic [1:0]           seq_abandon_epoch,
   input  logic                 wrow_abandon,
@@ -864,7 +866,9 @@ module sga_seq
     iss_tag       <= sel_tag;
   end
 
-  assign seq_start = st_start;
+  assign seq_start     = st_start;
+  assign seq_running   = (state == RUN);
+  assign seq_run_epoch = run_epoch;
 
   // ---------------------------------------------------------------------------
   // Output credit and pipeline enable

@@ -28,6 +28,8 @@ module sga_wrow
   output logic [2:0]   rec_pairs_m1,
   output logic [9:0]   rec_lines_m1,
   input  logic         seq_start,
+  input  logic         seq_running,
+  input  logic [1:0]   seq_run_epoch,
   input  logic         seq_abandon,
   input  logic [1:0]   seq_abandon_epoch,
   output logic         wrow_abandon,
@@ -142,6 +144,8 @@ module sga_wrow
   logic [7:0]  place_addr;
   logic        drop_valid;
   logic [1:0]  drop_epoch;
+  logic [3:0]  epoch_used;
+  logic [1:0]  epoch_free;
 
   always_comb begin
     w_frame_n    = w_frame;
@@ -176,7 +180,7 @@ module sga_wrow
         accept       = 1'b1;
         start        = 1'b1;
         w_frame_n    = 1'b1;
-        w_epoch_n    = w_epoch + 2'd1;
+        w_epoch_n    = epoch_free;
         w_beat_n     = 3'd0;
         w_word_n     = 7'd0;
         w_line_n     = 10'd0;
@@ -586,6 +590,50 @@ module sga_wrow
   end
 
   // ---------------------------------------------------------------------------
+  // Epoch of a new weight frame
+  // ---------------------------------------------------------------------------
+
+  // Epochs still held by the writer's last frame, a half, a word read or in
+  // the window, the record and the sequencer's running frame. At most three
+  // frames hold epochs when a frame starts, so one of the three after the
+  // writer's is free. Reusing a held one would let a drop of the new frame
+  // take the older frame's halves and records with it.
+  always_comb begin
+    epoch_used = '0;
+    epoch_used[w_epoch] = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      if (half_state[2*h +: 2] != EMPTY) begin
+        epoch_used[half_epoch[2*h +: 2]] = 1'b1;
+      end
+      if (slot_valid[h]) begin
+        epoch_used[slot_epoch[2*h +: 2]] = 1'b1;
+      end
+    end
+    if (rd1_valid) begin
+      epoch_used[rd1_epoch] = 1'b1;
+    end
+    if (rd2_valid) begin
+      epoch_used[rd2_epoch] = 1'b1;
+    end
+    if (rec_valid) begin
+      epoch_used[rec_epoch] = 1'b1;
+    end
+    if (seq_running) begin
+      epoch_used[seq_run_epoch] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!epoch_used[2'(w_epoch + 2'd1)]) begin
+      epoch_free = w_epoch + 2'd1;
+    end else if (!epoch_used[2'(w_epoch + 2'd2)]) begin
+      epoch_free = w_epoch + 2'd2;
+    end else begin
+      epoch_free = w_epoch + 2'd3;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Record to the sequencer
   // ---------------------------------------------------------------------------
 
@@ -792,6 +840,9 @@ module sga_wrow
     if (reset_seen && rst_logic_n) begin
       if (seq_start) begin
         assert (rec_valid);
+      end
+      if (start) begin
+        assert (!epoch_used[w_epoch_n]);
       end
       if (claim && !(start && framing)) begin
         assert (half_state[2*w_half_n +: 2] == EMPTY);
