@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module sga_revision #(
-  parameter logic [7:0] REVISION = 8'h31
+  parameter logic [7:0] REVISION = 8'h41
 ) (
   output logic [7:0] revision
 );

@@ -56,7 +56,7 @@ package sga_ref_pkg;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h018;
 
   localparam logic [23:0] ID_PREFIX        = 24'h53_4741;
-  localparam logic [7:0]  REVISION_DEFAULT = 8'h31;
+  localparam logic [7:0]  REVISION_DEFAULT = 8'h41;
   localparam logic [7:0]  REVISION_NO_DONE = 8'h01;
   localparam logic [31:0] CONTROL_RESET    = 32'h0000_0001;
   localparam logic [31:0] FRAME_SIZE_RESET = 32'h02CF_0007;
