@@ -312,10 +312,12 @@ following table.
        link it also abandons the weight frame of the abandoned score frame:
        the one paired with it, or, if it had not paired yet, the next weight
        frame when that frame has the abandoned frame's number and its first
-       line is unused. The new score frame is then paired by number with the
-       next weight frame. This holds whether or not the paired frame's
-       first pixel has started. FRAME_DROPPED is not set for it, because
-       SCORE_FRAMING reports the loss.
+       line is unused. Several score frames abandoned before a pairing
+       decision take their weight frames in turn, oldest first. The new score
+       frame is then paired by number with the next weight frame. This holds
+       whether or not the paired frame's first pixel has started.
+       FRAME_DROPPED is not set for it, because SCORE_FRAMING reports the
+       loss.
 
 The scores of frame F are aggregated with the weights of frame F. When a
 score frame with number F_s starts, ``u_seq`` waits until the next line of
@@ -462,7 +464,7 @@ writes. The register map is given in the following table.
 ======  ===========  ======  ==========  ==============================
 offset  name         access  reset       contents
 ======  ===========  ======  ==========  ==============================
-0x000   ID           RO      0x53474131  identification
+0x000   ID           RO      0x53474141  identification
 0x004   CONTROL      RW      0x00000001  ENABLE
 0x008   FRAME_SIZE   RW      0x02CF0007  PAIRS - 1, LINES - 1
 0x00C   STATUS       RO      0x00000000  state of the core
@@ -490,7 +492,7 @@ The fields are given in the following table.
    * - ID
      - 7:0
      - REVISION
-     - 0x31
+     - 0x41
      - layout revision, bits 7:4 counting the base-layer builds and bits
        3:0 the metal revisions of each (table below)
    * - CONTROL
@@ -593,6 +595,8 @@ REVISION   build                                    CONFIG_DONE
 0x21       release 1.8, base-layer builds of the    yes
            three blocks
 0x31       release 1.9, base-layer builds of the    yes
+           three blocks
+0x41       release 1.10, base-layer builds of the   yes
            three blocks
 =========  =======================================  ==========================
 
@@ -870,10 +874,11 @@ outcome is given in the following table, or the order is stated to be free.
        also abandons the weight frame of the abandoned score frame: the one
        paired with it, or, if it had not paired yet, the next weight frame
        when that frame has the abandoned frame's number and its first line
-       is unused. The new score frame is then paired by number with the
-       next weight frame. FRAME_DROPPED is not set for it. The last pixels
-       of an earlier frame that have not issued yet, and that frame's
-       weights, are kept.
+       is unused. Several score frames abandoned before a pairing decision
+       take their weight frames in turn, oldest first. The new score frame is
+       then paired by number with the next weight frame. FRAME_DROPPED is not
+       set for it. The last pixels of an earlier frame that have not issued
+       yet, and that frame's weights, are kept.
    * - first beat off count on the weight link
      - WEIGHT_FRAMING set, the weight frame abandoned, a score frame paired
        with it dropped (FRAME_DROPPED), and a new weight frame started from
@@ -936,5 +941,5 @@ IRQ_ENABLE bit 4, IRQ_STATUS bit 4 and the last value of CONFIG_BUSY) are
 spare flops outside the chains. They keep their functional clocks and
 inputs in shift mode, so their contents after a test are unknown until the
 fabric reset, which clears the enable and status bits and, through
-CONFIG_BUSY, the edge detector. In revisions 0x11, 0x21 and 0x31 the same four
+CONFIG_BUSY, the edge detector. In revisions 0x11, 0x21, 0x31 and 0x41 the same four
 flops are scan flops of the fabric chain.

@@ -1116,7 +1116,7 @@ gated or ungated by the net it takes.
 Revision
 ~~~~~~~~
 
-The ID register reads 0x53474131 (register map in the Orpharion-SGA
+The ID register reads 0x53474141 (register map in the Orpharion-SGA
 Interface Specification, section 8). Its fields are given in the following
 table.
 
@@ -1124,7 +1124,7 @@ table.
 bits   field     value     source
 =====  ========  ========  ==================================
 31:8   PART      0x534741  constant of the register bank
-7:0    REVISION  0x31      tie cells of ``u_regs.u_revision``
+7:0    REVISION  0x41      tie cells of ``u_regs.u_revision``
 =====  ========  ========  ==================================
 
 Each revision bit N has a tie-high cell
@@ -1151,13 +1151,13 @@ moved wire is not critical. Bits 7:4 number the base-layer revisions since
 the tie-cell field of release 1.5, and bits 3:0 the metal revisions of each,
 from 1. Releases 1.0 to 1.6 read 0x01, their blocks revised in metal alone
 read 0x02 (release 1.7), release 1.7's base-layer build read 0x11, the
-blocks of release 1.8 read 0x21 and those of release 1.9 read 0x31
-(Orpharion-SGA Interface Specification, section Registers). The RTL of
-record sets ``REVISION`` of ``sga_revision`` to 0x31. A metal revision sets it on a copy of the RTL by
-a patch, so that the equivalence checks compare a changed netlist with RTL
-of the same revision. The testbench takes the expected revision as
-``+revision=HH`` (two hex digits, 31 by default) and expects ID to read
-0x534741HH.
+blocks of release 1.8 read 0x21, those of release 1.9 0x31 and those of
+release 1.10 0x41 (Orpharion-SGA Interface Specification, section
+Registers). The RTL of record sets ``REVISION`` of ``sga_revision`` to 0x41.
+A metal revision sets it on a copy of the RTL by a patch, so that the
+equivalence checks compare a changed netlist with RTL of the same revision.
+The testbench takes the expected revision as ``+revision=HH`` (two hex
+digits, 41 by default) and expects ID to read 0x534741HH.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1207,7 +1207,8 @@ is set at the first edge of the fabric clock after CONFIG_BUSY (STATUS bit
 4) has fallen, is cleared by writing 1 to it, stays set when a clear and a
 set meet at one edge, and passes to ``irq`` with its enable. The RTL of
 record holds the change, and its base-layer builds were revision 0x11
-(release 1.7) and 0x21 (release 1.8) and are revision 0x31 (release 1.9).
+(release 1.7), 0x21 (release 1.8) and 0x31 (release 1.9) and are revision
+0x41 (release 1.10).
 
 The change needs four registers, given in the following table with the
 term at each D, the clock leaf and the enable of the gate above it. The
