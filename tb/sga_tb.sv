@@ -321,6 +321,11 @@ module sga_tb;
   sga_random   weight_random        = new(2);
   bit          weight_pause         = 0;
 
+  // First beats taken, and the edge of the last one as pixel_done for the
+  // scores
+  int          weight_firsts        = 0;
+  longint      weight_first_edge    = -1;
+
   always @(negedge clk) begin : weight_driver
     bit offer;
     if (weight_taken) begin
@@ -368,8 +373,13 @@ module sga_tb;
 
     weight_taken   = offer && (weight_ready === 1'b1);
     weight_holding = offer && !weight_taken;
-    if (weight_taken)
+    if (weight_taken) begin
       weight_total++;
+      if (weight_next == 0) begin
+        weight_firsts++;
+        weight_first_edge = cycle + 1;
+      end
+    end
   end
 
   // ===========================================================================
@@ -1802,7 +1812,7 @@ module sga_tb;
 
   task automatic run_framing();
     sga_frame frames [4];
-    watchdog_ns = 550000.0;
+    watchdog_ns = 800000.0;
     start_up();
     configure(1, 2);
 
@@ -1964,6 +1974,20 @@ module sga_tb;
     // frame
     score_cut_in_wait(32'd63);
     weight_cut_in_wait(32'd65);
+
+    // Restarts of the next weight frame at the last score beat of a waiting
+    // pixel, and several restarts while a frame is in issue
+    weight_cut_at_last_beat(32'd67);
+    weight_restarts_in_frame("framing_restarts_32", 2, 1, 32'd74, 32'hA70);
+    weight_restarts_in_frame("framing_restarts_64", 0, 0, 32'd76, 32'hA80);
+
+    // Two score frames cut one after the other before they pair, inside or
+    // behind their first pixels, with the frame after them lost and not
+    wait_weights_sent(20000);
+    configure(1, 2);
+    score_cuts_in_turn("framing_cuts_lost_32", 2, 1, 6, 7, 1, 32'd78, 32'hA90);
+    score_cuts_in_turn("framing_cuts_lost_64", 3, 0, 6, 7, 1, 32'd84, 32'hAA0);
+    score_cuts_in_turn("framing_cuts_32", 0, 1, 2, 6, 0, 32'd90, 32'hAB0);
   endtask
 
   task automatic run_columns();
@@ -2948,6 +2972,315 @@ module sga_tb;
                   "framing_weight_wait: WEIGHT_FRAMING, FRAME_DROPPED and FRAME_DONE after the cut");
     wait_register(REG_FRAME_COUNT, frames_before + 2, 32'hFFFF,
                   "framing_weight_wait: FRAME_COUNT after the cut");
+  endtask
+
+  // Frames of 1 pair by 1 line at D = 32, one for each cut and one more. The
+  // score link holds pixel WAIT_PIXEL of each frame until 60 cycles after the
+  // pixel before, so that it finds the engines idle, and sends the pixel
+  // behind it 80 cycles after it, so that it must start alone after the full
+  // wait. Meanwhile the next weight frame stops after 300 beats, and its
+  // restart transfers at the cut's offset from the held pixel's last score
+  // beat. The next frame's scores pair with the restarted weights.
+  task automatic weight_cut_at_last_beat(logic [31:0] frames_before);
+    localparam int CUTS              = 6;
+    localparam int CUT_OFFSET [CUTS] = '{-3, -2, -1, 0, 1, 2};
+    localparam int WAIT_PIXEL        = 100;
+    localparam int IDLE_PAUSE        = 60;
+    localparam int NEXT_GAP          = 80;
+    localparam int STOPPED_BEATS     = 300;
+    sga_frame frames [CUTS + 1];
+    sga_frame paced;
+    sga_frame stopped;
+    int       beats;
+    int       output_beat;
+    int       score_step;
+    int       weight_step;
+    int       guard;
+    longint   last_edge;
+    longint   cut_edge;
+    longint   wait_end;
+    longint   latency;
+    longint   allowed;
+    string    offset;
+    wait_weights_sent(20000);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    // Set through a plain handle, because Verilator left the gaps empty when
+    // they were sized through frames[i]
+    foreach (frames[i]) begin
+      paced = image_frame($sformatf("framing_restart_wait_%0d", i), 3 + i, 1, 1, 1, 32'hA50 + i);
+      paced.pixel_gap = new[paced.pixels()];
+      paced.pixel_gap[WAIT_PIXEL + 1] = NEXT_GAP;
+      frames[i] = paced;
+    end
+    beats       = frames[0].beats_per_pixel();
+    output_beat = (WAIT_PIXEL - 2 * WARM_UP) * beats;
+    if (frames[0].pixel_gap.size() != frames[0].pixels())
+      fail("framing_restart_wait: score pixel gaps not set");
+    weight_queue.push_back(frames[0]);
+
+    for (int i = 0; i < CUTS; i++) begin
+      edge_watch = frames[i];
+      watch_edges.delete();
+      score_gate_frame = frames[i];
+      score_gate_pixel = WAIT_PIXEL;
+      sb.expect_frame(frames[i]);
+      score_queue.push_back(frames[i]);
+
+      // Next weight frame begun, its restart held
+      stopped = image_frame($sformatf("framing_restart_wait_stopped_%0d", i), 4 + i, 1, 1, 1,
+                            32'hA60 + i);
+      stopped.weight_limit = STOPPED_BEATS;
+      weight_queue.push_back(stopped);
+      wait_weights_sent(20000);
+      weight_pause      = 1;
+      weight_first_edge = -1;
+      weight_queue.push_back(frames[i + 1]);
+
+      // Score link idle in front of the held pixel
+      guard = 0;
+      while (!(score_current == frames[i] && score_next == WAIT_PIXEL * beats
+               && frames[i].first_slot >= 0
+               && cycle >= pixel_done[frames[i].first_slot + WAIT_PIXEL - 1] + IDLE_PAUSE)) begin
+        @(negedge clk);
+        if (++guard > 20000) begin
+          fail($sformatf("%s: score link not held in front of pixel %0d", frames[i].name, WAIT_PIXEL));
+          break;
+        end
+      end
+
+      // The drivers act at the falling edge, so a release at rising edge t
+      // gives the score beats at t + 1 to t + beats and the restart at t + 1
+      score_step  = (CUT_OFFSET[i] + beats - 1 < 0) ? 1 - beats - CUT_OFFSET[i] : 0;
+      weight_step = score_step + CUT_OFFSET[i] + beats - 1;
+      for (int step = 0; step <= score_step || step <= weight_step; step++) begin
+        @(posedge clk);
+        if (step == score_step)
+          score_gate_pixel = -1;
+        if (step == weight_step)
+          weight_pause = 0;
+      end
+
+      guard = 0;
+      while (weight_first_edge < 0 || pixel_done.size() <= frames[i].first_slot + WAIT_PIXEL) begin
+        @(negedge clk);
+        if (++guard > 200) begin
+          fail($sformatf("%s: restart or held pixel not taken", frames[i].name));
+          break;
+        end
+      end
+      last_edge = pixel_done[frames[i].first_slot + WAIT_PIXEL];
+      cut_edge  = weight_first_edge;
+      offset = $sformatf("E %0s %0d", (cut_edge < last_edge) ? "-" : "+",
+                         (cut_edge < last_edge) ? last_edge - cut_edge : cut_edge - last_edge);
+      note($sformatf("framing_restart_wait: restart of weight frame %0d taken at %0s, E the last score beat of pixel %0d of %s",
+                     frames[i + 1].number, offset, WAIT_PIXEL, frames[i].name));
+      if (cut_edge - last_edge != CUT_OFFSET[i])
+        fail($sformatf("%s: restart taken at %0s, expected %0d edges from the held pixel's last score beat E",
+                       frames[i].name, offset, CUT_OFFSET[i]));
+
+      // A wait that ends in the cycle of the cut or the one after it may end
+      // up to two cycles late. The cycle of the cut is taken as the edge of
+      // the restart beat or one of the two behind it.
+      wait_frame(frames[i], 5000);
+      if (pixel_done[frames[i].first_slot + WAIT_PIXEL + 1] - last_edge <= IDLE_PAUSE)
+        fail($sformatf("%s: pixel %0d followed the held pixel after %0d cycles", frames[i].name,
+                       WAIT_PIXEL + 1, pixel_done[frames[i].first_slot + WAIT_PIXEL + 1] - last_edge));
+      if (watch_edges.size() <= output_beat) begin
+        fail($sformatf("%s: held pixel not output", frames[i].name));
+      end else begin
+        latency  = watch_edges[output_beat] - last_edge;
+        wait_end = last_edge + 2 + PAIR_WAIT;
+        allowed  = PIXEL_LATENCY + PAIR_WAIT;
+        if (wait_end >= cut_edge && wait_end <= cut_edge + 3)
+          allowed += 2;
+        note($sformatf("framing_restart_wait: held pixel of %s output %0d cycles after its last score beat",
+                       frames[i].name, latency));
+        if (latency < PIXEL_LATENCY + PAIR_WAIT || latency > allowed)
+          fail($sformatf("latency: %s came %0d cycles after its last score beat E, expected %0s with the restart at %0s",
+                         frames[i].describe(output_beat, 0), latency,
+                         (allowed > PIXEL_LATENCY + PAIR_WAIT)
+                           ? $sformatf("%0d to %0d", PIXEL_LATENCY + PAIR_WAIT, allowed)
+                           : $sformatf("%0d", allowed), offset));
+      end
+    end
+    edge_watch       = null;
+    score_gate_frame = null;
+    score_gate_pixel = -1;
+
+    sb.expect_frame(frames[CUTS]);
+    score_queue.push_back(frames[CUTS]);
+    wait_frame(frames[CUTS], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE, 32'hF,
+                  "framing_restart_wait: WEIGHT_FRAMING and FRAME_DONE alone after the restarts");
+    wait_register(REG_FRAME_COUNT, frames_before + CUTS + 1, 32'hFFFF,
+                  "framing_restart_wait: FRAME_COUNT after the restarts");
+  endtask
+
+  // Frames of 1 pair by 1 line. Frame n runs with its weights complete and
+  // its scores held after 40 pixels, while the weight link begins frame
+  // n + 1, restarts it five times a few beats in and then sends it complete.
+  // No score frame has paired with weight frame n + 1, so the restarts
+  // abandon only that weight frame. Frame n runs on and frame n + 1 pairs
+  // with its complete copy.
+  task automatic weight_restarts_in_frame(string name, int number, bit near,
+                                          logic [31:0] frames_before, int unsigned key);
+    localparam int HELD_PIXEL  = 40;
+    localparam int BEGUN_BEATS = 100;
+    localparam int STARTS      = 6;
+    sga_frame running;
+    sga_frame next;
+    sga_frame begun [STARTS];
+    int       held_beats;
+    int       firsts_before;
+    int       guard;
+    wait_weights_sent(20000);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    running = image_frame($sformatf("%s_running", name), number, near, 1, 1, key);
+    next    = image_frame($sformatf("%s_next", name), number + 1, near, 1, 1, key + 1);
+    foreach (begun[i]) begin
+      begun[i] = image_frame($sformatf("%s_begun_%0d", name, i), number + 1, near, 1, 1,
+                             key + 2 + i);
+      begun[i].weight_limit = (i == 0) ? BEGUN_BEATS : 2 + i;
+    end
+    held_beats = (HELD_PIXEL - 2 * WARM_UP) * running.beats_per_pixel();
+
+    // Frame n paired and in issue
+    score_gate_frame = running;
+    score_gate_pixel = HELD_PIXEL;
+    sb.expect_frame(running);
+    sb.expect_frame(next);
+    score_queue.push_back(running);
+    weight_queue.push_back(running);
+    wait_weights_sent(20000);
+    weight_pause = 1;
+    wait_output(running, held_beats, 20000);
+
+    // One start and five restarts of frame n + 1, then the complete frame
+    firsts_before = weight_firsts;
+    foreach (begun[i])
+      weight_queue.push_back(begun[i]);
+    weight_queue.push_back(next);
+    weight_pause = 0;
+    guard = 0;
+    while (!(weight_current == next && weight_next > 0)) begin
+      @(negedge clk);
+      if (++guard > 5000) begin
+        fail($sformatf("%s: complete weight frame n + 1 not begun", name));
+        break;
+      end
+    end
+    note($sformatf("%s: weight frame n + 1 restarted %0d times with %0d output beats of frame n out",
+                   name, weight_firsts - firsts_before - 1, running.received));
+    if (weight_firsts - firsts_before != STARTS + 1)
+      fail($sformatf("%s: %0d first weight beats for frame n + 1, expected %0d", name,
+                     weight_firsts - firsts_before, STARTS + 1));
+    if (score_current != running || running.received != held_beats)
+      fail($sformatf("%s: %0d output beats of frame n at the last restart, expected %0d with its scores held",
+                     name, running.received, held_beats));
+
+    score_gate_frame = null;
+    score_gate_pixel = -1;
+    score_queue.push_back(next);
+    wait_frame(running, 5000);
+    wait_frame(next, 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_WEIGHT_FRAMING | IRQ_FRAME_DONE, 32'hF,
+                  $sformatf("%s: WEIGHT_FRAMING and FRAME_DONE alone after the restarts", name));
+    wait_register(REG_FRAME_COUNT, frames_before + 2, 32'hFFFF,
+                  $sformatf("%s: FRAME_COUNT after the restarts", name));
+  endtask
+
+  // Score frames n and n + 1 cut one after the other before either has
+  // paired, after first_beats and second_beats beats, with the weight link
+  // held until the second cut is taken. The weight link then sends weight
+  // frames n on, complete. Weight frames n and n + 1 go with the cut frames
+  // in turn, without FRAME_DROPPED. With lost set, score frame n + 2 is lost
+  // whole, the second cut is the first beat of frame n + 3, and that frame
+  // meets weight frame n + 2 (delta 3), which is abandoned with
+  // FRAME_DROPPED. Without it, frame n + 2 follows and pairs with its own
+  // weights. Six complete score frames follow the cuts.
+  task automatic score_cuts_in_turn(string name, int number, bit near, int first_beats,
+                                    int second_beats, bit lost, logic [31:0] frames_before,
+                                    int unsigned key);
+    localparam int FOLLOWING       = 6;
+    localparam int SNAPSHOT_CYCLES = 100;
+    sga_frame    frames [$];
+    logic [31:0] status;
+    int          resume;
+    longint      weights_before;
+    longint      weights_seen;
+    longint      skipped_line;
+    wait_weights_sent(20000);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    weights_before = weight_total;
+    resume = lost ? 3 : 2;
+    for (int i = 0; i < resume + FOLLOWING; i++)
+      frames.push_back(image_frame($sformatf("%s_%0d", name, i), number + i, near, 1, 2, key + i));
+    frames[0].mode        = MODE_ABSENT;
+    frames[0].score_limit = first_beats;
+    frames[1].mode        = MODE_ABSENT;
+    frames[1].score_limit = second_beats;
+
+    weight_pause = 1;
+    foreach (frames[i]) begin
+      weight_queue.push_back(frames[i]);
+      if (i != 2 || !lost) begin
+        sb.expect_frame(frames[i]);
+        score_queue.push_back(frames[i]);
+      end
+    end
+
+    // Both cuts taken with no weight beat sent
+    while (!(score_current == frames[resume] && score_next > 0))
+      @(negedge clk);
+    note($sformatf("%s: cuts after %0d and %0d score beats, first pixels %0s and %0s", name,
+                   first_beats, second_beats,
+                   (frames[0].first_slot >= 0) ? "complete" : "incomplete",
+                   (frames[1].first_slot >= 0) ? "complete" : "incomplete"));
+    if (weight_total != weights_before)
+      fail($sformatf("%s: %0d weight beats taken before the second cut", name,
+                     weight_total - weights_before));
+    for (int i = 0; i < 2; i++)
+      if ((frames[i].first_slot >= 0) != (frames[i].score_limit > frames[i].beats_per_pixel()))
+        fail($sformatf("%s: first pixel of cut frame %0d %0s after %0d beats", name, i,
+                       (frames[i].first_slot >= 0) ? "complete" : "incomplete",
+                       frames[i].score_limit));
+    weight_pause = 0;
+
+    // The two cuts can cross in different snapshots, so both are left time
+    // to arrive before SCORE_FRAMING is cleared
+    repeat (SNAPSHOT_CYCLES) @(negedge clk);
+    poll_irq_status(IRQ_SCORE_FRAMING, 200, status);
+    if ((status & 32'hF) !== IRQ_SCORE_FRAMING)
+      fail($sformatf("%s: IRQ_STATUS %h after the cuts, expected SCORE_FRAMING alone", name, status));
+    reg_write(REG_IRQ_STATUS, IRQ_SCORE_FRAMING);
+
+    // The abandon of weight frames n and n + 1 sets no FRAME_DROPPED. With a
+    // frame lost it comes only once line 0 of weight frame n + 2 is
+    // complete, behind both whole frames.
+    if (lost) begin
+      poll_irq_status(IRQ_FRAME_DROPPED, 6000, status);
+      weights_seen = weight_total - weights_before;
+      skipped_line = 2 * frames[0].weight_beats() + LINE_PIXELS * WEIGHT_BEATS;
+      note($sformatf("%s: IRQ_STATUS %h after %0d weight beats", name, status, weights_seen));
+      if ((status & 32'hF) !== IRQ_FRAME_DROPPED)
+        fail($sformatf("%s: IRQ_STATUS %h, expected FRAME_DROPPED alone for weight frame n + 2",
+                       name, status));
+      else if (weights_seen < skipped_line)
+        fail($sformatf("%s: FRAME_DROPPED after %0d weight beats, before line 0 of weight frame n + 2 was complete (%0d)",
+                       name, weights_seen, skipped_line));
+      reg_write(REG_IRQ_STATUS, IRQ_FRAME_DROPPED);
+    end else begin
+      wait_frame(frames[resume], 20000);
+      reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_FRAME_DROPPED,
+                 $sformatf("%s: no FRAME_DROPPED once frame n + 2 has paired", name));
+    end
+
+    for (int i = resume; i < frames.size(); i++)
+      wait_frame(frames[i], 20000);
+    wait_register(REG_IRQ_STATUS, IRQ_FRAME_DONE, 32'hF,
+                  $sformatf("%s: FRAME_DONE alone after the frames behind the cuts", name));
+    wait_register(REG_FRAME_COUNT, frames_before + FOLLOWING, 32'hFFFF,
+                  $sformatf("%s: FRAME_COUNT after the frames behind the cuts", name));
   endtask
 
   // ===========================================================================
