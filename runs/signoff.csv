@@ -2,35 +2,35 @@ name,figure,value
 orpharion_sga,bench_power_from_ns,3687.35
 orpharion_sga,bench_power_to_ns,18589.6
 orpharion_sga,bench_strip_pixels_per_us,77.3
-orpharion_sga,cell_area_um2,10412.8
+orpharion_sga,cell_area_um2,10346.3
 orpharion_sga,core_area_um2,56735.7
 orpharion_sga,die_area_um2,57798.4
 orpharion_sga,excepted_endpoints,186
 orpharion_sga,exceptions,15
-orpharion_sga,hold_slack_ns,0.010238
+orpharion_sga,hold_slack_ns,0.009687
 orpharion_sga,max_delays_ns,1.176
 orpharion_sga,period_ns,1.176
-orpharion_sga,power_mw,72.1044
-orpharion_sga,setup_slack_ns,0.09258
-orpharion_sga,synth_cells,49970
-orpharion_sga,timed_endpoints,65778
-orpharion_sga,wire_length_um,427688
+orpharion_sga,power_mw,72.0399
+orpharion_sga,setup_slack_ns,0.085476
+orpharion_sga,synth_cells,50060
+orpharion_sga,timed_endpoints,65798
+orpharion_sga,wire_length_um,422549
 orpharion_sga-1000,bench_power_from_ns,3141.5
 orpharion_sga-1000,bench_power_to_ns,15813.5
 orpharion_sga-1000,bench_strip_pixels_per_us,90.91
-orpharion_sga-1000,cell_area_um2,10406
+orpharion_sga-1000,cell_area_um2,10445.4
 orpharion_sga-1000,core_area_um2,56735.7
 orpharion_sga-1000,die_area_um2,57798.4
 orpharion_sga-1000,excepted_endpoints,186
 orpharion_sga-1000,exceptions,15
-orpharion_sga-1000,hold_slack_ns,0.011939
+orpharion_sga-1000,hold_slack_ns,0.00343
 orpharion_sga-1000,max_delays_ns,1
 orpharion_sga-1000,period_ns,1
-orpharion_sga-1000,power_mw,79.217
-orpharion_sga-1000,setup_slack_ns,0.018779
-orpharion_sga-1000,synth_cells,49956
-orpharion_sga-1000,timed_endpoints,65778
-orpharion_sga-1000,wire_length_um,426273
+orpharion_sga-1000,power_mw,78.9919
+orpharion_sga-1000,setup_slack_ns,0.034209
+orpharion_sga-1000,synth_cells,50185
+orpharion_sga-1000,timed_endpoints,65798
+orpharion_sga-1000,wire_length_um,427713
 orpharion_sga-eco,bench_power_from_ns,3687.35
 orpharion_sga-eco,bench_power_to_ns,18589.6
 orpharion_sga-eco,bench_strip_pixels_per_us,77.3
@@ -98,16 +98,16 @@ orpharion_sga-metal-nw,wire_length_um,446503
 orpharion_sga-nw,bench_power_from_ns,3687.35
 orpharion_sga-nw,bench_power_to_ns,18589.6
 orpharion_sga-nw,bench_strip_pixels_per_us,77.3
-orpharion_sga-nw,cell_area_um2,10362.7
+orpharion_sga-nw,cell_area_um2,10467.7
 orpharion_sga-nw,core_area_um2,56735.7
 orpharion_sga-nw,die_area_um2,57798.4
 orpharion_sga-nw,excepted_endpoints,186
 orpharion_sga-nw,exceptions,15
-orpharion_sga-nw,hold_slack_ns,0.011169
+orpharion_sga-nw,hold_slack_ns,0.011458
 orpharion_sga-nw,max_delays_ns,1.176
 orpharion_sga-nw,period_ns,1.176
-orpharion_sga-nw,power_mw,72.2854
-orpharion_sga-nw,setup_slack_ns,0.080861
-orpharion_sga-nw,synth_cells,49970
-orpharion_sga-nw,timed_endpoints,65778
-orpharion_sga-nw,wire_length_um,441806
+orpharion_sga-nw,power_mw,72.3058
+orpharion_sga-nw,setup_slack_ns,0.050963
+orpharion_sga-nw,synth_cells,50060
+orpharion_sga-nw,timed_endpoints,65798
+orpharion_sga-nw,wire_length_um,445724
