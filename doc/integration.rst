@@ -219,8 +219,8 @@ map. The feed points are given in the following table;
      - 2.5% of the supply on each rail; the block is flat, so the whole
        limit applies to its own grid (Block Specification, section 15)
    * - drop of the block
-     - 1.24% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
-       grade (release 1.9), or 50% and 59% of the limit
+     - 1.16% on VDD and 1.47% on VSS in the whole sign-off of the 850 MHz
+       grade (release 1.10), or 46% and 59% of the limit
    * - power in the analysis
      - the workload run's window at the typical corner, the RAMs at the
        specification's 3 mW for each fakeram_256x128 and 5 mW for the
@@ -236,8 +236,8 @@ The RAM power is an estimate. The macros have typical-corner views only, and
 three figures for them exist: the 32 mW that the IR analysis assumed, the
 Macro group of the power check's reports (section 8), from the macros'
 typical Liberty views with the run's activity, and the whole sign-off's
-recorded workload power of 72.10 mW, 56.26 mW of it in the RAMs (850 MHz
-grade, release 1.9, ``runs/signoff.csv``).
+recorded workload power of 72.04 mW, 56.26 mW of it in the RAMs (850 MHz
+grade, release 1.10, ``runs/signoff.csv``).
 
 
 -----------------------
@@ -463,12 +463,13 @@ all three corners) and the RAM power of section 8.
 Power
 -----
 
-The power of the routed block in the windows of three bench runs, from the
-power check's reports at the typical corner with the extracted parasitics,
-is given in the following table. Standard cells are the reports'
-Sequential, Combinational and Clock groups and the RAMs their Macro group;
-the ratio is the standard-cell power of the run over the workload run's,
-which is what the specification's limits name. The RAM figures are
+The power of the routed block of the 850 MHz grade in the windows of three
+bench runs, from the power check's reports at the typical corner with the
+hand-off's SPEF, is given in the following table (``power/summary.rst`` of
+the hand-off of release 1.10, commit ``d73ff2b``). Standard cells are the
+reports' Sequential, Combinational and Clock groups and the RAMs their Macro
+group; the ratio is the standard-cell power of the run over the workload
+run's, which is what the specification's limits name. The RAM figures are
 estimates (section 4). The activity of each window was read from the run's
 VCD file in ``power/``.
 
@@ -485,24 +486,24 @@ VCD file in ``power/``.
      - limit
    * - workload
      - 3687.348 to 18589.620
-     - 40.47
-     - 16.29
+     - 39.84
+     - 15.66
      - 24.18
      - 100%
      - basis
    * - idle
      - 4066.608 to 6418.608
-     - 25.69
-     - 1.53
+     - 25.65
+     - 1.49
      - 24.16
-     - 9.36%
+     - 9.51%
      - at most 15%
    * - nearfield
      - 5997.012 to 11765.292
-     - 33.93
-     - 9.75
+     - 33.55
+     - 9.37
      - 24.18
-     - 59.88%
+     - 59.80%
      - at most 60%
 
 The workload run aggregates two frames at full rate, the idle run keeps the
@@ -516,7 +517,7 @@ Figures of the routed block
 
 The timing and layout figures of the routed block of the 850 MHz grade,
 from ``make handoff`` and ``make check-handoff`` on a clean clone of commit
-``7339546`` (release 1.9), are given in the following table. The latencies
+``d73ff2b`` (release 1.10), are given in the following table. The latencies
 are those the hand-off SDC assumes; the slacks are the signed-off SDC's on
 the routed DEF with the hand-off's SPEF (``flow/handoff_sdc.tcl``), one
 corner a session, in OpenROAD; path_delay is the group of the bounds of
@@ -532,62 +533,68 @@ section 6. The hand-off's SPEF is the sign-off's extraction (section 10).
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 415.0 / 355.0
-     - 308.0 / 265.3
-     - 248.3 / 215.0
+     - 372.0 / 316.5
+     - 277.6 / 237.5
+     - 225.2 / 192.9
    * - fab_clk latency, late / early (ps), func
-     - 132.2 / 108.5
-     - 93.6 / 77.7
-     - 72.1 / 61.0
+     - 134.0 / 111.1
+     - 95.9 / 80.3
+     - 74.3 / 62.6
    * - core_clk latency, late / early (ps), shift
-     - 419.1 / 367.0
-     - 312.5 / 273.9
-     - 252.9 / 221.9
+     - 386.8 / 338.1
+     - 288.7 / 253.2
+     - 231.8 / 204.1
    * - fab_clk latency, late / early (ps), shift
-     - 132.9 / 113.2
-     - 95.4 / 81.5
-     - 74.4 / 64.0
+     - 133.9 / 113.6
+     - 96.6 / 82.4
+     - 75.1 / 64.4
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 92.6 / 794.7 / 158.0
-     - 284.9 / 923.0 / 290.8
-     - 363.2 / 992.2 / 363.0
+     - 85.5 / 774.0 / 204.8
+     - 293.1 / 911.3 / 323.5
+     - 370.5 / 981.9 / 387.5
    * - func hold slack, core_clk / fab_clk (ps)
-     - 33.6 / 45.6
-     - 21.1 / 28.0
-     - 11.3 / 15.9
+     - 33.2 / 42.5
+     - 18.8 / 26.4
+     - 9.7 / 14.3
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6110.0 / 6506.9 / 970.3
-     - 6368.3 / 6630.9 / 1040.9
-     - 6513.6 / 6701.3 / 1079.0
+     - 6245.4 / 6416.5 / 958.3
+     - 6467.0 / 6575.4 / 1032.4
+     - 6591.3 / 6664.2 / 1074.2
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 52.4 / 55.3
-     - 31.1 / 32.0
-     - 16.1 / 17.3
+     - 51.3 / 58.0
+     - 30.0 / 33.5
+     - 15.9 / 17.7
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
      - not checked
-     - 0.000
+     - 0.001
    * - M9 supply pin shapes per net (``check-handoff-lef``)
      - 36 for VDD and 36 for VSS, each an M9 wire of its net in the DEF
      -
      -
    * - abstract obstructions in the notch (``check-handoff-lef``)
-     - 0 of 57,905 OBS shapes
+     - 0 of 56,670 OBS shapes
      -
      -
    * - abstract against the 1 GHz grade's (``compare-handoff-lef``)
      - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
-       57,904 OBS shapes against 64,340
+       56,669 OBS shapes against 63,558
+     -
+     -
+   * - abstract against release 1.9's (``scripts/compare_lef.py``)
+     - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
+       56,669 OBS shapes against 57,904
      -
      -
 
 The whole sign-off's own figures of the block are in the README and
 ``runs/README.rst``. It reports its slacks with its own timer. Its functional
-setup and hold slacks and its shift setup slacks (+970.3, +1,040.9 and
-+1,079.0 ps at SS, TT and FF) equal the table's within 0.1 ps, the shift
-ones those of the path_delay group. Its shift hold slacks (+33.6, +21.1 and
-+10.2 ps) lie below the table's two clock groups, for causes not traced.
+setup and hold slacks equal the table's within 0.1 ps. Its shift setup
+slacks (+951.1, +1,028.3 and +1,071.4 ps at SS, TT and FF) lie 3 to 7 ps
+below the table's path_delay group, and its shift hold slacks (+33.2, +18.8
+and +9.7 ps) equal its functional ones and lie below the table's two clock
+groups, for causes not traced.
 
 
 ------------
@@ -640,7 +647,7 @@ from 2.9 ns at 850 MHz to 1.0 ns.
 
 The figures of the 1 GHz grade are given in the following table. They come
 from ``make handoff`` and ``make check-handoff`` with ``GRADE=1000`` on a
-clean clone of commit ``7339546`` (release 1.9). The abstract was compared
+clean clone of commit ``d73ff2b`` (release 1.10). The abstract was compared
 with the 850 MHz grade's from the other clean clone of the same commit. The
 slacks are taken as in section 9. The hand-off's
 SPEF is the sign-off's extraction, so they agree with the whole sign-off's.
@@ -656,8 +663,7 @@ in release 1.4's 1 GHz block (+33.6 ps against +44.6 ps in its 850 MHz
 grade, run 12). Timing of the parent
 must use the hand-off's SPEF. After release 1.5 the project's own skew,
 power and supply-drop checks, the power split and ``make grade-paths`` read
-the hand-off's SPEF as well. The power table above was read with the
-finish stage's SPEF.
+the hand-off's SPEF as well, and so does the power table of section 8.
 
 .. list-table::
    :header-rows: 1
@@ -669,29 +675,29 @@ finish stage's SPEF.
      - FF
    * - core_clk latency to the reference register, late / early (ps),
        func
-     - 401.0 / 342.5
-     - 300.8 / 258.7
-     - 244.9 / 212.4
+     - 388.0 / 330.0
+     - 289.5 / 248.2
+     - 234.9 / 202.6
    * - fab_clk latency, late / early (ps), func
-     - 116.1 / 95.5
-     - 82.1 / 68.3
-     - 63.6 / 53.3
+     - 116.4 / 95.8
+     - 83.2 / 67.6
+     - 64.3 / 52.8
    * - func setup slack, core_clk / fab_clk / path_delay (ps)
-     - 24.4 / 723.0 / 18.8
-     - 131.2 / 881.8 / 133.6
-     - 183.5 / 964.4 / 196.0
+     - 34.2 / 727.8 / 37.8
+     - 136.7 / 884.0 / 147.5
+     - 185.9 / 966.7 / 209.9
    * - func hold slack, core_clk / fab_clk (ps)
-     - 30.2 / 44.9
-     - 17.8 / 27.2
-     - 11.9 / 13.7
+     - 27.1 / 47.8
+     - 18.0 / 26.2
+     - 3.4 / 17.8
    * - shift setup slack, core_clk / fab_clk / path_delay (ps)
-     - 6261.5 / 6392.0 / 794.5
-     - 6456.3 / 6565.0 / 865.2
-     - 6565.8 / 6662.2 / 903.1
+     - 6097.5 / 6406.8 / 795.8
+     - 6344.8 / 6567.7 / 865.5
+     - 6486.1 / 6658.7 / 903.5
    * - shift hold slack, core_clk / fab_clk (ps)
-     - 39.5 / 52.9
-     - 28.6 / 29.6
-     - 19.1 / 14.9
+     - 44.2 / 52.7
+     - 25.7 / 30.3
+     - 12.2 / 18.1
    * - largest difference, hand-off SDC on the netlist against the
        signed-off SDC (``check-handoff-sdc``, SS and FF), ps
      - 0.001
@@ -700,23 +706,28 @@ finish stage's SPEF.
    * - workload power, total / standard cells / RAMs (mW, RAMs an
        estimate)
      -
-     - 46.99 / 18.78 / 28.21
+     - 46.77 / 18.56 / 28.21
      -
    * - standard-cell power against the workload run, idle / nearfield
        (nearfield paced at 60 frames/s)
      -
-     - 9.64% / 52.73%
+     - 9.97% / 53.00%
      -
    * - abstract against the 850 MHz grade's (``compare-handoff-lef``)
      - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
-       64,340 OBS shapes against 57,904
+       63,558 OBS shapes against 56,669
+     -
+     -
+   * - abstract against release 1.9's (``scripts/compare_lef.py``)
+     - SIZE 304.074 by 190.080 um, 304 pins and 374 pin shapes equal;
+       63,558 OBS shapes against 64,340
      -
      -
 
 The whole sign-off reports its slacks with its own timer. Its functional
 setup and hold slacks equal the table's within 0.1 ps. Its shift setup
-slacks (+794.5, +865.2 and +903.1 ps at SS, TT and FF) equal the table's
-path_delay group, and its shift hold slacks (+30.2, +17.8 and +11.9 ps)
+slacks (+795.8, +865.5 and +903.5 ps at SS, TT and FF) equal the table's
+path_delay group, and its shift hold slacks (+27.1, +18.0 and +3.4 ps)
 equal its functional ones and lie below the table's two clock groups, for
 causes not traced.
 
@@ -790,7 +801,7 @@ the blocks of release 1.6 to revision 0x02 (release 1.7) and was last part
 of the build at commit 5ecfbbb, whose copy of this section gives its
 steps, make variables and targets. Its make includes, patches, scripts and
 sign-off configurations stay in the tree outside the build and CI, and its
-patches apply to the RTL of release 1.7. A metal change of a revision 0x31
+patches apply to the RTL of release 1.7. A metal change of a revision 0x41
 block therefore needs the path brought up to the RTL of record first.
 
 Qualification
@@ -824,7 +835,7 @@ North-west derivative
 The 850 MHz grade is also delivered in an L whose notch lies at the
 north-west corner, for a parent that keeps the line buffers west of the
 block (Orpharion-SGA Block Specification, section North-west derivative).
-It has the same RTL, function, ID (0x53474131, section Revision 0x31),
+It has the same RTL, function, ID (0x53474141, section Revision 0x41),
 ports, constraints and limits. Make's ``OUTLINE=nw`` selects it, and it has its own build folder,
 hand-off folder and sign-off configuration, as given in the following table.
 
@@ -866,24 +877,24 @@ and in Run 15.
 
 
 -------------
-Revision 0x31
+Revision 0x41
 -------------
 
-Release 1.9 delivers the three blocks as new base-layer builds of the RTL
-of record, revision 0x31: the 850 MHz grade, the 1 GHz grade and the
+Release 1.10 delivers the three blocks as new base-layer builds of the RTL
+of record, revision 0x41: the 850 MHz grade, the 1 GHz grade and the
 north-west derivative. Their outline, ports, pin places and supply straps
 are those of the earlier releases, and each has its own placement, routing
-and timing views. Against revision 0x21 of release 1.8 the registers are
-unchanged apart from the ID, which reads 0x31 (0x53474131). The function
-differs in the framing of the score link (Orpharion-SGA Interface
-Specification, sections 3.1, 6 and 11). A score frame cut by an off-count
-first beat before it has paired also abandons the next weight frame when
-that frame has the cut frame's number and its first line is unused. A cut
-removes only the cut frame's pixels, so the last pixels of the frame before
-that still wait, in the near-field pair wait or for output credits, are
-issued and output, and their wait runs on through the cut.
+and timing views. Against revision 0x31 of release 1.9 the registers are
+unchanged apart from the ID, which reads 0x41 (0x53474141). The function
+differs in three points of the framing (Orpharion-SGA Interface
+Specification, sections 3.1, 6 and 11). Several score frames cut by
+off-count first beats before a pairing decision take their weight frames
+in turn, oldest first. A near-field pixel that completes in the cycle after
+a weight-link cut waits for the next strip pixel as any other. Restarts of
+a later weight frame, however many, leave the running frame and its
+weights alone.
 
-A parent that integrated release 1.8 can keep its floorplan and pin
+A parent that integrated release 1.9 can keep its floorplan and pin
 routing, and must take the new timing models, SPEF, netlists and GDS of
 each block. The hand-off folders and sign-off configurations are given in
 the following table.
@@ -891,9 +902,9 @@ the following table.
 =====================  ========  ==========================  ================================
 block                  revision  hand-off folder             sign-off configuration
 =====================  ========  ==========================  ================================
-850 MHz grade          0x31      ``build/handoff``           ``signoff/orpharion_sga.toml``
-1 GHz grade            0x31      ``build/g1000/handoff``     ``signoff/orpharion_sga_1000.toml``
-north-west derivative  0x31      ``build/nw/handoff``        ``signoff/orpharion_sga_nw.toml``
+850 MHz grade          0x41      ``build/handoff``           ``signoff/orpharion_sga.toml``
+1 GHz grade            0x41      ``build/g1000/handoff``     ``signoff/orpharion_sga_1000.toml``
+north-west derivative  0x41      ``build/nw/handoff``        ``signoff/orpharion_sga_nw.toml``
 =====================  ========  ==========================  ================================
 
 
@@ -911,9 +922,9 @@ following table.
    * - item
      - state
    * - near-field power ratio
-     - met at 59.83% against 60% in the 850 MHz grade, a margin of 0.17
-       points, at 52.73% in the 1 GHz grade and at 59.62% in the north-west
-       derivative (release 1.9, own checks on the hand-off's SPEF). A
+     - met at 59.80% against 60% in the 850 MHz grade, a margin of 0.20
+       points, at 53.00% in the 1 GHz grade and at 59.73% in the north-west
+       derivative (release 1.10, own checks on the hand-off's SPEF). A
        near-field pixel may wait up to
        24 cycles for the next one (Orpharion-SGA Block Specification,
        section Throughput), which adds latency but no throughput loss. Any
@@ -924,13 +935,13 @@ following table.
    * - supply drop of the 1 GHz grade
      - the sign-off command's IR analysis assumes the 850 MHz RAM power in
        both grades. The 1 GHz grade's sign-off adds the project's own
-       analysis (``check-ir-drop``), which read 1.54% on VSS and 1.25% on
-       VDD in release 1.9
+       analysis (``check-ir-drop``), which read 1.82% on VSS and 1.23% on
+       VDD in release 1.10
    * - OVERLAP layer
      - the kit's technology LEF has none; the parent adds it (section 3)
    * - IR drop above M9
-     - not analysed; the block's drop (release 1.9: 1.24% on VDD and 1.47%
-       on VSS at 850 MHz, 1.36% and 1.12% in the north-west derivative)
+     - not analysed; the block's drop (release 1.10: 1.16% on VDD and 1.47%
+       on VSS at 850 MHz, 1.28% and 1.12% in the north-west derivative)
        starts at the feed points (section 4)
    * - bump map of the derivative
      - analysed at the block's own 50 um map only; a parent's map at

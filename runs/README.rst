@@ -140,6 +140,19 @@ date   commit               stage                setup WNS        TNS  hold     
        clone, 1 GHz                                                                                             run 16
 12-25  7339546, clean       GDS, whole sign-off  +80.9 ps         0    +11.2 ps  4         0        10,363 um2  release 1.9,
        clone, north-west                                                                                        run 16
+12-25  1d3c309, clean       GDS, whole sign-off  +85.5 ps         0    +9.7 ps   3         0        10,346 um2  run 17
+       clone, 850 MHz       (bench of 1.9)
+12-25  1d3c309, clean       GDS, whole sign-off  +34.2 ps         0    +3.4 ps   2         0        10,445 um2  run 17
+       clone, 1 GHz         (bench of 1.9)
+12-25  1d3c309, clean       GDS, whole sign-off  +51.0 ps         0    +11.5 ps  2         0        10,468 um2  run 17
+       clone, north-west    (bench of 1.9),
+                            record failed
+12-25  d73ff2b, clean       GDS, whole sign-off  +85.5 ps         0    +9.7 ps   3         0        10,346 um2  release 1.10,
+       clone, 850 MHz                                                                                           run 17
+12-25  d73ff2b, clean       GDS, whole sign-off  +34.2 ps         0    +3.4 ps   2         0        10,445 um2  release 1.10,
+       clone, 1 GHz                                                                                             run 17
+12-25  d73ff2b, clean       GDS, whole sign-off  +51.0 ps         0    +11.5 ps  2         0        10,468 um2  release 1.10,
+       clone, north-west                                                                                        run 17
 =====  ===================  ===================  ===============  ===  ========  ========  =======  ==========  =================
 
 The global route reports of the third to fifth runs were overwritten by the
@@ -218,45 +231,53 @@ faults that their tests brought out, the tests, and the layouts of revision
 runs on the clean clones of ``67a1010`` renewed the rows of
 ``orpharion_sga``, ``orpharion_sga-1000`` and ``orpharion_sga-nw``.
 
+Run 17 records release 1.10: the three faults of the framing mended (score
+frames cut before pairing one after the other, the pair wait after a
+weight-link cut, and weight-frame epochs reused while in use), their tests,
+and the layouts of revision 0x41 of the three blocks from the RTL of record.
+The sign-off's recording runs on the clean clones, at ``5befe63`` on the
+layouts of ``1d3c309``, renewed the rows of ``orpharion_sga``,
+``orpharion_sga-1000`` and ``orpharion_sga-nw``.
+
 Last whole sign-off
 ===================
 
 The check lines of ``make signoff RELEASE=1`` on a clean clone of commit
-``7339546`` beside the project's folder (25 December 2026, four jobs, 11:02
-to 12:08, release 1.9) are given below, followed by the summary of the
+``d73ff2b`` beside the project's folder (25 December 2026, four jobs, 16:11
+to 17:18, release 1.10) are given below, followed by the summary of the
 project's own checks in the same run. Notes are left out. The run judged
-the 850 MHz grade's revision 0x31 against ``signoff/orpharion_sga.toml``::
+the 850 MHz grade's revision 0x41 against ``signoff/orpharion_sga.toml``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 40 s
-    PASS  size         2 of 2 items passed, 42 s
-    PASS  structure    7 of 7 items passed, 49 s
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  size         2 of 2 items passed, 45 s
     PASS  design       14 of 14 items passed, 49 s
-    PASS  grid         7 of 7 items passed, 69 s
-    PASS  lvs          7 of 7 items passed, 287 s
-    PASS  crossings    6 of 6 items passed, 324 s
-    PASS  equiv        6 of 6 items passed, 633 s
-    PASS  parasitics   3 of 3 items passed, 782 s
-    PASS  electrical   13 of 13 items passed, 782 s
-    PASS  slack        36 of 36 items passed, 784 s
-    PASS  corners      11 of 11 items passed, 784 s
-    PASS  constrained  19 of 19 items passed, 1340 s
-    PASS  exceptions   3 of 3 items passed, 1340 s
-    PASS  clocks       16 of 16 items passed, 1340 s
-    PASS  sdc          23 of 23 items passed, 1340 s
-    PASS  macros       11 of 11 items passed, 1365 s
-    PASS  routing      6 of 6 items passed, 1447 s
-    PASS  power        4 of 4 items passed, 1515 s
-    PASS  coverage     3 of 3 items passed, 1521 s
-    PASS  bench        16 of 16 items passed, 1592 s
-    PASS  rtl          6 of 6 items passed, 1600 s
-    PASS  ir           2 of 2 items passed, 1735 s
-    PASS  gatesim      24 of 24 items passed, 3123 s
-    PASS  drc          3 of 3 items passed, 3712 s
-    PASS  mutants      2 of 2 items passed, 3940 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 70 s
+    PASS  lvs          7 of 7 items passed, 256 s
+    PASS  crossings    6 of 6 items passed, 397 s
+    PASS  equiv        6 of 6 items passed, 561 s
+    PASS  parasitics   3 of 3 items passed, 795 s
+    PASS  electrical   13 of 13 items passed, 795 s
+    PASS  corners      11 of 11 items passed, 796 s
+    PASS  slack        36 of 36 items passed, 797 s
+    PASS  rtl          6 of 6 items passed, 1018 s
+    PASS  macros       11 of 11 items passed, 1195 s
+    PASS  routing      6 of 6 items passed, 1305 s
+    PASS  exceptions   3 of 3 items passed, 1324 s
+    PASS  constrained  19 of 19 items passed, 1325 s
+    PASS  clocks       16 of 16 items passed, 1325 s
+    PASS  sdc          23 of 23 items passed, 1325 s
+    PASS  bench        16 of 16 items passed, 1403 s
+    PASS  coverage     3 of 3 items passed, 1526 s
+    PASS  power        4 of 4 items passed, 1626 s
+    PASS  ir           2 of 2 items passed, 1885 s
+    PASS  gatesim      24 of 24 items passed, 2984 s
+    PASS  drc          3 of 3 items passed, 3493 s
+    PASS  mutants      2 of 2 items passed, 3699 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -264,14 +285,17 @@ the 850 MHz grade's revision 0x31 against ``signoff/orpharion_sga.toml``::
 
 The own checks::
 
-    PASS  scan_shift      scan_chains_shifted 16                            22 s
-    PASS  xprop_reset     xprop_unknown_outputs 0                            9 s
-    PASS  l_utilization   l_utilization_pct 53.23                            9 s
-    PASS  core_skew       core_skew_ps 38.9                                337 s
-    PASS  slvt_share      slvt_share_pct 0.60                               11 s
-    PASS  gated_flops     gated_flops_pct 99.62                             19 s
-    PASS  power_ratio     power_ratio_idle_pct 9.48 power_ratio_nearfield_pct 59.83    1473 s
+    PASS  scan_shift      scan_chains_shifted 16                            16 s
+    PASS  xprop_reset     xprop_unknown_outputs 0                            7 s
+    PASS  l_utilization   l_utilization_pct 53.24                            6 s
+    PASS  core_skew       core_skew_ps 39.2                                236 s
+    PASS  slvt_share      slvt_share_pct 0.46                                9 s
+    PASS  gated_flops     gated_flops_pct 99.62                             13 s
+    PASS  power_ratio     power_ratio_idle_pct 9.51 power_ratio_nearfield_pct 59.80       5 s
     7 passed, 0 failed
 
+The power check took 5 s because its bench runs, activity and reports had
+been made in the same clone from the same inputs by ``make
+check-power-ratio`` before the run, to read the near-field ratio early.
 The 1 GHz grade and the derivative gave the verdicts of the Orpharion-SGA
-Release Notes, section Release 1.9.
+Release Notes, section Release 1.10.
