@@ -73,6 +73,10 @@ release  released by  ``make signoff`` at the release commit
                       ``OUTLINE=nw``), judged with
                       ``signoff/orpharion_sga.toml``, ``_1000.toml`` and
                       ``_nw.toml``; the metal path is outside the build
+1.9      cf8d4e3      as release 1.8, revision 0x31
+1.10     the commit   as release 1.8, revision 0x41
+         that adds
+         these notes
 =======  ===========  =====================================================
 
 
@@ -672,3 +676,67 @@ proof, mutants 21, 92 and 107 have no answer, and the probe of mutant 109
 no longer covers every read of ``run_near``. The metal path is outside the
 build. DRC on sampled windows, typical-only RAM views and Liberty models
 without a shift mode stay open.
+
+
+------------
+Release 1.10
+------------
+
+Release 1.10 mends three faults of the framing, two in the sequencer and
+one in the weight rows, and lays out each delivered block afresh from the
+RTL of record as revision 0x41: the 850 MHz grade, the 1 GHz grade and the
+north-west derivative (run 17). Score frames cut before a pairing decision
+take their weight frames in turn, oldest first, a near-field pixel that
+completes in the cycle after a weight-link cut waits for the next strip
+pixel as any other, and a new weight frame never takes an epoch that a
+frame in use holds, so restarts of a later weight frame leave the running
+frame alone. The following table names its commits.
+
+=========================  ==============================================
+item                       commit
+=========================  ==============================================
+figures                    d73ff2b (25 December 2026, 16:11 to 17:41)
+released                   the commit that adds these notes
+=========================  ==============================================
+
+Verdicts. The layouts were built at commit 1d3c309 on three clean clones
+beside the project's folder, whose flow inputs equal d73ff2b's. In each
+clone ``make signoff RELEASE=1`` (with ``GRADE=1000`` or ``OUTLINE=nw``)
+at d73ff2b gave SIGNOFF PASS with the release bars and 29 checks, the lock,
+goals and record checks among them, and own checks 7 of 7; the 1 GHz
+grade's supply-drop check passed (VSS 1.82%, VDD 1.23%). ``make handoff``
+and ``make check-handoff`` (with the same variables) wrote and passed each
+block's hand-off, every check also failing as it must on its bad input.
+The comparison script of ``make compare-handoff-lef``
+(``scripts/compare_lef.py``) found the 1 GHz grade's abstract equal to the
+850 MHz grade's in size, 304 pins and all 374 pin shapes, and, with
+``--supplies-by-name``, the derivative's equal in its 302 signal pins. Each
+block's abstract was also compared with release 1.9's, whose abstracts were
+kept on this machine, and found equal in size, 304 pins and all 374 pin
+shapes.
+
+After d73ff2b the commits change the documents only. CI (``.ci/run`` with
+an empty HOME on a clean clone of ede32bb, which differs from the release
+commit in the release notes and the README only) passed in 12 minutes: 14
+passed, 0 failed. A second run on such a clone in an emptied environment
+(only PATH and HOME set) failed 8 of the 14 checks at synthesis, which reads
+FLOW_HOME from the environment (README, open points).
+
+Main figures. Setup slack at SS +85.5, +34.2 and +51.0 ps for the 850 MHz
+grade, the 1 GHz grade and the derivative, hold at FF +9.7, +3.4 and
++11.5 ps, workload power 72.04, 78.99 and 72.31 mW, idle 9.51%, 9.97% and
+9.55% and near field 59.80%, 53.00% and 59.73% of full load, SLVT 0.46%,
+5.35% and 0.51%. ID reads 0x53474141.
+
+Open points. A weight-link cut can start a pixel up to two cycles late,
+and a waiting near-field pixel then up to 40 cycles after its last score
+beat, against the bound of 38; the bench places no cut where a wait ends.
+The bench does not reach the third choice of a new weight frame's epoch.
+The 850 MHz grade's near-field ratio is 0.20 points under its limit. The
+inputs' hold ends short of the layout's aim at a scan input in each block.
+The 1 GHz grade's worst hold at FF, +3.4 ps, rests on a typical-only RAM
+view. Mutant 104 is answered by an argument, not a proof, mutants 21, 92
+and 107 have no answer, and the probe of mutant 109 does not cover every
+read of ``run_near``. The metal path is outside the build. DRC on sampled
+windows, typical-only RAM views and Liberty models without a shift mode
+stay open.

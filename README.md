@@ -99,6 +99,9 @@ Open and weak points:
   hand. The credit-wait case cannot tell a start up to about 8 cycles late from a correct one.
 - The register bank reads `config_busy` ahead of its declaration, which synthesis accepts with
   a warning.
+- Synthesis reads `FLOW_HOME` from the environment. The Makefile's default is not exported, so
+  a shell without the variable fails at synthesis; a CI run in an emptied environment (only
+  `PATH` and `HOME` set) failed there in 8 of its 14 checks.
 - The sign-off's IR check takes the RAMs' power at 850 MHz for both grades. Spare coverage at
   20 um is below the 94% that set the count (run 13).
 - The write-order assertion misses a write after its line's end and a read that overtakes its
@@ -127,6 +130,7 @@ and how to rebuild it. No release rests on a git tag.
 | 1.7 | f68687d, 11950ba, 7b0323c | 5484eed | revision 0x02 of the three blocks in metal alone: SIGNOFF PASS with the release bars, own checks 7 of 7, hand-off checked, abstracts equal to release 1.6's; 850 MHz revision 0x11 SIGNOFF PASS with the release bars |
 | 1.8 | 84ac73d | a1ab29d | revision 0x21 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked |
 | 1.9 | 7339546 | cf8d4e3 | revision 0x31 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked |
+| 1.10 | d73ff2b | the commit that adds these notes | revision 0x41 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.9's |
 
 
 ## Building and testing
