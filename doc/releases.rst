@@ -74,9 +74,7 @@ release  released by  ``make signoff`` at the release commit
                       ``signoff/orpharion_sga.toml``, ``_1000.toml`` and
                       ``_nw.toml``; the metal path is outside the build
 1.9      cf8d4e3      as release 1.8, revision 0x31
-1.10     the commit   as release 1.8, revision 0x41
-         that adds
-         these notes
+1.10     43a1aa2      as release 1.8, revision 0x41
 =======  ===========  =====================================================
 
 
@@ -696,7 +694,7 @@ frame alone. The following table names its commits.
 item                       commit
 =========================  ==============================================
 figures                    d73ff2b (25 December 2026, 16:11 to 17:41)
-released                   the commit that adds these notes
+released                   43a1aa2
 =========================  ==============================================
 
 Verdicts. The layouts were built at commit 1d3c309 on three clean clones

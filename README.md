@@ -130,7 +130,7 @@ and how to rebuild it. No release rests on a git tag.
 | 1.7 | f68687d, 11950ba, 7b0323c | 5484eed | revision 0x02 of the three blocks in metal alone: SIGNOFF PASS with the release bars, own checks 7 of 7, hand-off checked, abstracts equal to release 1.6's; 850 MHz revision 0x11 SIGNOFF PASS with the release bars |
 | 1.8 | 84ac73d | a1ab29d | revision 0x21 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked |
 | 1.9 | 7339546 | cf8d4e3 | revision 0x31 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked |
-| 1.10 | d73ff2b | the commit that adds these notes | revision 0x41 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.9's |
+| 1.10 | d73ff2b | 43a1aa2 | revision 0x41 of the three blocks with new base layers: SIGNOFF PASS with the release bars, own checks 7 of 7 (and the 1 GHz supply-drop check), hand-off checked, abstracts equal to release 1.9's |
 
 
 ## Building and testing
